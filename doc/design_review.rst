@@ -1,0 +1,93 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any RTL was written.
+Each finding below came with a concrete failing case, and the plan was changed to remove it.
+A second reading of the plan added rows 14 and 15.
+The last column names the testbench run (``+test=NAME`` of ``tb/bbf_tb.sv``), the flow step or the project script that must show the fix.
+Rows whose check belongs to a later stage say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The H-tree clocked the lane pins and the top registers at the same latency (3.1 ns), and the lane tree added 2.0 ns. A distributor flop and the lane input flop it feeds were then 2.0 ns apart, against a skew limit of 0.7 ns, so every top-to-lane bit needed hold delay and every lane-to-top bit lost 2.0 ns of setup.
+     - high
+     - The core tree is balanced at the flops. Each lane clock pin is a sink that carries the lane's own insertion delay, and the top registers are clocked at the same total. Budget at the slow corner: at most 3.0 ns to a lane pin and 1.7 ns inside a lane, every core flop at 4.2 to 4.8 ns.
+     - Flat insertion-delay and skew script over every core flop, and flat timing across the levels (clock-tree stage, not yet run).
+   * - 2
+     - A sample reset alone of 4 sample cycles in mid-turn lost about 11 words. The distributor, which was not reset, dealt word 51 as word 40, and about 8 kick words from before the reset entered the reopened kick FIFO.
+     - high
+     - A reset of either FIFO domain flushes both FIFOs and returns the distributor to its unaligned state. Only words dealt after the flush produce kick words, and dealing resumes at a turn marker. Minimum reset lengths are specified.
+     - ``reset_sample``, ``reset_all``
+   * - 3
+     - A broadcast write to a kick parameter, held during core reset, was acknowledged a few cycles after release and then overwritten by the clear sweep. A read returned unswept SRAM data. The lane had no output that said the sweep was done.
+     - high
+     - Each lane raises ``ready`` after its sweep. Lane-window and broadcast accesses are not acknowledged until all four lanes are ready, and nothing is acknowledged while the core is in reset. An interrupted access is performed again after release, which is safe because reads have no side effects and writes are idempotent.
+     - ``regs``, ``reset_core``, and the four-state simulation (no unknown ``reg_ack`` or ``reg_rdata`` after reset; later stage)
+   * - 4
+     - State SRAM, state-path region, gain SRAM, refresh region and covariance SRAM summed to 1,292.7 of 1,300 um, so only 7 um remained for four halos. The kick-parameter SRAM left a 53 um gap for 40 kick pins, two halos and the lowest gain pins.
+     - medium
+     - The lane outline is derived from the SRAM sizes, a 15 um halo on every SRAM face that borders logic, and the measured cell area at 52% utilization. The gain SRAM is offset along the height to leave a joining channel of about 120 um.
+     - The placed lane, and ``scripts/check_floorplan.py`` in CI (halos, pin sides, orientation, utilization, channels)
+   * - 5
+     - The supply bars of a rotated SRAM run east-west on Metal4, parallel to the Metal5 straps, so 12 of the 18 SRAMs would have had no Metal5 connection.
+     - medium
+     - Rotated SRAMs are reached by Metal5 straps laid along their bars or by TopMetal1 crossings with via stacks. The drop is checked in the lane's IR analysis.
+     - The unconnected-supply check of the CI flow, and the sign-off grid and ir checks of the lane (later stage)
+   * - 6
+     - The 416-bit fill mask sat in the west region, 2.5 mm from the merge stage that reads it in one cycle. Its wires would have taken 73% of the south band's horizontal tracks.
+     - medium
+     - The mask flops sit in ``bbf_kick_merge`` in the south band and are written over the register bus.
+     - The placed top's congestion map, and ``workload`` and ``capture`` (fill mask applied)
+   * - 7
+     - With ``turn_lane`` not 0, a single word count is not every lane's bunch number. With L = 1 the marked word holds bunches 415, 0, 1 and 2, so lane 3 would have stored bunch 4k+3 at address k+1.
+     - medium
+     - The distributor computes each lane's bunch number as ((4w + i - L) mod 416) div 4.
+     - ``turn_lane`` (every value of L, per-bunch parameters that expose a misplaced bunch, capture of a bunch in lane 3 in ``workload`` and ``capture``)
+   * - 8
+     - A ``turn_lane`` change while streaming mis-rotated about 14 words in flight and gave lane 3 one bunch twice in successive cycles, so the second update started from stale state.
+     - medium
+     - The rotation travels with each word to the merge, and a new ``turn_lane`` takes effect only at a turn marker, where the distributor stops dealing for a turn (row 14).
+     - ``turn_lane``, ``reset_all``
+   * - 9
+     - ``gain_freeze`` did not stop refreshes already in flight. A fixed gain written 33 cycles after the freeze was overwritten by a refresh that writes about 40 cycles after its tap.
+     - medium
+     - The ``gain_freeze`` write is acknowledged only once the tap queue and the refresh pipeline are empty. The specification states that a register write into the gain or covariance window while refresh runs can be overwritten.
+     - ``freeze``
+   * - 10
+     - With ``reg_rst_n`` asserted 8 ns after ``reg_req``, the core sampled a cleared address and wrote the wrong register.
+     - medium
+     - ``reg_we``, ``reg_addr`` and ``reg_wdata`` are held in register-clock flops that ``reg_rst_n`` does not clear, so an access that the core has seen completes with the values issued.
+     - ``reset_reg``
+   * - 11
+     - ``GAIN_MULTS`` chosen by cell count changes the function: going from 3 to 4 multipliers changes the stride from 6 to 5 and every bunch's gain history after the expected streams were written.
+     - medium
+     - Partly taken. The specification, the reference model and the testbench take ``GAIN_MULTS`` as a parameter. The value is fixed at the first synthesis, before the expected streams are generated, and the counts behind the choice are kept in the run records.
+     - ``model/refresh_check.py`` at 2, 3 and 4 multipliers, and the model cases at the chosen value
+   * - 12
+     - The installed sky130 SRAM model returns unknown data on a write, so the sky130 one-port bodies could not rely on write-through, and the sky130 netlist would differ from RTL after a read during a write.
+     - low
+     - The sky130 one-port bodies forward the write data themselves.
+     - Stream-identity port check across RTL, the sky130 netlist and the IHP netlist (later stage)
+   * - 13
+     - The memory table gave the state write-back as 8 cycles after the read, and the stage table as 7.
+     - low
+     - Corrected to 7 cycles after the read address.
+     - The pipeline table of the specification, and every model case (a wrong write-back distance changes the kicks)
+   * - 14
+     - Traffic runs with L = 0 and software writes L = 1. Bunch 415 is the last of one turn and, in the next marked word, the first again, both in lane 3 as lane bunch 103. The second read comes one cycle after the first, but the write-back takes seven, so it reads stale state and its write-back overwrites the first update. An unexpected marker within seven words of the last one does the same to bunch 0.
+     - high
+     - A ``turn_lane`` change, an unexpected marker or a missing marker stops dealing. The distributor re-aligns at the marker and resumes dealing only at the next marker that arrives as expected, so no bunch is dealt twice within 104 words. After a flush, dealing starts only at a marker that arrives at least 20 core cycles after the last word dealt. Dropped words are counted.
+     - ``turn_lane``, ``markers``, ``reset_all``
+   * - 15
+     - The core finishes a register write and raises its acknowledge, and the first register-clock synchronizer stage captures it. The core reset then asserts and clears the register just written, but the captured acknowledge moves on and ``reg_ack`` rises during reset. The master drops its request, so the write is never repeated. A read could return data from flops that the reset had just cleared.
+     - high
+     - The register-clock handshake, including the acknowledge synchronizer, is cleared asynchronously by the core reset. The data returned on ``reg_rdata`` is kept in register-clock flops that no reset clears. An access whose acknowledge had not reached ``reg_ack`` when the core reset asserted is performed again after release, because ``reg_req`` is still high.
+     - ``reset_core``
