@@ -1,0 +1,664 @@
+Antares-BBF interface
+=====================
+
+The top, ``bbf_top``, meets the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clock, reset, SPI slave and test controller on its west edge.
+Each of the four lanes, ``bbf_lane``, meets only the top.
+Data ports are sampled and launched on the rising edge of their clock.
+Arithmetic, latency inside the block and the effect of each reset are given in the specification.
+
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 13 8 50
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 137.5 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - core reset, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - west
+     - register clock, 25 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - west
+     - register-port handshake reset, active low
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - west
+     - request of the four-phase handshake
+   * - ``reg_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - west
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``reg_clk``
+     - west
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - west
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - west
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - west
+     - read data, valid from the rise of ``reg_ack`` after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - all
+     - west
+     - scan shift enable, 0 in the functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 1 in the scan mode, bypasses the reset synchronizers
+   * - ``scan_in``
+     - in
+     - 12
+     - chain's clock
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 12
+     - chain's clock
+     - west
+     - scan chain outputs, 0 until the chains are stitched
+   * - ``sample_clk``
+     - in
+     - 1
+     -
+     - north
+     - sample clock, 124.9 MHz (RF/4)
+   * - ``sample_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - north
+     - sample-domain reset, active low
+   * - ``sample_valid``
+     - in
+     - 1
+     - ``sample_clk``
+     - north
+     - a sample word is present
+   * - ``sample_turn``
+     - in
+     - 1
+     - ``sample_clk``
+     - north
+     - turn marker of the word
+   * - ``sample_data``
+     - in
+     - 48
+     - ``sample_clk``
+     - north
+     - four signed 12-bit samples
+   * - ``kick_valid``
+     - out
+     - 1
+     - ``sample_clk``
+     - south
+     - a kick word is present
+   * - ``kick_turn``
+     - out
+     - 1
+     - ``sample_clk``
+     - south
+     - turn marker of the word
+   * - ``kick_data``
+     - out
+     - 64
+     - ``sample_clk``
+     - south
+     - four signed 16-bit kicks
+
+Scan chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 7 are the lane chains (lane p chains 0 and 1 on 2p and 2p+1), 8 and 9 the top core chains, 10 the sample chain and 11 the register chain.
+
+.. list-table:: Port budgets in the functional mode
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Ports
+     - Clock
+     - Budget
+   * - ``sample_valid``, ``sample_turn``, ``sample_data``
+     - ``sample_clk``
+     - input delay 3.2 ns (receiver adjacent)
+   * - ``kick_valid``, ``kick_turn``, ``kick_data``
+     - ``sample_clk``
+     - output delay 3.6 ns (DAC driver adjacent)
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input delay 22 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output delay 22 ns
+
+
+Lane ports
+----------
+
+The top drives each lane input from a core-clock register and registers each lane output, which makes every lane port a register-to-register path across the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 7 10 8 53
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - reset, active low, asserted asynchronously and released synchronously by the top
+   * - ``ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - 1 once the clear sweep after reset is done, until the next reset
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - a sample is present
+   * - ``smp_bunch``
+     - in
+     - 7
+     - ``clk``
+     - north
+     - lane bunch number, 0 to 103
+   * - ``smp_data``
+     - in
+     - 12
+     - ``clk``
+     - north
+     - signed sample
+   * - ``cfg_req``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - access request
+   * - ``cfg_we``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 12
+     - ``clk``
+     - north
+     - lane register address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - ``clk``
+     - north
+     - write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - one-cycle acknowledge
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - ``clk``
+     - north
+     - read data, valid with ``cfg_ack``
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - scan mode
+   * - ``scan_in``
+     - in
+     - 2
+     - ``clk``
+     - north
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - ``clk``
+     - north
+     - scan chain outputs, 0 until the chains are stitched
+   * - ``kick_valid``
+     - out
+     - 1
+     - ``clk``
+     - south
+     - ``smp_valid`` of 12 cycles earlier
+   * - ``kick_bunch``
+     - out
+     - 7
+     - ``clk``
+     - south
+     - ``smp_bunch`` of that sample
+   * - ``kick_data``
+     - out
+     - 16
+     - ``clk``
+     - south
+     - kick u, signed DAC LSB
+   * - ``kick_innov``
+     - out
+     - 16
+     - ``clk``
+     - south
+     - innovation e, signed, 1/16 ADC LSB
+
+The lane takes one sample per cycle and never stalls.
+The kick outputs are registered and follow the sample at the lane inputs by 12 cycles.
+``kick_data``, ``kick_bunch`` and ``kick_innov`` are defined only while ``kick_valid`` is 1.
+
+
+Sample stream
+-------------
+
+A word is transferred at each rising edge of ``sample_clk`` at which ``sample_valid`` is 1.
+Gaps are allowed, and ``sample_turn`` is read only with ``sample_valid``.
+Position i (0 to 3) of a word is ``sample_data[12i+11:12i]``, a signed 12-bit sample.
+
+``sample_turn`` marks the word that holds bunch 0, and ``TURN_LANE`` (L) gives the position of bunch 0 in that word.
+Counting words w from the marked word (0 to 103), position i holds global bunch (4w + i - L) mod 416.
+With L = 1 the marked word holds bunches 415, 0, 1 and 2.
+Global bunch B is kept by lane B mod 4 at memory word B div 4.
+A marker is expected every 104 words.
+
+Only words that the distributor deals produce kicks.
+Words before the first marker after reset, words around a lost or moved marker and words after a flush are dropped and counted in ``DROP_COUNT``, as the specification's distributor state machine says.
+
+
+Kick stream
+-----------
+
+The block writes one kick word for each dealt sample word, in the same order.
+The only exception is a flush, which discards the kicks of words dealt before it (see Resets in the specification).
+Output word n carries in position i the kick for the bunch at position i of dealt input word n, in ``kick_data[16i+15:16i]`` as a signed 16-bit value in DAC LSB.
+The kick is 0 when the fill-mask bit of that bunch is 0.
+``kick_turn`` is the marker of input word n.
+
+``kick_valid`` is 1 for one ``sample_clk`` cycle per word.
+``kick_data`` and ``kick_turn`` are defined only while ``kick_valid`` is 1.
+The core latency from sample FIFO read to kick FIFO write is fixed, and the latency from port to port varies by a few cycles with the phase of the clocks at the two FIFO crossings.
+
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``reg_clk``:
+
+1. The master drives ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req``.
+   It holds all four until it sees ``reg_ack`` at 1.
+2. The port latches direction, address and data at the first ``reg_clk`` edge that sees ``reg_req`` at 1 once the previous access is over.
+3. The request crosses into the core, the core performs the access, and the acknowledge crosses back.
+   ``reg_ack`` rises, and after a read ``reg_rdata`` is valid from the same edge.
+4. The master drops ``reg_req``.
+   ``reg_ack`` falls at the first edge that sees ``reg_req`` at 0.
+5. The master can raise ``reg_req`` for the next access once ``reg_ack`` is 0.
+
+The access time is not fixed.
+It includes two synchronizer crossings and the time the core waits for a free cycle on the resource it accesses.
+``reg_rdata`` holds its value until the next access is acknowledged, through any reset.
+After a write its value is not specified.
+
+Register reads have no side effects, and writes are idempotent. An access that a reset interrupts can therefore be performed again.
+No access is acknowledged while the core is in reset.
+
+
+Lane bus
+--------
+
+The top reaches the lane registers over the lane bus (the ``cfg_*`` ports) on ``clk``:
+
+1. The top raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all of them until it sees ``cfg_ack`` at 1.
+2. The lane registers ``cfg_req`` and starts an access on its rising edge.
+3. The lane asserts ``cfg_ack`` for one cycle, with ``cfg_rdata`` valid in that cycle.
+4. The top drops ``cfg_req`` for at least one cycle before the next access.
+
+A lane acknowledges nothing while ``rst_n`` is low or ``ready`` is 0.
+For a broadcast the top raises ``cfg_req`` on all four lanes, collects each lane's acknowledge, which can come in different cycles, and drops all four requests once all have acknowledged.
+A lane that has acknowledged starts nothing more while its ``cfg_req`` stays high.
+
+
+Top registers
+-------------
+
+Addresses are word addresses on ``reg_addr``, and data is 32 bits.
+The top registers are reset by ``core_rst_n``.
+A read returns only the field bits of a register, zero-extended, and a write keeps only the field bits.
+Writes to read-only registers are ignored, and any address not listed reads 0 and ignores writes.
+All accesses are acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 12 10 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x0BBF0001
+     - [31:0] constant
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] all four lanes ready, [1] the distributor is in DEAL, [2] copy of ``CAPTURE_CTRL[0]``
+   * - 0x0002
+     - ``TURN_LANE``
+     - RW
+     - 0
+     - [1:0] L, position of bunch 0 in the marked word, taken at a marker
+   * - 0x0003
+     - ``DROP_COUNT``
+     - RO, a write clears
+     - 0
+     - [15:0] words received and not dealt, saturating at 0xFFFF
+   * - 0x0004
+     - ``MARKER_ERRORS``
+     - RO, a write clears
+     - 0
+     - [15:0] unexpected and missing markers, saturating at 0xFFFF
+   * - 0x0005
+     - ``CAPTURE_BUNCH``
+     - RW
+     - 0
+     - [8:0] global bunch to capture, values of 416 and above capture nothing
+   * - 0x0006
+     - ``CAPTURE_CTRL``
+     - RW
+     - 0
+     - [0] capture enable
+   * - 0x0007
+     - ``CAPTURE_STATUS``
+     - RO
+     - 0
+     - [7:0] next write index, [8] active buffer (the one being filled), [31:16] buffers completed, wrapping
+   * - 0x0010 to 0x001C
+     - ``FILL_MASK0`` to ``FILL_MASK12``
+     - RW
+     - 0
+     - word j bit k is bunch 32j + k, 1 sends the kick, 0 sends 0
+   * - 0x0100 to 0x01FF
+     - ``CAPTURE0``
+     - RO
+     - none
+     - entry n of buffer 0: [31:16] innovation, [15:0] kick after the mask
+   * - 0x0200 to 0x02FF
+     - ``CAPTURE1``
+     - RO
+     - none
+     - entry n of buffer 1, same fields
+   * - 0x1000 to 0x4FFF
+     - lane windows
+     - RW
+     -
+     - lane p at 0x1000 (p + 1), lane address ``reg_addr[11:0]``
+   * - 0x8000 to 0x8FFF
+     - broadcast
+     - WO
+     -
+     - a write goes to all four lanes at ``reg_addr[11:0]``, a read returns 0
+
+``STATUS[1]`` is 1 while the distributor is in DEAL, and it stays 1 after the sample stream stops, because only a word, a flush or a reset moves the distributor out of DEAL.
+The fill mask resets to 0, so no kick is sent until software writes it.
+
+
+Lane registers
+--------------
+
+A lane address is ``cfg_addr[11:0]``, reached through the lane window or the broadcast range.
+The lane registers are reset by the lane's ``rst_n``, and the memories take their values from the clear sweep that follows it.
+Reads return the field zero-extended, writes keep the field bits, and unlisted addresses read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 16 42
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``LANE_STATUS``
+     - RO
+     -
+     - [0] ready, [1] refresh idle (tap queue and gain pipe empty), [2] copy of ``GAIN_FREEZE``
+   * - 0x001
+     - ``COEF_A``
+     - RW
+     - 0
+     - [15:0] a, signed Q2.14
+   * - 0x002
+     - ``COEF_B``
+     - RW
+     - 0
+     - [15:0] b, signed Q2.14
+   * - 0x003
+     - ``PROCESS_NOISE``
+     - RW
+     - 0
+     - [15:0] q, signed covariance units
+   * - 0x004
+     - ``GAIN_FREEZE``
+     - RW
+     - 0
+     - [0] 1 stops new taps, a write is acknowledged once the tap queue and the gain pipe are empty
+   * - 0x005
+     - ``WIDE_HI``
+     - RW
+     - 0
+     - [15:0] bits [47:32] for the next 48-bit window writes
+   * - 0x100 to 0x1FF
+     - ``STATE``
+     - RW
+     - swept 0
+     - word n: [31:16] x2, [15:0] x1
+   * - 0x200 to 0x2FF
+     - ``GAIN``
+     - RW
+     - swept 0
+     - word n: [31:16] k2, [15:0] k1
+   * - 0x400 to 0x5FF
+     - ``COV``
+     - RW
+     - swept
+     - word n = {p22, p12, p11}, swept to {0x1000, 0, 0x1000}, two addresses per word
+   * - 0x600 to 0x7FF
+     - ``KPARAM``
+     - RW
+     - swept 0
+     - word n = {r, phi, g}, two addresses per word
+
+``LANE_STATUS[0]`` always reads 1, since a lane serves no access before it is ready.
+Each memory has 256 words.
+The stream uses words 0 to 103, and words 104 to 255 are plain storage that the sweep clears and nothing else touches.
+
+
+Memory windows
+--------------
+
+``STATE`` and ``GAIN`` have one address per 32-bit word, at 0x100 + n and 0x200 + n.
+
+``COV`` and ``KPARAM`` hold 48-bit words, two addresses per word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Address
+     - Read
+     - Write
+   * - base + 2n
+     - bits [31:0] of word n
+     - stores {``WIDE_HI``, ``wdata[31:0]``} into word n
+   * - base + 2n + 1
+     - bits [47:32] of word n in [15:0], upper bits 0
+     - ignored and acknowledged
+
+The base is 0x400 for ``COV`` and 0x600 for ``KPARAM``.
+To write a 48-bit word, software writes ``WIDE_HI`` with bits [47:32] and then the even address with bits [31:0].
+Memory writes are whole words.
+``WIDE_HI`` is not cleared by a window write, and a run of words with the same upper field needs one ``WIDE_HI`` write.
+Each lane has its own ``WIDE_HI``.
+A broadcast write to ``WIDE_HI`` sets it in all four lanes, and a broadcast write to an even window address stores each lane's own ``WIDE_HI``.
+
+
+Capture
+-------
+
+While ``CAPTURE_CTRL[0]`` is 1, each kick word that holds global bunch ``CAPTURE_BUNCH`` writes {innovation, kick after the mask} of that bunch to the active buffer at the write index.
+The index then increments.
+After index 255 is written, the index wraps to 0, the active buffer toggles and the completed count increments.
+A buffer therefore fills in 256 dealt turns.
+
+* Only dealt words write, because only they become kick words.
+* Clearing ``CAPTURE_CTRL[0]`` stops the writes and keeps the index and the active buffer.
+* Writing 1 while the enable is 0 sets the index to 0 and keeps the active buffer.
+  Writing 1 while it is already 1 changes nothing.
+* The capture buffers are neither reset nor swept. An entry that has not been written reads an undefined value.
+
+
+Requests that meet
+------------------
+
+The register port performs one access at a time, and two register accesses do not meet each other.
+They meet the stream, the refresh and the resets as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Requests
+     - Outcome
+   * - Register write to ``GAIN`` word n in the cycle the state path reads gain n
+     - The write is forwarded, and the state path reads the new word.
+   * - Register write to ``GAIN`` or ``COV`` word n while refresh runs
+     - A refresh of bunch n that is in flight, or tapped later, can overwrite it.
+       To load fixed gains or covariances, write ``GAIN_FREEZE`` = 1 first.
+       After that write is acknowledged no refresh writes until ``GAIN_FREEZE`` is cleared.
+   * - Register read of ``GAIN`` or ``COV`` word n while refresh runs
+     - Returns the word before or after a refresh of bunch n, order free.
+   * - Register write to ``STATE`` word n while the lane streams
+     - The state path writes word n back 7 cycles after reading it.
+       A register write that lands in between is overwritten, and one that lands before the read is used.
+       Order free unless streaming is stopped.
+   * - Register write to ``KPARAM`` word n while the lane streams
+     - Each sample of bunch n uses the old or the new word, order free.
+       A tap takes r from the word that its sample read.
+   * - ``COEF_A``, ``COEF_B`` or ``PROCESS_NOISE`` written while the lane streams
+     - Each sample uses the old or the new a and b, and each refresh the old or the new a, b and q, taken at its start. Order free.
+   * - ``GAIN_FREEZE`` written while the lane streams
+     - Writing 1 stops new taps at once, and the acknowledge waits until the refresh in flight and the queued taps are done.
+       Writing 0 lets taps resume.
+       The tap phase advances while frozen, and the taps resume in the same pattern as without a freeze.
+   * - ``TURN_LANE`` written while streaming
+     - Taken at the next expected marker.
+       If it differs from the value in use, that marker word and the following 103 words are dropped and counted in ``DROP_COUNT`` but not in ``MARKER_ERRORS``, ``STATUS[1]`` is 0 meanwhile, and dealing resumes with the new L at the next marker if it arrives as expected.
+       Writing back the value in use before the marker changes nothing.
+   * - ``FILL_MASK`` word written while streaming
+     - The 32 bits change in one cycle, and each kick word uses the old or the new mask word, order free.
+   * - ``CAPTURE_BUNCH`` written while the capture runs
+     - Later entries record the new bunch, and the index goes on.
+       The entry of the word in flight can hold either bunch.
+   * - Write to ``DROP_COUNT`` or ``MARKER_ERRORS`` in a cycle with a new drop or event
+     - The counter restarts from that cycle's drop or event (it reads 1).
+   * - Capture buffer swap against a register read of the buffer being filled
+     - Each read is served in a cycle without a capture write to that buffer, and returns, for each entry, the data of the current or of the previous fill, order free.
+       The completed buffer does not change until the next swap, 256 dealt turns later.
+   * - Lane-window or broadcast access during the clear sweep
+     - Held without acknowledge until all four lanes are ready (``STATUS[0]`` = 1), then performed. This holds for reads too.
+       Top registers are served during the sweep.
+   * - Broadcast write and lane reads
+     - The broadcast is acknowledged only once all four lanes have acknowledged, so a lane read issued after it returns the new value in each lane.
+       A broadcast read returns 0 and touches no lane.
+   * - Accesses to two lanes' windows
+     - Independent.
+       An access to one lane's window does not reach another lane.
+   * - Access across a core reset
+     - Not acknowledged while the core is in reset.
+       The register-side handshake is cleared, but the latched access is kept.
+       An access whose acknowledge had not reached ``reg_ack`` when the reset asserted is performed again after release, because ``reg_req`` is still high.
+       A lane-window or broadcast access is performed after the clear sweep.
+       An access acknowledged before the reset is complete, and the reset then returns its register to the reset value.
+       ``reg_rdata`` keeps its value.
+   * - Access across a sample reset
+     - Not affected.
+       Registers, counters and lane memories keep their values.
+   * - Access across a register reset
+     - The handshake is cleared and ``reg_ack`` falls.
+       An access that the core has already started completes with the latched values and is not acknowledged.
+       A request that is high after release starts a new access once the old one is over. A write can then be performed twice, with the same effect as once.
+       A request is latched from the third ``reg_clk`` edge after ``reg_rst_n`` rises, once the handshake reset synchronizer has released.

@@ -1,0 +1,1001 @@
+Antares-BBF specification
+=========================
+
+Antares-BBF is the processing block of a bunch-by-bunch feedback chip for one transverse plane of a storage ring with 416 bunches at 499.65 MHz RF.
+Each bunch is sampled once per turn, a Kalman observer per bunch tracks its betatron motion, and a kick for it goes to the DAC driver.
+The product is built in IHP SG13G2 at 137.5 MHz.
+The same RTL is synthesized for sky130 as a reference netlist.
+
+The ADC receiver sends 48-bit words of four 12-bit samples and a turn marker.
+They cross into the core clock through a FIFO.
+A distributor aligns the stream to the turn marker and deals the four samples of a word to four lanes, one for each bunch number mod 4.
+A lane predicts, updates and kicks one bunch per core cycle, and refreshes the covariance and gain of its bunches on a few shared multipliers.
+A merge puts the kicks back in bunch order, applies the fill-pattern mask and writes 64-bit kick words into a second FIFO towards the DAC driver.
+Ports and registers are specified in the interface document.
+
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Value
+   * - Turn
+     - 416 / 499.65 MHz = 832.6 ns (1.2011 MHz)
+   * - Sample clock ``sample_clk``
+     - 124.9 MHz (RF/4), 8.006 ns, 104 words per turn
+   * - Core clock ``core_clk``
+     - 137.5 MHz, 7.272 ns, 114.5 cycles per turn
+   * - Register clock ``reg_clk``
+     - 25 MHz, 40 ns
+   * - Bunches per lane
+     - 104, one from each sample word
+
+The three clocks are mutually asynchronous.
+Because a sample word holds four consecutive bunches, the four lanes receive their samples in the same core cycle and run in lockstep.
+A lane sees a sample in about 91% of core cycles (104 of 114.5).
+A backlog in the sample FIFO can raise that to one sample per cycle for a few words, and the lanes do not stall.
+
+
+Levels and units
+----------------
+
+There are two levels.
+``bbf_lane`` is a hardened partition, placed four times as ``u_lane0`` to ``u_lane3`` with no parameter override.
+``bbf_top`` holds the lanes, the top logic and two SRAMs.
+Shared widths, ``GAIN_MULTS`` and the quarter-wave table live in the package ``bbf_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 18 52
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+   * - ``bbf_sample_fifo``
+     - top
+     - sample to core
+     - 8-word FIFO of 49 bits (turn marker and 48 data bits), Gray pointers
+   * - ``bbf_distributor``
+     - top
+     - core
+     - turn alignment, lane rotation, bunch number per lane, transport to the lanes
+   * - ``bbf_state_path``
+     - lane
+     - core
+     - predict, innovation, update and kick, one bunch per cycle, taps for the refresh
+   * - ``bbf_gain_pipe``
+     - lane
+     - core
+     - covariance and gain refresh on ``GAIN_MULTS`` shared multipliers
+   * - ``bbf_recip``
+     - lane
+     - core
+     - reciprocal seed and Newton steps, on the shared multipliers
+   * - ``bbf_lane_ctrl``
+     - lane
+     - core
+     - lane registers, memory windows, port arbitration, clear sweep
+   * - ``bbf_kick_merge``
+     - top
+     - core
+     - lane order, 416-bit fill mask, kick FIFO write, capture select
+   * - ``bbf_kick_fifo``
+     - top
+     - core to sample
+     - 8-word FIFO of 65 bits (turn marker and four kicks), Gray pointers
+   * - ``bbf_capture``
+     - top
+     - core
+     - innovation and kick of one bunch over 256 turns, two buffers
+   * - ``bbf_reg_port``
+     - top
+     - register and core
+     - four-phase register port, core-side register bus
+   * - ``bbf_regs``
+     - top
+     - core
+     - top registers, decode to the lanes, the mask and the capture buffers
+   * - wrappers
+     - both
+     -
+     - ``bbf_mem_2p_256x32``, ``bbf_mem_1p_256x48``, ``bbf_mem_1p_256x32``, ``bbf_clock_gate``, ``bbf_sync`` and ``bbf_reset_sync``, each with an IHP body and a sky130 body
+
+
+Observer
+--------
+
+The oscillator of each bunch is kept in the two-state form (x1, x2), this turn's and last turn's position estimate.
+Values are signed two's complement numbers unless the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 44 30
+
+   * - Value
+     - Bits
+     - Format and unit
+     - Held in
+   * - y
+     - 12
+     - ADC LSB
+     - sample word
+   * - x1, x2, e
+     - 16
+     - 1/16 ADC LSB
+     - state word, innovation output
+   * - k1, k2
+     - 16
+     - Q1.15
+     - gain word
+   * - a, b
+     - 16
+     - Q2.14
+     - ``COEF_A``, ``COEF_B``
+   * - g
+     - 16
+     - Q4.12, DAC LSB per ADC LSB
+     - kick parameter word [15:0]
+   * - phi
+     - 16
+     - unsigned, a full circle is 2^16, bits [15:8] used
+     - kick parameter word [31:16]
+   * - r
+     - 16
+     - covariance units
+     - kick parameter word [47:32]
+   * - q
+     - 16
+     - covariance units
+     - ``PROCESS_NOISE``
+   * - p11, p12, p22
+     - 16
+     - covariance units
+     - covariance word
+   * - u
+     - 16
+     - DAC LSB
+     - kick output
+
+Two functions are used below.
+``sat16(v)`` clamps v to [-32768, 32767].
+``round_shift(v, n)`` is (v + 2^(n-1)) >> n with an arithmetic (floor) shift, for n of at least 1.
+Products and sums are exact before the rounding step that follows them.
+
+State path
+~~~~~~~~~~
+
+For a sample y of lane bunch n, the lane reads the state word {x2, x1}, the gain word {k2, k1} and the kick parameter word {r, phi, g} of word n, and computes::
+
+   x1p = sat16(round_shift(a*x1 + b*x2, 14))
+   x2p = x1
+   e   = sat16(16*y - x1p)
+   x1n = sat16(x1p + round_shift(k1*e, 15))
+   x2n = sat16(x2p + round_shift(k2*e, 15))
+   state[n] = {x2n, x1n}
+
+The kick coefficients come from the kick parameter word alone, in parallel with predict and update.
+The shift by 16 in the kick removes the 12 fraction bits of g and the 4 fraction bits of the state unit::
+
+   m    = phi[15:8]
+   cphi = sat16(round_shift(g * cos8(m), 15))
+   sphi = sat16(round_shift(g * sin8(m), 15))
+   u    = sat16(round_shift(cphi*x1n + sphi*x2n, 16))
+
+``sin8`` and ``cos8`` read a quarter-wave table of 65 entries, Q[i] = round(32767 sin(2 pi i / 256)) for i = 0 to 64.
+Q[0] is 0, Q[64] is 32767, and no entry is a tie.
+With quadrant c = m[7:6] and step i = m[5:0], sin8(m) is Q[i], Q[64-i], -Q[i] or -Q[64-i] for c = 0, 1, 2 or 3.
+cos8(m) is sin8((m + 64) mod 256).
+
+The lane outputs u as ``kick_data``, e as ``kick_innov`` and n as ``kick_bunch``.
+The state path holds eight 16-by-16 multipliers.
+
+Taps
+~~~~
+
+The state path chooses the bunches whose gain is refreshed.
+Each lane keeps a tap phase, reset to S-1, where S is the stride of the refresh schedule (see below).
+At each sample of lane bunch 0 the phase first advances by one, wrapping from S-1 to 0.
+The sample of bunch n is then tapped when n mod S equals the phase and ``GAIN_FREEZE`` is 0.
+The phase also advances while taps are frozen.
+A tap hands (n, r) to the gain pipe, with r from the kick parameter word just read.
+Each bunch is therefore refreshed once every S turns.
+
+
+Gain refresh
+------------
+
+The refresh of bunch n is one Riccati step.
+It reads the covariance word {p22, p12, p11} of n and takes a, b and q from the lane registers at its start, and r from the tap::
+
+   m11  = sat16(round_shift(a*p11 + b*p12, 14))
+   m12  = sat16(round_shift(a*p12 + b*p22, 14))
+   p11p = sat16(round_shift(a*m11 + b*m12, 14) + q)
+   p12p = m11
+   p22p = p11
+   s    = min(32767, max(1, p11p + r))
+   y, z = reciprocal(s)
+   k1   = sat16(scale(p11p*y, 14 - z))
+   k2   = sat16(scale(p12p*y, 14 - z))
+   p11  = sat16(p11p - round_shift(k1*p11p, 15))
+   p12  = sat16(p12p - round_shift(k1*p12p, 15))
+   p22  = sat16(p22p - round_shift(k2*p12p, 15))
+   covariance[n] = {p22, p12, p11}
+   gain[n] = {k2, k1}
+
+Here ``scale(v, 0)`` is v and ``scale(v, h)`` is round_shift(v, h) for h of 1 to 14.
+
+Reciprocal
+~~~~~~~~~~
+
+``bbf_recip`` normalizes s and refines a seed with two Newton steps::
+
+   z  = leading zeros of s as a 15-bit value (0 to 14)
+   sn = s << z                          (16384 to 32767)
+   y  = Y0[sn[13:10]]
+   repeat twice:
+      t = round_shift(sn*y, 15)
+      w = 32768 - t                     (unsigned, 17 bits)
+      y = min(32767, round_shift(y*w, 14))
+
+The seed Y0[j] = round(2^20 / (33 + 2j)) for j = 0 to 15 is 1/sn in Q2.14 at the middle of each sixteenth of [0.5, 1), and no entry is a tie.
+The gains then take the shift 14 - z to undo the normalization.
+
+Schedule
+~~~~~~~~
+
+A refresh takes 15 multiplies: 4 for m11 and m12, 2 for p11p, 4 for the Newton steps, 2 for k1 and k2 and 3 for the update.
+They run on ``GAIN_MULTS`` shared multipliers under a modulo schedule with an initiation interval of S cycles.
+The product y*w has a 17-bit factor and still takes one multiplier slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 26 22 22
+
+   * - ``GAIN_MULTS``
+     - Stride S
+     - Slots per refresh
+     - Taps per lane per turn
+     - Slot starts per turn
+   * - 2
+     - 9
+     - 18
+     - 11 or 12
+     - 12.7
+   * - 3
+     - 6
+     - 18
+     - 17 or 18
+     - 19.1
+   * - 4
+     - 5
+     - 20
+     - 20 or 21
+     - 22.9
+
+The schedule keeps these rules:
+
+* Each multiply has a fixed unit and a fixed start offset from the refresh start.
+  No two multiplies use one unit at offsets that are equal mod S, so refreshes that start S cycles apart never meet on a unit.
+* A refresh starts only on the boundary of a free-running S-cycle slot counter.
+  Two starts that are not a multiple of S apart could meet on a unit.
+* Taps wait in a two-entry queue.
+  Within a turn taps are S samples apart, and a slot boundary comes every S cycles.
+  At the turn wrap the phase moves by one, which brings two taps closer.
+  At S = 6 and phase 5, bunch 101 is tapped and bunch 0 is tapped three samples later, while the first tap still waits for its slot boundary.
+  One entry is not enough for that pair.
+  The queue drains before the next wrap because the sample rate is below the core rate.
+* The covariance memory has one port, and the schedule treats it as one more resource.
+  The read of covariance[n] is at offset 0 and the write-back at an offset of a different residue mod S, and overlapping refreshes do not meet on the port.
+  The gain pipe flags the cycles it uses, and register accesses to the covariance window take the others.
+* The gain write goes to gain port B, which the gain pipe owns.
+  From tap to gain write it takes of the order of 40 cycles (queue wait and slot alignment of up to 2S, the covariance read and the schedule), and the schedule must keep it under 100 cycles.
+  A lane can see bunch n again after 104 cycles at the earliest, and a refresh tapped while bunch n is processed therefore completes before bunch n is processed again.
+  The reference model relies on this and applies a refresh right after the tapped sample.
+* A refresh that has started always completes.
+  ``GAIN_FREEZE`` stops new taps only, and its write is acknowledged once the queue and the pipe are empty.
+
+The exact table of units and start offsets for each value of ``GAIN_MULTS`` is in the RTL of ``bbf_gain_pipe``.
+
+The multiplier count is fixed in ``bbf_pkg`` at the first synthesis, at the value of 2, 3 or 4 that brings the lane nearest 18,000 placed cells, and before any expected stream is generated.
+It is 3 for now.
+The run records give the cell counts behind the choice.
+
+
+Memories
+--------
+
+SRAM contents are not reset.
+Each word is made of 16-bit fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 14 30 16 16
+
+   * - Memory
+     - Level
+     - Words x bits
+     - IHP macro
+     - Word
+     - Ports
+   * - state
+     - lane
+     - 256 x 32
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - {x2, x1}
+     - read by the state path on A, write-back on B
+   * - gain
+     - lane
+     - 256 x 32
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - {k2, k1}
+     - read by the state path on A, refresh write on B
+   * - covariance
+     - lane
+     - 256 x 48
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - {p22, p12, p11}
+     - refresh read and write
+   * - kick parameters
+     - lane
+     - 256 x 48
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - {r, phi, g}
+     - read by the state path
+   * - capture 0 and 1
+     - top
+     - 256 x 32
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - {innovation, kick}
+     - capture write, register read
+
+The sky130 reference uses the kit's 32x256 SRAM with one read-write and one read port.
+A two-port wrapper takes one macro (write on the read-write port, read on the read port), a 256x48 wrapper two macros and a 256x32 one-port wrapper one.
+The register port reaches each lane memory in the cycles its users leave free (see Pipeline and latency).
+
+The wrappers keep the same rules in both kits:
+
+* Read data is on the output in the cycle after the address and enable, and it is held until the next read.
+* A read and a write of the same address in one cycle return the new word.
+* Writes are whole words, and the byte masks are tied to all ones.
+* The macro's DLY inputs are tied to 1 and its BIST inputs to 0.
+
+The IHP two-port macro leaves a same-address read and write undefined.
+Its wrapper therefore registers a compare of the two addresses with a copy of the write data, and a mux returns the write data in the next cycle.
+This covers a register write into the gain window in the cycle the state path reads the same bunch, which the testbench must hit.
+The IHP one-port bodies raise the read enable with the write enable, and the macro then drives the written word itself (write-through).
+The sky130 one-port bodies forward the write data themselves, because the sky130 macro model returns unknown data on a write.
+The sky130 macro also drives read data only from the falling edge to just after the next rising edge, so its wrappers hold the word in a register.
+
+We write these rules down as the wrappers' interface in the way "Tamal: Four Lines and Three Promises" does in its section "Three promises", which pins the read latency, the collision rule and the undefined first output of a block RAM.
+That article's RAM returns the old word on a collision, and ours returns the new one.
+That difference is why we state the rule and test it rather than take it from a macro, as its section "Why test a primitive you didn't write" argues.
+The lesson "RAM write masks and read-during-write" shows that a macro without transparency returns stale data on a collision, and that an address compare, a write gate and a forwarding mux give write-first behaviour at the output.
+The two-port wrappers contain that logic.
+The same lesson shows that a partial write is cheap only where the mask reaches each bit, and that otherwise the merge with the old word falls to the wrapper.
+We keep all writes whole, and the forwarding then needs no merge with an old word that the collision leaves undefined.
+The register data is 32 bits wide, and the 48-bit windows stage their upper 16 bits in ``WIDE_HI`` rather than write part of a word.
+
+
+Clear sweep
+-----------
+
+The Tamal article gets defined contents from the block RAM's initial values (section "One decision, made once and reused").
+An SRAM macro has no such values.
+After the core reset ends, each lane sweeps its four memories over all 256 addresses, one address per cycle, while the sweep owns all ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Memory
+     - Value after the sweep
+   * - state
+     - 0
+   * - gain
+     - 0
+   * - covariance
+     - {p22, p12, p11} = {0x1000, 0, 0x1000} (``COV_START`` = 0x1000)
+   * - kick parameters
+     - 0
+
+The sweep takes about 260 core cycles.
+The lane then raises ``ready``, which stays high until its reset.
+Until all four lanes are ready, the distributor drops samples and the top holds lane-window and broadcast accesses without acknowledge.
+The capture buffers are not swept.
+
+
+Pipeline and latency
+--------------------
+
+The latency from the sample FIFO read to the kick FIFO write is fixed at 18 core cycles, against a limit of 20.
+Nothing in the path stalls.
+The reference model's one-turn phase compensation assumes this fixed latency, which rules out pipelining the multiplier and SRAM paths further.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 54 24
+
+   * - Top cycle
+     - Lane cycle
+     - Stage
+     - Place
+   * - 1
+     -
+     - sample FIFO read register (valid, turn, data)
+     - north band
+   * - 2
+     -
+     - distributor: alignment, rotation, bunch number per lane
+     - north band
+   * - 3
+     -
+     - transport register to the lanes
+     - north band
+   * - 4
+     - n+1
+     - lane input register, read addresses to state, gain and kick parameters
+     - lane
+   * - 5
+     - n+2
+     - SRAM read data (with the gain forward) registered
+     - lane
+   * - 6, 7
+     - n+3, n+4
+     - predict
+     - lane
+   * - 8
+     - n+5
+     - innovation
+     - lane
+   * - 9 to 11
+     - n+6 to n+8
+     - update, state write-back in n+8 (7 cycles after the read address)
+     - lane
+   * - 12 to 14
+     - n+9 to n+11
+     - kick multiply, sum, round and saturate
+     - lane
+   * - 15
+     - n+12
+     - lane output register (``kick_*``)
+     - lane
+   * - 16
+     -
+     - transport register from the lanes
+     - south band
+   * - 17
+     -
+     - lane order and fill mask
+     - south band
+   * - 18
+     -
+     - kick FIFO write
+     - south band
+
+Lane cycle n is the cycle in which the sample is at the lane input ports, and the lane latency is 12 cycles.
+The coefficient and tap logic run beside predict and update from n+3.
+
+The lane controller arbitrates the memory ports in this order:
+
+* The state path has the state and gain read ports and the kick parameter port in every cycle in which it reads.
+* The state write-back has state port B, and the refresh gain write has gain port B.
+* The gain pipe has the covariance port in the slot offsets its schedule uses.
+* Register accesses take the free cycles.
+
+The rotation, the turn marker and a word-valid flag travel beside each word in a delay line from the distributor to the merge, and a flush clears the valid flags.
+
+
+Distributor
+-----------
+
+The distributor counts words w from the marked word.
+Position i of word w holds global bunch (4w + i - L) mod 416, where L is the rotation taken from ``TURN_LANE``.
+It goes to lane (i - L) mod 4 as lane bunch ((4w + i - L) mod 416) div 4, and the lanes p of 4 - L and above get w - 1 (mod 104).
+The distributor computes the bunch number of each lane separately for that reason.
+
+It runs a state machine with the states IDLE, SYNC and DEAL.
+The word count runs in SYNC and DEAL.
+It is 0 at a marker, counts one per word and wraps after 103, and a marker is expected where it wraps to 0.
+The pending rotation is ``TURN_LANE``, and it is copied to the rotation in use only at a marker, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 36 18
+
+   * - State
+     - Word
+     - Action and next state
+     - Counted event
+   * - IDLE
+     - any word without a marker
+     - drop, stay
+     -
+   * - IDLE
+     - marker, all lanes ready, no word dealt in the last 20 core cycles
+     - take the pending rotation, deal with w = 0, go to DEAL
+     -
+   * - IDLE
+     - marker otherwise
+     - take the pending rotation, drop with w = 0, go to SYNC
+     -
+   * - SYNC
+     - expected word with a marker
+     - take the pending rotation, deal, go to DEAL
+     -
+   * - SYNC
+     - expected word without a marker
+     - drop, go to IDLE
+     - missing marker
+   * - SYNC
+     - marker on an unexpected word
+     - drop, stay with w = 0
+     - unexpected marker
+   * - SYNC
+     - other words
+     - drop, stay
+     -
+   * - DEAL
+     - expected word with a marker, pending rotation equal to the one in use
+     - deal, stay
+     -
+   * - DEAL
+     - expected word with a marker, pending rotation different
+     - take the pending rotation, drop, go to SYNC with w = 0
+     -
+   * - DEAL
+     - expected word without a marker
+     - drop, go to IDLE
+     - missing marker
+   * - DEAL
+     - marker on an unexpected word
+     - drop, go to SYNC with w = 0
+     - unexpected marker
+   * - DEAL
+     - other words
+     - deal, stay
+     -
+
+A flush (the synchronized FIFO reset) puts the distributor in IDLE at once.
+``DROP_COUNT`` counts each word received and not dealt, in all states, and ``MARKER_ERRORS`` counts the events in the last column.
+A rotation change is not counted as a marker error.
+
+A re-alignment gives up dealing for a whole turn on purpose.
+With L = 0 in use and L = 1 written, bunch 415 is the last bunch of one turn and, in the next marked word, the first again, in lane 3 as lane bunch 103 both times.
+The second read would come one cycle after the first, but the state write-back takes 7 cycles. It would read stale state, and its write-back would overwrite the first update.
+An unexpected marker within 7 words of the last one does the same to bunch 0.
+Dealing therefore resumes only at the next marker that arrives as expected, and no bunch is dealt again within 8 cycles of its last deal.
+The 20-cycle gap after a flush covers the same hazard across a reset of the sample domain, and it also lets all words dealt before the flush leave the 18-cycle pipeline before a new word follows it.
+
+
+Merge, fill mask and capture
+----------------------------
+
+The merge takes the four lane outputs from the south transport register, rotates them back into position order with the rotation that travelled with the word, and writes one kick word per dealt word.
+Output word n therefore carries the kicks for the bunches of dealt input word n in the same positions, and its turn marker is that word's marker.
+
+The fill mask has one bit per global bunch, written as 13 words of 32 bits.
+The kick of bunch B is sent as u when bit B is 1 and as 0 otherwise.
+Its 416 flops sit in ``bbf_kick_merge`` in the south band, next to the stage that reads them in one cycle, behind one ``bbf_clock_gate`` per mask word, enabled by that word's write.
+The reset value 0 sends no kick until software writes the mask.
+
+The capture records the innovation and the kick after the mask of one global bunch, once per dealt turn, in two alternating buffers of 256 entries.
+Only dealt words are recorded, since only they reach the kick FIFO.
+Enabling the capture restarts the write index at 0 only on a change of the enable from 0 to 1.
+The register-level behaviour is in the interface document.
+
+
+Clocks, modes and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 14 26
+
+   * - Mode
+     - Clocks
+     - ``test_mode``
+     - ``scan_en``
+   * - func
+     - core 137.5 MHz, sample 124.9 MHz, register 25 MHz
+     - 0
+     - 0
+   * - shift
+     - every clock port at 25 MHz
+     - 1
+     - free, so that shift and capture paths are both timed
+
+Setup uncertainty is 0.22 ns and hold uncertainty 50 ps in both modes.
+Timing is signed off at the slow corner (1.08 V, 125 C) and at the fast corner.
+The sample and kick ports are timed against ``sample_clk`` itself, the RF/4 clock that the receiver delivers at the boundary.
+
+The design has full scan, with chains by clock domain:
+
+* Each lane has 2 chains on its core clock.
+* The top adds 2 core chains, 1 sample chain and 1 register chain.
+* The top has 12 scan ports, ``scan_in[11:0]`` and ``scan_out[11:0]``.
+  Indices 0 to 7 are the lane chains (lane 0 chains 0 and 1 on 0 and 1, up to lane 3 on 6 and 7), 8 and 9 the top core chains, 10 the sample chain and 11 the register chain.
+* No chain ends on a synchronizer's first stage, so that the flop that samples another clock does not drive a scan output.
+* ``test_mode`` bypasses the reset synchronizers, so that the reset ports control all flops in scan.
+
+The chains are stitched by the flow after placement, and the RTL ties the scan outputs to 0.
+
+Register banks that change rarely, such as the 13 fill-mask words, are clocked through ``bbf_clock_gate`` (IHP ``sg13g2_slgcp_1``).
+The gate's test enable comes from ``scan_en``, and gated flops shift in scan.
+
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Crossing
+     - Clocks
+     - Scheme
+   * - sample FIFO
+     - sample to core
+     - 8 words of 49 bits, inputs registered in the sample domain first, Gray pointers through ``bbf_sync``, read whenever not empty into an output register
+   * - kick FIFO
+     - core to sample
+     - 8 words of 65 bits, Gray pointers through ``bbf_sync``, registered outputs
+   * - register request
+     - register to core
+     - request level through ``bbf_sync``, with direction, address and data held in register-clock flops while it crosses
+   * - register acknowledge
+     - core to register
+     - acknowledge level through ``bbf_sync``, with read data held in a core flop while it crosses
+   * - resets
+     - asynchronous to each clock
+     - ``bbf_reset_sync``, asserted asynchronously and released after two edges
+
+The sample FIFO cannot overflow, because the core reads a word in each cycle in which one is present and the core clock is faster than the sample clock.
+The kick FIFO takes a burst at the core rate only after a backlog in the sample FIFO, which is at most 8 words, and it drains at the sample rate. It cannot overflow either.
+
+
+Resets
+------
+
+The resets ``core_rst_n``, ``sample_rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released through ``bbf_reset_sync`` in each clock they reach.
+The lanes' ``rst_n`` is the synchronized core reset.
+Four synchronizers in ``bbf_top`` derive the internal resets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 26 30
+
+   * - Internal reset
+     - Clock
+     - Input
+     - Clears
+   * - core reset
+     - core
+     - ``core_rst_n``
+     - core logic and the lanes
+   * - sample reset
+     - sample
+     - ``sample_rst_n`` and ``core_rst_n``
+     - sample FIFO write side, kick FIFO read side
+   * - flush
+     - core
+     - ``sample_rst_n`` and ``core_rst_n``
+     - FIFO core sides, distributor alignment, merge valid flags
+   * - handshake reset
+     - register
+     - ``reg_rst_n`` and ``core_rst_n``
+     - register-side handshake of ``bbf_reg_port``
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - All core logic and the lanes, whose memories are swept after release.
+       The top and lane registers take their reset values, the distributor goes to IDLE and both FIFOs are flushed on both sides.
+       The register-side handshake, including its acknowledge synchronizer, is cleared asynchronously. An acknowledge in flight then cannot complete an access while the core is in reset.
+     - The latched register access and the read data on ``reg_rdata``.
+       The capture buffer contents.
+   * - ``sample_rst_n``
+     - The sample-domain logic.
+       The core sees a flush, which empties both FIFOs on the core side, returns the distributor to IDLE and clears the merge's valid flags. No kick of a word dealt before the flush is sent.
+     - All registers and counters, lane memories, the tap phases, the capture state and the register port.
+   * - ``reg_rst_n``
+     - The register-clock handshake (request level, acknowledge and its synchronizer).
+     - The latched direction, address and write data, ``reg_rdata`` and all core logic.
+       An access the core has already started completes with the values issued.
+
+No port accepts a transfer while the logic behind it is in reset.
+While the sample domain or the core is in reset, the sample port writes nothing into the FIFO and ``kick_valid`` stays low.
+While the core is in reset the register port acknowledges nothing, and while the handshake is in reset ``reg_ack`` stays low.
+After the core reset, dealing starts at the first marker after all lanes are ready.
+After a flush, dealing resumes at the first marker that arrives at least 20 core cycles after the last word dealt, or at the expected marker one turn later.
+Words dropped meanwhile are counted, and words lost inside the flushed FIFO are not.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+Assertion is asynchronous, and a reset clears the flops it reaches at once.
+The length matters on the synchronous side.
+We require each reset to be held across at least two rising edges of each clock it reaches, so that both stages of each ``bbf_reset_sync`` are clocked while held, and each ``bbf_sync`` chain that samples a signal the reset has cleared flushes the old value before the other side starts again.
+An example is the core's request synchronizer, which a register reset does not clear and which must see the request level fall.
+A pulse that is asynchronous to a clock of period P is sure to hold two edges clear of the recovery and removal windows at its ends only if it lasts 2P plus those windows.
+We take 4P of the slowest clock reached, which also covers the delay of the reset tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 18 24
+
+   * - Reset
+     - Clocks reached
+     - Slowest period
+     - Minimum length
+   * - ``core_rst_n``
+     - core, sample, register (through the handshake reset)
+     - 40 ns
+     - 4 x 40 = 160 ns
+   * - ``sample_rst_n``
+     - sample, core (through the flush)
+     - 8.006 ns
+     - 4 x 8.006 = 32.0 ns, taken as 33 ns
+   * - ``reg_rst_n``
+     - register
+     - 40 ns
+     - 4 x 40 = 160 ns
+
+The lanes' clear sweep and the 20-cycle gap after a flush are counted from the release and do not add to these lengths.
+
+
+Floorplan
+---------
+
+The die is a strip of about 6.2 by 1.15 mm between the ADC receiver on the north and the DAC driver on the south.
+From west to east it holds a west region, then the four lanes in a row with 40 um channels.
+A north band of about 120 um lies above the lanes and a south band of the same height below them.
+
+* West region, about 420 um wide: register port and registers, the two capture SRAMs, the reset synchronizers, the core clock root and the scan ports.
+  Its width follows from the capture SRAM's 416.64 um.
+  One capture SRAM sits against the north edge with its pins facing south (R0), the other against the south edge with its pins facing north (MX), and the capture logic lies between them.
+* North band: sample FIFO and distributor at the middle, under the sample pins, and the register bus running east to the lanes' north edges.
+* South band: kick merge with its fill mask and the kick FIFO at the middle, above the kick pins.
+  The sample clock reaches it down the middle channel, between lanes 1 and 2.
+
+Pins by edge:
+
+* North: sample bus, ``sample_clk`` and ``sample_rst_n``.
+* South: kick bus.
+* West: core clock and reset, register port, scan and test ports.
+
+.. list-table:: Die outline
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Row
+     - Width (um)
+     - Height (um)
+   * - West region
+     - 420
+     -
+   * - Channel between the west region and lane 0
+     - 40
+     -
+   * - Four lanes
+     - 4 x 1400
+     - 860
+   * - Three channels between lanes
+     - 3 x 40
+     -
+   * - East margin, north and south pin margins
+     - 20
+     - 2 x 25
+   * - North and south bands
+     -
+     - 2 x 120
+   * - Die
+     - 6200
+     - 1150
+
+The aspect ratio is 6200 / 1150 = 5.39, inside the 4.5 to 5.5 that the 5:1 target within 10% allows.
+At this height the strip reaches 5.5:1 at 6325 um. Each lane can therefore widen by about 30 um before the height must grow.
+
+Lane
+~~~~
+
+The lane is about 1.40 by 0.86 mm in the first cut.
+The SRAMs block Metal1 to Metal4 and carry their pins on one long edge, and each is turned to face the logic that uses it.
+Each SRAM face that borders logic gets a 15 um halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 14 44
+
+   * - SRAM
+     - Size (um)
+     - Orientation
+     - Place and pin side
+   * - state (2P 256x32)
+     - 702.83 x 136.97
+     - R90
+     - stands 703 um tall against the west edge, north-aligned, pins facing east into the state-path region
+   * - kick parameters (1P 256x48)
+     - 596.48 x 118.78
+     - MX
+     - along the south edge of the state-path region, pins facing north
+   * - gain (2P 256x32)
+     - 702.83 x 136.97
+     - R270
+     - east of the state-path region, north-aligned, pins facing west
+   * - covariance (1P 256x48)
+     - 596.48 x 118.78
+     - R270
+     - against the east edge, north-aligned, pins facing west into the gain-pipeline region
+
+The width is the row sum from west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Width (um)
+   * - state SRAM, turned
+     - 136.97
+   * - halo
+     - 15
+   * - state-path region
+     - 700
+   * - halo
+     - 15
+   * - gain SRAM, turned
+     - 136.97
+   * - halo
+     - 15
+   * - gain-pipeline region
+     - 247.3
+   * - halo
+     - 15
+   * - covariance SRAM, turned
+     - 118.78
+   * - Lane
+     - 1400.0
+
+The height is set by the turned two-port SRAM (702.83 um).
+Below the gain SRAM and its halo a channel of 860 - 702.83 - 15 = 142 um joins the two logic regions and leaves room for the kick pins and the lowest gain pins.
+The lane's sample, register and scan pins and its clock pin sit on its north edge above the state-path region, and its kick pins on its south edge.
+
+The four SRAMs cover 334,233 um² and their halos about 60,300 um². The first cut leaves 1,204,000 - 334,233 - 60,300 = 809,500 um² for standard cells.
+At the starting utilization of 52% that holds about 421,000 um² of cells.
+The outline is derived from the measured cell area after the first synthesis, by sizing the two logic regions to that area at 52%, and the placed outline is in the run records.
+
+
+Power grid
+----------
+
+Lane:
+
+* Metal1 rails along the rows, Metal5 straps, and TopMetal1 straps that are the lane's supply pins.
+  Signals stay on Metal1 to Metal4.
+* The SRAM supply pins are Metal4 bars, upright on the unrotated kick parameter SRAM and east-west on the turned ones.
+  Metal5 straps cross the upright bars.
+  The east-west bars run parallel to Metal5.
+  The turned SRAMs are therefore reached by Metal5 straps laid along their bars or by TopMetal1 crossings with via stacks, as row 5 of the design review says.
+  The drop at these SRAMs is checked in the lane's IR analysis.
+
+Top:
+
+* TopMetal2 straps across the die and TopMetal1 straps in the top's own areas, joined to the lanes' TopMetal1 pins.
+  Signals use Metal1 to Metal5.
+* The supply nets are VDD and VSS.
+  Each SRAM's VDD and VDDARRAY join VDD.
+
+
+Clock tree
+----------
+
+The core clock enters at the west edge.
+A buffered trunk runs to the middle of the strip, and a balanced H-tree in the north band feeds the four lane clock pins.
+The tree is balanced at the flops, not at the lane pins.
+Each lane pin is a sink that carries the lane's internal insertion delay, and the top's own core registers are clocked at the same total.
+The sample clock has a small tree from its north pin to the north band and down the middle channel to the south band, and the register clock one in the west region.
+
+.. list-table:: Core clock budget at the slow corner
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Budget (ns)
+     - Limit (ns)
+     - Margin (ns)
+   * - Clock pin to a lane clock pin, at most
+     - 3.0
+     -
+     -
+   * - Lane clock pin to a lane flop, at most
+     - 1.7
+     -
+     -
+   * - Insertion delay of any core flop, top and lane
+     - 4.2 to 4.8
+     - 5.1
+     - 0.3
+   * - Skew inside a lane, at most
+     - 0.3
+     -
+     -
+   * - Skew over all core flops, at most
+     - 0.6
+     - 0.7
+     - 0.1
+
+Balancing at the lane pins instead would leave a top flop and the lane flop it feeds 2.0 ns apart (row 1 of the design review).
+
+
+Budgets
+-------
+
+IR drop
+~~~~~~~
+
+The limit is 3% static drop per rail.
+The lane grid hangs from the top grid through the lane's TopMetal1 pins, and a lane flop sees the top's drop to those pins plus the lane's drop from them.
+We split the limit into 1.5% for the lane and 1.5% for the top.
+
+Latency
+~~~~~~~
+
+The 18 pipeline cycles leave a margin of 2 core cycles (14.5 ns) below the limit of 20.
+The two FIFO crossings lie outside that count.
+A stage added in the bands, for example on the register bus, does not touch it, because the register bus is not part of the sample path.
+
+Lane boundary
+~~~~~~~~~~~~~
+
+Signals that cross the lane boundary are registered on both sides, and a boundary path has one launching flop in one level and one capturing flop in the other.
+The longest top wires are the transport from the middle of the north band to an outer lane (up to 2.9 mm) and the register bus from the west region to lane 3 (about 5 mm).
+
+.. list-table:: Core period split of a boundary path, slow corner
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ns
+   * - Period
+     - 7.272
+   * - Setup uncertainty
+     - 0.22
+   * - Skew allowance between any two core flops
+     - 0.6
+   * - Top share: clock to output and repeated wire to the lane pin (input), or from the lane pin to the top register (output)
+     - 4.4
+   * - Lane share: lane pin to input register with setup (input), or output register to lane pin (output)
+     - 2.0
+   * - Margin
+     - 0.05
+
+The lane's input and output constraints give each boundary path its 2.0 ns share, and the top's flat timing checks the sum.
+The register bus is the longest of these paths.
+It keeps the 4.4 ns top share without a multicycle exception, and a transport register can be added on it if flat timing shows it short, because the bus handshake tolerates extra cycles.
+
+
+Sign-off
+--------
+
+The sign-off command runs at each level, the lane and the top, with the limits of the specification.
+It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics, port budgets and clock arrival at port registers, slew, capacitance and fanout, placement, macros, routing, antennas, the power grid and static IR drop, and DRC and LVS.
+The lane is tested where it stands, by the top's testbench.
+The project's own scripts measure what the command does not: flat timing across the two levels, insertion delay and skew from the clock pin to each core flop, utilization, halos and channel widths, the 18-cycle latency, a scan shift through every chain, a short four-state simulation in which no control output is unknown after reset, and the two port checks (no sky130 name outside the sky130 wrappers, and kick and capture streams identical across the RTL, the sky130 netlist and the IHP netlist).
+
+
+RTL freeze
+----------
+
+RTL freeze is not declared yet.
