@@ -1,0 +1,101 @@
+// Asynchronous FIFO carrying sample words from the sample clock into the core clock.
+module bbf_sample_fifo (
+  input  logic        wr_clk,
+  input  logic        wr_rst_n,
+  input  logic        in_valid,
+  input  logic        in_turn,
+  input  logic [47:0] in_data,
+  input  logic        rd_clk,
+  input  logic        rd_rst_n,
+  output logic        out_valid,
+  output logic        out_turn,
+  output logic [47:0] out_data
+);
+
+  localparam int DEPTH = 8;
+
+  logic [48:0] storage [DEPTH];   // {turn, data}, write clock, no reset
+  logic        in_valid_q;
+  logic [48:0] in_word;
+  logic [3:0]  wr_ptr;
+  logic [3:0]  wr_ptr_next;
+  logic [3:0]  wr_gray;
+  logic [3:0]  rd_gray_sync;
+  logic        full;
+  logic        write;
+  logic [3:0]  rd_ptr;
+  logic [3:0]  rd_ptr_next;
+  logic [3:0]  rd_gray;
+  logic [3:0]  wr_gray_sync;
+  logic        empty;
+
+  // INPUT REGISTER
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      in_valid_q <= 1'b0;
+    end else begin
+      in_valid_q <= in_valid;
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    in_word <= {in_turn, in_data};
+  end
+
+  // WRITE SIDE
+  bbf_sync #(.WIDTH(4)) u_rd_gray_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_sync)
+  );
+
+  assign full        = (wr_gray == {~rd_gray_sync[3:2], rd_gray_sync[1:0]});
+  assign write       = in_valid_q && !full;
+  assign wr_ptr_next = wr_ptr + 4'd1;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_ptr  <= '0;
+      wr_gray <= '0;
+    end else if (write) begin
+      wr_ptr  <= wr_ptr_next;
+      wr_gray <= wr_ptr_next ^ (wr_ptr_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (write) begin
+      storage[wr_ptr[2:0]] <= in_word;
+    end
+  end
+
+  // READ SIDE
+  bbf_sync #(.WIDTH(4)) u_wr_gray_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_sync)
+  );
+
+  assign empty       = (rd_gray == wr_gray_sync);
+  assign rd_ptr_next = rd_ptr + 4'd1;
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_ptr    <= '0;
+      rd_gray   <= '0;
+      out_valid <= 1'b0;
+      out_turn  <= 1'b0;
+      out_data  <= '0;
+    end else begin
+      out_valid <= !empty;
+      if (!empty) begin
+        rd_ptr               <= rd_ptr_next;
+        rd_gray              <= rd_ptr_next ^ (rd_ptr_next >> 1);
+        {out_turn, out_data} <= storage[rd_ptr[2:0]];
+      end
+    end
+  end
+
+endmodule

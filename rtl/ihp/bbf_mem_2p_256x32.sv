@@ -1,0 +1,71 @@
+// Two-port 256x32 memory, read on port A and write on port B.
+module bbf_mem_2p_256x32 (
+  input  logic        clk,
+  input  logic        rd_en,
+  input  logic [7:0]  rd_addr,
+  output logic [31:0] rd_data,
+  input  logic        wr_en,
+  input  logic [7:0]  wr_addr,
+  input  logic [31:0] wr_data
+);
+
+  logic [31:0] macro_data;
+  logic        collision;
+  logic        forward;
+  logic [31:0] forward_data;
+  logic [31:0] unused_dout;
+
+  assign collision = rd_en && wr_en && (wr_addr == rd_addr);
+
+  // COLLISION FORWARD
+  // The macro leaves a same-address read and write undefined, so the wrapper returns the write data.
+  always_ff @(posedge clk) begin
+    if (rd_en) begin
+      forward <= collision;
+    end
+    if (collision) begin
+      forward_data <= wr_data;
+    end
+  end
+
+  assign rd_data = forward ? forward_data : macro_data;
+
+  // MACRO
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (rd_en),
+    .A_WEN       (1'b0),
+    .A_REN       (rd_en),
+    .A_ADDR      (rd_addr),
+    .A_DIN       (32'd0),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (32'd0),
+    .A_BIST_BM   (32'd0),
+    .B_CLK       (clk),
+    .B_MEN       (wr_en),
+    .B_WEN       (wr_en),
+    .B_REN       (1'b0),
+    .B_ADDR      (wr_addr),
+    .B_DIN       (wr_data),
+    .B_DLY       (1'b1),
+    .B_DOUT      (unused_dout),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR (8'd0),
+    .B_BIST_DIN  (32'd0),
+    .B_BIST_BM   (32'd0)
+  );
+
+endmodule
