@@ -83,11 +83,14 @@ module bbf_kick_merge (
 
   // MASK PER LANE
   // Lane p holds global bunches 4k + p, so each lane selects from its own 104 mask bits.
+  // The select is taken from the lane's bunch port and registered with the transport stage,
+  // because the 104:1 mux and the reorder did not fit one cycle after placement.
+  logic [3:0]  keep_next;
+  logic [3:0]  lane_keep;
   logic [63:0] masked;
 
   for (genvar p = 0; p < 4; p++) begin : g_lane
     logic [127:0] lane_mask;
-    logic         keep;
 
     for (genvar k = 0; k < 128; k++) begin : g_bit
       if (k < 104) begin : g_used
@@ -97,8 +100,12 @@ module bbf_kick_merge (
       end
     end
 
-    assign keep = lane_mask[lane_bunch[7*p +: 7]];
-    assign masked[16*p +: 16] = keep ? lane_kick[16*p +: 16] : 16'd0;
+    assign keep_next[p] = lane_mask[kick_bunch[7*p +: 7]];
+    assign masked[16*p +: 16] = lane_keep[p] ? lane_kick[16*p +: 16] : 16'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    lane_keep <= keep_next;
   end
 
   // POSITION ORDER

@@ -80,6 +80,7 @@ module bbf_lane_ctrl
   typedef enum logic [1:0] {
     IDLE,
     CAPTURE,
+    RETURN,
     FREEZE_WAIT
   } access_state_t;
 
@@ -177,7 +178,7 @@ module bbf_lane_ctrl
     ack_next = 1'b0;
     case (access_state)
       IDLE: ack_next = start && !freeze_hold && (needs_port ? (issue && we_q) : 1'b1);
-      CAPTURE: ack_next = 1'b1;
+      RETURN: ack_next = 1'b1;
       FREEZE_WAIT: ack_next = settle_count == 2'd0 && gp_idle;
       default: ack_next = 1'b0;
     endcase
@@ -210,6 +211,13 @@ module bbf_lane_ctrl
     end
   end
 
+  // The held copy has no reset or enable, so the late SRAM data meets only the select mux.
+  logic [31:0] memory_hold;
+
+  always_ff @(posedge clk) begin
+    memory_hold <= memory_data;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state <= IDLE;
@@ -220,6 +228,8 @@ module bbf_lane_ctrl
     end else begin
       cfg_ack <= ack_next;
 
+      // One access per rising edge of cfg_req, because the master only drops
+      // the request a cycle or more after it sees the acknowledge.
       if (ack_next) begin
         handled <= 1'b1;
       end else if (!req_q) begin
@@ -240,7 +250,10 @@ module bbf_lane_ctrl
           end
         end
         CAPTURE: begin
-          cfg_rdata <= memory_data;
+          access_state <= RETURN;
+        end
+        RETURN: begin
+          cfg_rdata <= memory_hold;
           access_state <= IDLE;
         end
         FREEZE_WAIT: begin

@@ -26,7 +26,9 @@ module bbf_state_path
 
   output logic        kparam_rd_en,
   output logic [7:0]  kparam_rd_addr,
-  input  logic [47:0] kparam_rd_data,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [47:0] kparam_rd_data,   // phi[7:0] lies below the table step
+  // verilator lint_on UNUSEDSIGNAL
 
   output logic        tap_valid,
   output logic [6:0]  tap_bunch,
@@ -109,6 +111,8 @@ module bbf_state_path
     end
   end
 
+  // The freeze is applied at the last tap flop, so no tap leaves the state
+  // path later than one cycle after gain_freeze rises.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= LAST_PHASE;
@@ -162,7 +166,6 @@ module bbf_state_path
   end
 
   // PREDICT SUM
-  logic signed [32:0] predict_sum;
   logic signed [18:0] predict_round;
   logic signed [15:0] x1p_5;
   logic signed [15:0] x2p_5;
@@ -171,8 +174,7 @@ module bbf_state_path
   logic [7:0]         angle_5;
   logic signed [15:0] kick_gain_5;
 
-  assign predict_sum = 33'(predict_a_4) + 33'(predict_b_4) + 33'sd8192;
-  assign predict_round = predict_sum[32:14];
+  assign predict_round = 19'((33'(predict_a_4) + 33'(predict_b_4) + 33'sd8192) >>> 14);
 
   always_ff @(posedge clk) begin
     x1p_5 <= sat16(predict_round);
@@ -210,10 +212,12 @@ module bbf_state_path
   // UPDATE AND COEFFICIENT PRODUCTS
   // Only bits 31:14 of each product are kept. Rounding by 15 then becomes
   // (high + 1) >>> 1 in the next cycle, so no adder follows the multiplier.
+  // verilator lint_off UNUSEDSIGNAL
   logic signed [31:0] update_1;
   logic signed [31:0] update_2;
   logic signed [31:0] coef_cos;
   logic signed [31:0] coef_sin;
+  // verilator lint_on UNUSEDSIGNAL
   logic signed [17:0] update_1_7;
   logic signed [17:0] update_2_7;
   logic signed [17:0] coef_cos_7;
@@ -278,14 +282,14 @@ module bbf_state_path
   end
 
   // KICK SUM AND ROUNDING
-  logic signed [32:0] kick_sum;
+  logic signed [16:0] kick_round;
   logic signed [16:0] kick_round_10;
   logic signed [15:0] innov_10;
 
-  assign kick_sum = 33'(kick_1_9) + 33'(kick_2_9) + 33'sd32768;
+  assign kick_round = 17'((33'(kick_1_9) + 33'(kick_2_9) + 33'sd32768) >>> 16);
 
   always_ff @(posedge clk) begin
-    kick_round_10 <= kick_sum[32:16];
+    kick_round_10 <= kick_round;
     innov_10 <= innov_9;
   end
 
