@@ -1,8 +1,11 @@
 // Shared sizes and constants of the observer.
 package bbf_pkg;
 
+  // Some constants serve only the top or the testbench.
+  // verilator lint_off UNUSEDPARAM
+
   // SIZING
-  localparam int GAIN_MULTS = 3;
+  localparam int GAIN_MULTS = 2;
   localparam int GAIN_STRIDE = (GAIN_MULTS == 2) ? 9 : (GAIN_MULTS == 3) ? 6 : 5;
 
   // RING AND LATENCY
@@ -12,20 +15,12 @@ package bbf_pkg;
   localparam int TOTAL_LATENCY = 18;
 
   // WIDTHS
-  localparam int SAMPLE_WIDTH = 12;
-  localparam int FIELD_WIDTH = 16;
-  localparam int LANE_BUNCH_WIDTH = 7;
-  localparam int MEM_ADDR_WIDTH = 8;
-  localparam int STATE_WORD_WIDTH = 32;
-  localparam int GAIN_WORD_WIDTH = 32;
-  localparam int COV_WORD_WIDTH = 48;
-  localparam int KPARAM_WORD_WIDTH = 48;
-  localparam int CFG_ADDR_WIDTH = 12;
-  localparam int CFG_DATA_WIDTH = 32;
-  localparam int STRIDE_WIDTH = 4;
+  localparam int STRIDE_WIDTH = 4;   // holds a tap phase up to 8
 
   // START VALUES
   localparam logic [15:0] COV_START = 16'h1000;
+
+  // verilator lint_on UNUSEDPARAM
 
   // QUARTER-WAVE SINE
   // Entry i is round(32767 * sin(2 * pi * i / 256)), so entry 64 is 32767.

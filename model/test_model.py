@@ -1,0 +1,80 @@
+from bbf_model import (
+    SINE_TABLE, Chip, Distributor, cos8, field16, reciprocal, rshift_round, sat16, sin8,
+)
+import gen_cases
+
+
+# HELPERS
+
+def test_sat16():
+    assert sat16(32767) == 32767
+    assert sat16(32768) == 32767
+    assert sat16(-32768) == -32768
+    assert sat16(-32769) == -32768
+    assert sat16(-5) == -5
+
+
+def test_rshift_round():
+    assert rshift_round(3, 1) == 2
+    assert rshift_round(1, 1) == 1
+    assert rshift_round(-1, 1) == 0
+    assert rshift_round(-3, 1) == -1
+    assert rshift_round(-2, 2) == 0
+    assert rshift_round(-3, 2) == -1
+    assert rshift_round(6, 2) == 2
+    assert rshift_round(5, 2) == 1
+    assert rshift_round(-(1 << 30), 14) == -(1 << 16)
+
+
+def test_sine_table():
+    assert len(SINE_TABLE) == 65
+    assert SINE_TABLE[0] == 0
+    assert SINE_TABLE[64] == 32767
+    assert SINE_TABLE[32] == 23170
+    assert all(earlier < later for earlier, later in zip(SINE_TABLE, SINE_TABLE[1:]))
+
+
+def test_quadrants():
+    assert [sin8(m) for m in (0, 64, 128, 192)] == [0, 32767, 0, -32767]
+    assert [cos8(m) for m in (0, 64, 128, 192)] == [32767, 0, -32767, 0]
+    for m in range(256):
+        assert sin8(m) == -sin8((m + 128) & 255)
+        assert sin8(m) == sin8((128 - m) & 255)
+
+
+def test_reciprocal():
+    # y is Q2.14 for the normalized s, so its exact value is 2^29 / (s << z).
+    for s in range(1, 32768):
+        y, zeros = reciprocal(s)
+        normal = s << zeros
+        assert 16384 <= normal <= 32767
+        assert abs(y - min(32767, (1 << 29) / normal)) <= 2, s
+
+
+# DISTRIBUTOR
+
+def test_marker_events():
+    distributor = Distributor()
+    dealt = 0
+    for index in range(10 * 104):
+        turn = int(index % 104 == 0)
+        if index == 2 * 104 + 50:
+            turn = 1
+        if index == 6 * 104:
+            turn = 0
+        dealt += distributor.push(turn, 0) is not None
+    assert distributor.marker_errors == 3
+    assert distributor.drop_count == 54 + 104 + 104
+    assert dealt + distributor.drop_count == 10 * 104
+
+
+# WORKLOAD
+
+def test_workload_is_useful():
+    chip, setup, samples, events, kicks, final = gen_cases.build("workload", 3)
+    values = gen_cases.kick_values(kicks)
+    assert sum(1 for value in values if value) > len(values) // 2
+    assert sum(1 for value in values if abs(value) >= 32767) < len(values) // 100
+    for lane in chip.lanes:
+        for n in range(104):
+            assert 0 < field16(lane.gain[n], 0) < 32767
