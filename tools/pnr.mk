@@ -1,0 +1,212 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_EXE ?= /usr/local/bin/laypnr
+LAYOUT_THREADS ?= 8
+VIEWER_EXE ?= openroad
+PYTHON ?= python3
+
+LANE_NETLIST ?= $(PROJECT_ROOT)/build/synth/bbf_lane/netlist.v
+LANE_SDC ?= $(PROJECT_ROOT)/constraints/bbf_lane.flow.sdc
+TOP_NETLIST ?= $(PROJECT_ROOT)/build/synth/bbf_top/netlist.v
+TOP_SDC ?= $(PROJECT_ROOT)/constraints/bbf_top.flow.sdc
+
+.DELETE_ON_ERROR:
+
+# OPENROAD-FLOW-SCRIPTS RUN BY LAYPNR
+# The stock Makefile runs each stage as do-<stage>, which checks no dependencies. The rules below
+# carry them instead, so that a stage reruns only when the database before it, its own hooks or the
+# level's config.mk are newer than its database. Arguments: level, netlist, SDC.
+flow_work = $(PROJECT_ROOT)/build/flow/$(1)
+flow_results = $(call flow_work,$(1))/results/ihp-sg13g2/$(1)/base
+flow_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk WORK_HOME=$(call flow_work,$(1)) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS) \
+  SYNTH_NETLIST_FILES=$(2) SDC_FILE=$(3) CONSTRAINTS_SDC=$(3)
+flow_value = sed 's/^[^:]*: //' | tr '\n' ' '
+layout_run = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS)
+
+COMMON_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl tracks.tcl scan_swap.tcl check_supplies.tcl)
+COMMON_PLACE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl scan_stitch.tcl)
+
+# STAGES OF ONE LEVEL
+# Arguments: level, netlist, SDC, the level's floorplan hooks, its placement hooks.
+# The netlist copy keeps the netlist's date, so the copied SDC, which is new, marks the step as done.
+define level_stages
+$(call flow_results,$(1))/1_2_yosys.sdc: $(2) $(3)
+	$(call flow_run,$(1),$(2),$(3)) do-yosys
+
+$(call flow_results,$(1))/1_synth.odb: $(call flow_results,$(1))/1_2_yosys.sdc $(PROJECT_ROOT)/flow/$(1)/config.mk
+	$(call flow_run,$(1),$(2),$(3)) do-1_synth
+
+$(call flow_results,$(1))/2_floorplan.odb: $(call flow_results,$(1))/1_synth.odb $(COMMON_FLOORPLAN_HOOKS) $(4)
+	$(call flow_run,$(1),$(2),$(3)) do-floorplan
+
+$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/2_floorplan.odb $(COMMON_PLACE_HOOKS) $(5)
+	$(call flow_run,$(1),$(2),$(3)) do-place
+
+$(call flow_results,$(1))/%.def: $(call flow_results,$(1))/%.odb
+	DB_FILE=$$< DEF_FILE=$$@ $(layout_run) $(PROJECT_ROOT)/flow/common/write_def.tcl
+
+$(call flow_results,$(1))/3_place.png: $(call flow_results,$(1))/3_place.def $(PROJECT_ROOT)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ \
+	  LEF_FILES="$$$$($(call flow_run,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | $(flow_value))" \
+	  $(VIEWER_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
+
+$(call flow_results,$(1))/3_place_timing.rpt: $(call flow_results,$(1))/3_place.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl
+	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/3_place.sdc REPORT_FILE=$$@ \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl
+endef
+
+# FLOORPLAN AND SCAN CHECK
+# Arguments: level, target prefix.
+define level_check
+.PHONY: $(2)-check
+$(2)-check: $(call flow_results,$(1))/2_floorplan.def $(call flow_results,$(1))/3_place.def
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/$(1)/config.mk \
+	  --limits $(PROJECT_ROOT)/signoff/$(1).limits.toml \
+	  --floorplan $(call flow_results,$(1))/2_floorplan.def --def $(call flow_results,$(1))/3_place.def \
+	  $$$$(for lef in $$$$($(call flow_run,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	    | $(flow_value)); do echo --lef $$$$lef; done)
+endef
+
+# STAGES AFTER PLACEMENT
+# Arguments: level, netlist, SDC, the hooks of the tree, global routing and the later stages.
+# Each stage leaves its database. The figures of a stage come from one session per corner.
+define level_closing
+$(call flow_results,$(1))/4_cts.odb: $(call flow_results,$(1))/3_place.odb $(4) \
+    $(PROJECT_ROOT)/flow/common/after_place.mk $(PROJECT_ROOT)/flow/$(1)/after_place.mk
+	$(call flow_run,$(1),$(2),$(3)) do-cts
+
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(5)
+	$(call flow_run,$(1),$(2),$(3)) do-5_1_grt
+
+$(call flow_results,$(1))/5_2_route.odb: $(call flow_results,$(1))/5_1_grt.odb
+	$(call flow_run,$(1),$(2),$(3)) do-5_2_route
+
+$(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_2_route.odb
+	$(call flow_run,$(1),$(2),$(3)) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/5_route.odb
+	$(call flow_run,$(1),$(2),$(3)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.odb $(6)
+	$(call flow_run,$(1),$(2),$(3)) do-gds
+
+$(call flow_results,$(1))/%_slow.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl
+	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
+
+$(call flow_results,$(1))/%_fast.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl
+	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-FAST_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
+
+$(call flow_results,$(1))/%_clock.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/clock_report.tcl
+	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/clock_report.tcl > $$(@:.rpt=.log) 2>&1
+
+$(call flow_results,$(1))/%.png: $(call flow_results,$(1))/%.def $(PROJECT_ROOT)/flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ \
+	  LEF_FILES="$$$$($(call flow_run,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | $(flow_value))" \
+	  $(VIEWER_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
+
+# Pin shapes are copied from the pin datatype to the drawing one, so that the deck and the level
+# above see the wires reach them.
+$(call flow_work,$(1))/final.gds: $(call flow_results,$(1))/6_final.gds $(PROJECT_ROOT)/flow/common/pin_shapes.py
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/pin_shapes.py $$< $$@
+
+$(call flow_work,$(1))/final.def: $(call flow_results,$(1))/6_final.odb
+	cp $(call flow_results,$(1))/6_final.def $$@
+endef
+
+# LANE
+LANE_RESULTS = $(call flow_results,bbf_lane)
+LANE_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/bbf_lane/,outline.tcl regions.tcl macros.tcl pdn.tcl)
+LANE_PLACE_HOOKS = $(PROJECT_ROOT)/flow/bbf_lane/pins.tcl
+
+$(eval $(call level_stages,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_FLOORPLAN_HOOKS),$(LANE_PLACE_HOOKS)))
+$(eval $(call level_check,bbf_lane,lane))
+
+LANE_CTS_HOOKS = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+LANE_GRT_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,route_layers.tcl antennas.tcl)
+$(eval $(call level_closing,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_CTS_HOOKS),$(LANE_GRT_HOOKS)))
+
+# LANE VIEWS
+# Each Liberty view is written in a session of its own corner, or every view takes the slow
+# corner's clock-to-output. The SDC behind them has no set_driving_cell lines, which laypnr's
+# write_timing_model would otherwise count into every arc.
+LANE_VIEWS = $(call flow_work,bbf_lane)/views
+LANE_CORNERS = slow typ fast
+
+$(LANE_VIEWS)/abstract.sdc: $(LANE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(LANE_RESULTS)/6_final.sdc > $@
+
+$(LANE_VIEWS)/bbf_lane.sdc: $(LANE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.sdc $@
+
+$(LANE_VIEWS)/bbf_lane.v: $(LANE_RESULTS)/6_final.odb
+	mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.v $@
+
+$(LANE_VIEWS)/bbf_lane_%.lib $(LANE_VIEWS)/bbf_lane_%.spef &: $(LANE_VIEWS)/abstract.sdc \
+    $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl
+	DB_FILE=$(LANE_RESULTS)/6_final.odb SDC_FILE=$< CORNER=$* VIEW_NAME=bbf_lane_$* \
+	  SPEF_IN=$(LANE_RESULTS)/6_final.spef SPEF_OUT=$(LANE_VIEWS)/bbf_lane_$*.spef \
+	  LIB_OUT=$(LANE_VIEWS)/bbf_lane_$*.lib \
+	  VIEW_CORNERS="$$($(call flow_run,bbf_lane) -s print-VIEW_CORNERS | $(flow_value))" \
+	  LIB_FILES="$$($(call flow_run,bbf_lane) -s print-$$(echo $* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl > $(LANE_VIEWS)/bbf_lane_$*.log 2>&1
+
+$(LANE_VIEWS)/bbf_lane.lef: $(LANE_VIEWS)/abstract.sdc $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl
+	DB_FILE=$(LANE_RESULTS)/6_final.odb SDC_FILE=$< LEF_OUT=$@ \
+	  LIB_FILES="$$($(call flow_run,bbf_lane) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl > $(LANE_VIEWS)/bbf_lane_lef.log 2>&1
+
+LANE_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
+LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,bbf_lane.lef bbf_lane.v bbf_lane.sdc \
+  $(foreach corner,$(LANE_CORNERS),bbf_lane_$(corner).lib bbf_lane_$(corner).spef))
+
+.PHONY: lane-synth lane-floorplan lane-place lane-def lane-picture lane-timing lane-cts lane-grt
+.PHONY: lane-route lane-final lane-gds lane-views lane-figures layout-lane
+lane-synth: $(LANE_RESULTS)/1_synth.odb
+lane-floorplan: $(LANE_RESULTS)/2_floorplan.odb
+lane-place: $(LANE_RESULTS)/3_place.odb
+lane-def: $(LANE_RESULTS)/2_floorplan.def $(LANE_RESULTS)/3_place.def
+lane-picture: $(LANE_RESULTS)/3_place.png $(LANE_RESULTS)/6_final.png
+lane-timing: $(LANE_RESULTS)/3_place_timing.rpt
+lane-cts: $(LANE_RESULTS)/4_cts.odb
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
+lane-route: $(LANE_RESULTS)/5_route.odb
+lane-final: $(LANE_RESULTS)/6_final.odb
+lane-gds: $(call flow_work,bbf_lane)/final.gds $(call flow_work,bbf_lane)/final.def
+lane-views: $(LANE_VIEW_FILES)
+lane-figures: $(foreach stage,$(LANE_STAGES),$(LANE_RESULTS)/$(stage)_slow.rpt $(LANE_RESULTS)/$(stage)_fast.rpt) \
+  $(LANE_RESULTS)/4_cts_clock.rpt $(LANE_RESULTS)/6_final_clock.rpt
+layout-lane: lane-check lane-timing lane-gds lane-views lane-figures lane-picture
+
+# TOP
+TOP_RESULTS = $(call flow_results,bbf_top)
+TOP_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/bbf_top/,outline.tcl macros.tcl pdn.tcl)
+TOP_PLACE_HOOKS = $(PROJECT_ROOT)/flow/bbf_top/pins.tcl
+
+$(eval $(call level_stages,bbf_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_HOOKS),$(TOP_PLACE_HOOKS)))
+$(eval $(call level_check,bbf_top,top))
+
+$(TOP_RESULTS)/1_synth.odb: $(LANE_VIEWS)/bbf_lane.lef $(addprefix $(LANE_VIEWS)/,$(foreach corner,$(LANE_CORNERS),bbf_lane_$(corner).lib))
+
+.PHONY: top-synth top-floorplan top-place top-def top-picture top-timing layout-top
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-def: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def
+top-picture: $(TOP_RESULTS)/3_place.png
+top-timing: $(TOP_RESULTS)/3_place_timing.rpt
+layout-top: top-check top-timing top-picture

@@ -1,0 +1,7 @@
+# SYNTHESIS, LAYOUT AND EQUIVALENCE
+include tools/synth.mk
+include tools/pnr.mk
+include tools/eqcheck.mk
+
+.PHONY: equivalence-lane
+equivalence-lane: eqcheck-lane
