@@ -1,0 +1,39 @@
+# One corner a session, or the view takes the slow corner's clock-to-output at every corner.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(DB_FILE)
+
+# The SDC has no set_driving_cell lines, which would add the clock port's driver to every arc.
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# CORNER PARASITICS
+# The extraction rules are nominal, so this corner's copy of the parasitics scales their capacitance.
+if {[info exists ::env(SPEF_IN)]} {
+  set scale [dict get [string map {: " "} $::env(VIEW_CORNERS)] $::env(CORNER)]
+  set source [open $::env(SPEF_IN)]
+  set text [read $source]
+  close $source
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+    utl::error FLW 950 "$::env(SPEF_IN) gives its capacitance in another unit than 1 PF."
+  }
+  set copy [open $::env(SPEF_OUT) w]
+  puts -nonewline $copy $text
+  close $copy
+  read_spef $::env(SPEF_OUT)
+} else {
+  estimate_parasitics -placement
+}
+
+# VIEWS
+# The Liberty view carries the tree inside the lane from the clock pin, so the source latency is
+# taken out.
+set_clock_latency -source 0 [all_clocks]
+if {[info exists ::env(LIB_OUT)]} {
+  write_timing_model -library_name $::env(VIEW_NAME) $::env(LIB_OUT)
+}
+if {[info exists ::env(LEF_OUT)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
+}

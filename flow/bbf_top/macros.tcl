@@ -1,0 +1,59 @@
+source $::env(FLOW_COMMON)/query.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set halo $::env(FP_HALO)
+
+proc macros_matching {pattern} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set insts {}
+  foreach name [lsort $names] {
+    lappend insts [[ord::get_db_block] findInst $name]
+  }
+  return $insts
+}
+
+# LANES
+# West to east in name order, upright, with their pins on the north and south edges
+set lanes [macros_matching $::env(FP_LANES)]
+set lane_x [expr {$core_x + [snap_up $::env(FP_WEST_REGION) $site_width]}]
+set lane_y [expr {$core_y + [snap_up $::env(FP_BAND) $row_height]}]
+set channel [snap_up $::env(FP_CHANNEL) $site_width]
+foreach lane $lanes {
+  place_macro -macro_name [$lane getName] -orientation R0 -exact -location [list $lane_x $lane_y]
+  set lane_x [expr {$lane_x + [microns [[$lane getMaster] getWidth]] + $channel}]
+}
+
+# CAPTURE SRAMS
+# Against the west edge at the south end, one above the other, with their pins facing the capture
+# logic in the strip between them
+set captures [macros_matching $::env(FP_CAPTURE_MEM)]
+set capture_y 0.0
+foreach capture $captures {
+  place_macro -macro_name [$capture getName] \
+    -orientation [orientation_facing [$capture getMaster] [wanted_facing $capture]] \
+    -exact -location [list $core_x [expr {$core_y + $capture_y}]]
+  set capture_y [snap_up [expr {$capture_y + [microns [[$capture getMaster] getHeight]] \
+    + 2 * $halo + $::env(FP_CAPTURE_STRIP)}] $row_height]
+}
+
+foreach inst [concat $lanes $captures] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "Macro %s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] [$inst getOrient] \
+    [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# KEEP-OUTS
+# Rows are cut a halo away from the lanes too, which leaves the 40 um channels mostly plain.
+cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -1,0 +1,43 @@
+# One corner a session, so that every figure is that corner's.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(DB_FILE)
+
+# The written SDC names the slow library in its set_driving_cell lines, which the fast corner lacks.
+set source [open $::env(SDC_FILE)]
+set constraints [regsub -all -- {-library \S+ } [read $source] ""]
+close $source
+set copy [open $::env(REPORT_FILE).sdc w]
+puts -nonewline $copy $constraints
+close $copy
+read_sdc $::env(REPORT_FILE).sdc
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# PARASITICS
+# Placed stages are estimated, routed ones extracted. Behind the tree the clocks are propagated.
+set stage [string range [file tail $::env(DB_FILE)] 0 0]
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage >= 5 && [info exists ::env(RCX_RULES)]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+} else {
+  estimate_parasitics -placement
+}
+
+# FIGURES
+set report $::env(REPORT_FILE)
+report_worst_slack -max -digits 3 > $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_design_area >> $report
+report_clock_latency -digits 3 >> $report
+
+# PATHS
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end \
+  -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end \
+  -digits 3 >> $report
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 >> $report

@@ -1,0 +1,58 @@
+include = "signoff/bbf_lane.limits.toml"
+design = "designs/bbf_lane.json"
+
+[files]
+synth = "build/synth/bbf_lane/netlist.v"
+def = "build/flow/bbf_lane/final.def"
+gds = "build/flow/bbf_lane/final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/bbf_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bbf_lane.shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# PORT BUDGETS
+# Every lane port joins a lane register and a top register within one core cycle, and each
+# side takes half of the 7.272 ns period. In scan shift the tester's 10 ns budget applies.
+[[timing.port]]
+name = "clk"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["rst_n", "smp_*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.1, 3.636]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["ready", "cfg_ack", "cfg_rdata*", "kick_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.636]
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
