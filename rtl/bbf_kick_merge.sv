@@ -34,13 +34,15 @@ module bbf_kick_merge (
   // One gate per mask word, so that a write loads its 32 flops without a hold mux.
   logic [415:0] fill_mask;
 
+  // The gates stay open while reset is asserted, so that the banks see a clock edge and clear
+  // from any start state, also where the reset has no edge of its own.
   for (genvar j = 0; j < MASK_WORDS; j++) begin : g_mask
     logic        gated_clk;
     logic [31:0] word;
 
     bbf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (mask_we && mask_index == 4'(j)),
+      .enable      ((mask_we && mask_index == 4'(j)) || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );

@@ -269,9 +269,10 @@ module bbf_lane_ctrl
   end
 
   // LANE REGISTERS
+  // The gate stays open while reset is asserted, so that the bank clears from any start state.
   bbf_clock_gate u_config_gate (
     .clk(clk),
-    .enable(config_write),
+    .enable(config_write || !rst_n),
     .test_enable(scan_en),
     .gated_clk(config_clk)
   );

@@ -19,11 +19,10 @@ module bbf_mem_2p_256x32 (
 
   // COLLISION FORWARD
   // The macro leaves a same-address read and write undefined, so the wrapper returns the write data.
+  // The write data is taken on every read, which keeps the address compare out of its path.
   always_ff @(posedge clk) begin
     if (rd_en) begin
       forward <= collision;
-    end
-    if (collision) begin
       forward_data <= wr_data;
     end
   end

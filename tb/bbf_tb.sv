@@ -1,0 +1,2389 @@
+module bbf_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bbf_tb_pkg::*;
+
+  // CONSTANTS
+  localparam int TURN_WORDS = 104;
+  localparam int BUNCHES = 416;
+  localparam int MAX_WORDS = 1 << 17;
+  localparam int MAX_ENTRIES = (1 << 17) + 1;
+  localparam int MAX_TABLE = 4097;
+  localparam int ACCESS_LIMIT = 2000;            // reg_clk cycles
+  localparam int STRIDE = bbf_pkg::GAIN_STRIDE;
+
+  localparam realtime SAMPLE_HALF = 4.003;
+  localparam realtime SAMPLE_PERIOD = 8.006;
+  localparam realtime REG_HALF = 20.0;
+  localparam realtime REG_PERIOD = 40.0;
+  localparam realtime CORE_PHASE = 0.413;
+  localparam realtime SAMPLE_PHASE = 1.271;
+  localparam realtime REG_PHASE = 2.937;
+  localparam realtime CORE_RESET_MIN = 160.0;
+  localparam realtime REG_RESET_MIN = 160.0;
+  localparam realtime SAMPLE_RESET_MIN = 33.0;
+
+  localparam int CHECK_NONE = 0;
+  localparam int CHECK_FILE = 1;
+  localparam int CHECK_EXACT = 2;
+  localparam int CHECK_LOOSE = 3;
+  localparam int CHECK_COUNT = 4;
+
+  localparam int SOURCE_FILE = 0;
+  localparam int SOURCE_GEN = 1;
+
+  localparam int DEAL_IDLE = 0;
+  localparam int DEAL_SYNC = 1;
+  localparam int DEAL_DEAL = 2;
+
+  // top registers
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0001;
+  localparam logic [15:0] ADDR_TURN_LANE = 16'h0002;
+  localparam logic [15:0] ADDR_DROP_COUNT = 16'h0003;
+  localparam logic [15:0] ADDR_MARKER_ERRORS = 16'h0004;
+  localparam logic [15:0] ADDR_CAPTURE_BUNCH = 16'h0005;
+  localparam logic [15:0] ADDR_CAPTURE_CTRL = 16'h0006;
+  localparam logic [15:0] ADDR_CAPTURE_STATUS = 16'h0007;
+  localparam logic [15:0] ADDR_FILL_MASK = 16'h0010;
+  localparam logic [15:0] ADDR_CAPTURE0 = 16'h0100;
+  localparam logic [15:0] ADDR_CAPTURE1 = 16'h0200;
+  localparam logic [31:0] ID_VALUE = 32'h0BBF_0001;
+
+  // lane registers
+  localparam logic [11:0] LANE_STATUS = 12'h000;
+  localparam logic [11:0] COEF_A = 12'h001;
+  localparam logic [11:0] COEF_B = 12'h002;
+  localparam logic [11:0] PROCESS_NOISE = 12'h003;
+  localparam logic [11:0] GAIN_FREEZE = 12'h004;
+  localparam logic [11:0] WIDE_HI = 12'h005;
+  localparam logic [11:0] STATE_BASE = 12'h100;
+  localparam logic [11:0] GAIN_BASE = 12'h200;
+  localparam logic [11:0] COV_BASE = 12'h400;
+  localparam logic [11:0] KPARAM_BASE = 12'h600;
+  localparam logic [15:0] COV_START = 16'h1000;
+
+  // PORTS
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        reg_clk;
+  logic        reg_rst_n;
+  logic        reg_req;
+  logic        reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        scan_en;
+  logic        test_mode;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+  logic        sample_clk;
+  logic        sample_rst_n;
+  logic        sample_valid;
+  logic        sample_turn;
+  logic [47:0] sample_data;
+  logic        kick_valid;
+  logic        kick_turn;
+  logic [63:0] kick_data;
+
+  bbf_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .reg_clk      (reg_clk),
+    .reg_rst_n    (reg_rst_n),
+    .reg_req      (reg_req),
+    .reg_we       (reg_we),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .sample_clk   (sample_clk),
+    .sample_rst_n (sample_rst_n),
+    .sample_valid (sample_valid),
+    .sample_turn  (sample_turn),
+    .sample_data  (sample_data),
+    .kick_valid   (kick_valid),
+    .kick_turn    (kick_turn),
+    .kick_data    (kick_data)
+  );
+
+  // BENCH STATE
+  string   test_name;
+  int      error_count;
+  bit      checks_on;
+  realtime core_half;
+  realtime core_period;
+  longint  core_cycles;
+  longint  sample_edges;
+  logic [31:0] prng;
+
+  realtime core_assert_time;
+  realtime core_release_time;
+
+  // configuration shadow
+  logic [31:0] gain_shadow [4][256];
+  logic [47:0] kparam_shadow [4][256];
+  logic [15:0] wide_hi_shadow [4];
+  logic [15:0] coef_a_shadow [4];
+  logic [15:0] coef_b_shadow [4];
+  logic [31:0] mask_shadow [13];
+  logic [1:0]  turn_lane_shadow;
+  logic [8:0]  capture_bunch_shadow;
+  logic        capture_on_shadow;
+  logic [31:0] capture_expect [$];
+  bit          stateless_warned;
+
+  // sample stream and word log
+  bit          stream_on;
+  bit          stream_finished;
+  int          stream_mode;
+  int          words_sent;
+  int          gen_last_marker;
+  logic        marker_force [int];
+  longint      word_edge [MAX_WORDS];
+  realtime     word_time [MAX_WORDS];
+  logic        word_turn [MAX_WORDS];
+  logic [47:0] word_data [MAX_WORDS];
+  logic [63:0] word_expect [MAX_WORDS];
+  int          word_alt_pos [MAX_WORDS];
+  logic [15:0] word_alt [MAX_WORDS];
+  logic        word_alt_hit [MAX_WORDS];
+
+  // distributor model
+  int      dm_state;
+  int      dm_w;
+  int      dm_lcur;
+  realtime dm_last_dealt_time;
+  int      dm_drops;
+  int      dm_errors;
+  int      dm_turns_dealt;
+  int      deal_queue [$];
+
+  // kick checking
+  int      check_mode;
+  int      file_kick_index;
+  int      last_matched;
+  int      loose_next;
+  int      matched_count;
+  int      matched_nonzero;
+  longint  latency_min;
+  longint  latency_max;
+  int      latency_samples;
+  longint  window_lo;
+  longint  window_hi;
+  bit      latency_trusted;
+  int      resume_word [$];
+  int      turn_words_seen;
+  int      markers_sent;
+  int      markers_seen;
+  int      min_turn_kicks;
+  int      full_turns;
+
+  // register port
+  bit          port_busy;
+  bit          reg_abort;
+  realtime     access_start;
+  realtime     access_ack_time;
+  realtime     access_time;
+  int          event_word [$];
+  logic [15:0] event_addr [$];
+  logic [31:0] event_data [$];
+  bit          events_done;
+
+  // collision sweep
+  int          collide_word;
+  int          collide_pos;
+  int          collide_lane;
+  int          collide_n;
+  logic [15:0] collide_value;
+  logic [11:0] collide_sample;
+
+  // model cases
+  logic [48:0] case_samples [MAX_ENTRIES];
+  logic [64:0] case_kicks [MAX_ENTRIES];
+  logic [47:0] case_setup [MAX_TABLE];
+  logic [63:0] case_events [MAX_TABLE];
+  logic [47:0] case_final [MAX_TABLE];
+  int          case_word_count;
+  int          case_kick_count;
+
+  // REPORTING
+  function automatic void end_run();
+    $display("FIGURE cycles %0d", core_cycles);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", error_count);
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    if (error_count >= 12) begin
+      end_run();
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  // CLOCKS
+  initial begin
+    real period_ns;
+    core_clk = 1'b0;
+    sample_clk = 1'b0;
+    reg_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 7.272;
+    end
+    core_half = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    core_period = 2.0 * core_half;
+    fork
+      begin
+        #(CORE_PHASE);
+        forever begin
+          core_clk = 1'b1;
+          #(core_half);
+          core_clk = 1'b0;
+          #(core_half);
+        end
+      end
+      begin
+        #(SAMPLE_PHASE);
+        forever begin
+          sample_clk = 1'b1;
+          #(SAMPLE_HALF);
+          sample_clk = 1'b0;
+          #(SAMPLE_HALF);
+        end
+      end
+      begin
+        #(REG_PHASE);
+        forever begin
+          reg_clk = 1'b1;
+          #(REG_HALF);
+          reg_clk = 1'b0;
+          #(REG_HALF);
+        end
+      end
+    join_none
+  end
+
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
+  always @(posedge sample_clk) begin
+    sample_edges <= sample_edges + 1;
+  end
+
+  // TIMING HELPERS
+  task automatic wait_until(input realtime when);
+    if (when > $realtime) begin
+      #(when - $realtime);
+    end
+  endtask
+
+  function automatic realtime edge_distance(input realtime when, input realtime phase, input realtime half);
+    real position;
+    real fraction;
+    position = (when - phase) / half;
+    fraction = position - $floor(position);
+    return (fraction < 0.5 ? fraction : 1.0 - fraction) * half;
+  endfunction
+
+  // Asynchronous events are moved off every clock edge, so that no simulator has to order them
+  // against a clock in the same time step.
+  function automatic realtime clear_of_edges(input realtime when);
+    for (int step = 0; step < 200; step++) begin
+      if (edge_distance(when, CORE_PHASE, core_half) >= 0.15 &&
+          edge_distance(when, SAMPLE_PHASE, SAMPLE_HALF) >= 0.15 &&
+          edge_distance(when, REG_PHASE, REG_HALF) >= 0.15) begin
+        return when;
+      end
+      when += 0.05;
+    end
+    return when;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    prng = xorshift32(prng);
+    return prng;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    logic [31:0] value;
+    value = random_word();
+    return int'(value % limit);
+  endfunction
+
+  // ADDRESSES AND STATELESS CONFIGURATION
+  function automatic logic [15:0] lane_addr(input int lane, input logic [11:0] offset);
+    logic [3:0] window;
+    window = 4'(lane + 1);
+    return {window, offset};
+  endfunction
+
+  function automatic logic [15:0] broadcast_addr(input logic [11:0] offset);
+    return {4'h8, offset};
+  endfunction
+
+  function automatic logic [15:0] k1_value(input int n);
+    int value;
+    value = (n % 5 == 2) ? -(4096 + n * 157) : 8192 + n * 157;
+    return 16'(value);
+  endfunction
+
+  function automatic logic [15:0] g_value(input int lane, input int n);
+    return 16'(2048 + ((lane * 104 + n) * 71) % 24576);
+  endfunction
+
+  function automatic logic [15:0] phi_value(input int lane, input int n);
+    return ((lane * 104 + n) % 3 == 1) ? 16'h8000 : 16'h0000;
+  endfunction
+
+  function automatic logic [31:0] mask_word(input int word);
+    logic [31:0] value;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      value[bit_index] = ((32 * word + bit_index) % 13) != 6;
+    end
+    return value;
+  endfunction
+
+  // SHADOW
+  function automatic void lane_shadow_write(input int lane, input logic [11:0] offset, input logic [31:0] data);
+    if (offset == COEF_A) begin
+      coef_a_shadow[lane] = data[15:0];
+    end else if (offset == COEF_B) begin
+      coef_b_shadow[lane] = data[15:0];
+    end else if (offset == WIDE_HI) begin
+      wide_hi_shadow[lane] = data[15:0];
+    end else if (offset[11:8] == 4'h2) begin
+      gain_shadow[lane][offset[7:0]] = data;
+    end else if ((offset[11:8] == 4'h6 || offset[11:8] == 4'h7) && !offset[0]) begin
+      kparam_shadow[lane][offset[8:1]] = {wide_hi_shadow[lane], data};
+    end
+  endfunction
+
+  function automatic void shadow_write(input logic [15:0] address, input logic [31:0] data);
+    if (address == ADDR_TURN_LANE) begin
+      turn_lane_shadow = data[1:0];
+    end else if (address == ADDR_DROP_COUNT) begin
+      dm_drops = 0;
+    end else if (address == ADDR_MARKER_ERRORS) begin
+      dm_errors = 0;
+    end else if (address == ADDR_CAPTURE_BUNCH) begin
+      capture_bunch_shadow = data[8:0];
+    end else if (address == ADDR_CAPTURE_CTRL) begin
+      if (data[0] && !capture_on_shadow) begin
+        capture_expect.delete();
+      end
+      capture_on_shadow = data[0];
+    end else if (address >= ADDR_FILL_MASK && address <= ADDR_FILL_MASK + 16'd12) begin
+      mask_shadow[4'(address - ADDR_FILL_MASK)] = data;
+    end else if (address[15:12] >= 4'h1 && address[15:12] <= 4'h4) begin
+      lane_shadow_write(int'(address[15:12]) - 1, address[11:0], data);
+    end else if (address[15:12] == 4'h8) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_shadow_write(lane, address[11:0], data);
+      end
+    end
+  endfunction
+
+  function automatic void model_reset();
+    dm_state = DEAL_IDLE;
+    dm_w = 0;
+  endfunction
+
+  function automatic void core_reset_shadow();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int n = 0; n < 256; n++) begin
+        gain_shadow[lane][n] = '0;
+        kparam_shadow[lane][n] = '0;
+      end
+      wide_hi_shadow[lane] = '0;
+      coef_a_shadow[lane] = '0;
+      coef_b_shadow[lane] = '0;
+    end
+    for (int word = 0; word < 13; word++) begin
+      mask_shadow[word] = '0;
+    end
+    turn_lane_shadow = '0;
+    capture_bunch_shadow = '0;
+    capture_on_shadow = 1'b0;
+    capture_expect.delete();
+    model_reset();
+    dm_lcur = 0;
+    dm_last_dealt_time = -1.0e9;
+    dm_drops = 0;
+    dm_errors = 0;
+    dm_turns_dealt = 0;
+  endfunction
+
+  // EXPECTED KICKS
+  function automatic logic [63:0] expected_kicks(input int w, input int rotation, input logic [47:0] data,
+                                                 input bit record);
+    logic [63:0] result;
+    for (int i = 0; i < 4; i++) begin
+      int          bunch;
+      int          lane;
+      int          n;
+      logic [11:0] sample;
+      logic [15:0] kick;
+      bunch = ((4 * w + i - rotation) % BUNCHES + BUNCHES) % BUNCHES;
+      lane = bunch % 4;
+      n = bunch / 4;
+      sample = data[12 * i +: 12];
+      kick = '0;
+      if (mask_shadow[bunch / 32][bunch % 32]) begin
+        if (!stateless_warned && (gain_shadow[lane][n][31:16] != 0 || coef_a_shadow[lane] != 0 ||
+            coef_b_shadow[lane] != 0 || kparam_shadow[lane][n][30:24] != 0)) begin
+          stateless_warned = 1'b1;
+          fail($sformatf("bench configuration is not stateless at bunch %0d", bunch));
+        end
+        kick = stateless_kick(sample, gain_shadow[lane][n][15:0], kparam_shadow[lane][n][15:0],
+                              kparam_shadow[lane][n][31:16]);
+      end
+      result[16 * i +: 16] = kick;
+      if (record && capture_on_shadow && bunch == int'(capture_bunch_shadow)) begin
+        capture_expect.push_back({innovation(sample), kick});
+      end
+    end
+    return result;
+  endfunction
+
+  // DISTRIBUTOR MODEL
+  // The bench follows the turn alignment rules word by word, so that it knows which words are
+  // dealt, with which word count and rotation, and what the two counters must read.
+  function automatic void model_word(input int index, input logic marker, input logic [47:0] data,
+                                     input int stream_w);
+    bit      deal;
+    int      next_w;
+    bit      expected;
+    realtime quiet;
+    deal = 1'b0;
+    next_w = (dm_w + 1) % TURN_WORDS;
+    expected = (next_w == 0);
+    case (dm_state)
+      DEAL_IDLE: begin
+        if (marker) begin
+          quiet = word_time[index] - dm_last_dealt_time;
+          if (quiet > 18.5 * core_period && quiet < 21.5 * core_period) begin
+            if (stream_mode == SOURCE_GEN) begin
+              fail($sformatf("bench stimulus: marker at word %0d is too close to the 20-cycle limit", index));
+            end
+            latency_trusted = 1'b0;
+          end
+          dm_lcur = int'(turn_lane_shadow);
+          dm_w = 0;
+          if (quiet >= 20.0 * core_period) begin
+            dm_state = DEAL_DEAL;
+            deal = 1'b1;
+          end else begin
+            dm_state = DEAL_SYNC;
+          end
+        end
+      end
+      DEAL_SYNC: begin
+        if (expected && marker) begin
+          dm_lcur = int'(turn_lane_shadow);
+          dm_state = DEAL_DEAL;
+          dm_w = 0;
+          deal = 1'b1;
+        end else if (expected) begin
+          dm_errors++;
+          dm_state = DEAL_IDLE;
+        end else if (marker) begin
+          dm_errors++;
+          dm_w = 0;
+        end else begin
+          dm_w = next_w;
+        end
+      end
+      default: begin
+        if (expected && marker) begin
+          dm_w = 0;
+          if (turn_lane_shadow == 2'(dm_lcur)) begin
+            deal = 1'b1;
+          end else begin
+            dm_lcur = int'(turn_lane_shadow);
+            dm_state = DEAL_SYNC;
+          end
+        end else if (expected) begin
+          dm_errors++;
+          dm_state = DEAL_IDLE;
+        end else if (marker) begin
+          dm_errors++;
+          dm_state = DEAL_SYNC;
+          dm_w = 0;
+        end else begin
+          dm_w = next_w;
+          deal = 1'b1;
+        end
+      end
+    endcase
+    if (dm_errors > 65535) begin
+      dm_errors = 65535;
+    end
+    if (deal) begin
+      dm_last_dealt_time = word_time[index];
+      if (dm_w == 0) begin
+        dm_turns_dealt++;
+      end
+    end else if (dm_drops < 65535) begin
+      dm_drops++;
+    end
+    if (deal && (check_mode == CHECK_EXACT || (check_mode == CHECK_FILE && latency_trusted))) begin
+      deal_queue.push_back(index);
+    end
+    if (stream_mode == SOURCE_GEN) begin
+      if (check_mode == CHECK_LOOSE) begin
+        word_expect[index] = expected_kicks(stream_w % TURN_WORDS, int'(turn_lane_shadow), data, 1'b0);
+      end else if (check_mode == CHECK_EXACT && deal) begin
+        word_expect[index] = expected_kicks(dm_w, dm_lcur, data, 1'b1);
+        if (index == collide_word) begin
+          logic [63:0] other;
+          gain_shadow[collide_lane][collide_n] = {16'h0000, collide_value};
+          other = expected_kicks(dm_w, dm_lcur, data, 1'b0);
+          word_alt_pos[index] = collide_pos;
+          word_alt[index] = other[16 * collide_pos +: 16];
+          if (word_alt[index] == word_expect[index][16 * collide_pos +: 16]) begin
+            fail("bench stimulus: both gains give the same kick");
+          end
+        end
+      end
+    end
+  endfunction
+
+  // SAMPLE DRIVER
+  function automatic logic generated_marker(input int index);
+    if (marker_force.exists(index)) begin
+      return marker_force[index];
+    end
+    return (index - gen_last_marker) == TURN_WORDS;
+  endfunction
+
+  function automatic void drive_word();
+    int          index;
+    logic        marker;
+    logic [47:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    index = words_sent;
+    if (index >= MAX_WORDS) begin
+      fail("word log is full");
+      stream_on = 1'b0;
+      sample_valid = 1'b0;
+      return;
+    end
+    if (stream_mode == SOURCE_FILE) begin
+      if (index >= case_word_count) begin
+        stream_finished = 1'b1;
+        stream_on = 1'b0;
+        sample_valid = 1'b0;
+        return;
+      end
+      {marker, data} = case_samples[index + 1];
+    end else begin
+      marker = generated_marker(index);
+      low = random_word();
+      high = random_word();
+      data = {high[15:0], low};
+    end
+    if (marker) begin
+      gen_last_marker = index;
+      markers_sent++;
+    end
+    if (index == collide_word) begin
+      data[12 * collide_pos +: 12] = collide_sample;
+    end
+    sample_valid = 1'b1;
+    sample_turn = marker;
+    sample_data = data;
+    word_edge[index] = sample_edges + 1;
+    word_time[index] = $realtime + SAMPLE_HALF;
+    word_turn[index] = marker;
+    word_data[index] = data;
+    word_expect[index] = '0;
+    word_alt_pos[index] = -1;
+    word_alt[index] = '0;
+    word_alt_hit[index] = 1'b0;
+    model_word(index, marker, data, index - gen_last_marker);
+    words_sent = index + 1;
+  endfunction
+
+  always @(negedge sample_clk) begin
+    if (stream_on) begin
+      drive_word();
+    end else begin
+      sample_valid = 1'b0;
+    end
+  end
+
+  // KICK MONITOR
+  function automatic bit kick_matches(input int index, input logic turn, input logic [63:0] data,
+                                      output bit alternative);
+    logic [63:0] other;
+    alternative = 1'b0;
+    if (turn !== word_turn[index]) begin
+      return 1'b0;
+    end
+    if (data === word_expect[index]) begin
+      return 1'b1;
+    end
+    if (word_alt_pos[index] >= 0) begin
+      other = word_expect[index];
+      other[16 * word_alt_pos[index] +: 16] = word_alt[index];
+      if (data === other) begin
+        alternative = 1'b1;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void note_match(input int index, input bit alternative);
+    longint latency;
+    latency = sample_edges - word_edge[index];
+    if (index <= last_matched) begin
+      fail($sformatf("kick word for sample word %0d arrived after word %0d", index, last_matched));
+    end else if (index != last_matched + 1) begin
+      if (!word_turn[index]) begin
+        fail($sformatf("dealing resumed at word %0d, which carries no turn marker", index));
+      end
+      resume_word.push_back(index);
+    end
+    if (latency_trusted) begin
+      if (latency_samples == 0 || latency < latency_min) begin
+        latency_min = latency;
+      end
+      if (latency_samples == 0 || latency > latency_max) begin
+        latency_max = latency;
+      end
+      latency_samples++;
+    end
+    last_matched = index;
+    word_alt_hit[index] = alternative;
+    matched_count++;
+    if (word_expect[index] != 0) begin
+      matched_nonzero++;
+    end
+  endfunction
+
+  function automatic string word_text(input int index);
+    return $sformatf("word %0d (turn %0b, sent %0.3f ns, data %012h): expected %016h",
+                     index, word_turn[index], word_time[index], word_data[index], word_expect[index]);
+  endfunction
+
+  function automatic void monitor_kick();
+    int     index;
+    bit     alternative;
+    longint latency;
+    if ($isunknown(kick_valid)) begin
+      fail("kick_valid is unknown");
+      return;
+    end
+    if (kick_valid !== 1'b1) begin
+      return;
+    end
+    if (core_rst_n !== 1'b1 || sample_rst_n !== 1'b1) begin
+      fail("kick_valid is high while a reset is asserted");
+    end
+    if ($isunknown(kick_turn) || $isunknown(kick_data)) begin
+      fail("kick word is unknown");
+    end
+    if (kick_turn) begin
+      markers_seen++;
+      if (turn_words_seen > 0) begin
+        full_turns++;
+        if (4 * turn_words_seen < min_turn_kicks) begin
+          min_turn_kicks = 4 * turn_words_seen;
+        end
+      end
+      turn_words_seen = 1;
+    end else if (turn_words_seen > 0) begin
+      turn_words_seen++;
+    end
+    case (check_mode)
+      CHECK_FILE: begin
+        file_kick_index++;
+        if (file_kick_index > case_kick_count) begin
+          fail($sformatf("kick word %0d (%0b %016h) is beyond the %0d expected", file_kick_index,
+                         kick_turn, kick_data, case_kick_count));
+        end else if ({kick_turn, kick_data} !== case_kicks[file_kick_index]) begin
+          fail($sformatf("kick word %0d: expected %0b %016h, got %0b %016h", file_kick_index,
+                         case_kicks[file_kick_index][64], case_kicks[file_kick_index][63:0],
+                         kick_turn, kick_data));
+        end
+        if (latency_trusted && deal_queue.size() > 0) begin
+          index = deal_queue.pop_front();
+          if (word_turn[index] !== kick_turn) begin
+            latency_trusted = 1'b0;
+          end
+          note_match(index, 1'b0);
+        end
+      end
+      CHECK_EXACT: begin
+        if (deal_queue.size() == 0) begin
+          fail($sformatf("kick word %0b %016h with no dealt sample word outstanding", kick_turn, kick_data));
+        end else begin
+          index = deal_queue.pop_front();
+          if (!kick_matches(index, kick_turn, kick_data, alternative)) begin
+            fail($sformatf("%s, got %0b %016h", word_text(index), kick_turn, kick_data));
+          end
+          note_match(index, alternative);
+        end
+      end
+      CHECK_LOOSE: begin
+        index = -1;
+        for (int candidate = loose_next; candidate < words_sent; candidate++) begin
+          latency = sample_edges - word_edge[candidate];
+          if (latency > window_hi) begin
+            continue;
+          end
+          if (latency < window_lo) begin
+            break;
+          end
+          if (kick_matches(candidate, kick_turn, kick_data, alternative)) begin
+            index = candidate;
+            break;
+          end
+        end
+        if (index < 0) begin
+          fail($sformatf("kick word %0b %016h matches no sample word sent %0d to %0d sample cycles before",
+                         kick_turn, kick_data, window_lo, window_hi));
+        end else begin
+          note_match(index, alternative);
+          loose_next = index + 1;
+        end
+      end
+      CHECK_COUNT: begin
+      end
+      default: begin
+        fail($sformatf("kick word %0b %016h while none is expected", kick_turn, kick_data));
+      end
+    endcase
+  endfunction
+
+  always @(negedge sample_clk) begin
+    if (checks_on) begin
+      monitor_kick();
+    end
+  end
+
+  // PORT CHECKS
+  always @(posedge reg_ack) begin
+    if (checks_on) begin
+      if (core_rst_n !== 1'b1) begin
+        fail("reg_ack rose while core_rst_n is asserted");
+      end
+      if (reg_rst_n !== 1'b1) begin
+        fail("reg_ack rose while reg_rst_n is asserted");
+      end
+      if (reg_req !== 1'b1) begin
+        fail("reg_ack rose with no request");
+      end
+    end
+  end
+
+  always @(negedge reg_clk) begin
+    if (checks_on) begin
+      if ($isunknown(reg_ack)) begin
+        fail("reg_ack is unknown");
+      end else if (reg_ack && (core_rst_n !== 1'b1 || reg_rst_n !== 1'b1)) begin
+        fail("reg_ack is high while a reset is asserted");
+      end
+    end
+  end
+
+  // REGISTER MASTER
+  // One process performs every access, so that the handshake code exists once. Clients queue on
+  // port_busy and hand over their request through the master_* variables. This process, the armed
+  // reset and the runs start half a nanosecond late, after the main process has set every variable,
+  // because a gate-level run starts them at random.
+  bit          master_request;
+  logic        master_write;
+  logic [15:0] master_address;
+  logic [31:0] master_data;
+  realtime     master_launch;
+  bit          master_check;
+  logic [31:0] master_expected;
+  string       master_label;
+  bit          master_shadow;
+  logic [31:0] master_result;
+  logic        master_aborted;
+  realtime     master_capture;
+  realtime     master_free_time;
+
+  // The master belongs to the register clock domain, so a register reset drops its request and
+  // abandons the access.
+  always @(negedge reg_rst_n) begin
+    if (master_request) begin
+      reg_req = 1'b0;
+      reg_abort = 1'b1;
+    end
+  end
+
+  initial begin : register_master
+    int cycles;
+    #(0.5);
+    forever begin
+      wait (master_request);
+      reg_abort = 1'b0;
+      master_aborted = 1'b0;
+      master_result = '0;
+      if (master_launch > 0.0) begin
+        if (edge_distance(master_launch, REG_PHASE, REG_HALF) < 1.5) begin
+          master_launch += 3.0;
+        end
+        wait_until(master_launch);
+      end else begin
+        // A request may rise at the same falling edge that saw the previous acknowledge fall.
+        if ($realtime != master_free_time) begin
+          @(negedge reg_clk);
+        end
+        while (reg_rst_n !== 1'b1) begin
+          @(negedge reg_clk);
+        end
+      end
+      if (reg_ack !== 1'b0) begin
+        fail("reg_ack is high before a request");
+      end
+      reg_we = master_write;
+      reg_addr = master_address;
+      reg_wdata = master_data;
+      reg_req = 1'b1;
+      access_start = $realtime;
+      if (master_launch > 0.0) begin
+        @(posedge reg_clk);
+        master_capture = $realtime;
+      end
+      cycles = 0;
+      forever begin
+        @(negedge reg_clk);
+        if (reg_abort || reg_ack === 1'b1) begin
+          break;
+        end
+        cycles++;
+        if (cycles > ACCESS_LIMIT) begin
+          fail($sformatf("no reg_ack for the access to %04h", master_address));
+          break;
+        end
+      end
+      if (reg_abort) begin
+        master_aborted = 1'b1;
+        wait (reg_rst_n === 1'b1);
+      end else begin
+        access_ack_time = $realtime;
+        access_time = $realtime - access_start;
+        master_result = reg_rdata;
+        reg_req = 1'b0;
+        cycles = 0;
+        forever begin
+          @(negedge reg_clk);
+          if (reg_abort) begin
+            wait (reg_rst_n === 1'b1);
+            break;
+          end
+          if (reg_ack === 1'b0) begin
+            break;
+          end
+          cycles++;
+          if (cycles > ACCESS_LIMIT) begin
+            fail("reg_ack stays high after the request fell");
+            break;
+          end
+        end
+        if (master_write && master_shadow) begin
+          shadow_write(master_address, master_data);
+        end else if (master_check && master_result !== master_expected) begin
+          fail($sformatf("%s: read %04h gave %08h, expected %08h", master_label, master_address,
+                         master_result, master_expected));
+        end
+      end
+      reg_req = 1'b0;
+      master_free_time = master_aborted ? -1.0 : $realtime;
+      reg_abort = 1'b0;
+      master_request = 1'b0;
+    end
+  end
+
+  task automatic port_call(input logic write, input logic [15:0] address, input logic [31:0] data,
+                           input realtime launch, input bit check, input logic [31:0] expected,
+                           input string label, input bit shadow);
+    while (port_busy) begin
+      @(negedge port_busy);
+    end
+    port_busy = 1'b1;
+    master_write = write;
+    master_address = address;
+    master_data = data;
+    master_launch = launch;
+    master_check = check;
+    master_expected = expected;
+    master_label = label;
+    master_shadow = shadow;
+    master_request = 1'b1;
+    wait (!master_request);
+    port_busy = 1'b0;
+  endtask
+
+  task automatic reg_access(input logic write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output logic aborted);
+    port_call(write, address, data, 0.0, 1'b0, '0, "", 1'b0);
+    result = master_result;
+    aborted = master_aborted;
+  endtask
+
+  // A write whose request rises at a chosen time rather than at a falling reg_clk edge. It
+  // returns the reg_clk edge that samples the request.
+  task automatic reg_write_launched(input realtime launch, input logic [15:0] address,
+                                    input logic [31:0] data, output realtime capture);
+    if (port_busy) begin
+      fail("register port busy at a timed launch");
+    end
+    port_call(1'b1, address, data, launch, 1'b0, '0, "", 1'b0);
+    capture = master_capture;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    port_call(1'b1, address, data, 0.0, 1'b0, '0, "", 1'b1);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    port_call(1'b0, address, '0, 0.0, 1'b0, '0, "", 1'b0);
+    data = master_result;
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input string label);
+    port_call(1'b0, address, '0, 0.0, 1'b1, expected, label, 1'b0);
+  endtask
+
+  // Long register sequences are queued and then run from one place, which keeps the compiled
+  // bench small.
+  logic        op_write [$];
+  logic [15:0] op_address [$];
+  logic [31:0] op_data [$];
+  string       op_label [$];
+
+  function automatic void queue_write(input logic [15:0] address, input logic [31:0] data);
+    op_write.push_back(1'b1);
+    op_address.push_back(address);
+    op_data.push_back(data);
+    op_label.push_back("");
+  endfunction
+
+  function automatic void queue_expect(input logic [15:0] address, input logic [31:0] expected,
+                                       input string label);
+    op_write.push_back(1'b0);
+    op_address.push_back(address);
+    op_data.push_back(expected);
+    op_label.push_back(label);
+  endfunction
+
+  task automatic run_ops();
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+    string       label;
+    while (op_write.size() > 0) begin
+      write = op_write.pop_front();
+      address = op_address.pop_front();
+      data = op_data.pop_front();
+      label = op_label.pop_front();
+      port_call(write, address, write ? data : 32'h0, 0.0, !write, data, label, write);
+    end
+  endtask
+
+  task automatic play_events();
+    int          word;
+    logic [15:0] address;
+    logic [31:0] data;
+    events_done = 1'b0;
+    while (event_word.size() > 0) begin
+      word = event_word.pop_front();
+      address = event_addr.pop_front();
+      data = event_data.pop_front();
+      wait (words_sent > word || stream_finished);
+      if (words_sent <= word) begin
+        fail($sformatf("stream ended before the event at word %0d", word));
+      end
+      reg_write(address, data);
+      if (words_sent - 1 - word > 90) begin
+        fail($sformatf("event at word %0d (%04h = %08h) was acknowledged %0d words later", word,
+                       address, data, words_sent - 1 - word));
+      end
+    end
+    events_done = 1'b1;
+  endtask
+
+  // RESETS
+  task automatic pulse_core_reset(input realtime length);
+    wait_until(clear_of_edges($realtime));
+    core_rst_n = 1'b0;
+    core_assert_time = $realtime;
+    core_reset_shadow();
+    wait_until(clear_of_edges($realtime + length));
+    core_rst_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  task automatic pulse_sample_reset(input realtime length);
+    wait_until(clear_of_edges($realtime));
+    sample_rst_n = 1'b0;
+    model_reset();
+    wait_until(clear_of_edges($realtime + length));
+    sample_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(input realtime length);
+    wait_until(clear_of_edges($realtime));
+    reg_rst_n = 1'b0;
+    wait_until(clear_of_edges($realtime + length));
+    reg_rst_n = 1'b1;
+  endtask
+
+  // A reset armed here is asserted a set time after the next rise of reg_req, so that it can land
+  // in any cycle of an access that the caller then issues.
+  int      armed_kind;
+  realtime armed_delay;
+  realtime armed_length;
+  bit      armed_done;
+
+  initial begin : armed_reset
+    #(0.5);
+    forever begin
+      wait (armed_kind != 0);
+      wait (reg_req === 1'b1);
+      wait_until($realtime + armed_delay);
+      if (armed_kind == 1) begin
+        pulse_core_reset(armed_length);
+      end else begin
+        pulse_reg_reset(armed_length);
+      end
+      armed_kind = 0;
+      armed_done = 1'b1;
+    end
+  end
+
+  task automatic arm_reset(input int kind, input realtime delay, input realtime length);
+    armed_delay = delay;
+    armed_length = length;
+    armed_done = 1'b0;
+    armed_kind = kind;
+  endtask
+
+  // Core, sample and register resets of their minimum lengths, each asserted at its own delay from
+  // now, applied in time order from one process.
+  task automatic overlapping_resets(input realtime core_delay, input realtime sample_delay,
+                                    input realtime reg_delay);
+    realtime start;
+    realtime times [6];
+    bit      done [6];
+    start = $realtime;
+    times[0] = clear_of_edges(start + core_delay);
+    times[1] = clear_of_edges(times[0] + CORE_RESET_MIN);
+    times[2] = clear_of_edges(start + sample_delay);
+    times[3] = clear_of_edges(times[2] + SAMPLE_RESET_MIN);
+    times[4] = clear_of_edges(start + reg_delay);
+    times[5] = clear_of_edges(times[4] + REG_RESET_MIN);
+    done = '{default: 1'b0};
+    for (int step = 0; step < 6; step++) begin
+      int next;
+      next = -1;
+      for (int event_index = 0; event_index < 6; event_index++) begin
+        if (!done[event_index] && (next < 0 || times[event_index] < times[next])) begin
+          next = event_index;
+        end
+      end
+      wait_until(times[next]);
+      done[next] = 1'b1;
+      case (next)
+        0: begin
+          core_rst_n = 1'b0;
+          core_assert_time = $realtime;
+          core_reset_shadow();
+        end
+        1: begin
+          core_rst_n = 1'b1;
+          core_release_time = $realtime;
+        end
+        2: begin
+          sample_rst_n = 1'b0;
+          model_reset();
+        end
+        3: sample_rst_n = 1'b1;
+        4: reg_rst_n = 1'b0;
+        default: reg_rst_n = 1'b1;
+      endcase
+    end
+  endtask
+
+  task automatic power_on_reset();
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    core_reset_shadow();
+    wait_until(clear_of_edges($realtime + 300.0));
+    core_rst_n = 1'b1;
+    sample_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  // Returns the acknowledge times of the last poll that saw the lanes busy and of the first that
+  // saw them ready, which bound the moment the sweep ended.
+  task automatic wait_ready(output realtime busy_seen, output realtime ready_seen);
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    busy_seen = $realtime;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      polls++;
+      if (status[0] === 1'b1) begin
+        break;
+      end
+      busy_seen = access_ack_time;
+      if (polls > 200) begin
+        fail("lanes never became ready");
+        break;
+      end
+    end
+    ready_seen = access_ack_time;
+  endtask
+
+  task automatic wait_ready_quietly();
+    realtime busy_seen;
+    realtime ready_seen;
+    wait_ready(busy_seen, ready_seen);
+  endtask
+
+  // STREAM CONTROL
+  task automatic drain();
+    stream_on = 1'b0;
+    repeat (60) begin
+      @(posedge sample_clk);
+    end
+  endtask
+
+  task automatic start_check(input int mode);
+    check_mode = mode;
+    deal_queue.delete();
+    if (mode == CHECK_LOOSE) begin
+      if (latency_samples == 0) begin
+        fail("kick latency was not measured before the checks that need it");
+      end
+      window_lo = latency_min - 1;
+      window_hi = latency_max + 1;
+      loose_next = last_matched + 1;
+    end
+  endtask
+
+  task automatic start_generated(input int mode, input int lead_words);
+    stream_mode = SOURCE_GEN;
+    stream_finished = 1'b0;
+    start_check(mode);
+    gen_last_marker = words_sent + lead_words - TURN_WORDS;
+  endtask
+
+  task automatic stream_until(input int word);
+    stream_on = 1'b1;
+    wait (words_sent >= word);
+    stream_on = 1'b0;
+  endtask
+
+  task automatic wait_words(input int word);
+    wait (words_sent >= word);
+  endtask
+
+  task automatic check_dealt_all(input string label);
+    if (deal_queue.size() != 0) begin
+      fail($sformatf("%s: %0d dealt words produced no kick word, first %s", label, deal_queue.size(),
+                     word_text(deal_queue[0])));
+    end
+  endtask
+
+  // Called after a core reset, which clears the memory windows. Bunches n < low and
+  // n >= 104 - high get a gain and kick parameters, the others keep zero and kick 0.
+  task automatic configure_stateless(input bit per_lane, input int low, input int high);
+    queue_write(broadcast_addr(COEF_A), 32'h0);
+    queue_write(broadcast_addr(COEF_B), 32'h0);
+    queue_write(broadcast_addr(WIDE_HI), 32'h0);
+    queue_write(broadcast_addr(GAIN_FREEZE), 32'h1);
+    for (int word = 0; word < 13; word++) begin
+      queue_write(ADDR_FILL_MASK + 16'(word), mask_word(word));
+    end
+    for (int n = 0; n < TURN_WORDS; n++) begin
+      if (n < low || n >= TURN_WORDS - high) begin
+        queue_write(broadcast_addr(GAIN_BASE + 12'(n)), {16'h0000, k1_value(n)});
+        if (per_lane) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            queue_write(lane_addr(lane, KPARAM_BASE + 12'(2 * n)), {phi_value(lane, n), g_value(lane, n)});
+          end
+        end else begin
+          queue_write(broadcast_addr(KPARAM_BASE + 12'(2 * n)), {phi_value(0, n), g_value(0, n)});
+        end
+      end
+    end
+    run_ops();
+  endtask
+
+  // Two turns of plain streaming measure the kick latency before any reset trial needs it.
+  task automatic measured_start();
+    start_generated(CHECK_EXACT, 0);
+    stream_until(words_sent + 2 * TURN_WORDS + 10);
+    drain();
+    check_dealt_all("start-up");
+    if (latency_samples == 0) begin
+      fail("no kick word came out during start-up");
+    end
+  endtask
+
+  // The first word dealt after mark must be a marker that reached the distributor after the
+  // lanes were ready, and no marker sent after ready_by may have been passed over.
+  task automatic check_resume(input int mark, input realtime not_ready_at, input realtime ready_by,
+                              input string label);
+    int first;
+    if (resume_word.size() <= mark) begin
+      fail($sformatf("%s: dealing did not resume", label));
+      return;
+    end
+    first = resume_word[mark];
+    if (word_time[first] < not_ready_at - 300.0) begin
+      fail($sformatf("%s: dealing resumed at word %0d sent at %0.3f ns, before the lanes were ready",
+                     label, first, word_time[first]));
+    end
+    for (int index = first - 1; index >= 0 && word_time[index] > ready_by; index--) begin
+      if (word_turn[index]) begin
+        fail($sformatf("%s: marker word %0d sent at %0.3f ns after the lanes were ready was passed over",
+                       label, index, word_time[index]));
+        break;
+      end
+    end
+    note($sformatf("%s: dealing resumed at marker word %0d", label, first));
+  endtask
+
+  // MODEL CASES
+  function automatic bit readable(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic run_case(input string name, input bit workload);
+    string       folder;
+    int          setup_count;
+    int          event_count;
+    int          final_count;
+    logic [31:0] data;
+    folder = {"tests/cases/", name, "/"};
+    if (!readable({folder, "setup.hex"}) || !readable({folder, "samples.hex"}) ||
+        !readable({folder, "events.hex"}) || !readable({folder, "kicks.hex"}) ||
+        !readable({folder, "final.hex"})) begin
+      return;
+    end
+    $readmemh({folder, "setup.hex"}, case_setup);
+    $readmemh({folder, "samples.hex"}, case_samples);
+    $readmemh({folder, "events.hex"}, case_events);
+    $readmemh({folder, "kicks.hex"}, case_kicks);
+    $readmemh({folder, "final.hex"}, case_final);
+    setup_count = int'(case_setup[0]);
+    case_word_count = int'(case_samples[0]);
+    event_count = int'(case_events[0]);
+    case_kick_count = int'(case_kicks[0]);
+    final_count = int'(case_final[0]);
+    note($sformatf("case %s: %0d setup writes, %0d words, %0d events, %0d kick words, %0d final reads",
+                   name, setup_count, case_word_count, event_count, case_kick_count, final_count));
+
+    wait_ready_quietly();
+    for (int entry = 1; entry <= setup_count; entry++) begin
+      reg_write(case_setup[entry][47:32], case_setup[entry][31:0]);
+    end
+
+    for (int entry = 1; entry <= event_count; entry++) begin
+      event_word.push_back(int'(case_events[entry][63:48]));
+      event_addr.push_back(case_events[entry][47:32]);
+      event_data.push_back(case_events[entry][31:0]);
+    end
+    stream_mode = SOURCE_FILE;
+    start_check(CHECK_FILE);
+    file_kick_index = 0;
+    latency_trusted = workload;
+    stream_finished = 1'b0;
+    events_done = 1'b0;
+    stream_on = 1'b1;
+    fork
+      play_events();
+    join_none
+    wait (words_sent >= case_word_count);
+    wait (events_done);
+    repeat (100) begin
+      @(posedge core_clk);
+    end
+
+    for (int entry = 1; entry <= final_count; entry++) begin
+      reg_read(case_final[entry][47:32], data);
+      if (data !== case_final[entry][31:0]) begin
+        fail($sformatf("final read %0d of %04h gave %08h, expected %08h", entry, case_final[entry][47:32],
+                       data, case_final[entry][31:0]));
+      end
+    end
+    if (file_kick_index != case_kick_count) begin
+      fail($sformatf("%0d kick words came out, %0d expected", file_kick_index, case_kick_count));
+    end
+
+    if (workload) begin
+      if (full_turns == 0) begin
+        fail("the workload holds no full turn");
+      end
+      $display("FIGURE kicks_per_turn %0d", min_turn_kicks);
+      if (min_turn_kicks != BUNCHES) begin
+        fail($sformatf("a full turn carried %0d kicks", min_turn_kicks));
+      end
+      if (!latency_trusted || latency_samples == 0) begin
+        fail("the port latency could not be measured");
+      end else begin
+        $display("FIGURE port_latency_ns %0.3f", real'(latency_max) * SAMPLE_PERIOD);
+        $display("FIGURE port_latency_sample_cycles %0d", latency_max);
+        $display("FIGURE port_latency_core_cycles %0.2f", real'(latency_max) * SAMPLE_PERIOD / core_period);
+        note($sformatf("port latency %0d to %0d sample cycles over %0d kick words", latency_min, latency_max,
+                       latency_samples));
+        if (latency_max - latency_min > 1) begin
+          fail("the port latency is not constant");
+        end
+        if (real'(latency_max) * SAMPLE_PERIOD > 30.0 * core_period) begin
+          fail("the port latency exceeds 30 core cycles");
+        end
+      end
+    end
+  endtask
+
+  // STATELESS RE-ALIGNMENT SEGMENTS
+  // Every TURN_LANE value in turn, each change written a few words after a marker, with a bunch of
+  // lane 3 captured in every dealt turn.
+  task automatic turn_lane_segment();
+    int          first;
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_ready_quietly();
+    configure_stateless(1'b1, 24, 4);
+    reg_write(ADDR_CAPTURE_BUNCH, 32'd83);
+    reg_write(ADDR_CAPTURE_CTRL, 32'd1);
+
+    start_generated(CHECK_EXACT, 0);
+    first = words_sent;
+    events_done = 1'b0;
+    for (int change = 0; change < 5; change++) begin
+      event_word.push_back(first + TURN_WORDS * (2 * change + 1) + 3);
+      event_addr.push_back(ADDR_TURN_LANE);
+      event_data.push_back(32'((change + 1) % 4));
+    end
+    fork
+      play_events();
+    join_none
+    stream_until(first + 12 * TURN_WORDS + 10);
+    wait (events_done);
+    drain();
+    check_dealt_all("TURN_LANE changes");
+
+    reg_expect(ADDR_DROP_COUNT, dm_drops, "DROP_COUNT after TURN_LANE changes");
+    reg_expect(ADDR_MARKER_ERRORS, dm_errors, "MARKER_ERRORS after TURN_LANE changes");
+    reg_expect(ADDR_STATUS, {29'h0, 1'b1, dm_state == DEAL_DEAL, 1'b1}, "STATUS after TURN_LANE changes");
+    reg_expect(ADDR_CAPTURE_STATUS, capture_expect.size(), "CAPTURE_STATUS after TURN_LANE changes");
+    for (int entry = 0; entry < capture_expect.size(); entry++) begin
+      reg_expect(ADDR_CAPTURE0 + 16'(entry), capture_expect[entry], "capture of bunch 83");
+    end
+    note($sformatf("TURN_LANE segment: %0d kick words checked, %0d words dropped, %0d captures",
+                   matched_count, dm_drops, capture_expect.size()));
+  endtask
+
+  // Unexpected markers in DEAL and in SYNC, the closest one word after a marker, and missing markers
+  // followed by markers both inside and outside the 20-cycle quiet time.
+  task automatic marker_segment();
+    int first;
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_ready_quietly();
+    configure_stateless(1'b0, 24, 4);
+    reg_write(ADDR_TURN_LANE, 32'd2);
+
+    start_generated(CHECK_EXACT, 0);
+    first = words_sent;
+    marker_force[first + 5] = 1'b1;
+    marker_force[first + 213] = 1'b0;
+    marker_force[first + 243] = 1'b1;
+    marker_force[first + 348] = 1'b1;
+    marker_force[first + 556] = 1'b0;
+    marker_force[first + 566] = 1'b1;
+    marker_force[first + 780] = 1'b1;
+    marker_force[first + 783] = 1'b1;
+    marker_force[first + 995] = 1'b1;
+    marker_force[first + 1099] = 1'b0;
+    marker_force[first + 1139] = 1'b1;
+    stream_until(first + 1260);
+    drain();
+    marker_force.delete();
+    check_dealt_all("marker events");
+
+    reg_expect(ADDR_DROP_COUNT, dm_drops, "DROP_COUNT after marker events");
+    reg_expect(ADDR_MARKER_ERRORS, dm_errors, "MARKER_ERRORS after marker events");
+    reg_expect(ADDR_STATUS, {29'h0, 1'b0, dm_state == DEAL_DEAL, 1'b1}, "STATUS after marker events");
+    note($sformatf("marker segment: %0d kick words checked, %0d words dropped, %0d marker errors",
+                   matched_count, dm_drops, dm_errors));
+  endtask
+
+  // RUN: REGS
+  task automatic run_regs();
+    logic [31:0] data;
+    int          first;
+    int          windows [3] = '{0, 103, 255};
+    logic [15:0] unmapped [$];
+
+    // held broadcast write, issued in the first reg_clk cycle after the reset
+    queue_write(broadcast_addr(KPARAM_BASE + 12'd100), 32'h5A5A_1234);
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_expect(lane_addr(lane, KPARAM_BASE + 12'd100), 32'h5A5A_1234, "held broadcast KPARAM write");
+      queue_expect(lane_addr(lane, KPARAM_BASE + 12'd101), 32'h0, "held broadcast KPARAM write, upper half");
+    end
+    queue_expect(ADDR_ID, ID_VALUE, "ID");
+    queue_expect(ADDR_STATUS, 32'h1, "STATUS when ready and idle");
+
+    // reset values
+    for (int address = 2; address < 8; address++) begin
+      queue_expect(16'(address), 32'h0, "top register after reset");
+    end
+    for (int word = 0; word < 13; word++) begin
+      queue_expect(ADDR_FILL_MASK + 16'(word), 32'h0, "FILL_MASK after reset");
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_expect(lane_addr(lane, LANE_STATUS), 32'h3, "LANE_STATUS after reset");
+      for (int offset = 1; offset < 6; offset++) begin
+        queue_expect(lane_addr(lane, 12'(offset)), 32'h0, "lane register after reset");
+      end
+    end
+
+    // values left by the clear sweep
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (windows[k]) begin
+        int n;
+        n = windows[k];
+        if (lane != 0 && lane != 3 && n != 103) begin
+          continue;
+        end
+        queue_expect(lane_addr(lane, STATE_BASE + 12'(n)), 32'h0, "swept STATE");
+        queue_expect(lane_addr(lane, GAIN_BASE + 12'(n)), 32'h0, "swept GAIN");
+        queue_expect(lane_addr(lane, COV_BASE + 12'(2 * n)), {16'h0000, COV_START}, "swept COV");
+        queue_expect(lane_addr(lane, COV_BASE + 12'(2 * n + 1)), {16'h0000, COV_START}, "swept COV, upper half");
+        queue_expect(lane_addr(lane, KPARAM_BASE + 12'(2 * n + 1)), 32'h0, "swept KPARAM, upper half");
+      end
+      queue_expect(lane_addr(lane, KPARAM_BASE + 12'(2 * (lane + 1))), 32'h0, "swept KPARAM");
+    end
+
+    // lane registers
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] unique_value;
+      unique_value = 16'(16'h1111 * (lane + 1));
+      queue_expect(lane_addr(lane, LANE_STATUS), 32'h3, "LANE_STATUS when ready");
+      queue_write(lane_addr(lane, LANE_STATUS), 32'h0);
+      queue_expect(lane_addr(lane, LANE_STATUS), 32'h3, "LANE_STATUS after a write");
+      queue_write(lane_addr(lane, COEF_A), {16'hFFFF, unique_value});
+      queue_write(lane_addr(lane, COEF_B), {16'hFFFF, ~unique_value});
+      queue_write(lane_addr(lane, PROCESS_NOISE), {16'hFFFF, unique_value ^ 16'h0F0F});
+      queue_write(lane_addr(lane, WIDE_HI), {16'hFFFF, unique_value ^ 16'h3C3C});
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] unique_value;
+      unique_value = 16'(16'h1111 * (lane + 1));
+      queue_expect(lane_addr(lane, COEF_A), {16'h0, unique_value}, "COEF_A");
+      queue_expect(lane_addr(lane, COEF_B), {16'h0, ~unique_value}, "COEF_B");
+      queue_expect(lane_addr(lane, PROCESS_NOISE), {16'h0, unique_value ^ 16'h0F0F}, "PROCESS_NOISE");
+      queue_expect(lane_addr(lane, WIDE_HI), {16'h0, unique_value ^ 16'h3C3C}, "WIDE_HI");
+      queue_write(lane_addr(lane, GAIN_FREEZE), 32'hFFFF_FFFF);
+      queue_expect(lane_addr(lane, GAIN_FREEZE), 32'h1, "GAIN_FREEZE");
+      queue_expect(lane_addr(lane, LANE_STATUS), 32'h7, "LANE_STATUS when frozen");
+      queue_write(lane_addr(lane, GAIN_FREEZE), 32'h0);
+      queue_expect(lane_addr(lane, GAIN_FREEZE), 32'h0, "GAIN_FREEZE released");
+    end
+
+    // memory windows, at three addresses in the outer lanes and at 103 in the inner ones
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (windows[k]) begin
+        int          n;
+        logic [31:0] pattern;
+        n = windows[k];
+        if (lane != 0 && lane != 3 && n != 103) begin
+          continue;
+        end
+        pattern = {8'(lane), 8'(n), 8'(~n), 8'(16'hA5 + lane)};
+        queue_write(lane_addr(lane, STATE_BASE + 12'(n)), pattern);
+        queue_write(lane_addr(lane, GAIN_BASE + 12'(n)), ~pattern);
+        queue_write(lane_addr(lane, WIDE_HI), {16'h0, 8'(n), 8'(lane + 16'h60)});
+        queue_write(lane_addr(lane, COV_BASE + 12'(2 * n)), pattern ^ 32'h0F0F_F0F0);
+        queue_write(lane_addr(lane, KPARAM_BASE + 12'(2 * n)), pattern ^ 32'h3333_CCCC);
+        if (n == 103) begin
+          queue_write(lane_addr(lane, COV_BASE + 12'(2 * n + 1)), 32'hFFFF_FFFF);
+          queue_write(lane_addr(lane, KPARAM_BASE + 12'(2 * n + 1)), 32'hFFFF_FFFF);
+        end
+      end
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (windows[k]) begin
+        int          n;
+        logic [31:0] pattern;
+        n = windows[k];
+        if (lane != 0 && lane != 3 && n != 103) begin
+          continue;
+        end
+        pattern = {8'(lane), 8'(n), 8'(~n), 8'(16'hA5 + lane)};
+        queue_expect(lane_addr(lane, STATE_BASE + 12'(n)), pattern, "STATE window");
+        queue_expect(lane_addr(lane, GAIN_BASE + 12'(n)), ~pattern, "GAIN window");
+        queue_expect(lane_addr(lane, COV_BASE + 12'(2 * n)), pattern ^ 32'h0F0F_F0F0, "COV window");
+        queue_expect(lane_addr(lane, COV_BASE + 12'(2 * n + 1)), {16'h0, 8'(n), 8'(lane + 16'h60)},
+                   "COV window, upper half");
+        queue_expect(lane_addr(lane, KPARAM_BASE + 12'(2 * n)), pattern ^ 32'h3333_CCCC, "KPARAM window");
+        queue_expect(lane_addr(lane, KPARAM_BASE + 12'(2 * n + 1)), {16'h0, 8'(n), 8'(lane + 16'h60)},
+                   "KPARAM window, upper half");
+      end
+    end
+
+    // broadcast writes reach every lane and read back as 0
+    queue_write(broadcast_addr(COEF_A), 32'h0000_0ABC);
+    queue_write(broadcast_addr(WIDE_HI), 32'h0000_0DEF);
+    queue_write(broadcast_addr(KPARAM_BASE + 12'd40), 32'h1357_9BDF);
+    queue_write(broadcast_addr(COV_BASE + 12'd14), 32'h2468_ACE0);
+    queue_write(broadcast_addr(GAIN_BASE + 12'd103), 32'h0102_0304);
+    queue_write(broadcast_addr(STATE_BASE + 12'd255), 32'hFEDC_BA98);
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_expect(lane_addr(lane, COEF_A), 32'h0000_0ABC, "broadcast COEF_A");
+      queue_expect(lane_addr(lane, WIDE_HI), 32'h0000_0DEF, "broadcast WIDE_HI");
+      queue_expect(lane_addr(lane, KPARAM_BASE + 12'd40), 32'h1357_9BDF, "broadcast KPARAM");
+      queue_expect(lane_addr(lane, KPARAM_BASE + 12'd41), 32'h0000_0DEF, "broadcast KPARAM, upper half");
+      queue_expect(lane_addr(lane, COV_BASE + 12'd14), 32'h2468_ACE0, "broadcast COV");
+      queue_expect(lane_addr(lane, COV_BASE + 12'd15), 32'h0000_0DEF, "broadcast COV, upper half");
+      queue_expect(lane_addr(lane, GAIN_BASE + 12'd103), 32'h0102_0304, "broadcast GAIN");
+      queue_expect(lane_addr(lane, STATE_BASE + 12'd255), 32'hFEDC_BA98, "broadcast STATE");
+    end
+    queue_expect(broadcast_addr(COEF_A), 32'h0, "broadcast read");
+    queue_expect(broadcast_addr(GAIN_BASE + 12'd103), 32'h0, "broadcast read");
+    queue_expect(broadcast_addr(LANE_STATUS), 32'h0, "broadcast read");
+
+    // top registers
+    for (int value_index = 0; value_index < 4; value_index++) begin
+      queue_write(ADDR_TURN_LANE, 32'(value_index));
+      queue_expect(ADDR_TURN_LANE, 32'(value_index), "TURN_LANE");
+    end
+    queue_write(ADDR_TURN_LANE, 32'hFFFF_FFFC);
+    queue_expect(ADDR_TURN_LANE, 32'h0, "TURN_LANE field");
+    queue_write(ADDR_CAPTURE_BUNCH, 32'hFFFF_FFFF);
+    queue_expect(ADDR_CAPTURE_BUNCH, 32'h1FF, "CAPTURE_BUNCH field");
+    queue_write(ADDR_CAPTURE_BUNCH, 32'h1A5);
+    queue_expect(ADDR_CAPTURE_BUNCH, 32'h1A5, "CAPTURE_BUNCH");
+    queue_write(ADDR_CAPTURE_CTRL, 32'hFFFF_FFFF);
+    queue_expect(ADDR_CAPTURE_CTRL, 32'h1, "CAPTURE_CTRL");
+    queue_expect(ADDR_STATUS, 32'h5, "STATUS with capture enabled");
+    queue_expect(ADDR_CAPTURE_STATUS, 32'h0, "CAPTURE_STATUS before any capture");
+    queue_write(ADDR_CAPTURE_CTRL, 32'h0);
+    queue_expect(ADDR_CAPTURE_CTRL, 32'h0, "CAPTURE_CTRL cleared");
+    queue_expect(ADDR_STATUS, 32'h1, "STATUS with capture disabled");
+    queue_write(ADDR_CAPTURE_STATUS, 32'hFFFF_FFFF);
+    queue_expect(ADDR_CAPTURE_STATUS, 32'h0, "CAPTURE_STATUS after a write");
+    queue_write(ADDR_ID, 32'h0);
+    queue_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    queue_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    queue_expect(ADDR_STATUS, 32'h1, "STATUS after a write");
+    for (int word = 0; word < 13; word++) begin
+      queue_write(ADDR_FILL_MASK + 16'(word), 32'h9E37_79B9 * (word + 1));
+    end
+    for (int word = 0; word < 13; word++) begin
+      queue_expect(ADDR_FILL_MASK + 16'(word), 32'h9E37_79B9 * (word + 1), "FILL_MASK");
+    end
+
+    // counters: words before the first marker, an unexpected marker and a missing one
+    for (int word = 0; word < 13; word++) begin
+      queue_write(ADDR_FILL_MASK + 16'(word), 32'h0);
+    end
+    queue_write(ADDR_TURN_LANE, 32'h0);
+    run_ops();
+    start_generated(CHECK_EXACT, 3);
+    first = words_sent;
+    marker_force[first + 8] = 1'b1;
+    marker_force[first + 112] = 1'b0;
+    stream_until(first + 120);
+    drain();
+    marker_force.delete();
+    check_dealt_all("counter stream");
+    if (dm_drops != 115 || dm_errors != 2) begin
+      fail($sformatf("bench model: %0d drops and %0d marker errors", dm_drops, dm_errors));
+    end
+    queue_expect(ADDR_DROP_COUNT, 32'd115, "DROP_COUNT");
+    queue_expect(ADDR_MARKER_ERRORS, 32'd2, "MARKER_ERRORS");
+    queue_expect(ADDR_DROP_COUNT, 32'd115, "DROP_COUNT read twice");
+    queue_expect(ADDR_STATUS, 32'h1, "STATUS after a missing marker");
+    queue_write(ADDR_DROP_COUNT, 32'h0);
+    queue_expect(ADDR_DROP_COUNT, 32'd0, "DROP_COUNT cleared");
+    queue_expect(ADDR_MARKER_ERRORS, 32'd2, "MARKER_ERRORS kept");
+    queue_write(ADDR_MARKER_ERRORS, 32'hFFFF_FFFF);
+    queue_expect(ADDR_MARKER_ERRORS, 32'd0, "MARKER_ERRORS cleared");
+
+    // capture buffers answer reads
+    run_ops();
+    reg_read(ADDR_CAPTURE0, data);
+    reg_read(ADDR_CAPTURE0 + 16'hFF, data);
+    reg_read(ADDR_CAPTURE1, data);
+    reg_read(ADDR_CAPTURE1 + 16'h80, data);
+    reg_read(ADDR_CAPTURE1 + 16'hFF, data);
+
+    // unmapped addresses read 0, ignore writes and alias nothing
+    queue_write(ADDR_TURN_LANE, 32'h1);
+    queue_write(ADDR_CAPTURE_BUNCH, 32'h0C3);
+    queue_write(ADDR_FILL_MASK, 32'h0F1E_2D3C);
+    queue_write(ADDR_FILL_MASK + 16'd5, 32'h0F1E_2D41);
+    queue_write(ADDR_FILL_MASK + 16'd12, 32'h0F1E_2D48);
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_write(lane_addr(lane, COEF_A), 32'(16'h1234 + lane));
+      queue_write(lane_addr(lane, COEF_B), 32'(16'h2345 + lane));
+      queue_write(lane_addr(lane, WIDE_HI), 32'(16'h4567 + lane));
+      queue_write(lane_addr(lane, STATE_BASE + 12'd1), 32'h1000_0001 + 32'(lane));
+      queue_write(lane_addr(lane, GAIN_BASE + 12'd1), 32'h2000_0002 + 32'(lane));
+      queue_write(lane_addr(lane, COV_BASE), 32'h3000_0003 + 32'(lane));
+      queue_write(lane_addr(lane, KPARAM_BASE), 32'h4000_0004 + 32'(lane));
+    end
+    unmapped = '{16'h000A, 16'h001D, 16'h0030, 16'h00FF, 16'h0310, 16'h0C02, 16'h5001, 16'h6002,
+                 16'h7FFF, 16'h9001, 16'hF001, 16'hFFFF, 16'h1006, 16'h10FF, 16'h1301, 16'h13FF,
+                 16'h1800, 16'h1A00, 16'h2E01, 16'h4FFF};
+    foreach (unmapped[k]) begin
+      queue_expect(unmapped[k], 32'h0, "unmapped read");
+    end
+    foreach (unmapped[k]) begin
+      queue_write(unmapped[k], 32'hFFFF_FFFF);
+    end
+    queue_write(broadcast_addr(12'h006), 32'hFFFF_FFFF);
+    queue_write(broadcast_addr(12'h300), 32'hFFFF_FFFF);
+    queue_write(broadcast_addr(12'h800), 32'hFFFF_FFFF);
+    queue_write(broadcast_addr(12'hC01), 32'hFFFF_FFFF);
+    queue_expect(ADDR_ID, ID_VALUE, "ID after unmapped writes");
+    queue_expect(ADDR_STATUS, 32'h1, "STATUS after unmapped writes");
+    queue_expect(ADDR_TURN_LANE, 32'h1, "TURN_LANE after unmapped writes");
+    queue_expect(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after unmapped writes");
+    queue_expect(ADDR_MARKER_ERRORS, 32'h0, "MARKER_ERRORS after unmapped writes");
+    queue_expect(ADDR_CAPTURE_BUNCH, 32'h0C3, "CAPTURE_BUNCH after unmapped writes");
+    queue_expect(ADDR_CAPTURE_CTRL, 32'h0, "CAPTURE_CTRL after unmapped writes");
+    queue_expect(ADDR_FILL_MASK, 32'h0F1E_2D3C, "FILL_MASK0 after unmapped writes");
+    queue_expect(ADDR_FILL_MASK + 16'd5, 32'h0F1E_2D41, "FILL_MASK5 after unmapped writes");
+    queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0F1E_2D48, "FILL_MASK12 after unmapped writes");
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_expect(lane_addr(lane, COEF_A), 32'(16'h1234 + lane), "COEF_A after unmapped writes");
+      queue_expect(lane_addr(lane, COEF_B), 32'(16'h2345 + lane), "COEF_B after unmapped writes");
+      queue_expect(lane_addr(lane, GAIN_FREEZE), 32'h0, "GAIN_FREEZE after unmapped writes");
+      queue_expect(lane_addr(lane, WIDE_HI), 32'(16'h4567 + lane), "WIDE_HI after unmapped writes");
+      queue_expect(lane_addr(lane, STATE_BASE + 12'd1), 32'h1000_0001 + 32'(lane), "STATE after unmapped writes");
+      queue_expect(lane_addr(lane, GAIN_BASE + 12'd1), 32'h2000_0002 + 32'(lane), "GAIN after unmapped writes");
+      queue_expect(lane_addr(lane, COV_BASE), 32'h3000_0003 + 32'(lane), "COV after unmapped writes");
+      queue_expect(lane_addr(lane, COV_BASE + 12'd1), 32'(16'h4567 + lane), "COV upper half after unmapped writes");
+      queue_expect(lane_addr(lane, KPARAM_BASE), 32'h4000_0004 + 32'(lane), "KPARAM after unmapped writes");
+    end
+
+    // a minimum core reset, then a lane read issued in the first reg_clk cycle after it
+    run_ops();
+    pulse_core_reset(CORE_RESET_MIN);
+    queue_expect(lane_addr(3, COV_BASE + 12'd14), {16'h0000, COV_START}, "COV read held over the clear sweep");
+    queue_expect(ADDR_STATUS, 32'h1, "STATUS after a core reset");
+    queue_expect(ADDR_TURN_LANE, 32'h0, "TURN_LANE after a core reset");
+    queue_expect(ADDR_CAPTURE_BUNCH, 32'h0, "CAPTURE_BUNCH after a core reset");
+    queue_expect(ADDR_FILL_MASK, 32'h0, "FILL_MASK0 after a core reset");
+    queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0, "FILL_MASK12 after a core reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      queue_expect(lane_addr(lane, COEF_A), 32'h0, "COEF_A after a core reset");
+      queue_expect(lane_addr(lane, COEF_B), 32'h0, "COEF_B after a core reset");
+      queue_expect(lane_addr(lane, PROCESS_NOISE), 32'h0, "PROCESS_NOISE after a core reset");
+      queue_expect(lane_addr(lane, WIDE_HI), 32'h0, "WIDE_HI after a core reset");
+      queue_expect(lane_addr(lane, STATE_BASE), 32'h0, "STATE after a core reset");
+      queue_expect(lane_addr(lane, GAIN_BASE), 32'h0, "GAIN after a core reset");
+      queue_expect(lane_addr(lane, COV_BASE), {16'h0000, COV_START}, "COV after a core reset");
+      queue_expect(lane_addr(lane, KPARAM_BASE + 12'd100), 32'h0, "KPARAM after a core reset");
+    end
+    run_ops();
+  endtask
+
+  // RUN: COLLIDE
+  // Gain writes to two bunches of different lanes, one write per turn, land at a swept offset
+  // from the gain read of their bunch.
+  task automatic run_collide();
+    localparam int STEPS = 32;
+    localparam realtime OFFSET_FIRST = -64.0;
+    localparam realtime OFFSET_STEP = 4.0;
+    int          target_w [2] = '{60, 61};
+    int          target_pos [2] = '{1, 3};
+    logic [15:0] gains [2] = '{16'h7000, 16'h1800};
+    realtime     offsets [2][STEPS];
+    int          words [2][STEPS];
+    int          first;
+
+    wait_ready_quietly();
+    for (int target = 0; target < 2; target++) begin
+      int bunch;
+      bunch = 4 * target_w[target] + target_pos[target];
+      queue_write(lane_addr(bunch % 4, GAIN_BASE + 12'(bunch / 4)), {16'h0000, k1_value(bunch / 4)});
+      queue_write(lane_addr(bunch % 4, KPARAM_BASE + 12'(2 * (bunch / 4))),
+                  {phi_value(bunch % 4, bunch / 4), g_value(bunch % 4, bunch / 4)});
+    end
+    configure_stateless(1'b0, 0, 0);
+    start_generated(CHECK_EXACT, 0);
+    first = words_sent;
+    stream_on = 1'b1;
+    for (int turn = 0; turn < 2 * STEPS; turn++) begin
+      int          target;
+      int          step;
+      int          marker;
+      int          bunch;
+      realtime     sample_edge;
+      realtime     capture;
+      logic [15:0] address;
+      target = turn % 2;
+      step = turn / 2;
+      marker = first + TURN_WORDS * turn;
+      bunch = 4 * target_w[target] + target_pos[target];
+      wait_words(marker + 1);
+      collide_word = marker + target_w[target];
+      collide_pos = target_pos[target];
+      collide_lane = bunch % 4;
+      collide_n = bunch / 4;
+      collide_value = gains[step % 2];
+      collide_sample = 12'(12'h400 + 12'(random_below(1024)));
+      sample_edge = word_time[marker] + real'(target_w[target]) * SAMPLE_PERIOD;
+      address = lane_addr(collide_lane, GAIN_BASE + 12'(collide_n));
+      reg_write_launched(sample_edge + OFFSET_FIRST + real'(step) * OFFSET_STEP, address,
+                         {16'h0000, collide_value}, capture);
+      offsets[target][step] = capture - sample_edge;
+      words[target][step] = collide_word;
+    end
+    wait_words(first + TURN_WORDS * 2 * STEPS + 20);
+    drain();
+    collide_word = -1;
+    check_dealt_all("collision sweep");
+
+    for (int target = 0; target < 2; target++) begin
+      realtime last_new;
+      realtime first_old;
+      int      new_count;
+      int      old_count;
+      new_count = 0;
+      old_count = 0;
+      last_new = -1.0e9;
+      first_old = 1.0e9;
+      for (int step = 0; step < STEPS; step++) begin
+        if (word_alt_hit[words[target][step]]) begin
+          new_count++;
+          if (offsets[target][step] > last_new) begin
+            last_new = offsets[target][step];
+          end
+        end else begin
+          old_count++;
+          if (offsets[target][step] < first_old) begin
+            first_old = offsets[target][step];
+          end
+        end
+      end
+      note($sformatf("bunch %0d: %0d of %0d writes used the new gain in their own turn; latest such capture %0.3f ns, earliest old %0.3f ns from the sample edge",
+                     4 * target_w[target] + target_pos[target], new_count, STEPS, last_new, first_old));
+      $display("FIGURE collide_new_gain_offsets_bunch%0d %0d", 4 * target_w[target] + target_pos[target], new_count);
+      if (new_count == 0 || old_count == 0) begin
+        fail("the offset sweep did not cross the gain read");
+      end
+      if (last_new - first_old >= core_period) begin
+        fail($sformatf("the gain change is not monotonic in the offset (%0.3f ns overlap)", last_new - first_old));
+      end
+    end
+  endtask
+
+  // RUN: FREEZE
+  task automatic run_freeze();
+    localparam int FIXED = 12;
+    logic [31:0] data;
+    realtime     plain_time;
+    int          recent;
+    int          phase;
+    int          target;
+    int          list [$];
+
+    wait_ready_quietly();
+    reg_write(broadcast_addr(COEF_A), 32'h3800);
+    reg_write(broadcast_addr(COEF_B), 32'hF800);
+    reg_write(broadcast_addr(PROCESS_NOISE), 32'h0100);
+    plain_time = access_time;
+    start_generated(CHECK_COUNT, 0);
+    stream_on = 1'b1;
+    wait_words(words_sent + 3 * TURN_WORDS + 50);
+
+    reg_write(broadcast_addr(GAIN_FREEZE), 32'h1);
+    note($sformatf("GAIN_FREEZE acknowledged after %0.1f ns, a plain write after %0.1f ns", access_time, plain_time));
+
+    // The refresh most likely still in flight belongs to the bunch tapped about twenty words before
+    // the acknowledge, so that bunch is written first.
+    recent = (words_sent - 1 - gen_last_marker) - 20;
+    phase = (dm_turns_dealt - 1) % STRIDE;
+    if (recent < 0) begin
+      recent += TURN_WORDS;
+      phase = (phase + STRIDE - 1) % STRIDE;
+    end
+    target = recent - ((recent - phase) % STRIDE + STRIDE) % STRIDE;
+    for (int n = target; n >= 0 && list.size() < 4; n -= STRIDE) begin
+      list.push_back(n);
+    end
+    for (int n = 0; list.size() < FIXED; n += 5) begin
+      bit seen;
+      seen = 1'b0;
+      foreach (list[k]) begin
+        if (list[k] == n % TURN_WORDS) begin
+          seen = 1'b1;
+        end
+      end
+      if (!seen) begin
+        list.push_back(n % TURN_WORDS);
+      end
+    end
+    foreach (list[k]) begin
+      reg_write(broadcast_addr(GAIN_BASE + 12'(list[k])), {16'(16'h0A00 + list[k]), 16'(16'h1234 + 8 * list[k])});
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect(lane_addr(lane, LANE_STATUS), 32'h7, "LANE_STATUS while frozen");
+    end
+
+    wait_words(words_sent + 12 * TURN_WORDS);
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (list[k]) begin
+        reg_expect(lane_addr(lane, GAIN_BASE + 12'(list[k])), {16'(16'h0A00 + list[k]), 16'(16'h1234 + 8 * list[k])},
+                   "fixed gain after 12 frozen turns");
+      end
+    end
+
+    reg_write(broadcast_addr(GAIN_FREEZE), 32'h0);
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_read(lane_addr(lane, LANE_STATUS), data);
+      if (data[2] !== 1'b0 || data[0] !== 1'b1) begin
+        fail($sformatf("LANE_STATUS %08h after the freeze was released", data));
+      end
+    end
+    wait_words(words_sent + (STRIDE + 2) * TURN_WORDS);
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (list[k]) begin
+        reg_read(lane_addr(lane, GAIN_BASE + 12'(list[k])), data);
+        if (data === {16'(16'h0A00 + list[k]), 16'(16'h1234 + 8 * list[k])}) begin
+          fail($sformatf("gain of lane %0d bunch %0d was not refreshed after the freeze was released",
+                         lane, list[k]));
+        end
+      end
+    end
+    drain();
+    if (min_turn_kicks != BUNCHES || markers_seen != markers_sent) begin
+      fail($sformatf("%0d of %0d markers came out, and a full turn carried as few as %0d kicks", markers_seen,
+                     markers_sent, min_turn_kicks));
+    end
+  endtask
+
+  // RUN: RESET_CORE
+  // A core reset asserted at a chosen number of core cycles after the request rises, while the
+  // read or write is on its way through the port.
+  task automatic ack_flight_trial(input logic write, input int step);
+    logic [31:0] stored;
+    logic [31:0] issued;
+    logic [31:0] result;
+    logic [31:0] data;
+    logic        aborted;
+    realtime     asserted;
+    stored = 32'(9'h0A0 + step);
+    issued = 32'(9'h150 + step);
+    reg_write(ADDR_CAPTURE_BUNCH, stored);
+    arm_reset(1, real'(step) * core_period + 0.37, CORE_RESET_MIN);
+    reg_access(write, ADDR_CAPTURE_BUNCH, issued, result, aborted);
+    wait (armed_done);
+    asserted = core_assert_time;
+    if (access_ack_time < asserted) begin
+      if (!write && result !== stored) begin
+        fail($sformatf("read finished before the core reset (step %0d) returned %08h", step, result));
+      end
+      reg_expect(ADDR_CAPTURE_BUNCH, 32'h0, "CAPTURE_BUNCH cleared by the core reset");
+    end else begin
+      if (!write && result !== 32'h0) begin
+        fail($sformatf("read with a core reset at step %0d returned %08h, not the value after the reset",
+                       step, result));
+      end
+      reg_read(ADDR_CAPTURE_BUNCH, data);
+      if (data !== (write ? issued : 32'h0)) begin
+        fail($sformatf("%s with a core reset at step %0d left CAPTURE_BUNCH at %08h", write ? "write" : "read",
+                       step, data));
+      end
+    end
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    realtime     busy_seen;
+    realtime     ready_seen;
+    int          mark;
+    int          steps;
+    int          first_step;
+
+    wait_ready_quietly();
+    configure_stateless(1'b0, 12, 4);
+    measured_start();
+    start_check(CHECK_LOOSE);
+    stream_on = 1'b1;
+
+    // minimum length, then a top register access in the first reg_clk cycle after release
+    wait_words(gen_last_marker + TURN_WORDS + 30);
+    mark = resume_word.size();
+    pulse_core_reset(CORE_RESET_MIN);
+    reg_expect(ADDR_ID, ID_VALUE, "ID read in the first cycle after a core reset");
+    reg_read(ADDR_STATUS, data);
+    if (data[0] !== 1'b0) begin
+      fail("lanes reported ready right after a core reset");
+    end
+    wait_ready(busy_seen, ready_seen);
+    wait_words(words_sent + 3 * TURN_WORDS);
+    check_resume(mark, busy_seen, ready_seen, "minimum core reset");
+
+    // a lane read held across a longer reset
+    reg_write(lane_addr(1, KPARAM_BASE + 12'd10), 32'h0000_2345);
+    wait_words(gen_last_marker + TURN_WORDS + 50);
+    mark = resume_word.size();
+    arm_reset(1, 30.0, 500.0);
+    reg_read(lane_addr(1, KPARAM_BASE + 12'd10), data);
+    wait (armed_done);
+    if (data !== 32'h0) begin
+      fail($sformatf("lane read held across a core reset returned %08h", data));
+    end
+    wait_words(words_sent + 3 * TURN_WORDS);
+    check_resume(mark, core_release_time, access_ack_time, "core reset of 500 ns");
+
+    // a broadcast write issued in the first reg_clk cycle after a reset of 1.2 us
+    wait_words(gen_last_marker + TURN_WORDS + 70);
+    mark = resume_word.size();
+    pulse_core_reset(1200.0);
+    reg_write(broadcast_addr(KPARAM_BASE + 12'd100), 32'h4321_0FED);
+    ready_seen = access_ack_time;
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_expect(lane_addr(lane, KPARAM_BASE + 12'd100), 32'h4321_0FED, "broadcast write held over the sweep");
+    end
+    wait_words(words_sent + 3 * TURN_WORDS);
+    check_resume(mark, core_release_time, ready_seen, "core reset of 1.2 us");
+
+    // acknowledge in flight
+    drain();
+    start_check(CHECK_NONE);
+    reg_write(ADDR_CAPTURE_BUNCH, 32'h0AA);
+    reg_read(ADDR_CAPTURE_BUNCH, data);
+    // The sweep covers the last 180 ns before reg_ack, in which the core performs the read and its
+    // acknowledge crosses back.
+    steps = int'(access_time / core_period) + 2;
+    first_step = int'((access_time - 180.0) / core_period);
+    if (first_step < 0) begin
+      first_step = 0;
+    end
+    note($sformatf("a top register read takes %0.1f ns, core reset steps %0d to %0d", access_time, first_step, steps));
+    for (int step = first_step; step <= steps; step++) begin
+      ack_flight_trial(1'b0, step);
+      if (step % 2 == 0) begin
+        ack_flight_trial(1'b1, step);
+      end
+    end
+
+    // stateless kicks after all of it
+    wait_ready_quietly();
+    configure_stateless(1'b0, 8, 2);
+    start_generated(CHECK_EXACT, 5);
+    stream_until(words_sent + 3 * TURN_WORDS);
+    drain();
+    check_dealt_all("after the core resets");
+  endtask
+
+  // RUN: RESET_SAMPLE
+  task automatic run_reset_sample();
+    localparam int TRIALS = 24;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+
+    wait_ready_quietly();
+    configure_stateless(1'b1, 12, 4);
+    measured_start();
+    start_check(CHECK_LOOSE);
+    stream_on = 1'b1;
+    reg_read(ADDR_DROP_COUNT, drops_before);
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      int      marker;
+      int      offset;
+      int      resume;
+      int      mark;
+      int      first_lost;
+      int      first_back;
+      int      low;
+      int      high;
+      realtime start;
+      wait_words(gen_last_marker + TURN_WORDS + 1);
+      marker = gen_last_marker;
+      if (trial < 20) begin
+        offset = 40;
+        start = word_time[marker] + real'(offset) * SAMPLE_PERIOD + real'(trial) * 1.7;
+        resume = marker + TURN_WORDS;
+      end else begin
+        offset = 99;
+        start = word_time[marker] + real'(offset) * SAMPLE_PERIOD + real'(trial - 20) * 8.0;
+        resume = marker + 2 * TURN_WORDS;
+      end
+      mark = resume_word.size();
+      wait_until(start);
+      first_lost = words_sent;
+      pulse_sample_reset(SAMPLE_RESET_MIN);
+      first_back = words_sent;
+      wait_words(resume + 30);
+      if (resume_word.size() <= mark) begin
+        fail($sformatf("trial %0d: dealing did not resume after a sample reset", trial));
+      end else if (resume_word[mark] != resume) begin
+        fail($sformatf("trial %0d: dealing resumed at word %0d, expected the marker word %0d", trial,
+                       resume_word[mark], resume));
+      end
+      reg_read(ADDR_DROP_COUNT, drops_after);
+      low = resume - first_back - 6;
+      high = resume - first_lost + 2;
+      if (int'(drops_after - drops_before) < low || int'(drops_after - drops_before) > high) begin
+        fail($sformatf("trial %0d: DROP_COUNT rose by %0d, expected %0d to %0d", trial, drops_after - drops_before, low, high));
+      end
+      drops_before = drops_after;
+    end
+    drain();
+    note($sformatf("%0d sample reset trials, %0d kick words checked", TRIALS, matched_count));
+  endtask
+
+  // RUN: RESET_REG
+  task automatic reg_reset_trial(input logic write, input logic [15:0] address, input logic [31:0] old_value,
+                                 input logic [31:0] new_value, input int cycle);
+    logic [31:0] result;
+    logic [31:0] data;
+    logic        aborted;
+    reg_write(address, old_value);
+    arm_reset(2, real'(cycle) * REG_PERIOD + 27.0, REG_RESET_MIN);
+    reg_access(write, address, new_value, result, aborted);
+    wait (armed_done);
+    if (!write && !aborted && result !== old_value) begin
+      fail($sformatf("read of %04h finished before a register reset in cycle %0d returned %08h", address,
+                     cycle, result));
+    end
+    reg_read(address, data);
+    if (write ? (data !== old_value && data !== new_value) : data !== old_value) begin
+      fail($sformatf("%s of %04h with a register reset in cycle %0d left %08h (old %08h, issued %08h)",
+                     write ? "write" : "read", address, cycle, data, old_value, new_value));
+    end
+  endtask
+
+  task automatic run_reset_reg();
+    wait_ready_quietly();
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      reg_reset_trial(1'b0, lane_addr(1, COEF_B), 32'(16'h5A00 + cycle), 32'h0, cycle);
+      reg_reset_trial(1'b1, lane_addr(1, COEF_B), 32'(16'h5A00 + cycle), 32'(16'h0A5F + cycle), cycle);
+    end
+    for (int cycle = 0; cycle < 12; cycle += 3) begin
+      reg_reset_trial(1'b1, ADDR_CAPTURE_BUNCH, 32'(9'h0C0 + cycle), 32'(9'h131 + cycle), cycle);
+    end
+  endtask
+
+  // RUN: RESET_ALL
+  bit traffic_stop;
+  bit traffic_idle;
+
+  task automatic register_traffic();
+    logic [31:0] result;
+    logic        aborted;
+    traffic_idle = 1'b0;
+    while (!traffic_stop) begin
+      case (random_below(4))
+        0: reg_access(1'b1, ADDR_CAPTURE_BUNCH, 32'(random_below(416)), result, aborted);
+        1: reg_access(1'b0, ADDR_STATUS, 32'h0, result, aborted);
+        2: reg_access(1'b0, lane_addr(random_below(4), KPARAM_BASE + 12'(2 * random_below(104))), 32'h0,
+                      result, aborted);
+        default: begin
+          reg_access(1'b0, ADDR_ID, 32'h0, result, aborted);
+          if (!aborted && result !== ID_VALUE) begin
+            fail($sformatf("ID read during resets returned %08h", result));
+          end
+        end
+      endcase
+    end
+    traffic_idle = 1'b1;
+  endtask
+
+  task automatic run_reset_all();
+    localparam int ROUNDS = 4;
+    realtime     busy_seen;
+    realtime     ready_seen;
+
+    wait_ready_quietly();
+    configure_stateless(1'b0, 8, 2);
+    measured_start();
+    start_check(CHECK_LOOSE);
+    stream_on = 1'b1;
+    for (int round = 0; round < ROUNDS; round++) begin
+      int      mark;
+      int      matched;
+      int      nonzero;
+      realtime core_delay;
+      realtime sample_delay;
+      realtime reg_delay;
+      wait_words(gen_last_marker + TURN_WORDS + 20 + random_below(60));
+      mark = resume_word.size();
+      traffic_stop = 1'b0;
+      fork
+        register_traffic();
+      join_none
+      #(100.0 + real'(random_below(200)));
+      core_delay = real'(random_below(2000)) / 10.0;
+      sample_delay = real'(random_below(2000)) / 10.0;
+      reg_delay = real'(random_below(2000)) / 10.0;
+      note($sformatf("round %0d: core, sample and register resets at +%0.1f, +%0.1f and +%0.1f ns", round,
+                     core_delay, sample_delay, reg_delay));
+      overlapping_resets(core_delay, sample_delay, reg_delay);
+      #(real'(random_below(100)));
+      traffic_stop = 1'b1;
+      wait (traffic_idle);
+
+      wait_ready(busy_seen, ready_seen);
+      reg_expect(ADDR_ID, ID_VALUE, "ID after all resets");
+      reg_expect(ADDR_TURN_LANE, 32'h0, "TURN_LANE after all resets");
+      reg_expect(ADDR_FILL_MASK + 16'(round), 32'h0, "FILL_MASK after all resets");
+      reg_write(ADDR_CAPTURE_BUNCH, 32'(9'h100 + round));
+      reg_expect(ADDR_CAPTURE_BUNCH, 32'(9'h100 + round), "CAPTURE_BUNCH after all resets");
+      reg_expect(lane_addr(round, COV_BASE + 12'(2 * round + 6)), {16'h0000, COV_START}, "COV after all resets");
+      wait_words(words_sent + 2 * TURN_WORDS);
+      check_resume(mark, busy_seen, ready_seen, $sformatf("round %0d", round));
+
+      drain();
+      configure_stateless(1'b0, 8, 2);
+      matched = matched_count;
+      nonzero = matched_nonzero;
+      stream_until(words_sent + 2 * TURN_WORDS + 20);
+      stream_on = 1'b1;
+      if (matched_count - matched < TURN_WORDS || matched_nonzero - nonzero < 12) begin
+        fail($sformatf("round %0d: %0d kick words checked after recovery, %0d of them nonzero", round,
+                       matched_count - matched, matched_nonzero - nonzero));
+      end
+    end
+    drain();
+  endtask
+
+  // RUNS
+  // Each run is a process of its own, started by name, to keep every compiled process small.
+  localparam string RUN_NAMES [11] = '{"workload", "turn_lane", "markers", "capture", "regs", "collide",
+                                       "freeze", "reset_core", "reset_sample", "reset_reg", "reset_all"};
+  int run_selected;
+  bit run_finished;
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 1);
+    run_case("workload", 1'b1);
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 2);
+    run_case("turn_lane", 1'b0);
+    turn_lane_segment();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 3);
+    run_case("markers", 1'b0);
+    marker_segment();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 4);
+    run_case("capture", 1'b0);
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 5);
+    run_regs();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 6);
+    run_collide();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 7);
+    run_freeze();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 8);
+    run_reset_core();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 9);
+    run_reset_sample();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 10);
+    run_reset_reg();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 11);
+    run_reset_all();
+    run_finished = 1'b1;
+  end
+
+  // MAIN
+  initial begin
+    int      seed;
+    int      run_number;
+    realtime limit;
+    error_count = 0;
+    run_selected = 0;
+    checks_on = 1'b0;
+    core_cycles = 0;
+    sample_edges = 0;
+    stream_on = 1'b0;
+    stream_finished = 1'b0;
+    stream_mode = SOURCE_GEN;
+    words_sent = 0;
+    gen_last_marker = -TURN_WORDS;
+    check_mode = CHECK_NONE;
+    file_kick_index = 0;
+    last_matched = -1;
+    loose_next = 0;
+    matched_count = 0;
+    matched_nonzero = 0;
+    latency_min = 0;
+    latency_max = 0;
+    latency_samples = 0;
+    window_lo = 0;
+    window_hi = 0;
+    latency_trusted = 1'b1;
+    turn_words_seen = 0;
+    markers_sent = 0;
+    markers_seen = 0;
+    min_turn_kicks = 1 << 30;
+    full_turns = 0;
+    port_busy = 1'b0;
+    reg_abort = 1'b0;
+    master_request = 1'b0;
+    master_free_time = -1.0;
+    access_start = 0.0;
+    access_ack_time = 0.0;
+    access_time = 0.0;
+    events_done = 1'b1;
+    collide_word = -1;
+    collide_pos = 0;
+    collide_lane = 0;
+    collide_n = 0;
+    collide_value = '0;
+    collide_sample = '0;
+    stateless_warned = 1'b0;
+    traffic_stop = 1'b0;
+    traffic_idle = 1'b1;
+    core_assert_time = 0.0;
+    core_release_time = 0.0;
+    armed_kind = 0;
+    armed_done = 1'b1;
+    core_reset_shadow();
+
+    core_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    sample_valid = 1'b0;
+    sample_turn = 1'b0;
+    sample_data = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    run_number = 0;
+    foreach (RUN_NAMES[k]) begin
+      if (RUN_NAMES[k] == test_name) begin
+        run_number = k + 1;
+      end
+    end
+    if (run_number == 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      end_run();
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    prng = 32'h9E37_79B9 ^ 32'(seed);
+    if (prng == 0) begin
+      prng = 32'h1;
+    end
+    limit = 2.0e6;
+    note($sformatf("test %s, seed %0d", test_name, seed));
+    fork
+      begin
+        #(limit);
+        fail("watchdog expired");
+        end_run();
+      end
+      begin
+        #(100.0);
+        checks_on = 1'b1;
+      end
+    join_none
+
+    #(1.0);
+    note($sformatf("core_clk period %0.3f ns", core_period));
+    power_on_reset();
+    run_finished = 1'b0;
+    run_selected = run_number;
+    wait (run_finished);
+    if (latency_samples > 0) begin
+      note($sformatf("kick latency %0d to %0d sample cycles", latency_min, latency_max));
+      if (latency_max - latency_min > 1) begin
+        fail("the kick latency varied by more than one sample cycle");
+      end
+    end
+    end_run();
+  end
+
+endmodule
