@@ -177,28 +177,41 @@ module bbf_gain_pipe
 
   // A value lives in a chain of copies. Copy i holds it from ready + i * STRIDE for STRIDE
   // cycles, because the next refresh overwrites copy 0 one stride later.
-  function automatic int value_copies(input int v);
-    return (value_last(v) - value_ready(v)) / STRIDE + 1;
+  // The counts and store offsets are tabulated once, because elaboration would otherwise
+  // evaluate the nested constant functions again inside every loop that indexes the store.
+  typedef int value_table_t [VALUES + 1];
+
+  function automatic value_table_t copies_table();
+    value_table_t table_out;
+    for (int v = 0; v < VALUES; v++) begin
+      table_out[v] = (value_last(v) - value_ready(v)) / STRIDE + 1;
+    end
+    table_out[VALUES] = 0;
+    return table_out;
   endfunction
 
-  function automatic int value_base(input int v);
-    int base;
-    base = 0;
-    for (int u = 0; u < v; u++) begin
-      base = base + value_copies(u);
+  localparam value_table_t COPIES = copies_table();
+
+  function automatic value_table_t base_table();
+    value_table_t table_out;
+    table_out[0] = 0;
+    for (int v = 0; v < VALUES; v++) begin
+      table_out[v + 1] = table_out[v] + COPIES[v];
     end
-    return base;
+    return table_out;
   endfunction
+
+  localparam value_table_t BASE = base_table();
 
   function automatic int copy_index(input int v, input int at);
-    return value_base(v) + (at - value_ready(v)) / STRIDE;
+    return BASE[v] + (at - value_ready(v)) / STRIDE;
   endfunction
 
   function automatic int load_slot(input int ready);
     return (ready + STRIDE - 1) % STRIDE;
   endfunction
 
-  localparam int STORE = value_base(VALUES);
+  localparam int STORE = BASE[VALUES];
   localparam int LIVE_COPIES = max2(COV_WRITE - 1, GAIN_WRITE - 1) / STRIDE + 1;
   localparam int BUNCH_COPIES = max2(COV_WRITE - 1, GAIN_WRITE) / STRIDE + 1;
   localparam int LEAD_COPIES = (max2(START[OP_GAIN1] + POST, START[OP_GAIN2] + POST) - NORM_READY) / STRIDE + 1;
@@ -270,12 +283,16 @@ module bbf_gain_pipe
   logic [15:0] store [STORE];
   logic [15:0] value_next [VALUES];
 
-  always_ff @(posedge clk) begin
-    for (int v = 0; v < VALUES; v++) begin
-      if (slot_hot[load_slot(value_ready(v))]) begin
-        store[value_base(v)] <= value_next[v];
-        for (int i = 1; i < value_copies(v); i++) begin
-          store[value_base(v) + i] <= store[value_base(v) + i - 1];
+  for (genvar v = 0; v < VALUES; v++) begin : g_value
+    localparam int FIRST = BASE[v];
+    localparam int COUNT = COPIES[v];
+    localparam int SLOT = load_slot(value_ready(v));
+
+    always_ff @(posedge clk) begin
+      if (slot_hot[SLOT]) begin
+        store[FIRST] <= value_next[v];
+        for (int i = 1; i < COUNT; i++) begin
+          store[FIRST + i] <= store[FIRST + i - 1];
         end
       end
     end
@@ -289,6 +306,19 @@ module bbf_gain_pipe
   logic signed [15:0] unit_y [UNITS];
   logic signed [31:0] product [UNITS];
 
+  logic        op_active [OPS];
+  logic [15:0] op_x_value [OPS];
+  logic [15:0] op_y_value [OPS];
+
+  for (genvar op = 0; op < OPS; op++) begin : g_operand
+    localparam int X_INDEX = copy_index(op_x(op), START[op]);
+    localparam int Y_INDEX = copy_index(op_y(op), START[op]);
+
+    assign op_active[op] = slot_hot[START[op] % STRIDE];
+    assign op_x_value[op] = store[X_INDEX];
+    assign op_y_value[op] = store[Y_INDEX];
+  end
+
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
       unit_x_next[u] = '0;
@@ -296,9 +326,9 @@ module bbf_gain_pipe
       unit_load[u] = 1'b0;
     end
     for (int op = 0; op < OPS; op++) begin
-      if (slot_hot[START[op] % STRIDE]) begin
-        unit_x_next[UNIT[op]] = unit_x_next[UNIT[op]] | store[copy_index(op_x(op), START[op])];
-        unit_y_next[UNIT[op]] = unit_y_next[UNIT[op]] | store[copy_index(op_y(op), START[op])];
+      if (op_active[op]) begin
+        unit_x_next[UNIT[op]] = unit_x_next[UNIT[op]] | op_x_value[op];
+        unit_y_next[UNIT[op]] = unit_y_next[UNIT[op]] | op_y_value[op];
         unit_load[UNIT[op]] = 1'b1;
       end
     end
