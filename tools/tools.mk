@@ -4,4 +4,5 @@ include tools/pnr.mk
 include tools/eqcheck.mk
 
 .PHONY: equivalence-lane
-equivalence-lane: eqcheck-lane
+equivalence-lane: eqcheck-lane-placed
+include tools/gate.mk
