@@ -6,23 +6,12 @@ read_db $::env(DB_FILE)
 
 # The SDC has no set_driving_cell lines, which would add the clock port's driver to every arc.
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_COMMON)/corner_rc.tcl
 set_propagated_clock [all_clocks]
 
 # CORNER PARASITICS
-# The extraction rules are nominal, so this corner's copy of the parasitics scales their capacitance.
 if {[info exists ::env(SPEF_IN)]} {
-  set scale [dict get [string map {: " "} $::env(VIEW_CORNERS)] $::env(CORNER)]
-  set source [open $::env(SPEF_IN)]
-  set text [read $source]
-  close $source
-  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-    utl::error FLW 950 "$::env(SPEF_IN) gives its capacitance in another unit than 1 PF."
-  }
-  set copy [open $::env(SPEF_OUT) w]
-  puts -nonewline $copy $text
-  close $copy
-  read_spef $::env(SPEF_OUT)
+  read_corner_spef $::env(SPEF_IN) $::env(SPEF_OUT)
 } else {
   estimate_parasitics -placement
 }

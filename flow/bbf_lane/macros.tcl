@@ -72,8 +72,17 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # CHANNEL
 # The opening east of the kick-parameter SRAM and the channel under the gain SRAM carry every net
 # between the two logic regions, so the cells there are held to a lower density to leave tracks.
+# So are the cells of the state-path region in front of the opening, where those nets turn down.
 set kparam_box [$kparam getBBox]
 set gain_box [$gain getBBox]
+set channel_top [expr {[microns [$gain_box yMin]] - $halo}]
 create_blockage -region [list [microns [$kparam_box xMax]] $core_y \
-  [expr {[microns [$gain_box xMax]] + $halo}] [expr {[microns [$gain_box yMin]] - $halo}]] \
+  [expr {[microns [$gain_box xMax]] + $halo}] $channel_top] -max_density $::env(FP_CHANNEL_DENSITY)
+create_blockage -region [list [microns [$kparam_box xMax]] $channel_top \
+  [expr {[microns [$gain_box xMin]] - $halo}] [expr {$channel_top + $::env(FP_CHANNEL_JOIN)}]] \
   -max_density $::env(FP_CHANNEL_DENSITY)
+
+# The gap above the gain SRAM is kept free of cells, which would take the tracks of the nets that
+# cross there between the two logic regions.
+create_blockage -region [list [expr {[microns [$gain_box xMin]] - $halo}] [microns [$gain_box yMax]] \
+  [expr {[microns [$gain_box xMax]] + $halo}] [expr {$core_y + $core_height}]]

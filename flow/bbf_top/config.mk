@@ -5,7 +5,7 @@ export PLATFORM = ihp-sg13g2
 export LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-LANE_VIEWS = $(PROJECT_DIR)/build/flow/bbf_lane/results/ihp-sg13g2/bbf_lane/base
+LANE_VIEWS = $(PROJECT_DIR)/build/flow/bbf_lane/views
 export FLOW_COMMON = $(PROJECT_DIR)/flow/common
 
 # INPUTS
@@ -13,22 +13,28 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/bbf_top/netlist.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/bbf_top.flow.sdc
 
 # MACROS
-# The lane enters as its abstract and its slow-corner view only, so the top is placed at that corner.
+# The routed lane enters as its abstract, its timing view at each corner and its layout.
 TOP_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(LANE_VIEWS)/bbf_lane.lef
-export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds) \
+  $(PROJECT_DIR)/build/flow/bbf_lane/final.gds
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
   $(LANE_VIEWS)/bbf_lane_slow.lib
-export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
-export CORNERS ?= slow
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
+  $(LANE_VIEWS)/bbf_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
+  $(LANE_VIEWS)/bbf_lane_typ.lib
+export CORNERS ?= slow fast
 
 # FLOORPLAN
-# The outline hook derives the die from the lane abstract and these figures.
+# The outline hook derives the die from the lane abstract and these figures. The lanes block every
+# signal layer, so the bands carry all east-west traffic on Metal3 and Metal5 alone. At 120 um the
+# north band overflowed by about 60 tracks between lane 0 and lane 1, where the register bus and
+# the fill-mask words pass.
 export FP_WEST_REGION = 420
 export FP_CHANNEL = 40
-export FP_BAND = 120
+export FP_BAND = 150
 export FP_HALO = 15
-export FP_CAPTURE_STRIP = 60
 export FP_ASPECT = 5
 export FP_ASPECT_TOLERANCE = 0.10
 export FP_MARGIN_X = 3.84
@@ -77,3 +83,6 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+
+# STAGES AFTER PLACEMENT
+include $(LEVEL_DIR)/after_place.mk

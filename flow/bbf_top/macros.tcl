@@ -24,28 +24,31 @@ proc macros_matching {pattern} {
 }
 
 # LANES
-# West to east in name order, upright, with their pins on the north and south edges
+# West to east in name order, upright, with their pins on the north and south edges. A channel
+# lies before each lane, so that the west region reaches the bands past lane 0.
 set lanes [macros_matching $::env(FP_LANES)]
-set lane_x [expr {$core_x + [snap_up $::env(FP_WEST_REGION) $site_width]}]
-set lane_y [expr {$core_y + [snap_up $::env(FP_BAND) $row_height]}]
 set channel [snap_up $::env(FP_CHANNEL) $site_width]
+set lane_x [expr {$core_x + [snap_up $::env(FP_WEST_REGION) $site_width] + $channel}]
+set lane_y [expr {$core_y + [snap_up $::env(FP_BAND) $row_height]}]
 foreach lane $lanes {
   place_macro -macro_name [$lane getName] -orientation R0 -exact -location [list $lane_x $lane_y]
   set lane_x [expr {$lane_x + [microns [[$lane getMaster] getWidth]] + $channel}]
 }
 
 # CAPTURE SRAMS
-# Against the west edge at the south end, one above the other, with their pins facing the capture
-# logic in the strip between them
+# Against the west edge, the first at the south edge and the second at the north edge, with their
+# pins facing the capture logic in the west region between them
 set captures [macros_matching $::env(FP_CAPTURE_MEM)]
-set capture_y 0.0
-foreach capture $captures {
-  place_macro -macro_name [$capture getName] \
-    -orientation [orientation_facing [$capture getMaster] [wanted_facing $capture]] \
-    -exact -location [list $core_x [expr {$core_y + $capture_y}]]
-  set capture_y [snap_up [expr {$capture_y + [microns [[$capture getMaster] getHeight]] \
-    + 2 * $halo + $::env(FP_CAPTURE_STRIP)}] $row_height]
-}
+set core_height [microns [$core dy]]
+lassign $captures south_capture north_capture
+place_macro -macro_name [$south_capture getName] \
+  -orientation [orientation_facing [$south_capture getMaster] [wanted_facing $south_capture]] \
+  -exact -location [list $core_x $core_y]
+set north_y [expr {floor(($core_height - [microns [[$north_capture getMaster] getHeight]]) / $row_height \
+  + 1e-6) * $row_height}]
+place_macro -macro_name [$north_capture getName] \
+  -orientation [orientation_facing [$north_capture getMaster] [wanted_facing $north_capture]] \
+  -exact -location [list $core_x [expr {$core_y + $north_y}]]
 
 foreach inst [concat $lanes $captures] {
   $inst setPlacementStatus FIRM

@@ -12,7 +12,8 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
 # LANES
-# Four lanes in a row east of the west region, with a band above and below them
+# Four lanes in a row east of the west region, with a channel before each lane and a band above and
+# below them
 set lane [[find_macro $::env(FP_LANES)] getMaster]
 set lane_width [microns [$lane getWidth]]
 set lane_height [microns [$lane getHeight]]
@@ -26,8 +27,7 @@ foreach inst [$block getInsts] {
 set west_region [snap_up $::env(FP_WEST_REGION) $site_width]
 set channel [snap_up $::env(FP_CHANNEL) $site_width]
 set band [snap_up $::env(FP_BAND) $row_height]
-set core_width [snap_up [expr {$west_region + $lane_count * $lane_width + ($lane_count - 1) * $channel}] \
-  $site_width]
+set core_width [snap_up [expr {$west_region + $lane_count * ($lane_width + $channel)}] $site_width]
 set core_height [snap_up [expr {$lane_height + 2 * $band}] $row_height]
 
 # OUTLINE

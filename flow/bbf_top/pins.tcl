@@ -23,12 +23,20 @@ set_io_pin_constraint -pin_names [ports_matching $::env(FP_SOUTH_PINS)] \
   -region [format "bottom:%.2f-%.2f" [expr {$middle - $spread / 2}] [expr {$middle + $spread / 2}]]
 
 # WEST EDGE
-# Clock, reset, register and scan pins sit above the capture SRAMs.
+# Clock, reset, register and scan pins sit between the capture SRAMs.
+set middle_y [microns [expr {([$die yMin] + [$die yMax]) / 2}]]
 set lowest [microns [$die yMin]]
+set highest [microns [$die yMax]]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match $::env(FP_CAPTURE_MEM) [$inst getName]]} {
-    set lowest [expr {max($lowest, [microns [[$inst getBBox] yMax]] + $::env(FP_HALO))}]
+  if {![[$inst getMaster] isBlock] || ![string match $::env(FP_CAPTURE_MEM) [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[microns [$box yMax]] < $middle_y} {
+    set lowest [expr {max($lowest, [microns [$box yMax]] + $::env(FP_HALO))}]
+  } else {
+    set highest [expr {min($highest, [microns [$box yMin]] - $::env(FP_HALO))}]
   }
 }
 set_io_pin_constraint -pin_names [ports_matching $::env(FP_WEST_PINS)] \
-  -region [format "left:%.2f-%.2f" $lowest [microns [$die yMax]]]
+  -region [format "left:%.2f-%.2f" $lowest $highest]

@@ -13,9 +13,12 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
-# Metal2 and Metal3 carry most pin access, so their capacity is cut deepest.
+# Metal2 carries most pin access, so its capacity is cut deepest. The SRAMs and the lanes block
+# every signal layer, so the nets between logic regions crowd into channels along Metal2 to Metal4
+# (lane) or the bands along Metal3 and Metal5 (top). Cuts of 0.65 on Metal2 and 0.5 on Metal3
+# overflowed there at both levels.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/route_layers.tcl
-export ROUTING_LAYER_CUTS = Metal2:0.65 Metal3:0.5 Metal4:0.15 Metal5:0.15
+export ROUTING_LAYER_CUTS = Metal2:0.4 Metal3:0.15 Metal4:0.15 Metal5:0.15
 
 # ANTENNAS
 # The stock repair after global routing takes no margin, so it is replaced by the hook.
@@ -28,7 +31,10 @@ export ANTENNA_RATIO_MARGIN = 30
 # Decap cells break rule M1.b of the kit's deck, so the rows get plain fill cells only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# VIEWS
-# Extraction rules are nominal. Each corner's parasitics scale the capacitance by the spread of
-# the kit's other rule sets.
+# PARASITICS BY CORNER
+# The platform's wire values and extraction rules are nominal. Each corner scales the capacitance
+# by the spread of the kit's other rule sets, in the estimates of the run and in the views. At the
+# nominal value a 5 mm register-bus wire at the top met with 0.31 ns in the flow and missed by
+# 0.19 ns at sign-off.
 export VIEW_CORNERS = slow:1.12 typ:1.0 fast:0.88
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/corner_rc.tcl

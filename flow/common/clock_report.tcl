@@ -4,11 +4,13 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(DB_FILE)
 read_sdc $::env(SDC_FILE)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_COMMON)/corner_rc.tcl
 set_propagated_clock [all_clocks]
-set stage [string range [file tail $::env(DB_FILE)] 0 0]
-if {$stage >= 5 && [info exists ::env(RCX_RULES)]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set stage [file rootname [file tail $::env(DB_FILE)]]
+if {[string index $stage 0] >= 5 && $stage != "5_1_grt"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(REPORT_FILE).spef
+  read_corner_spef $::env(REPORT_FILE).spef $::env(REPORT_FILE).spef
 } else {
   estimate_parasitics -placement
 }
@@ -22,13 +24,15 @@ foreach clock [all_clocks] {
   set head "($name ^) r "
   set arrivals {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-    set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
-    if {$master != "NULL" && [$master isBlock]} {
-      continue
-    }
     with_output_to_variable text {report_arrival -digits 4 $pin}
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      continue
+    }
+    set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+    if {$master != "NULL" && [$master isBlock]} {
+      puts $report [format "%s: block pin %s (%s) at %.3f to %.3f ns" $name [get_full_name $pin] \
+        [$master getName] $early $late]
       continue
     }
     lappend arrivals [list [get_full_name $pin] $early $late]

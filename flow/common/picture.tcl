@@ -20,4 +20,4 @@ foreach net [$block getNets] {
 }
 
 set width [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / 1600.0}] $::env(IMAGE_FILE)
+save_image -resolution [expr {$width / 1000.0}] $::env(IMAGE_FILE)

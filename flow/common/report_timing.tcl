@@ -1,4 +1,4 @@
-# One corner a session, so that every figure is that corner's.
+# One corner a session (CORNER), so that every figure is that corner's.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -12,16 +12,21 @@ set copy [open $::env(REPORT_FILE).sdc w]
 puts -nonewline $copy $constraints
 close $copy
 read_sdc $::env(REPORT_FILE).sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $::env(FLOW_COMMON)/corner_rc.tcl
 
 # PARASITICS
-# Placed stages are estimated, routed ones extracted. Behind the tree the clocks are propagated.
-set stage [string range [file tail $::env(DB_FILE)] 0 0]
-if {$stage >= 4} {
+# Placed stages are estimated from placement, the global route from its routes, and routed stages
+# are extracted. Behind the tree the clocks are propagated.
+set stage [file rootname [file tail $::env(DB_FILE)]]
+if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-if {$stage >= 5 && [info exists ::env(RCX_RULES)]} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+if {$stage == "5_1_grt"} {
+  estimate_parasitics -global_routing
+} elseif {[string index $stage 0] >= 5} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(REPORT_FILE).spef
+  read_corner_spef $::env(REPORT_FILE).spef $::env(REPORT_FILE).spef
 } else {
   estimate_parasitics -placement
 }

@@ -1,0 +1,17 @@
+include $(FLOW_COMMON)/after_place.mk
+export CONSTRAINTS_SDC ?= $(PROJECT_DIR)/constraints/bbf_top.flow.sdc
+
+# CLOCK TREE
+# Each lane clock pin is a sink that carries the lane's own insertion delay from its timing view,
+# so the tree is balanced at the flops. Skew over all core flops may reach 0.6 ns, and the bound
+# leaves room for the skew inside the lanes.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -max_skew 0.4
+
+# REPAIR
+# The capture SRAMs' data pins lost 0.13 ns of hold between the repair at global routing and the
+# extracted layout at the fast corner, and one missed by 0.03 ns at a margin of 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.2
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/lane_diodes.tcl
