@@ -25,8 +25,13 @@ flow_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 flow_value = sed 's/^[^:]*: //' | tr '\n' ' '
 layout_run = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS)
 
-COMMON_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl tracks.tcl scan_swap.tcl check_supplies.tcl)
-COMMON_PLACE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl scan_stitch.tcl)
+# The settings that a session of one corner reads (corner_rc.tcl). Arguments: level, corner.
+corner_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  VIEW_CORNERS="$$$$($(call flow_run,$(1)) -s print-VIEW_CORNERS | $(flow_value))"
+
+COMMON_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl tracks.tcl scan_swap.tcl check_supplies.tcl \
+  corner_rc.tcl)
+COMMON_PLACE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl scan_stitch.tcl corner_rc.tcl)
 
 # STAGES OF ONE LEVEL
 # Arguments: level, netlist, SDC, the level's floorplan hooks, its placement hooks.
@@ -52,8 +57,9 @@ $(call flow_results,$(1))/3_place.png: $(call flow_results,$(1))/3_place.def $(P
 	  LEF_FILES="$$$$($(call flow_run,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | $(flow_value))" \
 	  $(VIEWER_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
 
-$(call flow_results,$(1))/3_place_timing.rpt: $(call flow_results,$(1))/3_place.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl
-	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/3_place.sdc REPORT_FILE=$$@ \
+$(call flow_results,$(1))/3_place_timing.rpt: $(call flow_results,$(1))/3_place.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl \
+    $(PROJECT_ROOT)/flow/common/corner_rc.tcl
+	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/3_place.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl
 endef
@@ -93,20 +99,23 @@ $(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/5_route.odb
 $(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.odb $(6)
 	$(call flow_run,$(1),$(2),$(3)) do-gds
 
-$(call flow_results,$(1))/%_slow.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl
-	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ \
+$(call flow_results,$(1))/%_slow.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl \
+    $(PROJECT_ROOT)/flow/common/corner_rc.tcl
+	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
 
-$(call flow_results,$(1))/%_fast.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl
-	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ \
+$(call flow_results,$(1))/%_fast.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl \
+    $(PROJECT_ROOT)/flow/common/corner_rc.tcl
+	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),fast) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-FAST_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
 
-$(call flow_results,$(1))/%_clock.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/clock_report.tcl
-	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ \
+$(call flow_results,$(1))/%_clock.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/clock_report.tcl \
+    $(PROJECT_ROOT)/flow/common/corner_rc.tcl
+	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/clock_report.tcl > $$(@:.rpt=.log) 2>&1
@@ -143,6 +152,8 @@ $(eval $(call level_closing,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_CTS_HOOK
 # write_timing_model would otherwise count into every arc.
 LANE_VIEWS = $(call flow_work,bbf_lane)/views
 LANE_CORNERS = slow typ fast
+view_env = CORNER=$(1) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  VIEW_CORNERS="$$($(call flow_run,bbf_lane) -s print-VIEW_CORNERS | $(flow_value))"
 
 $(LANE_VIEWS)/abstract.sdc: $(LANE_RESULTS)/6_final.odb
 	mkdir -p $(@D)
@@ -157,16 +168,16 @@ $(LANE_VIEWS)/bbf_lane.v: $(LANE_RESULTS)/6_final.odb
 	cp $(LANE_RESULTS)/6_final.v $@
 
 $(LANE_VIEWS)/bbf_lane_%.lib $(LANE_VIEWS)/bbf_lane_%.spef &: $(LANE_VIEWS)/abstract.sdc \
-    $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl
-	DB_FILE=$(LANE_RESULTS)/6_final.odb SDC_FILE=$< CORNER=$* VIEW_NAME=bbf_lane_$* \
+    $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl
+	DB_FILE=$(LANE_RESULTS)/6_final.odb SDC_FILE=$< VIEW_NAME=bbf_lane_$* $(call view_env,$*) \
 	  SPEF_IN=$(LANE_RESULTS)/6_final.spef SPEF_OUT=$(LANE_VIEWS)/bbf_lane_$*.spef \
 	  LIB_OUT=$(LANE_VIEWS)/bbf_lane_$*.lib \
-	  VIEW_CORNERS="$$($(call flow_run,bbf_lane) -s print-VIEW_CORNERS | $(flow_value))" \
 	  LIB_FILES="$$($(call flow_run,bbf_lane) -s print-$$(echo $* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl > $(LANE_VIEWS)/bbf_lane_$*.log 2>&1
 
-$(LANE_VIEWS)/bbf_lane.lef: $(LANE_VIEWS)/abstract.sdc $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl
-	DB_FILE=$(LANE_RESULTS)/6_final.odb SDC_FILE=$< LEF_OUT=$@ \
+$(LANE_VIEWS)/bbf_lane.lef: $(LANE_VIEWS)/abstract.sdc $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl \
+    $(PROJECT_ROOT)/flow/common/corner_rc.tcl
+	DB_FILE=$(LANE_RESULTS)/6_final.odb SDC_FILE=$< LEF_OUT=$@ $(call view_env,slow) \
 	  LIB_FILES="$$($(call flow_run,bbf_lane) -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl > $(LANE_VIEWS)/bbf_lane_lef.log 2>&1
 
@@ -202,11 +213,26 @@ $(eval $(call level_check,bbf_top,top))
 
 $(TOP_RESULTS)/1_synth.odb: $(LANE_VIEWS)/bbf_lane.lef $(addprefix $(LANE_VIEWS)/,$(foreach corner,$(LANE_CORNERS),bbf_lane_$(corner).lib))
 
-.PHONY: top-synth top-floorplan top-place top-def top-picture top-timing layout-top
+TOP_CTS_HOOKS = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+TOP_GRT_HOOKS = $(PROJECT_ROOT)/flow/bbf_top/lane_diodes.tcl \
+  $(addprefix $(PROJECT_ROOT)/flow/common/,route_layers.tcl antennas.tcl)
+$(eval $(call level_closing,bbf_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_CTS_HOOKS),$(TOP_GRT_HOOKS),$(call flow_work,bbf_lane)/final.gds))
+
+TOP_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
+
+.PHONY: top-synth top-floorplan top-place top-def top-picture top-timing top-cts top-grt top-route
+.PHONY: top-final top-gds top-figures layout-top
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-def: $(TOP_RESULTS)/2_floorplan.def $(TOP_RESULTS)/3_place.def
-top-picture: $(TOP_RESULTS)/3_place.png
+top-picture: $(TOP_RESULTS)/3_place.png $(TOP_RESULTS)/6_final.png
 top-timing: $(TOP_RESULTS)/3_place_timing.rpt
-layout-top: top-check top-timing top-picture
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(call flow_work,bbf_top)/final.gds $(call flow_work,bbf_top)/final.def
+top-figures: $(foreach stage,$(TOP_STAGES),$(TOP_RESULTS)/$(stage)_slow.rpt $(TOP_RESULTS)/$(stage)_fast.rpt) \
+  $(TOP_RESULTS)/4_cts_clock.rpt $(TOP_RESULTS)/6_final_clock.rpt
+layout-top: top-check top-timing top-gds top-figures top-picture
