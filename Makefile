@@ -42,7 +42,7 @@ ci-signoff-lane:
 ci-signoff-top:
 	signoff run signoff/bbf_top.toml --only lock,design,bench --out $(BUILD)/ci/signoff-top
 
-ci-lane-place: lane-place lane-def
+ci-lane-place: lane-place lane-def lane-gate
 
 ci-lane-floorplan: lane-check
 
