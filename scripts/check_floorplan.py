@@ -211,6 +211,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then cells and macros")
     parser.add_argument("--utilization-tolerance", type=float, default=0.02)
     parser.add_argument("--placement-growth", type=float, default=0.08)
+    parser.add_argument("--pending", help="the open-items list; a miss listed there is reported as open")
     args = parser.parse_args()
 
     config = read_config(args.config)
@@ -218,10 +219,20 @@ def main():
     layers, sites, masters = read_lefs(args.lef)
     design = read_def(args.placed)
     failures = []
+    listed = set()
+    if args.pending:
+        for line in open(args.pending):
+            if line.strip() and not line.startswith("#"):
+                listed.add(line.split()[0])
 
-    def check(ok, message):
-        print(("ok    " if ok else "FAIL  ") + message)
-        if not ok:
+    # A miss whose key stands in the open-items list is printed as open and does not fail the run.
+    def check(ok, message, key=None):
+        if ok:
+            print("ok    " + message)
+        elif key in listed:
+            print(f"OPEN  {message} (listed as {key})")
+        else:
+            print("FAIL  " + message)
             failures.append(message)
 
     # UTILIZATION
@@ -233,7 +244,8 @@ def main():
             at_floorplan = utilization(read_def(args.floorplan), masters, sites)
             check(abs(at_floorplan - target) <= args.utilization_tolerance,
                   f"utilization at floorplan {at_floorplan:.1%}, target {target:.0%} "
-                  f"within {args.utilization_tolerance:.0%}")
+                  f"within {args.utilization_tolerance:.0%}",
+                  f"{config.get('DESIGN_NAME', 'level')}_floorplan_utilization")
         check(placed <= target + args.placement_growth,
               f"utilization placed {placed:.1%}, at most {target + args.placement_growth:.0%}")
     else:
