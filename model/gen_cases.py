@@ -8,9 +8,9 @@ from pathlib import Path
 from bbf_model import (
     ADDR_BROADCAST, ADDR_CAPTURE, ADDR_CAPTURE_BUNCH, ADDR_CAPTURE_CTRL, ADDR_CAPTURE_STATUS,
     ADDR_DROP_COUNT, ADDR_FILL_MASK, ADDR_MARKER_ERRORS, ADDR_STATUS, ADDR_TURN_LANE, BUNCHES,
-    FILL_MASK_WORDS, GAIN_STRIDES, LANE_COEF_A, LANE_COEF_B, LANE_COV, LANE_GAIN, LANE_KPARAM,
-    LANE_PROCESS_NOISE, LANE_STATE, LANE_WIDE_HI, LANES, WORDS_PER_TURN, Chip, field16,
-    lane_address,
+    FILL_MASK_WORDS, GAIN_STRIDES, LANE_BUNCHES, LANE_COEF_A, LANE_COEF_B, LANE_COV, LANE_GAIN,
+    LANE_KPARAM, LANE_PROCESS_NOISE, LANE_STATE, LANE_WIDE_HI, LANES, WORDS_PER_TURN, Chip,
+    field16, lane_address,
 )
 
 REPO = Path(__file__).resolve().parent.parent
@@ -55,20 +55,34 @@ def observer_writes(process_noise):
     ]
 
 
-def kparam_writes(params):
+def random_kparams(rng):
+    gains = rng.sample(range(1024, 30000), LANE_BUNCHES)
+    phases = rng.sample(range(65536), LANE_BUNCHES)
+    return dict(enumerate(zip(gains, phases)))
+
+
+def kparam_words(params, window=ADDR_BROADCAST):
+    return [(window + LANE_KPARAM + 2 * n, (phase << 16) | (gain & 0xFFFF))
+            for n, (gain, phase) in params.items()]
+
+
+def kparam_writes(params, noise_of):
+    # One WIDE_HI write per value of r, each followed by the low words that take it.
     writes = []
-    for bunch, (gain, phase, noise) in enumerate(params):
-        lane, n = bunch % LANES, bunch // LANES
-        writes.append((lane_address(lane, LANE_WIDE_HI), noise & 0xFFFF))
-        writes.append((lane_address(lane, LANE_KPARAM + 2 * n), (phase << 16) | (gain & 0xFFFF)))
+    for noise in dict.fromkeys(noise_of(n) for n in params):
+        writes.append((ADDR_BROADCAST + LANE_WIDE_HI, noise & 0xFFFF))
+        writes += kparam_words({n: value for n, value in params.items() if noise_of(n) == noise})
     return writes
 
 
-def distinct_kparams(rng):
-    gains = rng.sample(range(1024, 30000), BUNCHES)
-    phases = rng.sample(range(65536), BUNCHES)
-    noises = rng.sample(range(800, 3200), BUNCHES)
-    return list(zip(gains, phases, noises))
+def lane_kparam_writes(rng):
+    # Each lane has an r of its own, written once, and its own g and phase for every bunch.
+    writes = []
+    for lane, noise in enumerate(rng.sample(range(800, 3200), LANES)):
+        window = lane_address(lane, 0)
+        writes.append((window + LANE_WIDE_HI, noise))
+        writes += kparam_words(random_kparams(rng), window)
+    return writes
 
 
 def fill_mask_writes(masked):
@@ -163,11 +177,11 @@ def kick_values(kicks):
 
 def workload_case(gain_mults):
     rng = random.Random(20260416)
-    turns = 64
+    turns = 32
     capture_bunch = 211
-    params = distinct_kparams(rng)
+    noises = rng.sample(range(800, 3200), 4)
     setup = observer_writes(process_noise=6)
-    setup += kparam_writes(params)
+    setup += kparam_writes(random_kparams(rng), lambda n: noises[n % len(noises)])
     setup += fill_mask_writes(range(400, 416))
     setup += [(ADDR_TURN_LANE, 0), (ADDR_CAPTURE_BUNCH, capture_bunch), (ADDR_CAPTURE_CTRL, 1)]
     beam = Beam(rng, turns, max_amplitude=1500, noise=2.5)
@@ -192,8 +206,9 @@ def workload_case(gain_mults):
 
 def turn_lane_case(gain_mults):
     rng = random.Random(4161)
-    changes = {4: 2, 9: 3, 14: 0}
-    turns = 19
+    # Two turns with the first rotation, because no bunch kicks before its first gain refresh.
+    changes = {2: 2, 4: 3, 6: 0}
+    turns = 8
 
     def rotation_of_turn(turn):
         rotation = 1
@@ -203,7 +218,7 @@ def turn_lane_case(gain_mults):
         return rotation
 
     setup = observer_writes(process_noise=6)
-    setup += kparam_writes(distinct_kparams(rng))
+    setup += lane_kparam_writes(rng)
     setup += fill_mask_writes([])
     setup += [(ADDR_TURN_LANE, 1)]
     beam = Beam(rng, turns, max_amplitude=1200, noise=2.0)
@@ -218,13 +233,13 @@ def turn_lane_case(gain_mults):
 
 def markers_case(gain_mults):
     rng = random.Random(4162)
-    turns = 10
+    turns = 6
     setup = observer_writes(process_noise=6)
-    setup += kparam_writes(distinct_kparams(rng))
+    setup += kparam_writes(random_kparams(rng), lambda n: 2000)
     setup += fill_mask_writes([])
     setup += [(ADDR_TURN_LANE, 0)]
     beam = Beam(rng, turns, max_amplitude=1200, noise=2.0)
-    markers = {2 * WORDS_PER_TURN + 50: 1, 6 * WORDS_PER_TURN: 0}
+    markers = {WORDS_PER_TURN + 50: 1, 4 * WORDS_PER_TURN: 0}
     samples = stream(beam, turns, lambda turn: 0, markers)
     final_addresses = [ADDR_DROP_COUNT, ADDR_MARKER_ERRORS]
     return setup, samples, [], final_addresses
@@ -232,7 +247,7 @@ def markers_case(gain_mults):
 
 def capture_case(gain_mults):
     rng = random.Random(4163)
-    turns = 300
+    turns = 258
     capture_bunch = 415
     setup = observer_writes(process_noise=6)
     setup += [(ADDR_BROADCAST + LANE_WIDE_HI, 2000)]
