@@ -105,17 +105,33 @@ module bbf_regs (
   end
 
   // LANE ACKNOWLEDGES
-  logic [3:0]  lane_done;
-  logic [3:0]  lane_done_next;
-  logic [31:0] lane_rdata;
+  // The acknowledges and read data of the lanes are registered where they arrive, because the
+  // wire from the far lane takes most of a cycle; the handshake only waits one cycle longer.
+  logic [3:0]   ack_in;
+  logic [127:0] rdata_in;
+  logic [3:0]   lane_done;
+  logic [3:0]   lane_done_next;
+  logic [31:0]  lane_rdata;
 
-  assign lane_done_next = lane_done | cfg_ack;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_in <= '0;
+    end else begin
+      ack_in <= cfg_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rdata_in <= cfg_rdata;
+  end
+
+  assign lane_done_next = lane_done | ack_in;
 
   always_comb begin
     lane_rdata = '0;
     for (int p = 0; p < 4; p++) begin
-      if (cfg_ack[p]) begin
-        lane_rdata = lane_rdata | cfg_rdata[32*p +: 32];
+      if (ack_in[p]) begin
+        lane_rdata = lane_rdata | rdata_in[32*p +: 32];
       end
     end
   end
