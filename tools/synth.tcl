@@ -39,6 +39,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == $kit(clock_gate)"]
 
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# Synthesis keeps a late derate 5% over the layout's, because placement and routing of the
+# single-cycle multipliers lost up to 0.5 ns against the estimate.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
 # BUILD
 synthesize -effort high -stages $out/stages
 
