@@ -13,6 +13,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The capture SRAM stands only in the top's RTL, which the bench of the lane runs.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # MODES
 [[mode]]
 name = "func"
@@ -21,6 +25,12 @@ sdc = ["constraints/bbf_lane.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bbf_lane.shift.sdc"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane's flops take the reset that the top has already synchronized or bypassed, so the lane reads no test mode; the port stays so that every level carries the plan's scan ports"
 
 # SCAN
 [[inserted]]

@@ -71,6 +71,7 @@ export SCAN_ENABLE = scan_en
 export SCAN_CHAINS = clk:scan_in[0]:scan_out[0] clk:scan_in[1]:scan_out[1]
 export SCAN_SYNC_FIRST_STAGE = *stage1*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1

@@ -76,6 +76,7 @@ export SCAN_CHAINS = core_clk:scan_in[8]:scan_out[8] core_clk:scan_in[9]:scan_ou
 export SCAN_BLOCK_CHAINS = u_lane0:0 u_lane1:2 u_lane2:4 u_lane3:6
 export SCAN_SYNC_FIRST_STAGE = *stage1*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 
 # PLACEMENT
 # The bands are mostly empty, so a high density keeps each unit's cells together.

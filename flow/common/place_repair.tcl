@@ -1,0 +1,6 @@
+# SETUP REPAIR AT PLACEMENT
+# The placement stage sizes only for slew and load. Setup is repaired here as well, so that the
+# placed timing is judged on the netlist that the clock tree will get.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
