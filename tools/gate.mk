@@ -16,3 +16,21 @@ $(eval $(call placement_gate,bbf_lane))
 
 .PHONY: lane-gate
 lane-gate: $(LANE_RESULTS)/3_place_gate.log
+
+# PLACED TIMING IN THE FUNCTIONAL MODE
+# The flow's own constraints leave scan enable and test mode free, so their reports also time the
+# reset bypass of scan at the core period. This report reads the functional mode's constraints.
+define func_timing
+$(call flow_results,$(1))/3_place_func_slow.rpt: $(call flow_results,$(1))/3_place.odb \
+    $(PROJECT_ROOT)/flow/common/report_timing.tcl $(PROJECT_ROOT)/constraints/$(1).func.sdc
+	DB_FILE=$$< SDC_FILE=$(PROJECT_ROOT)/constraints/$(1).func.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
+endef
+
+$(eval $(call func_timing,bbf_lane))
+$(eval $(call func_timing,bbf_top))
+
+.PHONY: placed-timing
+placed-timing: $(LANE_RESULTS)/3_place_func_slow.rpt $(TOP_RESULTS)/3_place_func_slow.rpt

@@ -31,7 +31,7 @@ corner_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(
 
 COMMON_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl tracks.tcl scan_swap.tcl check_supplies.tcl \
   corner_rc.tcl)
-COMMON_PLACE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl scan_stitch.tcl corner_rc.tcl)
+COMMON_PLACE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl scan_stitch.tcl corner_rc.tcl place_repair.tcl)
 
 # STAGES OF ONE LEVEL
 # Arguments: level, netlist, SDC, the level's floorplan hooks, its placement hooks.
