@@ -923,10 +923,10 @@ The sample clock has a small tree from its north pin to the north band and down 
      - 1.7
      -
      -
-   * - Insertion delay of any core flop, top and lane
-     - 4.2 to 4.8
+   * - Insertion delay of any core flop, top and lane, at most
+     - 4.7
      - 5.1
-     - 0.3
+     - 0.4
    * - Skew inside a lane, at most
      - 0.3
      -
@@ -937,6 +937,7 @@ The sample clock has a small tree from its north pin to the north band and down 
      - 0.1
 
 Balancing at the lane pins instead would leave a top flop and the lane flop it feeds 2.0 ns apart (row 1 of the design review).
+The budgets are upper bounds. A shorter tree only adds margin, because the port budgets count from the mean clock arrival at the registers.
 
 
 Budgets
@@ -970,20 +971,15 @@ The longest top wires are the transport from the middle of the north band to an 
      - ns
    * - Period
      - 7.272
-   * - Setup uncertainty
-     - 0.22
-   * - Skew allowance between any two core flops
-     - 0.6
-   * - Top share: clock to output and repeated wire to the lane pin (input), or from the lane pin to the top register (output)
-     - 4.4
-   * - Lane share: lane pin to input register with setup (input), or output register to lane pin (output)
-     - 2.0
-   * - Margin
-     - 0.05
+   * - Top share: top register to the lane pin (input), or lane pin to the top register (output), with setup
+     - 3.636
+   * - Lane share: lane pin to the input register (input), or output register to the lane pin (output)
+     - 3.636
 
-The lane's input and output constraints give each boundary path its 2.0 ns share, and the top's flat timing checks the sum.
-The register bus is the longest of these paths.
-It keeps the 4.4 ns top share without a multicycle exception, and a transport register can be added on it if flat timing shows it short, because the bus handshake tolerates extra cycles.
+The lane's input and output delays are half the period, counted from the mean clock arrival, so each level keeps its own half and the setup uncertainty of 0.22 ns comes out of the capturing side.
+Inside the lane a boundary path holds only a flop, wire and buffers, and it uses far less than its half.
+The register bus is the longest of the top's halves.
+A transport register can be added on it if flat timing shows it short, because the bus handshake tolerates extra cycles.
 
 
 Sign-off

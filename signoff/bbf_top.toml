@@ -37,3 +37,44 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# DECKS
+# The extra rules run on one core and take over an hour on a die of 7 mm2; a release of more than
+# 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
+
+# CROSSINGS
+# In scan shift, test_mode bypasses the reset synchronizers so that the tester drives every reset,
+# and scan data comes from the tester on all clocks at 25 MHz.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "sample_rst_n", "reg_rst_n", "scan_in"]
+reason = "scan shift: resets bypass their synchronizers under test_mode, and the tester's scan data is timed against each clock at 25 MHz"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_kick_fifo.rd_gray", "u_kick_fifo.wr_gray", "u_sample_fifo.rd_gray", "u_sample_fifo.wr_gray", "u_reg_port.req_level", "u_reg_port.ack_level"]
+reason = "Gray-coded FIFO pointers and the four-phase request and acknowledge levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "sample_rst_n", "reg_rst_n"]
+reason = "asynchronous resets, asserted at once and released through a reset synchronizer in each clock they reach"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sample_fifo.storage", "u_kick_fifo.storage"]
+reason = "FIFO words are read only below the synchronized write pointer, so they are stable when read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata"]
+reason = "request values are held by the four-phase protocol and taken only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata"]
+reason = "read data is held in the core until the request falls, and taken only after the synchronized acknowledge rises"

@@ -1,0 +1,82 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner for setup and at the fast
+corner for hold, in the functional mode unless the record says otherwise. Area is standard-cell
+area without fill. Records are the ``.rst`` files beside this one, with their pictures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001
+     - lane
+     - synthesis, 2 to 4 multipliers
+     - +0.02 (estimate)
+     - 0
+     -
+     -
+     -
+     - 245,210 (2 multipliers)
+   * - 002
+     - lane
+     - placement
+     - -0.351
+     - -0.971
+     -
+     -
+     -
+     - 320,503
+   * - 002
+     - top
+     - placement
+     - -0.281
+     - -9.934
+     -
+     -
+     -
+     -
+   * - 003
+     - lane
+     - routed, GDS, views
+     - +0.347
+     - 0
+     - +0.056
+     - 0 (3 at global route)
+     - 0
+     - 315,072
+   * - 003
+     - top
+     - routed, GDS
+     - +0.200
+     - 0
+     - +0.057
+     - 0 (13 at global route)
+     - 0
+     - 260,775
+   * - 004
+     - lane
+     - sign-off run
+     - +0.147
+     - 0
+     - +0.038
+     - 0
+     - 0 (KLayout deck)
+     - 310,048
+   * - 004
+     - top
+     - routed, GDS, sign-off run
+     - +0.432 (flow report)
+     - 0
+     - +0.068
+     - 0
+     - 0 (router)
+     - 269,854
