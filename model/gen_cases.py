@@ -19,6 +19,17 @@ DEFAULT_GAIN_MULTS = 3
 TUNE = 0.18
 POLE_RADIUS = 0.9995
 
+# Lane bunches held at the limits in the capture case: r, g, phi and the start covariance
+# (p11, p12, p22) of each.
+LIMIT_BUNCHES = {
+    20: (-32768, 32767, 0x2000, (0x1000, 0, 0x1000)),
+    21: (-32768, -32768, 0xA000, (-20000, 0, 0)),
+    22: (32767, 20000, 0x6000, (0x1000, 0, 0x1000)),
+    23: (-32768, 32767, 0xE000, (32767, -32768, 32767)),
+    24: (-32768, 30000, 0x4000, (20000, 0, -32768)),
+    25: (-32768, -30000, 0xC000, (-32768, 32767, 0)),
+}
+
 
 # PACKAGE
 
@@ -112,6 +123,14 @@ class Beam:
         value = amplitude * math.cos(2 * math.pi * tune * turn + phase)
         value += self.rng.gauss(0, self.noise)
         return max(-2048, min(2047, round(value)))
+
+
+class LimitedBeam(Beam):
+    def position(self, bunch, turn):
+        if bunch // LANES not in LIMIT_BUNCHES:
+            return super().position(bunch, turn)
+        period = 1 + bunch % 7
+        return 2047 if (turn // period) % 2 == 0 else -2048
 
 
 def stream(beam, turns, rotation_of_turn, markers=None):
@@ -252,9 +271,14 @@ def capture_case(gain_mults):
     setup = observer_writes(process_noise=6)
     setup += [(ADDR_BROADCAST + LANE_WIDE_HI, 2000)]
     setup += [(ADDR_BROADCAST + LANE_KPARAM + 2 * n, 4096) for n in range(BUNCHES // LANES)]
+    for n, (noise, gain, phase, (p11, p12, p22)) in LIMIT_BUNCHES.items():
+        setup += [(ADDR_BROADCAST + LANE_WIDE_HI, p22 & 0xFFFF),
+                  (ADDR_BROADCAST + LANE_COV + 2 * n, ((p12 & 0xFFFF) << 16) | (p11 & 0xFFFF)),
+                  (ADDR_BROADCAST + LANE_WIDE_HI, noise & 0xFFFF),
+                  (ADDR_BROADCAST + LANE_KPARAM + 2 * n, (phase << 16) | (gain & 0xFFFF))]
     setup += fill_mask_writes([0, 5, 130, 259, 414])
     setup += [(ADDR_TURN_LANE, 0), (ADDR_CAPTURE_BUNCH, capture_bunch), (ADDR_CAPTURE_CTRL, 1)]
-    beam = Beam(rng, turns, max_amplitude=1000, noise=2.0)
+    beam = LimitedBeam(rng, turns, max_amplitude=1000, noise=2.0)
     samples = stream(beam, turns, lambda turn: 0)
 
     second_fill = turns - 256

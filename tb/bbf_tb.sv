@@ -151,8 +151,8 @@ module bbf_tb;
   logic        word_turn [MAX_WORDS];
   logic [47:0] word_data [MAX_WORDS];
   logic [63:0] word_expect [MAX_WORDS];
-  int          word_alt_pos [MAX_WORDS];
-  logic [15:0] word_alt [MAX_WORDS];
+  logic        word_alt_valid [MAX_WORDS];   // set on a word that may carry new gains
+  logic [63:0] word_alt [MAX_WORDS];
   logic        word_alt_hit [MAX_WORDS];
 
   // distributor model
@@ -198,11 +198,10 @@ module bbf_tb;
 
   // collision sweep
   int          collide_word;
-  int          collide_pos;
-  int          collide_lane;
   int          collide_n;
+  logic [3:0]  collide_lanes;
   logic [15:0] collide_value;
-  logic [11:0] collide_sample;
+  logic [11:0] collide_samples [4];
 
   // model cases
   logic [48:0] case_samples [MAX_ENTRIES];
@@ -551,13 +550,18 @@ module bbf_tb;
       end else if (check_mode == CHECK_EXACT && deal) begin
         word_expect[index] = expected_kicks(dm_w, dm_lcur, data, 1'b1);
         if (index == collide_word) begin
-          logic [63:0] other;
-          gain_shadow[collide_lane][collide_n] = {16'h0000, collide_value};
-          other = expected_kicks(dm_w, dm_lcur, data, 1'b0);
-          word_alt_pos[index] = collide_pos;
-          word_alt[index] = other[16 * collide_pos +: 16];
-          if (word_alt[index] == word_expect[index][16 * collide_pos +: 16]) begin
-            fail("bench stimulus: both gains give the same kick");
+          for (int lane = 0; lane < 4; lane++) begin
+            if (collide_lanes[lane]) begin
+              gain_shadow[lane][collide_n] = {16'h0000, collide_value};
+            end
+          end
+          word_alt[index] = expected_kicks(dm_w, dm_lcur, data, 1'b0);
+          word_alt_valid[index] = 1'b1;
+          for (int i = 0; i < 4; i++) begin
+            if (collide_lanes[(i - dm_lcur + 4) % 4] &&
+                word_alt[index][16 * i +: 16] == word_expect[index][16 * i +: 16]) begin
+              fail("bench stimulus: both gains give the same kick");
+            end
           end
         end
       end
@@ -604,7 +608,11 @@ module bbf_tb;
       markers_sent++;
     end
     if (index == collide_word) begin
-      data[12 * collide_pos +: 12] = collide_sample;
+      for (int i = 0; i < 4; i++) begin
+        if (collide_lanes[(i - dm_lcur + 4) % 4]) begin
+          data[12 * i +: 12] = collide_samples[i];
+        end
+      end
     end
     sample_valid = 1'b1;
     sample_turn = marker;
@@ -614,7 +622,7 @@ module bbf_tb;
     word_turn[index] = marker;
     word_data[index] = data;
     word_expect[index] = '0;
-    word_alt_pos[index] = -1;
+    word_alt_valid[index] = 1'b0;
     word_alt[index] = '0;
     word_alt_hit[index] = 1'b0;
     model_word(index, marker, data, index - gen_last_marker);
@@ -632,7 +640,6 @@ module bbf_tb;
   // KICK MONITOR
   function automatic bit kick_matches(input int index, input logic turn, input logic [63:0] data,
                                       output bit alternative);
-    logic [63:0] other;
     alternative = 1'b0;
     if (turn !== word_turn[index]) begin
       return 1'b0;
@@ -640,13 +647,9 @@ module bbf_tb;
     if (data === word_expect[index]) begin
       return 1'b1;
     end
-    if (word_alt_pos[index] >= 0) begin
-      other = word_expect[index];
-      other[16 * word_alt_pos[index] +: 16] = word_alt[index];
-      if (data === other) begin
-        alternative = 1'b1;
-        return 1'b1;
-      end
+    if (word_alt_valid[index] && data === word_alt[index]) begin
+      alternative = 1'b1;
+      return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -680,8 +683,13 @@ module bbf_tb;
   endfunction
 
   function automatic string word_text(input int index);
-    return $sformatf("word %0d (turn %0b, sent %0.3f ns, data %012h): expected %016h",
+    string text;
+    text = $sformatf("word %0d (turn %0b, sent %0.3f ns, data %012h): expected %016h",
                      index, word_turn[index], word_time[index], word_data[index], word_expect[index]);
+    if (word_alt_valid[index]) begin
+      text = {text, $sformatf(" or, with the new gains, %016h", word_alt[index])};
+    end
+    return text;
   endfunction
 
   function automatic void monitor_kick();
@@ -795,6 +803,17 @@ module bbf_tb;
     end
   end
 
+  // reg_rdata holds the data of the last access through every reset, so after the first
+  // acknowledge it may change only at the edge where reg_ack rises. A register reset can clear
+  // that acknowledge again before the falling edge, so the rise is caught as an event.
+  logic [31:0] rdata_before;
+  bit          ack_rose;
+  bit          rdata_held;
+
+  always @(posedge reg_ack) begin
+    ack_rose = 1'b1;
+  end
+
   always @(negedge reg_clk) begin
     if (checks_on) begin
       if ($isunknown(reg_ack)) begin
@@ -802,7 +821,13 @@ module bbf_tb;
       end else if (reg_ack && (core_rst_n !== 1'b1 || reg_rst_n !== 1'b1)) begin
         fail("reg_ack is high while a reset is asserted");
       end
+      if (rdata_held && reg_rdata !== rdata_before && !ack_rose) begin
+        fail($sformatf("reg_rdata changed from %08h to %08h without a rising reg_ack", rdata_before, reg_rdata));
+      end
+      rdata_held = rdata_held || ack_rose;
+      rdata_before = reg_rdata;
     end
+    ack_rose = 1'b0;
   end
 
   // REGISTER MASTER
@@ -842,10 +867,11 @@ module bbf_tb;
       master_aborted = 1'b0;
       master_result = '0;
       if (master_launch > 0.0) begin
-        if (edge_distance(master_launch, REG_PHASE, REG_HALF) < 1.5) begin
-          master_launch += 3.0;
+        wait_until(master_launch - REG_HALF / 2.0);
+        @(negedge reg_clk);
+        if ($realtime - master_launch > 0.001 || master_launch - $realtime > 0.001) begin
+          fail($sformatf("bench stimulus: timed request at %0.3f ns is not on a falling reg_clk edge", master_launch));
         end
-        wait_until(master_launch);
       end else begin
         // A request may rise at the same falling edge that saw the previous acknowledge fall.
         if ($realtime != master_free_time) begin
@@ -944,8 +970,8 @@ module bbf_tb;
     aborted = master_aborted;
   endtask
 
-  // A write whose request rises at a chosen time rather than at a falling reg_clk edge. It
-  // returns the reg_clk edge that samples the request.
+  // A write whose request rises at a chosen falling reg_clk edge rather than the next one. It
+  // returns the rising edge that samples the request.
   task automatic reg_write_launched(input realtime launch, input logic [15:0] address,
                                     input logic [31:0] data, output realtime capture);
     if (port_busy) begin
@@ -1719,92 +1745,137 @@ module bbf_tb;
   endtask
 
   // RUN: COLLIDE
-  // Gain writes to two bunches of different lanes, one write per turn, land at a swept offset
-  // from the gain read of their bunch.
+  // Gain writes land at a swept offset from the gain read of their bunch, one write per turn, to
+  // bunches 241 and 247 through their lane windows and to lane bunch 45 by broadcast. The lanes run
+  // in lockstep, so the broadcast word must carry four old or four new kicks.
+  // Requests rise on falling reg_clk edges only. The offset comes from the phase of reg_clk against
+  // the sample word, which moves by 32.624 ns per turn, and from the choice of reg_clk cycle.
   task automatic run_collide();
-    localparam int STEPS = 32;
-    localparam realtime OFFSET_FIRST = -64.0;
-    localparam realtime OFFSET_STEP = 4.0;
-    int          target_w [2] = '{60, 61};
-    int          target_pos [2] = '{1, 3};
+    localparam int TARGETS = 3;
+    localparam int STEPS = 48;
+    localparam realtime WINDOW_LO = -20.0;
+    localparam realtime WINDOW_HI = 60.0;
+    int          target_w [TARGETS] = '{60, 61, 45};
+    int          target_lane [TARGETS] = '{1, 3, -1};   // -1 for broadcast
+    string       target_name [TARGETS] = '{"bunch 241", "bunch 247", "lane bunch 45 by broadcast"};
     logic [15:0] gains [2] = '{16'h7000, 16'h1800};
-    realtime     offsets [2][STEPS];
-    int          words [2][STEPS];
+    realtime     offsets [TARGETS][STEPS];
+    int          words [TARGETS][STEPS];
     int          first;
 
     wait_ready_quietly();
-    for (int target = 0; target < 2; target++) begin
-      int bunch;
-      bunch = 4 * target_w[target] + target_pos[target];
-      queue_write(lane_addr(bunch % 4, GAIN_BASE + 12'(bunch / 4)), {16'h0000, k1_value(bunch / 4)});
-      queue_write(lane_addr(bunch % 4, KPARAM_BASE + 12'(2 * (bunch / 4))),
-                  {phi_value(bunch % 4, bunch / 4), g_value(bunch % 4, bunch / 4)});
+    for (int target = 0; target < TARGETS; target++) begin
+      int n;
+      n = target_w[target];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (target_lane[target] < 0 || target_lane[target] == lane) begin
+          queue_write(lane_addr(lane, GAIN_BASE + 12'(n)), {16'h0000, k1_value(n)});
+          queue_write(lane_addr(lane, KPARAM_BASE + 12'(2 * n)), {phi_value(lane, n), g_value(lane, n)});
+        end
+      end
     end
     configure_stateless(1'b0, 0, 0);
     start_generated(CHECK_EXACT, 0);
     first = words_sent;
     stream_on = 1'b1;
-    for (int turn = 0; turn < 2 * STEPS; turn++) begin
+    for (int turn = 0; turn < TARGETS * STEPS; turn++) begin
       int          target;
       int          step;
       int          marker;
-      int          bunch;
       realtime     sample_edge;
+      realtime     candidate;
+      realtime     chosen;
+      realtime     spread;
       realtime     capture;
       logic [15:0] address;
-      target = turn % 2;
-      step = turn / 2;
+      target = turn % TARGETS;
+      step = turn / TARGETS;
       marker = first + TURN_WORDS * turn;
-      bunch = 4 * target_w[target] + target_pos[target];
       wait_words(marker + 1);
       collide_word = marker + target_w[target];
-      collide_pos = target_pos[target];
-      collide_lane = bunch % 4;
-      collide_n = bunch / 4;
+      collide_n = target_w[target];
+      collide_lanes = (target_lane[target] < 0) ? 4'b1111 : 4'(1 << target_lane[target]);
       collide_value = gains[step % 2];
-      collide_sample = 12'(12'h400 + 12'(random_below(1024)));
+      for (int i = 0; i < 4; i++) begin
+        collide_samples[i] = 12'(12'h400 + 12'(random_below(1024)));
+      end
       sample_edge = word_time[marker] + real'(target_w[target]) * SAMPLE_PERIOD;
-      address = lane_addr(collide_lane, GAIN_BASE + 12'(collide_n));
-      reg_write_launched(sample_edge + OFFSET_FIRST + real'(step) * OFFSET_STEP, address,
-                         {16'h0000, collide_value}, capture);
+
+      // capture edge farthest from the offsets this target has had
+      candidate = REG_PHASE + REG_PERIOD * $ceil((sample_edge + WINDOW_LO - REG_PHASE) / REG_PERIOD);
+      chosen = candidate;
+      spread = -1.0;
+      for (; candidate < sample_edge + WINDOW_HI; candidate += REG_PERIOD) begin
+        realtime nearest;
+        nearest = 1.0e9;
+        for (int k = 0; k < step; k++) begin
+          realtime distance;
+          distance = candidate - sample_edge - offsets[target][k];
+          if (distance < 0.0) begin
+            distance = -distance;
+          end
+          if (distance < nearest) begin
+            nearest = distance;
+          end
+        end
+        if (nearest > spread) begin
+          spread = nearest;
+          chosen = candidate;
+        end
+      end
+
+      if (target_lane[target] < 0) begin
+        address = broadcast_addr(GAIN_BASE + 12'(collide_n));
+      end else begin
+        address = lane_addr(target_lane[target], GAIN_BASE + 12'(collide_n));
+      end
+      reg_write_launched(chosen - REG_HALF, address, {16'h0000, collide_value}, capture);
       offsets[target][step] = capture - sample_edge;
       words[target][step] = collide_word;
     end
-    wait_words(first + TURN_WORDS * 2 * STEPS + 20);
+    wait_words(first + TURN_WORDS * TARGETS * STEPS + 20);
     drain();
     collide_word = -1;
     check_dealt_all("collision sweep");
 
-    for (int target = 0; target < 2; target++) begin
+    for (int target = 0; target < TARGETS; target++) begin
       realtime last_new;
       realtime first_old;
+      realtime sorted [$];
+      realtime widest;
       int      new_count;
-      int      old_count;
       new_count = 0;
-      old_count = 0;
       last_new = -1.0e9;
       first_old = 1.0e9;
       for (int step = 0; step < STEPS; step++) begin
+        sorted.push_back(offsets[target][step]);
         if (word_alt_hit[words[target][step]]) begin
           new_count++;
           if (offsets[target][step] > last_new) begin
             last_new = offsets[target][step];
           end
-        end else begin
-          old_count++;
-          if (offsets[target][step] < first_old) begin
-            first_old = offsets[target][step];
-          end
+        end else if (offsets[target][step] < first_old) begin
+          first_old = offsets[target][step];
         end
       end
-      note($sformatf("bunch %0d: %0d of %0d writes used the new gain in their own turn; latest such capture %0.3f ns, earliest old %0.3f ns from the sample edge",
-                     4 * target_w[target] + target_pos[target], new_count, STEPS, last_new, first_old));
-      $display("FIGURE collide_new_gain_offsets_bunch%0d %0d", 4 * target_w[target] + target_pos[target], new_count);
-      if (new_count == 0 || old_count == 0) begin
-        fail("the offset sweep did not cross the gain read");
+      sorted.sort();
+      widest = 0.0;
+      for (int k = 1; k < STEPS; k++) begin
+        if (sorted[k] - sorted[k - 1] > widest) begin
+          widest = sorted[k] - sorted[k - 1];
+        end
+      end
+      note($sformatf("%s: %0d of %0d writes used the new gain in their own turn; latest such capture %0.3f ns, earliest old %0.3f ns from the sample edge; offsets %0.3f to %0.3f ns, widest step %0.3f ns",
+                     target_name[target], new_count, STEPS, last_new, first_old, sorted[0], sorted[STEPS - 1], widest));
+      if (widest > core_period / 2.0) begin
+        fail($sformatf("bench stimulus: the offsets of %s leave a step of %0.3f ns", target_name[target], widest));
+      end
+      if (new_count == 0 || new_count == STEPS) begin
+        fail($sformatf("the offset sweep of %s did not cross the gain read", target_name[target]));
       end
       if (last_new - first_old >= core_period) begin
-        fail($sformatf("the gain change is not monotonic in the offset (%0.3f ns overlap)", last_new - first_old));
+        fail($sformatf("the gain change of %s is not monotonic in the offset (%0.3f ns overlap)", target_name[target],
+                       last_new - first_old));
       end
     end
   endtask
@@ -2309,12 +2380,13 @@ module bbf_tb;
     access_time = 0.0;
     events_done = 1'b1;
     collide_word = -1;
-    collide_pos = 0;
-    collide_lane = 0;
     collide_n = 0;
+    collide_lanes = '0;
     collide_value = '0;
-    collide_sample = '0;
+    collide_samples = '{default: '0};
     stateless_warned = 1'b0;
+    rdata_held = 1'b0;
+    ack_rose = 1'b0;
     traffic_stop = 1'b0;
     traffic_idle = 1'b1;
     core_assert_time = 0.0;
