@@ -4,7 +4,7 @@ SYNTH_DIR = $(BUILD)/synth
 
 # Slow Liberty of the hardened lane, once the flow has written it. Without it the lane is a
 # black box whose pins synthesis times by its own guesses.
-LANE_LIBS ?=
+LANE_LIBS ?= $(wildcard $(BUILD)/flow/bbf_lane/views/bbf_lane_slow.lib)
 
 IHP_SETUP_DIR = $(BUILD)/setup/ihp
 SKY130_SETUP_DIR = $(BUILD)/setup/sky130
