@@ -23,7 +23,7 @@ sky130-ref: synth-sky130
 # SIGN-OFF
 SIGNOFF_OUT = $(BUILD)/signoff
 
-signoff: signoff-lane signoff-top
+signoff: signoff-lane signoff-top own-checks
 
 signoff-lane: layout-lane
 	signoff run signoff/bbf_lane.toml --out $(SIGNOFF_OUT)/bbf_lane

@@ -45,13 +45,21 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 extra_rules = false
 
 # CROSSINGS
-# In scan shift, test_mode bypasses the reset synchronizers so that the tester drives every reset,
-# and scan data comes from the tester on all clocks at 25 MHz.
+# In scan shift, test_mode bypasses the reset synchronizers so that the tester drives every reset.
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["core_rst_n", "sample_rst_n", "reg_rst_n", "scan_in"]
-reason = "scan shift: resets bypass their synchronizers under test_mode, and the tester's scan data is timed against each clock at 25 MHz"
+from = ["core_rst_n", "sample_rst_n", "reg_rst_n"]
+reason = "scan shift: resets bypass their synchronizers under test_mode, so the tester drives every reset directly"
+
+# The lanes' scan inputs reach only scan multiplexers that scan_en holds at their functional
+# input, which the lane's timing view cannot show at this level.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "functional mode: scan data reaches only scan multiplexers held at their functional input by scan_en = 0 inside the lanes"
 
 [[crossing]]
 scheme = "synchroniser"

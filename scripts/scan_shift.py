@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Shift test of the scan chains in the routed lane and top netlists."""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+CHAINS = {"lane": 2, "top": 12}
+LANES = 4
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulator", required=True,
+                        help="simulator command, with {top} and {args} for the top module and the argument file")
+    parser.add_argument("--lane-netlist", required=True)
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--designs", nargs="+", choices=sorted(CHAINS), default=["lane", "top"])
+    parser.add_argument("--out", required=True, help="build folder")
+    parser.add_argument("--pattern", type=int, default=1400,
+                        help="pattern bits a chain, more than the longest chain")
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    return parser.parse_args()
+
+
+# CELL MODELS
+# The kit's flops switch Q in the same time step as the clock edge, so in some simulators a flop
+# behind a deeper clock tree branch takes its neighbour's new value. A run-time copy of the
+# models gives every flop and latch output 0.1 ns, so the result does not hang on event order.
+def delayed_cell_models(pdk_root, out):
+    source = os.path.join(pdk_root, "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
+    target = os.path.join(out, "sg13g2_stdcell_qdelay.v")
+    text = open(source).read()
+    modules = re.split(r"(?=^module )", text, flags=re.M)
+    changed = []
+    for module in modules:
+        name = re.match(r"module (\w+)", module)
+        storage = re.search(r"\bihp_(dff|latch)\w*\s*\(", module)
+        if name and storage and "lgcp" not in name.group(1):
+            module = re.sub(r"^(\s*)(buf|not)\s*\((Q\w*),", r"\1\2 #0.1 (\3,", module, flags=re.M)
+        changed.append(module)
+    with open(target, "w") as handle:
+        handle.write("".join(changed))
+    return [target, os.path.join(os.path.dirname(source), "sg13g2_udp.v")]
+
+
+def sram_models(pdk_root, netlists):
+    folder = os.path.join(pdk_root, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
+    names = set()
+    for netlist in netlists:
+        names.update(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", open(netlist).read(), flags=re.M))
+    files = [os.path.join(folder, name + ".v") for name in sorted(names)]
+    behavioural = {"1P": "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+                   "2P": "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"}
+    for kind, name in behavioural.items():
+        if any("_%s_" % kind in path for path in files):
+            files.insert(0, os.path.join(folder, name))
+    return files
+
+
+def scan_flops(netlist):
+    return len(re.findall(r"^\s*sg13g2_sdf\w+\s", open(netlist).read(), flags=re.M))
+
+
+def lane_instances(netlist):
+    return len(re.findall(r"^\s*bbf_lane\s", open(netlist).read(), flags=re.M))
+
+
+# PATTERNS
+# Each chain gets alternating bits, a walking one and then a pseudo-random tail from its own
+# seed, so a delay is found at exactly one offset and crossed chains do not match.
+def pattern(chain, length):
+    bits = [index % 2 for index in range(128)]
+    for gap in range(1, 24):
+        bits += [1] + [0] * gap
+    state = 0xACE1 ^ (chain * 0x1D35 + 1)
+    while len(bits) < length:
+        feedback = ((state >> 0) ^ (state >> 2) ^ (state >> 3) ^ (state >> 5)) & 1
+        state = (state >> 1) | (feedback << 15)
+        bits.append(state & 1)
+    return bits[:length]
+
+
+def write_stream(path, chains, length, cycles):
+    streams = [pattern(chain, length) + pattern(chain + 100, cycles - length) for chain in range(chains)]
+    with open(path, "w") as handle:
+        for cycle in range(cycles):
+            handle.write("".join(str(streams[chain][cycle]) for chain in reversed(range(chains))) + "\n")
+    return streams
+
+
+def read_record(path, chains):
+    lines = [line.strip() for line in open(path) if line.strip()]
+    return [[line[chains - 1 - chain] for line in lines] for chain in range(chains)]
+
+
+# Output k holds input k - length + 1, because it is sampled after the k-th shifting edge.
+def chain_length(sent, seen, length):
+    matches = []
+    for delay in range(0, len(seen) - length + 1):
+        if all(seen[delay + index] == str(sent[index]) for index in range(length)):
+            matches.append(delay + 1)
+    return matches
+
+
+def describe(seen, length):
+    window = "".join(seen)
+    known = [index for index, value in enumerate(window) if value in "01"]
+    if not known:
+        return "scan_out is never 0 or 1"
+    unknown = len(window) - len(known)
+    return "no offset reproduces the pattern (%d of %d outputs unknown, first known at shift %d)" % (
+        unknown, len(window), known[0] + 1)
+
+
+def run_design(args, design, results):
+    folder = os.path.join(args.out, design)
+    os.makedirs(folder, exist_ok=True)
+    chains = CHAINS[design]
+    cycles = 2 * args.pattern
+    netlists = [args.lane_netlist] if design == "lane" else [args.top_netlist, args.lane_netlist]
+
+    stream_file = os.path.join(folder, "stream.mem")
+    record_file = os.path.join(folder, "record.txt")
+    streams = write_stream(stream_file, chains, args.pattern, cycles)
+    if os.path.exists(record_file):
+        os.remove(record_file)
+
+    tests = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests")
+    sources = delayed_cell_models(args.pdk_root, args.out) + sram_models(args.pdk_root, netlists)
+    sources += [os.path.abspath(path) for path in netlists]
+    sources.append(os.path.abspath(os.path.join(tests, "scan_shift_tb.sv")))
+    argument_file = os.path.join(folder, "args.f")
+    with open(argument_file, "w") as handle:
+        handle.write("+define+FUNCTIONAL\n")
+        if design == "lane":
+            handle.write("+define+SCAN_LANE\n")
+        handle.write("\n".join(sources) + "\n")
+        handle.write("+stream=%s\n+record=%s\n+cycles=%d\n" % (stream_file, record_file, cycles))
+
+    command = args.simulator.format(top="scan_shift_tb", args=argument_file)
+    start = time.time()
+    with open(os.path.join(folder, "sim.log"), "w") as log:
+        status = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT, cwd=folder).returncode
+    seconds = time.time() - start
+    print("%s: simulated %d shifts in %.0f s" % (design, cycles, seconds))
+    if status != 0 or not os.path.exists(record_file):
+        results.append((design, "simulation", False, "simulator exit %d, see %s/sim.log" % (status, folder)))
+        return
+
+    # CHAINS
+    seen = read_record(record_file, chains)
+    lengths = {}
+    for chain in range(chains):
+        matches = chain_length(streams[chain], seen[chain], args.pattern)
+        name = "scan_in[%d] -> scan_out[%d]" % (chain, chain)
+        if len(matches) == 1:
+            lengths[chain] = matches[0]
+            results.append((design, name, True, "%d flops" % matches[0]))
+        elif matches:
+            results.append((design, name, False, "pattern matches at several lengths %s" % matches))
+        else:
+            results.append((design, name, False, "broken: " + describe(seen[chain], args.pattern)))
+
+    # FLOP COUNT
+    # Every scan flop must sit on exactly one chain, so the lengths add up to the flop count.
+    expected = scan_flops(netlists[0])
+    if design == "top":
+        expected += lane_instances(args.top_netlist) * scan_flops(args.lane_netlist)
+    total = sum(lengths.values())
+    complete = len(lengths) == chains and total == expected
+    results.append((design, "flops on chains", complete, "%d on chains, %d in the netlist" % (total, expected)))
+
+
+def main():
+    args = parse_args()
+    if "top" in args.designs and not args.top_netlist:
+        sys.exit("--top-netlist is needed for the top")
+    args.out = os.path.abspath(args.out)
+    os.makedirs(args.out, exist_ok=True)
+
+    results = []
+    for design in args.designs:
+        run_design(args, design, results)
+
+    for design, name, passed, detail in results:
+        print("%-4s %-6s %-28s %s" % ("PASS" if passed else "FAIL", design, name, detail))
+    failed = sum(1 for result in results if not result[2])
+    print("%d passed, %d failed" % (len(results) - failed, failed))
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
