@@ -6,6 +6,7 @@ include tools/eqcheck.mk
 .PHONY: equivalence-lane
 equivalence-lane: eqcheck-lane-placed
 include tools/gate.mk
+include tools/checks.mk
 
 # The layout rules name the netlists by absolute path, synthesis by the build folder.
 $(PROJECT_ROOT)/build/synth/bbf_lane/netlist.v: $(SYNTH_DIR)/bbf_lane/netlist.v ;

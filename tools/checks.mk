@@ -1,0 +1,36 @@
+SIM_THREADS ?= 4
+CHECKS_DIR = $(BUILD)/checks
+
+# The simulator reads one argument file that the check scripts write. Cell models run
+# without their timing blocks.
+check_simulator = poppy sim -nospecify --threads $(SIM_THREADS) --top {top} -f {args}
+
+.PHONY: scan-shift four-state
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --simulator '$(check_simulator)' \
+		--lane-netlist $(LANE_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_final.v \
+		--out $(CHECKS_DIR)/scan_shift
+
+four-state:
+	$(PYTHON) scripts/four_state.py --simulator '$(check_simulator)' --out $(CHECKS_DIR)/four_state
+
+# OWN CHECKS
+# What the sign-off command does not measure: scan shift, the four-state run, flat timing with
+# flat insertion delay and skew, channel widths, latency and kit names. Each prints its own
+# verdict line; the target fails on the first check that fails.
+.PHONY: own-checks flat-timing channels latency kit-names
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py
+
+channels:
+	$(PYTHON) scripts/check_channels.py
+
+latency:
+	$(PYTHON) scripts/check_latency.py $(BUILD)/signoff/bbf_lane/bench/run.test=workload.log
+
+kit-names:
+	$(PYTHON) scripts/check_kit_names.py
+
+own-checks: kit-names latency four-state scan-shift flat-timing channels
