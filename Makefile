@@ -37,10 +37,10 @@ signoff-top: layout-top
 ci-model: model-check
 
 ci-signoff-lane:
-	signoff run signoff/bbf_lane.toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff-lane
+	signoff run signoff/bbf_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-lane
 
 ci-signoff-top:
-	signoff run signoff/bbf_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff-top
+	signoff run signoff/bbf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-top
 
 ci-lane-place: lane-place lane-def lane-gate
 

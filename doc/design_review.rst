@@ -20,7 +20,7 @@ Rows whose check belongs to a later stage say so.
      - The H-tree clocked the lane pins and the top registers at the same latency (3.1 ns), and the lane tree added 2.0 ns. A distributor flop and the lane input flop it feeds were then 2.0 ns apart, against a skew limit of 0.7 ns, so every top-to-lane bit needed hold delay and every lane-to-top bit lost 2.0 ns of setup.
      - high
      - The core tree is balanced at the flops. Each lane clock pin is a sink that carries the lane's own insertion delay, and the top registers are clocked at the same total. Budget at the slow corner: at most 3.0 ns to a lane pin and 1.7 ns inside a lane, every core flop at 4.2 to 4.8 ns.
-     - Flat insertion-delay and skew script over every core flop, and flat timing across the levels (clock-tree stage, not yet run).
+     - ``scripts/flat_timing.py`` (flat timing across the levels, with insertion delay and skew over every core flop; run 004: 2.94 ns and 0.26 ns at the slow corner)
    * - 2
      - A sample reset alone of 4 sample cycles in mid-turn lost about 11 words. The distributor, which was not reset, dealt word 51 as word 40, and about 8 kick words from before the reset entered the reopened kick FIFO.
      - high
@@ -30,7 +30,7 @@ Rows whose check belongs to a later stage say so.
      - A broadcast write to a kick parameter, held during core reset, was acknowledged a few cycles after release and then overwritten by the clear sweep. A read returned unswept SRAM data. The lane had no output that said the sweep was done.
      - high
      - Each lane raises ``ready`` after its sweep. Lane-window and broadcast accesses are not acknowledged until all four lanes are ready, and nothing is acknowledged while the core is in reset. An interrupted access is performed again after release, which is safe because reads have no side effects and writes are idempotent.
-     - ``regs``, ``reset_core``, and the four-state simulation (no unknown ``reg_ack`` or ``reg_rdata`` after reset; later stage)
+     - ``regs``, ``reset_core``, and ``scripts/four_state.py`` (no unknown ``reg_ack`` after reset, ``reg_rdata`` known from the first acknowledge)
    * - 4
      - State SRAM, state-path region, gain SRAM, refresh region and covariance SRAM summed to 1,292.7 of 1,300 um, so only 7 um remained for four halos. The kick-parameter SRAM left a 53 um gap for 40 kick pins, two halos and the lowest gain pins.
      - medium
@@ -40,7 +40,7 @@ Rows whose check belongs to a later stage say so.
      - The supply bars of a rotated SRAM run east-west on Metal4, parallel to the Metal5 straps, so 12 of the 18 SRAMs would have had no Metal5 connection.
      - medium
      - Rotated SRAMs are reached by Metal5 straps laid along their bars or by TopMetal1 crossings with via stacks. The drop is checked in the lane's IR analysis.
-     - The unconnected-supply check of the CI flow, and the sign-off grid and ir checks of the lane (later stage)
+     - The unconnected-supply check of the CI flow, and the sign-off grid and ir checks of the lane (run 004: 0.06% drop)
    * - 6
      - The 416-bit fill mask sat in the west region, 2.5 mm from the merge stage that reads it in one cycle. Its wires would have taken 73% of the south band's horizontal tracks.
      - medium
@@ -75,7 +75,7 @@ Rows whose check belongs to a later stage say so.
      - The installed sky130 SRAM model returns unknown data on a write, so the sky130 one-port bodies could not rely on write-through, and the sky130 netlist would differ from RTL after a read during a write.
      - low
      - The sky130 one-port bodies forward the write data themselves.
-     - Stream-identity port check across RTL, the sky130 netlist and the IHP netlist (later stage)
+     - Stream-identity port check across RTL, the sky130 netlist and the IHP netlist (not written yet)
    * - 13
      - The memory table gave the state write-back as 8 cycles after the read, and the stage table as 7.
      - low

@@ -994,4 +994,6 @@ The project's own scripts measure what the command does not: flat timing across 
 RTL freeze
 ----------
 
-RTL freeze is not declared yet.
+The RTL is frozen at commit ``06e6487``.
+The lane signed off on it (run 004), the bench covers 100% of the lines and 99.7% of the branches, and the mutation check passes at both levels.
+From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in its run record.

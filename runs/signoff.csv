@@ -1,0 +1,18 @@
+name,figure,value
+bbf_lane,bench_cycles,14300
+bbf_lane,bench_kicks_per_turn,416
+bbf_lane,bench_port_latency_core_cycles,24.22
+bbf_lane,bench_port_latency_ns,176.132
+bbf_lane,bench_port_latency_sample_cycles,22
+bbf_lane,cell_area_um2,310048
+bbf_lane,core_area_um2,1.17014e+06
+bbf_lane,die_area_um2,1.1869e+06
+bbf_lane,excepted_endpoints,0
+bbf_lane,exceptions,3
+bbf_lane,hold_slack_ns,0.038063
+bbf_lane,period_ns,7.272
+bbf_lane,power_mw,24.3397
+bbf_lane,setup_slack_ns,0.147279
+bbf_lane,synth_cells,17850
+bbf_lane,timed_endpoints,10658
+bbf_lane,wire_length_um,1.25702e+06
