@@ -74,9 +74,9 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
    * - 004
      - top
      - routed, GDS, sign-off run
-     - +0.432 (flow report)
+     - +0.371
      - 0
-     - +0.068
+     - +0.076
      - 0
-     - 0 (router)
+     - 0 (KLayout deck)
      - 269,854
