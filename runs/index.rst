@@ -80,3 +80,12 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0
      - 0 (KLayout deck)
      - 269,854
+   * - 005
+     - top
+     - routed, GDS, sign-off run
+     - +0.340
+     - 0
+     - +0.062
+     - 0
+     - 0 (KLayout deck)
+     - 269,039

@@ -21,16 +21,16 @@ bbf_top,bench_kicks_per_turn,416
 bbf_top,bench_port_latency_core_cycles,24.22
 bbf_top,bench_port_latency_ns,176.132
 bbf_top,bench_port_latency_sample_cycles,22
-bbf_top,cell_area_um2,269854
-bbf_top,core_area_um2,7.02031e+06
-bbf_top,die_area_um2,7.07321e+06
-bbf_top,excepted_endpoints,2440
+bbf_top,cell_area_um2,269039
+bbf_top,core_area_um2,7.01386e+06
+bbf_top,die_area_um2,7.06673e+06
+bbf_top,excepted_endpoints,2436
 bbf_top,exceptions,49
-bbf_top,hold_slack_ns,0.075541
+bbf_top,hold_slack_ns,0.061725
 bbf_top,max_delays_ns,11
 bbf_top,period_ns,7.272
-bbf_top,power_mw,117.129
-bbf_top,setup_slack_ns,0.371463
+bbf_top,power_mw,115.957
+bbf_top,setup_slack_ns,0.340112
 bbf_top,synth_cells,8786
-bbf_top,timed_endpoints,15197
-bbf_top,wire_length_um,1.948e+06
+bbf_top,timed_endpoints,15195
+bbf_top,wire_length_um,1.94715e+06

@@ -31,7 +31,9 @@ export CORNERS ?= slow fast
 # signal layer, so the bands carry all east-west traffic on Metal3 and Metal5 alone. At 120 um the
 # north band overflowed by about 60 tracks between lane 0 and lane 1, where the register bus and
 # the fill-mask words pass.
-export FP_WEST_REGION = 420
+# The west region is exactly as wide as the capture SRAMs, and the channel is rounded down to the
+# site grid, so that no channel, the one before lane 0 included, is wider than 40 um.
+export FP_WEST_REGION = 416.64
 export FP_CHANNEL = 40
 export FP_BAND = 150
 export FP_HALO = 15

@@ -27,7 +27,7 @@ proc macros_matching {pattern} {
 # West to east in name order, upright, with their pins on the north and south edges. A channel
 # lies before each lane, so that the west region reaches the bands past lane 0.
 set lanes [macros_matching $::env(FP_LANES)]
-set channel [snap_up $::env(FP_CHANNEL) $site_width]
+set channel [expr {floor($::env(FP_CHANNEL) / $site_width + 1e-6) * $site_width}]
 set lane_x [expr {$core_x + [snap_up $::env(FP_WEST_REGION) $site_width] + $channel}]
 set lane_y [expr {$core_y + [snap_up $::env(FP_BAND) $row_height]}]
 foreach lane $lanes {

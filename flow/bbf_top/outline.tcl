@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 }
 
 set west_region [snap_up $::env(FP_WEST_REGION) $site_width]
-set channel [snap_up $::env(FP_CHANNEL) $site_width]
+set channel [expr {floor($::env(FP_CHANNEL) / $site_width + 1e-6) * $site_width}]
 set band [snap_up $::env(FP_BAND) $row_height]
 set core_width [snap_up [expr {$west_region + $lane_count * ($lane_width + $channel)}] $site_width]
 set core_height [snap_up [expr {$lane_height + 2 * $band}] $row_height]
