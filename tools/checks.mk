@@ -5,7 +5,7 @@ CHECKS_DIR = $(BUILD)/checks
 # without their timing blocks.
 check_simulator = poppy sim -nospecify --threads $(SIM_THREADS) --top {top} -f {args}
 
-.PHONY: scan-shift four-state
+.PHONY: scan-shift four-state stream-identity
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py --simulator '$(check_simulator)' \
@@ -15,9 +15,16 @@ scan-shift:
 four-state:
 	$(PYTHON) scripts/four_state.py --simulator '$(check_simulator)' --out $(CHECKS_DIR)/four_state
 
+stream-identity: $(SYNTH_DIR)/sky130/bbf_top/netlist.v
+	$(PYTHON) scripts/stream_identity.py --simulator '$(check_simulator)' \
+		--sky130-netlist $(SYNTH_DIR)/sky130/bbf_top/netlist.v \
+		--ihp-top-netlist $(TOP_RESULTS)/6_final.v --ihp-lane-netlist $(LANE_RESULTS)/6_final.v \
+		--cases $(sort $(wildcard tests/cases/*)) --out $(CHECKS_DIR)/stream_identity
+
 # OWN CHECKS
 # What the sign-off command does not measure: scan shift, the four-state run, flat timing with
-# flat insertion delay and skew, channel widths, latency and kit names. Each prints its own
+# flat insertion delay and skew, channel widths, latency, kit names and the stream identity of
+# the RTL, the sky130 reference netlist and the IHP netlist. Each prints its own
 # verdict line; the target fails on the first check that fails.
 .PHONY: own-checks flat-timing channels latency kit-names
 
@@ -33,4 +40,4 @@ latency:
 kit-names:
 	$(PYTHON) scripts/check_kit_names.py
 
-own-checks: kit-names latency four-state scan-shift flat-timing channels
+own-checks: kit-names latency four-state scan-shift stream-identity flat-timing channels
