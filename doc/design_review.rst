@@ -34,7 +34,7 @@ Rows whose check belongs to a later stage say so.
    * - 4
      - State SRAM, state-path region, gain SRAM, refresh region and covariance SRAM summed to 1,292.7 of 1,300 um, so only 7 um remained for four halos. The kick-parameter SRAM left a 53 um gap for 40 kick pins, two halos and the lowest gain pins.
      - medium
-     - The lane outline is derived from the SRAM sizes, a 15 um halo on every SRAM face that borders logic, and the measured cell area at 52% utilization. The gain SRAM is offset along the height to leave a joining channel of about 120 um.
+     - The lane outline is derived from the SRAM sizes, a 15 um halo on every SRAM face that borders logic, and the measured cell area at 52% utilization. At two refresh multipliers the state and gain SRAMs stand as the west and east walls and the one-port SRAMs lie at opposite ends of the south and north edges, so the logic is one region and needs no joining channel (run 006).
      - The placed lane, and ``scripts/check_floorplan.py`` in CI (halos, pin sides, orientation, utilization, channels)
    * - 5
      - The supply bars of a rotated SRAM run east-west on Metal4, parallel to the Metal5 straps, so 12 of the 18 SRAMs would have had no Metal5 connection.

@@ -758,12 +758,13 @@ The lanes' clear sweep and the 20-cycle gap after a flush are counted from the r
 Floorplan
 ---------
 
-The die is a strip of about 6.2 by 1.15 mm between the ADC receiver on the north and the DAC driver on the south.
+The die is a strip of 5796 by 1164 um between the ADC receiver on the north and the DAC driver on the south.
 From west to east it holds a west region, then the four lanes in a row with 40 um channels.
-A north band of about 120 um lies above the lanes and a south band of the same height below them.
+A north band lies above the lanes and a south band of the same height below them.
+The bands are at least 150 um, which the north band needs for the register bus and the fill-mask words, and the outline makes them as tall as the 5:1 aspect asks (208 um).
 
-* West region, about 420 um wide: register port and registers, the two capture SRAMs, the reset synchronizers, the core clock root and the scan ports.
-  Its width follows from the capture SRAM's 416.64 um.
+* West region, 416.64 um wide: register port and registers, the two capture SRAMs, the reset synchronizers, the core clock root and the scan ports.
+  Its width is the capture SRAM's.
   One capture SRAM sits against the north edge with its pins facing south (R0), the other against the south edge with its pins facing north (MX), and the capture logic lies between them.
 * North band: sample FIFO and distributor at the middle, under the sample pins, and the register bus running east to the lanes' north edges.
 * South band: kick merge with its fill mask and the kick FIFO at the middle, above the kick pins.
@@ -783,36 +784,32 @@ Pins by edge:
      - Width (um)
      - Height (um)
    * - West region
-     - 420
+     - 416.64
      -
-   * - Channel between the west region and lane 0
-     - 40
-     -
-   * - Four lanes
-     - 4 x 1400
-     - 860
-   * - Three channels between lanes
-     - 3 x 40
-     -
-   * - East margin, north and south pin margins
-     - 20
-     - 2 x 25
+   * - Four lanes, each with the channel west of it
+     - 4 x (1303.20 + 39.84)
+     - 740.88
    * - North and south bands
      -
-     - 2 x 120
+     - 2 x 207.90
+   * - Core margins
+     - 2 x 3.84
+     - 2 x 3.78
    * - Die
-     - 6200
-     - 1150
+     - 5796.48
+     - 1164.24
 
-The aspect ratio is 6200 / 1150 = 5.39, inside the 4.5 to 5.5 that the 5:1 target within 10% allows.
-At this height the strip reaches 5.5:1 at 6325 um. Each lane can therefore widen by about 30 um before the height must grow.
+The aspect ratio is 4.98, inside the 4.5 to 5.5 that the 5:1 target within 10% allows.
+The channels are rounded down to the site grid, so none is wider than 40 um.
 
 Lane
 ~~~~
 
-The lane is about 1.40 by 0.86 mm in the first cut.
+The lane is 1303.20 by 740.88 um.
 The SRAMs block Metal1 to Metal4 and carry their pins on one long edge, and each is turned to face the logic that uses it.
 Each SRAM face that borders logic gets a 15 um halo.
+The two-port SRAMs stand as walls on the west and east edges, and the one-port SRAMs lie along the south and north edges at opposite ends, so the logic between the walls is one region.
+In the placed lane the state path gathers in the west half, by the state and kick-parameter SRAMs, and the gain pipeline in the east half, by the gain and covariance SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -825,56 +822,45 @@ Each SRAM face that borders logic gets a 15 um halo.
    * - state (2P 256x32)
      - 702.83 x 136.97
      - R90
-     - stands 703 um tall against the west edge, north-aligned, pins facing east into the state-path region
+     - west wall, against the south edge, pins facing east
    * - kick parameters (1P 256x48)
      - 596.48 x 118.78
      - MX
-     - along the south edge of the state-path region, pins facing north
+     - along the south edge east of the west wall, pins facing north
    * - gain (2P 256x32)
      - 702.83 x 136.97
      - R270
-     - east of the state-path region, north-aligned, pins facing west
+     - east wall, against the north edge, pins facing west
    * - covariance (1P 256x48)
      - 596.48 x 118.78
-     - R270
-     - against the east edge, north-aligned, pins facing west into the gain-pipeline region
+     - R0
+     - along the north edge west of the east wall, pins facing south
 
-The width is the row sum from west to east:
+The height is set by the walls: 702.83 um of SRAM, a 15 um halo and four rows (15.12 um) at one end of each wall.
+Rows under 14 um beside a macro get no tap cells, and the grid's straps over a wall join the rest of the grid only through the rails of those rows.
+The width follows from the cell area at the starting utilization of 52%:
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
    * - Item
-     - Width (um)
-   * - state SRAM, turned
-     - 136.97
-   * - halo
-     - 15
-   * - state-path region
-     - 700
-   * - halo
-     - 15
-   * - gain SRAM, turned
-     - 136.97
-   * - halo
-     - 15
-   * - gain-pipeline region
-     - 247.3
-   * - halo
-     - 15
-   * - covariance SRAM, turned
-     - 118.78
-   * - Lane
-     - 1400.0
+     - Area (um²)
+   * - standard cells after synthesis, flops counted as their scan twins
+     - 295,413
+   * - SRAMs
+     - 334,233
+   * - halos
+     - 47,552
+   * - core, 1295.52 x 733.32 um
+     - 950,023
 
-The height is set by the turned two-port SRAM (702.83 um).
-Below the gain SRAM and its halo a channel of 860 - 702.83 - 15 = 142 um joins the two logic regions and leaves room for the kick pins and the lowest gain pins.
-The lane's sample, register and scan pins and its clock pin sit on its north edge above the state-path region, and its kick pins on its south edge.
+That leaves 991.6 um of logic width between the walls.
+The lane's sample, register and scan pins and its clock pin sit on its north edge between the west wall and the covariance SRAM, and its kick pins on its south edge between the kick-parameter SRAM and the east wall.
 
-The four SRAMs cover 334,233 um² and their halos about 60,300 um². The first cut leaves 1,204,000 - 334,233 - 60,300 = 809,500 um² for standard cells.
-At the starting utilization of 52% that holds about 421,000 um² of cells.
-The outline is derived from the measured cell area after the first synthesis, by sizing the two logic regions to that area at 52%, and the placed outline is in the run records.
+An earlier outline followed the first cut, with the gain SRAM between two logic regions and a channel of about 120 um below it to join them.
+At two refresh multipliers the lane holds less logic than that cut assumed, the SRAM columns set its size, and the channel that global routing needed left 38% utilization (run 005).
+The walls remove the channel. At 52% global routing ends with 3 tracks of overflow on 3 edges, and detailed routing leaves no violation (run 006).
 
 
 Power grid

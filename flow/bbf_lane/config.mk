@@ -21,27 +21,21 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(LANE_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_
 export CORNERS ?= slow fast
 
 # FLOORPLAN
-# The outline hook derives the die from these figures and the netlist's cell area. Every net
-# between the state-path region and the gain pipeline, the kick pins and the lowest gain pins
-# passes the opening east of the kick-parameter SRAM and the channel under the gain SRAM, since
-# the SRAMs block every signal layer. At a 60 um opening and a 120 um channel, 414 nets met 328
-# tracks there in global routing. The nets from the north pins to the gain-pipeline region pass
-# over the gain SRAM, in the gap below the north edge.
+# The outline hook derives the die from these figures and the netlist's cell area. The state and
+# gain SRAMs stand as the west and east walls, and the kick-parameter and covariance SRAMs lie
+# along the south and north edges at opposite ends, so the logic between the walls is one region
+# with no channel to cross. The SRAMs block every signal layer. Rows under 14 um beside a
+# macro get no tap cells, so each wall leaves four rows free at one end.
 export FP_UTILIZATION = 0.52
 export FP_HALO = 15
-export FP_CHANNEL = 142
-export FP_GAIN_SHARE = 0.26
-export FP_CHANNEL_JOIN = 140
-export FP_CHANNEL_DENSITY = 50
-export FP_NORTH_GAP = 46
-export FP_GAIN_REGION_MIN = 80
+export FP_WALL_ROWS = 4
 export FP_MARGIN_X = 3.84
 export FP_MARGIN_Y = 3.78
 export FP_STATE_MEM = *state*
 export FP_GAIN_MEM = *gain*
 export FP_COV_MEM = *cov*
 export FP_KPARAM_MEM = *kparam*
-export FP_MACRO_FACING = $(FP_STATE_MEM):east $(FP_KPARAM_MEM):north $(FP_GAIN_MEM):west $(FP_COV_MEM):west
+export FP_MACRO_FACING = $(FP_STATE_MEM):east $(FP_KPARAM_MEM):north $(FP_GAIN_MEM):west $(FP_COV_MEM):south
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

@@ -1,5 +1,4 @@
 source $::env(FLOW_COMMON)/query.tcl
-source $::env(LEVEL_DIR)/regions.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -40,7 +39,8 @@ foreach inst [$block getInsts] {
 }
 
 # SRAM SIZES
-# The state, gain and covariance SRAMs are turned to stand north-south.
+# The state and gain SRAMs are turned to stand north-south as the west and east walls. The
+# kick-parameter and covariance SRAMs lie upright along the south and north edges.
 proc sram_size {pattern rotated} {
   set master [[find_macro $pattern] getMaster]
   set width [microns [$master getWidth]]
@@ -52,40 +52,34 @@ proc sram_size {pattern rotated} {
 }
 
 lassign [sram_size $::env(FP_STATE_MEM) 1] state_width state_height
-lassign [sram_size $::env(FP_KPARAM_MEM) 0] kparam_width kparam_height
 lassign [sram_size $::env(FP_GAIN_MEM) 1] gain_width gain_height
-lassign [sram_size $::env(FP_COV_MEM) 1] cov_width cov_height
+lassign [sram_size $::env(FP_KPARAM_MEM) 0] kparam_width kparam_height
+lassign [sram_size $::env(FP_COV_MEM) 0] cov_width cov_height
 
 # HEIGHT
-# The gain SRAM stands above the channel that joins the two logic regions, a gap short of the north
-# edge. The SRAMs block every signal layer, so the gap is the only way over it.
-set gain_y [snap_up [expr {$::env(FP_CHANNEL) + $halo}] $row_height]
-set core_height [snap_up [expr {$gain_y + $gain_height + $::env(FP_NORTH_GAP)}] $row_height]
+# Each wall leaves a few rows free at one end, the state SRAM's at the north and the gain SRAM's at
+# the south. The grid's straps over a wall join the rest of the grid only through those rows' rails.
+set wall_height [expr {max($state_height, $gain_height)}]
+set core_height [snap_up [expr {$wall_height + $halo + $::env(FP_WALL_ROWS) * $row_height}] $row_height]
 
 # KEEP-OUTS
-# Each SRAM with its halo, clipped to the core. Only the state and kick-parameter keep-outs overlap,
-# beside the state SRAM's east face.
-set macro_area [expr {$state_width * $state_height + $kparam_width * $kparam_height \
-  + $gain_width * $gain_height + $cov_width * $cov_height}]
-set blocked [expr {($state_width + $halo) * ($state_height + $halo) \
-  + ($kparam_width + 2 * $halo) * ($kparam_height + $halo) \
-  + ($gain_width + 2 * $halo) * ($gain_height + $halo) \
-  + ($cov_width + $halo) * ($cov_height + $halo) \
-  - $halo * ($kparam_height + $halo)}]
+# Each SRAM with the halo on its faces that border logic. The kick-parameter SRAM starts at the
+# state SRAM's halo and the covariance SRAM ends at the gain SRAM's, so those halos are shared.
+set macro_area [expr {$state_width * $state_height + $gain_width * $gain_height \
+  + $kparam_width * $kparam_height + $cov_width * $cov_height}]
+set blocked [expr {($state_width + $halo) * ($state_height + $halo) + ($gain_width + $halo) * ($gain_height + $halo) \
+  + ($kparam_width + $halo) * ($kparam_height + $halo) + ($cov_width + $halo) * ($cov_height + $halo)}]
 
 # WIDTH
-# The core is a whole number of sites and rows, and the covariance SRAM must land on a site, so the
-# covariance and gain SRAMs can stand up to a site and a row short of the east and north edges.
-set fixed_width [expr {$state_width + $gain_width + $cov_width + 4 * $halo}]
+# The logic between the walls takes the cell area at the target utilization. The kick-parameter
+# and covariance SRAMs must both fit in that width, each with its halo.
+set wall_width [expr {$state_width + $gain_width + 2 * $halo}]
 set logic_area [expr {$cell_area / $::env(FP_UTILIZATION)}]
-set logic_width [expr {($logic_area + $blocked) / $core_height - $fixed_width}]
-lassign [split_logic_width $logic_width $kparam_width] state_region gain_region
-if {$gain_region < $::env(FP_GAIN_REGION_MIN)} {
-  utl::warn FLW 902 "Gain-pipeline region widened from [format %.1f $gain_region] um."
-  set gain_region $::env(FP_GAIN_REGION_MIN)
+set core_width [snap_up [expr {($logic_area + $blocked) / $core_height}] $site_width]
+set logic_width [expr {$core_width - $wall_width}]
+if {$logic_width < max($kparam_width, $cov_width) + $halo} {
+  utl::error FLW 903 [format "Logic width %.1f um is narrower than the upright SRAMs." $logic_width]
 }
-set cov_x [snap_up [expr {$fixed_width - $cov_width + $state_region + $gain_region}] $site_width]
-set core_width [snap_up [expr {$cov_x + $cov_width}] $site_width]
 
 # OUTLINE
 set margin_x $::env(FP_MARGIN_X)
@@ -98,6 +92,6 @@ set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
 set utilization [expr {$cell_area / ($core_width * $core_height - $blocked)}]
 puts [format "Outline: cells %.0f um2 (with scan flops and tie cells), macros %.0f um2, keep-outs %.0f um2" \
   $cell_area $macro_area [expr {$blocked - $macro_area}]]
-puts [format "Outline: state-path region %.1f um, gain-pipeline region %.1f um, core %.2f x %.2f um" \
-  $state_region $gain_region $core_width $core_height]
+puts [format "Outline: logic %.1f um between the walls, core %.2f x %.2f um" \
+  $logic_width $core_width $core_height]
 puts [format "Outline: utilization %.1f%% of the core outside macros and keep-outs" [expr {100 * $utilization}]]

@@ -30,7 +30,8 @@ export CORNERS ?= slow fast
 # The outline hook derives the die from the lane abstract and these figures. The lanes block every
 # signal layer, so the bands carry all east-west traffic on Metal3 and Metal5 alone. At 120 um the
 # north band overflowed by about 60 tracks between lane 0 and lane 1, where the register bus and
-# the fill-mask words pass.
+# the fill-mask words pass. FP_BAND is the least band, and the outline makes both bands taller
+# where the 5:1 aspect of the strip asks for it.
 # The west region is exactly as wide as the capture SRAMs, and the channel is rounded down to the
 # site grid, so that no channel, the one before lane 0 included, is wider than 40 um.
 export FP_WEST_REGION = 416.64

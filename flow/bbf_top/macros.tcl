@@ -24,12 +24,14 @@ proc macros_matching {pattern} {
 }
 
 # LANES
-# West to east in name order, upright, with their pins on the north and south edges. A channel
-# lies before each lane, so that the west region reaches the bands past lane 0.
+# West to east in name order, upright, with their pins on the north and south edges, between
+# bands of the same height. A channel lies before each lane, so that the west region reaches the bands past lane 0.
 set lanes [macros_matching $::env(FP_LANES)]
 set channel [expr {floor($::env(FP_CHANNEL) / $site_width + 1e-6) * $site_width}]
 set lane_x [expr {$core_x + [snap_up $::env(FP_WEST_REGION) $site_width] + $channel}]
-set lane_y [expr {$core_y + [snap_up $::env(FP_BAND) $row_height]}]
+set lane_height [microns [[[lindex $lanes 0] getMaster] getHeight]]
+set band [expr {floor(([microns [$core dy]] - $lane_height) / 2 / $row_height + 1e-6) * $row_height}]
+set lane_y [expr {$core_y + $band}]
 foreach lane $lanes {
   place_macro -macro_name [$lane getName] -orientation R0 -exact -location [list $lane_x $lane_y]
   set lane_x [expr {$lane_x + [microns [[$lane getMaster] getWidth]] + $channel}]
