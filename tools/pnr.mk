@@ -136,7 +136,7 @@ endef
 
 # LANE
 LANE_RESULTS = $(call flow_results,bbf_lane)
-LANE_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/bbf_lane/,outline.tcl regions.tcl macros.tcl pdn.tcl)
+LANE_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/bbf_lane/,outline.tcl macros.tcl pdn.tcl)
 LANE_PLACE_HOOKS = $(PROJECT_ROOT)/flow/bbf_lane/pins.tcl
 
 $(eval $(call level_stages,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_FLOORPLAN_HOOKS),$(LANE_PLACE_HOOKS)))
@@ -146,44 +146,51 @@ LANE_CTS_HOOKS = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
 LANE_GRT_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,route_layers.tcl antennas.tcl)
 $(eval $(call level_closing,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_CTS_HOOKS),$(LANE_GRT_HOOKS)))
 
-# LANE VIEWS
+# HAND-OFF VIEWS
 # Each Liberty view is written in a session of its own corner, or every view takes the slow
 # corner's clock-to-output. The SDC behind them has no set_driving_cell lines, which laypnr's
 # write_timing_model would otherwise count into every arc.
-LANE_VIEWS = $(call flow_work,bbf_lane)/views
-LANE_CORNERS = slow typ fast
-view_env = CORNER=$(1) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-  VIEW_CORNERS="$$($(call flow_run,bbf_lane) -s print-VIEW_CORNERS | $(flow_value))"
+VIEW_CORNERS_LIST = slow typ fast
+view_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+  VIEW_CORNERS="$$$$($(call flow_run,$(1)) -s print-VIEW_CORNERS | $(flow_value))"
+view_files = $(addprefix $(call flow_work,$(1))/views/,$(1).lef $(1).v $(1).sdc \
+  $(foreach corner,$(VIEW_CORNERS_LIST),$(1)_$(corner).lib $(1)_$(corner).spef))
 
-$(LANE_VIEWS)/abstract.sdc: $(LANE_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(LANE_RESULTS)/6_final.sdc > $@
+define level_views
+$(call flow_work,$(1))/views/abstract.sdc: $(call flow_results,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $(call flow_results,$(1))/6_final.sdc > $$@
 
-$(LANE_VIEWS)/bbf_lane.sdc: $(LANE_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	cp $(LANE_RESULTS)/6_final.sdc $@
+$(call flow_work,$(1))/views/$(1).sdc: $(call flow_results,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	cp $(call flow_results,$(1))/6_final.sdc $$@
 
-$(LANE_VIEWS)/bbf_lane.v: $(LANE_RESULTS)/6_final.odb
-	mkdir -p $(@D)
-	cp $(LANE_RESULTS)/6_final.v $@
+$(call flow_work,$(1))/views/$(1).v: $(call flow_results,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	cp $(call flow_results,$(1))/6_final.v $$@
 
-$(LANE_VIEWS)/bbf_lane_%.lib $(LANE_VIEWS)/bbf_lane_%.spef &: $(LANE_VIEWS)/abstract.sdc \
-    $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl
-	DB_FILE=$(LANE_RESULTS)/6_final.odb SDC_FILE=$< VIEW_NAME=bbf_lane_$* $(call view_env,$*) \
-	  SPEF_IN=$(LANE_RESULTS)/6_final.spef SPEF_OUT=$(LANE_VIEWS)/bbf_lane_$*.spef \
-	  LIB_OUT=$(LANE_VIEWS)/bbf_lane_$*.lib \
-	  LIB_FILES="$$($(call flow_run,bbf_lane) -s print-$$(echo $* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
-	  $(layout_run) $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl > $(LANE_VIEWS)/bbf_lane_$*.log 2>&1
+$(call flow_work,$(1))/views/$(1)_%.lib $(call flow_work,$(1))/views/$(1)_%.spef &: \
+    $(call flow_work,$(1))/views/abstract.sdc $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl
+	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$$< VIEW_NAME=$(1)_$$* $(call view_env,$(1),$$*) \
+	  SPEF_IN=$(call flow_results,$(1))/6_final.spef SPEF_OUT=$(call flow_work,$(1))/views/$(1)_$$*.spef \
+	  LIB_OUT=$(call flow_work,$(1))/views/$(1)_$$*.lib \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$$$$(echo $$* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(1)_$$*.log 2>&1
 
-$(LANE_VIEWS)/bbf_lane.lef: $(LANE_VIEWS)/abstract.sdc $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl \
+$(call flow_work,$(1))/views/$(1).lef: $(call flow_work,$(1))/views/abstract.sdc $(PROJECT_ROOT)/flow/common/abstract.tcl \
     $(PROJECT_ROOT)/flow/common/corner_rc.tcl
-	DB_FILE=$(LANE_RESULTS)/6_final.odb SDC_FILE=$< LEF_OUT=$@ $(call view_env,slow) \
-	  LIB_FILES="$$($(call flow_run,bbf_lane) -s print-SLOW_LIB_FILES | $(flow_value))" \
-	  $(layout_run) $(PROJECT_ROOT)/flow/bbf_lane/abstract.tcl > $(LANE_VIEWS)/bbf_lane_lef.log 2>&1
+	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$$< LEF_OUT=$$@ $(call view_env,$(1),slow) \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(1)_lef.log 2>&1
+endef
+
+# LANE VIEWS
+LANE_VIEWS = $(call flow_work,bbf_lane)/views
+LANE_CORNERS = $(VIEW_CORNERS_LIST)
+LANE_VIEW_FILES = $(call view_files,bbf_lane)
+$(eval $(call level_views,bbf_lane))
 
 LANE_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
-LANE_VIEW_FILES = $(addprefix $(LANE_VIEWS)/,bbf_lane.lef bbf_lane.v bbf_lane.sdc \
-  $(foreach corner,$(LANE_CORNERS),bbf_lane_$(corner).lib bbf_lane_$(corner).spef))
 
 .PHONY: lane-synth lane-floorplan lane-place lane-def lane-picture lane-timing lane-cts lane-grt
 .PHONY: lane-route lane-final lane-gds lane-views lane-figures layout-lane
@@ -219,9 +226,11 @@ TOP_GRT_HOOKS = $(PROJECT_ROOT)/flow/bbf_top/lane_diodes.tcl \
 $(eval $(call level_closing,bbf_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_CTS_HOOKS),$(TOP_GRT_HOOKS),$(call flow_work,bbf_lane)/final.gds))
 
 TOP_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
+TOP_VIEW_FILES = $(call view_files,bbf_top)
+$(eval $(call level_views,bbf_top))
 
 .PHONY: top-synth top-floorplan top-place top-def top-picture top-timing top-cts top-grt top-route
-.PHONY: top-final top-gds top-figures layout-top
+.PHONY: top-final top-gds top-views top-figures layout-top
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
@@ -235,4 +244,8 @@ top-final: $(TOP_RESULTS)/6_final.odb
 top-gds: $(call flow_work,bbf_top)/final.gds $(call flow_work,bbf_top)/final.def
 top-figures: $(foreach stage,$(TOP_STAGES),$(TOP_RESULTS)/$(stage)_slow.rpt $(TOP_RESULTS)/$(stage)_fast.rpt) \
   $(TOP_RESULTS)/4_cts_clock.rpt $(TOP_RESULTS)/6_final_clock.rpt
-layout-top: top-check top-timing top-gds top-figures top-picture
+top-views: $(TOP_VIEW_FILES)
+layout-top: top-check top-timing top-gds top-views top-figures top-picture
+
+# Written DEFs stay, since the GDS merge reads the final one.
+.SECONDARY:
