@@ -30,6 +30,13 @@ LIMIT_BUNCHES = {
     25: (-32768, -30000, 0xC000, (-32768, 32767, 0)),
 }
 
+# Process noise of each lane in the covariance limit case. With a = b = 0 the predicted p11 equals
+# q, so each lane holds it just under the 32767 clamp.
+LIMIT_NOISES = (32256, 32511, 32700, 32766)
+# r of lane bunch n is LIMIT_TAP_NOISES[n % 7]: small positive values keep p11p + r at or under the
+# clamp, 2000 takes it over, and -100 and 0 drive the gain into saturation.
+LIMIT_TAP_NOISES = (1, 67, 255, 511, 2000, -100, 0)
+
 
 # PACKAGE
 
@@ -288,11 +295,35 @@ def capture_case(gain_mults):
     return setup, samples, [], final_addresses
 
 
+def cov_limit_case(gain_mults):
+    rng = random.Random(4164)
+    turns = 2 * GAIN_STRIDES[gain_mults] + 2
+    setup = [(ADDR_BROADCAST + LANE_COEF_A, 0), (ADDR_BROADCAST + LANE_COEF_B, 0)]
+    setup += [(lane_address(lane, LANE_PROCESS_NOISE), noise) for lane, noise in enumerate(LIMIT_NOISES)]
+    setup += kparam_writes(random_kparams(rng), lambda n: LIMIT_TAP_NOISES[n % len(LIMIT_TAP_NOISES)])
+    setup += fill_mask_writes([])
+    setup += [(ADDR_TURN_LANE, 0)]
+    beam = Beam(rng, turns, max_amplitude=1500, noise=2.0)
+    samples = stream(beam, turns, lambda turn: 0)
+
+    final_addresses = []
+    for lane in range(LANES):
+        final_addresses.append(lane_address(lane, LANE_PROCESS_NOISE))
+        for n in list(range(2 * len(LIMIT_TAP_NOISES))) + [LANE_BUNCHES - 1]:
+            final_addresses += [
+                lane_address(lane, LANE_GAIN + n),
+                lane_address(lane, LANE_COV + 2 * n),
+                lane_address(lane, LANE_COV + 2 * n + 1),
+            ]
+    return setup, samples, [], final_addresses
+
+
 CASES = {
     "workload": workload_case,
     "turn_lane": turn_lane_case,
     "markers": markers_case,
     "capture": capture_case,
+    "cov_limit": cov_limit_case,
 }
 
 

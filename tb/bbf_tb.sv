@@ -203,6 +203,14 @@ module bbf_tb;
   logic [15:0] collide_value;
   logic [11:0] collide_samples [4];
 
+  // write against read
+  int          gap_word;
+  int          idle_left;
+  int          cross_word;
+  logic [47:0] cross_data;
+  bit          probe_word [int];
+  logic [63:0] probe_kick [int];
+
   // model cases
   logic [48:0] case_samples [MAX_ENTRIES];
   logic [64:0] case_kicks [MAX_ENTRIES];
@@ -210,6 +218,7 @@ module bbf_tb;
   logic [63:0] case_events [MAX_TABLE];
   logic [47:0] case_final [MAX_TABLE];
   int          case_word_count;
+  int          case_first;                     // word index of the first sample of the case
   int          case_kick_count;
 
   // REPORTING
@@ -547,6 +556,8 @@ module bbf_tb;
     if (stream_mode == SOURCE_GEN) begin
       if (check_mode == CHECK_LOOSE) begin
         word_expect[index] = expected_kicks(stream_w % TURN_WORDS, int'(turn_lane_shadow), data, 1'b0);
+      end else if (check_mode == CHECK_EXACT && deal && probe_word.exists(index)) begin
+        word_expect[index] = '0;
       end else if (check_mode == CHECK_EXACT && deal) begin
         word_expect[index] = expected_kicks(dm_w, dm_lcur, data, 1'b1);
         if (index == collide_word) begin
@@ -590,13 +601,13 @@ module bbf_tb;
       return;
     end
     if (stream_mode == SOURCE_FILE) begin
-      if (index >= case_word_count) begin
+      if (index - case_first >= case_word_count) begin
         stream_finished = 1'b1;
         stream_on = 1'b0;
         sample_valid = 1'b0;
         return;
       end
-      {marker, data} = case_samples[index + 1];
+      {marker, data} = case_samples[index - case_first + 1];
     end else begin
       marker = generated_marker(index);
       low = random_word();
@@ -614,6 +625,9 @@ module bbf_tb;
         end
       end
     end
+    if (index == cross_word) begin
+      data = cross_data;
+    end
     sample_valid = 1'b1;
     sample_turn = marker;
     sample_data = data;
@@ -629,9 +643,17 @@ module bbf_tb;
     words_sent = index + 1;
   endfunction
 
+  localparam int GAP_CYCLES = 10;
+
   always @(negedge sample_clk) begin
-    if (stream_on) begin
+    if (stream_on && idle_left > 0) begin
+      idle_left--;
+      sample_valid = 1'b0;
+    end else if (stream_on) begin
       drive_word();
+      if (words_sent == gap_word || words_sent == gap_word + 1) begin
+        idle_left = GAP_CYCLES;
+      end
     end else begin
       sample_valid = 1'b0;
     end
@@ -745,7 +767,13 @@ module bbf_tb;
           fail($sformatf("kick word %0b %016h with no dealt sample word outstanding", kick_turn, kick_data));
         end else begin
           index = deal_queue.pop_front();
-          if (!kick_matches(index, kick_turn, kick_data, alternative)) begin
+          alternative = 1'b0;
+          if (probe_word.exists(index)) begin
+            if (kick_turn !== word_turn[index]) begin
+              fail($sformatf("probe word %0d came out with turn marker %0b", index, kick_turn));
+            end
+            probe_kick[index] = kick_data;
+          end else if (!kick_matches(index, kick_turn, kick_data, alternative)) begin
             fail($sformatf("%s, got %0b %016h", word_text(index), kick_turn, kick_data));
           end
           note_match(index, alternative);
@@ -1341,8 +1369,9 @@ module bbf_tb;
       reg_write(case_setup[entry][47:32], case_setup[entry][31:0]);
     end
 
+    case_first = words_sent;
     for (int entry = 1; entry <= event_count; entry++) begin
-      event_word.push_back(int'(case_events[entry][63:48]));
+      event_word.push_back(case_first + int'(case_events[entry][63:48]));
       event_addr.push_back(case_events[entry][47:32]);
       event_data.push_back(case_events[entry][31:0]);
     end
@@ -1356,7 +1385,7 @@ module bbf_tb;
     fork
       play_events();
     join_none
-    wait (words_sent >= case_word_count);
+    wait (words_sent >= case_first + case_word_count);
     wait (events_done);
     repeat (100) begin
       @(posedge core_clk);
@@ -1542,6 +1571,29 @@ module bbf_tb;
       queue_expect(lane_addr(lane, LANE_STATUS), 32'h7, "LANE_STATUS when frozen");
       queue_write(lane_addr(lane, GAIN_FREEZE), 32'h0);
       queue_expect(lane_addr(lane, GAIN_FREEZE), 32'h0, "GAIN_FREEZE released");
+    end
+
+    // WIDE_HI kept through writes to the other lane registers
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] staged;
+      staged = 16'(16'hC3A0 + lane);
+      queue_write(lane_addr(lane, WIDE_HI), {16'hFFFF, staged});
+      queue_write(lane_addr(lane, COEF_A), 32'h0000_1357);
+      queue_write(lane_addr(lane, COEF_B), 32'h0000_2468);
+      queue_write(lane_addr(lane, PROCESS_NOISE), 32'h0000_0ACE);
+      queue_write(lane_addr(lane, GAIN_FREEZE), 32'h0);
+      queue_write(lane_addr(lane, COV_BASE + 12'd20), 32'h1234_5678);
+      queue_write(lane_addr(lane, KPARAM_BASE + 12'd20), 32'h8765_4321);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [15:0] staged;
+      staged = 16'(16'hC3A0 + lane);
+      queue_expect(lane_addr(lane, WIDE_HI), {16'h0, staged}, "WIDE_HI after writes to the other lane registers");
+      queue_expect(lane_addr(lane, COV_BASE + 12'd21), {16'h0, staged}, "COV upper half staged before other lane writes");
+      queue_expect(lane_addr(lane, KPARAM_BASE + 12'd21), {16'h0, staged},
+                   "KPARAM upper half staged before other lane writes");
+      queue_expect(lane_addr(lane, COEF_A), 32'h0000_1357, "COEF_A next to WIDE_HI");
+      queue_expect(lane_addr(lane, PROCESS_NOISE), 32'h0000_0ACE, "PROCESS_NOISE next to WIDE_HI");
     end
 
     // memory windows, at three addresses in the outer lanes and at 103 in the inner ones
@@ -1878,6 +1930,322 @@ module bbf_tb;
                        last_new - first_old));
       end
     end
+  endtask
+
+  // RUN: COLLIDE, WRITE AGAINST READ
+  // Broadcast writes to the STATE and GAIN words of lane bunch 62 are launched at a chosen distance d,
+  // in core edges, from the sample FIFO write of that word, so one d always puts the write in the same
+  // cycle against the read. The state window is the reference: a state write is read if it lands up
+  // to the read cycle, overwritten by the write-back in the six cycles after, and kept from then on.
+  // A gain write must be read up to exactly the same d, which holds only if the wrapper returns the
+  // new word when the two meet in one cycle.
+  // Bunch 62 has a sine kick term only (phi index 64), so its kick shows the x1 that was read. With
+  // a = b = 0 the x1 written back is k1 times the innovation, which shows the gain that was used.
+  localparam int CROSS_BUNCH = 62;     // bunches 248 to 251 are not masked
+  localparam int CROSS_TURNS = 150;
+  localparam int D_OFFSET = 32;
+  localparam int CROSS_NONE = 0;
+  localparam int CROSS_NEW = 1;
+  localparam int CROSS_LOST = 2;
+  localparam int CROSS_AFTER = 3;
+  localparam int CROSS_OLD = 4;
+  localparam string REGIME_NAMES [5] = '{"unexplained", "new", "lost", "after the write-back", "old"};
+  localparam string KIND_NAMES [2] = '{"STATE", "GAIN"};
+
+  function automatic int core_edge_at(input realtime when, output bit close);
+    real position;
+    position = (when - CORE_PHASE) / core_period;
+    close = (position - $floor(position)) * core_period < 0.2 || ($ceil(position) - position) * core_period < 0.2;
+    return int'($ceil(position));
+  endfunction
+
+  function automatic logic [15:0] probe_value(input longint x1);
+    longint sphi;
+    longint kick;
+    sphi = sat16(rshift_round(longint'(32767) * sin8(8'd64), 15));
+    kick = sat16(rshift_round(sphi * x1, 16));
+    return kick[15:0];
+  endfunction
+
+  function automatic longint written_x1(input longint k1, input logic [11:0] sample);
+    return sat16(rshift_round(k1 * longint'($signed(innovation(sample))), 15));
+  endfunction
+
+  function automatic int cross_score(input int kind, input int d, input bit known, input int d_top,
+                                     input int seen);
+    int offset;
+    if (!known) begin
+      return seen;
+    end
+    offset = d - d_top;
+    if (kind == 0 && (offset == 0 || offset == 1 || (offset >= 5 && offset <= 7))) begin
+      return seen;
+    end
+    if (kind == 1 && (offset == 0 || offset == 1)) begin
+      return seen;
+    end
+    if (offset >= -2 && offset <= 9) begin
+      return 4 + seen;
+    end
+    return 100 + seen;
+  endfunction
+
+  function automatic int expected_regime(input int kind, input int d, input int d_top);
+    if (kind == 1) begin
+      return (d <= d_top) ? CROSS_NEW : CROSS_OLD;
+    end
+    if (d <= d_top) begin
+      return CROSS_NEW;
+    end
+    return (d <= d_top + 6) ? CROSS_LOST : CROSS_AFTER;
+  endfunction
+
+  task automatic write_read_crossing();
+    int          first;
+    longint      x1_now [4];
+    longint      k1_now [4];
+    longint      k1_before [4];
+    int          state_first [4];
+    logic [11:0] gain_samples [4];
+    longint      state_value;
+    longint      gain_value;
+    bit          state_pending;
+    bit          gain_pending;
+    int          record_kind [$];
+    int          record_d [$];
+    int          record_regime [$];
+    int          seen [2][2 * D_OFFSET];
+    bit          known;
+    int          d_top;
+    int          lane_top [4];
+
+    pulse_core_reset(CORE_RESET_MIN);
+    wait_ready_quietly();
+    configure_stateless(1'b0, 24, 4);
+    reg_write(broadcast_addr(KPARAM_BASE + 12'(2 * CROSS_BUNCH)), 32'h4000_7FFF);
+    x1_now = '{default: 0};
+    k1_now = '{default: 0};
+    seen = '{default: '{default: 0}};
+    state_pending = 1'b0;
+    gain_pending = 1'b0;
+    known = 1'b0;
+    d_top = 0;
+    start_generated(CHECK_EXACT, 0);
+    first = words_sent;
+    probe_word[first + CROSS_BUNCH] = 1'b1;
+    stream_on = 1'b1;
+
+    for (int turn = 1; turn <= CROSS_TURNS; turn++) begin
+      int          marker;
+      int          target;
+      int          slot;
+      int          read_edge;
+      int          best;
+      int          chosen_d;
+      bit          close;
+      bit          launched;
+      realtime     sample_edge;
+      realtime     chosen;
+      realtime     capture;
+      logic [15:0] address;
+      logic [31:0] data;
+      logic [11:0] samples [4];
+      logic [63:0] kick;
+
+      // forced samples and idle cycles around the target word
+      marker = first + TURN_WORDS * turn;
+      wait_words(marker + 1);
+      target = marker + CROSS_BUNCH;
+      for (int i = 0; i < 4; i++) begin
+        samples[i] = 12'(12'h400 + 12'(random_below(1024)));
+        cross_data[12 * i +: 12] = samples[i];
+      end
+      cross_word = target;
+      gap_word = target;
+      probe_word[target] = 1'b1;
+      sample_edge = word_time[marker] + real'(CROSS_BUNCH + GAP_CYCLES) * SAMPLE_PERIOD;
+      read_edge = core_edge_at(sample_edge + SAMPLE_PERIOD, close);
+
+      // STATE write, GAIN write, then a turn without a write
+      slot = (turn - 1) % 3;
+      launched = 1'b0;
+      if (slot < 2 && !close) begin
+        best = 1 << 30;
+        chosen = 0.0;
+        chosen_d = 0;
+        for (realtime candidate = REG_PHASE + REG_PERIOD * $ceil((sample_edge - 30.0 - REG_PHASE) / REG_PERIOD);
+             candidate <= sample_edge + 100.0; candidate += REG_PERIOD) begin
+          int d;
+          int score;
+          bit edge_close;
+          if (candidate < $realtime + REG_PERIOD || candidate < master_free_time + 6.0 * REG_PERIOD) begin
+            continue;
+          end
+          d = core_edge_at(candidate, edge_close) - read_edge;
+          if (edge_close || d < -D_OFFSET || d >= D_OFFSET) begin
+            continue;
+          end
+          score = cross_score(slot, d, known, d_top, seen[slot][d + D_OFFSET]);
+          if (score < best) begin
+            best = score;
+            chosen = candidate;
+            chosen_d = d;
+          end
+        end
+        if (best < (1 << 30)) begin
+          if (slot == 0) begin
+            state_value = -longint'(1024 + random_below(8192));
+            address = broadcast_addr(STATE_BASE + 12'(CROSS_BUNCH));
+            data = {16'(random_word()), 16'(state_value)};
+          end else begin
+            bit apart;
+            do begin
+              gain_value = longint'(4096 + random_below(28672));
+              apart = 1'b1;
+              for (int lane = 0; lane < 4; lane++) begin
+                if (gain_value - k1_now[lane] < 2048 && k1_now[lane] - gain_value < 2048) begin
+                  apart = 1'b0;
+                end
+              end
+            end while (!apart);
+            address = broadcast_addr(GAIN_BASE + 12'(CROSS_BUNCH));
+            data = {16'h0000, 16'(gain_value)};
+          end
+          reg_write_launched(chosen - REG_HALF, address, data, capture);
+          if (capture - chosen > 0.001 || chosen - capture > 0.001) begin
+            fail($sformatf("bench stimulus: request taken at %0.3f ns, not at %0.3f ns", capture, chosen));
+          end
+          record_kind.push_back(slot);
+          record_d.push_back(chosen_d);
+          seen[slot][chosen_d + D_OFFSET]++;
+          launched = 1'b1;
+        end
+      end
+
+      // what each lane read, from its kick
+      while (!probe_kick.exists(target)) begin
+        @(negedge sample_clk);
+      end
+      kick = probe_kick[target];
+      for (int lane = 0; lane < 4; lane++) begin
+        logic [15:0] got;
+        int          regime;
+        got = kick[16 * lane +: 16];
+        regime = CROSS_NONE;
+        if (slot == 0 && launched) begin
+          if (got == probe_value(state_value)) begin
+            state_first[lane] = CROSS_NEW;
+          end else if (got == probe_value(x1_now[lane])) begin
+            state_first[lane] = CROSS_OLD;
+          end else begin
+            state_first[lane] = CROSS_NONE;
+          end
+        end else if (slot == 1 && state_pending) begin
+          if (got == probe_value(x1_now[lane])) begin
+            regime = (state_first[lane] == CROSS_NEW) ? CROSS_NEW :
+                     (state_first[lane] == CROSS_OLD) ? CROSS_LOST : CROSS_NONE;
+          end else if (got == probe_value(state_value) && state_first[lane] == CROSS_OLD) begin
+            regime = CROSS_AFTER;
+          end
+          record_regime.push_back(regime);
+        end else if (slot == 2 && gain_pending) begin
+          if (got == probe_value(written_x1(gain_value, gain_samples[lane]))) begin
+            regime = CROSS_NEW;
+          end else if (got == probe_value(written_x1(k1_before[lane], gain_samples[lane]))) begin
+            regime = CROSS_OLD;
+          end
+          record_regime.push_back(regime);
+          k1_now[lane] = gain_value;
+        end else if (got != probe_value(x1_now[lane])) begin
+          fail($sformatf("turn %0d: lane %0d read an x1 that no write explains (kick %04h, expected %04h)", turn,
+                         lane, got, probe_value(x1_now[lane])));
+        end
+        if ((slot == 0 && launched && state_first[lane] == CROSS_NONE) || ((slot == 1 && state_pending ||
+            slot == 2 && gain_pending) && regime == CROSS_NONE)) begin
+          fail($sformatf("turn %0d: lane %0d gave a probe kick %04h that matches no outcome of the %s write",
+                         turn, lane, got, KIND_NAMES[slot == 2]));
+        end
+        k1_before[lane] = k1_now[lane];
+        x1_now[lane] = written_x1(k1_now[lane], samples[lane]);
+      end
+      if (slot == 1) begin
+        state_pending = 1'b0;
+        gain_pending = launched;
+        gain_samples = samples;
+      end else if (slot == 2) begin
+        gain_pending = 1'b0;
+      end else begin
+        state_pending = launched;
+      end
+
+      // stop once the edges of both windows have two trials each
+      known = 1'b0;
+      d_top = -D_OFFSET;
+      for (int k = 0; k < record_regime.size() / 4; k++) begin
+        if (record_kind[k] == 0 && record_regime[4 * k] == CROSS_NEW && record_d[k] >= d_top) begin
+          d_top = record_d[k];
+        end
+      end
+      for (int k = 0; k < record_regime.size() / 4; k++) begin
+        if (record_kind[k] == 0 && record_regime[4 * k] != CROSS_NEW && d_top > -D_OFFSET) begin
+          known = 1'b1;
+        end
+      end
+      if (known && d_top >= -D_OFFSET + 2 && d_top + 7 < D_OFFSET && !state_pending && !gain_pending &&
+          seen[0][d_top + D_OFFSET] >= 2 && seen[0][d_top + 1 + D_OFFSET] >= 2 &&
+          seen[0][d_top + 5 + D_OFFSET] >= 1 && seen[0][d_top + 6 + D_OFFSET] >= 2 &&
+          seen[0][d_top + 7 + D_OFFSET] >= 2 && seen[1][d_top + D_OFFSET] >= 2 &&
+          seen[1][d_top + 1 + D_OFFSET] >= 2) begin
+        break;
+      end
+    end
+    drain();
+    cross_word = -1;
+    gap_word = -1;
+    idle_left = 0;
+    probe_word.delete();
+    check_dealt_all("write against read");
+
+    // each lane against the windows its own STATE trials give
+    for (int lane = 0; lane < 4; lane++) begin
+      int top;
+      int count [2][2 * D_OFFSET];
+      top = -D_OFFSET;
+      count = '{default: '{default: 0}};
+      for (int k = 0; k < record_regime.size() / 4; k++) begin
+        if (record_kind[k] == 0 && record_regime[4 * k + lane] == CROSS_NEW && record_d[k] > top) begin
+          top = record_d[k];
+        end
+      end
+      lane_top[lane] = top;
+      for (int k = 0; k < record_regime.size() / 4; k++) begin
+        int expected;
+        int got;
+        expected = expected_regime(record_kind[k], record_d[k], top);
+        got = record_regime[4 * k + lane];
+        count[record_kind[k]][record_d[k] + D_OFFSET]++;
+        if (got != expected) begin
+          fail($sformatf("lane %0d: a %s write at d = %0d was %s, expected %s (state writes are used up to d = %0d)",
+                         lane, KIND_NAMES[record_kind[k]], record_d[k], REGIME_NAMES[got],
+                         REGIME_NAMES[expected], top));
+        end
+      end
+      if (top <= -D_OFFSET + 1 || top + 7 >= D_OFFSET || count[0][top + 1 + D_OFFSET] == 0 ||
+          count[0][top + 6 + D_OFFSET] == 0 || count[0][top + 7 + D_OFFSET] == 0 ||
+          count[1][top + D_OFFSET] == 0 || count[1][top + 1 + D_OFFSET] == 0) begin
+        fail($sformatf("bench stimulus: lane %0d: the trials do not cover both edges of both windows around d = %0d",
+                       lane, top));
+      end
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_top[lane] != lane_top[0]) begin
+        fail($sformatf("lane %0d uses state writes up to d = %0d, lane 0 up to d = %0d", lane, lane_top[lane],
+                       lane_top[0]));
+      end
+    end
+    note($sformatf("write against read: %0d trials, writes used up to d = %0d; at d = %0d there were %0d STATE and %0d GAIN writes",
+                   record_kind.size(), lane_top[0], lane_top[0], seen[0][lane_top[0] + D_OFFSET],
+                   seen[1][lane_top[0] + D_OFFSET]));
   endtask
 
   // RUN: FREEZE
@@ -2287,6 +2655,8 @@ module bbf_tb;
     #(0.5);
     wait (run_selected == 4);
     run_case("capture", 1'b0);
+    pulse_core_reset(CORE_RESET_MIN);
+    run_case("cov_limit", 1'b0);
     run_finished = 1'b1;
   end
 
@@ -2301,6 +2671,7 @@ module bbf_tb;
     #(0.5);
     wait (run_selected == 6);
     run_collide();
+    write_read_crossing();
     run_finished = 1'b1;
   end
 
@@ -2384,6 +2755,10 @@ module bbf_tb;
     collide_lanes = '0;
     collide_value = '0;
     collide_samples = '{default: '0};
+    gap_word = -1;
+    idle_left = 0;
+    cross_word = -1;
+    cross_data = '0;
     stateless_warned = 1'b0;
     rdata_held = 1'b0;
     ack_rose = 1'b0;
