@@ -22,14 +22,15 @@ sky130-ref: synth-sky130
 
 # SIGN-OFF
 SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 signoff: signoff-lane signoff-top own-checks
 
 signoff-lane: layout-lane
-	signoff run signoff/bbf_lane.toml --out $(SIGNOFF_OUT)/bbf_lane
+	signoff run signoff/bbf_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_lane
 
 signoff-top: layout-top
-	signoff run signoff/bbf_top.toml --out $(SIGNOFF_OUT)/bbf_top
+	signoff run signoff/bbf_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_top
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci-model ci-signoff-lane ci-signoff-top ci-lane-place ci-lane-floorplan ci-lane-equivalence ci-early-lane ci-early-top

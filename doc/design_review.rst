@@ -40,7 +40,7 @@ Rows whose check belongs to a later stage say so.
      - The supply bars of a rotated SRAM run east-west on Metal4, parallel to the Metal5 straps, so 12 of the 18 SRAMs would have had no Metal5 connection.
      - medium
      - Rotated SRAMs are reached by Metal5 straps laid along their bars or by TopMetal1 crossings with via stacks. The drop is checked in the lane's IR analysis.
-     - The unconnected-supply check of the CI flow, and the sign-off grid and ir checks of the lane (run 004: 0.06% drop)
+     - The unconnected-supply check of the CI flow, and the sign-off grid and ir checks of the lane (run 006: 0.036% drop)
    * - 6
      - The 416-bit fill mask sat in the west region, 2.5 mm from the merge stage that reads it in one cycle. Its wires would have taken 73% of the south band's horizontal tracks.
      - medium

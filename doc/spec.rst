@@ -294,15 +294,18 @@ The schedule keeps these rules:
   The gain pipe flags the cycles it uses, and register accesses to the covariance window take the others.
 * The gain write goes to gain port B, which the gain pipe owns.
   From tap to gain write it takes of the order of 40 cycles (queue wait and slot alignment of up to 2S, the covariance read and the schedule), and the schedule must keep it under 100 cycles.
-  A lane can see bunch n again after 104 cycles at the earliest, and a refresh tapped while bunch n is processed therefore completes before bunch n is processed again.
+  While the distributor deals, a lane sees bunch n again after 104 cycles at the earliest, and a refresh tapped while bunch n is processed therefore completes before bunch n is processed again.
   The reference model relies on this and applies a refresh right after the tapped sample.
+  After a flush, dealing can resume 20 core cycles after the last word dealt.
+  If that word tapped a refresh, the next sample of the same bunch can read the gain before the refresh writes it, where the model reads the new gain.
+  No run exercises this case, and it is listed as an open weakness.
 * A refresh that has started always completes.
   ``GAIN_FREEZE`` stops new taps only, and its write is acknowledged once the queue and the pipe are empty.
 
 The exact table of units and start offsets for each value of ``GAIN_MULTS`` is in the RTL of ``bbf_gain_pipe``.
 
 The multiplier count is fixed in ``bbf_pkg`` at the first synthesis, at the value of 2, 3 or 4 that brings the lane nearest 18,000 placed cells, and before any expected stream is generated.
-It is 3 for now.
+It is 2 (run 001).
 The run records give the cell counts behind the choice.
 
 
@@ -975,6 +978,11 @@ The sign-off command runs at each level, the lane and the top, with the limits o
 It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics, port budgets and clock arrival at port registers, slew, capacitance and fanout, placement, macros, routing, antennas, the power grid and static IR drop, and DRC and LVS.
 The lane is tested where it stands, by the top's testbench.
 The project's own scripts measure what the command does not: flat timing across the two levels, insertion delay and skew from the clock pin to each core flop, utilization, halos and channel widths, the 18-cycle latency, a scan shift through every chain, a short four-state simulation in which no control output is unknown after reset, and the two port checks (no sky130 name outside the sky130 wrappers, and kick and capture streams identical across the RTL, the sky130 netlist and the IHP netlist).
+
+The stream-identity check runs each model case through the RTL, the sky130 reference netlist and the routed IHP netlists with one testbench, and compares every kick word and register read, with its cycle, across the three and against the model.
+The netlists run without their timing blocks, and every flop output switches 0.1 ps after its clock edge.
+The crossings therefore sample as in the RTL, and the check compares logic under ideal crossings, not the timing of silicon.
+Register reads are stamped in register-clock cycles, so a change of one core cycle in a register access can pass unseen.
 
 
 RTL freeze
