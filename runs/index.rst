@@ -89,3 +89,39 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0
      - 0 (KLayout deck)
      - 269,039
+   * - 006
+     - lane
+     - routed, GDS, views, sign-off run
+     - +0.445
+     - 0
+     - +0.073
+     - 0 (3 at global route)
+     - 0 (KLayout deck)
+     - 308,610
+   * - 006
+     - top
+     - routed, GDS, views, sign-off run
+     - +0.481
+     - 0
+     - +0.104
+     - 0 (1 at global route)
+     - 0 (KLayout deck)
+     - 272,327
+   * - 007
+     - lane
+     - clean checkout, sign-off run
+     - +0.445
+     - 0
+     - +0.073
+     - 0 (3 at global route)
+     - 0 (KLayout deck)
+     - 308,606
+   * - 007
+     - top
+     - clean checkout, sign-off run and own checks
+     - +0.481
+     - 0
+     - +0.104
+     - 0 (1 at global route)
+     - 0 (KLayout deck)
+     - 272,327

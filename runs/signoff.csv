@@ -4,33 +4,33 @@ bbf_lane,bench_kicks_per_turn,416
 bbf_lane,bench_port_latency_core_cycles,24.22
 bbf_lane,bench_port_latency_ns,176.132
 bbf_lane,bench_port_latency_sample_cycles,22
-bbf_lane,cell_area_um2,310048
-bbf_lane,core_area_um2,1.17014e+06
-bbf_lane,die_area_um2,1.1869e+06
+bbf_lane,cell_area_um2,308606
+bbf_lane,core_area_um2,950031
+bbf_lane,die_area_um2,965515
 bbf_lane,excepted_endpoints,0
 bbf_lane,exceptions,3
-bbf_lane,hold_slack_ns,0.038063
+bbf_lane,hold_slack_ns,0.072815
 bbf_lane,period_ns,7.272
-bbf_lane,power_mw,24.3397
-bbf_lane,setup_slack_ns,0.147279
+bbf_lane,power_mw,22.844
+bbf_lane,setup_slack_ns,0.444528
 bbf_lane,synth_cells,17850
 bbf_lane,timed_endpoints,10658
-bbf_lane,wire_length_um,1.25702e+06
+bbf_lane,wire_length_um,971856
 bbf_top,bench_cycles,14300
 bbf_top,bench_kicks_per_turn,416
 bbf_top,bench_port_latency_core_cycles,24.22
 bbf_top,bench_port_latency_ns,176.132
 bbf_top,bench_port_latency_sample_cycles,22
-bbf_top,cell_area_um2,269039
-bbf_top,core_area_um2,7.01386e+06
-bbf_top,die_area_um2,7.06673e+06
+bbf_top,cell_area_um2,272327
+bbf_top,core_area_um2,6.69579e+06
+bbf_top,die_area_um2,6.74849e+06
 bbf_top,excepted_endpoints,2436
 bbf_top,exceptions,49
-bbf_top,hold_slack_ns,0.061725
+bbf_top,hold_slack_ns,0.103769
 bbf_top,max_delays_ns,11
 bbf_top,period_ns,7.272
-bbf_top,power_mw,115.957
-bbf_top,setup_slack_ns,0.340112
-bbf_top,synth_cells,8786
+bbf_top,power_mw,109.367
+bbf_top,setup_slack_ns,0.480807
+bbf_top,synth_cells,8677
 bbf_top,timed_endpoints,15195
-bbf_top,wire_length_um,1.94715e+06
+bbf_top,wire_length_um,1.85369e+06
