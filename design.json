@@ -79,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_sample",
       "+test=reset_reg",
-      "+test=reset_all +seed=1"
+      "+test=reset_all +seed=1",
+      "+test=flush_refresh"
     ]
   },
   "spec": "doc/spec.rst",

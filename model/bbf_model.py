@@ -9,10 +9,10 @@ COV_START = 0x1000
 CHIP_ID = 0x0BBF0001
 GAIN_STRIDES = {2: 9, 3: 6, 4: 5}
 
-# The distributor restarts from IDLE only after a quiet gap of 20 core cycles.
-# Every stream we generate has a sample word on every sample clock, so 20 words
-# always cover that gap.
-IDLE_GAP_WORDS = 20
+# The distributor restarts from IDLE only after a quiet gap of 48 core cycles.
+# Every stream we generate has a sample word on every sample clock, and 44 words
+# take 48.4 core cycles while 43 take 47.3, so 44 words match that gap exactly.
+IDLE_GAP_WORDS = 44
 
 # TOP ADDRESSES
 ADDR_ID = 0x0000

@@ -8,8 +8,8 @@ from pathlib import Path
 from bbf_model import (
     ADDR_BROADCAST, ADDR_CAPTURE, ADDR_CAPTURE_BUNCH, ADDR_CAPTURE_CTRL, ADDR_CAPTURE_STATUS,
     ADDR_DROP_COUNT, ADDR_FILL_MASK, ADDR_MARKER_ERRORS, ADDR_STATUS, ADDR_TURN_LANE, BUNCHES,
-    FILL_MASK_WORDS, GAIN_STRIDES, LANE_BUNCHES, LANE_COEF_A, LANE_COEF_B, LANE_COV, LANE_GAIN,
-    LANE_KPARAM, LANE_PROCESS_NOISE, LANE_STATE, LANE_WIDE_HI, LANES, WORDS_PER_TURN, Chip,
+    FILL_MASK_WORDS, GAIN_STRIDES, IDLE_GAP_WORDS, LANE_BUNCHES, LANE_COEF_A, LANE_COEF_B, LANE_COV,
+    LANE_GAIN, LANE_KPARAM, LANE_PROCESS_NOISE, LANE_STATE, LANE_WIDE_HI, LANES, WORDS_PER_TURN, Chip,
     field16, lane_address,
 )
 
@@ -29,6 +29,10 @@ LIMIT_BUNCHES = {
     24: (-32768, 30000, 0x4000, (20000, 0, -32768)),
     25: (-32768, -30000, 0xC000, (-32768, 32767, 0)),
 }
+
+# Event address of a sample reset. It is no register: the bench pulses sample_rst_n before the word
+# of the event, and the model flushes its distributor there.
+FLUSH_EVENT = 0xFFFF
 
 # Process noise of each lane in the covariance limit case. With a = b = 0 the predicted p11 equals
 # q, so each lane holds it just under the 32767 clamp.
@@ -162,10 +166,17 @@ def run(chip, setup, samples, events, final_addresses):
         chip.write(address, data)
     pending = sorted(events)
     kicks = []
+    out = None
     for index, (turn, data) in enumerate(samples):
         while pending and pending[0][0] == index:
             _, address, data_written = pending.pop(0)
-            chip.write(address, data_written)
+            if address != FLUSH_EVENT:
+                chip.write(address, data_written)
+                continue
+            # The bench sends the word before a flush alone, so only its kick is lost in the merge.
+            chip.distributor.flush()
+            if out is not None:
+                kicks.pop()
         out = chip.push(turn, data)
         if out is not None:
             kicks.append(out)
@@ -318,12 +329,54 @@ def cov_limit_case(gain_mults):
     return setup, samples, [], final_addresses
 
 
+def flush_refresh_case(gain_mults):
+    rng = random.Random(4165)
+    stride = GAIN_STRIDES[gain_mults]
+    flushes = 2
+
+    # Lane bunch 0 is tapped at the markers of turns 0, S, 2S and so on. Each later one of these
+    # turns is cut after the marker by a flush. After the first flush the next turn starts as soon
+    # as the distributor may deal again, when the refresh has written its gain. After the second it
+    # starts 20 words after the marker, inside the quiet gap, and its marker must not be dealt. The
+    # bench leaves out the words that fall into the reset.
+    restarts = (IDLE_GAP_WORDS, 20)
+    turns = (flushes + 1) * stride + 3
+    noises = rng.sample(range(800, 3200), 4)
+    setup = observer_writes(process_noise=6)
+    setup += kparam_writes(random_kparams(rng), lambda n: noises[n % len(noises)])
+    setup += fill_mask_writes([])
+    setup += [(ADDR_TURN_LANE, 0)]
+    beam = Beam(rng, turns, max_amplitude=1500, noise=2.5)
+    full = stream(beam, turns, lambda turn: 0)
+
+    samples = []
+    events = []
+    for turn in range(turns):
+        words = full[turn * WORDS_PER_TURN:(turn + 1) * WORDS_PER_TURN]
+        if turn > 0 and turn % stride == 0 and turn // stride <= flushes:
+            events.append((len(samples) + 1, FLUSH_EVENT, 0))
+            words = words[:restarts[turn // stride - 1]]
+        samples += words
+
+    final_addresses = [ADDR_MARKER_ERRORS]
+    for lane in range(LANES):
+        for n in (0, 1, stride):
+            final_addresses += [
+                lane_address(lane, LANE_STATE + n),
+                lane_address(lane, LANE_GAIN + n),
+                lane_address(lane, LANE_COV + 2 * n),
+                lane_address(lane, LANE_COV + 2 * n + 1),
+            ]
+    return setup, samples, events, final_addresses
+
+
 CASES = {
     "workload": workload_case,
     "turn_lane": turn_lane_case,
     "markers": markers_case,
     "capture": capture_case,
     "cov_limit": cov_limit_case,
+    "flush_refresh": flush_refresh_case,
 }
 
 

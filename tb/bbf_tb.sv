@@ -485,15 +485,15 @@ module bbf_tb;
       DEAL_IDLE: begin
         if (marker) begin
           quiet = word_time[index] - dm_last_dealt_time;
-          if (quiet > 18.5 * core_period && quiet < 21.5 * core_period) begin
+          if (quiet > 46.5 * core_period && quiet < 49.5 * core_period) begin
             if (stream_mode == SOURCE_GEN) begin
-              fail($sformatf("bench stimulus: marker at word %0d is too close to the 20-cycle limit", index));
+              fail($sformatf("bench stimulus: marker at word %0d is too close to the 48-cycle limit", index));
             end
             latency_trusted = 1'b0;
           end
           dm_lcur = int'(turn_lane_shadow);
           dm_w = 0;
-          if (quiet >= 20.0 * core_period) begin
+          if (quiet >= 48.0 * core_period) begin
             dm_state = DEAL_DEAL;
             deal = 1'b1;
           end else begin
@@ -1467,7 +1467,7 @@ module bbf_tb;
   endtask
 
   // Unexpected markers in DEAL and in SYNC, the closest one word after a marker, and missing markers
-  // followed by markers both inside and outside the 20-cycle quiet time.
+  // followed by markers both inside and outside the 48-cycle quiet time.
   task automatic marker_segment();
     int first;
     pulse_core_reset(CORE_RESET_MIN);
@@ -1479,7 +1479,7 @@ module bbf_tb;
     first = words_sent;
     marker_force[first + 5] = 1'b1;
     marker_force[first + 213] = 1'b0;
-    marker_force[first + 243] = 1'b1;
+    marker_force[first + 273] = 1'b1;
     marker_force[first + 348] = 1'b1;
     marker_force[first + 556] = 1'b0;
     marker_force[first + 566] = 1'b1;
@@ -2621,10 +2621,138 @@ module bbf_tb;
     drain();
   endtask
 
+  // RUN: FLUSH_REFRESH
+  // A refresh of lane bunch 0 is tapped at a marker, the sample domain is reset right after that
+  // marker, and the next marker follows as early as the model deals it again. The words the model
+  // places between the two markers are sent only where they can reach the distributor, as from a
+  // receiver that keeps sending through the reset.
+  localparam logic [15:0] FLUSH_EVENT = 16'hFFFF;
+  localparam int          FLUSH_DELAY_CYCLES = 12;     // core cycles from the marker's write to the reset
+  localparam int          RESUME_MARGIN = 3;           // sample cycles from the release to the next word
+
+  task automatic run_flush_refresh();
+    string       folder;
+    int          setup_count;
+    int          event_count;
+    int          final_count;
+    int          flush_word [$];
+    logic [31:0] data;
+
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    folder = {folder, "/flush_refresh/"};
+    if (!readable({folder, "setup.hex"}) || !readable({folder, "samples.hex"}) ||
+        !readable({folder, "events.hex"}) || !readable({folder, "kicks.hex"}) ||
+        !readable({folder, "final.hex"})) begin
+      return;
+    end
+    $readmemh({folder, "setup.hex"}, case_setup);
+    $readmemh({folder, "samples.hex"}, case_samples);
+    $readmemh({folder, "events.hex"}, case_events);
+    $readmemh({folder, "kicks.hex"}, case_kicks);
+    $readmemh({folder, "final.hex"}, case_final);
+    setup_count = int'(case_setup[0]);
+    case_word_count = int'(case_samples[0]);
+    event_count = int'(case_events[0]);
+    case_kick_count = int'(case_kicks[0]);
+    final_count = int'(case_final[0]);
+    for (int entry = 1; entry <= event_count; entry++) begin
+      if (case_events[entry][47:32] != FLUSH_EVENT) begin
+        fail($sformatf("case flush_refresh: event %0d is not a flush", entry));
+      end
+      flush_word.push_back(int'(case_events[entry][63:48]));
+    end
+    if (flush_word.size() == 0) begin
+      fail("case flush_refresh holds no flush");
+    end
+
+    wait_ready_quietly();
+    for (int entry = 1; entry <= setup_count; entry++) begin
+      reg_write(case_setup[entry][47:32], case_setup[entry][31:0]);
+    end
+
+    case_first = words_sent;
+    stream_mode = SOURCE_FILE;
+    start_check(CHECK_FILE);
+    file_kick_index = 0;
+    latency_trusted = 1'b0;
+    stream_finished = 1'b0;
+
+    foreach (flush_word[trial]) begin
+      int      flush;
+      int      resume;
+      int      slot;
+      int      first_kick;
+      int      tapped;
+      realtime tapped_time;
+      realtime release_time;
+
+      // words up to the tapped marker, whose kicks all leave before it is sent
+      flush = flush_word[trial];
+      stream_until(case_first + flush - 1);
+      drain();
+      if (!case_samples[flush][48]) begin
+        fail($sformatf("case word %0d before flush %0d is no marker", flush - 1, trial));
+      end
+      first_kick = file_kick_index + 1;
+      stream_until(words_sent + 1);
+      tapped = words_sent - 1;
+      tapped_time = word_time[tapped];
+
+      // minimum sample reset once the marker is in the lanes
+      wait_until(tapped_time + real'(FLUSH_DELAY_CYCLES) * core_period);
+      pulse_sample_reset(SAMPLE_RESET_MIN);
+      release_time = $realtime;
+
+      // the next marker in the case, in the sample slot it holds counted from the tapped marker
+      resume = flush;
+      while (resume < case_word_count && !case_samples[resume + 1][48]) begin
+        resume++;
+      end
+      if (resume >= case_word_count) begin
+        fail($sformatf("no marker follows flush %0d", trial));
+        break;
+      end
+      slot = int'($ceil((release_time + real'(RESUME_MARGIN) * SAMPLE_PERIOD - tapped_time) / SAMPLE_PERIOD));
+      if (slot > resume - flush + 1) begin
+        fail($sformatf("bench stimulus: flush %0d leaves no slot before the marker", trial));
+        slot = resume - flush + 1;
+      end
+
+      // Slots before the release stay empty, so their case words are skipped.
+      case_first -= slot - 1;
+      wait_until(tapped_time - SAMPLE_HALF + (real'(slot) - 0.5) * SAMPLE_PERIOD);
+      stream_on = 1'b1;
+      wait_words(tapped + resume - flush + 3 - slot);
+      note($sformatf("flush %0d: marker words %0d and %0d sent %0.2f core cycles apart, %0d words between them sent; kick word %0d follows the flush",
+                     trial, tapped, words_sent - 1, (word_time[words_sent - 1] - tapped_time) / core_period,
+                     resume - flush + 1 - slot, first_kick));
+    end
+
+    wait (stream_finished);
+    repeat (100) begin
+      @(posedge core_clk);
+    end
+
+    for (int entry = 1; entry <= final_count; entry++) begin
+      reg_read(case_final[entry][47:32], data);
+      if (data !== case_final[entry][31:0]) begin
+        fail($sformatf("final read %0d of %04h gave %08h, expected %08h", entry, case_final[entry][47:32],
+                       data, case_final[entry][31:0]));
+      end
+    end
+    if (file_kick_index != case_kick_count) begin
+      fail($sformatf("%0d kick words came out, %0d expected", file_kick_index, case_kick_count));
+    end
+    note($sformatf("%0d flushes after a tapped marker, %0d kick words checked", flush_word.size(), file_kick_index));
+  endtask
+
   // RUNS
   // Each run is a process of its own, started by name, to keep every compiled process small.
-  localparam string RUN_NAMES [11] = '{"workload", "turn_lane", "markers", "capture", "regs", "collide",
-                                       "freeze", "reset_core", "reset_sample", "reset_reg", "reset_all"};
+  localparam string RUN_NAMES [12] = '{"workload", "turn_lane", "markers", "capture", "regs", "collide",
+                                       "freeze", "reset_core", "reset_sample", "reset_reg", "reset_all",
+                                       "flush_refresh"};
   int run_selected;
   bit run_finished;
 
@@ -2707,6 +2835,13 @@ module bbf_tb;
     #(0.5);
     wait (run_selected == 11);
     run_reset_all();
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    #(0.5);
+    wait (run_selected == 12);
+    run_flush_refresh();
     run_finished = 1'b1;
   end
 
