@@ -28,14 +28,14 @@ module bbf_distributor
 );
 
   localparam logic [6:0] LAST_WORD  = 7'(LANE_BUNCHES - 1);
-  localparam logic [4:0] QUIET_DONE = 5'd19;    // read 20 cycles after a deal
+  localparam logic [5:0] QUIET_DONE = 6'd47;    // read 48 cycles after a deal
   localparam int         SIDE_DELAY = LANE_LATENCY + 2;
 
   // ALIGNMENT STATE
   logic       synced;                   // position counts from a seen marker
   logic [6:0] position;                 // word index of the last valid word
   logic [1:0] rotation;
-  logic [4:0] quiet_count;              // cycles since the last dealt word
+  logic [5:0] quiet_count;              // cycles since the last dealt word
 
   logic       expected;
   logic       unexpected_marker;
@@ -83,14 +83,15 @@ module bbf_distributor
     end
   end
 
-  // The quiet count survives a flush, because dealing may resume only 20 cycles after the last deal.
+  // The quiet count survives a flush, because dealing may resume only 48 cycles after the last deal,
+  // when a refresh tapped by that deal has written its gain.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quiet_count <= QUIET_DONE;
     end else if (deal) begin
       quiet_count <= '0;
     end else if (quiet_count != QUIET_DONE) begin
-      quiet_count <= quiet_count + 5'd1;
+      quiet_count <= quiet_count + 6'd1;
     end
   end
 
