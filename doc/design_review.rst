@@ -84,10 +84,15 @@ Rows whose check belongs to a later stage say so.
    * - 14
      - Traffic runs with L = 0 and software writes L = 1. Bunch 415 is the last of one turn and, in the next marked word, the first again, both in lane 3 as lane bunch 103. The second read comes one cycle after the first, but the write-back takes seven, so it reads stale state and its write-back overwrites the first update. An unexpected marker within seven words of the last one does the same to bunch 0.
      - high
-     - A ``turn_lane`` change, an unexpected marker or a missing marker stops dealing. The distributor re-aligns at the marker and resumes dealing only at the next marker that arrives as expected, so no bunch is dealt twice within 104 words. After a flush, dealing starts only at a marker that arrives at least 20 core cycles after the last word dealt. Dropped words are counted.
+     - A ``turn_lane`` change, an unexpected marker or a missing marker stops dealing. The distributor re-aligns at the marker and resumes dealing only at the next marker that arrives as expected, so no bunch is dealt twice within 104 words. After a flush, dealing starts only at a marker that arrives at least 48 core cycles after the last word dealt (row 16). Dropped words are counted.
      - ``turn_lane``, ``markers``, ``reset_all``
    * - 15
      - The core finishes a register write and raises its acknowledge, and the first register-clock synchronizer stage captures it. The core reset then asserts and clears the register just written, but the captured acknowledge moves on and ``reg_ack`` rises during reset. The master drops its request, so the write is never repeated. A read could return data from flops that the reset had just cleared.
      - high
      - The register-clock handshake, including the acknowledge synchronizer, is cleared asynchronously by the core reset. The data returned on ``reg_rdata`` is kept in register-clock flops that no reset clears. An access whose acknowledge had not reached ``reg_ack`` when the core reset asserted is performed again after release, because ``reg_req`` is still high.
      - ``reset_core``
+   * - 16
+     - A refresh tapped by the last word dealt before a flush was still in flight when dealing resumed 20 core cycles later. At S = 9 the gain write lands up to 48 cycles after the tapped sample, so the next sample of that bunch read the old gain while the model read the new one. A directed run with its restart 22 core cycles after a tapped marker gave a different kick for lane bunch 0 at kick word 937: the gain was read 10 cycles before the refresh wrote it.
+     - medium
+     - The distributor deals again only 48 core cycles after the last word dealt, and the model counts that gap as 44 words. RTL change after the freeze, with this run as its reason (run 008).
+     - ``flush_refresh``, ``markers``, ``reset_sample``, ``reset_all``

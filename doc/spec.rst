@@ -294,11 +294,10 @@ The schedule keeps these rules:
   The gain pipe flags the cycles it uses, and register accesses to the covariance window take the others.
 * The gain write goes to gain port B, which the gain pipe owns.
   From tap to gain write it takes of the order of 40 cycles (queue wait and slot alignment of up to 2S, the covariance read and the schedule), and the schedule must keep it under 100 cycles.
+  At S = 9 the gain write lands at most 48 cycles after the tapped sample reaches the lane.
   While the distributor deals, a lane sees bunch n again after 104 cycles at the earliest, and a refresh tapped while bunch n is processed therefore completes before bunch n is processed again.
+  After a flush, dealing resumes only 48 core cycles after the last word dealt, so the same holds across a flush.
   The reference model relies on this and applies a refresh right after the tapped sample.
-  After a flush, dealing can resume 20 core cycles after the last word dealt.
-  If that word tapped a refresh, the next sample of the same bunch can read the gain before the refresh writes it, where the model reads the new gain.
-  No run exercises this case, and it is listed as an open weakness.
 * A refresh that has started always completes.
   ``GAIN_FREEZE`` stops new taps only, and its write is acknowledged once the queue and the pipe are empty.
 
@@ -519,7 +518,7 @@ The pending rotation is ``TURN_LANE``, and it is copied to the rotation in use o
      - drop, stay
      -
    * - IDLE
-     - marker, all lanes ready, no word dealt in the last 20 core cycles
+     - marker, all lanes ready, no word dealt in the last 48 core cycles
      - take the pending rotation, deal with w = 0, go to DEAL
      -
    * - IDLE
@@ -572,7 +571,8 @@ With L = 0 in use and L = 1 written, bunch 415 is the last bunch of one turn and
 The second read would come one cycle after the first, but the state write-back takes 7 cycles. It would read stale state, and its write-back would overwrite the first update.
 An unexpected marker within 7 words of the last one does the same to bunch 0.
 Dealing therefore resumes only at the next marker that arrives as expected, and no bunch is dealt again within 8 cycles of its last deal.
-The 20-cycle gap after a flush covers the same hazard across a reset of the sample domain, and it also lets all words dealt before the flush leave the 18-cycle pipeline before a new word follows it.
+The 48-cycle gap after a flush covers the same hazard across a reset of the sample domain, lets all words dealt before the flush leave the 18-cycle pipeline before a new word follows it, and lets a refresh tapped by the last word dealt write its gain before that bunch is read again.
+With a word on every sample clock, 44 words take 48.4 core cycles and 43 words 47.3, so the model counts the gap as 44 words.
 
 
 Merge, fill mask and capture
@@ -721,7 +721,7 @@ No port accepts a transfer while the logic behind it is in reset.
 While the sample domain or the core is in reset, the sample port writes nothing into the FIFO and ``kick_valid`` stays low.
 While the core is in reset the register port acknowledges nothing, and while the handshake is in reset ``reg_ack`` stays low.
 After the core reset, dealing starts at the first marker after all lanes are ready.
-After a flush, dealing resumes at the first marker that arrives at least 20 core cycles after the last word dealt, or at the expected marker one turn later.
+After a flush, dealing resumes at the first marker that arrives at least 48 core cycles after the last word dealt, or at the expected marker one turn later.
 Words dropped meanwhile are counted, and words lost inside the flushed FIFO are not.
 
 Minimum lengths
@@ -755,7 +755,7 @@ We take 4P of the slowest clock reached, which also covers the delay of the rese
      - 40 ns
      - 4 x 40 = 160 ns
 
-The lanes' clear sweep and the 20-cycle gap after a flush are counted from the release and do not add to these lengths.
+The lanes' clear sweep and the 48-cycle gap after a flush are counted from the release and do not add to these lengths.
 
 
 Floorplan
