@@ -991,3 +991,5 @@ RTL freeze
 The RTL is frozen at commit ``06e6487``.
 The lane signed off on it (run 004), the bench covers 100% of the lines and 99.7% of the branches, and the mutation check passes at both levels.
 From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in its run record.
+
+One change followed, with the failing ``flush_refresh`` run as its reason: the distributor's quiet gap after a flush grew from 20 to 48 core cycles (review row 16, commit ``581b979``, run 008).
