@@ -12,6 +12,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # The capture SRAMs' data pins lost 0.13 ns of hold between the repair at global routing and the
 # extracted layout at the fast corner, and one missed by 0.03 ns at a margin of 0.1 ns.
 export HOLD_SLACK_MARGIN = 0.2
+# Repair sees estimated wires, and an inverter that it left at 300 fF read 302.7 fF once extracted,
+# over the Liberty limit of 300 fF. Capacitance is repaired to 10% below the limit.
+export CAP_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/lane_diodes.tcl
