@@ -25,6 +25,7 @@ WORDS_PER_TURN = 104
 ADDR_CAPTURE_CTRL = 0x0006
 ADDR_CAPTURE_STATUS = 0x0007
 CAPTURE_WINDOWS = (0x0100, 0x0200)
+SAMPLE_RESET_EVENT = 0xFFFF
 
 # Flop and latch outputs of both kits switch 0.1 ps after their clock edge. That is below the
 # 1 ps grid of the bench's clock edges, so no edge of another clock can fall between the edge and
@@ -69,6 +70,14 @@ def parse_args():
     for path in inputs:
         if not os.path.isfile(path):
             sys.exit("FAIL stream identity: %s not found" % path)
+
+    # The bench plays events as register writes. A sample reset has no register, so a case that
+    # holds one cannot be streamed here.
+    for case in args.cases:
+        for entry in read_hex(os.path.join(case, "events.hex")):
+            if (entry >> 32) & 0xFFFF == SAMPLE_RESET_EVENT:
+                sys.exit("FAIL stream identity: case %s holds a sample reset, which the stream bench "
+                         "does not drive" % os.path.basename(os.path.normpath(case)))
     return args
 
 
