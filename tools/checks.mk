@@ -15,11 +15,15 @@ scan-shift:
 four-state:
 	$(PYTHON) scripts/four_state.py --simulator '$(check_simulator)' --out $(CHECKS_DIR)/four_state
 
+# The stream bench plays a case's events as register writes, so the case with sample resets
+# (flush_refresh) is left to the main bench.
+STREAM_CASES = $(filter-out tests/cases/flush_refresh,$(sort $(wildcard tests/cases/*)))
+
 stream-identity: $(SYNTH_DIR)/sky130/bbf_top/netlist.v
 	$(PYTHON) scripts/stream_identity.py --simulator '$(check_simulator)' \
 		--sky130-netlist $(SYNTH_DIR)/sky130/bbf_top/netlist.v \
 		--ihp-top-netlist $(TOP_RESULTS)/6_final.v --ihp-lane-netlist $(LANE_RESULTS)/6_final.v \
-		--cases $(sort $(wildcard tests/cases/*)) --out $(CHECKS_DIR)/stream_identity
+		--cases $(STREAM_CASES) --out $(CHECKS_DIR)/stream_identity
 
 # OWN CHECKS
 # What the sign-off command does not measure: scan shift, the four-state run, flat timing with
