@@ -983,6 +983,7 @@ The stream-identity check runs each model case through the RTL, the sky130 refer
 The netlists run without their timing blocks, and every flop output switches 0.1 ps after its clock edge.
 The crossings therefore sample as in the RTL, and the check compares logic under ideal crossings, not the timing of silicon.
 Register reads are stamped in register-clock cycles, so a change of one core cycle in a register access can pass unseen.
+The stream bench plays a case's events as register writes and has no sample reset, so the ``flush_refresh`` case is left to the main bench, and the check refuses a case with a sample reset.
 
 
 RTL freeze

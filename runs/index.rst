@@ -125,3 +125,39 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0 (1 at global route)
      - 0 (KLayout deck)
      - 272,327
+   * - 008
+     - top
+     - clean checkout, sign-off run, failed ``electrical``
+     - +0.216
+     - 0
+     - +0.050
+     - 0 (1 at global route)
+     - 0 (KLayout deck)
+     - 267,300
+   * - 009
+     - top
+     - clean checkout, sign-off run and own checks
+     - +0.483
+     - 0
+     - +0.043
+     - 0 (4 at global route)
+     - 0 (KLayout deck)
+     - 270,698
+   * - 010
+     - lane
+     - clean checkout, sign-off run
+     - +0.445
+     - 0
+     - +0.073
+     - 0 (3 at global route)
+     - 0 (KLayout deck)
+     - 308,606
+   * - 010
+     - top
+     - clean checkout, sign-off run and own checks
+     - +0.483
+     - 0
+     - +0.043
+     - 0 (4 at global route)
+     - 0 (KLayout deck)
+     - 270,698

@@ -21,16 +21,16 @@ bbf_top,bench_kicks_per_turn,416
 bbf_top,bench_port_latency_core_cycles,24.22
 bbf_top,bench_port_latency_ns,176.132
 bbf_top,bench_port_latency_sample_cycles,22
-bbf_top,cell_area_um2,272327
+bbf_top,cell_area_um2,270698
 bbf_top,core_area_um2,6.69579e+06
 bbf_top,die_area_um2,6.74849e+06
-bbf_top,excepted_endpoints,2436
+bbf_top,excepted_endpoints,2438
 bbf_top,exceptions,49
-bbf_top,hold_slack_ns,0.103769
+bbf_top,hold_slack_ns,0.042734
 bbf_top,max_delays_ns,11
 bbf_top,period_ns,7.272
-bbf_top,power_mw,109.367
-bbf_top,setup_slack_ns,0.480807
-bbf_top,synth_cells,8677
-bbf_top,timed_endpoints,15195
-bbf_top,wire_length_um,1.85369e+06
+bbf_top,power_mw,110.294
+bbf_top,setup_slack_ns,0.482811
+bbf_top,synth_cells,8715
+bbf_top,timed_endpoints,15202
+bbf_top,wire_length_um,1.84447e+06
