@@ -33,3 +33,10 @@ uncertainty_ns = [0.05, 0.22]
 figure = "macro_area_um2"
 min = 334000
 max = 334500
+
+# Outline at RTL freeze: the die that 52% starting utilization gives (1303.20 x 740.88 um,
+# 965,515 um2), within 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 956000
+max = 975000

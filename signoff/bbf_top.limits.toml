@@ -97,3 +97,10 @@ load_ff = 10
 [[goal]]
 figure = "bench_kicks_per_turn"
 min = 416
+
+# Outline at RTL freeze: the 5:1 strip around four lanes and the west region
+# (5796.48 x 1164.24 um, 6,748,485 um2), within 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 6680000
+max = 6816000
