@@ -2,7 +2,7 @@ BUILD ?= build
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all cases model-check synth place layout sky130-ref signoff signoff-lane signoff-top
+.PHONY: all cases model-check synth place layout sky130-ref views signoff signoff-lane signoff-top
 all: place
 
 include tools/tools.mk
@@ -20,11 +20,41 @@ synth: synth-lane synth-top
 place: layout-lane layout-top
 sky130-ref: synth-sky130
 
+# HAND-OFF VIEWS
+# The manifest is written again on every call, since the commit can change while the views do not.
+HANDOFF_DIR = $(BUILD)/views
+HANDOFF_LEVELS = bbf_lane bbf_top
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift
+
+define handoff_level
+$(HANDOFF_DIR)/$(1).gds: $(call flow_work,$(1))/final.gds
+$(HANDOFF_DIR)/$(1).lef: $(call flow_work,$(1))/views/$(1).lef
+$(HANDOFF_DIR)/$(1).v: $(call flow_work,$(1))/views/$(1).v
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_DIR)/$(1)_$(corner).lib: $(call flow_work,$(1))/views/$(1)_$(corner).lib
+$(HANDOFF_DIR)/$(1)_$(corner).spef: $(call flow_work,$(1))/views/$(1)_$(corner).spef)
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_DIR)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc)
+endef
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level),.gds .lef .v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+$(HANDOFF_FILES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(HANDOFF_FILES)
+	$(PYTHON) scripts/views_manifest.py $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \
+		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+
 # SIGN-OFF
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-lane signoff-top own-checks
+signoff: signoff-lane signoff-top own-checks views views-check
 
 signoff-lane: layout-lane
 	signoff run signoff/bbf_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_lane
