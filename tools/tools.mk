@@ -8,6 +8,7 @@ equivalence-lane: eqcheck-lane-placed
 include tools/gate.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/reports.mk
 
 # The layout rules name the netlists by absolute path, synthesis by the build folder.
 $(PROJECT_ROOT)/build/synth/bbf_lane/netlist.v: $(SYNTH_DIR)/bbf_lane/netlist.v ;
