@@ -161,3 +161,21 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0 (4 at global route)
      - 0 (KLayout deck)
      - 270,698
+   * - 011
+     - lane
+     - report reading of run 010
+     - +0.445
+     - 0
+     - +0.073
+     - 0 (3 at global route)
+     - 0 (KLayout deck)
+     - 308,606
+   * - 011
+     - top
+     - report reading of run 010
+     - +0.483
+     - 0
+     - +0.043
+     - 0 (0 at global route)
+     - 0 (KLayout deck)
+     - 270,698
