@@ -368,6 +368,13 @@ It includes two synchronizer crossings and the time the core waits for a free cy
 ``reg_rdata`` holds its value until the next access is acknowledged, through any reset.
 After a write its value is not specified.
 
+For a lane-window or broadcast access the core's share of the access time follows from the lane's acknowledge edge n (see Lane bus).
+Let c be the first ``core_clk`` edge after the ``reg_clk`` edge that latches the access.
+The lanes register the request at core edge c + 4, which is their edge 0, and the core raises its acknowledge level at edge c + 7 + n.
+For a broadcast, n is the latest of the four lanes.
+``reg_ack`` rises at the third ``reg_clk`` edge after that.
+These counts hold where each synchronizer passes a level in exactly two edges of its clock, as in simulation, and in silicon either crossing can take one edge more.
+
 Register reads have no side effects, and writes are idempotent. An access that a reset interrupts can therefore be performed again.
 No access is acknowledged while the core is in reset.
 
@@ -385,6 +392,31 @@ The top reaches the lane registers over the lane bus (the ``cfg_*`` ports) on ``
 A lane acknowledges nothing while ``rst_n`` is low or ``ready`` is 0.
 For a broadcast the top raises ``cfg_req`` on all four lanes, collects each lane's acknowledge, which can come in different cycles, and drops all four requests once all have acknowledged.
 A lane that has acknowledged starts nothing more while its ``cfg_req`` stays high.
+
+Edges of ``clk`` are counted from the edge at which the lane registers ``cfg_req`` high (edge 0).
+``cfg_ack`` rises at the edge in the table and stays 1 for one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - ``cfg_ack`` rises at edge
+   * - Read or write of a lane register (0x000 to 0x005), except the write below
+     - 1
+   * - Write of ``GAIN_FREEZE`` with bit 0 at 1
+     - max(5, i), at most 51
+
+A lane register read returns the value of the cycle that ends at edge 1.
+The freeze takes effect at edge 1.
+Edge i is the first edge after edge 2 that ends a cycle in which the tap queue and the gain pipe are empty, that is, in which ``LANE_STATUS[1]`` reads 1.
+With the pipe already empty, the freeze is therefore acknowledged at edge 5, four cycles after any other lane register write would be.
+
+The bound of 51 follows from the refresh schedule at S = 9.
+The state path can still pass on a tap at edge 1, which enters the tap queue at edge 2, and no tap enters after that.
+The refresh of that tap starts on the next boundary of the slot counter, or one boundary later behind a tap that is already queued.
+Taps are at least 6 samples apart, and two gaps in a row span at least 15 samples, so that refresh starts by the cycle that ends at edge 14.
+A refresh that starts in the cycle that ends at edge s leaves the pipe empty from the cycle that ends at edge s + 37, which gives i at most 51.
 
 
 Top registers
@@ -515,7 +547,7 @@ Reads return the field zero-extended, writes keep the field bits, and unlisted a
      - ``GAIN_FREEZE``
      - RW
      - 0
-     - [0] 1 stops new taps, a write is acknowledged once the tap queue and the gain pipe are empty
+     - [0] 1 stops new taps, a write of 1 is acknowledged once the tap queue and the gain pipe are empty (see Lane bus)
    * - 0x005
      - ``WIDE_HI``
      - RW

@@ -40,6 +40,11 @@ LANE_GAIN = 0x200
 LANE_COV = 0x400
 LANE_KPARAM = 0x600
 
+# A GAIN_FREEZE write of 1 is acknowledged at lane edge max(FREEZE_ACK_EDGES, i), counted from
+# the edge that registers the request, where edge i ends the first cycle with the tap queue and
+# the gain pipe empty. Every other lane register access is acknowledged at edge 1.
+FREEZE_ACK_EDGES = 5
+
 
 def lane_address(lane, offset):
     return 0x1000 * (lane + 1) + offset

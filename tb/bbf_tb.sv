@@ -2248,6 +2248,224 @@ module bbf_tb;
                    seen[1][lane_top[0] + D_OFFSET]));
   endtask
 
+  // RUN: FREEZE, ACKNOWLEDGE LATENCY
+  // The port looks at the lane acknowledge only once per 5.5 core cycles, so the trials are built
+  // around a lone tapped word whose FIFO write edge F is a multiple of STRIDE. Every such word meets
+  // the refresh slots alike, and refresh idle rises at the same distance from F. Timed LANE_STATUS
+  // reads find that distance, and GAIN_FREEZE writes then land 1 to 3 cycles short of it, once with
+  // the latch edge early and once late in its core cycle. An acknowledge that is a few cycles off
+  // then moves reg_ack by a register cycle in at least one of the two.
+  localparam int FREEZE_ACK_EDGES = 5;    // lane edges from the request edge with refresh idle
+  localparam int REQUEST_EDGES = 4;     // first core edge after the latch edge to the lane request edge
+  localparam int RETURN_EDGES = 3;      // lane acknowledge edge to the port acknowledge level
+  localparam int PROBE_LOW = 16;
+  localparam int PROBE_HIGH = 112;
+
+  realtime pipes_empty_at;
+  int      trial_write_edge;
+  int      trial_request_edge;
+  realtime trial_ack_edge;
+
+  function automatic realtime core_time(input int edge_index);
+    return CORE_PHASE + real'(edge_index) * core_period;
+  endfunction
+
+  function automatic realtime expected_reg_ack(input int lane_ack_edge, output bit close);
+    realtime level;
+    realtime first;
+    level = core_time(lane_ack_edge + RETURN_EDGES);
+    first = REG_PHASE + REG_PERIOD * $ceil((level - REG_PHASE + 0.001) / REG_PERIOD);
+    close = first - level < 0.2;
+    return first + 2.0 * REG_PERIOD;
+  endfunction
+
+  // With TURN_LANE at 0 each lane holds lane bunch w of word w, so a tap hits all four lanes.
+  function automatic bit next_word_tapped();
+    int w;
+    int phase;
+    w = (dm_w + 1) % TURN_WORDS;
+    phase = (w == 0) ? dm_turns_dealt % STRIDE : (dm_turns_dealt + STRIDE - 1) % STRIDE;
+    return w % STRIDE == phase;
+  endfunction
+
+  // Picks the sample edge of the lone word and a latch edge that puts the lane request edge offset
+  // core edges after F. A far latch edge lies more than half a core cycle before the next core edge.
+  task automatic plan_trial(input bit with_word, input int offset, input int idle_offset, input bit far,
+                            output realtime word_edge, output realtime latch_edge);
+    realtime candidate;
+    realtime start;
+    start = $realtime + 4.0 * REG_PERIOD;
+    if (start < pipes_empty_at) begin
+      start = pipes_empty_at;
+    end
+    candidate = SAMPLE_PHASE + SAMPLE_PERIOD * $ceil((start - SAMPLE_PHASE) / SAMPLE_PERIOD);
+    for (int step = 0; step < 2000; step++) begin
+      int      write_edge;
+      int      first;
+      int      lane_ack;
+      realtime latch;
+      realtime lead;
+      bit      close;
+      candidate += SAMPLE_PERIOD;
+      write_edge = core_edge_at(candidate + SAMPLE_PERIOD, close);
+      if (with_word && (close || write_edge % STRIDE != 0)) begin
+        continue;
+      end
+      first = write_edge + offset - REQUEST_EDGES;
+      latch = REG_PHASE + REG_PERIOD * $ceil((core_time(first - 1) - REG_PHASE) / REG_PERIOD);
+      lead = core_time(first) - latch;
+      if (lead < 0.2 || lead > core_period - 0.2) begin
+        continue;
+      end
+      if (far ? lead < core_period / 2.0 + 0.1 : lead > core_period / 2.0 - 0.1) begin
+        continue;
+      end
+      if (latch - REG_HALF < candidate + SAMPLE_HALF || latch < master_free_time + 5.0 * REG_PERIOD) begin
+        continue;
+      end
+      lane_ack = write_edge + ((offset + FREEZE_ACK_EDGES > idle_offset) ? offset + FREEZE_ACK_EDGES : idle_offset);
+      void'(expected_reg_ack(lane_ack, close));
+      if (close) begin
+        continue;
+      end
+      word_edge = candidate;
+      latch_edge = latch;
+      return;
+    end
+    fail("bench stimulus: no sample edge fits a freeze trial");
+    word_edge = 0.0;
+    latch_edge = 0.0;
+  endtask
+
+  task automatic freeze_trial(input int lane, input bit write, input bit with_word, input int offset,
+                              input int idle_offset, input bit far, output logic [31:0] result);
+    realtime     word_edge;
+    realtime     latch_edge;
+    logic [11:0] register;
+    bit          close;
+
+    if (with_word) begin
+      while (!next_word_tapped()) begin
+        stream_until(words_sent + 1);
+      end
+    end
+    plan_trial(with_word, offset, idle_offset, far, word_edge, latch_edge);
+
+    if (with_word) begin
+      wait_until(word_edge - SAMPLE_HALF - 1.0);
+      stream_until(words_sent + 1);
+      if (word_time[words_sent - 1] - word_edge > 0.001 || word_edge - word_time[words_sent - 1] > 0.001 ||
+          dm_state != DEAL_DEAL) begin
+        fail($sformatf("bench stimulus: lone word %0d went out at %0.3f ns, planned %0.3f ns", words_sent - 1,
+                       word_time[words_sent - 1], word_edge));
+      end
+      pipes_empty_at = word_edge + real'(PROBE_HIGH + 24) * core_period;
+    end
+    trial_write_edge = core_edge_at(word_edge + SAMPLE_PERIOD, close);
+
+    register = write ? GAIN_FREEZE : LANE_STATUS;
+    port_call(write, lane_addr(lane, register), {31'd0, write}, latch_edge - REG_HALF, 1'b0, '0, "", 1'b0);
+    if (master_capture - latch_edge > 0.001 || latch_edge - master_capture > 0.001) begin
+      fail($sformatf("bench stimulus: request taken at %0.3f ns, not at %0.3f ns", master_capture, latch_edge));
+    end
+    trial_request_edge = core_edge_at(master_capture, close) + REQUEST_EDGES;
+    trial_ack_edge = access_ack_time - REG_HALF;
+    result = master_result;
+  endtask
+
+  function automatic bit refresh_idle(input int lane, input logic [31:0] status);
+    if (status[0] !== 1'b1 || status[2] !== 1'b0 || $isunknown(status[1])) begin
+      fail($sformatf("lane %0d: LANE_STATUS %08h in a latency trial", lane, status));
+    end
+    return status[1] === 1'b1;
+  endfunction
+
+  task automatic freeze_latency();
+    logic [31:0] status;
+    int          low;
+    int          high;
+    int          idle_offset;
+    int          trials;
+    int          longest;
+    bit          seen_busy;
+    bit          seen_idle;
+
+    drain();
+    pipes_empty_at = $realtime;
+    if (turn_lane_shadow != 2'd0 || dm_state != DEAL_DEAL) begin
+      fail("bench stimulus: the latency trials need TURN_LANE 0 and the distributor in DEAL");
+    end
+
+    // REFRESH IDLE IN LANE 0
+    low = PROBE_LOW;
+    high = PROBE_HIGH;
+    seen_busy = 1'b0;
+    seen_idle = 1'b0;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      freeze_trial(0, 1'b0, 1'b1, middle, 0, middle % 2 == 1, status);
+      if (refresh_idle(0, status)) begin
+        high = middle;
+        seen_idle = 1'b1;
+      end else begin
+        low = middle;
+        seen_busy = 1'b1;
+      end
+    end
+    if (!seen_busy || !seen_idle) begin
+      fail($sformatf("bench stimulus: the LANE_STATUS reads saw refresh idle %s", seen_idle ? "always" : "never"));
+    end
+
+    // A read registered at edge e returns the refresh idle of the cycle that ends at edge e + 1.
+    idle_offset = high + 1;
+
+    // OTHER LANES IN LOCKSTEP
+    for (int lane = 1; lane < 4; lane++) begin
+      freeze_trial(lane, 1'b0, 1'b1, high - 1, 0, 1'b0, status);
+      seen_busy = !refresh_idle(lane, status);
+      freeze_trial(lane, 1'b0, 1'b1, high, 0, 1'b1, status);
+      if (!seen_busy || !refresh_idle(lane, status)) begin
+        fail($sformatf("lane %0d: refresh idle does not rise %0d core edges after the FIFO write as in lane 0",
+                       lane, idle_offset));
+      end
+    end
+
+    // FREEZE WRITES
+    // Two writes with the refresh idle, then two at each distance of 1 to 3 cycles short of it.
+    trials = 0;
+    longest = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int trial = 0; trial < 8; trial++) begin
+        bit      with_word;
+        int      shortfall;
+        int      lane_ack;
+        realtime expected;
+        bit      close;
+        with_word = trial >= 2;
+        shortfall = trial / 2;
+        freeze_trial(lane, 1'b1, with_word, idle_offset - FREEZE_ACK_EDGES - shortfall, idle_offset, trial % 2 == 1,
+                     status);
+        lane_ack = trial_request_edge + FREEZE_ACK_EDGES;
+        if (with_word && trial_write_edge + idle_offset > lane_ack) begin
+          lane_ack = trial_write_edge + idle_offset;
+        end
+        expected = expected_reg_ack(lane_ack, close);
+        if (trial_ack_edge - expected > 0.001 || expected - trial_ack_edge > 0.001) begin
+          fail($sformatf("lane %0d: GAIN_FREEZE write registered at core edge %0d was acknowledged on the reg_clk edge at %0.3f ns, expected %0.3f ns for a lane acknowledge at edge %0d",
+                         lane, trial_request_edge, trial_ack_edge, expected, lane_ack));
+        end
+        if (lane_ack - trial_request_edge > longest) begin
+          longest = lane_ack - trial_request_edge;
+        end
+        trials++;
+        reg_write(lane_addr(lane, GAIN_FREEZE), 32'h0);
+      end
+    end
+    note($sformatf("GAIN_FREEZE latency: refresh idle %0d core edges after the FIFO write of a lone tapped word, %0d writes acknowledged %0d to %0d cycles after their request edge",
+                   idle_offset, trials, FREEZE_ACK_EDGES, longest));
+  endtask
+
   // RUN: FREEZE
   task automatic run_freeze();
     localparam int FIXED = 12;
@@ -2326,6 +2544,7 @@ module bbf_tb;
         end
       end
     end
+    freeze_latency();
     drain();
     if (min_turn_kicks != BUNCHES || markers_seen != markers_sent) begin
       fail($sformatf("%0d of %0d markers came out, and a full turn carried as few as %0d kicks", markers_seen,
