@@ -19,13 +19,41 @@ link_design bbf_top
 
 # PARASITICS
 # The runner's default SPEFs are the flow's corner copies, whose capacitance unit is scaled to the
-# corner's RC (1.12 at slow, 0.88 at fast).
+# corner's RC (1.12 at slow, 0.88 at fast). The top goes first: read after the lanes, it left 587
+# drivers at the lane pins partly annotated, and the boundary slacks read up to 0.27 ns too good.
+read_spef $::env(TOP_SPEF)
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   read_spef -path $lane $::env(LANE_SPEF)
 }
-read_spef $::env(TOP_SPEF)
-report_parasitic_annotation
-report_parasitic_annotation -report_unannotated > $report_dir/annotation_${mode}_$corner.rpt
+sta::with_output_to_variable annotation_text {report_parasitic_annotation -report_unannotated}
+set annotation_file [open $report_dir/annotation_${mode}_$corner.rpt w]
+puts $annotation_file $annotation_text
+close $annotation_file
+
+# Read data that no cell takes (the second read port of the two-port SRAMs) has no wire to annotate.
+set unannotated 0
+set partial unread
+set section none
+foreach line [split $annotation_text "\n"] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+    continue
+  }
+  if {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+    set section partial
+    continue
+  }
+  if {$section eq "unannotated" && [regexp {^ +(\S+)$} $line -> driver]} {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $driver]]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter {direction == input}]])} {
+      incr unannotated
+    }
+  }
+}
+if {![regexp {Found \d+ unannotated drivers} $annotation_text]} {
+  set unannotated unread
+}
 
 # CONSTRAINTS
 # The port budgets in the SDC count from the mean clock arrival, which the helper measures only
@@ -48,6 +76,9 @@ proc verdict {name value limit pass} {
   }
   puts [format "CHECK %-40s %10s  limit %-8s %s" $name $value $limit $word]
 }
+
+verdict "$mode $corner unannotated drivers with loads" $unannotated 0 [expr {$unannotated eq "0"}]
+verdict "$mode $corner partly annotated drivers" $partial 0 [expr {$partial eq "0"}]
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
