@@ -14,8 +14,7 @@ TOP_SDC ?= $(PROJECT_ROOT)/constraints/bbf_top.flow.sdc
 
 # OPENROAD-FLOW-SCRIPTS RUN BY LAYPNR
 # The stock Makefile runs each stage as do-<stage>, which checks no dependencies. The rules below
-# carry them instead, so that a stage reruns only when the database before it, its own hooks or the
-# level's config.mk are newer than its database. Arguments: level, netlist, SDC.
+# carry them instead, through the content stamps that follow. Arguments: level, netlist, SDC.
 flow_work = $(PROJECT_ROOT)/build/flow/$(1)
 flow_results = $(call flow_work,$(1))/results/ihp-sg13g2/$(1)/base
 flow_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -24,6 +23,25 @@ flow_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(2) SDC_FILE=$(3) CONSTRAINTS_SDC=$(3)
 flow_value = sed 's/^[^:]*: //' | tr '\n' ' '
 layout_run = $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS)
+
+# CONTENT STAMPS
+# A stamp holds the checksums of its prerequisites and is rewritten only when they change, so that
+# an edit reruns the step behind it and a touched file reruns nothing. A stage's stamp includes the
+# stamp of the stage before it. A report, DEF, picture or view depends on the stamp of its stage
+# and on the stamp of the script that writes it. Paths are taken from the project root, so that
+# the stamps hold in any clone.
+# Every stamp has an explicit rule. With a stamp that only a pattern rule named, make reran all but
+# the first of the targets sharing it on every run.
+flow_stamps = $(call flow_work,$(1))/stamps
+define layout_stamp
+	@mkdir -p $(@D)
+	@cd $(PROJECT_ROOT) && sha256sum $(patsubst $(PROJECT_ROOT)/%,%,$(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Every stage sources the corner file that after_place.mk names, so all of a level's settings
+# enter its first stage. Argument: level.
+level_settings = $(addprefix $(PROJECT_ROOT)/flow/,$(1)/config.mk $(1)/after_place.mk common/after_place.mk)
 
 # The settings that a session of one corner reads (corner_rc.tcl). Arguments: level, corner.
 corner_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -37,29 +55,52 @@ COMMON_PLACE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl scan_sti
 # Arguments: level, netlist, SDC, the level's floorplan hooks, its placement hooks.
 # The netlist copy keeps the netlist's date, so the copied SDC, which is new, marks the step as done.
 define level_stages
-$(call flow_results,$(1))/1_2_yosys.sdc: $(2) $(3)
+$(call flow_stamps,$(1))/1_2_yosys.sha256: $(2) $(3) FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/1_2_yosys.sdc: $(call flow_stamps,$(1))/1_2_yosys.sha256
 	$(call flow_run,$(1),$(2),$(3)) do-yosys
 
-$(call flow_results,$(1))/1_synth.odb: $(call flow_results,$(1))/1_2_yosys.sdc $(PROJECT_ROOT)/flow/$(1)/config.mk
+$(call flow_stamps,$(1))/1_synth.sha256: $(call flow_stamps,$(1))/1_2_yosys.sha256 $(call level_settings,$(1)) FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/1_synth.odb: $(call flow_stamps,$(1))/1_synth.sha256 | $(call flow_results,$(1))/1_2_yosys.sdc
 	$(call flow_run,$(1),$(2),$(3)) do-1_synth
 
-$(call flow_results,$(1))/2_floorplan.odb: $(call flow_results,$(1))/1_synth.odb $(COMMON_FLOORPLAN_HOOKS) $(4)
+$(call flow_stamps,$(1))/2_floorplan.sha256: $(call flow_stamps,$(1))/1_synth.sha256 $(COMMON_FLOORPLAN_HOOKS) $(4) FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/2_floorplan.odb: $(call flow_stamps,$(1))/2_floorplan.sha256 | $(call flow_results,$(1))/1_synth.odb
 	$(call flow_run,$(1),$(2),$(3)) do-floorplan
 
-$(call flow_results,$(1))/3_place.odb: $(call flow_results,$(1))/2_floorplan.odb $(COMMON_PLACE_HOOKS) $(5)
+$(call flow_stamps,$(1))/3_place.sha256: $(call flow_stamps,$(1))/2_floorplan.sha256 $(COMMON_PLACE_HOOKS) $(5) FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/3_place.odb: $(call flow_stamps,$(1))/3_place.sha256 | $(call flow_results,$(1))/2_floorplan.odb
 	$(call flow_run,$(1),$(2),$(3)) do-place
 
-$(call flow_results,$(1))/%.def: $(call flow_results,$(1))/%.odb
-	DB_FILE=$$< DEF_FILE=$$@ $(layout_run) $(PROJECT_ROOT)/flow/common/write_def.tcl
+$(call flow_stamps,$(1))/write_def.sha256: $(PROJECT_ROOT)/flow/common/write_def.tcl FORCE
+	$$(layout_stamp)
 
-$(call flow_results,$(1))/3_place.png: $(call flow_results,$(1))/3_place.def $(PROJECT_ROOT)/flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ \
+$(call flow_results,$(1))/%.def: $(call flow_stamps,$(1))/%.sha256 $(call flow_stamps,$(1))/write_def.sha256 \
+    | $(call flow_results,$(1))/%.odb
+	DB_FILE=$(call flow_results,$(1))/$$*.odb DEF_FILE=$$@ $(layout_run) $(PROJECT_ROOT)/flow/common/write_def.tcl
+
+$(call flow_stamps,$(1))/picture.sha256: $(PROJECT_ROOT)/flow/common/picture.tcl $(PROJECT_ROOT)/flow/common/write_def.tcl FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/3_place.png: $(call flow_stamps,$(1))/3_place.sha256 $(call flow_stamps,$(1))/picture.sha256 \
+    | $(call flow_results,$(1))/3_place.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(call flow_results,$(1))/3_place.def IMAGE_FILE=$$@ \
 	  LEF_FILES="$$$$($(call flow_run,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | $(flow_value))" \
 	  $(VIEWER_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
 
-$(call flow_results,$(1))/3_place_timing.rpt: $(call flow_results,$(1))/3_place.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl \
-    $(PROJECT_ROOT)/flow/common/corner_rc.tcl
-	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/3_place.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
+$(call flow_stamps,$(1))/timing.sha256: $(PROJECT_ROOT)/flow/common/report_timing.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/3_place_timing.rpt: $(call flow_stamps,$(1))/3_place.sha256 $(call flow_stamps,$(1))/timing.sha256 \
+    | $(call flow_results,$(1))/3_place.odb
+	DB_FILE=$(call flow_results,$(1))/3_place.odb SDC_FILE=$(call flow_results,$(1))/3_place.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl
 endef
@@ -80,57 +121,85 @@ endef
 # Arguments: level, netlist, SDC, the hooks of the tree, global routing and the later stages.
 # Each stage leaves its database. The figures of a stage come from one session per corner.
 define level_closing
-$(call flow_results,$(1))/4_cts.odb: $(call flow_results,$(1))/3_place.odb $(4) \
-    $(PROJECT_ROOT)/flow/common/after_place.mk $(PROJECT_ROOT)/flow/$(1)/after_place.mk
+$(call flow_stamps,$(1))/4_cts.sha256: $(call flow_stamps,$(1))/3_place.sha256 $(4) FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/4_cts.odb: $(call flow_stamps,$(1))/4_cts.sha256 | $(call flow_results,$(1))/3_place.odb
 	$(call flow_run,$(1),$(2),$(3)) do-cts
 
-$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(5)
+$(call flow_stamps,$(1))/5_1_grt.sha256: $(call flow_stamps,$(1))/4_cts.sha256 $(5) FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_stamps,$(1))/5_1_grt.sha256 | $(call flow_results,$(1))/4_cts.odb
 	$(call flow_run,$(1),$(2),$(3)) do-5_1_grt
 
-$(call flow_results,$(1))/5_2_route.odb: $(call flow_results,$(1))/5_1_grt.odb
+$(call flow_stamps,$(1))/5_2_route.sha256: $(call flow_stamps,$(1))/5_1_grt.sha256 FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/5_2_route.odb: $(call flow_stamps,$(1))/5_2_route.sha256 | $(call flow_results,$(1))/5_1_grt.odb
 	$(call flow_run,$(1),$(2),$(3)) do-5_2_route
 
-$(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_2_route.odb
+$(call flow_stamps,$(1))/5_route.sha256: $(call flow_stamps,$(1))/5_2_route.sha256 FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/5_route.odb: $(call flow_stamps,$(1))/5_route.sha256 | $(call flow_results,$(1))/5_2_route.odb
 	$(call flow_run,$(1),$(2),$(3)) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/5_route.odb
+$(call flow_stamps,$(1))/6_final.sha256: $(call flow_stamps,$(1))/5_route.sha256 FORCE
+	$$(layout_stamp)
+
+# The final stage writes its own DEF, which the GDS merge reads and final.def copies. The DEF pattern
+# rule writes the rows in another order, so it must not replace this one.
+$(call flow_results,$(1))/6_final.odb $(call flow_results,$(1))/6_final.def &: $(call flow_stamps,$(1))/6_final.sha256 \
+    | $(call flow_results,$(1))/5_route.odb
 	$(call flow_run,$(1),$(2),$(3)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/6_final.odb $(6)
+$(call flow_stamps,$(1))/6_final.gds.sha256: $(call flow_stamps,$(1))/6_final.sha256 $(6) FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/6_final.gds: $(call flow_stamps,$(1))/6_final.gds.sha256 | $(call flow_results,$(1))/6_final.def
 	$(call flow_run,$(1),$(2),$(3)) do-gds
 
-$(call flow_results,$(1))/%_slow.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl \
-    $(PROJECT_ROOT)/flow/common/corner_rc.tcl
-	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
+$(call flow_results,$(1))/%_slow.rpt: $(call flow_stamps,$(1))/%.sha256 $(call flow_stamps,$(1))/timing.sha256 \
+    | $(call flow_results,$(1))/%.odb
+	DB_FILE=$(call flow_results,$(1))/$$*.odb SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
 
-$(call flow_results,$(1))/%_fast.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/report_timing.tcl \
-    $(PROJECT_ROOT)/flow/common/corner_rc.tcl
-	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),fast) \
+$(call flow_results,$(1))/%_fast.rpt: $(call flow_stamps,$(1))/%.sha256 $(call flow_stamps,$(1))/timing.sha256 \
+    | $(call flow_results,$(1))/%.odb
+	DB_FILE=$(call flow_results,$(1))/$$*.odb SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),fast) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-FAST_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
 
-$(call flow_results,$(1))/%_clock.rpt: $(call flow_results,$(1))/%.odb $(PROJECT_ROOT)/flow/common/clock_report.tcl \
-    $(PROJECT_ROOT)/flow/common/corner_rc.tcl
-	DB_FILE=$$< SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
+$(call flow_stamps,$(1))/clock.sha256: $(PROJECT_ROOT)/flow/common/clock_report.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl FORCE
+	$$(layout_stamp)
+
+$(call flow_results,$(1))/%_clock.rpt: $(call flow_stamps,$(1))/%.sha256 $(call flow_stamps,$(1))/clock.sha256 \
+    | $(call flow_results,$(1))/%.odb
+	DB_FILE=$(call flow_results,$(1))/$$*.odb SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/clock_report.tcl > $$(@:.rpt=.log) 2>&1
 
-$(call flow_results,$(1))/%.png: $(call flow_results,$(1))/%.def $(PROJECT_ROOT)/flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$$< IMAGE_FILE=$$@ \
+$(call flow_results,$(1))/%.png: $(call flow_stamps,$(1))/%.sha256 $(call flow_stamps,$(1))/picture.sha256 \
+    | $(call flow_results,$(1))/%.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(call flow_results,$(1))/$$*.def IMAGE_FILE=$$@ \
 	  LEF_FILES="$$$$($(call flow_run,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | $(flow_value))" \
 	  $(VIEWER_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
 
 # Pin shapes are copied from the pin datatype to the drawing one, so that the deck and the level
 # above see the wires reach them.
-$(call flow_work,$(1))/final.gds: $(call flow_results,$(1))/6_final.gds $(PROJECT_ROOT)/flow/common/pin_shapes.py
-	$(PYTHON) $(PROJECT_ROOT)/flow/common/pin_shapes.py $$< $$@
+$(call flow_stamps,$(1))/pin_shapes.sha256: $(PROJECT_ROOT)/flow/common/pin_shapes.py FORCE
+	$$(layout_stamp)
 
-$(call flow_work,$(1))/final.def: $(call flow_results,$(1))/6_final.odb
+$(call flow_work,$(1))/final.gds: $(call flow_stamps,$(1))/6_final.gds.sha256 $(call flow_stamps,$(1))/pin_shapes.sha256 \
+    | $(call flow_results,$(1))/6_final.gds
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/pin_shapes.py $(call flow_results,$(1))/6_final.gds $$@
+
+$(call flow_work,$(1))/final.def: $(call flow_stamps,$(1))/6_final.sha256 | $(call flow_results,$(1))/6_final.def
 	cp $(call flow_results,$(1))/6_final.def $$@
 endef
 
@@ -157,29 +226,32 @@ view_files = $(addprefix $(call flow_work,$(1))/views/,$(1).lef $(1).v $(1).sdc 
   $(foreach corner,$(VIEW_CORNERS_LIST),$(1)_$(corner).lib $(1)_$(corner).spef))
 
 define level_views
-$(call flow_work,$(1))/views/abstract.sdc: $(call flow_results,$(1))/6_final.odb
+$(call flow_work,$(1))/views/abstract.sdc: $(call flow_stamps,$(1))/6_final.sha256 | $(call flow_results,$(1))/6_final.odb
 	mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $(call flow_results,$(1))/6_final.sdc > $$@
 
-$(call flow_work,$(1))/views/$(1).sdc: $(call flow_results,$(1))/6_final.odb
+$(call flow_work,$(1))/views/$(1).sdc: $(call flow_stamps,$(1))/6_final.sha256 | $(call flow_results,$(1))/6_final.odb
 	mkdir -p $$(@D)
 	cp $(call flow_results,$(1))/6_final.sdc $$@
 
-$(call flow_work,$(1))/views/$(1).v: $(call flow_results,$(1))/6_final.odb
+$(call flow_work,$(1))/views/$(1).v: $(call flow_stamps,$(1))/6_final.sha256 | $(call flow_results,$(1))/6_final.odb
 	mkdir -p $$(@D)
 	cp $(call flow_results,$(1))/6_final.v $$@
 
-$(call flow_work,$(1))/views/$(1)_%.lib $(call flow_work,$(1))/views/$(1)_%.spef &: \
-    $(call flow_work,$(1))/views/abstract.sdc $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl
-	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$$< VIEW_NAME=$(1)_$$* $(call view_env,$(1),$$*) \
+$(call flow_stamps,$(1))/abstract.sha256: $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl FORCE
+	$$(layout_stamp)
+
+$(call flow_work,$(1))/views/$(1)_%.lib $(call flow_work,$(1))/views/$(1)_%.spef &: $(call flow_stamps,$(1))/6_final.sha256 \
+    $(call flow_stamps,$(1))/abstract.sha256 | $(call flow_work,$(1))/views/abstract.sdc
+	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/views/abstract.sdc VIEW_NAME=$(1)_$$* $(call view_env,$(1),$$*) \
 	  SPEF_IN=$(call flow_results,$(1))/6_final.spef SPEF_OUT=$(call flow_work,$(1))/views/$(1)_$$*.spef \
 	  LIB_OUT=$(call flow_work,$(1))/views/$(1)_$$*.lib \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$$$$(echo $$* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(1)_$$*.log 2>&1
 
-$(call flow_work,$(1))/views/$(1).lef: $(call flow_work,$(1))/views/abstract.sdc $(PROJECT_ROOT)/flow/common/abstract.tcl \
-    $(PROJECT_ROOT)/flow/common/corner_rc.tcl
-	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$$< LEF_OUT=$$@ $(call view_env,$(1),slow) \
+$(call flow_work,$(1))/views/$(1).lef: $(call flow_stamps,$(1))/6_final.sha256 $(call flow_stamps,$(1))/abstract.sha256 \
+    | $(call flow_work,$(1))/views/abstract.sdc
+	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/views/abstract.sdc LEF_OUT=$$@ $(call view_env,$(1),slow) \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(1)_lef.log 2>&1
 endef
@@ -218,7 +290,10 @@ TOP_PLACE_HOOKS = $(PROJECT_ROOT)/flow/bbf_top/pins.tcl
 $(eval $(call level_stages,bbf_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_HOOKS),$(TOP_PLACE_HOOKS)))
 $(eval $(call level_check,bbf_top,top))
 
-$(TOP_RESULTS)/1_synth.odb: $(LANE_VIEWS)/bbf_lane.lef $(addprefix $(LANE_VIEWS)/,$(foreach corner,$(LANE_CORNERS),bbf_lane_$(corner).lib))
+# The top sees the lane only through its views and its GDS, so a lane rerun that leaves them as they
+# were reruns no stage of the top before the GDS merge.
+$(call flow_stamps,bbf_top)/1_synth.sha256: $(LANE_VIEWS)/bbf_lane.lef \
+  $(addprefix $(LANE_VIEWS)/,$(foreach corner,$(LANE_CORNERS),bbf_lane_$(corner).lib))
 
 TOP_CTS_HOOKS = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
 TOP_GRT_HOOKS = $(PROJECT_ROOT)/flow/bbf_top/lane_diodes.tcl \
@@ -247,5 +322,5 @@ top-figures: $(foreach stage,$(TOP_STAGES),$(TOP_RESULTS)/$(stage)_slow.rpt $(TO
 top-views: $(TOP_VIEW_FILES)
 layout-top: top-check top-timing top-gds top-views top-figures top-picture
 
-# Written DEFs stay, since the GDS merge reads the final one.
+# DEFs written by the pattern rule stay.
 .SECONDARY:
