@@ -61,7 +61,8 @@
     "top": "bbf_tb",
     "files": [
       "tb/bbf_tb_pkg.sv",
-      "tb/bbf_tb.sv"
+      "tb/bbf_tb.sv",
+      "tb/bbf_drop_check.sv"
     ],
     "inc": [],
     "data": [

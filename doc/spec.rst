@@ -288,7 +288,7 @@ The schedule keeps these rules:
   At the turn wrap the phase moves by one, which brings two taps closer.
   At S = 6 and phase 5, bunch 101 is tapped and bunch 0 is tapped three samples later, while the first tap still waits for its slot boundary.
   One entry is not enough for that pair.
-  The queue drains before the next wrap because the sample rate is below the core rate.
+  The queue drains between wraps only while the sample clock stays below the limit derived under FIFO and tap-queue depths.
 * The covariance memory has one port, and the schedule treats it as one more resource.
   The read of covariance[n] is at offset 0 and the write-back at an offset of a different residue mod S, and overlapping refreshes do not meet on the port.
   The gain pipe flags the cycles it uses, and register accesses to the covariance window take the others.
@@ -657,8 +657,68 @@ Clock-domain crossings
      - asynchronous to each clock
      - ``bbf_reset_sync``, asserted asynchronously and released after two edges
 
-The sample FIFO cannot overflow, because the core reads a word in each cycle in which one is present and the core clock is faster than the sample clock.
-The kick FIFO takes a burst at the core rate only after a backlog in the sample FIFO, which is at most 8 words, and it drains at the sample rate. It cannot overflow either.
+FIFO and tap-queue depths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tap queue of each lane, the sample FIFO and the kick FIFO drop a word that arrives while they are full, and nothing flags the loss.
+None of them may fill, and we derive the condition on the sample clock f_s against the core clock f_c under which none can.
+T_s and T_c are the two periods.
+
+The tap queue sets the limit.
+A lane sees at most one sample per core cycle, and a slot boundary comes every S = 9 core cycles and starts the tap at the head of the queue.
+Within a turn the taps are S samples apart.
+Because 104 = 11 x 9 + 5, the wrap into each of the phases 0 to 5 brings two taps within 6 samples of each other, and the six turns with the phases 8 and 0 to 4 end in such a wrap one after the other.
+A tap is lost where a run of taps outnumbers the slot boundaries between its first and its last tap by more than two.
+The tightest run starts at lane bunch 98 in phase 8 and ends at lane bunch 5 in phase 5.
+It holds 62 taps over 531 samples, and 60 of them must have started by its last tap, so the 531 samples must last 60 strides (540 core cycles).
+We allow one core cycle more, because the crossing may deliver the first sample of the run a cycle late, and the queue cannot fill while::
+
+   531 / f_s >= 541 / f_c,  that is  f_s <= 0.9815 f_c
+
+Below this limit at most two taps are queued.
+At the specified clocks a tap waits at most 2S - 6 = 12 core cycles, behind the tap of the same wrap that came at least six cycles earlier.
+Its gain write then lands at most 42 core cycles after the tapped sample reaches the lane, and after a flush the next read of that bunch comes 49 cycles after the sample at the earliest.
+The wait of 2S, and with it the 48 cycles of the schedule's bound, is reached only near the limit.
+
+The sample FIFO is written at most once per sample cycle and read in every core cycle in which it holds a word, so it needs f_s < f_c.
+A word written at a sample edge is read at the third core edge after it (two synchronizer flops, then the read register), and the write side sees that read at the third sample edge after the read.
+That edge comes less than 3 T_c + 3 T_s (5.7 sample periods) after the write, by the fifth write after it at the latest, so a write finds at most 4 earlier words in use.
+
+The kick FIFO is written once for each dealt word, in the core cycles in which the sample FIFO delivered the words, and read at every sample edge that finds a word.
+A word written at a core edge is read at the third sample edge after it, and the write side sees that read at the third core edge after the read.
+That edge comes at most 6 core cycles after the write (3 T_s + 3 T_c is 6.3 T_c), so only writes in the next 5 core cycles find the word in use.
+The sample FIFO delivers a word up to one core cycle late, so those writes carry words whose sample edges lie less than 6 T_c (5.45 T_s) after its own, and a write finds at most 5 earlier words in use.
+
+A first synchronizer flop resolves late only where the pointer changed just before its edge, so a crossing still takes the periods counted above, give or take the flop's resolution window, and the counts hold in silicon.
+Both FIFO counts stay below the depth of 8 for any f_s < f_c.
+
+.. list-table:: Depths at the specified clocks (f_c = 137.5 MHz, f_s = 124.9 MHz)
+   :header-rows: 1
+   :widths: 16 10 34 40
+
+   * - Unit
+     - Depth
+     - Cannot fill while
+     - At the specified clocks
+   * - tap queue
+     - 2
+     - f_s <= 0.9815 f_c (134.96 MHz)
+     - at most 2 taps queued, wait at most 12 core cycles
+   * - sample FIFO
+     - 8
+     - f_s < f_c
+     - at most 4 words in use at a write
+   * - kick FIFO
+     - 8
+     - f_s < f_c
+     - at most 5 words in use at a write
+
+At the specified clocks f_s / f_c is 0.908.
+The sample clock can therefore rise by 8.0% to 134.96 MHz, or the core clock fall by 7.4% to 127.25 MHz, before a tap can be lost.
+
+The testbench flags every write into a full tap queue or FIFO in each run that holds the unit's RTL.
+These are all RTL runs, the runs of the top's netlists for the tap queues and the runs of the lane's netlists for the two FIFOs.
+At the end of a run it prints the largest counts it has seen.
 
 
 Resets

@@ -173,7 +173,8 @@ def run(chip, setup, samples, events, final_addresses):
             if address != FLUSH_EVENT:
                 chip.write(address, data_written)
                 continue
-            # The bench sends the word before a flush alone, so only its kick is lost in the merge.
+            # The bench resets the sample domain before the kick of the word before a flush leaves,
+            # and after the kicks of all earlier words, so only that kick is lost.
             chip.distributor.flush()
             if out is not None:
                 kicks.pop()
@@ -332,15 +333,17 @@ def cov_limit_case(gain_mults):
 def flush_refresh_case(gain_mults):
     rng = random.Random(4165)
     stride = GAIN_STRIDES[gain_mults]
-    flushes = 2
 
-    # Lane bunch 0 is tapped at the markers of turns 0, S, 2S and so on. Each later one of these
-    # turns is cut after the marker by a flush. After the first flush the next turn starts as soon
-    # as the distributor may deal again, when the refresh has written its gain. After the second it
-    # starts 20 words after the marker, inside the quiet gap, and its marker must not be dealt. The
-    # bench leaves out the words that fall into the reset.
-    restarts = (IDLE_GAP_WORDS, 20)
-    turns = (flushes + 1) * stride + 3
+    # Lane bunch 0 is tapped at each marker that brings the tap phase to 0, and a flush cuts the
+    # turn of such a marker right after it. After the first flush the next turn starts as soon as
+    # the distributor may deal again, when the refresh has written its gain. After the second it
+    # starts 20 words after the marker, inside the quiet gap, and its marker must not be dealt, so
+    # the phase comes back to 0 one turn later. The third flush restarts like the first, but the
+    # bench streams the words before its marker without a pause (event data 1), so the tap of
+    # bunch 0 waits in the tap queue behind the last tap of the turn before (lane bunch 98 at
+    # S = 9). The bench leaves out the words that fall into the reset.
+    flushes = {stride: (IDLE_GAP_WORDS, 0), 2 * stride: (20, 0), 3 * stride + 1: (IDLE_GAP_WORDS, 1)}
+    turns = max(flushes) + stride + 3
     noises = rng.sample(range(800, 3200), 4)
     setup = observer_writes(process_noise=6)
     setup += kparam_writes(random_kparams(rng), lambda n: noises[n % len(noises)])
@@ -349,13 +352,19 @@ def flush_refresh_case(gain_mults):
     beam = Beam(rng, turns, max_amplitude=1500, noise=2.5)
     full = stream(beam, turns, lambda turn: 0)
 
-    samples = []
+    # The stream joins 39 words before the first marker, and the distributor drops them. At S = 9
+    # and the bench's clock phases this count puts the tap of bunch 98 before the third flush into
+    # the cycle of a slot boundary, so that it waits a whole stride, and the tap of bunch 0 follows
+    # it six cycles later and waits 12 cycles, the longest wait at the specified clocks.
+    lead = 39
+    samples = full[WORDS_PER_TURN - lead:WORDS_PER_TURN]
     events = []
     for turn in range(turns):
         words = full[turn * WORDS_PER_TURN:(turn + 1) * WORDS_PER_TURN]
-        if turn > 0 and turn % stride == 0 and turn // stride <= flushes:
-            events.append((len(samples) + 1, FLUSH_EVENT, 0))
-            words = words[:restarts[turn // stride - 1]]
+        if turn in flushes:
+            restart, streamed = flushes[turn]
+            events.append((len(samples) + 1, FLUSH_EVENT, streamed))
+            words = words[:restart]
         samples += words
 
     final_addresses = [ADDR_MARKER_ERRORS]

@@ -2844,7 +2844,9 @@ module bbf_tb;
   // A refresh of lane bunch 0 is tapped at a marker, the sample domain is reset right after that
   // marker, and the next marker follows as early as the model deals it again. The words the model
   // places between the two markers are sent only where they can reach the distributor, as from a
-  // receiver that keeps sending through the reset.
+  // receiver that keeps sending through the reset. A flush whose event data is 1 gets the words
+  // before its marker in one stream, so that the marker's tap queues behind the last tap of the turn
+  // before, and its reset follows the marker's kick word onto the port.
   localparam logic [15:0] FLUSH_EVENT = 16'hFFFF;
   localparam int          FLUSH_DELAY_CYCLES = 12;     // core cycles from the marker's write to the reset
   localparam int          RESUME_MARGIN = 3;           // sample cycles from the release to the next word
@@ -2855,6 +2857,7 @@ module bbf_tb;
     int          event_count;
     int          final_count;
     int          flush_word [$];
+    bit          flush_streamed [$];
     logic [31:0] data;
 
     if (!$value$plusargs("cases=%s", folder)) begin
@@ -2881,6 +2884,7 @@ module bbf_tb;
         fail($sformatf("case flush_refresh: event %0d is not a flush", entry));
       end
       flush_word.push_back(int'(case_events[entry][63:48]));
+      flush_streamed.push_back(case_events[entry][31:0] != 0);
     end
     if (flush_word.size() == 0) begin
       fail("case flush_refresh holds no flush");
@@ -2907,22 +2911,31 @@ module bbf_tb;
       realtime tapped_time;
       realtime release_time;
 
-      // words up to the tapped marker, whose kicks all leave before it is sent
+      // words up to the tapped marker, whose kicks all leave before it is sent unless streamed
       flush = flush_word[trial];
-      stream_until(case_first + flush - 1);
-      drain();
+      if (flush_streamed[trial]) begin
+        stream_until(case_first + flush);
+      end else begin
+        stream_until(case_first + flush - 1);
+        drain();
+        stream_until(words_sent + 1);
+      end
       if (!case_samples[flush][48]) begin
         fail($sformatf("case word %0d before flush %0d is no marker", flush - 1, trial));
       end
-      first_kick = file_kick_index + 1;
-      stream_until(words_sent + 1);
       tapped = words_sent - 1;
       tapped_time = word_time[tapped];
 
       // minimum sample reset once the marker is in the lanes
-      wait_until(tapped_time + real'(FLUSH_DELAY_CYCLES) * core_period);
+      if (flush_streamed[trial]) begin
+        // The reset clears the marker's kick word before the monitor reads it at the falling edge.
+        wait (kick_valid === 1'b1 && kick_turn === 1'b1);
+      end else begin
+        wait_until(tapped_time + real'(FLUSH_DELAY_CYCLES) * core_period);
+      end
       pulse_sample_reset(SAMPLE_RESET_MIN);
       release_time = $realtime;
+      first_kick = file_kick_index + 1;
 
       // the next marker in the case, in the sample slot it holds counted from the tapped marker
       resume = flush;
