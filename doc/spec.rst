@@ -1039,11 +1039,26 @@ It checks the testbench on the RTL and the netlists, coverage and mutants, equiv
 The lane is tested where it stands, by the top's testbench.
 The project's own scripts measure what the command does not: flat timing across the two levels, insertion delay and skew from the clock pin to each core flop, utilization, halos and channel widths, the 18-cycle latency, a scan shift through every chain, a short four-state simulation in which no control output is unknown after reset, and the two port checks (no sky130 name outside the sky130 wrappers, and kick and capture streams identical across the RTL, the sky130 netlist and the IHP netlist).
 
-The stream-identity check runs each model case through the RTL, the sky130 reference netlist and the routed IHP netlists with one testbench, and compares every kick word and register read, with its cycle, across the three and against the model.
-The netlists run without their timing blocks, and every flop output switches 0.1 ps after its clock edge.
-The crossings therefore sample as in the RTL, and the check compares logic under ideal crossings, not the timing of silicon.
-Register reads are stamped in register-clock cycles, so a change of one core cycle in a register access can pass unseen.
-The stream bench plays a case's events as register writes and has no sample reset, so the ``flush_refresh`` case is left to the main bench, and the check refuses a case with a sample reset.
+The stream-identity check runs every model case through the RTL, the sky130 reference netlist and the routed IHP netlists with one testbench.
+The three resets are asserted at power-on and released together, and the setup and the case's register events are written through the register port.
+A sample-reset event is played as the main bench plays it.
+With event data 0 the word before the event is sent alone once every earlier kick has left, and the sample reset of minimum length is asserted 12 core cycles after it.
+With other event data that word is a marker sent within the stream, and the reset is asserted while its kick word is on the port.
+Either way only the kick of that word is lost.
+Each later word keeps the sample slot it has in the case, counted from that word, and the words whose slots fall less than 3 sample cycles after the release are left out.
+
+Across the three designs we compare every line of the testbench log:
+
+* each kick word with its turn marker, stamped with the ``sample_clk`` cycle in which ``kick_valid`` is seen,
+* each register access with its address and data, stamped with the core cycle in which the acknowledge flop of the register port rose and with the ``reg_clk`` cycle in which ``reg_ack`` is seen.
+
+Against the model we compare the kick words and the reads after the stream (the case's read-back, ``CAPTURE_STATUS`` and the captured entries), without their cycles.
+
+The check does not cover timing.
+The netlists run without their timing blocks and every flop output switches 0.1 ps after its clock edge, so each crossing samples as in the RTL and the check compares logic under ideal crossings.
+The core-cycle stamp needs the acknowledge flop under its RTL name in each netlist, and the check fails where it is missing.
+The second stamp stays in ``reg_clk`` cycles because ``reg_ack`` and ``reg_rdata`` leave from register-clock flops.
+Core and register resets are applied at power-on only, because a case holds no event for them.
 
 
 RTL freeze

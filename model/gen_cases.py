@@ -178,6 +178,15 @@ def run(chip, setup, samples, events, final_addresses):
             chip.distributor.flush()
             if out is not None:
                 kicks.pop()
+
+            # A paused flush also clears the merge's capture strobe of that word, so its capture
+            # entry is lost with the kick. A streamed one comes after the entry is written.
+            if out is not None and data_written == 0:
+                capture = chip.capture
+                capture.index, capture.active, capture.completed, entry = saved
+                capture.buffers[capture.active][capture.index] = entry
+        capture = chip.capture
+        saved = (capture.index, capture.active, capture.completed, capture.buffers[capture.active][capture.index])
         out = chip.push(turn, data)
         if out is not None:
             kicks.append(out)

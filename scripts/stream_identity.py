@@ -26,6 +26,7 @@ ADDR_CAPTURE_CTRL = 0x0006
 ADDR_CAPTURE_STATUS = 0x0007
 CAPTURE_WINDOWS = (0x0100, 0x0200)
 SAMPLE_RESET_EVENT = 0xFFFF
+ACK_FLOP = "u_reg_port.ack_level"
 
 # Flop and latch outputs of both kits switch 0.1 ps after their clock edge. That is below the
 # 1 ps grid of the bench's clock edges, so no edge of another clock can fall between the edge and
@@ -70,14 +71,6 @@ def parse_args():
     for path in inputs:
         if not os.path.isfile(path):
             sys.exit("FAIL stream identity: %s not found" % path)
-
-    # The bench plays events as register writes. A sample reset has no register, so a case that
-    # holds one cannot be streamed here.
-    for case in args.cases:
-        for entry in read_hex(os.path.join(case, "events.hex")):
-            if (entry >> 32) & 0xFFFF == SAMPLE_RESET_EVENT:
-                sys.exit("FAIL stream identity: case %s holds a sample reset, which the stream bench "
-                         "does not drive" % os.path.basename(os.path.normpath(case)))
     return args
 
 
@@ -177,6 +170,22 @@ def corrupted_copy(netlist, bits, folder):
     return target
 
 
+# The bench stamps each register access with the core edge at which the register port's
+# acknowledge flop rose. A netlist keeps the flop's output net under its RTL name, escaped.
+def probe_module(design, top_netlist, folder):
+    if design == "rtl":
+        path = "stream_tb.dut.%s" % ACK_FLOP
+    else:
+        if not re.search(r"^\s*wire\s+\\%s\s*;" % re.escape(ACK_FLOP), open(top_netlist).read(), flags=re.M):
+            sys.exit("FAIL stream identity: %s has no net %s" % (top_netlist, ACK_FLOP))
+        path = "stream_tb.dut.\\%s " % ACK_FLOP
+    target = os.path.join(folder, "stream_probe.sv")
+    with open(target, "w") as handle:
+        handle.write("module stream_probe (\n  output wire ack_level\n);\n\n")
+        handle.write("  assign ack_level = %s;\n\nendmodule\n" % path)
+    return target
+
+
 # The kit models and netlist copies of a design are written once and shared by its cases.
 def design_sources(args, design):
     folder = os.path.join(args.out, "models", design)
@@ -186,15 +195,17 @@ def design_sources(args, design):
         description = json.load(open(args.design))
         sources = [os.path.join(args.source_root, path) for path in description["files"]]
         defines += ["+incdir+%s" % os.path.join(args.source_root, path) for path in description.get("inc", [])]
-        return defines + kit_models(args.pdk_root, sources) + sources
+        return defines + kit_models(args.pdk_root, sources) + sources + [probe_module(design, None, folder)]
     if design == "sky130":
-        return defines + sky130_models(args.sky130_kit, args.sky130_netlist, folder) + [
-            os.path.abspath(args.sky130_netlist)]
+        netlist = os.path.abspath(args.sky130_netlist)
+        return defines + sky130_models(args.sky130_kit, netlist, folder) + [
+            netlist, probe_module(design, netlist, folder)]
     top = os.path.abspath(args.ihp_top_netlist)
     if args.corrupt:
         top = corrupted_copy(top, args.corrupt, folder)
     netlists = [os.path.abspath(args.ihp_lane_netlist), top]
-    return defines + ihp_cell_models(args.pdk_root, folder) + sram_models(args.pdk_root, netlists) + netlists
+    return (defines + ihp_cell_models(args.pdk_root, folder) + sram_models(args.pdk_root, netlists) + netlists
+            + [probe_module(design, top, folder)])
 
 
 # SIMULATION
@@ -264,7 +275,7 @@ def compare_model(lines, kicks, reads):
     kick_lines = [index for index, line in enumerate(lines) if line.startswith("kick ")]
     seen_kicks = [(int(lines[index].split()[2], 2), int(lines[index].split()[3], 16)) for index in kick_lines]
     after = kick_lines[-1] + 1 if kick_lines else 0
-    seen_reads = [(int(line.split()[2], 16), int(line.split()[3], 16)) for line in lines[after:]
+    seen_reads = [(int(line.split()[3], 16), int(line.split()[4], 16)) for line in lines[after:]
                   if line.startswith("read ")]
 
     for label, seen, expected, digits in (("kick word", seen_kicks, kicks, 16), ("read", seen_reads, reads, 8)):
@@ -290,6 +301,10 @@ def main():
         if args.turns is not None:
             words = min(words, args.turns * WORDS_PER_TURN)
         kicks, reads, case_agrees = expected_streams(args, case, words)
+        resets = [entry >> 48 for entry in read_hex(os.path.join(case, "events.hex"))
+                  if (entry >> 32) & 0xFFFF == SAMPLE_RESET_EVENT and entry >> 48 < words]
+        print("%s: %d words, sample resets before words %s" % (
+            name, words, " ".join(str(word) for word in resets) or "none"))
         if not case_agrees:
             results.append((False, "%s model = kicks.hex" % name, "the model's kick words differ from the case"))
 

@@ -1,16 +1,20 @@
-// Streams a model case through bbf_top and logs every kick word and register read with its cycle.
+// Streams a model case through bbf_top and logs every kick word and register access with its cycle.
 `timescale 1ns/1ps
 
 module stream_tb;
 
   // Every clock edge lies on the 1 ps grid, which the netlist runs rely on.
   localparam realtime CORE_HALF = 3.636;
+  localparam realtime CORE_PERIOD = 7.272;
   localparam realtime SAMPLE_HALF = 4.003;
+  localparam realtime SAMPLE_PERIOD = 8.006;
   localparam realtime REG_HALF = 20.0;
   localparam realtime CORE_PHASE = 0.413;
   localparam realtime SAMPLE_PHASE = 1.271;
   localparam realtime REG_PHASE = 2.937;
-  localparam realtime RESET_RELEASE = 300.0;     // 1.4 ns clear of every clock edge
+  localparam realtime POWER_ON = 300.0;
+  localparam realtime SAMPLE_RESET_MIN = 33.0;
+  localparam realtime EDGE_CLEARANCE = 0.15;
   localparam realtime WATCHDOG = 1.0e6;          // 1 ms
 
   localparam int MAX_WORDS = 32769;
@@ -18,12 +22,17 @@ module stream_tb;
   localparam int ACCESS_LIMIT = 2000;             // reg_clk cycles
   localparam int READY_POLLS = 200;
   localparam int DRAIN_CYCLES = 200;              // sample_clk cycles
+  localparam int FLUSH_DRAIN_CYCLES = 60;         // sample_clk cycles
+  localparam int FLUSH_DELAY_CYCLES = 12;         // core cycles from the last word to the sample reset
+  localparam int RESUME_MARGIN = 3;               // sample cycles from the release to the next word
+  localparam int KICK_WAIT_LIMIT = 100;           // sample_clk cycles
 
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
   localparam logic [15:0] ADDR_CAPTURE_CTRL = 16'h0006;
   localparam logic [15:0] ADDR_CAPTURE_STATUS = 16'h0007;
   localparam logic [15:0] ADDR_CAPTURE0 = 16'h0100;
   localparam logic [15:0] ADDR_CAPTURE1 = 16'h0200;
+  localparam logic [15:0] SAMPLE_RESET_EVENT = 16'hFFFF;
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -45,6 +54,7 @@ module stream_tb;
   wire         kick_turn;
   wire  [63:0] kick_data;
   wire  [11:0] scan_out;
+  wire         ack_level;
 
   bbf_top dut (
     .core_clk     (core_clk),
@@ -71,20 +81,31 @@ module stream_tb;
     .kick_data    (kick_data)
   );
 
+  // The probe reads the core-side acknowledge flop of the register port, which every netlist
+  // keeps under its RTL name. Each design brings its own probe module.
+  stream_probe probe (
+    .ack_level (ack_level)
+  );
+
   // CASE TABLES
   logic [48:0] case_samples [MAX_WORDS];
   logic [47:0] case_setup [MAX_TABLE];
   logic [63:0] case_events [MAX_TABLE];
   logic [47:0] case_final [MAX_TABLE];
 
-  string case_folder;
-  string log_name;
-  int    log_file;
-  int    words;
-  int    words_sent;
-  bit    streaming;
-  int    sample_cycles;
-  int    reg_cycles;
+  string   case_folder;
+  string   log_name;
+  int      log_file;
+  int      words;
+  int      next_word;                             // case index of the next word to send
+  int      stop_word;
+  realtime last_sent;
+  int      core_cycles;
+  int      sample_cycles;
+  int      reg_cycles;
+  int      ack_cycle;
+  int      ack_count;
+  logic    ack_before = 1'b0;
 
   // CLOCKS
   initial begin
@@ -102,24 +123,37 @@ module stream_tb;
     forever #(REG_HALF) reg_clk = ~reg_clk;
   end
 
+  // CYCLE COUNTERS
+  // They run from time zero and through every reset, so a line's cycle is the same edge in every design.
+  always @(posedge core_clk) begin
+    core_cycles <= core_cycles + 1;
+  end
+
   always @(posedge sample_clk) begin
-    if (sample_rst_n) begin
-      sample_cycles <= sample_cycles + 1;
-    end
+    sample_cycles <= sample_cycles + 1;
   end
 
   always @(posedge reg_clk) begin
-    if (reg_rst_n) begin
-      reg_cycles <= reg_cycles + 1;
+    reg_cycles <= reg_cycles + 1;
+  end
+
+  // The core takes up an access and raises ack_level at one core edge, which is stamped here.
+  // Its value is read on the falling edge, clear of the flop delay.
+  always @(negedge core_clk) begin
+    if (ack_level === 1'b1 && ack_before !== 1'b1) begin
+      ack_cycle = core_cycles;
+      ack_count++;
     end
+    ack_before = ack_level;
   end
 
   // SAMPLE PORT
   always @(negedge sample_clk) begin
-    if (streaming && words_sent < words) begin
-      {sample_turn, sample_data} = case_samples[words_sent + 1];
+    if (next_word < stop_word) begin
+      {sample_turn, sample_data} = case_samples[next_word + 1];
       sample_valid = 1'b1;
-      words_sent++;
+      last_sent = $realtime;
+      next_word++;
     end else begin
       sample_valid = 1'b0;
       sample_turn = 1'b0;
@@ -129,23 +163,56 @@ module stream_tb;
 
   // KICK LOG
   // Outputs are read on the falling edge, half a period away from the edge that launches them.
+  // kick_valid is logged through every reset, where it must stay low.
   always @(negedge sample_clk) begin
-    if (sample_rst_n && kick_valid === 1'b1) begin
+    if (kick_valid === 1'b1) begin
       $fdisplay(log_file, "kick %0d %b %h", sample_cycles, kick_turn, kick_data);
-    end else if (sample_rst_n && kick_valid !== 1'b0) begin
+    end else if (kick_valid !== 1'b0) begin
       $fdisplay(log_file, "kick %0d valid %b", sample_cycles, kick_valid);
     end
   end
 
+  // TIMING HELPERS
+  task automatic wait_until(input realtime when);
+    if (when > $realtime) begin
+      #(when - $realtime);
+    end
+  endtask
+
+  function automatic realtime edge_distance(input realtime when, input realtime phase, input realtime half);
+    real position;
+    real fraction;
+    position = (when - phase) / half;
+    fraction = position - $floor(position);
+    return (fraction < 0.5 ? fraction : 1.0 - fraction) * half;
+  endfunction
+
+  // A reset edge is moved off every clock edge, so that no simulator has to order the two.
+  function automatic realtime clear_of_edges(input realtime when);
+    for (int step = 0; step < 200; step++) begin
+      if (edge_distance(when, CORE_PHASE, CORE_HALF) >= EDGE_CLEARANCE &&
+          edge_distance(when, SAMPLE_PHASE, SAMPLE_HALF) >= EDGE_CLEARANCE &&
+          edge_distance(when, REG_PHASE, REG_HALF) >= EDGE_CLEARANCE) begin
+        return when;
+      end
+      when += 0.05;
+    end
+    return when;
+  endfunction
+
   // REGISTER PORT
+  // Each access is logged with the core cycle in which the core took it up and the reg_clk cycle
+  // in which reg_ack was seen.
   task automatic reg_access(input logic write, input logic [15:0] address, input logic [31:0] data,
                             output logic [31:0] result);
     int cycles;
+    int acks;
     @(negedge reg_clk);
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+    acks = ack_count;
     cycles = 0;
     do begin
       @(negedge reg_clk);
@@ -154,10 +221,12 @@ module stream_tb;
         $fatal(1, "no reg_ack for the access to %h", address);
       end
     end while (reg_ack !== 1'b1);
-    result = reg_rdata;
-    if (!write) begin
-      $fdisplay(log_file, "read %0d %h %h", reg_cycles, address, result);
+    if (ack_count != acks + 1) begin
+      $fatal(1, "the core acknowledged the access to %h %0d times", address, ack_count - acks);
     end
+    result = reg_rdata;
+    $fdisplay(log_file, "%s %0d %0d %h %h", write ? "write" : "read", ack_cycle, reg_cycles, address,
+              write ? data : result);
     reg_req = 1'b0;
     cycles = 0;
     do begin
@@ -199,6 +268,76 @@ module stream_tb;
     $fclose(handle);
   endfunction
 
+  // SAMPLE RESET
+  // The word ahead of the event is sent alone after a drain, and the reset lands while it is in the
+  // pipeline, so only its kick is lost. With event data other than 0 that word is a marker sent in
+  // the stream, and the reset lands while its kick word is on the port, before the log reads it.
+  // Later words keep their case slots counted from that word, because the model counts the quiet
+  // gap after a flush in words. Slots too close to the release stay empty.
+  function automatic int stop_before(input int from_entry, input int event_count);
+    for (int entry = from_entry; entry <= event_count; entry++) begin
+      if (case_events[entry][47:32] == SAMPLE_RESET_EVENT && int'(case_events[entry][63:48]) < words) begin
+        return int'(case_events[entry][63:48]) - (case_events[entry][31:0] != 0 ? 0 : 1);
+      end
+    end
+    return words;
+  endfunction
+
+  task automatic sample_reset(input int flush, input bit streamed, input int following_stop);
+    realtime sent_time;
+    realtime release_time;
+    int      resume;
+    int      slot;
+    int      cycles;
+
+    if (flush < 1 || next_word > (streamed ? flush : flush - 1)) begin
+      $fatal(1, "sample reset at word %0d, the stream is at word %0d", flush, next_word);
+    end
+    if (streamed && !case_samples[flush][48]) begin
+      $fatal(1, "sample reset at word %0d in the stream follows no marker", flush);
+    end
+    if (!streamed) begin
+      wait (next_word == flush - 1);
+      repeat (FLUSH_DRAIN_CYCLES) begin
+        @(posedge sample_clk);
+      end
+      stop_word = flush;
+    end
+    wait (next_word == flush);
+    sent_time = last_sent + SAMPLE_HALF;
+
+    if (streamed) begin
+      cycles = 0;
+      do begin
+        @(posedge sample_clk);
+        #(EDGE_CLEARANCE);
+        cycles++;
+        if (cycles > KICK_WAIT_LIMIT) begin
+          $fatal(1, "no kick word of the marker ahead of the sample reset at word %0d", flush);
+        end
+      end while (kick_valid !== 1'b1 || kick_turn !== 1'b1);
+      wait_until(clear_of_edges($realtime));
+    end else begin
+      wait_until(clear_of_edges(sent_time + real'(FLUSH_DELAY_CYCLES) * CORE_PERIOD));
+    end
+    sample_rst_n = 1'b0;
+    wait_until(clear_of_edges($realtime + SAMPLE_RESET_MIN));
+    sample_rst_n = 1'b1;
+    release_time = $realtime;
+
+    resume = flush;
+    while (resume < words && !case_samples[resume + 1][48]) begin
+      resume++;
+    end
+    slot = int'($ceil((release_time + real'(RESUME_MARGIN) * SAMPLE_PERIOD - sent_time) / SAMPLE_PERIOD));
+    if (resume < words && slot > resume - flush + 1) begin
+      $fatal(1, "sample reset at word %0d leaves no slot before the marker word %0d", flush, resume);
+    end
+    wait_until(sent_time + real'(slot - 1) * SAMPLE_PERIOD);
+    next_word = flush + slot - 1 < words ? flush + slot - 1 : words;
+    stop_word = following_stop;
+  endtask
+
   // RUN
   initial begin
     logic [31:0] data;
@@ -232,6 +371,8 @@ module stream_tb;
     if (words > int'(case_samples[0])) begin
       $fatal(1, "%0d words asked for, the case holds %0d", words, int'(case_samples[0]));
     end
+    next_word = 0;
+    stop_word = 0;
     log_file = $fopen(log_name, "w");
     if (log_file == 0) begin
       $fatal(1, "cannot write %s", log_name);
@@ -244,8 +385,8 @@ module stream_tb;
       end
     join_none
 
-    // RESET AND LANE SWEEP
-    #(RESET_RELEASE);
+    // POWER-ON RESET AND LANE SWEEP
+    wait_until(clear_of_edges(POWER_ON));
     core_rst_n = 1'b1;
     sample_rst_n = 1'b1;
     reg_rst_n = 1'b1;
@@ -265,15 +406,20 @@ module stream_tb;
     reg_write(ADDR_CAPTURE_CTRL, 32'h1);
 
     // STREAM AND EVENTS
-    streaming = 1'b1;
+    stop_word = stop_before(1, event_count);
     for (int entry = 1; entry <= event_count; entry++) begin
       event_word = int'(case_events[entry][63:48]);
-      if (event_word < words) begin
-        wait (words_sent > event_word);
+      if (event_word >= words) begin
+        continue;
+      end
+      if (case_events[entry][47:32] == SAMPLE_RESET_EVENT) begin
+        sample_reset(event_word, case_events[entry][31:0] != 0, stop_before(entry + 1, event_count));
+      end else begin
+        wait (next_word > event_word);
         reg_write(case_events[entry][47:32], case_events[entry][31:0]);
       end
     end
-    wait (words_sent == words);
+    wait (next_word == words);
     repeat (DRAIN_CYCLES) begin
       @(posedge sample_clk);
     end
