@@ -15,9 +15,8 @@ scan-shift:
 four-state:
 	$(PYTHON) scripts/four_state.py --simulator '$(check_simulator)' --out $(CHECKS_DIR)/four_state
 
-# The stream bench plays a case's events as register writes, so the case with sample resets
-# (flush_refresh) is left to the main bench.
-STREAM_CASES = $(filter-out tests/cases/flush_refresh,$(sort $(wildcard tests/cases/*)))
+# Every case folder, those with sample resets included.
+STREAM_CASES = $(patsubst %/,%,$(sort $(wildcard tests/cases/*/)))
 
 stream-identity: $(SYNTH_DIR)/sky130/bbf_top/netlist.v
 	$(PYTHON) scripts/stream_identity.py --simulator '$(check_simulator)' \
