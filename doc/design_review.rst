@@ -4,6 +4,7 @@ Design review
 The plan was reviewed against the requirements before any RTL was written.
 Each finding below came with a concrete failing case, and the plan was changed to remove it.
 A second reading of the plan added rows 14 and 15.
+Rows 16 to 20 were found later, by a failing run or by reasoning about the built design, and each names the run that shows it.
 The last column names the testbench run (``+test=NAME`` of ``tb/bbf_tb.sv``), the flow step or the project script that must show the fix.
 Rows whose check belongs to a later stage say so.
 
@@ -75,7 +76,7 @@ Rows whose check belongs to a later stage say so.
      - The installed sky130 SRAM model returns unknown data on a write, so the sky130 one-port bodies could not rely on write-through, and the sky130 netlist would differ from RTL after a read during a write.
      - low
      - The sky130 one-port bodies forward the write data themselves.
-     - Stream-identity port check across RTL, the sky130 netlist and the IHP netlist (not written yet)
+     - Stream-identity port check across RTL, the sky130 netlist and the IHP netlist on every model case (``scripts/stream_identity.py``, run 012)
    * - 13
      - The memory table gave the state write-back as 8 cycles after the read, and the stage table as 7.
      - low
@@ -96,3 +97,23 @@ Rows whose check belongs to a later stage say so.
      - medium
      - The distributor deals again only 48 core cycles after the last word dealt, and the model counts that gap as 44 words. RTL change after the freeze, with this run as its reason (run 008).
      - ``flush_refresh``, ``markers``, ``reset_sample``, ``reset_all``
+   * - 17
+     - The tap of lane bunch 0 at a marker that a flush cuts can wait in the tap queue behind the tap of lane bunch 98, which lands on a slot boundary and waits a whole stride. The old ``flush_refresh`` paused before the marker, so that tap waited alone for 3 cycles and the worst wait was never provoked.
+     - low
+     - None needed. The tap waits 12 core cycles, its gain write lands 42 cycles after the tapped sample and 8 cycles before the next read of that bunch, inside the 48-cycle quiet gap of row 16. ``flush_refresh`` has a third flush streamed straight into the marker to provoke it.
+     - ``flush_refresh`` (run 012)
+   * - 18
+     - The tap queue, the sample FIFO and the kick FIFO drop an entry silently when full, and nothing stated the clocks under which that cannot happen. With a core period of 7.90 ns against the 8.006 ns sample clock the tap of lane bunch 5 is lost in every lane.
+     - medium
+     - The specification derives the condition: the two-entry tap queue holds while the sample clock is at most 0.9815 of the core clock (8.0% margin at the specified clocks), and both eight-word FIFOs while it is below the core clock. A bench check on each unit fails on any push while full, and was seen firing at 7.90 ns and with a FIFO depth cut to 4.
+     - every bench run (``tb/bbf_drop_check.sv``, run 012)
+   * - 19
+     - The interface did not fix when a ``GAIN_FREEZE`` write is acknowledged, so a settle counter that wraps while the lane waits for the gain pipe delayed the acknowledge by up to three core cycles and no test saw it.
+     - low
+     - The interface states the latency at the lane, edge max(5, i) and never after edge 51, and its share of the access time at the register port. The freeze run times 32 such writes from the ports.
+     - ``freeze`` (run 012)
+   * - 20
+     - The top's side of the register bus to lane 3 and of the kick return takes about 1.7 ns more than its 3.636 ns half of the period at the slow corner. The paths meet timing flat only because the lane's side is short, and a lane change that used its own half would fail.
+     - medium
+     - None in this release. The flat timing check times the whole path across the levels, and the lane's constraints hold the lane's side to its half. Holding the top's side to its half needs its own bound at the lane pins.
+     - ``scripts/flat_timing.py``, the record of final paths (run 011)

@@ -66,3 +66,10 @@ input_ns = [0.1, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# POWER
+# Power is taken over the sustained stream of the workload run, from its first word to its last,
+# and not over the register set-up and read-back around it.
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

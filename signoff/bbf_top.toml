@@ -86,3 +86,10 @@ reason = "request values are held by the four-phase protocol and taken only afte
 scheme = "qualified"
 from = ["u_reg_port.core_rdata"]
 reason = "read data is held in the core until the request falls, and taken only after the synchronized acknowledge rises"
+
+# POWER
+# Power is taken over the sustained stream of the workload run, from its first word to its last,
+# and not over the register set-up and read-back around it.
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"

@@ -1382,10 +1382,16 @@ module bbf_tb;
     stream_finished = 1'b0;
     events_done = 1'b0;
     stream_on = 1'b1;
+    if (workload) begin
+      $display("FIGURE stream_start_ns %0.1f", $realtime);
+    end
     fork
       play_events();
     join_none
     wait (words_sent >= case_first + case_word_count);
+    if (workload) begin
+      $display("FIGURE stream_end_ns %0.1f", $realtime);
+    end
     wait (events_done);
     repeat (100) begin
       @(posedge core_clk);
