@@ -61,8 +61,7 @@
     "top": "bbf_tb",
     "files": [
       "tb/bbf_tb_pkg.sv",
-      "tb/bbf_tb.sv",
-      "tb/bbf_drop_check.sv"
+      "tb/bbf_tb.sv"
     ],
     "inc": [],
     "data": [

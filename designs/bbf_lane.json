@@ -39,8 +39,7 @@
       "rtl/bbf_regs.sv",
       "rtl/bbf_top.sv",
       "tb/bbf_tb_pkg.sv",
-      "tb/bbf_tb.sv",
-      "tb/bbf_drop_check.sv"
+      "tb/bbf_tb.sv"
     ],
     "inc": [],
     "data": [

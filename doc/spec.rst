@@ -716,9 +716,9 @@ Both FIFO counts stay below the depth of 8 for any f_s < f_c.
 At the specified clocks f_s / f_c is 0.908.
 The sample clock can therefore rise by 8.0% to 134.96 MHz, or the core clock fall by 7.4% to 127.25 MHz, before a tap can be lost.
 
-The testbench flags every write into a full tap queue or FIFO in each run that holds the unit's RTL.
-These are all RTL runs, the runs of the top's netlists for the tap queues and the runs of the lane's netlists for the two FIFOs.
-At the end of a run it prints the largest counts it has seen.
+A checker bound to each of these units flags every write into a full tap queue or FIFO.
+Because the sign-off bench may only drive and watch the ports, the checkers run in a simulation of their own (``make drop-checks``), which repeats every testbench run on the RTL with them bound.
+At the end of a run each checker prints the largest counts it has seen, and a run without all six summaries fails.
 
 
 Resets
