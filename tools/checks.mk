@@ -43,4 +43,11 @@ latency:
 kit-names:
 	$(PYTHON) scripts/check_kit_names.py
 
-own-checks: kit-names latency four-state scan-shift stream-identity flat-timing channels
+own-checks: kit-names latency four-state scan-shift stream-identity drop-checks flat-timing channels
+
+# DROP CHECKS
+# The sign-off bench may not reach inside the design, so the checks that bind to the tap queue
+# and the FIFOs run in a simulation of their own.
+.PHONY: drop-checks
+drop-checks:
+	$(PYTHON) scripts/drop_checks.py --simulator '$(check_simulator)' --out $(CHECKS_DIR)/drop_checks
