@@ -1,4 +1,4 @@
-include = "signoff/bbf_top.limits.toml"
+include = ["signoff/bbf_top.limits.toml", "signoff/bbf_top.feed.toml"]
 design = "design.json"
 
 [files]
