@@ -4,6 +4,8 @@ bbf_lane,bench_kicks_per_turn,416
 bbf_lane,bench_port_latency_core_cycles,24.22
 bbf_lane,bench_port_latency_ns,176.132
 bbf_lane,bench_port_latency_sample_cycles,22
+bbf_lane,bench_stream_end_ns,69185.1
+bbf_lane,bench_stream_start_ns,42542.9
 bbf_lane,cell_area_um2,308606
 bbf_lane,core_area_um2,950031
 bbf_lane,die_area_um2,965515
@@ -11,7 +13,7 @@ bbf_lane,excepted_endpoints,0
 bbf_lane,exceptions,3
 bbf_lane,hold_slack_ns,0.072815
 bbf_lane,period_ns,7.272
-bbf_lane,power_mw,22.844
+bbf_lane,power_mw,44.3679
 bbf_lane,setup_slack_ns,0.444528
 bbf_lane,synth_cells,17850
 bbf_lane,timed_endpoints,10658
@@ -21,6 +23,8 @@ bbf_top,bench_kicks_per_turn,416
 bbf_top,bench_port_latency_core_cycles,24.22
 bbf_top,bench_port_latency_ns,176.132
 bbf_top,bench_port_latency_sample_cycles,22
+bbf_top,bench_stream_end_ns,69185.1
+bbf_top,bench_stream_start_ns,42542.9
 bbf_top,cell_area_um2,270698
 bbf_top,core_area_um2,6.69579e+06
 bbf_top,die_area_um2,6.74849e+06
@@ -29,7 +33,7 @@ bbf_top,exceptions,49
 bbf_top,hold_slack_ns,0.042734
 bbf_top,max_delays_ns,11
 bbf_top,period_ns,7.272
-bbf_top,power_mw,110.294
+bbf_top,power_mw,202.108
 bbf_top,setup_slack_ns,0.482811
 bbf_top,synth_cells,8715
 bbf_top,timed_endpoints,15202
