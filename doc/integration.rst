@@ -7,8 +7,8 @@ The chip therefore needs the views of the top alone, and the lane's views serve 
 The block is a strip of 5796.48 by 1164.24 um with the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clocks, resets, register master and test controller on its west edge.
 It takes one supply pair (VDD and VSS, 1.20 V nominal) and three mutually asynchronous clocks.
 
-Every figure below comes from run 010, ``make signoff`` from a clean checkout of commit ``44d689c``, through the sign-off reports of both levels, the flat timing and the own checks of that run.
-The few that name run 011 come from a later reading of the same layouts.
+Every figure below comes from run 012, ``make signoff`` from a clean checkout of commit ``92662dd``, through the sign-off reports of both levels, the flat timing and the own checks of that run.
+Its layouts are the same as those of run 010, whose figures the tables that name run 010 carry, and the few that name run 011 come from a later reading of those layouts.
 Figures that rest on an abstract or typical-only model, or on our own arithmetic, are marked as estimates.
 The worst paths behind the timing figures, with their margins, are in the run record "Final paths and margins of the signed-off layouts".
 
@@ -93,63 +93,54 @@ Connection to the chip grid
 
 The 26 VDD and 26 VSS straps on TopMetal2 are the block's only supply pins.
 TopMetal2 is the kit's top metal, and the abstract blocks it everywhere else, so the chip joins each strap at its ends, 3.84 um inside the west and east edges.
-The chip must feed each strap at both ends.
+The chip must feed every strap at both ends.
 
-The sign-off analysis of the top holds each strap at the ideal supply over its whole length.
-It therefore leaves out the drop along the straps from the ends that the chip feeds, and that drop falls in the chip's share.
-We estimate it from the kit's sheet resistance of TopMetal2 (0.0145 ohm per square):
-
-* A strap of 5788.8 by 4.0 um is 1447 squares, or 21 ohm.
-* The workload power of 110.3 mW draws 92 mA at 1.20 V, 3.5 mA for each strap of a net.
-* With that current spread evenly along a strap fed at both ends, the drop at its middle is 3.5 mA x 21 ohm / 8 = 9.3 mV, or 0.77% (estimate).
-* Fed at one end only, the drop is four times as large (3.1%), more than the whole budget.
-
-The estimate ignores the Metal1 rails, which carry a small share along the strip.
+The top's sign-off analysis feeds the block at exactly those points, at both ends of every strap (``signoff/bbf_top.feed.toml``, written by ``scripts/strap_feed.py`` from the top's LEF).
+The drop along the 5.8 mm straps is therefore part of the block's figure, and the chip's share ends at the strap ends.
+A chip that feeds the straps at one end only doubles the path along them, and that case was not analysed.
 
 IR budget
 ~~~~~~~~~
 
 The limit is 3% static drop per rail, shared between the chip and the block.
-The block keeps 1.5% for the top and the lanes together, and the chip's drop to the block's straps must stay within the other 1.5% (18 mV at 1.20 V).
-The specification splits the block's drop between the lane and the top ("Antares-BBF specification", section "IR drop"), and their sign-off limits are 1.5% each.
-Those limits bound the block at 3% only, but the drops measured add up to less than 0.08%.
+The block keeps 1.5% for the top and the lanes together, and the chip's drop to the ends of the block's straps must stay within the other 1.5% (18 mV at 1.20 V).
+The specification splits the block's drop between the lane and the top, and their sign-off limits are 1.5% each.
+Those limits bound the block at 3% only, but the drops measured add up to about 1%.
 
-.. list-table:: Static drop per rail (run 010, typical corner only, estimate)
+.. list-table:: Static drop per rail, worst of VDD and VSS (run 012, typical corner, stream power)
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 52 16 16 16
 
    * - Part
      - Limit
-     - VDD
-     - VSS
+     - Drop
+     - Feed
    * - lane, from its TopMetal1 pins to its cells
      - 1.5%
-     - 0.036% (0.435 mV)
-     - 0.034% (0.405 mV)
-   * - top, from its TopMetal2 pins to its cells and the lane pins
+     - 0.037% (0.44 mV)
+     - all 43 straps of each net
+   * - top, from the strap ends to its cells and the lane pins
      - 1.5%
-     - 0.040% (0.474 mV)
-     - 0.045% (0.544 mV)
+     - 0.97% (11.7 mV)
+     - both ends of each TopMetal2 strap
    * - block, lane and top added
      - 1.5%
-     - 0.076%
-     - 0.079%
+     - 1.01%
+     -
    * - chip, to the ends of the block's straps
      - 1.5%
      -
      -
-   * - along the straps from both ends (estimate, part of the chip's share)
-     -
-     - 0.77%
-     - 0.77%
 
 Workload power
 ~~~~~~~~~~~~~~
 
-Power was analysed at the typical corner only (1.20 V, 25 C), with the activity of the testbench's ``workload`` run of 104.0 us.
-The lanes count with four times the figure of one lane's analysis, whose activity is that of ``u_lane3`` in the same test.
+Power was analysed at the typical corner only (1.20 V, 25 C).
+The activity is that of the testbench's ``workload`` run over the 26.6 us in which its sample stream runs, from the first word to the last, which is the block's operating load.
+The set-up and read-back around the stream are left out.
+The lanes count four times with the figure of one lane's own analysis, whose activity comes from the same run and window through the level above.
 
-.. list-table:: Power on the workload (run 010, typical corner only, estimate)
+.. list-table:: Power on the sample stream (run 012, typical corner only)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -159,27 +150,23 @@ The lanes count with four times the figure of one lane's analysis, whose activit
      - SRAMs (mW)
      - Leakage (mW)
    * - one lane
-     - 22.84
+     - 44.37
      - 4.55
-     - 3.18
+     - 16.65
      - 0.005
    * - top cells and capture SRAMs
-     - 18.92
-     - 6.19
-     - 0.18
+     - 24.64
+     - 6.18
+     - 0.42
      - 0.004
    * - block
-     - 110.29
-     - 24.38
-     - 12.91
+     - 202.11
+     - 24.37
+     - 67.00
      - 0.022
 
-In the workload run the sample stream is on for 32 turns (26.6 us, 25.6% of the run), and the rest is reset, register setup and read-back.
-The figure is an average over the run and understates the power of a continuous stream, which was not analysed.
-If we charge all power but that of the clock trees to the part of the run with the stream on, a continuous stream draws at most 24.4 + (110.3 - 24.4) / 0.256 = 360 mW (estimate).
-At that bound the drop along the straps grows to about 30 mV (2.5%), more than the chip's share, so the chip grid must not be fixed on the 110.3 mW figure alone.
 The activity comes from a simulation without cell delays, which leaves out glitch power.
-Leakage at the slow corner was not analysed.
+Power and leakage at the slow and fast corners were not analysed.
 
 
 Clocks
@@ -499,7 +486,7 @@ The lengths are those that the scan-shift check of run 010 found on the routed n
 For a test, ``test_mode`` is 1 throughout, which takes the reset pins past their synchronizers.
 ``scan_en`` is 1 to shift and 0 to capture, and it also opens the clock gates for the gated flops to shift.
 The three clock pins run at 25 MHz in phase, which is how the shift mode is timed.
-In run 010 the shift mode was timed with +0.267 ns of setup slack and +0.060 ns of hold slack flat across both levels.
+In run 012 the shift mode was timed with +0.227 ns of setup slack and +0.060 ns of hold slack flat across both levels.
 Capture is timed at 25 MHz only.
 
 No test patterns were generated, and the fault coverage is not known.
@@ -565,7 +552,7 @@ Limits of the hand-off
 The following was not checked, or rests on estimates:
 
 * The scan-shift and stream-identity checks simulate the routed netlists without timing, with each flop output switching just after its clock edge. They show logic and chain order under ideal crossings, not the timing of silicon.
-* In run 010 the stream-identity check ran the five model cases without a sample reset, and the ``flush_refresh`` case was left to the main bench.
+* The stream-identity check drives the sample reset inside a case as the testbench does, but the core and register resets only at power-on, because the model cases hold no event for them.
 * The top's DRC ran without the kit's extra rules, and neither level checked density.
 * The GDS holds no metal fill. The TopMetal2 straps alone cover 17.8% of the die, below the kit's minimum density of 25%. The chip must fill over the block and check density on the whole.
 * The top's DRC and LVS take the lanes and the SRAMs as black boxes, and the merged GDS of the block has not been checked as a whole.
@@ -574,10 +561,11 @@ The following was not checked, or rests on estimates:
 * The Liberty views leave out the path exceptions given with ``-through`` or ``-to``, so they can be pessimistic on those paths.
 * The SDC files source a Tcl file of the sign-off installation, which places the port budgets at the mean clock arrival, and they cannot be read without it.
 * The netlists leave out the filler cells and the antenna diodes (642 in the top, 16 in each lane) that the GDS and the SPEF files hold. They serve timing and simulation but not LVS, and a timing run that reads them with the SPEF files warns about the missing diodes.
-* Power was analysed at the typical corner only, on a run in which the stream is on for a quarter of the time. The power of a continuous stream and the leakage at the slow corner are estimates or unknown.
-* The drop is static, with the ideal supply over the whole length of each strap. The drop along the straps is an estimate, dynamic drop was not analysed, and the block holds no decoupling cells.
+* Power was analysed at the typical corner only, over the sample stream of one testbench run. Power and leakage at the slow and fast corners are unknown.
+* The drop is static, with ideal supplies at both ends of each TopMetal2 strap. Dynamic drop was not analysed, and the block holds no decoupling cells.
 * The equivalence check compares the netlists with ``scan_en`` and ``test_mode`` at 0, and leaves out ``scan_out``. In the lane, 243 of 6931 compare points rest on 20,000 random cycles rather than a proof.
 * The crossing check looks at structure only. Gray coding, pulse widths and the stability of held data rest on the testbench.
-* The flat timing check of run 010 leaves 587 drivers at the lane pins partly annotated. Its insertion delays read early, as the section on clocks says, and its boundary slacks can be optimistic.
+* The flat timing check reads the layout's own extraction, which gives the boundary paths up to 0.18 ns more slack than the sign-off extraction. The top's side of the register bus to lane 3 and of the kick return takes about 1.7 ns more than its half of the period, and only the lane's short side covers it (the record of final paths, run 011).
+* The Liberty views give ``scan_in``, ``scan_en`` and ``test_mode`` hold arcs only, and the resets setup arcs only, with no recovery or removal, so the chip cannot time scan shift or reset release from them.
 * No test patterns exist, and at-speed capture is not timed.
-* Four mutants survive the testbench, three of them equivalent, and the fourth moves only the acknowledge of a ``GAIN_FREEZE`` write by up to three core cycles.
+* Three mutants survive the testbench (lane 15, top 2 and 4, and top 101 in the control draw), and each is taken as equivalent without a proof by the equivalence checker, as README.rst says.

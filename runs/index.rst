@@ -179,3 +179,39 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0 (0 at global route)
      - 0 (KLayout deck)
      - 270,698
+   * - 012
+     - lane
+     - GDS and full sign-off, figures recorded
+     - +0.445
+     - 0
+     - +0.073
+     - 0
+     - 0 (KLayout deck)
+     - 308,606
+   * - 012
+     - top
+     - GDS and full sign-off, figures recorded
+     - +0.483
+     - 0
+     - +0.043
+     - 0
+     - 0 (KLayout deck)
+     - 270,698
+   * - 013
+     - lane
+     - GDS, release sign-off (release 1.0)
+     - +0.445
+     - 0
+     - +0.073
+     - 0
+     - 0 (KLayout deck)
+     - 308,606
+   * - 013
+     - top
+     - GDS, release sign-off (release 1.0)
+     - +0.483
+     - 0
+     - +0.043
+     - 0
+     - 0 (KLayout deck)
+     - 270,698
