@@ -7,6 +7,7 @@ include tools/eqcheck.mk
 equivalence-lane: eqcheck-lane-placed
 include tools/gate.mk
 include tools/checks.mk
+include tools/mutant_proofs.mk
 include tools/views.mk
 include tools/reports.mk
 
