@@ -568,4 +568,4 @@ The following was not checked, or rests on estimates:
 * The flat timing check reads the layout's own extraction, which gives the boundary paths up to 0.18 ns more slack than the sign-off extraction. The top's side of the register bus to lane 3 and of the kick return takes about 1.7 ns more than its half of the period, and only the lane's short side covers it (the record of final paths, run 011).
 * The Liberty views give ``scan_in``, ``scan_en`` and ``test_mode`` hold arcs only, and the resets setup arcs only, with no recovery or removal, so the chip cannot time scan shift or reset release from them.
 * No test patterns exist, and at-speed capture is not timed.
-* Three mutants survive the testbench (lane 15, top 2 and 4, and top 101 in the control draw), and each is taken as equivalent without a proof by the equivalence checker, as README.rst says.
+* Three mutants survive the testbench. Two are proved equal to the lane from reset, and the operand load in an idle slot (lane 15, top 4) rests on random comparison runs only.

@@ -110,7 +110,7 @@ The kit-name check passed in both clones.
 Not checked
 -----------
 
-The three surviving mutants have no proof by the equivalence checker (README, "What is open").
+Of the three surviving mutants, the operand load in an idle slot has no proof, only random comparison runs; the other two were proved after this run (``make mutant-proofs``).
 Power is typical only, the drop static only, and the top's DRC runs without the kit's extra rules
 and without density. The views' SDC files source the sign-off command's helper.
 
