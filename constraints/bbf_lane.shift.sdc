@@ -9,6 +9,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# TRANSITION LIMITS
+# No crosstalk analysis is run, so slow edges on long wires are held well under the library's
+# table limit instead ("Antares-BBF specification", section "Transition limits").
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # TEST PINS
 # Shift mode holds test mode on, and scan_en stays free so that both shift and capture paths are
 # timed.
