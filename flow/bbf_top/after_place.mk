@@ -18,3 +18,9 @@ export CAP_MARGIN = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/lane_diodes.tcl
+
+# DECOUPLING
+# The bands hold far more free sites than the top's logic needs. The decap is sized at ten times the
+# capacitance that the top's logic switches in a core cycle ("Antares-BBF specification", section
+# "Decoupling"), where the lane's rows take all they can hold.
+export DECAP_TARGET_CAP = 1250

@@ -27,8 +27,17 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/antennas.tcl
 export DIODE_CELL = sg13g2_antennanp
 export ANTENNA_RATIO_MARGIN = 30
 
+# DECOUPLING
+# Decap cells take the free sites before detailed routing. The capacitances, in pF at the typical
+# corner, come from scripts/decap_capacitance.py. The target is more than the rows can hold.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/decap.tcl
+export DECAP_NET = VDD
+export DECAP_CELLS = sg13g2_decap_8 0.0355 sg13g2_decap_4 0.0179
+export DECAP_TARGET_CAP = 100000
+
 # FILL
-# Decap cells break rule M1.b of the kit's deck, so the rows get plain fill cells only.
+# The gaps that no decap cell fits get plain fill cells. Fill that includes decap cells, placed
+# after routing, breaks rule M1.b of the kit's deck.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # PARASITICS BY CORNER

@@ -1,3 +1,5 @@
+source $::env(FLOW_COMMON)/spares.tcl
+
 # SETUP REPAIR AT PLACEMENT
 # The placement stage sizes only for slew and load. Setup is repaired here as well, so that the
 # placed timing is judged on the netlist that the clock tree will get.
