@@ -18,10 +18,15 @@ TOP_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(LANE_VIEWS)/bbf_lane.lef
 export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds) \
   $(PROJECT_DIR)/build/flow/bbf_lane/final.gds
+# The layout stages time the lane by its budget views, in which each functional pin takes the lane's
+# whole half period, so that repair holds the top to its own half ("Antares-BBF specification",
+# section "Lane boundary"). Reports and views take the lane's own views (LANE_TIMING = own).
+LANE_TIMING ?= budget
+LANE_TIMING_VIEWS = $(if $(filter own,$(LANE_TIMING)),$(LANE_VIEWS),$(PROJECT_DIR)/build/flow/bbf_lane/budget)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) \
-  $(LANE_VIEWS)/bbf_lane_slow.lib
+  $(LANE_TIMING_VIEWS)/bbf_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) \
-  $(LANE_VIEWS)/bbf_lane_fast.lib
+  $(LANE_TIMING_VIEWS)/bbf_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) \
   $(LANE_VIEWS)/bbf_lane_typ.lib
 export CORNERS ?= slow fast
