@@ -1,59 +1,100 @@
 #!/usr/bin/env python3
+"""Latency of every word from the sample FIFO read to the kick FIFO write, over the bench's runs."""
+
 import argparse
+import os
 import re
 import sys
-from pathlib import Path
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+from drop_checks import CHECKERS, bench_problems, bound_runs
+
+SUMMARY = re.compile(r"u_kick_fifo\.u_latency_check: (\d+) words, latency (-?\d+) to (-?\d+) core cycles, "
+                     r"(\d+) pairing faults, (\d+) off the core edge")
+COUNT = re.compile(r"u_kick_fifo\.u_latency_check: (\d+) words took (-?\d+) core cycles")
+FIRST = re.compile(r"u_kick_fifo\.u_latency_check: (first (?:pairing fault|word of another latency) .*)")
+
+
+def parse_args():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulator", required=True,
+                        help="simulator command, with {top} and {args} for the top module and the argument file")
+    parser.add_argument("--runs", nargs="*", help="plusargs of the runs (default: every run of design.json)")
+    parser.add_argument("--source-root", default=ROOT,
+                        help="folder that the RTL paths in design.json are taken from")
+    parser.add_argument("--limit", type=int, default=20, help="core cycles")
+    parser.add_argument("--out", required=True, help="build folder")
+    parser.add_argument("--timeout", type=float, default=600, help="seconds a run may take")
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    args = parser.parse_args()
+    args.checkers = CHECKERS
+    return args
 
 
 def main():
-    parser = argparse.ArgumentParser(
-        description="Port-to-port latency of the workload run, read from the testbench's figure lines")
-    parser.add_argument("log", help="simulator log of the workload run")
-    parser.add_argument("--limit", type=float, default=20.0,
-                        help="core cycles from the sample FIFO read register to the kick FIFO write")
-    parser.add_argument("--crossings", type=float, default=10.0,
-                        help="core cycles allowed for the two FIFO crossings around the pipeline")
-    arguments = parser.parse_args()
-    text = Path(arguments.log).read_text(errors="replace")
+    args = parse_args()
     passed = failed = 0
+    counts = {}
+    workload_words = None
 
     def verdict(name, ok, detail):
         nonlocal passed, failed
         passed += ok
         failed += not ok
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
 
-    # FIGURES
-    # The testbench measures from a sample word at the ports to its kick word at the ports, so
-    # the figure holds the pipeline and both FIFO crossings. The pipeline alone is bounded only
-    # through the crossing allowance.
-    core = re.findall(r"^FIGURE port_latency_core_cycles (\S+)", text, re.M)
-    sample = re.findall(r"^FIGURE port_latency_sample_cycles (\S+)", text, re.M)
-    spread = re.findall(r"port latency (\d+) to (\d+) sample cycles over (\d+) kick words", text)
-    if not core:
-        verdict("port latency figure", False, "no 'FIGURE port_latency_core_cycles' line in the log")
-        print(f"{passed} passed, {failed} failed")
-        return 1
+    # RUNS
+    # A run counts only with a clean bench and exactly one latency summary, whose words must all
+    # have been paired with a read on a core edge.
+    for run, status, text, seconds in bound_runs(args):
+        problems = bench_problems(status, text)
+        summaries = SUMMARY.findall(text)
+        if len(summaries) != 1:
+            problems.append("%d latency summaries in the log" % len(summaries))
+        else:
+            words, low, high, faults, off_edge = (int(value) for value in summaries[0])
+            if faults:
+                problems.append("%d pairing faults" % faults)
+            if off_edge:
+                problems.append("%d words not a whole number of core cycles" % off_edge)
+            run_counts = {int(latency): int(number) for number, latency in COUNT.findall(text)}
+            if sum(run_counts.values()) != words:
+                problems.append("latency counts add up to %d of %d words" % (sum(run_counts.values()), words))
+            for latency, number in run_counts.items():
+                counts[latency] = counts.get(latency, 0) + number
+            if re.search(r"\+test=workload\b", run):
+                workload_words = words
+        if problems:
+            problems += FIRST.findall(text)
 
-    latency = float(core[-1])
-    bound = arguments.limit + arguments.crossings
-    print(f"     port latency {latency:.2f} core cycles"
-          + (f", {sample[-1]} sample cycles" if sample else ""))
-    verdict("port latency", latency <= bound,
-            f"{latency:.2f} core cycles, limit {arguments.limit:g} for the pipeline + "
-            f"{arguments.crossings:g} for the crossings = {bound:g}")
-    print(f"     the pipeline keeps its limit if the crossings take {latency - arguments.limit:.2f} core cycles "
-          f"or more")
+        if problems:
+            verdict(run, False, "; ".join(problems))
+        else:
+            spread = "%d to %d" % (low, high) if low != high else "%d" % low
+            verdict(run, True, "%d words, %s core cycles (%.0f s)" % (words, spread if words else "no", seconds))
 
-    # A fixed pipeline gives the same latency to every word, give or take one sample edge of phase.
-    if spread:
-        low, high, words = (int(value) for value in spread[-1])
-        verdict("constant latency", high - low <= 1,
-                f"{low} to {high} sample cycles over {words} kick words")
+    # LATENCY
+    # Every word takes the same number of core cycles, at most the limit, and the workload run
+    # must have measured some.
+    words = sum(counts.values())
+    figures = ", ".join("%d words at %d" % (counts[latency], latency) for latency in sorted(counts))
+    verdict("words measured", words > 0 and bool(workload_words),
+            "%d words over the runs, %s in the workload run" % (words, workload_words))
+    if counts:
+        verdict("same latency for every word", len(counts) == 1, figures)
+        verdict("latency limit", max(counts) <= args.limit,
+                "longest %d core cycles, limit %d" % (max(counts), args.limit))
+    if len(counts) == 1:
+        print("LATENCY %d core cycles, %d words (%d core periods from the read edge to the write edge)"
+              % (max(counts), words, max(counts) - 1))
+    elif counts:
+        print("LATENCY irregular: %s" % figures)
     else:
-        verdict("constant latency", False, "no 'port latency A to B sample cycles' line in the log")
+        print("LATENCY not measured")
 
-    print(f"{passed} passed, {failed} failed")
+    print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
 

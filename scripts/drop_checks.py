@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Every bench run on the RTL with the tap-queue and FIFO drop checks bound into the design."""
+"""Every bench run on the RTL with the drop checks bound into the design, and the tap wait of flush_refresh."""
 
 import argparse
 import json
@@ -15,11 +15,17 @@ sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 from four_state import kit_models
 
-CHECKER = os.path.join(ROOT, "tb", "bbf_drop_check.sv")
+CHECKERS = [os.path.join(ROOT, "tb", "bbf_drop_check.sv"), os.path.join(ROOT, "tb", "bbf_latency_check.sv")]
+LANES = 4
+
+# At the specified clocks and S = 9 a tap waits at most 2S - 6 core cycles, behind the last tap of
+# the turn before, which is lane bunch 98.
+WAIT_LIMIT = 12
+LAST_TAP = 98
 
 # One summary line per bound check: the four lanes' tap queues and the two FIFOs.
 SUMMARIES = {
-    "tap queue": (r"u_lane\d\.u_gain_pipe\.u_drop_check: up to \d+ taps in the queue", 4),
+    "tap queue": (r"u_lane\d\.u_gain_pipe\.u_drop_check: up to \d+ taps in the queue", LANES),
     "sample FIFO": (r"u_sample_fifo\.u_drop_check: at most \d+ of \d+ entries", 1),
     "kick FIFO": (r"u_kick_fifo\.u_drop_check: at most \d+ of \d+ entries", 1),
 }
@@ -30,40 +36,39 @@ def parse_args():
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with {top} and {args} for the top module and the argument file")
     parser.add_argument("--runs", nargs="*", help="plusargs of the runs (default: every run of design.json)")
-    parser.add_argument("--checker", default=CHECKER)
+    parser.add_argument("--checkers", nargs="+", default=CHECKERS)
+    parser.add_argument("--source-root", default=ROOT,
+                        help="folder that the RTL paths in design.json are taken from")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--timeout", type=float, default=600, help="seconds a run may take")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     return parser.parse_args()
 
 
-def main():
-    args = parse_args()
+# BOUND RUNS
+# Writes one argument file and yields each run with its exit status and log. A run that cannot
+# start, or that times out, comes back with a status other than 0.
+def bound_runs(args):
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
-
     design = json.load(open(os.path.join(ROOT, "design.json")))
     bench = design["bench"]
-    sources = [os.path.join(ROOT, path) for path in design["files"]]
+    sources = [os.path.join(args.source_root, path) for path in design["files"]]
     bench_files = [os.path.join(ROOT, path) for path in bench["files"]]
-    missing = [path for path in sources + bench_files + [args.checker] if not os.path.isfile(path)]
+    missing = [path for path in sources + bench_files + args.checkers if not os.path.isfile(path)]
     if missing:
-        print("FAIL missing files: " + " ".join(missing))
-        print("0 passed, 1 failed")
-        return 1
+        yield "files", "missing " + " ".join(missing), "", 0.0
+        return
 
     argument_file = os.path.join(out, "args.f")
     with open(argument_file, "w") as handle:
         handle.write("+define+FUNCTIONAL\n--timescale 1ns/1ps\n")
         for folder in design.get("inc", []) + bench.get("inc", []):
             handle.write("+incdir+%s\n" % os.path.join(ROOT, folder))
-        handle.write("\n".join(kit_models(args.pdk_root, sources) + sources + bench_files + [args.checker]) + "\n")
+        handle.write("\n".join(kit_models(args.pdk_root, sources) + sources + bench_files + args.checkers) + "\n")
 
-    # RUNS
-    passed = failed = 0
-    runs = args.runs if args.runs else bench["plusargs"]
-    for run in runs:
-        name = re.sub(r"[^A-Za-z0-9_.=-]+", "_", run.strip().lstrip("+"))
+    for run in (args.runs if args.runs else bench["plusargs"]):
+        name = re.sub(r"[^A-Za-z0-9_.=-]+", "_", run.strip().lstrip("+"))[:80]
         command = shlex.split(args.simulator.format(top=bench["top"], args=argument_file)) + shlex.split(run)
         log_file = os.path.join(out, name + ".log")
         start = time.time()
@@ -73,13 +78,50 @@ def main():
                                         timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"
-        text = open(log_file).read()
+        except OSError as error:
+            status = str(error)
+        yield run, status, open(log_file, errors="replace").read(), time.time() - start
 
-        problems = []
-        if status != 0:
-            problems.append("exit %s" % status)
-        if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
-            problems.append("no BENCH PASS")
+
+def bench_problems(status, text):
+    problems = []
+    if isinstance(status, str):
+        problems.append(status)
+    elif status != 0:
+        problems.append("exit %d" % status)
+    if not re.search(r"^BENCH PASS$", text, re.M) or re.search(r"^BENCH FAIL", text, re.M):
+        problems.append("no BENCH PASS")
+    return problems
+
+
+# TAP WAIT AFTER A FLUSH
+# In flush_refresh the tap of lane bunch 0 at the last marker before a flush must queue behind the
+# last tap of the turn before and wait the longest time that the specified clocks allow, in every
+# lane.
+def flush_tap_problems(text, wait, ahead):
+    found = re.findall(r"u_lane(\d)\.u_gain_pipe\.u_drop_check: flush (\d+): last tap before it of lane bunch (-?\d+), "
+                       r"wait (\d+) core cycles behind lane bunch (-?\d+)", text)
+    lanes = {}
+    for lane, flush, bunch, cycles, before in found:
+        if (int(bunch), int(cycles), int(before)) == (0, wait, ahead):
+            lanes.setdefault(int(flush), set()).add(lane)
+    flushes = [flush for flush in sorted(lanes) if len(lanes[flush]) == LANES]
+    if flushes:
+        return [], "lane bunch 0 waits %d core cycles behind lane bunch %d before flush %s in all %d lanes" % (
+            wait, ahead, " and ".join(str(flush) for flush in flushes), LANES)
+    longest = max((int(cycles) for _, _, bunch, cycles, _ in found if bunch == "0"), default=None)
+    return ["no flush before which the tap of lane bunch 0 waits %d core cycles behind lane bunch %d in all %d lanes "
+            "(%d flush lines, longest wait of lane bunch 0 there %s)" % (wait, ahead, LANES, len(found), longest)], ""
+
+
+def main():
+    args = parse_args()
+    args.out = os.path.abspath(args.out)
+
+    passed = failed = 0
+    flush_runs = 0
+    for run, status, text, seconds in bound_runs(args):
+        problems = bench_problems(status, text)
         drops = re.findall(r"dropped, the (?:tap queue|FIFO) is full", text)
         if drops:
             problems.append("%d drops" % len(drops))
@@ -87,18 +129,30 @@ def main():
             found = len(re.findall(pattern, text))
             if found != count:
                 problems.append("%d of %d %s checks reported" % (found, count, unit))
+        waits = [int(wait) for wait in re.findall(r"longest wait (\d+) core cycles", text)]
+        if waits and max(waits) > WAIT_LIMIT:
+            problems.append("a tap waits %d core cycles, at most %d at the specified clocks" % (max(waits), WAIT_LIMIT))
+        detail = "no drop, longest tap wait %s core cycles" % (max(waits) if waits else "unknown")
+        if re.search(r"\+test=flush_refresh\b", run):
+            flush_runs += 1
+            flush_problems, flush_detail = flush_tap_problems(text, WAIT_LIMIT, LAST_TAP)
+            problems += flush_problems
+            if flush_detail:
+                detail += "; " + flush_detail
 
         if problems:
             failed += 1
-            print("FAIL %s: %s (%.0f s, %s)" % (run, ", ".join(problems), time.time() - start, log_file))
+            print("FAIL %s: %s (%.0f s)" % (run, ", ".join(problems), seconds))
         else:
             passed += 1
-            waits = re.findall(r"longest wait (\d+) core cycles", text)
-            print("PASS %s: no drop, longest tap wait %s core cycles (%.0f s)"
-                  % (run, max(int(wait) for wait in waits), time.time() - start))
+            print("PASS %s: %s (%.0f s)" % (run, detail, seconds))
+
+    if not args.runs and not flush_runs:
+        failed += 1
+        print("FAIL flush_refresh: the bench's run list holds no flush_refresh run")
 
     print("%d passed, %d failed" % (passed, failed))
-    return 1 if failed else 0
+    return 1 if failed or not passed else 0
 
 
 if __name__ == "__main__":

@@ -23,6 +23,7 @@ def parse_args():
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--pattern", type=int, default=1400,
                         help="pattern bits a chain, more than the longest chain")
+    parser.add_argument("--timeout", type=float, default=1800, help="seconds a simulation may take")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     return parser.parse_args()
 
@@ -144,12 +145,16 @@ def run_design(args, design, results):
 
     command = args.simulator.format(top="scan_shift_tb", args=argument_file)
     start = time.time()
-    with open(os.path.join(folder, "sim.log"), "w") as log:
-        status = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT, cwd=folder).returncode
+    try:
+        with open(os.path.join(folder, "sim.log"), "w") as log:
+            status = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT, cwd=folder,
+                                    timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        status = "time-out"
     seconds = time.time() - start
     print("%s: simulated %d shifts in %.0f s" % (design, cycles, seconds))
     if status != 0 or not os.path.exists(record_file):
-        results.append((design, "simulation", False, "simulator exit %d, see %s/sim.log" % (status, folder)))
+        results.append((design, "simulation", False, "simulator exit %s, see %s/sim.log" % (status, folder)))
         return
 
     # CHAINS
@@ -183,15 +188,27 @@ def main():
     args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
 
+    verdict_file = os.path.join(args.out, "verdict.txt")
+    if os.path.exists(verdict_file):
+        os.remove(verdict_file)
+
     results = []
     for design in args.designs:
-        run_design(args, design, results)
+        try:
+            run_design(args, design, results)
+        except (OSError, ValueError) as error:
+            results.append((design, "run", False, str(error)))
 
-    for design, name, passed, detail in results:
-        print("%-4s %-6s %-28s %s" % ("PASS" if passed else "FAIL", design, name, detail))
+    # VERDICT
+    # The first line is PASS only when every design ran and every chain and count passed.
     failed = sum(1 for result in results if not result[2])
+    lines = ["%-4s %-6s %-28s %s" % ("PASS" if passed else "FAIL", design, name, detail)
+             for design, name, passed, detail in results]
+    with open(verdict_file, "w") as handle:
+        handle.write("\n".join(["FAIL" if failed or not results else "PASS"] + lines) + "\n")
+    print("\n".join(lines))
     print("%d passed, %d failed" % (len(results) - failed, failed))
-    sys.exit(1 if failed else 0)
+    sys.exit(1 if failed or not results else 0)
 
 
 if __name__ == "__main__":

@@ -1,3 +1,33 @@
+// FLUSHES
+package bbf_drop_check_pkg;
+
+  int flush_count;                   // flushes seen while the core is out of reset
+
+endpackage
+
+module bbf_flush_watch (
+  input logic clk,
+  input logic rst_n,
+  input logic flush_n
+);
+
+  bit flushing;
+
+  initial begin
+    bbf_drop_check_pkg::flush_count = 0;
+    flushing = 1'b0;
+  end
+
+  // A core reset also holds the flush, so only a flush under a released core reset counts.
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && flush_n === 1'b0 && !flushing) begin
+      bbf_drop_check_pkg::flush_count++;
+    end
+    flushing = flush_n === 1'b0;
+  end
+
+endmodule
+
 // TAP QUEUE
 module bbf_tap_queue_check (
   input logic       clk,
@@ -10,27 +40,47 @@ module bbf_tap_queue_check (
   input logic       gain_wr_en
 );
 
+  typedef struct {
+    longint cycle;
+    int     bunch;
+    int     ahead;           // lane bunch queued before it, -1 for none
+    int     flush;           // flush that followed it as the last tap, -1 for none
+  } tap_t;
+
   longint cycle;
-  longint tap_cycle [$];     // taps waiting for a slot boundary
+  tap_t   waiting [$];       // taps waiting for a slot boundary
+  tap_t   last_started;
+  longint last_wait;
   longint start_tap [$];     // tap cycle of each refresh in flight
   longint longest_wait;
   longint longest_write;
   int     fullest;
   bit     reset_seen;
+  int     flushes_seen;
+  string  where;
 
   initial begin
+    where = $sformatf("%m");
     cycle = 0;
     longest_wait = 0;
     longest_write = 0;
     fullest = 0;
     reset_seen = 1'b0;
+    flushes_seen = 0;
+    last_started = '{cycle: 0, bunch: -1, ahead: -1, flush: -1};
+    last_wait = 0;
   end
+
+  function automatic void note_flush(input int flush, input tap_t tap, input longint wait_cycles);
+    bbf_tb.note($sformatf("%s: flush %0d: last tap before it of lane bunch %0d, wait %0d core cycles behind lane bunch %0d",
+                          where, flush, tap.bunch, wait_cycles, tap.ahead));
+  endfunction
 
   // A run can start from random flop values, so the checks wait for the first reset.
   always @(posedge clk or negedge rst_n) begin
     if (rst_n !== 1'b1) begin
       reset_seen = 1'b1;
-      tap_cycle.delete();
+      waiting.delete();
       start_tap.delete();
     end else if (reset_seen) begin
       cycle <= cycle + 1;
@@ -42,20 +92,36 @@ module bbf_tap_queue_check (
         fullest = int'(queue_count);
       end
 
+      // The lanes see no flush, so the last tap before each one is marked and reported with its wait.
+      if (bbf_drop_check_pkg::flush_count != flushes_seen) begin
+        flushes_seen = bbf_drop_check_pkg::flush_count;
+        if (waiting.size() > 0) begin
+          waiting[$].flush = flushes_seen - 1;
+        end else begin
+          note_flush(flushes_seen - 1, last_started, last_wait);
+        end
+      end
+
       if (gain_wr_en && start_tap.size() > 0) begin
         if (cycle - start_tap[0] > longest_write) begin
           longest_write = cycle - start_tap[0];
         end
         void'(start_tap.pop_front());
       end
-      if (start && tap_cycle.size() > 0) begin
-        if (cycle - tap_cycle[0] > longest_wait) begin
-          longest_wait = cycle - tap_cycle[0];
+      if (start && waiting.size() > 0) begin
+        last_started = waiting.pop_front();
+        last_wait = cycle - last_started.cycle;
+        if (last_wait > longest_wait) begin
+          longest_wait = last_wait;
         end
-        start_tap.push_back(tap_cycle.pop_front());
+        if (last_started.flush >= 0) begin
+          note_flush(last_started.flush, last_started, last_wait);
+        end
+        start_tap.push_back(last_started.cycle);
       end
       if (push) begin
-        tap_cycle.push_back(cycle);
+        waiting.push_back('{cycle: cycle, bunch: int'(tap_bunch), ahead: waiting.size() > 0 ? waiting[$].bunch : -1,
+                            flush: -1});
       end
     end
   end
@@ -131,6 +197,12 @@ bind bbf_gain_pipe bbf_tap_queue_check u_drop_check (
   .start       (start),
   .queue_count (queue_count),
   .gain_wr_en  (gain_wr_en)
+);
+
+bind bbf_distributor bbf_flush_watch u_flush_watch (
+  .clk     (clk),
+  .rst_n   (rst_n),
+  .flush_n (flush_n)
 );
 
 bind bbf_sample_fifo bbf_fifo_drop_check #(.NAME("sample"), .DEPTH(DEPTH)) u_drop_check (
