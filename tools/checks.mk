@@ -7,10 +7,16 @@ check_simulator = poppy sim -nospecify --threads $(SIM_THREADS) --top {top} -f {
 
 .PHONY: scan-shift four-state stream-identity
 
+# The script writes its verdict file afresh, and the target passes only on a first line of PASS.
+SCAN_VERDICT = $(CHECKS_DIR)/scan_shift/verdict.txt
+
 scan-shift:
+	rm -f $(SCAN_VERDICT)
 	$(PYTHON) scripts/scan_shift.py --simulator '$(check_simulator)' \
 		--lane-netlist $(LANE_RESULTS)/6_final.v --top-netlist $(TOP_RESULTS)/6_final.v \
 		--out $(CHECKS_DIR)/scan_shift
+	@test "$$(head -n 1 $(SCAN_VERDICT) 2>/dev/null)" = PASS || \
+		{ echo "FAIL scan-shift: $(SCAN_VERDICT) is missing or does not pass"; exit 1; }
 
 four-state:
 	$(PYTHON) scripts/four_state.py --simulator '$(check_simulator)' --out $(CHECKS_DIR)/four_state
@@ -27,8 +33,8 @@ stream-identity: $(SYNTH_DIR)/sky130/bbf_top/netlist.v
 # OWN CHECKS
 # What the sign-off command does not measure: scan shift, the four-state run, flat timing with
 # flat insertion delay and skew, channel widths, latency, kit names and the stream identity of
-# the RTL, the sky130 reference netlist and the IHP netlist. Each prints its own
-# verdict line; the target fails on the first check that fails.
+# the RTL, the sky130 reference netlist and the IHP netlist, and the top's share of the lane
+# boundary paths. Each prints its own verdict line; the target fails on the first check that fails.
 .PHONY: own-checks flat-timing channels latency kit-names
 
 flat-timing:
@@ -37,17 +43,51 @@ flat-timing:
 channels:
 	$(PYTHON) scripts/check_channels.py
 
+# Every bench run on the RTL, with the sample FIFO read and the kick FIFO write bound.
 latency:
-	$(PYTHON) scripts/check_latency.py $(BUILD)/signoff/bbf_lane/bench/run.test=workload.log
+	$(PYTHON) scripts/check_latency.py --simulator '$(check_simulator)' --out $(CHECKS_DIR)/latency
 
 kit-names:
 	$(PYTHON) scripts/check_kit_names.py
 
-own-checks: kit-names latency four-state scan-shift stream-identity drop-checks flat-timing channels
+own-checks: kit-names latency four-state scan-shift stream-identity drop-checks flat-timing channels boundary
 
 # DROP CHECKS
 # The sign-off bench may not reach inside the design, so the checks that bind to the tap queue
-# and the FIFOs run in a simulation of their own.
+# and the FIFOs run in a simulation of their own. The same runs check the tap wait of
+# flush_refresh.
 .PHONY: drop-checks
 drop-checks:
 	$(PYTHON) scripts/drop_checks.py --simulator '$(check_simulator)' --out $(CHECKS_DIR)/drop_checks
+
+# LANE BOUNDARY
+# The flat sign-off layout at the slow and fast corners, with the lane parasitics read into every
+# lane instance. Both corners always run. The check passes only when each session exits 0 and
+# prints its own pass line, so a crash, a timeout or a missing file fails it.
+.PHONY: boundary
+BOUNDARY_DIR = $(CHECKS_DIR)/boundary
+BOUNDARY_THREADS ?= 4
+BOUNDARY_TIMEOUT ?= 900
+
+# Argument: corner. Libraries and sign-off paths are those of the worst-paths report.
+define boundary_corner
+	LIBERTY="$(call worst_paths_libs,$(1))" \
+	  NETLIST="$(SIGNOFF_DIR)/bbf_top/layout/final.v $(SIGNOFF_DIR)/bbf_lane/layout/final.v" \
+	  SPEF=$(SIGNOFF_DIR)/bbf_top/parasitics/$(call corner_name,$(1)).spef \
+	  LANE_SPEF=$(SIGNOFF_DIR)/bbf_lane/parasitics/$(call corner_name,$(1)).spef \
+	  SDC=$(SIGNOFF_DIR)/bbf_top/timing/func/$(call corner_name,$(1))/effective.sdc \
+	  CORNER=$(1) OUT=$(BOUNDARY_DIR) \
+	  timeout $(BOUNDARY_TIMEOUT) $(LAYOUT_EXE) -exit -no_init -threads $(BOUNDARY_THREADS) \
+	  scripts/check_boundary.tcl > $(BOUNDARY_DIR)/$(1).log 2>&1; echo $$? > $(BOUNDARY_DIR)/$(1).status; \
+	  sed -n '/^== boundary $(1):/,$$p' $(BOUNDARY_DIR)/$(1).log | grep . || \
+	  { tail -n 3 $(BOUNDARY_DIR)/$(1).log; \
+	    echo "boundary $(1): no verdict, exit $$(cat $(BOUNDARY_DIR)/$(1).status)"; }
+
+endef
+
+boundary:
+	@rm -rf $(BOUNDARY_DIR) && mkdir -p $(BOUNDARY_DIR)
+	@$(foreach corner,slow fast,$(call boundary_corner,$(corner)))
+	@if $(foreach corner,slow fast,grep -qx 0 $(BOUNDARY_DIR)/$(corner).status && \
+	  grep -q '^boundary $(corner): PASS' $(BOUNDARY_DIR)/$(corner).log &&) true; then \
+	  echo "BOUNDARY CHECK PASS"; else echo "BOUNDARY CHECK FAIL"; exit 1; fi

@@ -8,7 +8,7 @@ $(call flow_stamps,$(1))/gate.sha256: $(PROJECT_ROOT)/flow/common/gate.tcl $(PRO
 $(call flow_results,$(1))/3_place_gate.log: $(call flow_stamps,$(1))/3_place.sha256 $(call flow_stamps,$(1))/gate.sha256 \
     | $(call flow_results,$(1))/3_place.odb
 	DB_FILE=$(call flow_results,$(1))/3_place.odb SDC_FILE=$(PROJECT_ROOT)/constraints/$(1).flow.sdc \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/gate.tcl > $$@.new 2>&1 || { tail -n 5 $$@.new; exit 1; }
 	@if grep -E 'not found|unconstrained endpoints|^GATE: [^d]|ERROR|\[ERROR|DPL-00[0-9][0-9].*fail|Error:' $$@.new; then \
 	  echo "placement gate of $(1) failed"; exit 1; fi
@@ -33,7 +33,7 @@ $(call flow_results,$(1))/3_place_func_slow.rpt: $(call flow_stamps,$(1))/3_plac
     | $(call flow_results,$(1))/3_place.odb
 	DB_FILE=$(call flow_results,$(1))/3_place.odb SDC_FILE=$(PROJECT_ROOT)/constraints/$(1).func.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
 endef
 

@@ -45,11 +45,12 @@ level_settings = $(addprefix $(PROJECT_ROOT)/flow/,$(1)/config.mk $(1)/after_pla
 
 # The settings that a session of one corner reads (corner_rc.tcl). Arguments: level, corner.
 corner_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-  VIEW_CORNERS="$$$$($(call flow_run,$(1)) -s print-VIEW_CORNERS | $(flow_value))"
+  VIEW_CORNERS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))"
 
 COMMON_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl tracks.tcl scan_swap.tcl check_supplies.tcl \
   corner_rc.tcl)
-COMMON_PLACE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl scan_stitch.tcl corner_rc.tcl place_repair.tcl)
+COMMON_PLACE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl scan_stitch.tcl corner_rc.tcl place_repair.tcl \
+  spares.tcl)
 
 # STAGES OF ONE LEVEL
 # Arguments: level, netlist, SDC, the level's floorplan hooks, its placement hooks.
@@ -92,7 +93,7 @@ $(call flow_stamps,$(1))/picture.sha256: $(PROJECT_ROOT)/flow/common/picture.tcl
 $(call flow_results,$(1))/3_place.png: $(call flow_stamps,$(1))/3_place.sha256 $(call flow_stamps,$(1))/picture.sha256 \
     | $(call flow_results,$(1))/3_place.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(call flow_results,$(1))/3_place.def IMAGE_FILE=$$@ \
-	  LEF_FILES="$$$$($(call flow_run,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | $(flow_value))" \
+	  LEF_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | $(flow_value))" \
 	  $(VIEWER_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
 
 $(call flow_stamps,$(1))/timing.sha256: $(PROJECT_ROOT)/flow/common/report_timing.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl FORCE
@@ -101,7 +102,7 @@ $(call flow_stamps,$(1))/timing.sha256: $(PROJECT_ROOT)/flow/common/report_timin
 $(call flow_results,$(1))/3_place_timing.rpt: $(call flow_stamps,$(1))/3_place.sha256 $(call flow_stamps,$(1))/timing.sha256 \
     | $(call flow_results,$(1))/3_place.odb
 	DB_FILE=$(call flow_results,$(1))/3_place.odb SDC_FILE=$(call flow_results,$(1))/3_place.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl
 endef
 
@@ -113,7 +114,7 @@ $(2)-check: $(call flow_results,$(1))/2_floorplan.def $(call flow_results,$(1))/
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/$(1)/config.mk \
 	  --limits $(PROJECT_ROOT)/signoff/$(1).limits.toml --pending $(PROJECT_ROOT)/signoff/pending \
 	  --floorplan $(call flow_results,$(1))/2_floorplan.def --def $(call flow_results,$(1))/3_place.def \
-	  $$$$(for lef in $$$$($(call flow_run,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
+	  $$$$(for lef in $$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
 	    | $(flow_value)); do echo --lef $$$$lef; done)
 endef
 
@@ -133,7 +134,7 @@ $(call flow_stamps,$(1))/5_1_grt.sha256: $(call flow_stamps,$(1))/4_cts.sha256 $
 $(call flow_results,$(1))/5_1_grt.odb: $(call flow_stamps,$(1))/5_1_grt.sha256 | $(call flow_results,$(1))/4_cts.odb
 	$(call flow_run,$(1),$(2),$(3)) do-5_1_grt
 
-$(call flow_stamps,$(1))/5_2_route.sha256: $(call flow_stamps,$(1))/5_1_grt.sha256 FORCE
+$(call flow_stamps,$(1))/5_2_route.sha256: $(call flow_stamps,$(1))/5_1_grt.sha256 $(PROJECT_ROOT)/flow/common/decap.tcl FORCE
 	$$(layout_stamp)
 
 $(call flow_results,$(1))/5_2_route.odb: $(call flow_stamps,$(1))/5_2_route.sha256 | $(call flow_results,$(1))/5_1_grt.odb
@@ -164,14 +165,14 @@ $(call flow_results,$(1))/%_slow.rpt: $(call flow_stamps,$(1))/%.sha256 $(call f
     | $(call flow_results,$(1))/%.odb
 	DB_FILE=$(call flow_results,$(1))/$$*.odb SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
 
 $(call flow_results,$(1))/%_fast.rpt: $(call flow_stamps,$(1))/%.sha256 $(call flow_stamps,$(1))/timing.sha256 \
     | $(call flow_results,$(1))/%.odb
 	DB_FILE=$(call flow_results,$(1))/$$*.odb SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),fast) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-FAST_LIB_FILES | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-FAST_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
 
 $(call flow_stamps,$(1))/clock.sha256: $(PROJECT_ROOT)/flow/common/clock_report.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl FORCE
@@ -181,13 +182,13 @@ $(call flow_results,$(1))/%_clock.rpt: $(call flow_stamps,$(1))/%.sha256 $(call 
     | $(call flow_results,$(1))/%.odb
 	DB_FILE=$(call flow_results,$(1))/$$*.odb SDC_FILE=$(call flow_results,$(1))/$$*.sdc REPORT_FILE=$$@ $(call corner_env,$(1),slow) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/clock_report.tcl > $$(@:.rpt=.log) 2>&1
 
 $(call flow_results,$(1))/%.png: $(call flow_stamps,$(1))/%.sha256 $(call flow_stamps,$(1))/picture.sha256 \
     | $(call flow_results,$(1))/%.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(call flow_results,$(1))/$$*.def IMAGE_FILE=$$@ \
-	  LEF_FILES="$$$$($(call flow_run,$(1)) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | $(flow_value))" \
+	  LEF_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | $(flow_value))" \
 	  $(VIEWER_EXE) -exit -no_init $(PROJECT_ROOT)/flow/common/picture.tcl
 
 # Pin shapes are copied from the pin datatype to the drawing one, so that the deck and the level
@@ -221,7 +222,7 @@ $(eval $(call level_closing,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_CTS_HOOK
 # write_timing_model would otherwise count into every arc.
 VIEW_CORNERS_LIST = slow typ fast
 view_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-  VIEW_CORNERS="$$$$($(call flow_run,$(1)) -s print-VIEW_CORNERS | $(flow_value))"
+  VIEW_CORNERS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))"
 view_files = $(addprefix $(call flow_work,$(1))/views/,$(1).lef $(1).v $(1).sdc \
   $(foreach corner,$(VIEW_CORNERS_LIST),$(1)_$(corner).lib $(1)_$(corner).spef))
 
@@ -246,13 +247,13 @@ $(call flow_work,$(1))/views/$(1)_%.lib $(call flow_work,$(1))/views/$(1)_%.spef
 	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/views/abstract.sdc VIEW_NAME=$(1)_$$* $(call view_env,$(1),$$*) \
 	  SPEF_IN=$(call flow_results,$(1))/6_final.spef SPEF_OUT=$(call flow_work,$(1))/views/$(1)_$$*.spef \
 	  LIB_OUT=$(call flow_work,$(1))/views/$(1)_$$*.lib \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$$$$(echo $$* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-$$$$(echo $$* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(1)_$$*.log 2>&1
 
 $(call flow_work,$(1))/views/$(1).lef: $(call flow_stamps,$(1))/6_final.sha256 $(call flow_stamps,$(1))/abstract.sha256 \
     | $(call flow_work,$(1))/views/abstract.sdc
 	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/views/abstract.sdc LEF_OUT=$$@ $(call view_env,$(1),slow) \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(1)_lef.log 2>&1
 endef
 
@@ -261,6 +262,30 @@ LANE_VIEWS = $(call flow_work,bbf_lane)/views
 LANE_CORNERS = $(VIEW_CORNERS_LIST)
 LANE_VIEW_FILES = $(call view_files,bbf_lane)
 $(eval $(call level_views,bbf_lane))
+
+# LANE BUDGET VIEWS
+# The top's repair reads the lane through views in which every functional pin takes the lane's whole
+# half period from the mean clock arrival at its flops, so that the top cannot lean on a short lane
+# side. Each corner's mean insertion is measured in a session of that corner alone. The top's
+# reports and views read the lane's own views.
+LANE_BUDGET = $(call flow_work,bbf_lane)/budget
+LANE_BUDGET_FILES = $(foreach corner,slow fast,$(LANE_BUDGET)/bbf_lane_$(corner).lib)
+
+$(call flow_stamps,bbf_lane)/budget.sha256: $(PROJECT_ROOT)/flow/common/lane_insertion.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl \
+    $(PROJECT_ROOT)/scripts/lane_budget_view.py $(LANE_SDC) FORCE
+	$(layout_stamp)
+
+$(LANE_BUDGET)/bbf_lane_%.insertion: $(call flow_stamps,bbf_lane)/6_final.sha256 $(call flow_stamps,bbf_lane)/budget.sha256 \
+    | $(LANE_VIEWS)/bbf_lane_%.spef $(LANE_VIEWS)/abstract.sdc
+	mkdir -p $(@D)
+	DB_FILE=$(LANE_RESULTS)/6_final.odb SDC_FILE=$(LANE_VIEWS)/abstract.sdc SPEF_FILE=$(LANE_VIEWS)/bbf_lane_$*.spef \
+	  CLOCK=clk INSERTION_FILE=$@ $(call view_env,bbf_lane,$*) \
+	  LIB_FILES="$$($(call flow_run,bbf_lane) -s print-$$(echo $* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/lane_insertion.tcl > $(@:.insertion=.log) 2>&1
+
+$(LANE_BUDGET)/bbf_lane_%.lib: $(LANE_BUDGET)/bbf_lane_%.insertion $(LANE_VIEWS)/bbf_lane_%.lib
+	$(PYTHON) $(PROJECT_ROOT)/scripts/lane_budget_view.py --liberty $(LANE_VIEWS)/bbf_lane_$*.lib --insertion $< \
+	  --sdc $(LANE_SDC) --clock clk --output $@
 
 LANE_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
 
@@ -277,7 +302,7 @@ lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 lane-route: $(LANE_RESULTS)/5_route.odb
 lane-final: $(LANE_RESULTS)/6_final.odb
 lane-gds: $(call flow_work,bbf_lane)/final.gds $(call flow_work,bbf_lane)/final.def
-lane-views: $(LANE_VIEW_FILES)
+lane-views: $(LANE_VIEW_FILES) $(LANE_BUDGET_FILES)
 lane-figures: $(foreach stage,$(LANE_STAGES),$(LANE_RESULTS)/$(stage)_slow.rpt $(LANE_RESULTS)/$(stage)_fast.rpt) \
   $(LANE_RESULTS)/4_cts_clock.rpt $(LANE_RESULTS)/6_final_clock.rpt
 layout-lane: lane-check lane-timing lane-gds lane-views lane-figures lane-picture
@@ -293,7 +318,7 @@ $(eval $(call level_check,bbf_top,top))
 # The top sees the lane only through its views and its GDS, so a lane rerun that leaves them as they
 # were reruns no stage of the top before the GDS merge.
 $(call flow_stamps,bbf_top)/1_synth.sha256: $(LANE_VIEWS)/bbf_lane.lef \
-  $(addprefix $(LANE_VIEWS)/,$(foreach corner,$(LANE_CORNERS),bbf_lane_$(corner).lib))
+  $(addprefix $(LANE_VIEWS)/,$(foreach corner,$(LANE_CORNERS),bbf_lane_$(corner).lib)) $(LANE_BUDGET_FILES)
 
 TOP_CTS_HOOKS = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
 TOP_GRT_HOOKS = $(PROJECT_ROOT)/flow/bbf_top/lane_diodes.tcl \
