@@ -10,6 +10,7 @@ include tools/checks.mk
 include tools/mutant_proofs.mk
 include tools/views.mk
 include tools/reports.mk
+include tools/power.mk
 
 # The layout rules name the netlists by absolute path, synthesis by the build folder.
 $(PROJECT_ROOT)/build/synth/bbf_lane/netlist.v: $(SYNTH_DIR)/bbf_lane/netlist.v ;
