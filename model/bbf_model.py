@@ -341,12 +341,16 @@ class KickMerge:
 
 class Capture:
     def __init__(self):
+        self.buffers = [[0] * 256, [0] * 256]
+        self.reset()
+
+    # The buffers are SRAM and keep their contents through a core reset.
+    def reset(self):
         self.bunch = 0
         self.enable = 0
         self.index = 0
         self.active = 0
         self.completed = 0
-        self.buffers = [[0] * 256, [0] * 256]
 
     def set_enable(self, enable):
         if enable and not self.enable:
@@ -376,10 +380,16 @@ class Chip:
             stride = GAIN_STRIDES[gain_mults]
         self.gain_mults = gain_mults
         self.stride = stride
-        self.lanes = [Lane(stride) for _ in range(LANES)]
+        self.capture = Capture()
+        self.reset_core()
+
+    # A core reset returns every register to its reset value and sweeps the lane memories. The
+    # distributor restarts in IDLE without a quiet gap.
+    def reset_core(self):
+        self.lanes = [Lane(self.stride) for _ in range(LANES)]
         self.distributor = Distributor()
         self.merge = KickMerge()
-        self.capture = Capture()
+        self.capture.reset()
         self.turn_lane = 0
 
     def read(self, address):

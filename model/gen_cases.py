@@ -34,6 +34,18 @@ LIMIT_BUNCHES = {
 # of the event, and the model flushes its distributor there.
 FLUSH_EVENT = 0xFFFF
 
+# Event address of a core reset. The bench stops the stream before the word of the event. With
+# event data 0 it lets the stream drain and resets the core during the first write of the setup,
+# which the core then holds until the sweep ends. Otherwise it resets the core while the kick of the
+# marker that the event data counts back is on the port. It writes the setup again and resumes the
+# stream at the word of the event.
+CORE_RESET_EVENT = 0xFFFE
+
+# Event address of a register reset, which the bench asserts during the access of the next event,
+# after the core has started that access. The model ignores it, because the reset clears only the
+# handshake and the write, performed once or twice, takes effect as once.
+REGISTER_RESET_EVENT = 0xFFFD
+
 # Process noise of each lane in the covariance limit case. With a = b = 0 the predicted p11 equals
 # q, so each lane holds it just under the 32767 clamp.
 LIMIT_NOISES = (32256, 32511, 32700, 32766)
@@ -161,15 +173,43 @@ def stream(beam, turns, rotation_of_turn, markers=None):
 
 # RUN AND WRITE
 
-def run(chip, setup, samples, events, final_addresses):
+def load(chip, setup):
     for address, data in setup:
         chip.write(address, data)
-    pending = sorted(events)
+
+
+# The kicks of the marker and of the words behind it are lost inside the core. The reset lands
+# while a few of those words have passed the merge, so their capture entries must not matter.
+def check_core_reset(samples, index, lead, dealt, captured):
+    if lead == 0:
+        return
+    first = index - lead
+    if lead < 0 or first < 0 or not samples[first][0]:
+        sys.exit(f"core reset before word {index}: word {first} is no marker")
+    if not all(dealt[first:index]):
+        sys.exit(f"core reset before word {index}: words {first} to {index - 1} are not all dealt")
+    if any(captured[first + 1:index]):
+        sys.exit(f"core reset before word {index}: a word behind the marker writes a capture entry")
+
+
+def run(chip, setup, samples, events, final_addresses):
+    load(chip, setup)
+    pending = sorted(events, key=lambda event: event[0])
     kicks = []
+    dealt = []
+    captured = []
     out = None
     for index, (turn, data) in enumerate(samples):
         while pending and pending[0][0] == index:
             _, address, data_written = pending.pop(0)
+            if address == REGISTER_RESET_EVENT:
+                continue
+            if address == CORE_RESET_EVENT:
+                check_core_reset(samples, index, data_written, dealt, captured)
+                del kicks[len(kicks) - data_written:]
+                chip.reset_core()
+                load(chip, setup)
+                continue
             if address != FLUSH_EVENT:
                 chip.write(address, data_written)
                 continue
@@ -188,6 +228,8 @@ def run(chip, setup, samples, events, final_addresses):
         capture = chip.capture
         saved = (capture.index, capture.active, capture.completed, capture.buffers[capture.active][capture.index])
         out = chip.push(turn, data)
+        dealt.append(out is not None)
+        captured.append((capture.index, capture.active, capture.completed) != saved[:3])
         if out is not None:
             kicks.append(out)
     final = [(address, chip.read(address)) for address in final_addresses]
@@ -388,6 +430,62 @@ def flush_refresh_case(gain_mults):
     return setup, samples, events, final_addresses
 
 
+def mid_resets_case(gain_mults):
+    rng = random.Random(4166)
+
+    # A register reset meets the TURN_LANE write three words after the marker of turn 9, so the new
+    # rotation is taken at the marker of turn 10 and dealing resumes at turn 11. The first core reset
+    # cuts turn 14 eight words after its marker, the reload returns the rotation to 0, and dealing
+    # starts again at turn 15. The second one stops the stream in the middle of turn 24 and meets the
+    # first write of the reload. A second register reset then meets a write to lane 3, which crosses
+    # the lane bus.
+    change_turn = 10
+    first_reset = (14, 0, 8)            # turn, word and lead
+    second_reset = (24, 50, 0)
+    store_turn = 26
+    turns = 33
+    capture_bunch = 211
+    stored = (3, 200, 0x5A5AC3C3)       # lane, STATE word beyond the stream, value
+
+    def rotation_of_turn(turn):
+        return 1 if change_turn <= turn <= first_reset[0] else 0
+
+    noises = rng.sample(range(800, 3200), 4)
+    setup = observer_writes(process_noise=6)
+    setup += kparam_writes(random_kparams(rng), lambda n: noises[n % len(noises)])
+    setup += fill_mask_writes([3, 100, 257, 415])
+    setup += [(ADDR_TURN_LANE, 0), (ADDR_CAPTURE_BUNCH, capture_bunch), (ADDR_CAPTURE_CTRL, 1)]
+    beam = Beam(rng, turns, max_amplitude=1500, noise=2.5)
+    samples = stream(beam, turns, rotation_of_turn)
+
+    change_word = (change_turn - 1) * WORDS_PER_TURN + 3
+    store_word = store_turn * WORDS_PER_TURN + 10
+    lane, word, value = stored
+    events = [(change_word, REGISTER_RESET_EVENT, 0), (change_word, ADDR_TURN_LANE, 1)]
+    for turn, offset, lead in (first_reset, second_reset):
+        events.append((turn * WORDS_PER_TURN + offset + lead, CORE_RESET_EVENT, lead))
+    events += [(store_word, REGISTER_RESET_EVENT, 0),
+               (store_word, lane_address(lane, LANE_STATE + word), value)]
+
+    # Capture entries 0 to 12 are written before the first core reset (turns 0 to 13 less the
+    # realigned turn 10), 0 to 8 between the two, and 0 to 7 after the second. Entries 8 to 12 show
+    # the buffer kept through both resets.
+    final_addresses = [ADDR_DROP_COUNT, ADDR_MARKER_ERRORS, ADDR_STATUS, ADDR_TURN_LANE, ADDR_CAPTURE_BUNCH]
+    final_addresses += [ADDR_FILL_MASK + 3, ADDR_FILL_MASK + 12]
+    final_addresses += [ADDR_CAPTURE[0] + n for n in range(first_reset[0] - 1)]
+    for lane_number in range(LANES):
+        final_addresses += [lane_address(lane_number, offset) for offset in (
+            LANE_COEF_A, LANE_COEF_B, LANE_PROCESS_NOISE, LANE_WIDE_HI, LANE_STATE + word)]
+        for n in (0, 52, 103):
+            final_addresses += [
+                lane_address(lane_number, LANE_STATE + n),
+                lane_address(lane_number, LANE_GAIN + n),
+                lane_address(lane_number, LANE_COV + 2 * n),
+                lane_address(lane_number, LANE_COV + 2 * n + 1),
+            ]
+    return setup, samples, events, final_addresses
+
+
 CASES = {
     "workload": workload_case,
     "turn_lane": turn_lane_case,
@@ -395,6 +493,7 @@ CASES = {
     "capture": capture_case,
     "cov_limit": cov_limit_case,
     "flush_refresh": flush_refresh_case,
+    "mid_resets": mid_resets_case,
 }
 
 

@@ -1,5 +1,9 @@
+import pytest
+
 from bbf_model import (
-    SINE_TABLE, Chip, Distributor, cos8, field16, reciprocal, rshift_round, sat16, sin8,
+    ADDR_BROADCAST, ADDR_CAPTURE, ADDR_CAPTURE_BUNCH, ADDR_CAPTURE_CTRL, ADDR_CAPTURE_STATUS,
+    ADDR_DROP_COUNT, ADDR_TURN_LANE, COV_START, LANE_COEF_A, LANE_STATE, SINE_TABLE, WORDS_PER_TURN,
+    Chip, Distributor, cos8, field16, lane_address, pack16, reciprocal, rshift_round, sat16, sin8,
 )
 import gen_cases
 
@@ -78,3 +82,52 @@ def test_workload_is_useful():
     for lane in chip.lanes:
         for n in range(104):
             assert 0 < field16(lane.gain[n], 0) < 32767
+
+
+# RESETS
+
+def test_core_reset_keeps_capture_buffers():
+    chip = Chip(2)
+    chip.write(ADDR_CAPTURE_BUNCH, 5)
+    chip.write(ADDR_CAPTURE_CTRL, 1)
+    chip.write(ADDR_TURN_LANE, 2)
+    chip.write(ADDR_BROADCAST + LANE_COEF_A, 0x1234)
+    chip.write(lane_address(1, LANE_STATE + 200), 0xCAFE)
+    chip.capture.record(5, 100, -7)
+    entry = chip.read(ADDR_CAPTURE[0])
+    assert entry == pack16(-7, 100)
+
+    chip.reset_core()
+    assert chip.read(ADDR_CAPTURE_STATUS) == 0
+    assert chip.read(ADDR_CAPTURE_BUNCH) == 0
+    assert chip.read(ADDR_CAPTURE_CTRL) == 0
+    assert chip.read(ADDR_TURN_LANE) == 0
+    assert chip.read(lane_address(2, LANE_COEF_A)) == 0
+    assert chip.read(lane_address(1, LANE_STATE + 200)) == 0
+    assert chip.lanes[0].cov[7] == pack16(COV_START, 0, COV_START)
+    assert all(lane.tap_phase == chip.stride - 1 for lane in chip.lanes)
+    assert chip.read(ADDR_CAPTURE[0]) == entry
+
+
+def test_mid_resets_case():
+    chip, setup, samples, events, kicks, final = gen_cases.build("mid_resets", 2)
+    # Lost are one realigned turn, the marker and seven words behind it at the first core reset, and
+    # the words after each core reset up to the next marker.
+    after_first = WORDS_PER_TURN - 8
+    after_second = WORDS_PER_TURN - 50
+    assert len(kicks) == len(samples) - WORDS_PER_TURN - 8 - after_first - after_second
+    reads = dict(final)
+    assert reads[ADDR_DROP_COUNT] == after_second
+    assert reads[lane_address(3, LANE_STATE + 200)] == 0x5A5AC3C3
+    assert reads[lane_address(2, LANE_STATE + 200)] == 0
+    assert chip.capture.status() == 8
+    assert all(reads[ADDR_CAPTURE[0] + n] for n in range(8, 13))
+    values = gen_cases.kick_values(kicks[-WORDS_PER_TURN:])
+    assert sum(1 for value in values if value) > len(values) // 2
+
+
+def test_core_reset_behind_a_marker_only():
+    chip, setup, samples, events, kicks, final = gen_cases.build("workload", 2)
+    events = [(5 * WORDS_PER_TURN + 9, gen_cases.CORE_RESET_EVENT, 8)]
+    with pytest.raises(SystemExit):
+        gen_cases.run(Chip(2), setup, samples, events, [])

@@ -26,7 +26,9 @@ ADDR_CAPTURE_CTRL = 0x0006
 ADDR_CAPTURE_STATUS = 0x0007
 CAPTURE_WINDOWS = (0x0100, 0x0200)
 SAMPLE_RESET_EVENT = 0xFFFF
-ACK_FLOP = "u_reg_port.ack_level"
+CORE_RESET_EVENT = 0xFFFE
+REG_RESET_EVENT = 0xFFFD
+PROBES = {"ack_level": "u_reg_port.ack_level", "abandoned": "u_reg_port.abandoned"}
 
 # Flop and latch outputs of both kits switch 0.1 ps after their clock edge. That is below the
 # 1 ps grid of the bench's clock edges, so no edge of another clock can fall between the edge and
@@ -85,9 +87,16 @@ def capture_address(address):
     return any(base <= address < base + 256 for base in CAPTURE_WINDOWS)
 
 
+def capture_read_back(address, status):
+    if int(address >= CAPTURE_WINDOWS[1]) == (status >> 8) & 1:
+        return address & 0xFF < status & 0xFF
+    return status >> 16 != 0
+
+
 # EXPECTED STREAMS
 # The model runs the bench's prefix of the case, with the bench's extra capture enable, and is
-# read at the addresses and in the order that the bench reads after the stream.
+# read at the addresses and in the order that the bench reads after the stream. Capture entries
+# that the case lists beyond the read-back by CAPTURE_STATUS come last.
 def expected_streams(args, folder, words):
     from bbf_model import Chip
     from gen_cases import package_gain_mults, run
@@ -111,6 +120,8 @@ def expected_streams(args, folder, words):
                   for index in range(256)]
     reads += [(CAPTURE_WINDOWS[active] + index, chip.read(CAPTURE_WINDOWS[active] + index))
               for index in range(status & 0xFF)]
+    reads += [(address, chip.read(address)) for address in final
+              if capture_address(address) and not capture_read_back(address, status)]
     return kicks, reads, case_kicks[:len(kicks)] == kicks
 
 
@@ -171,18 +182,24 @@ def corrupted_copy(netlist, bits, folder):
 
 
 # The bench stamps each register access with the core edge at which the register port's
-# acknowledge flop rose. A netlist keeps the flop's output net under its RTL name, escaped.
+# acknowledge flop rose, and counts the accesses that the core abandoned after a register reset.
+# A netlist keeps each flop's output net under its RTL name, escaped.
 def probe_module(design, top_netlist, folder):
-    if design == "rtl":
-        path = "stream_tb.dut.%s" % ACK_FLOP
-    else:
-        if not re.search(r"^\s*wire\s+\\%s\s*;" % re.escape(ACK_FLOP), open(top_netlist).read(), flags=re.M):
-            sys.exit("FAIL stream identity: %s has no net %s" % (top_netlist, ACK_FLOP))
-        path = "stream_tb.dut.\\%s " % ACK_FLOP
+    text = open(top_netlist).read() if design != "rtl" else ""
+    assigns = []
+    for port, flop in PROBES.items():
+        if design == "rtl":
+            path = "stream_tb.dut.%s" % flop
+        else:
+            if not re.search(r"^\s*wire\s+\\%s\s*;" % re.escape(flop), text, flags=re.M):
+                sys.exit("FAIL stream identity: %s has no net %s" % (top_netlist, flop))
+            path = "stream_tb.dut.\\%s " % flop
+        assigns.append("  assign %s = %s;\n" % (port, path))
     target = os.path.join(folder, "stream_probe.sv")
     with open(target, "w") as handle:
-        handle.write("module stream_probe (\n  output wire ack_level\n);\n\n")
-        handle.write("  assign ack_level = %s;\n\nendmodule\n" % path)
+        ports = ",\n".join("  output wire %s" % port for port in PROBES)
+        handle.write("module stream_probe (\n%s\n);\n\n" % ports)
+        handle.write("".join(assigns) + "\nendmodule\n")
     return target
 
 
@@ -301,10 +318,13 @@ def main():
         if args.turns is not None:
             words = min(words, args.turns * WORDS_PER_TURN)
         kicks, reads, case_agrees = expected_streams(args, case, words)
-        resets = [entry >> 48 for entry in read_hex(os.path.join(case, "events.hex"))
-                  if (entry >> 32) & 0xFFFF == SAMPLE_RESET_EVENT and entry >> 48 < words]
-        print("%s: %d words, sample resets before words %s" % (
-            name, words, " ".join(str(word) for word in resets) or "none"))
+        events = [(entry >> 48, (entry >> 32) & 0xFFFF) for entry in read_hex(os.path.join(case, "events.hex"))]
+        resets = []
+        for label, kind in (("sample", SAMPLE_RESET_EVENT), ("core", CORE_RESET_EVENT),
+                            ("register", REG_RESET_EVENT)):
+            found = [str(word) for word, address in events if address == kind and word < words]
+            resets.append("%s resets before words %s" % (label, " ".join(found) or "none"))
+        print("%s: %d words, %s" % (name, words, ", ".join(resets)))
         if not case_agrees:
             results.append((False, "%s model = kicks.hex" % name, "the model's kick words differ from the case"))
 

@@ -14,6 +14,8 @@ module stream_tb;
   localparam realtime REG_PHASE = 2.937;
   localparam realtime POWER_ON = 300.0;
   localparam realtime SAMPLE_RESET_MIN = 33.0;
+  localparam realtime CORE_RESET_MIN = 160.0;
+  localparam realtime REG_RESET_MIN = 160.0;
   localparam realtime EDGE_CLEARANCE = 0.15;
   localparam realtime WATCHDOG = 1.0e6;          // 1 ms
 
@@ -26,6 +28,7 @@ module stream_tb;
   localparam int FLUSH_DELAY_CYCLES = 12;         // core cycles from the last word to the sample reset
   localparam int RESUME_MARGIN = 3;               // sample cycles from the release to the next word
   localparam int KICK_WAIT_LIMIT = 100;           // sample_clk cycles
+  localparam int HANDSHAKE_IDLE_CYCLES = 4;       // reg_clk cycles before an access that a reset meets
 
   localparam logic [15:0] ADDR_STATUS = 16'h0001;
   localparam logic [15:0] ADDR_CAPTURE_CTRL = 16'h0006;
@@ -33,6 +36,14 @@ module stream_tb;
   localparam logic [15:0] ADDR_CAPTURE0 = 16'h0100;
   localparam logic [15:0] ADDR_CAPTURE1 = 16'h0200;
   localparam logic [15:0] SAMPLE_RESET_EVENT = 16'hFFFF;
+  localparam logic [15:0] CORE_RESET_EVENT = 16'hFFFE;
+  localparam logic [15:0] REG_RESET_EVENT = 16'hFFFD;
+
+  typedef enum int {
+    NO_RESET,
+    WITH_REG_RESET,
+    WITH_CORE_RESET
+  } access_reset_t;
 
   // PORTS
   logic        core_clk = 1'b0;
@@ -55,6 +66,7 @@ module stream_tb;
   wire  [63:0] kick_data;
   wire  [11:0] scan_out;
   wire         ack_level;
+  wire         abandoned;
 
   bbf_top dut (
     .core_clk     (core_clk),
@@ -81,10 +93,11 @@ module stream_tb;
     .kick_data    (kick_data)
   );
 
-  // The probe reads the core-side acknowledge flop of the register port, which every netlist
-  // keeps under its RTL name. Each design brings its own probe module.
+  // The probe reads the core-side acknowledge and abandon flops of the register port, which every
+  // netlist keeps under their RTL names. Each design brings its own probe module.
   stream_probe probe (
-    .ack_level (ack_level)
+    .ack_level (ack_level),
+    .abandoned (abandoned)
   );
 
   // CASE TABLES
@@ -97,6 +110,7 @@ module stream_tb;
   string   log_name;
   int      log_file;
   int      words;
+  int      setup_count;
   int      next_word;                             // case index of the next word to send
   int      stop_word;
   realtime last_sent;
@@ -106,6 +120,8 @@ module stream_tb;
   int      ack_cycle;
   int      ack_count;
   logic    ack_before = 1'b0;
+  int      abandon_count;
+  logic    abandoned_before = 1'b0;
 
   // CLOCKS
   initial begin
@@ -145,6 +161,15 @@ module stream_tb;
       ack_count++;
     end
     ack_before = ack_level;
+  end
+
+  // The core completes an access whose request fell while it ran, without an acknowledge.
+  always @(negedge core_clk) begin
+    if (abandoned === 1'b1 && abandoned_before !== 1'b1) begin
+      abandon_count++;
+      $fdisplay(log_file, "abandon %0d", core_cycles);
+    end
+    abandoned_before = abandoned;
   end
 
   // SAMPLE PORT
@@ -200,19 +225,57 @@ module stream_tb;
     return when;
   endfunction
 
+  // RESETS IN AN ACCESS
+  task automatic log_reset(input string kind);
+    $fdisplay(log_file, "reset %s %0d %0d %0d", kind, core_cycles, sample_cycles, reg_cycles);
+  endtask
+
+  // The access is latched at the next reg_clk edge, and the first core edge after that takes the
+  // request into the first synchronizer stage. A register reset right after that edge lets the core
+  // start the access and then see the request fall, so the core completes it without an
+  // acknowledge. A core reset there stops the access in the core. Either way the request stays high,
+  // and the access is performed again after the release.
+  task automatic reset_in_access(input access_reset_t kind);
+    @(posedge reg_clk);
+    #(EDGE_CLEARANCE);
+    @(posedge core_clk);
+    wait_until(clear_of_edges($realtime + EDGE_CLEARANCE));
+    if (kind == WITH_CORE_RESET) begin
+      core_rst_n = 1'b0;
+      log_reset("core");
+      wait_until(clear_of_edges($realtime + CORE_RESET_MIN));
+      core_rst_n = 1'b1;
+    end else begin
+      reg_rst_n = 1'b0;
+      log_reset("register");
+      wait_until(clear_of_edges($realtime + REG_RESET_MIN));
+      reg_rst_n = 1'b1;
+    end
+  endtask
+
   // REGISTER PORT
   // Each access is logged with the core cycle in which the core took it up and the reg_clk cycle
-  // in which reg_ack was seen.
+  // in which reg_ack was seen. An access that a reset meets starts from an idle handshake.
   task automatic reg_access(input logic write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] result);
+                            input access_reset_t reset, output logic [31:0] result);
     int cycles;
     int acks;
+    int abandons;
+    if (reset != NO_RESET) begin
+      repeat (HANDSHAKE_IDLE_CYCLES) begin
+        @(negedge reg_clk);
+      end
+    end
     @(negedge reg_clk);
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
     acks = ack_count;
+    abandons = abandon_count;
+    if (reset != NO_RESET) begin
+      reset_in_access(reset);
+    end
     cycles = 0;
     do begin
       @(negedge reg_clk);
@@ -223,6 +286,10 @@ module stream_tb;
     end while (reg_ack !== 1'b1);
     if (ack_count != acks + 1) begin
       $fatal(1, "the core acknowledged the access to %h %0d times", address, ack_count - acks);
+    end
+    if (abandon_count != abandons + int'(reset == WITH_REG_RESET)) begin
+      $fatal(1, "the core abandoned the access to %h %0d times, not %0d", address, abandon_count - abandons,
+             int'(reset == WITH_REG_RESET));
     end
     result = reg_rdata;
     $fdisplay(log_file, "%s %0d %0d %h %h", write ? "write" : "read", ack_cycle, reg_cycles, address,
@@ -240,11 +307,11 @@ module stream_tb;
 
   task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
     logic [31:0] ignored;
-    reg_access(1'b1, address, data, ignored);
+    reg_access(1'b1, address, data, NO_RESET, ignored);
   endtask
 
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
-    reg_access(1'b0, address, '0, data);
+    reg_access(1'b0, address, '0, NO_RESET, data);
   endtask
 
   // The buffer that is not being filled holds the last complete fill.
@@ -258,6 +325,35 @@ module stream_tb;
   function automatic bit capture_address(input logic [15:0] address);
     return address >= ADDR_CAPTURE0 && address < ADDR_CAPTURE1 + 16'd256;
   endfunction
+
+  // Whether the read-back by CAPTURE_STATUS covers a capture entry.
+  function automatic bit capture_read_back(input logic [15:0] address, input logic [31:0] status);
+    if ((address >= ADDR_CAPTURE1) == status[8]) begin
+      return address[7:0] < status[7:0];
+    end
+    return status[31:16] != 0;
+  endfunction
+
+  // SETUP
+  task automatic wait_ready();
+    logic [31:0] data;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, data);
+      polls++;
+      if (polls > READY_POLLS) begin
+        $fatal(1, "lanes never became ready");
+      end
+    end while (data[0] !== 1'b1);
+  endtask
+
+  task automatic configure(input int first_entry);
+    for (int entry = first_entry; entry <= setup_count; entry++) begin
+      reg_write(case_setup[entry][47:32], case_setup[entry][31:0]);
+    end
+    reg_write(ADDR_CAPTURE_CTRL, 32'h1);
+  endtask
 
   function automatic void require(input string name);
     int handle;
@@ -276,8 +372,14 @@ module stream_tb;
   // gap after a flush in words. Slots too close to the release stay empty.
   function automatic int stop_before(input int from_entry, input int event_count);
     for (int entry = from_entry; entry <= event_count; entry++) begin
-      if (case_events[entry][47:32] == SAMPLE_RESET_EVENT && int'(case_events[entry][63:48]) < words) begin
+      if (int'(case_events[entry][63:48]) >= words) begin
+        continue;
+      end
+      if (case_events[entry][47:32] == SAMPLE_RESET_EVENT) begin
         return int'(case_events[entry][63:48]) - (case_events[entry][31:0] != 0 ? 0 : 1);
+      end
+      if (case_events[entry][47:32] == CORE_RESET_EVENT) begin
+        return int'(case_events[entry][63:48]);
       end
     end
     return words;
@@ -338,15 +440,66 @@ module stream_tb;
     stop_word = following_stop;
   endtask
 
+  // CORE RESET
+  // With lead 0 the stream drains, and the core reset meets the first setup write, which the core
+  // holds until the sweep ends. Otherwise the stream stops before the word of the event, and the
+  // core reset lands while the kick of the marker lead words back is on the port, so that kick and
+  // those of the words behind it are lost. The setup is written again, and the stream resumes at
+  // the word of the event.
+  task automatic core_reset(input int resume, input int lead, input int following_stop);
+    logic [31:0] ignored;
+    int          cycles;
+
+    if (lead < 0 || resume < lead || next_word > resume - lead || setup_count < 1) begin
+      $fatal(1, "core reset at word %0d behind %0d words, the stream is at word %0d", resume, lead,
+             next_word);
+    end
+    if (lead == 0) begin
+      wait (next_word == resume);
+      repeat (FLUSH_DRAIN_CYCLES) begin
+        @(posedge sample_clk);
+      end
+      reg_access(1'b1, case_setup[1][47:32], case_setup[1][31:0], WITH_CORE_RESET, ignored);
+      configure(2);
+    end else begin
+      if (!case_samples[resume - lead + 1][48]) begin
+        $fatal(1, "core reset at word %0d follows no marker %0d words back", resume, lead);
+      end
+      wait (next_word > resume - lead);
+      cycles = 0;
+      do begin
+        @(posedge sample_clk);
+        #(EDGE_CLEARANCE);
+        cycles++;
+        if (cycles > KICK_WAIT_LIMIT) begin
+          $fatal(1, "no kick word of the marker ahead of the core reset at word %0d", resume);
+        end
+      end while (kick_valid !== 1'b1 || kick_turn !== 1'b1);
+      if (next_word != resume) begin
+        $fatal(1, "the marker ahead of the core reset at word %0d left before word %0d was sent", resume,
+               resume - 1);
+      end
+      wait_until(clear_of_edges($realtime));
+      core_rst_n = 1'b0;
+      log_reset("core");
+      wait_until(clear_of_edges($realtime + CORE_RESET_MIN));
+      core_rst_n = 1'b1;
+      wait_ready();
+      configure(1);
+    end
+    next_word = resume;
+    stop_word = following_stop;
+  endtask
+
   // RUN
   initial begin
-    logic [31:0] data;
-    logic [31:0] capture_status;
-    int          polls;
-    int          setup_count;
-    int          event_count;
-    int          final_count;
-    int          event_word;
+    logic [31:0]   data;
+    logic [31:0]   capture_status;
+    int            event_count;
+    int            final_count;
+    int            event_word;
+    logic [15:0]   event_address;
+    access_reset_t reset;
 
     if (!$value$plusargs("case=%s", case_folder)) begin
       $fatal(1, "no +case= folder");
@@ -390,33 +543,35 @@ module stream_tb;
     core_rst_n = 1'b1;
     sample_rst_n = 1'b1;
     reg_rst_n = 1'b1;
-    polls = 0;
-    do begin
-      reg_read(ADDR_STATUS, data);
-      polls++;
-      if (polls > READY_POLLS) begin
-        $fatal(1, "lanes never became ready");
-      end
-    end while (data[0] !== 1'b1);
+    wait_ready();
 
     // CONFIGURATION
-    for (int entry = 1; entry <= setup_count; entry++) begin
-      reg_write(case_setup[entry][47:32], case_setup[entry][31:0]);
-    end
-    reg_write(ADDR_CAPTURE_CTRL, 32'h1);
+    configure(1);
 
     // STREAM AND EVENTS
+    // A register reset event applies to the register write that follows it at the same word.
     stop_word = stop_before(1, event_count);
+    reset = NO_RESET;
     for (int entry = 1; entry <= event_count; entry++) begin
       event_word = int'(case_events[entry][63:48]);
+      event_address = case_events[entry][47:32];
       if (event_word >= words) begin
         continue;
       end
-      if (case_events[entry][47:32] == SAMPLE_RESET_EVENT) begin
+      if (event_address == REG_RESET_EVENT) begin
+        if (entry == event_count || int'(case_events[entry + 1][63:48]) != event_word ||
+            case_events[entry + 1][47:32] >= REG_RESET_EVENT) begin
+          $fatal(1, "the register reset at word %0d meets no register write", event_word);
+        end
+        reset = WITH_REG_RESET;
+      end else if (event_address == SAMPLE_RESET_EVENT) begin
         sample_reset(event_word, case_events[entry][31:0] != 0, stop_before(entry + 1, event_count));
+      end else if (event_address == CORE_RESET_EVENT) begin
+        core_reset(event_word, int'(case_events[entry][31:0]), stop_before(entry + 1, event_count));
       end else begin
         wait (next_word > event_word);
-        reg_write(case_events[entry][47:32], case_events[entry][31:0]);
+        reg_access(1'b1, event_address, case_events[entry][31:0], reset, data);
+        reset = NO_RESET;
       end
     end
     wait (next_word == words);
@@ -436,6 +591,14 @@ module stream_tb;
         read_capture(!capture_status[8], 256);
       end
       read_capture(capture_status[8], int'(capture_status[7:0]));
+
+      // Entries of an earlier fill that the case lists, such as those kept through a core reset.
+      for (int entry = 1; entry <= final_count; entry++) begin
+        if (capture_address(case_final[entry][47:32]) &&
+            !capture_read_back(case_final[entry][47:32], capture_status)) begin
+          reg_read(case_final[entry][47:32], data);
+        end
+      end
     end
 
     $fclose(log_file);
