@@ -21,7 +21,7 @@ scan-shift:
 four-state:
 	$(PYTHON) scripts/four_state.py --simulator '$(check_simulator)' --out $(CHECKS_DIR)/four_state
 
-# Every case folder, those with sample resets included.
+# Every case folder, those with sample, core and register resets included.
 STREAM_CASES = $(patsubst %/,%,$(sort $(wildcard tests/cases/*/)))
 
 stream-identity: $(SYNTH_DIR)/sky130/bbf_top/netlist.v
