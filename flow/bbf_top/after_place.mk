@@ -9,9 +9,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -max_skew 0.4
 
 # REPAIR
-# The capture SRAMs' data pins lost 0.13 ns of hold between the repair at global routing and the
-# extracted layout at the fast corner, and one missed by 0.03 ns at a margin of 0.1 ns.
-export HOLD_SLACK_MARGIN = 0.2
+# The capture SRAMs' data pins lose hold between the repair at global routing and the sign-off's
+# extraction at the fast corner, because that extraction puts the SRAM clock pins up to 0.09 ns
+# later against the flops than the layout's own does. One missed by 0.03 ns at a margin of 0.1 ns,
+# and with the decap and spare cells in place one missed by 0.055 ns at 0.2 ns.
+export HOLD_SLACK_MARGIN = 0.3
 # Repair sees estimated wires, and an inverter that it left at 300 fF read 302.7 fF once extracted,
 # over the Liberty limit of 300 fF. Capacitance is repaired to 10% below the limit.
 export CAP_MARGIN = 10
