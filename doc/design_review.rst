@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any RTL was written.
 Each finding below came with a concrete failing case, and the plan was changed to remove it.
 A second reading of the plan added rows 14 and 15.
-Rows 16 to 20 were found later, by a failing run or by reasoning about the built design, and each names the run that shows it.
+Rows 16 to 25 were found later, by a failing run or by reasoning about the built design, and each names the run that shows it.
 The last column names the testbench run (``+test=NAME`` of ``tb/bbf_tb.sv``), the flow step or the project script that must show the fix.
 Rows whose check belongs to a later stage say so.
 
@@ -113,7 +113,32 @@ Rows whose check belongs to a later stage say so.
      - The interface states the latency at the lane, edge max(5, i) and never after edge 51, and its share of the access time at the register port. The freeze run times 32 such writes from the ports.
      - ``freeze`` (run 012)
    * - 20
-     - The top's side of the register bus to lane 3 and of the kick return takes about 1.7 ns more than its 3.636 ns half of the period at the slow corner. The paths meet timing flat only because the lane's side is short, and a lane change that used its own half would fail.
+     - The top's side of the register bus to lane 3 and of the kick return takes about 1.7 ns more than its 3.636 ns half of the period at the slow corner. The paths meet timing flat only because the lane's side is short, and a lane change that used its own half would fail. Seven groups of the release 1.0 layout were over the top's half.
      - medium
-     - None in this release. The flat timing check times the whole path across the levels, and the lane's constraints hold the lane's side to its half. Holding the top's side to its half needs its own bound at the lane pins.
-     - ``scripts/flat_timing.py``, the record of final paths (run 011)
+     - The top's layout is repaired against budget views of the lane, in which every functional lane pin takes the lane's whole half at both corners. The boundary check times every group of every lane flat and fails on any top share below zero; it failed on the release 1.0 layout.
+     - ``scripts/check_boundary.tcl`` (``make boundary``, runs 014 and 015)
+   * - 21
+     - No constraint bounded transitions below the library's 2.5 ns table limit. Long top wires driven by small cells reached 1.91 ns, and no crosstalk analysis is run to show what a coupled neighbour does to such an edge.
+     - low
+     - Both levels bound data transitions at 1.0 ns and clock transitions at 0.5 ns in every mode, and the layout repairs to them.
+     - the sign-off's electrical check at both levels (runs 014 and 015)
+   * - 22
+     - The hand-off views could not be read by a chip with nothing else installed. The SDC files sourced a file of the sign-off installation, the Liberty views gave the scan and reset pins no setup, recovery or removal arcs, the netlists lacked supply pins and physical cells for LVS, and power was known at the typical corner only.
+     - medium
+     - SDC files with every budget written as a number, Liberty views for each mode and corner with scan and reset arcs, an LVS netlist per level beside the timing netlist, and power at the slow and fast corners.
+     - ``make views-check``, ``make corner-power`` (run 015)
+   * - 23
+     - The rows held no decoupling cells, because the kit's decap cells broke rule M1.b when placed with the fill after routing.
+     - low
+     - Decap cells are placed before detailed routing, where the router sees them, and the kit's deck stays clean. The lane's rows take all they can hold and the top takes ten times the capacitance its logic switches per cycle.
+     - the sign-off's DRC and LVS at both levels (runs 014 and 015)
+   * - 24
+     - The block had no spare cells, so a logic change after tape-out would need new base layers.
+     - low
+     - Clusters of tied spare gates and flops stand on a regular grid in both levels, about one cell in a hundred, outside the scan chains and the synthesized counts, and are listed in the views.
+     - ``scripts/spare_list.py`` in ``make views``, the sign-off at both levels (run 015)
+   * - 25
+     - The latency was measured port to port with an allowance for the crossings instead of at the points the specification names, the stream check drove the core and register resets only at power-on, nothing checked that ``flush_refresh`` still provoked the 12-cycle tap wait, and the scan-shift check kept no verdict of its own.
+     - medium
+     - The latency is measured on every word between the sample FIFO read and the kick FIFO write, the case ``mid_resets`` resets the core and the register port in mid-stream, the drop checks fail when the tap wait of ``flush_refresh`` goes missing, and the scan shift writes its verdict file. Each was seen failing on a bad input.
+     - ``make latency``, ``make stream-identity``, ``make drop-checks``, ``make scan-shift`` (run 015)

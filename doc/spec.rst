@@ -680,6 +680,12 @@ At the specified clocks a tap waits at most 2S - 6 = 12 core cycles, behind the 
 Its gain write then lands at most 42 core cycles after the tapped sample reaches the lane, and after a flush the next read of that bunch comes 49 cycles after the sample at the earliest.
 The wait of 2S, and with it the 48 cycles of the schedule's bound, is reached only near the limit.
 
+The ``flush_refresh`` run must keep giving the 12-cycle wait where it matters.
+At its third flush the tap of lane bunch 0 is the last tap before the flush, and it waits 12 core cycles behind lane bunch 98 in all four lanes.
+The drop checks report the last tap before each flush with its wait and the tap queued ahead of it, and fail when that wait is missing in any lane or when any tap of any run waits more than 12 core cycles.
+The 39-word lead of the case sets the phase of the tap of lane bunch 98 against the slot boundary.
+With a lead of 38 words the tap of lane bunch 0 waits 4 cycles with nothing ahead of it, with 40 words it waits 11 cycles, and the check fails on both.
+
 The sample FIFO is written at most once per sample cycle and read in every core cycle in which it holds a word, so it needs f_s < f_c.
 A word written at a sample edge is read at the third core edge after it (two synchronizer flops, then the read register), and the write side sees that read at the third sample edge after the read.
 That edge comes less than 3 T_c + 3 T_s (5.7 sample periods) after the write, by the fifth write after it at the latest, so a write finds at most 4 earlier words in use.
@@ -1006,6 +1012,14 @@ The 18 pipeline cycles leave a margin of 2 core cycles (14.5 ns) below the limit
 The two FIFO crossings lie outside that count.
 A stage added in the bands, for example on the register bus, does not touch it, because the register bus is not part of the sample path.
 
+The latency is measured on every word of every bench run (``make latency``).
+The sign-off bench may not reach inside the design, so the runs are repeated on the RTL with checkers bound to the read side of the sample FIFO, to the distributor and to the write side of the kick FIFO.
+A word is timed from the edge that loads it into the read register to the edge that writes it into the kick FIFO.
+Both edges are counted, as the pipeline table numbers its stages, so 18 cycles are 17 core periods.
+A kick word is paired with the oldest word that was dealt and not yet written, which holds because the path neither stalls nor reorders and a flush drops every word in flight.
+A word lost or added on the way would shift every later pair by at least one core cycle, because reads are at least one core cycle apart, and its position in the turn, counted from the marker at the read and at the write, would then disagree from the next marker on.
+The check fails on any word over 20 cycles, on any two words of different latency, on a pairing fault, and when the workload run measures no word.
+
 Lane boundary
 ~~~~~~~~~~~~~
 
@@ -1028,7 +1042,99 @@ The longest top wires are the transport from the middle of the north band to an 
 The lane's input and output delays are half the period, counted from the mean clock arrival, so each level keeps its own half and the setup uncertainty of 0.22 ns comes out of the capturing side.
 Inside the lane a boundary path holds only a flop, wire and buffers, and it uses far less than its half.
 The register bus is the longest of the top's halves.
-A transport register can be added on it if flat timing shows it short, because the bus handshake tolerates extra cycles.
+A transport register can be added on it if the top's half is short, because the bus handshake tolerates extra cycles.
+
+The lane's timing views give its real pin delays, with which the top's repair would lean on the short lane side.
+The top's layout is therefore timed against budget views of the lane, made from the lane's own views by ``scripts/lane_budget_view.py``.
+In them every functional lane pin has one more arc that takes the lane's whole half.
+An input gets a setup arc of T - 0.22 - T/2 - L, so that with the uncertainty the top must deliver the data within T/2 of the mean clock arrival at the lane's flops.
+An output gets a clock-to-output arc of (T/2 + L) / 1.05, which with the late derate puts its arrival T/2 after that mean.
+L is the mean late insertion delay of the lane's flops from its clock pin, measured on the routed lane at each corner in a session of that corner alone (0.78 ns at the slow corner).
+The real arcs stay beside the budget arcs, so hold, which takes the earliest arc, is repaired against the real lane.
+The scan pins and ``test_mode`` get no budget arc, because scan data moves only at 25 MHz.
+Reports and the top's hand-off views read the lane's own views.
+
+Boundary check
+~~~~~~~~~~~~~~
+
+The lane's sign-off holds every lane path to the lane's half, and the boundary check (``make boundary``) holds the top to its own.
+It reads the signed-off top and lane netlists, the top's extracted parasitics with the lane's read into each of the four instances, and the top's functional constraints, at the slow and the fast corner.
+Every lane pin except the clock and the scan pins belongs to one of six groups, and each group is checked for each lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Lane pins
+     - Direction
+     - Timed by
+   * - register bus out
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - into the lane
+     - setup
+   * - register bus back
+     - ``cfg_ack``, ``cfg_rdata``
+     - out of the lane
+     - setup
+   * - transport
+     - ``smp_valid``, ``smp_bunch``, ``smp_data``
+     - into the lane
+     - setup
+   * - kick return
+     - ``kick_valid``, ``kick_bunch``, ``kick_data``, ``kick_innov``
+     - out of the lane
+     - setup
+   * - ready
+     - ``ready``
+     - out of the lane
+     - setup
+   * - core reset
+     - ``rst_n``
+     - into the lane
+     - recovery at the lane flops, setup at the configuration clock gate
+
+The net that crosses the pin is charged to the top in both directions.
+For a path into a lane, the top's share is its half minus the arrival at the first load inside the lane, counted from the mean core clock arrival over all core flops.
+For a path out of a lane, the lane's share is its half minus the arrival at the driver inside the lane, counted the same way, and the top's share is the flat slack minus the lane's share.
+The two shares add up to the flat slack.
+The worst path by slack through a pin need not be the worst by share, so the check searches every load of each crossing net alone, for each edge and in every path group, and confirms each path against the timer's own arrival and slack at that load.
+It fails when the top's share of any group is negative, when a group has no timed path, when a lane pin belongs to no group, when a driver is partly annotated, and when an input is missing or a run stops without its verdict.
+
+Transition limits
+~~~~~~~~~~~~~~~~~
+
+The constraints of both levels, in every mode, bound data transitions at 1.0 ns and clock transitions at 0.5 ns.
+The cell library's tables reach 2.5 ns, but no crosstalk analysis is run, and a slow edge on a long wire is the one a coupled neighbour moves most.
+At 1.0 ns, under a seventh of the core period, a data edge spends little time near the switching threshold, and its delay stays inside the range in which the cells were characterized densely.
+The clock bound keeps the flops' clock-to-output and setup near their fast-edge values, and leaves room above the 0.25 ns that the top's trunk reaches at the slow corner.
+The SRAM pins keep their own limit of 0.595 ns at the slow corner.
+
+Decoupling
+~~~~~~~~~~
+
+Decap cells fill the free sites of the lane's rows and part of the top's bands.
+They are placed before detailed routing, so that the router sees their Metal1.
+Placed with the fill after routing, they broke the kit's rule M1.b against routed wires.
+The capacitance of each cell comes from its transistor netlist at the typical corner (``scripts/decap_capacitance.py``): 35.5 fF for ``sg13g2_decap_8`` and 17.9 fF for ``sg13g2_decap_4``.
+
+We size the decap against the charge that one core cycle draws, P T / V at the stream power.
+The lane's rows take all they can hold, which is less than that rule asks.
+The top's bands have far more room than the top needs, and the top takes ten times the capacitance that its logic switches in a core cycle, P / (V^2 f), or 1.25 nF.
+The figures of each level are in the integration notes.
+
+
+Spare cells
+-----------
+
+Each level keeps spare gates in its base layers for changes in the metal layers after tape-out.
+They stand in clusters on a regular grid over the rows, placed after the scan chains are stitched and before the repair at placement, so that no chain reaches them and the synthesized cell counts do not include them.
+A cluster holds one tie-low cell, an inverter (``sg13g2_inv_2``), a NAND gate (``sg13g2_nand2_2``), a NOR gate (``sg13g2_nor2_2``), a multiplexer (``sg13g2_mux2_2``), a buffer (``sg13g2_buf_4``) and a flop (``sg13g2_dfrbpq_1``).
+The tie cell drives every input of its cluster, the flop's clock and reset included, so a spare flop is held in reset and never switches.
+The outputs are left open.
+The grid pitch is the largest that places at least one cluster for every 600 logic cells of the level, and clusters that fall on a macro or its keep-out are left out, since the rows are cut there.
+The combinational spares and the tie cells are marked dont_touch, so that repair leaves them.
+The flops are not, because the tree builder stops on a dont_touch flop.
+A later change connects a spare by new wires on the metal layers and can leave the base layers as they are.
 
 
 Sign-off
@@ -1037,7 +1143,7 @@ Sign-off
 The sign-off command runs at each level, the lane and the top, with the limits of the specification.
 It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics, port budgets and clock arrival at port registers, slew, capacitance and fanout, placement, macros, routing, antennas, the power grid and static IR drop, and DRC and LVS.
 The lane is tested where it stands, by the top's testbench.
-The project's own scripts measure what the command does not: flat timing across the two levels, insertion delay and skew from the clock pin to each core flop, utilization, halos and channel widths, the 18-cycle latency, a scan shift through every chain, a short four-state simulation in which no control output is unknown after reset, and the two port checks (no sky130 name outside the sky130 wrappers, and kick and capture streams identical across the RTL, the sky130 netlist and the IHP netlist).
+The project's own scripts measure what the command does not: flat timing across the two levels, the top's share of every lane boundary path, insertion delay and skew from the clock pin to each core flop, utilization, halos and channel widths, the latency of every word from the sample FIFO read to the kick FIFO write, the drops and tap waits of the tap queue and the FIFOs, power at the slow and fast corners, a scan shift through every chain, a short four-state simulation in which no control output is unknown after reset, and the two port checks (no sky130 name outside the sky130 wrappers, and kick and capture streams identical across the RTL, the sky130 netlist and the IHP netlist).
 
 The stream-identity check runs every model case through the RTL, the sky130 reference netlist and the routed IHP netlists with one testbench.
 The three resets are asserted at power-on and released together, and the setup and the case's register events are written through the register port.
@@ -1047,18 +1153,59 @@ With other event data that word is a marker sent within the stream, and the rese
 Either way only the kick of that word is lost.
 Each later word keeps the sample slot it has in the case, counted from that word, and the words whose slots fall less than 3 sample cycles after the release are left out.
 
+A core-reset event stops the stream before its word.
+With event data 0 the stream drains, and the core reset of minimum length (160 ns) is asserted right after the first core edge that follows the ``reg_clk`` edge latching the first setup write.
+The core holds that write until the clear sweep ends and then performs it.
+With other event data the word that many words back is a marker, and the reset is asserted while its kick word is on the port, so that kick and those of the words behind it are lost.
+The bench then reads ``STATUS`` until the lanes are ready.
+Either way the setup is written again, as software loads the block after a core reset, and the stream resumes at the word of the event.
+The words before the next marker are dropped and counted in ``DROP_COUNT``.
+
+A register-reset event applies to the register write that follows it at the same word.
+The write starts from an idle handshake, and the register reset of minimum length (160 ns) is asserted right after the first core edge that follows the ``reg_clk`` edge latching it.
+The core has then started the access, completes it and does not acknowledge it.
+The request stays high, and the write is performed again and acknowledged once.
+The bench fails unless the port's abandon flop rises exactly once during that access and never during any other.
+
+The model applies each register write once, at the word of its event, because a register reset clears only the handshake.
+At a core reset it returns every register to its reset value and each lane memory to its swept value, keeps the capture buffers and applies the setup again.
+The model rejects a case in which a word behind the marker of a core reset holds the captured bunch, because whether that entry is written depends on the clock phases.
+
+.. list-table:: Events of the case ``mid_resets``
+   :header-rows: 1
+
+   * - Word
+     - Event
+     - What the case shows
+   * - 939 (turn 9, word 3)
+     - register reset during the write of 1 to ``TURN_LANE``
+     - the write lands once or twice and is acknowledged once, and the marker of turn 10 realigns the stream
+   * - 1464 (turn 14, word 8)
+     - core reset, 8 words back to the marker
+     - the kicks of words 1456 to 1463 are lost, the rotation returns to 0, and dealing starts again at turn 15
+   * - 2546 (turn 24, word 50)
+     - core reset during the first setup write, stream drained
+     - the held broadcast write is performed after the clear sweep
+   * - 2714 (turn 26, word 10)
+     - register reset during a write to lane 3 ``STATE`` word 200
+     - the access across the lane bus completes once, and the word reads back in lane 3 only
+
+Capture entries 8 to 12 were written before the second core reset and are not reached by the fill after it, and the check reads them back as well.
+
 Across the three designs we compare every line of the testbench log:
 
 * each kick word with its turn marker, stamped with the ``sample_clk`` cycle in which ``kick_valid`` is seen,
-* each register access with its address and data, stamped with the core cycle in which the acknowledge flop of the register port rose and with the ``reg_clk`` cycle in which ``reg_ack`` is seen.
+* each register access with its address and data, stamped with the core cycle in which the acknowledge flop of the register port rose and with the ``reg_clk`` cycle in which ``reg_ack`` is seen,
+* each mid-stream core or register reset with the core, ``sample_clk`` and ``reg_clk`` cycles at which it was asserted,
+* each access that the core abandoned, stamped with the core cycle in which the abandon flop rose.
 
-Against the model we compare the kick words and the reads after the stream (the case's read-back, ``CAPTURE_STATUS`` and the captured entries), without their cycles.
+Against the model we compare the kick words and the reads after the stream (the case's read-back, ``CAPTURE_STATUS`` and the captured entries, with those that a case lists beyond that, such as the entries kept through a core reset), without their cycles.
 
 The check does not cover timing.
 The netlists run without their timing blocks and every flop output switches 0.1 ps after its clock edge, so each crossing samples as in the RTL and the check compares logic under ideal crossings.
-The core-cycle stamp needs the acknowledge flop under its RTL name in each netlist, and the check fails where it is missing.
+The core-cycle stamp needs the acknowledge flop (``u_reg_port.ack_level``) and the abandon count needs the abandon flop (``u_reg_port.abandoned``) under their RTL names in each netlist, and the check fails where either is missing.
 The second stamp stays in ``reg_clk`` cycles because ``reg_ack`` and ``reg_rdata`` leave from register-clock flops.
-Core and register resets are applied at power-on only, because a case holds no event for them.
+Core and register resets are applied at power-on in every case, and in mid-stream in ``mid_resets``, each at one point of the stream and of the register handshake rather than at every phase.
 
 
 RTL freeze
