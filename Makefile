@@ -27,26 +27,45 @@ HANDOFF_LEVELS = bbf_lane bbf_top
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift
 
+# Reset pins that reach flops straight from the pin in each mode, which get recovery and removal
+# arcs. The top passes them by its synchronizers only in test mode. The lane has no synchronizer,
+# since its reset comes from the top's, so its rst_n reaches its flops in both modes.
+HANDOFF_RESETS_bbf_top_func =
+HANDOFF_RESETS_bbf_top_shift = core_rst_n sample_rst_n reg_rst_n
+HANDOFF_RESETS_bbf_lane_func = rst_n
+HANDOFF_RESETS_bbf_lane_shift = rst_n
+
 define handoff_level
 $(HANDOFF_DIR)/$(1).gds: $(call flow_work,$(1))/final.gds
 $(HANDOFF_DIR)/$(1).lef: $(call flow_work,$(1))/views/$(1).lef
 $(HANDOFF_DIR)/$(1).v: $(call flow_work,$(1))/views/$(1).v
+$(HANDOFF_DIR)/$(1).lvs.v: $(call flow_work,$(1))/handoff/$(1).lvs.v
 $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF_DIR)/$(1)_$(corner).lib: $(call flow_work,$(1))/views/$(1)_$(corner).lib
 $(HANDOFF_DIR)/$(1)_$(corner).spef: $(call flow_work,$(1))/views/$(1)_$(corner).spef)
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_DIR)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc)
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_DIR)/$(1)_$(mode)_$(corner).lib: $(call flow_work,$(1))/handoff/$(1)_$(mode)_$(corner).lib
+$(HANDOFF_DIR)/$(1).$(mode).$(corner).sdc: $(call flow_work,$(1))/handoff/$(1).$(mode).$(corner).sdc))
 endef
 
-HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level),.gds .lef .v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc)))
+# The spare cells are listed by kind and place from the routed DEF.
+HANDOFF_SPARES = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).spares.tsv)
+$(HANDOFF_DIR)/%.spares.tsv: $(abspath $(BUILD))/flow/%/final.def scripts/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_list.py $< --output $@
+
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level),.gds .lef .v .lvs.v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib .$(mode).$(corner).sdc))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(HANDOFF_FILES)
+views: $(HANDOFF_FILES) $(HANDOFF_SPARES)
 	$(PYTHON) scripts/views_manifest.py $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \
 		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 

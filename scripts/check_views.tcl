@@ -54,7 +54,7 @@ puts "linked views_wrapper: u_top is a [$master getType] of [format %.2f [expr {
 set stream [open $::env(WRAPPER)]
 set text [read $stream]
 close $stream
-if {![regexp {bbf_top\s+u_top\s*\((.*?)\);} $text -> connections]} {
+if {![regexp {bbf_top\s+u_top\s*\(([^;]*)\);} $text -> connections]} {
   fail "no instance u_top of bbf_top in $::env(WRAPPER)"
   verdict
 }
