@@ -221,6 +221,7 @@ $(eval $(call level_closing,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_CTS_HOOK
 # corner's clock-to-output. The SDC behind them has no set_driving_cell lines, which laypnr's
 # write_timing_model would otherwise count into every arc.
 VIEW_CORNERS_LIST = slow typ fast
+VIEW_MODES_LIST = func shift
 view_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   VIEW_CORNERS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))"
 view_files = $(addprefix $(call flow_work,$(1))/views/,$(1).lef $(1).v $(1).sdc \
@@ -255,6 +256,56 @@ $(call flow_work,$(1))/views/$(1).lef: $(call flow_stamps,$(1))/6_final.sha256 $
 	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/views/abstract.sdc LEF_OUT=$$@ $(call view_env,$(1),slow) \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(1)_lef.log 2>&1
+
+$(call flow_stamps,$(1))/handoff.sha256: $(addprefix $(PROJECT_ROOT)/scripts/,handoff_timing.tcl handoff_ports.tcl liberty_arcs.py) FORCE
+	$$(layout_stamp)
+
+$(call flow_stamps,$(1))/lvs_netlist.sha256: $(PROJECT_ROOT)/scripts/lvs_netlist.tcl FORCE
+	$$(layout_stamp)
+
+$(call flow_work,$(1))/handoff/$(1).lvs.v: $(call flow_stamps,$(1))/6_final.sha256 $(call flow_stamps,$(1))/lvs_netlist.sha256 \
+    | $(call flow_results,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	DB_FILE=$(call flow_results,$(1))/6_final.odb NETLIST_OUT=$$@ LEVEL=$(1) \
+	  $(layout_run) $(PROJECT_ROOT)/scripts/lvs_netlist.tcl > $(call flow_work,$(1))/handoff/$(1).lvs.log 2>&1
+
+$(foreach mode,$(VIEW_MODES_LIST),$(foreach corner,$(VIEW_CORNERS_LIST),$(eval $(call handoff_timing,$(1),$(mode),$(corner)))))
+endef
+
+# TIMING VIEWS FROM THE SIGN-OFF
+# Each mode and corner is timed in a session of its own, with the sign-off's extraction and the
+# constraints that the sign-off wrote out, so that the views give the sign-off's port slacks. The
+# sign-off installation itself is not read. Arguments: level, mode, corner.
+SIGNOFF_RESULTS = $(PROJECT_ROOT)/build/signoff
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typ = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+CORNER_LIBS_slow = SLOW_LIB_FILES
+CORNER_LIBS_typ = TYP_LIB_FILES
+CORNER_LIBS_fast = FAST_LIB_FILES
+
+define handoff_timing
+$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib $(call flow_work,$(1))/handoff/$(1).$(2).$(3).sdc &: \
+    $(call flow_stamps,$(1))/6_final.sha256 $(call flow_stamps,$(1))/handoff.sha256 \
+    $(SIGNOFF_RESULTS)/$(1)/timing/$(2)/$(SIGNOFF_CORNER_$(3))/effective.sdc \
+    $(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef | $(call flow_results,$(1))/6_final.odb
+	mkdir -p $$(@D)
+	DB_FILE=$(call flow_results,$(1))/6_final.odb LEVEL=$(1) MODE=$(2) CORNER=$(3) VIEW_NAME=$(1)_$(2)_$(3) \
+	  SDC_IN=$(SIGNOFF_RESULTS)/$(1)/timing/$(2)/$(SIGNOFF_CORNER_$(3))/effective.sdc \
+	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef \
+	  LIB_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib SDC_OUT=$(call flow_work,$(1))/handoff/$(1).$(2).$(3).sdc \
+	  PORTS_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_timing.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).log 2>&1 \
+	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).log; exit 1; }
+	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/handoff/$(1).$(2).$(3).sdc \
+	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef PORTS_IN=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports \
+	  ARCS_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).arcs RESET_PINS="$$(HANDOFF_RESETS_$(1)_$(2))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_ports.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports.log 2>&1 \
+	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports.log; exit 1; }
+	$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_arcs.py $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib \
+	  $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).arcs --pins $$(HANDOFF_RESETS_$(1)_$(2))
 endef
 
 # LANE VIEWS
