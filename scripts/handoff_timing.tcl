@@ -7,7 +7,8 @@ read_db $::env(DB_FILE)
 # CONSTRAINTS AS THE SIGN-OFF TIMED THEM
 # The effective SDC gives its loads in fF and names the register that each port budget counts
 # from. Its driving cells are held back until the Liberty view is written, because the timing
-# model would count the clock driver into every arc.
+# model would count the clock driver into every arc. The session SDC without them is kept, so
+# that scripts/handoff_checks.tcl times the check tables under the model's own constraints.
 set stream [open $::env(SDC_IN)]
 set text [string map [list "\\\n" " "] [read $stream]]
 close $stream
@@ -46,7 +47,6 @@ close $stream
 set_cmd_units -capacitance fF
 read_sdc $session_sdc
 set_cmd_units -capacitance pF
-file delete $session_sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_IN)
 
