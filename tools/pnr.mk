@@ -257,7 +257,8 @@ $(call flow_work,$(1))/views/$(1).lef: $(call flow_stamps,$(1))/6_final.sha256 $
 	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(1)_lef.log 2>&1
 
-$(call flow_stamps,$(1))/handoff.sha256: $(addprefix $(PROJECT_ROOT)/scripts/,handoff_timing.tcl handoff_ports.tcl liberty_arcs.py) FORCE
+$(call flow_stamps,$(1))/handoff.sha256: $(addprefix $(PROJECT_ROOT)/scripts/,handoff_timing.tcl handoff_checks.tcl handoff_ports.tcl \
+    liberty_arcs.py) FORCE
 	$$(layout_stamp)
 
 $(call flow_stamps,$(1))/lvs_netlist.sha256: $(PROJECT_ROOT)/scripts/lvs_netlist.tcl FORCE
@@ -298,14 +299,23 @@ $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib $(call flow_work,$(1))/handoff
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_timing.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).log; exit 1; }
+	$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_arcs.py points $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib \
+	  $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).points
+	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/handoff/$(1).$(2).$(3).session.sdc \
+	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef POINTS_IN=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).points \
+	  CHECKS_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_checks.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks.log 2>&1 \
+	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks.log; exit 1; }
 	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/handoff/$(1).$(2).$(3).sdc \
 	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef PORTS_IN=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports \
 	  ARCS_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).arcs RESET_PINS="$$(HANDOFF_RESETS_$(1)_$(2))" \
 	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_ports.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports.log 2>&1 \
 	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports.log; exit 1; }
-	$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_arcs.py $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib \
-	  $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).arcs --pins $$(HANDOFF_RESETS_$(1)_$(2))
+	$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_arcs.py view $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib \
+	  $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).arcs \
+	  --pins $$(HANDOFF_RESETS_$(1)_$(2))
 endef
 
 # LANE VIEWS
