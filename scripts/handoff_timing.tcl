@@ -190,8 +190,9 @@ set derates [lsearch -all -inline -regexp $kept {^set_timing_derate}]
 set cases [lsearch -all -inline -regexp $kept {^set_case_analysis}]
 set loads [lsearch -all -inline -regexp $kept {^set_load}]
 set exceptions [lsearch -all -inline -regexp $kept {^set_(false_path|max_delay|min_delay|multicycle_path)}]
+set limits [lsearch -all -inline -regexp $kept {^set_max_transition}]
 foreach line $kept {
-  if {$line ni [concat $clocks $derates $cases $loads $exceptions]} {
+  if {$line ni [concat $clocks $derates $limits $cases $loads $exceptions]} {
     error "no section for: $line"
   }
 }
@@ -214,6 +215,8 @@ puts $stream "\n# CLOCKS"
 puts $stream [join [concat $clocks $slews] \n]
 puts $stream "\n# DERATES"
 puts $stream [join $derates \n]
+puts $stream "\n# TRANSITION LIMITS"
+puts $stream [join $limits \n]
 puts $stream "\n# MODE"
 puts $stream [join $cases \n]
 puts $stream "\n# DATA INPUTS AND LOADS"
@@ -260,4 +263,5 @@ foreach port [lsort -dictionary [dict keys $pinned]] {
     }
   }
 }
+
 close $stream
