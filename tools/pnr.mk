@@ -296,7 +296,7 @@ $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib $(call flow_work,$(1))/handoff
 	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef \
 	  LIB_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib SDC_OUT=$(call flow_work,$(1))/handoff/$(1).$(2).$(3).sdc \
 	  PORTS_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_timing.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).log 2>&1 \
 	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).log; exit 1; }
 	$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_arcs.py points $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib \
@@ -304,13 +304,13 @@ $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib $(call flow_work,$(1))/handoff
 	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/handoff/$(1).$(2).$(3).session.sdc \
 	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef POINTS_IN=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).points \
 	  CHECKS_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_checks.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks.log 2>&1 \
 	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks.log; exit 1; }
 	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/handoff/$(1).$(2).$(3).sdc \
 	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef PORTS_IN=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports \
 	  ARCS_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).arcs RESET_PINS="$$(HANDOFF_RESETS_$(1)_$(2))" \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_ports.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports.log 2>&1 \
 	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports.log; exit 1; }
 	$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_arcs.py view $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib \
