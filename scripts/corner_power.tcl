@@ -87,7 +87,7 @@ foreach pin [get_pins -hierarchical *] {
 set pins 0
 set unannotated {}
 foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] in {power ground} || ![llength [get_nets -quiet -of_objects $pin]]} {
+  if {[get_property $pin direction] in {power ground} || [$pin net] eq "NULL"} {
     continue
   }
   incr pins
