@@ -7,8 +7,10 @@ The chip therefore needs the views of the top alone, and the lane's views serve 
 The block is a strip of 5796.48 by 1164.24 um with the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clocks, resets, register master and test controller on its west edge.
 It takes one supply pair (VDD and VSS, 1.20 V nominal) and three mutually asynchronous clocks.
 
-Every figure below comes from run 012, ``make signoff`` from a clean checkout of commit ``92662dd``, through the sign-off reports of both levels, the flat timing and the own checks of that run.
-Its layouts are the same as those of run 010, whose figures the tables that name run 010 carry, and the few that name run 011 come from a later reading of those layouts.
+The figures below come from the layouts of release 1.1.
+Run 014 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``05ef577``, and run 015 the release run, whose layouts are the same.
+Tables name the run that made them.
+The supply grid and the pin tables are unchanged since run 010.
 Figures that rest on an abstract or typical-only model, or on our own arithmetic, are marked as estimates.
 The worst paths behind the timing figures, with their margins, are in the run record "Final paths and margins of the signed-off layouts".
 
@@ -107,7 +109,7 @@ The block keeps 1.5% for the top and the lanes together, and the chip's drop to 
 The specification splits the block's drop between the lane and the top, and their sign-off limits are 1.5% each.
 Those limits bound the block at 3% only, but the drops measured add up to about 1%.
 
-.. list-table:: Static drop per rail, worst of VDD and VSS (run 012, typical corner, stream power)
+.. list-table:: Static drop per rail, worst of VDD and VSS (run 014, typical corner, stream power)
    :header-rows: 1
    :widths: 52 16 16 16
 
@@ -117,15 +119,15 @@ Those limits bound the block at 3% only, but the drops measured add up to about 
      - Feed
    * - lane, from its TopMetal1 pins to its cells
      - 1.5%
-     - 0.037% (0.44 mV)
+     - 0.040% (0.48 mV)
      - all 43 straps of each net
    * - top, from the strap ends to its cells and the lane pins
      - 1.5%
-     - 0.97% (11.7 mV)
+     - 0.93% (11.2 mV)
      - both ends of each TopMetal2 strap
    * - block, lane and top added
      - 1.5%
-     - 1.01%
+     - 0.97%
      -
    * - chip, to the ends of the block's straps
      - 1.5%
@@ -135,12 +137,12 @@ Those limits bound the block at 3% only, but the drops measured add up to about 
 Workload power
 ~~~~~~~~~~~~~~
 
-Power was analysed at the typical corner only (1.20 V, 25 C).
+The sign-off analyses power at the typical corner (1.20 V, 25 C), and ``make corner-power`` repeats that analysis at the slow and fast corners with the same activity.
 The activity is that of the testbench's ``workload`` run over the 26.6 us in which its sample stream runs, from the first word to the last, which is the block's operating load.
 The set-up and read-back around the stream are left out.
 The lanes count four times with the figure of one lane's own analysis, whose activity comes from the same run and window through the level above.
 
-.. list-table:: Power on the sample stream (run 012, typical corner only)
+.. list-table:: Power on the sample stream (run 014, typical corner)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -150,29 +152,140 @@ The lanes count four times with the figure of one lane's own analysis, whose act
      - SRAMs (mW)
      - Leakage (mW)
    * - one lane
-     - 44.37
-     - 4.55
-     - 16.65
-     - 0.005
+     - 42.93
+     - 3.17
+     - 16.63
+     - 0.019
    * - top cells and capture SRAMs
-     - 24.64
-     - 6.18
+     - 24.04
+     - 4.66
      - 0.42
-     - 0.004
+     - 0.032
    * - block
-     - 202.11
-     - 24.37
-     - 67.00
-     - 0.022
+     - 195.75
+     - 17.35
+     - 66.95
+     - 0.107
 
 The activity comes from a simulation without cell delays, which leaves out glitch power.
-Power and leakage at the slow and fast corners were not analysed.
+The leakage includes that of the decap cells.
+
+At the slow and fast corners each level is analysed on its routed layout with that corner's extracted parasitics and the cell and SRAM Liberty of that corner (the SRAMs at -55 C for the fast corner, the kit's nearest to -40 C).
+The activity is the sign-off's own, from the same run and window, so the switching rates are those of the 137.5 MHz stream at every corner.
+The typical figures of this analysis must come within 1% of the sign-off's, and they agree to 0.01 mW.
+
+.. list-table:: Power on the sample stream by corner, mW (run 014 layouts, ``make corner-power``)
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - Part
+     - Corner
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - one lane
+     - slow
+     - 27.97
+     - 7.68
+     - 0.025
+     - 35.68
+   * - one lane
+     - typical
+     - 33.57
+     - 9.34
+     - 0.019
+     - 42.93
+   * - one lane
+     - fast
+     - 42.48
+     - 11.19
+     - 0.063
+     - 53.72
+   * - top cells and capture SRAMs
+     - slow
+     - 13.02
+     - 6.91
+     - 0.027
+     - 19.96
+   * - top cells and capture SRAMs
+     - typical
+     - 15.95
+     - 8.05
+     - 0.032
+     - 24.04
+   * - top cells and capture SRAMs
+     - fast
+     - 19.88
+     - 9.20
+     - 0.113
+     - 29.19
+   * - block
+     - slow
+     - 124.90
+     - 37.65
+     - 0.125
+     - 162.67
+   * - block
+     - typical
+     - 150.25
+     - 45.40
+     - 0.107
+     - 195.75
+   * - block
+     - fast
+     - 189.78
+     - 53.94
+     - 0.365
+     - 244.09
+
+The fast corner draws the most, 244 mW, because its lower thresholds and higher supply raise the internal power of every switching cell.
+The drop was analysed at the typical power only.
+
+Decoupling
+~~~~~~~~~~
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill the free sites of each lane's rows and part of the top's bands.
+Their capacitance comes from the cells' transistor netlists at the typical corner ("Antares-BBF specification", section "Decoupling").
+One core cycle draws a charge of P T / V at the stream power, and the decap stores C V.
+
+.. list-table:: Decoupling capacitance and the charge of one core cycle (run 014, typical corner)
+   :header-rows: 1
+   :widths: 22 14 14 16 17 17
+
+   * - Part
+     - Decap cells
+     - Capacitance (nF)
+     - Power (mW)
+     - Charge per cycle (nC)
+     - Stored charge (nC)
+   * - one lane
+     - 19,548
+     - 0.634
+     - 42.93
+     - 0.260
+     - 0.761
+   * - top
+     - 35,679
+     - 1.250
+     - 24.04
+     - 0.146
+     - 1.500
+   * - block
+     - 113,871
+     - 3.786
+     - 195.75
+     - 1.186
+     - 4.543
+
+The block stores about 3.8 core cycles of charge in its decap, a lane 2.9 and the top 10.3.
+The decap is an estimate from the cells' gate capacitance alone. The wells, the SRAM arrays and the idle logic add to it and were not counted, and no dynamic drop was analysed.
 
 
 Clocks
 ------
 
-.. list-table:: Clock pins (run 010)
+.. list-table:: Clock pins (run 014)
    :header-rows: 1
    :widths: 14 14 12 12 24 24
 
@@ -186,37 +299,36 @@ Clocks
      - 7.272
      - 40
      - 9,660
-     - 2.42 to 2.63
-     - 1.02 to 1.09
+     - 2.05 to 2.44
+     - 0.88 to 1.03
    * - ``sample_clk``
      - 8.006
      - 40
      - 542
-     - 0.74 to 0.84
-     - 0.31 to 0.36
+     - 0.63 to 0.81
+     - 0.30 to 0.33
    * - ``reg_clk``
      - 40
      - 40
      - 87
-     - 0.55 to 0.56
-     - 0.24 to 0.25
+     - 0.53 to 0.61
+     - 0.24 to 0.27
 
 Insertion delay runs from the clock pin to the clock pins of the flops.
 The figures are late arrivals with the 5% derate of the constraints, at 1.08 V and 125 C (slow) and at 1.32 V and -40 C (fast).
 The core clock figures come from the flat timing check across both levels, over the 1920 core flops of the top and the 1935 of each lane.
-The sample and register clock figures come from the top's sign-off timing.
+The sample and register clock figures come from the layout's clock report of the routed top at slow, and at fast from the early and late arrival at the reference registers of the sign-off, so the fast range is an estimate.
 SRAM clock pins and clock gates are not counted as sinks.
 
-In that check the core tree reaches the four lane clock pins at 1.68 to 1.72 ns (slow) and 0.73 ns (fast).
-Each lane adds its own tree, and the top clocks its core flops at the same total.
-The skew over all core flops is 0.20 ns at slow and 0.07 ns at fast.
+In that check the core tree reaches the four lane clock pins at 1.37 to 1.49 ns (slow) and 0.60 to 0.65 ns (fast).
+Each lane adds its own tree, and the top clocks its core flops at about the same total.
+The skew over all core flops is 0.37 ns at slow and 0.14 ns at fast, and inside one lane 0.14 ns and 0.06 ns.
 The chip's tree ends at the block's clock pins, and to balance them against its own flops it takes the insertion above as the delay behind each pin.
 The Liberty views carry that delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock pin, which a clock tree tool reads.
-For ``core_clk`` at slow they give 2.19 to 2.47 ns at an input slew of 0.097 ns, an estimate from the abstract that lies below the flat figures.
+Those arcs are an estimate from the abstract, and the flat figures above are the ones to balance against.
 
 The flat check reads the layout's own extraction.
-Read with the sign-off extraction, the mean late arrival over all core flops is 2.640 ns at slow and 1.200 ns at fast (run 011, in the record named above), up to 0.15 ns later than the flat check's, and the chip should balance against the later figures.
-The top's sign-off timing also puts the top's own core flops later at the fast corner, at 1.08 to 1.18 ns.
+Read with the sign-off extraction, the mean late arrival over all core flops is 2.335 ns at slow and 1.111 ns at fast (the boundary check of run 014).
 
 The constraints take 0.22 ns of setup uncertainty and 0.05 ns of hold uncertainty on each clock, and the jitter that the chip delivers at the pins must fit in them.
 
@@ -228,31 +340,41 @@ Each data port is sampled or launched on the rising edge of its clock.
 The sample and kick ports are timed against ``sample_clk``, the register port against ``reg_clk``, and each scan chain against the clock of its domain.
 The budgets count from the mean clock arrival at the block's port registers, not from the clock pin ("Antares-BBF specification", section "Clock tree").
 Seen from the chip, the reference edge therefore lies after the edge at the clock pin by the arrival below.
+A maximum budget counts from the late arrival at the reference register and a minimum budget from the early one.
+The plain SDC views hold these figures folded into every budget.
 
-.. list-table:: Reference edge of the port budgets, after the clock pin (run 010)
+.. list-table:: Reference edge of the port budgets, after the clock edge at the driver of the clock pin (run 014)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
    * - Clock
-     - Slow (ns)
-     - Fast (ns)
+     - Slow, late (ns)
+     - Slow, early (ns)
+     - Fast, late (ns)
+     - Fast, early (ns)
    * - ``core_clk``
-     - 2.475
-     - 1.106
+     - 2.403
+     - 2.174
+     - 1.145
+     - 1.036
    * - ``sample_clk``
-     - 0.814
-     - 0.345
+     - 0.793
+     - 0.717
+     - 0.333
+     - 0.301
    * - ``reg_clk``
-     - 0.553
-     - 0.243
+     - 0.614
+     - 0.556
+     - 0.266
+     - 0.241
 
 The slacks below are the worst of each group in the top's sign-off timing, with setup at the slow corner and hold at the fast corner.
-That timing keeps only the worst start point of each end point, and a group's figure is the worst among the paths reported from or to its ports.
+A group's figure is the worst of its ports in the sign-off's port table, as ``make views-check`` lists it.
 The lanes enter it as their timing views, which makes the figures of paths that end or start at a lane estimates.
 These are the lane scan chains (``scan_in[9:0]`` and ``scan_out[9:0]``) and the reset bound in the shift mode.
 Both modes use derates of 0.95 (early) and 1.05 (late) on cells and nets.
 
-.. list-table:: Functional mode (run 010)
+.. list-table:: Functional mode (run 014)
    :header-rows: 1
    :widths: 26 12 16 16 15 15
 
@@ -266,38 +388,38 @@ Both modes use derates of 0.95 (early) and 1.05 (late) on cells and nets.
      - ``sample_clk``
      - input 3.2 and 0.1
      - ``sg13g2_buf_4``
-     - +3.802
-     - +0.191
+     - +3.393
+     - +0.291
    * - ``kick_valid``, ``kick_turn``, ``kick_data``
      - ``sample_clk``
      - output 3.6 and 0.0
      - 10 fF
-     - +3.284
-     - +0.181
+     - +2.821
+     - +0.256
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
      - input 22.0 and 0.1
      - ``sg13g2_buf_2``
-     - +12.008
-     - +0.263
+     - +14.408
+     - +0.275
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
      - output 22.0 and 0.0
      - 20 fF
-     - +15.124
-     - +0.264
+     - +15.507
+     - +0.343
    * - ``scan_in[9:0]``, ``scan_in[10]``, ``scan_in[11]``
      - core, sample, register
      - input 10.0 and 0.1, hold only
      - ``sg13g2_buf_4``
      -
-     - +0.224, +0.567, +0.329
+     - +0.308, +0.407, +0.256
    * - ``scan_out[9:0]``, ``scan_out[10]``, ``scan_out[11]``
      - core, sample, register
      - output 10.0 and 0.0, hold only
      - 10 fF
      -
-     - +0.503, +1.375, +0.230
+     - +0.281, +0.861, +0.343
    * - ``scan_en``, ``test_mode``
      -
      - held at 0
@@ -322,7 +444,7 @@ Scan data moves only in the shift mode, where its setup is timed, and the functi
 In the shift mode the three clock pins run at 25 MHz with one waveform, and the tester takes a quarter of the period on each side of a port.
 Data inputs have 10.0 ns (max) and 0.1 ns (min) from a ``sg13g2_buf_4``, outputs 10.0 ns and 0.0 ns into 10 fF, and ``test_mode`` is held at 1.
 
-.. list-table:: Shift mode (run 010)
+.. list-table:: Shift mode (run 014)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -332,35 +454,35 @@ Data inputs have 10.0 ns (max) and 0.1 ns (min) from a ``sg13g2_buf_4``, outputs
      - Hold slack (ns)
    * - ``sample_valid``, ``sample_turn``, ``sample_data``
      - ``sample_clk``
-     - +28.996
-     - +0.191
+     - +28.587
+     - +0.291
    * - ``kick_valid``, ``kick_turn``, ``kick_data``
      - ``sample_clk``
-     - +28.878
-     - +0.181
+     - +28.415
+     - +0.256
    * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``reg_clk``
-     - +24.018
-     - +0.258
+     - +26.416
+     - +0.257
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_clk``
-     - +27.175
-     - +0.248
+     - +27.556
+     - +0.326
    * - ``scan_en``
      - ``core_clk``
-     - +17.109
-     - +0.335
+     - +16.810
+     - +0.425
    * - ``scan_in[9:0]``, ``scan_in[10]``, ``scan_in[11]``
      - core, sample, register
-     - +24.259, +27.896, +28.571
-     - +0.224, +0.567, +0.329
+     - +25.116, +28.358, +28.905
+     - +0.308, +0.407, +0.256
    * - ``scan_out[9:0]``, ``scan_out[10]``, ``scan_out[11]``
      - core, sample, register
-     - +23.960, +25.096, +28.962
-     - +0.503, +1.375, +0.230
+     - +24.551, +26.911, +28.588
+     - +0.281, +0.861, +0.343
    * - ``core_rst_n``, ``sample_rst_n``, ``reg_rst_n``
      - none, 7.0 ns to each flop
-     - +0.940
+     - +1.864
      -
 
 
@@ -450,7 +572,7 @@ The design has full scan with 12 chains, stitched by clock domain after placemen
 The RTL and the synthesized netlists tie ``scan_out`` to 0, and only the routed netlists hold the chains.
 No chain ends on the first stage of a synchronizer.
 
-.. list-table:: Scan chains (run 010)
+.. list-table:: Scan chains (run 014)
    :header-rows: 1
    :widths: 16 20 18 14 32
 
@@ -480,13 +602,14 @@ No chain ends on the first stage of a synchronizer.
      - 87
      - register domain
 
-The chains hold all 10,289 flops of the block, and the longest takes 968 shifts, or 38.7 us at 25 MHz.
-The lengths are those that the scan-shift check of run 010 found on the routed netlists.
+The chains hold all 10,289 functional flops of the block, and the longest takes 968 shifts, or 38.7 us at 25 MHz.
+The lengths are those that the scan-shift check of run 014 found on the routed netlists.
+The spare flops (38 in each lane and 35 in the top) are plain flops outside the chains.
 
 For a test, ``test_mode`` is 1 throughout, which takes the reset pins past their synchronizers.
 ``scan_en`` is 1 to shift and 0 to capture, and it also opens the clock gates for the gated flops to shift.
 The three clock pins run at 25 MHz in phase, which is how the shift mode is timed.
-In run 012 the shift mode was timed with +0.227 ns of setup slack and +0.060 ns of hold slack flat across both levels.
+In run 014 the shift mode was timed with +1.914 ns of setup slack and +0.034 ns of hold slack flat across both levels.
 Capture is timed at 25 MHz only.
 
 No test patterns were generated, and the fault coverage is not known.
@@ -494,11 +617,45 @@ The SRAMs have no test access beside the register port (the macros' BIST inputs 
 Software can test the lane memories through their register windows, and the capture buffers through the capture.
 
 
+
+Spare cells
+-----------
+
+Each level holds clusters of spare cells for a change in the metal layers after tape-out ("Antares-BBF specification", section "Spare cells").
+A cluster is a tie-low cell and one each of ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_mux2_2``, ``sg13g2_buf_4`` and ``sg13g2_dfrbpq_1``, side by side in one row.
+The tie cell holds every input of its cluster low, so the spare flop is held in reset, and every output is open.
+The spare cells are outside the scan chains and the synthesized cell counts, and the timing views see them only as unloaded cells.
+
+.. list-table:: Spare cells (run 014)
+   :header-rows: 1
+   :widths: 14 12 16 16 42
+
+   * - Level
+     - Clusters
+     - Spare gates and flops
+     - Share of logic cells
+     - Grid of the clusters (um, lower left corner of the row)
+   * - ``bbf_lane``
+     - 38
+     - 228
+     - 1.1% of 20,441
+     - x about 195 + 129.3 i, y about 68 + 129.3 j, where the rows are free
+   * - ``bbf_top``
+     - 35
+     - 210
+     - 1.6% of 12,869
+     - x about 167 + 330.3 i, y about 165 + 330.3 j, in the bands and the west region
+
+A lane holds 38 spare cells of each kind and the top 35, so the block holds 187 of each.
+The exact place of every cell is in ``LEVEL.spares.tsv`` among the views, and the cells are named ``spare_KIND_N`` with N the cluster.
+The places move by a few microns from the grid, because the cells were legalized into the rows.
+
 Views
 -----
 
 ``make views`` gathers the views of both levels into ``build/views/`` and writes a manifest of them with their checksums.
-LEVEL is ``bbf_top`` or ``bbf_lane``.
+LEVEL is ``bbf_top`` or ``bbf_lane``, MODE is ``func`` or ``shift``, and CORNER is ``slow``, ``typ`` or ``fast``.
+The views in the first part of the table stand alone, and a chip reads them with nothing else installed.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -513,37 +670,136 @@ LEVEL is ``bbf_top`` or ``bbf_lane``.
    * - ``LEVEL.lef``
      -
      - the abstract of the routed design, with every layer up to the top supply layer blocked
-   * - ``LEVEL_slow.lib``
-     - 1.08 V, 125 C
-     - the timing model of the routed design, in a session for that corner alone with its SPEF
-   * - ``LEVEL_typ.lib``
-     - 1.20 V, 25 C
-     - as above
-   * - ``LEVEL_fast.lib``
-     - 1.32 V, -40 C, SRAMs at -55 C
-     - as above
+   * - ``LEVEL_MODE_CORNER.lib``
+     - each mode at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C (SRAMs at -55 C)
+     - the timing model of the routed design under the sign-off's constraints and extraction of that mode and corner, in a session of that corner alone, with the check tables of the inputs corrected and the reset arcs added by ``scripts/liberty_arcs.py``
+   * - ``LEVEL.MODE.CORNER.sdc``
+     - each mode and corner
+     - ``scripts/handoff_timing.tcl`` and ``scripts/handoff_ports.tcl``, from the same session, with every budget as a number counted from the clock pins
+   * - ``LEVEL.lvs.v``
+     -
+     - the routed database with the supply pins of every instance, and every filler, antenna diode, tap and decoupling cell that the GDS holds
    * - ``LEVEL.v``
      -
-     - the routed netlist, without supply pins, filler cells and antenna diodes
-   * - ``LEVEL_slow.spef``
-     - maximum RC
-     - the layout flow's extraction of the routed design, with its capacitance unit scaled by 1.12
-   * - ``LEVEL_typ.spef``
-     - nominal RC
-     - the same extraction, unscaled
-   * - ``LEVEL_fast.spef``
-     - minimum RC
-     - the same extraction, with its capacitance unit scaled by 0.88
-   * - ``LEVEL.func.sdc``
-     - functional mode
-     - hand-written, in ``constraints/``
-   * - ``LEVEL.shift.sdc``
-     - shift mode
-     - hand-written, in ``constraints/``
+     - the routed netlist, without supply pins, filler cells and antenna diodes, for timing and simulation
+   * - ``LEVEL.spares.tsv``
+     -
+     - ``scripts/spare_list.py``, from the routed DEF: every spare cell with its cluster, kind, cell and place
+   * - ``LEVEL_CORNER.lib``
+     - 1.08 V, 1.20 V, 1.32 V
+     - the timing model that the layout flow uses, with the layout's constraints and its own extraction
+   * - ``LEVEL_CORNER.spef``
+     - maximum, nominal and minimum RC
+     - the layout flow's extraction of the routed design, with its capacitance unit scaled by 1.12, 1.0 and 0.88
+   * - ``LEVEL.MODE.sdc``
+     - each mode
+     - hand-written, in ``constraints/``, and sourcing the sign-off command's helper
 
-The Liberty views are timed with the layout's constraints, which have the functional clock periods and leave ``scan_en`` and ``test_mode`` free.
-They carry the arcs of both modes at the functional periods.
-The three SPEF files come from one extraction, and only their capacitance unit differs.
+The plain SDC and Liberty views of a mode and corner belong together.
+They are built from the routed database of the layout flow, the sign-off's extraction of that corner and the constraints that the sign-off wrote out for that mode and corner (``effective.sdc``), so ``make views`` needs a finished ``make signoff`` of both levels.
+The sign-off installation itself is not read.
+In the plain SDC the mean clock arrival at the port registers is folded into each input and output delay.
+A ``-max`` budget counts from the late arrival at the register that the sign-off names and a ``-min`` budget from the early arrival, and both are moved by the arrival at the clock pin of the side that checks them.
+The clock pins are given the slew of the sign-off's clock drivers, and the Liberty view carries the clock tree from there.
+Each data input with a budget is given the slew of its sign-off driver at the pin, and its budget holds the driver's delay, edge by edge.
+``scripts/handoff_ports.tcl`` then moves each input budget by the difference between the port's slack behind its driver and its slack from the pin, both timed on the routed design.
+This difference reaches 0.043 ns on the top, on the scan inputs that cross it, and 0.006 ns on the lane.
+The plain SDC keeps the derates, which the clock-to-output arcs of the Liberty views do not hold, the case analysis of its mode, and the exceptions that name ports and clocks only.
+The exceptions on the block's own cells (20 in the top, none in the lane) are left to the Liberty view.
+The top's 7 ns bound on its reset pins ignores the clock latency and cannot be expressed from a clock pin, so it is left out and named in the file.
+
+Each Liberty view is written in a session of one corner, or the fast view would take the slow corner's clock-to-output.
+The timing model writes no recovery or removal arcs.
+``scripts/handoff_ports.tcl`` times each reset pin that reaches flops straight from the pin against every clock, from the clock edge at the pin, with the pin's slew in the plain SDC, no uncertainty and none of the pin's exceptions.
+The worst recovery check per clock gives a ``recovery_rising`` arc of the period less its slack, and the worst removal check a ``removal_rising`` arc of its negative slack.
+Both are scalar and constrain the rising (releasing) edge only.
+At the top these are ``core_rst_n``, ``sample_rst_n`` and ``reg_rst_n`` in the shift mode, where ``test_mode`` takes them past the synchronizers.
+In the lane ``rst_n`` reaches its flops straight in both modes, because the lane has no synchronizer and is reset from the top's.
+The clock-to-output arcs are the timing model's own.
+Its setup tables are not used as written, because the model counts the wire from each input pin at its early delay.
+That delay is the one of a step at the pin and does not change with the slew there.
+Late timing of the same session lets the wire delay grow with the slew at the pin, up to the full RC delay of the wire, so a setup table comes out short by the late derate times that growth.
+On the top's ``scan_in[9]``, whose pin wire carries 0.33 pF, the wire takes 0.142 ns from a step and 0.205 ns from a 2.2 ns ramp, and the model's setup arc at that slew is 0.066 ns short.
+The error depends on the slew at the pin alone and not on the slew at the clock pin.
+The hold tables are right, and the derates are in every table.
+
+Each setup and hold table of an input is therefore corrected as follows.
+``scripts/handoff_checks.tcl`` loads the routed design under the constraints that the timing model read, with an ideal ramp at every pin and without the pin's own exceptions, which the model also leaves out.
+It times every input from a zero budget on the clock of the table, with the clock pin at the table's first slew and the data pin at each slew of the table.
+The worst setup or recovery check gives the setup arc and the worst hold or removal check the hold arc.
+``scripts/liberty_arcs.py`` moves each column of the table by the difference between this arc and the table's first row.
+Timed again at the fourth clock slew of the tables, the corrected views agree with the routed design to 0.00002 ns at every level, mode and corner.
+
+.. list-table:: Largest correction of a setup table (ns); hold tables move by less than 0.0001 ns
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level and mode
+     - Slow
+     - Fast
+     - Pin
+   * - ``bbf_top`` shift
+     - 0.074
+     - 0.059
+     - ``scan_in[7]``
+   * - ``bbf_top`` func
+     - 0.001
+     - 0.001
+     - ``reg_wdata[28]``
+   * - ``bbf_lane``, both modes
+     - 0.006
+     - 0.005
+     - ``smp_bunch[0]``
+
+The corrections make ``make views`` take about 4 minutes instead of 1.
+
+.. list-table:: Reset arcs at the slow corner, shift mode (ns)
+   :header-rows: 1
+   :widths: 22 18 20 20
+
+   * - Pin
+     - Clock
+     - Recovery
+     - Removal
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 3.789
+     - 1.046
+   * - ``core_rst_n``
+     - ``sample_clk``
+     - 5.256
+     - -2.629
+   * - ``core_rst_n``
+     - ``reg_clk``
+     - 1.533
+     - -0.109
+   * - ``sample_rst_n``
+     - ``core_clk``
+     - 0.517
+     - 1.801
+   * - ``sample_rst_n``
+     - ``sample_clk``
+     - 3.208
+     - -0.776
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 1.538
+     - -0.115
+   * - ``rst_n`` (lane, both modes)
+     - ``clk``
+     - 1.479
+     - 0.187
+
+A ``.arcs`` table beside each Liberty view in ``build/flow/LEVEL/handoff/`` gives every corner.
+In the shift mode the tester must therefore release each top reset at least the removal time after a clock edge and at least the recovery time before the next one.
+
+``make views-check`` reads the views alone in a bare timing session: the top's or the lane's LEF and Liberty, the cells' LEF and Liberty, a wrapper that brings every pin out to a port of the same name (``tests/views_wrapper.v``) and the plain SDC.
+It times every port at the slow corner for setup and at the fast corner for hold, in both modes, and holds each slack against the worst that the sign-off reports for that port (its ``sta.tsv`` in ``build/signoff/LEVEL/timing/``).
+A port fails when the two differ by more than 0.010 ns, when the sign-off times it and the views do not, and when the sign-off's facts are missing or cannot be read.
+In the shift mode every ``scan_in`` and ``scan_en`` pin must have a check at its clock and every ``scan_out`` pin an arc from it.
+Every reset pin with arcs must show a recovery check at the slow corner and a removal check at the fast corner.
+The check also compares the LVS netlist of each level with the COMPONENTS of its routed DEF, instance by instance, and fails on any instance that is missing, extra, of another master or without a VDD and a VSS connection.
+The chip-flop check of the top's functional Liberty view (``LEVEL_slow.lib``) runs as before.
 
 
 Limits of the hand-off
@@ -552,20 +808,24 @@ Limits of the hand-off
 The following was not checked, or rests on estimates:
 
 * The scan-shift and stream-identity checks simulate the routed netlists without timing, with each flop output switching just after its clock edge. They show logic and chain order under ideal crossings, not the timing of silicon.
-* The stream-identity check drives the sample reset inside a case as the testbench does, but the core and register resets only at power-on, because the model cases hold no event for them.
+* The stream-identity check drives each core and register reset in mid-stream at one point of the stream and of the register handshake (case ``mid_resets``), not at every phase.
 * The top's DRC ran without the kit's extra rules, and neither level checked density.
 * The GDS holds no metal fill. The TopMetal2 straps alone cover 17.8% of the die, below the kit's minimum density of 25%. The chip must fill over the block and check density on the whole.
 * The top's DRC and LVS take the lanes and the SRAMs as black boxes, and the merged GDS of the block has not been checked as a whole.
-* The fast Liberty views stand on the kit's fast SRAM models for -55 C, the nearest it has to the cells' -40 C.
+* The fast Liberty views and the fast power stand on the kit's fast SRAM models for -55 C, the nearest it has to the cells' -40 C.
 * The kit's extraction rules are nominal only. The slow and fast SPEF files scale the capacitance by 1.12 and 0.88 and keep the nominal resistance.
-* The Liberty views leave out the path exceptions given with ``-through`` or ``-to``, so they can be pessimistic on those paths.
-* The SDC files source a Tcl file of the sign-off installation, which places the port budgets at the mean clock arrival, and they cannot be read without it.
-* The netlists leave out the filler cells and the antenna diodes (642 in the top, 16 in each lane) that the GDS and the SPEF files hold. They serve timing and simulation but not LVS, and a timing run that reads them with the SPEF files warns about the missing diodes.
-* Power was analysed at the typical corner only, over the sample stream of one testbench run. Power and leakage at the slow and fast corners are unknown.
-* The drop is static, with ideal supplies at both ends of each TopMetal2 strap. Dynamic drop was not analysed, and the block holds no decoupling cells.
+* The Liberty views leave out the path exceptions given with ``-through`` or ``-to`` on the block's own cells, so they can be pessimistic on those paths.
+* The hand-written SDC files still source the sign-off command's helper. The plain SDC files stand alone, but they are made from the sign-off's outputs, so they exist only after a ``make signoff`` of both levels.
+* The top's 7 ns bound on the reset pins is not carried by the plain SDC and is not compared. Reset release in the shift mode is timed through the recovery and removal arcs instead.
+* The reset arcs are scalar and come from our own timing of the reset paths at the slew of the plain SDC, not from the timing model.
+* The corrected setup tables are exact at their own slews only. Between two slews a table is read linearly, while the wire delay from the pin grows less and less with the slew, so the top's long scan inputs can come out a few picoseconds optimistic.
+* The view check compares setup at the slow corner and hold at the fast corner, so the setup tables of the typical and fast views are not compared with the sign-off.
+* The timing netlists leave out the filler cells, decap cells and antenna diodes (659 in the top, 17 in each lane). The LVS netlists hold every instance of the routed DEF with its supply pins, and have been compared with the DEF, instance by instance, but not run through LVS against the merged GDS.
+* Power at every corner uses the activity of a simulation without cell delays at the typical clock rates, so glitch power is left out. The drop is static, at the typical power, with ideal supplies at both ends of each TopMetal2 strap, and dynamic drop was not analysed.
+* The decoupling capacitance counts the decap cells' gates at the typical corner only.
+* The sign-off's power counts the unconditional internal power table of a flop's clock pin in every state, where the layout tool's own analysis counts it only in the states that no conditional table covers and gives the lane about 10% less. The figures here are the sign-off's.
 * The equivalence check compares the netlists with ``scan_en`` and ``test_mode`` at 0, and leaves out ``scan_out``. In the lane, 243 of 6931 compare points rest on 20,000 random cycles rather than a proof.
 * The crossing check looks at structure only. Gray coding, pulse widths and the stability of held data rest on the testbench.
-* The flat timing check reads the layout's own extraction, which gives the boundary paths up to 0.18 ns more slack than the sign-off extraction. The top's side of the register bus to lane 3 and of the kick return takes about 1.7 ns more than its half of the period, and only the lane's short side covers it (the record of final paths, run 011).
-* The Liberty views give ``scan_in``, ``scan_en`` and ``test_mode`` hold arcs only, and the resets setup arcs only, with no recovery or removal, so the chip cannot time scan shift or reset release from them.
+* The boundary check and the flat timing check time the lanes flat with the sign-off's extraction and the layout's own respectively. Hold and removal are not split between the levels at the lane pins.
 * No test patterns exist, and at-speed capture is not timed.
 * Three mutants survive the testbench. Two are proved equal to the lane from reset, and the operand load in an idle slot (lane 15, top 4) rests on random comparison runs only.
