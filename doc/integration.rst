@@ -702,8 +702,51 @@ In the plain SDC the mean clock arrival at the port registers is folded into eac
 A ``-max`` budget counts from the late arrival at the register that the sign-off names and a ``-min`` budget from the early arrival, and both are moved by the arrival at the clock pin of the side that checks them.
 The clock pins are given the slew of the sign-off's clock drivers, and the Liberty view carries the clock tree from there.
 Each data input with a budget is given the slew of its sign-off driver at the pin, and its budget holds the driver's delay, edge by edge.
-``scripts/handoff_ports.tcl`` then moves each input budget by the difference between the port's slack behind its driver and its slack from the pin, both timed on the routed design.
-This difference reaches 0.043 ns on the top, on the scan inputs that cross it, and 0.006 ns on the lane.
+Every budget of the plain SDC is given per edge of the port.
+``scripts/handoff_ports.tcl`` then moves each input budget that has a driver, and each output budget, by the difference between the port's slack behind the sign-off's drivers and its slack from the pins, both timed on the routed design.
+Behind the drivers means the data drivers of the inputs and the clock drivers together, with the clock pins at the driver's delay.
+From the pins means the plain SDC as written, with a ramp at every pin.
+
+The clock drivers matter for every port, not only for the data inputs.
+A ramp with the driver's slew at the clock pin reaches the first buffer of the tree with a slower edge than the driver does on the same wire.
+In the lane at the slow corner the edge at ``clkbuf_0_clk/A`` is 0.142 ns behind the ramp and 0.114 ns behind the driver, so the registers see the clock 0.009 ns later, counted from the pin.
+The Liberty view carries the tree from the ramp.
+The input budgets already took this up, because their slacks behind the drivers were timed with the clock drivers in place.
+The output budgets had no such correction, and the lane's outputs came out 0.010 to 0.011 ns more pessimistic than the sign-off at the slow corner.
+On these ports the timing model gives the routed design's slack from the pins to within 0.002 ns, so the error lay in the plain SDC and not in the model.
+
+The slacks behind the drivers are timed in the session that writes the views.
+Its output budgets are not the sign-off's ``-reference_pin`` budgets but plain numbers counted from the clock source, with the late or early arrival at the named register folded in as in the plain SDC.
+The reason is that our timer checks an output budget on a reference pin against the register's early arrival, with a credit for the common clock path, where the sign-off takes the late arrival and gives no credit.
+On the lane's ``cfg_rdata[0]`` at the slow corner our timer gives 1.960 ns under the sign-off's own constraints (0.762 ns at the register and a credit of 0.021 ns), against the sign-off's 2.021 ns (0.841 ns at the register).
+Timed with the plain numbers, the routed design behind the drivers gives every output's slack within 0.003 ns of the sign-off.
+Input budgets on a reference pin are timed alike by both, from the late arrival, so they keep the sign-off's form.
+
+.. list-table:: Largest move of a budget (ns)
+   :header-rows: 1
+   :widths: 30 17 17 17 17
+
+   * - Level and mode
+     - Inputs, slow
+     - Outputs, slow
+     - Inputs, fast
+     - Outputs, fast
+   * - ``bbf_top`` shift
+     - 0.039
+     - 0.007
+     - 0.018
+     - 0.001
+   * - ``bbf_top`` func
+     - 0.020
+     - 0.007
+     - 0.007
+     - 0.001
+   * - ``bbf_lane``, both modes
+     - 0.010
+     - 0.010
+     - 0.008
+     - 0.002
+
 The plain SDC keeps the derates, which the clock-to-output arcs of the Liberty views do not hold, the case analysis of its mode, and the exceptions that name ports and clocks only.
 The exceptions on the block's own cells (20 in the top, none in the lane) are left to the Liberty view.
 The top's 7 ns bound on its reset pins ignores the clock latency and cannot be expressed from a clock pin, so it is left out and named in the file.
@@ -801,6 +844,38 @@ Every reset pin with arcs must show a recovery check at the slow corner and a re
 The check also compares the LVS netlist of each level with the COMPONENTS of its routed DEF, instance by instance, and fails on any instance that is missing, extra, of another master or without a VDD and a VSS connection.
 The chip-flop check of the top's functional Liberty view (``LEVEL_slow.lib``) runs as before.
 
+.. list-table:: Largest difference to the sign-off in ``make views-check`` (ns)
+   :header-rows: 1
+   :widths: 24 14 24 14 24
+
+   * - Level and mode
+     - Setup, slow
+     - Port
+     - Hold, fast
+     - Port
+   * - ``bbf_top`` shift
+     - 0.0074
+     - ``scan_out[2]``
+     - 0.0047
+     - ``scan_out[9]``
+   * - ``bbf_top`` func
+     - 0.0018
+     - ``reg_rdata[29]``
+     - 0.0047
+     - ``scan_out[9]``
+   * - ``bbf_lane`` shift
+     - 0.0016
+     - ``rst_n``
+     - 0.0010
+     - ``cfg_wdata[3]``
+   * - ``bbf_lane`` func
+     - 0.0016
+     - ``rst_n``
+     - 0.0010
+     - ``cfg_wdata[3]``
+
+Every difference in the table is on the pessimistic side.
+
 
 Limits of the hand-off
 ----------------------
@@ -820,6 +895,7 @@ The following was not checked, or rests on estimates:
 * The reset arcs are scalar and come from our own timing of the reset paths at the slew of the plain SDC, not from the timing model.
 * The corrected setup tables are exact at their own slews only. Between two slews a table is read linearly, while the wire delay from the pin grows less and less with the slew, so the top's long scan inputs can come out a few picoseconds optimistic.
 * The view check compares setup at the slow corner and hold at the fast corner, so the setup tables of the typical and fast views are not compared with the sign-off.
+* On the top, the clock-to-output arcs of the timing model are slower than the routed design on some scan outputs. Timed from the pins with the same budget, ``scan_out[2]`` in the shift mode gives 26.987 ns on the routed design, the sign-off's own figure, and 26.980 ns through the views. This is the largest difference that remains (0.0074 ns), and its cause was not found.
 * The timing netlists leave out the filler cells, decap cells and antenna diodes (659 in the top, 17 in each lane). The LVS netlists hold every instance of the routed DEF with its supply pins, and have been compared with the DEF, instance by instance, but not run through LVS against the merged GDS.
 * Power at every corner uses the activity of a simulation without cell delays at the typical clock rates, so glitch power is left out. The drop is static, at the typical power, with ideal supplies at both ends of each TopMetal2 strap, and dynamic drop was not analysed.
 * The decoupling capacitance counts the decap cells' gates at the typical corner only.

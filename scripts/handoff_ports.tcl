@@ -1,5 +1,5 @@
-# Moves each pinned input budget of a plain SDC view so that the pin with its slew gives the slack
-# that the port has behind its driver, and writes the reset arcs for the Liberty view.
+# Moves the port budgets of a plain SDC view so that each port gives the slack that it has behind the
+# sign-off drivers, and writes the reset arcs for the Liberty view.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -18,34 +18,37 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# SLACKS AT THE PIN
-# A setup slack that is larger at the pin than behind the driver moves the -max budget later, and
-# a hold slack moves the -min budget earlier by the same amount.
+# SLACKS AT THE PINS
+# A setup slack that is larger from the pins than behind the drivers moves the -max budget up, and
+# a hold slack moves the -min budget down by the same amount.
 set stream [open $::env(SDC_FILE)]
 set lines [split [read $stream] \n]
 close $stream
-set largest 0.0
-set moved 0
+set largest {input 0.0 output 0.0}
+set moved {input 0 output 0}
 set result {}
 foreach line $lines {
-  if {[regexp {^set_input_delay (\S+) -(rise|fall) -(max|min) (.*\[get_ports \{([^\}]*)\}\])$} $line -> value edge side rest port]
-      && [dict exists $driven $port,$side,$edge]} {
-    set end [lindex [find_timing_paths -${edge}_from [get_ports $port] -path_delay $side] 0]
+  if {[regexp {^set_(input|output)_delay (\S+) -(rise|fall) -(max|min) (.*\[get_ports \{([^\}]*)\}\])$} $line \
+      -> direction value edge side rest port] && [dict exists $driven $port,$side,$edge]} {
+    set option [expr {$direction eq "input" ? "from" : "to"}]
+    set end [lindex [find_timing_paths -${edge}_$option [get_ports $port] -path_delay $side] 0]
     if {$end eq "" || [$end is_unconstrained]} {
-      error "$port has a $side path behind its driver and none from its pin"
+      error "$port has a $side path behind the drivers and none from its pin"
     }
     set change [expr {[$end slack] * 1e9 - [dict get $driven $port,$side,$edge]}]
     set value [expr {$side eq "max" ? $value + $change : $value - $change}]
-    set largest [expr {max($largest, abs($change))}]
-    incr moved
-    set line "set_input_delay [format %.4f $value] -$edge -$side $rest"
+    dict set largest $direction [expr {max([dict get $largest $direction], abs($change))}]
+    dict incr moved $direction
+    set line "set_${direction}_delay [format %.4f $value] -$edge -$side $rest"
   }
   lappend result $line
 }
 set stream [open $::env(SDC_FILE) w]
 puts -nonewline $stream [join $result \n]
 close $stream
-puts "moved $moved input budgets, the largest by [format %.4f $largest] ns"
+dict for {direction count} $moved {
+  puts "moved $count $direction budgets, the largest by [format %.4f [dict get $largest $direction]] ns"
+}
 
 # RESET ARCS
 # The timing model has no recovery or removal arcs. Each reset pin that reaches flops straight is
