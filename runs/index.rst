@@ -215,3 +215,39 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0
      - 0 (KLayout deck)
      - 270,698
+   * - 014
+     - lane
+     - GDS and full sign-off, figures recorded
+     - +0.419
+     - 0
+     - +0.055
+     - 0 (1 at global route)
+     - 0 (KLayout deck)
+     - 311,868
+   * - 014
+     - top
+     - GDS and full sign-off, figures recorded
+     - +0.286
+     - 0
+     - +0.024
+     - 0 (3 at global route)
+     - 0 (KLayout deck)
+     - 308,207
+   * - 015
+     - lane
+     - GDS, release sign-off (release 1.1)
+     - +0.419
+     - 0
+     - +0.055
+     - 0
+     - 0 (KLayout deck)
+     - 311,868
+   * - 015
+     - top
+     - GDS, release sign-off (release 1.1)
+     - +0.286
+     - 0
+     - +0.024
+     - 0
+     - 0 (KLayout deck)
+     - 308,207
