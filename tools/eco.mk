@@ -21,3 +21,47 @@ $(ECO_SYNTH)/sky130/bbf_top/inputs.sha256: $(ECO_DIR)/design.json $(SKY130_SETUP
 
 $(ECO_SYNTH)/sky130/bbf_top/netlist.v: $(ECO_SYNTH)/sky130/bbf_top/inputs.sha256
 	$(call synthesize,bbf_top,$(SKY130_SETUP_DIR),$(SKY130_SETUP_DIR)/bbf_top.func.sdc)
+
+# METAL-ONLY CHANGE: LAYOUT
+# The change is a script on the routed top of release 1.1. It writes the filled database of a level
+# of its own, from which the flow's final report and GDS merge run as for any level.
+ECO_LEVEL = bbf_top_eco1
+ECO_RESULTS = $(call flow_results,$(ECO_LEVEL))
+ECO_START = $(call flow_results,bbf_top)
+
+.PHONY: eco-layout
+eco-layout: $(call flow_work,$(ECO_LEVEL))/final.def $(call flow_work,$(ECO_LEVEL))/final.gds
+
+$(call flow_stamps,$(ECO_LEVEL))/eco.sha256: $(PROJECT_ROOT)/flow/$(ECO_LEVEL)/eco.tcl $(PROJECT_ROOT)/tools/eco_route.tcl $(PROJECT_ROOT)/flow/$(ECO_LEVEL)/config.mk \
+    $(call level_settings,bbf_top) $(call flow_stamps,bbf_top)/6_final.sha256 FORCE
+	$(layout_stamp)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(call flow_stamps,$(ECO_LEVEL))/eco.sha256 | $(ECO_START)/6_final.odb
+	mkdir -p $(@D) $(call flow_work,$(ECO_LEVEL))/reports/ihp-sg13g2/$(ECO_LEVEL)/base $(call flow_work,$(ECO_LEVEL))/logs/ihp-sg13g2/$(ECO_LEVEL)/base
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	START_DB=$(ECO_START)/6_final.odb OUT_DB=$@.new SDC_FILE=$(ECO_START)/6_final.sdc $(call corner_env,bbf_top,slow) \
+	  REPORTS_DIR=$(call flow_work,$(ECO_LEVEL))/reports/ihp-sg13g2/$(ECO_LEVEL)/base \
+	  LIB_FILES="$$($(call flow_run,bbf_top) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  ROUTING_LAYER_CUTS="$$($(call flow_run,bbf_top) -s print-ROUTING_LAYER_CUTS | $(flow_value))" \
+	  MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 ECO_MAX_ROUTING_LAYER=Metal4 \
+	  ECO_ROUTE_TCL=$(PROJECT_ROOT)/tools/eco_route.tcl \
+	  $(layout_run) $(PROJECT_ROOT)/flow/$(ECO_LEVEL)/eco.tcl \
+	  > $(call flow_work,$(ECO_LEVEL))/logs/ihp-sg13g2/$(ECO_LEVEL)/base/6_0_eco.log 2>&1
+	mv $@.new $@
+
+$(call flow_stamps,$(ECO_LEVEL))/6_final.sha256: $(call flow_stamps,$(ECO_LEVEL))/eco.sha256 FORCE
+	$(layout_stamp)
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def &: $(call flow_stamps,$(ECO_LEVEL))/6_final.sha256 | $(ECO_RESULTS)/6_1_fill.odb
+	$(call flow_run,$(ECO_LEVEL),$(ECO_SYNTH)/bbf_top/netlist.v,$(TOP_SDC)) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(call flow_stamps,$(ECO_LEVEL))/6_final.sha256 | $(ECO_RESULTS)/6_final.def
+	$(call flow_run,$(ECO_LEVEL),$(ECO_SYNTH)/bbf_top/netlist.v,$(TOP_SDC)) do-gds
+
+$(call flow_work,$(ECO_LEVEL))/final.gds: $(call flow_stamps,$(ECO_LEVEL))/6_final.sha256 $(call flow_stamps,bbf_top)/pin_shapes.sha256 \
+    | $(ECO_RESULTS)/6_final.gds
+	$(PYTHON) $(PROJECT_ROOT)/flow/common/pin_shapes.py $(ECO_RESULTS)/6_final.gds $@
+
+$(call flow_work,$(ECO_LEVEL))/final.def: $(call flow_stamps,$(ECO_LEVEL))/6_final.sha256 | $(ECO_RESULTS)/6_final.def
+	cp $(ECO_RESULTS)/6_final.def $@
