@@ -96,11 +96,12 @@ to_ns = "stream_end_ns"
 
 # METAL-ONLY CHANGE
 # The change is made in the metal layers on the spare cells of release 1.1. The base layers, the
-# ports and pins, the outline and the top metals with the power grid stay exactly as they were.
+# ports and pins, the outline, Metal5 and the top metals with the power grid stay exactly as they
+# were.
 [frozen]
 start = "build/flow/bbf_top/final.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
+layers = ["Metal5", "Via4", "TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
 reason = "release 1.2 is a metal-only revision of release 1.1"
 
 [[goal]]
