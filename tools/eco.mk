@@ -65,3 +65,37 @@ $(call flow_work,$(ECO_LEVEL))/final.gds: $(call flow_stamps,$(ECO_LEVEL))/6_fin
 
 $(call flow_work,$(ECO_LEVEL))/final.def: $(call flow_stamps,$(ECO_LEVEL))/6_final.sha256 | $(ECO_RESULTS)/6_final.def
 	cp $(ECO_RESULTS)/6_final.def $@
+
+# METAL-ONLY CHANGE: PICTURE AND TIMING OF THE CHANGED NETS
+# The timing of the changed nets is read on the sign-off's parasitics and constraints of the changed
+# top, in both modes at both corners. The layout's own extraction is read in a second pass for the
+# clock arrivals at the capture SRAMs. The target fails on a negative slack through a changed net.
+ECO_REPORTS = $(call flow_work,$(ECO_LEVEL))/reports/ihp-sg13g2/$(ECO_LEVEL)/base
+ECO_SIGNOFF = $(SIGNOFF_DIR)/bbf_top_eco1
+ECO_TIMING_DIR = $(ECO_DIR)/timing
+eco_scale = $(if $(filter slow,$(1)),1.12,0.88)
+
+.PHONY: eco-picture eco-timing
+eco-picture: $(call flow_work,$(ECO_LEVEL))/final.def
+	$(PYTHON) scripts/eco_picture.py --def $< --nets-file $(ECO_REPORTS)/eco_nets.txt --output $(ECO_DIR)/changed_top.png \
+	  --lef $$($(call flow_run,bbf_top) -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | $(flow_value))
+
+# Arguments: mode, corner.
+define eco_timing_run
+	LIBERTY="$(CELL_LIB_DIR)/sg13g2_stdcell_$(call corner_name,$(2)).lib \
+	  $(SRAM_LIB_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist_$(call sram_corner,$(2)).lib $(call flow_work,bbf_lane)/views/bbf_lane_$(2).lib" \
+	  NETLIST=$(ECO_SIGNOFF)/layout/final.v SPEF=$(ECO_SIGNOFF)/parasitics/$(call corner_name,$(2)).spef \
+	  OTHER_SPEF=$(ECO_RESULTS)/6_final.spef OTHER_SCALE=$(call eco_scale,$(2)) \
+	  SDC=$(ECO_SIGNOFF)/timing/$(1)/$(call corner_name,$(2))/effective.sdc NETS_FILE=$(ECO_REPORTS)/eco_nets.txt \
+	  REPORT=$(ECO_TIMING_DIR)/$(1)_$(2).tsv \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(WORST_PATHS_THREADS) scripts/eco_timing.tcl \
+	  > $(ECO_TIMING_DIR)/$(1)_$(2).log 2>&1 || { tail -n 5 $(ECO_TIMING_DIR)/$(1)_$(2).log; exit 1; }
+	@grep '^eco timing' $(ECO_TIMING_DIR)/$(1)_$(2).log
+
+endef
+
+eco-timing:
+	@rm -rf $(ECO_TIMING_DIR) && mkdir -p $(ECO_TIMING_DIR)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call eco_timing_run,$(mode),$(corner))))
+	@if grep -h '^worst' $(ECO_TIMING_DIR)/*.tsv | awk '$$2 < 0 || $$3 < 0 {bad = 1} END {exit !bad}'; then \
+	  echo "ECO TIMING FAIL"; exit 1; else echo "ECO TIMING PASS"; fi
