@@ -237,6 +237,9 @@ foreach net $touched {
   }
 }
 utl::info ECO 8 "[llength $touched] nets touched: [lmap net $touched {$net getName}]"
+set listing [open $::env(REPORTS_DIR)/eco_nets.txt w]
+puts $listing [join [lsort [lmap net $touched {$net getName}]] "\n"]
+close $listing
 source $::env(ECO_ROUTE_TCL)
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
