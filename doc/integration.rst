@@ -104,10 +104,10 @@ A chip that feeds the straps at one end only doubles the path along them, and th
 IR budget
 ~~~~~~~~~
 
-The limit is 3% static drop per rail, shared between the chip and the block.
-The block keeps 1.5% for the top and the lanes together, and the chip's drop to the ends of the block's straps must stay within the other 1.5% (18 mV at 1.20 V).
-The specification splits the block's drop between the lane and the top, and their sign-off limits are 1.5% each.
-Those limits bound the block at 3% only, but the drops measured add up to about 1%.
+The specification's limit of 3% static drop per rail is the block's own.
+A lane flop sees the top's drop to the lane's pins plus the lane's drop from them, so the limit is shared out between the two levels, 1.5% for the lane and 1.5% for the top, and their sign-off limits are those shares.
+The two drops add up to 0.97%, within the block's 3%.
+The drop of the chip's grid to the ends of the block's straps is the chip's, outside this limit.
 
 .. list-table:: Static drop per rail, worst of VDD and VSS (run 014, typical corner, stream power)
    :header-rows: 1
@@ -126,12 +126,8 @@ Those limits bound the block at 3% only, but the drops measured add up to about 
      - 0.93% (11.2 mV)
      - both ends of each TopMetal2 strap
    * - block, lane and top added
-     - 1.5%
+     - 3%
      - 0.97%
-     -
-   * - chip, to the ends of the block's straps
-     - 1.5%
-     -
      -
 
 Workload power

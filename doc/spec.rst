@@ -1137,6 +1137,48 @@ The flops are not, because the tree builder stops on a dont_touch flop.
 A later change connects a spare by new wires on the metal layers and can leave the base layers as they are.
 
 
+Release 1.2: single capture in the metal layers
+-----------------------------------------------
+
+Release 1.2 is release 1.1 with one change, made after tape-out in the metal layers of ``bbf_top`` alone.
+It adds ``CAPTURE_CTRL[1]``, single capture, and reads ``ID`` as 0x0BBF0002 (the interface specification, sections on the top registers and the capture).
+The lane, the base layers of the top, its ports and pins, its outline and its wiring on Metal5, TopMetal1 and TopMetal2 are those of release 1.1.
+The RTL of release 1.1 stays as it is, and the change stands beside it as a patch (``eco/single_capture``).
+The patched RTL is synthesized as usual, and that netlist is the reference against which the changed layout is proved equal.
+
+The change script (``flow/bbf_top_eco1/eco.tcl``) works on the routed top of release 1.1.
+It finds the few nets of release 1.1 that the new logic needs by their drivers.
+Each of them was matched to its function by simulating the routed netlist, and the equivalence check covers every use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Function
+     - Logic
+     - Spare cells
+   * - ``CAPTURE_CTRL[1]`` register
+     - a flop on the core clock and the register reset, loaded by the ``CAPTURE_CTRL`` write through a multiplexer
+     - flop and multiplexer of cluster 23, multiplexer of cluster 24
+   * - stop after entry 255
+     - the hold input of the enable flop's next-state gate becomes NAND(enable, NAND(single, completing)), so a register write still takes precedence
+     - NAND gates of clusters 22 and 23
+   * - ``ID`` bit 0 and read-back of bit 1
+     - the ID term of read-data bit 0 is tied low, and read-data bit 1 takes a term of NOR(offset 0x00, offset 0x06 AND single)
+     - multiplexers of clusters 22 and 23, NOR gate of cluster 23, tie cell of cluster 23
+   * - scan
+     - the new flop joins chain 8 just ahead of the ``CAPTURE_CTRL[0]`` flop through a multiplexer on ``scan_en``
+     - multiplexer of cluster 25
+
+No cell is added, moved or resized.
+Eight spare cells are used, in the four clusters of the north band nearest to the register and capture logic.
+The new flop is clocked from the nearest clock leaf that has room under the library's fanout limit of 8.
+Only the 24 nets whose pins changed are rerouted.
+They are held below Metal5, and antenna violations are cured by changes of layer rather than by diodes.
+The changed top is signed off on its own configuration (``signoff/bbf_top_eco1.toml``) with the limits of the top, a frozen table that holds the base layers, ports, pins, pin order, outline, Metal5 and the top metals against release 1.1, and goals of no cell added, moved or resized.
+A per-layer XOR of the two GDS files lists the masks that change.
+
+
 Sign-off
 --------
 
