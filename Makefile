@@ -2,7 +2,7 @@ BUILD ?= build
 PYTHON ?= python3
 THREADS ?= 8
 
-.PHONY: all cases model-check synth place layout sky130-ref views signoff signoff-lane signoff-top
+.PHONY: all cases model-check synth place layout sky130-ref views signoff signoff-lane signoff-top signoff-eco1
 all: place
 
 # METAL-ONLY CHANGE
@@ -96,6 +96,16 @@ views: $(HANDOFF_FILES) $(HANDOFF_SPARES)
 	$(PYTHON) scripts/views_manifest.py $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \
 		--corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
 
+# CLOCK EXTRACTIONS AT THE CAPTURE SRAMS
+# Resistance and capacitance of the clock path to each capture SRAM, in the sign-off's typical
+# extraction and the layout's own, against the mean over all clock leaves.
+.PHONY: eco-extraction
+eco-extraction:
+	$(PYTHON) scripts/clock_resistance.py --netlist $(ECO_RESULTS)/6_final.v \
+		--spef $(ECO_SIGNOFF)/parasitics/typ_1p20V_25C.spef $(ECO_RESULTS)/6_final.spef \
+		--pins u_capture.u_capture0.u_macro/A_CLK u_capture.u_capture1.u_macro/A_CLK \
+		| tee $(ECO_DIR)/clock_extraction.tsv
+
 # SIGN-OFF
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
@@ -107,6 +117,10 @@ signoff-lane: layout-lane
 
 signoff-top: layout-top
 	signoff run signoff/bbf_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_top
+
+# The changed top of release 1.2, on the patched RTL.
+signoff-eco1: eco-layout eco-synth
+	signoff run signoff/bbf_top_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_top_eco1
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci-model ci-signoff-lane ci-signoff-top ci-lane-place ci-lane-floorplan ci-lane-equivalence ci-early-lane ci-early-top
