@@ -166,7 +166,8 @@ set single [drive $single_flop Q u_regs.capture_single]
 # ID REVISION AND READ-BACK
 # The read-back takes its spares first, because its gates are driven by the small cells of the read
 # multiplexer, which must see short wires.
-# Read data bit 0: the ID term of the offset-0x06 gate goes, so ID bit 0 reads 0.
+# Read data bit 0: one gate gives CAPTURE_CTRL[0] at offset 0x06 and ID bit 0 at offset 0x00. Its
+# offset-0x00 input is tied low, so that ID bit 0 reads 0.
 set tie_zero [spare_tie _06895_]
 attach [find_inst _06895_] B1 $tie_zero
 
