@@ -57,9 +57,16 @@ lanes 1 to 3, the worst at -1.675 ns (kick return from lane 2) and -1.664 ns (re
 lane's short side covered them.
 
 The top's layout now times the lane through budget views in which every functional lane pin takes
-the lane's whole half. The lane's mean insertion at the slow corner is 0.784 ns, so an input gets a
-setup arc of 2.632 ns and an output a clock-to-output arc of 4.209 ns. With these views the repair
-buffered the register bus and the kick returns, and the check passes at both corners.
+the lane's whole half. The lane's mean insertion at the slow corner is 0.7030 ns, so an input gets
+a setup arc of 2.7130 ns and an output a clock-to-output arc of 4.1324 ns (0.2986, 3.1174 and
+3.7472 ns at the fast corner). With these views the repair buffered the register bus and the kick
+returns, and the check passes at both corners.
+
+These are the figures that built the released top. A clean build of release 1.1 prints them
+(``budget view ... bbf_lane_slow.lib``), and its top gives the sign-off figures of run 014 to the
+last digit (setup +0.28633 ns, hold +0.023685 ns, in the build of run 016). An earlier version of
+this record gave 0.784, 2.632 and 4.209 ns. No build of the release layouts prints them, and where
+they came from was not traced.
 
 .. list-table:: Worst top share per group, slow corner (ns)
    :header-rows: 1
