@@ -440,8 +440,8 @@ All accesses are acknowledged.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x0BBF0001
-     - [31:0] constant
+     - by release
+     - [31:0] constant that names the release (see below)
    * - 0x0001
      - ``STATUS``
      - RO
@@ -471,7 +471,7 @@ All accesses are acknowledged.
      - ``CAPTURE_CTRL``
      - RW
      - 0
-     - [0] capture enable
+     - [0] capture enable, [1] single capture (from release 1.2)
    * - 0x0007
      - ``CAPTURE_STATUS``
      - RO
@@ -505,6 +505,23 @@ All accesses are acknowledged.
 
 ``STATUS[1]`` is 1 while the distributor is in DEAL, and it stays 1 after the sample stream stops, because only a word, a flush or a reset moves the distributor out of DEAL.
 The fill mask resets to 0, so no kick is sent until software writes it.
+
+``ID`` tells software which release it runs on.
+Release 1.1 has no ``CAPTURE_CTRL[1]``, so there the bit reads 0 and a write to it is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Release
+     - ``ID``
+     - Change
+   * - 1.1
+     - 0x0BBF0001
+     -
+   * - 1.2
+     - 0x0BBF0002
+     - single capture, ``CAPTURE_CTRL[1]``
 
 
 Lane registers
@@ -622,6 +639,16 @@ A buffer therefore fills in 256 dealt turns.
   Writing 1 while it is already 1 changes nothing.
 * The capture buffers are neither reset nor swept. An entry that has not been written reads an undefined value.
 
+While ``CAPTURE_CTRL[1]`` is 1, the capture runs as a single capture.
+In the cycle in which it writes entry 255 of a buffer, it clears ``CAPTURE_CTRL[0]`` as well, so it stops once the buffer in progress is complete.
+The index then reads 0, the active buffer has toggled and the completed count has incremented, as after any entry 255.
+No entry is written after the stop, and both buffers keep their contents until the capture is enabled again.
+A later write of 1 to ``CAPTURE_CTRL[0]`` restarts the capture at index 0 of the buffer that the completion made active, so successive single captures fill the two buffers in turn.
+With ``CAPTURE_CTRL[1]`` at 0 the capture behaves exactly as in release 1.1.
+
+Software that waits for a single capture polls ``STATUS[2]`` or ``CAPTURE_CTRL[0]`` until it reads 0, and then reads the buffer that is not active.
+A core reset clears both bits of ``CAPTURE_CTRL``, the index, the active buffer and the completed count, and ends a single capture at once.
+
 
 Requests that meet
 ------------------
@@ -667,6 +694,17 @@ They meet the stream, the refresh and the resets as follows.
        The entry of the word in flight can hold either bunch.
    * - Write to ``DROP_COUNT`` or ``MARKER_ERRORS`` in a cycle with a new drop or event
      - The counter restarts from that cycle's drop or event (it reads 1).
+   * - Write to ``CAPTURE_CTRL`` in the cycle in which a single capture writes entry 255
+     - The write takes precedence over the stop.
+       Entry 255 is written, the active buffer toggles and the completed count increments, and then the written bit 0 stands.
+       Bit 0 written as 1 keeps the capture running without a restart, and it goes on at index 0 of the buffer that the completion made active.
+       Bit 0 written as 0 stops it.
+       Bit 1 takes the written value in both cases.
+       A write one cycle earlier lands before the stop, so a single capture that it leaves on still stops after entry 255.
+   * - Core reset during a single capture
+     - The capture ends in the cycle the reset asserts, whichever entry it had reached.
+       ``CAPTURE_CTRL`` and ``CAPTURE_STATUS`` read 0 from the first access after release, and the next capture starts at index 0 of buffer 0.
+       Both buffers keep their contents, the entries of the interrupted fill included.
    * - Capture buffer swap against a register read of the buffer being filled
      - Each read is served in a cycle without a capture write to that buffer, and returns, for each entry, the data of the current or of the previous fill, order free.
        The completed buffer does not change until the next swap, 256 dealt turns later.

@@ -589,6 +589,8 @@ The reset value 0 sends no kick until software writes the mask.
 The capture records the innovation and the kick after the mask of one global bunch, once per dealt turn, in two alternating buffers of 256 entries.
 Only dealt words are recorded, since only they reach the kick FIFO.
 Enabling the capture restarts the write index at 0 only on a change of the enable from 0 to 1.
+From release 1.2 a single capture (``CAPTURE_CTRL[1]``) clears the enable in the cycle in which it writes entry 255, so it stops after one full buffer and keeps both.
+The register decoder takes that cycle from ``completing`` of ``bbf_capture``, and a register write in the same cycle is applied after the stop and takes precedence.
 The register-level behaviour is in the interface document.
 
 
@@ -1248,6 +1250,62 @@ The netlists run without their timing blocks and every flop output switches 0.1 
 The core-cycle stamp needs the acknowledge flop (``u_reg_port.ack_level``) and the abandon count needs the abandon flop (``u_reg_port.abandoned``) under their RTL names in each netlist, and the check fails where either is missing.
 The second stamp stays in ``reg_clk`` cycles because ``reg_ack`` and ``reg_rdata`` leave from register-clock flops.
 Core and register resets are applied at power-on in every case, and in mid-stream in ``mid_resets``, each at one point of the stream and of the register handshake rather than at every phase.
+
+The case ``single_capture`` takes 516 turns, and the stream bench holds up to 65,536 words.
+Its captured bunch 193 sits in word 48 of the turn.
+
+.. list-table:: Events of the case ``single_capture``
+   :header-rows: 1
+
+   * - Word
+     - Event
+     - What the case shows
+   * - 3 (turn 0, word 3)
+     - write of 3 to ``CAPTURE_CTRL``
+     - single capture joins the running capture without a restart, and buffer 0 fills in turns 0 to 255 and stops
+   * - 26835 (turn 258, word 3)
+     - write of 3 to ``CAPTURE_CTRL``
+     - after two stopped turns the re-arm fills buffer 1 from index 0 in turns 258 to 513
+   * - 53414 (turn 513, word 62)
+     - write of 1 to ``CAPTURE_CTRL``
+     - the write meets entry 255 of buffer 1 and wins, so the capture goes on at index 0 of buffer 0 with single capture off
+
+The last write is timed for the stream bench, in which it lands in the very cycle of the write of entry 255.
+A write of 1 has the same outcome a cycle earlier or later, so the model applies it between words.
+Where the stop wins the collision or comes a cycle late, the capture ends instead, and ``CAPTURE_CTRL``, ``STATUS`` and ``CAPTURE_STATUS`` read differently from the model.
+The read-back covers buffer 1 and entries 0 and 1 of buffer 0, and the case lists entries 2 to 255 of buffer 0, which still hold the first fill.
+
+Single capture
+~~~~~~~~~~~~~~
+
+The bench's ``single_capture`` run meets entry 255 with register writes in chosen cycles.
+The sign-off bench holds twelve runs at most, so from release 1.2 the register-reset trials run at the end of the ``reset_all`` run, and ``single_capture`` takes their place.
+
+The run captures bunch 406, in word 101 of the turn.
+It pauses the stream before a marker and restarts it at a sample edge chosen so that the ``reg_clk`` edge that takes a ``CAPTURE_CTRL`` write falls d core edges after the sample edge of the captured word.
+A write of 0 lets the word be captured only when it lands in the cycle of the capture write or later, so stop trials over d from 8 to 28 find the first d that still captures, which places a write in that cycle.
+The trials fail when the captures do not switch exactly once over the range, or switch within two steps of its ends.
+At the bench's clocks that d is 18.
+
+.. list-table:: Writes that meet entry 255 in the ``single_capture`` run
+   :header-rows: 1
+
+   * - Write
+     - Cycle
+     - Expected outcome
+   * - 3
+     - one before entry 255
+     - the stop follows, and ``CAPTURE_CTRL`` reads 2
+   * - 3
+     - of entry 255
+     - the capture runs on without a restart, ``CAPTURE_CTRL`` reads 3, and the next two turns fill entries 0 and 1 of the other buffer
+   * - 0
+     - of entry 255
+     - entry 255 is written and the capture stops, and ``CAPTURE_CTRL`` reads 0
+
+The first row shows that the d found is not a cycle after entry 255, and the last row that it is not a cycle before it.
+Around them the run stops a single capture with no write near it and checks ``CAPTURE_CTRL``, ``STATUS`` and ``CAPTURE_STATUS`` before and after entry 255 and two turns later, reads back both buffers, and re-arms into the other buffer at index 0.
+It then asserts a core reset of minimum length during a single capture, reads ``CAPTURE_CTRL`` in the first ``reg_clk`` cycle after release, and checks that the buffers kept their entries and that the next capture starts at index 0 of buffer 0.
 
 
 RTL freeze
