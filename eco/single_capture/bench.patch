@@ -1,5 +1,5 @@
---- a/design.json	2026-12-23 22:12:37.556351005 +0000
-+++ b/design.json	2026-12-23 22:18:01.067881635 +0000
+--- a/design.json
++++ b/design.json
 @@ -78,9 +78,9 @@
        "+test=freeze",
        "+test=reset_core",
@@ -13,8 +13,8 @@
    },
    "spec": "doc/spec.rst",
 diff -ruN -x __pycache__ a/tb/bbf_tb.sv b/tb/bbf_tb.sv
---- a/tb/bbf_tb.sv	2026-12-23 22:12:37.549787860 +0000
-+++ b/tb/bbf_tb.sv	2026-12-23 22:42:02.056371584 +0000
+--- a/tb/bbf_tb.sv
++++ b/tb/bbf_tb.sv
 @@ -49,7 +49,7 @@
    localparam logic [15:0] ADDR_FILL_MASK = 16'h0010;
    localparam logic [15:0] ADDR_CAPTURE0 = 16'h0100;

@@ -1,6 +1,6 @@
 diff -ruN -x __pycache__ -x .pytest_cache a/model/bbf_model.py b/model/bbf_model.py
---- a/model/bbf_model.py	2026-12-23 22:12:37.550234646 +0000
-+++ b/model/bbf_model.py	2026-12-23 22:12:53.804926853 +0000
+--- a/model/bbf_model.py
++++ b/model/bbf_model.py
 @@ -6,7 +6,7 @@
  WORDS_PER_TURN = 104
  MEMORY_WORDS = 256
@@ -64,8 +64,8 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/bbf_model.py b/model/bbf_model
              self.merge.fill_mask[address - ADDR_FILL_MASK] = data
          elif 0x1000 <= address < 0x5000:
 diff -ruN -x __pycache__ -x .pytest_cache a/model/gen_cases.py b/model/gen_cases.py
---- a/model/gen_cases.py	2026-12-23 22:12:37.550337419 +0000
-+++ b/model/gen_cases.py	2026-12-23 22:28:32.056406403 +0000
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
 @@ -53,6 +53,13 @@
  # clamp, 2000 takes it over, and -100 and 0 drive the gain into saturation.
  LIMIT_TAP_NOISES = (1, 67, 255, 511, 2000, -100, 0)
@@ -141,8 +141,8 @@ diff -ruN -x __pycache__ -x .pytest_cache a/model/gen_cases.py b/model/gen_cases
  
  
 diff -ruN -x __pycache__ -x .pytest_cache a/model/test_model.py b/model/test_model.py
---- a/model/test_model.py	2026-12-23 22:12:37.550458906 +0000
-+++ b/model/test_model.py	2026-12-23 22:28:32.060412642 +0000
+--- a/model/test_model.py
++++ b/model/test_model.py
 @@ -2,8 +2,9 @@
  
  from bbf_model import (

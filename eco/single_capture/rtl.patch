@@ -1,6 +1,6 @@
 diff -ru a/rtl/bbf_capture.sv b/rtl/bbf_capture.sv
---- a/rtl/bbf_capture.sv	2026-12-23 22:01:23.662266617 +0000
-+++ b/rtl/bbf_capture.sv	2026-12-23 22:01:23.867230135 +0000
+--- a/rtl/bbf_capture.sv
++++ b/rtl/bbf_capture.sv
 @@ -15,7 +15,8 @@
  
    output logic [7:0]  write_index,
@@ -31,19 +31,17 @@ diff -ru a/rtl/bbf_capture.sv b/rtl/bbf_capture.sv
          completed     <= completed + 16'd1;
        end
 diff -ru a/rtl/bbf_regs.sv b/rtl/bbf_regs.sv
---- a/rtl/bbf_regs.sv	2026-12-23 22:01:23.662374419 +0000
-+++ b/rtl/bbf_regs.sv	2026-12-23 22:01:29.648989642 +0000
-@@ -28,7 +28,9 @@
- 
+--- a/rtl/bbf_regs.sv
++++ b/rtl/bbf_regs.sv
+@@ -29,6 +29,7 @@
    output logic [8:0]   capture_bunch,
    output logic         capture_enable,
-+  output logic         capture_single,
    output logic         capture_restart,
 +  input  logic         capture_completing,
    input  logic [7:0]   capture_index,
    input  logic         capture_active,
    input  logic [15:0]  capture_completed,
-@@ -43,7 +45,7 @@
+@@ -43,7 +44,7 @@
    input  logic [31:0]  mask_rdata
  );
  
@@ -52,7 +50,16 @@ diff -ru a/rtl/bbf_regs.sv b/rtl/bbf_regs.sv
  
    typedef enum logic [1:0] {
      IDLE,
-@@ -97,7 +99,7 @@
+@@ -54,6 +55,8 @@
+ 
+   state_t state;
+ 
++  logic capture_single;                 // CAPTURE_CTRL[1]
++
+   // The port holds bus_we, bus_addr and bus_wdata in core flops until the next request, so they
+   // drive the lane bus and the mask directly.
+   assign cfg_we          = bus_we;
+@@ -97,7 +100,7 @@
          8'h03: top_rdata = {16'd0, drop_count};
          8'h04: top_rdata = {16'd0, marker_errors};
          8'h05: top_rdata = {23'd0, capture_bunch};
@@ -61,7 +68,7 @@ diff -ru a/rtl/bbf_regs.sv b/rtl/bbf_regs.sv
          8'h07: top_rdata = {capture_completed, 7'd0, capture_active, capture_index};
          default: top_rdata = '0;
        endcase
-@@ -213,6 +215,7 @@
+@@ -213,6 +216,7 @@
        turn_lane       <= '0;
        capture_bunch   <= '0;
        capture_enable  <= 1'b0;
@@ -69,7 +76,7 @@ diff -ru a/rtl/bbf_regs.sv b/rtl/bbf_regs.sv
        capture_restart <= 1'b0;
        clear_drops     <= 1'b0;
        clear_errors    <= 1'b0;
-@@ -223,6 +226,13 @@
+@@ -223,6 +227,13 @@
        clear_drops     <= 1'b0;
        clear_errors    <= 1'b0;
        mask_we         <= top_write && mask_space;
@@ -83,7 +90,7 @@ diff -ru a/rtl/bbf_regs.sv b/rtl/bbf_regs.sv
        if (top_write) begin
          case (bus_addr[7:0])
            8'h02: turn_lane <= bus_wdata[1:0];
-@@ -231,6 +241,7 @@
+@@ -231,6 +242,7 @@
            8'h05: capture_bunch <= bus_wdata[8:0];
            8'h06: begin
              capture_enable  <= bus_wdata[0];
@@ -92,19 +99,17 @@ diff -ru a/rtl/bbf_regs.sv b/rtl/bbf_regs.sv
            end
            default: begin
 diff -ru a/rtl/bbf_top.sv b/rtl/bbf_top.sv
---- a/rtl/bbf_top.sv	2026-12-23 22:01:23.662435453 +0000
-+++ b/rtl/bbf_top.sv	2026-12-23 22:01:29.649429505 +0000
-@@ -278,7 +278,9 @@
- 
+--- a/rtl/bbf_top.sv
++++ b/rtl/bbf_top.sv
+@@ -279,6 +279,7 @@
    // CAPTURE
    logic        capture_enable;
-+  logic        capture_single;
    logic        capture_restart;
 +  logic        capture_completing;
    logic        capture_read;
    logic [8:0]  capture_address;
    logic        capture_ack;
-@@ -300,7 +302,8 @@
+@@ -300,7 +301,8 @@
      .read_data     (capture_rdata),
      .write_index   (capture_index),
      .active_buffer (capture_active),
@@ -114,11 +119,9 @@ diff -ru a/rtl/bbf_top.sv b/rtl/bbf_top.sv
    );
  
    // REGISTERS
-@@ -355,7 +358,9 @@
-     .marker_errors     (marker_errors),
+@@ -356,6 +358,7 @@
      .capture_bunch     (capture_bunch),
      .capture_enable    (capture_enable),
-+    .capture_single    (capture_single),
      .capture_restart   (capture_restart),
 +    .capture_completing (capture_completing),
      .capture_index     (capture_index),
