@@ -123,7 +123,7 @@ signoff-eco1: eco-layout eco-synth
 	signoff run signoff/bbf_top_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_top_eco1
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci-model ci-signoff-lane ci-signoff-top ci-lane-place ci-lane-floorplan ci-lane-equivalence ci-early-lane ci-early-top
+.PHONY: ci-model ci-signoff-lane ci-signoff-top ci-signoff-eco1 ci-lane-place ci-lane-floorplan ci-lane-equivalence ci-early-lane ci-early-top
 
 ci-model: model-check
 
@@ -134,6 +134,10 @@ ci-signoff-top:
 	signoff run signoff/bbf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-top
 
 ci-lane-place: lane-place lane-def lane-gate
+
+# The patched RTL of release 1.2 with its own bench runs.
+ci-signoff-eco1: eco-src
+	signoff run signoff/bbf_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-eco1
 
 ci-lane-floorplan: lane-check
 
