@@ -43,6 +43,9 @@ model-check:
 	$(PYTHON) model/refresh_check.py
 
 # IMPLEMENTATION
+# The own checks and the hand-off views read the top from build/flow/$(TOP_LAYOUT).
+TOP_LAYOUT = bbf_top
+
 synth: synth-lane synth-top
 place: layout-lane layout-top
 sky130-ref: synth-sky130
@@ -62,31 +65,36 @@ HANDOFF_RESETS_bbf_top_shift = core_rst_n sample_rst_n reg_rst_n
 HANDOFF_RESETS_bbf_lane_func = rst_n
 HANDOFF_RESETS_bbf_lane_shift = rst_n
 
+# Layout folder of each level under build/flow, whose sign-off stands under the same name.
+HANDOFF_LAYOUT_bbf_lane = bbf_lane
+HANDOFF_LAYOUT_bbf_top = $(TOP_LAYOUT)
+
+# The spare cells are listed by kind and place from the routed DEF, without those in use.
 define handoff_level
-$(HANDOFF_DIR)/$(1).gds: $(call flow_work,$(1))/final.gds
-$(HANDOFF_DIR)/$(1).lef: $(call flow_work,$(1))/views/$(1).lef
-$(HANDOFF_DIR)/$(1).v: $(call flow_work,$(1))/views/$(1).v
-$(HANDOFF_DIR)/$(1).lvs.v: $(call flow_work,$(1))/handoff/$(1).lvs.v
+$(HANDOFF_DIR)/$(1).gds: $(call flow_work,$(2))/final.gds
+$(HANDOFF_DIR)/$(1).lef: $(call flow_work,$(2))/views/$(1).lef
+$(HANDOFF_DIR)/$(1).v: $(call flow_work,$(2))/views/$(1).v
+$(HANDOFF_DIR)/$(1).lvs.v: $(call flow_work,$(2))/handoff/$(1).lvs.v
 $(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF_DIR)/$(1)_$(corner).lib: $(call flow_work,$(1))/views/$(1)_$(corner).lib
-$(HANDOFF_DIR)/$(1)_$(corner).spef: $(call flow_work,$(1))/views/$(1)_$(corner).spef)
+$(HANDOFF_DIR)/$(1)_$(corner).lib: $(call flow_work,$(2))/views/$(1)_$(corner).lib
+$(HANDOFF_DIR)/$(1)_$(corner).spef: $(call flow_work,$(2))/views/$(1)_$(corner).spef)
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_DIR)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc)
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF_DIR)/$(1)_$(mode)_$(corner).lib: $(call flow_work,$(1))/handoff/$(1)_$(mode)_$(corner).lib
-$(HANDOFF_DIR)/$(1).$(mode).$(corner).sdc: $(call flow_work,$(1))/handoff/$(1).$(mode).$(corner).sdc))
+$(HANDOFF_DIR)/$(1)_$(mode)_$(corner).lib: $(call flow_work,$(2))/handoff/$(1)_$(mode)_$(corner).lib
+$(HANDOFF_DIR)/$(1).$(mode).$(corner).sdc: $(call flow_work,$(2))/handoff/$(1).$(mode).$(corner).sdc))
+
+$(HANDOFF_DIR)/$(1).spares.tsv: $(call flow_work,$(2))/final.def scripts/spare_list.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/spare_list.py $$< --output $$@
 endef
 
-# The spare cells are listed by kind and place from the routed DEF.
 HANDOFF_SPARES = $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).spares.tsv)
-$(HANDOFF_DIR)/%.spares.tsv: $(abspath $(BUILD))/flow/%/final.def scripts/spare_list.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_list.py $< --output $@
 
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level),.gds .lef .v .lvs.v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib .$(mode).$(corner).sdc))))
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(HANDOFF_LAYOUT_$(level)))))
 
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
@@ -121,6 +129,62 @@ signoff-top: layout-top
 # The changed top of release 1.2, on the patched RTL.
 signoff-eco1: eco-layout eco-synth
 	signoff run signoff/bbf_top_eco1.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_top_eco1
+
+# CHANGED TOP
+# The own checks and the hand-off views of the changed top are those of release 1.1, run with its
+# layout, its sign-off and the patched copy. The lane and its views stay as they are. Where the
+# change writes scan_chains.tsv beside its layout, listing each flop other than a scan cell that it
+# puts on a chain (columns design, chain, instance), the scan shift holds it against the netlist.
+ECO_CHECKS = TOP_LAYOUT=$(ECO_LEVEL) CHECKS_DIR=$(BUILD)/checks-eco1 CHECK_SOURCE=$(ECO_SRC) \
+  CHECK_SKY130_TOP=$(ECO_SYNTH)/sky130/bbf_top/netlist.v SCAN_CHAINS=$(wildcard $(call flow_work,$(ECO_LEVEL))/scan_chains.tsv) \
+  FLAT_TIMING_DIR=$(BUILD)/checks-eco1/flat FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(ECO_LEVEL)/parasitics/{corner_name}.spef
+ECO_VIEWS = TOP_LAYOUT=$(ECO_LEVEL) HANDOFF_DIR=$(BUILD)/views-eco1 VIEWS_CHECK_DIR=$(BUILD)/views-check-eco1
+
+.PHONY: own-checks-eco1 views-eco1 views-check-eco1
+own-checks-eco1: eco-src
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+views-eco1:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+views-check-eco1:
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
+
+# MASKS OF THE CHANGED TOP
+# Every layer of the changed top's GDS is XORed with release 1.1, and a base layer that differs
+# fails. The self-test moves one cell of the release's GDS, which must fail on base layers, and
+# adds one wire on Metal2, which must pass with Metal2 listed.
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+MASKS_THREADS ?= 4
+MASKS_SELFTEST_DIR = $(BUILD)/checks/masks_selftest
+masks_xor = $(KLAYOUT_PYTHON) scripts/gds_xor.py --threads $(MASKS_THREADS)
+
+.PHONY: masks-eco1 masks-selftest spare-list-test
+masks-eco1:
+	@mkdir -p $(ECO_DIR)
+	$(masks_xor) $(call flow_work,bbf_top)/final.gds $(call flow_work,$(ECO_LEVEL))/final.gds --output $(ECO_DIR)/masks.tsv
+
+masks-selftest:
+	@rm -rf $(MASKS_SELFTEST_DIR) && mkdir -p $(MASKS_SELFTEST_DIR)
+	$(KLAYOUT_PYTHON) scripts/gds_variant.py moved-cell $(call flow_work,bbf_top)/final.gds $(MASKS_SELFTEST_DIR)/moved_cell.gds
+	$(KLAYOUT_PYTHON) scripts/gds_variant.py added-wire $(call flow_work,bbf_top)/final.gds $(MASKS_SELFTEST_DIR)/added_wire.gds
+	@$(masks_xor) $(call flow_work,bbf_top)/final.gds $(MASKS_SELFTEST_DIR)/moved_cell.gds \
+	  --output $(MASKS_SELFTEST_DIR)/moved_cell.tsv > $(MASKS_SELFTEST_DIR)/moved_cell.log 2>&1; \
+	  echo $$? > $(MASKS_SELFTEST_DIR)/moved_cell.status; cat $(MASKS_SELFTEST_DIR)/moved_cell.log
+	@$(masks_xor) $(call flow_work,bbf_top)/final.gds $(MASKS_SELFTEST_DIR)/added_wire.gds \
+	  --output $(MASKS_SELFTEST_DIR)/added_wire.tsv > $(MASKS_SELFTEST_DIR)/added_wire.log 2>&1; \
+	  echo $$? > $(MASKS_SELFTEST_DIR)/added_wire.status; cat $(MASKS_SELFTEST_DIR)/added_wire.log
+	@if grep -qx 1 $(MASKS_SELFTEST_DIR)/moved_cell.status && grep -q '^MASK XOR FAIL$$' $(MASKS_SELFTEST_DIR)/moved_cell.log \
+	  && grep -qP '^\S+\tActiv\.drawing\t1/0\tyes\t' $(MASKS_SELFTEST_DIR)/moved_cell.tsv \
+	  && grep -qx 0 $(MASKS_SELFTEST_DIR)/added_wire.status && grep -q '^MASK XOR PASS$$' $(MASKS_SELFTEST_DIR)/added_wire.log \
+	  && test "$$(tail -n +2 $(MASKS_SELFTEST_DIR)/added_wire.tsv | cut -f 2)" = Metal2.drawing; then \
+	  echo "MASKS SELF-TEST PASS"; else echo "MASKS SELF-TEST FAIL"; exit 1; fi
+
+# A routed DEF with one used and one free cluster, whose list must leave out the used cells.
+spare-list-test:
+	@mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/spare_list.py tests/spares/used_spares.def --output $(CHECKS_DIR)/used_spares.tsv
+	diff tests/spares/used_spares.tsv $(CHECKS_DIR)/used_spares.tsv && echo "SPARE LIST TEST PASS"
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci-model ci-signoff-lane ci-signoff-top ci-signoff-eco1 ci-lane-place ci-lane-floorplan ci-lane-equivalence ci-early-lane ci-early-top

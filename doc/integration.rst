@@ -645,6 +645,8 @@ The spare cells are outside the scan chains and the synthesized cell counts, and
 A lane holds 38 spare cells of each kind and the top 35, so the block holds 187 of each.
 The exact place of every cell is in ``LEVEL.spares.tsv`` among the views, and the cells are named ``spare_KIND_N`` with N the cluster.
 The places move by a few microns from the grid, because the cells were legalized into the rows.
+A metal-only change that takes a spare cell wires its output to a load, so the list leaves out every spare cell whose output shares a net with another pin.
+It also leaves out a tie cell once its net reaches a cell in use or any other logic, and its first line gives the number of cells left out.
 
 Views
 -----
@@ -680,7 +682,7 @@ The views in the first part of the table stand alone, and a chip reads them with
      - the routed netlist, without supply pins, filler cells and antenna diodes, for timing and simulation
    * - ``LEVEL.spares.tsv``
      -
-     - ``scripts/spare_list.py``, from the routed DEF: every spare cell with its cluster, kind, cell and place
+     - ``scripts/spare_list.py``, from the routed DEF: every spare cell not in use, with its cluster, kind, cell and place
    * - ``LEVEL_CORNER.lib``
      - 1.08 V, 1.20 V, 1.32 V
      - the timing model that the layout flow uses, with the layout's constraints and its own extraction

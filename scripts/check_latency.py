@@ -23,7 +23,7 @@ def parse_args():
                         help="simulator command, with {top} and {args} for the top module and the argument file")
     parser.add_argument("--runs", nargs="*", help="plusargs of the runs (default: every run of design.json)")
     parser.add_argument("--source-root", default=ROOT,
-                        help="folder that the RTL paths in design.json are taken from")
+                        help="folder that holds design.json and the bench, and that its paths are taken from")
     parser.add_argument("--limit", type=int, default=20, help="core cycles")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--timeout", type=float, default=600, help="seconds a run may take")

@@ -15,7 +15,7 @@ sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 from four_state import kit_models
 
-CHECKERS = [os.path.join(ROOT, "tb", "bbf_drop_check.sv"), os.path.join(ROOT, "tb", "bbf_latency_check.sv")]
+CHECKERS = [os.path.join("tb", "bbf_drop_check.sv"), os.path.join("tb", "bbf_latency_check.sv")]
 LANES = 4
 
 # At the specified clocks and S = 9 a tap waits at most 2S - 6 core cycles, behind the last tap of
@@ -36,9 +36,9 @@ def parse_args():
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with {top} and {args} for the top module and the argument file")
     parser.add_argument("--runs", nargs="*", help="plusargs of the runs (default: every run of design.json)")
-    parser.add_argument("--checkers", nargs="+", default=CHECKERS)
+    parser.add_argument("--checkers", nargs="+", default=CHECKERS, help="checker files, from the source root")
     parser.add_argument("--source-root", default=ROOT,
-                        help="folder that the RTL paths in design.json are taken from")
+                        help="folder that holds design.json and the bench, and that its paths are taken from")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--timeout", type=float, default=600, help="seconds a run may take")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
@@ -47,15 +47,18 @@ def parse_args():
 
 # BOUND RUNS
 # Writes one argument file and yields each run with its exit status and log. A run that cannot
-# start, or that times out, comes back with a status other than 0.
+# start, or that times out, comes back with a status other than 0. The runs start in the source
+# root, where the bench finds its cases.
 def bound_runs(args):
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
-    design = json.load(open(os.path.join(ROOT, "design.json")))
+    root = os.path.abspath(args.source_root)
+    design = json.load(open(os.path.join(root, "design.json")))
     bench = design["bench"]
-    sources = [os.path.join(args.source_root, path) for path in design["files"]]
-    bench_files = [os.path.join(ROOT, path) for path in bench["files"]]
-    missing = [path for path in sources + bench_files + args.checkers if not os.path.isfile(path)]
+    sources = [os.path.join(root, path) for path in design["files"]]
+    bench_files = [os.path.join(root, path) for path in bench["files"]]
+    checkers = [os.path.join(root, path) for path in args.checkers]
+    missing = [path for path in sources + bench_files + checkers if not os.path.isfile(path)]
     if missing:
         yield "files", "missing " + " ".join(missing), "", 0.0
         return
@@ -64,8 +67,8 @@ def bound_runs(args):
     with open(argument_file, "w") as handle:
         handle.write("+define+FUNCTIONAL\n--timescale 1ns/1ps\n")
         for folder in design.get("inc", []) + bench.get("inc", []):
-            handle.write("+incdir+%s\n" % os.path.join(ROOT, folder))
-        handle.write("\n".join(kit_models(args.pdk_root, sources) + sources + bench_files + args.checkers) + "\n")
+            handle.write("+incdir+%s\n" % os.path.join(root, folder))
+        handle.write("\n".join(kit_models(args.pdk_root, sources) + sources + bench_files + checkers) + "\n")
 
     for run in (args.runs if args.runs else bench["plusargs"]):
         name = re.sub(r"[^A-Za-z0-9_.=-]+", "_", run.strip().lstrip("+"))[:80]
@@ -74,7 +77,7 @@ def bound_runs(args):
         start = time.time()
         try:
             with open(log_file, "w") as log:
-                status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=ROOT,
+                status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=root,
                                         timeout=args.timeout).returncode
         except subprocess.TimeoutExpired:
             status = "time-out"

@@ -12,16 +12,19 @@ ROOT = Path(__file__).resolve().parent.parent
 TOP_RESULTS = ROOT / "build/flow/bbf_top/results/ihp-sg13g2/bbf_top/base"
 LANE_RESULTS = ROOT / "build/flow/bbf_lane/results/ihp-sg13g2/bbf_lane/base"
 LANE_VIEWS = ROOT / "build/flow/bbf_lane/views"
+CORNER_NAMES = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
 
 
 def session(mode, corner, arguments):
     out = Path(arguments.out)
-    top_spef = arguments.top_spef or TOP_RESULTS / f"6_final_{corner}.rpt.spef"
+    top_results = Path(arguments.top_results)
+    top_spef = arguments.top_spef or top_results / f"6_final_{corner}.rpt.spef"
     lane_spef = arguments.lane_spef or LANE_VIEWS / f"bbf_lane_{corner}.spef"
+    names = dict(corner=corner, corner_name=CORNER_NAMES[corner])
     environment = dict(os.environ, MODE=mode, CORNER=corner, THREADS=str(arguments.threads),
-                       TOP_RESULTS=str(TOP_RESULTS), LANE_RESULTS=str(LANE_RESULTS),
-                       TOP_SPEF=str(top_spef).format(corner=corner),
-                       LANE_SPEF=str(lane_spef).format(corner=corner),
+                       TOP_RESULTS=str(top_results), LANE_RESULTS=str(LANE_RESULTS),
+                       TOP_SPEF=str(top_spef).format(**names),
+                       LANE_SPEF=str(lane_spef).format(**names),
                        SDC=str(Path(arguments.constraints) / f"bbf_top.{mode}.sdc"),
                        REPORT_DIR=str(out), CLOCK_TREE="1" if mode == "func" else "0")
     log = out / f"flat_{mode}_{corner}.log"
@@ -39,8 +42,10 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--constraints", default=str(ROOT / "constraints"),
                         help="folder holding bbf_top.<mode>.sdc")
-    parser.add_argument("--top-spef", help="top SPEF, {corner} is replaced (default: the flow's corner copy)")
-    parser.add_argument("--lane-spef", help="lane SPEF, {corner} is replaced (default: the lane view's)")
+    parser.add_argument("--top-results", default=str(TOP_RESULTS), help="folder of the top's final netlist")
+    parser.add_argument("--top-spef", help="top SPEF, {corner} (slow, fast) and {corner_name} (the sign-off's) are "
+                        "replaced (default: the flow's corner copy)")
+    parser.add_argument("--lane-spef", help="lane SPEF, replaced as the top's (default: the lane view's)")
     parser.add_argument("--out", default=str(ROOT / "build/own_l/flat"))
     parser.add_argument("--jobs", type=int, default=4, help="sessions side by side")
     parser.add_argument("--threads", type=int, default=1, help="threads per session")

@@ -18,7 +18,7 @@ def parse_args():
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with {top} and {args} for the top module and the argument file")
     parser.add_argument("--source-root", default=ROOT,
-                        help="folder that the RTL paths in design.json are taken from")
+                        help="folder that holds design.json and the bench, and that its RTL paths are taken from")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     return parser.parse_args()
@@ -48,15 +48,16 @@ def main():
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
 
-    design = json.load(open(os.path.join(ROOT, "design.json")))
-    sources = [os.path.join(os.path.abspath(args.source_root), path) for path in design["files"]]
+    source_root = os.path.abspath(args.source_root)
+    design = json.load(open(os.path.join(source_root, "design.json")))
+    sources = [os.path.join(source_root, path) for path in design["files"]]
     argument_file = os.path.join(out, "args.f")
     with open(argument_file, "w") as handle:
         handle.write("+define+FUNCTIONAL\n")
         for folder in design.get("inc", []):
-            handle.write("+incdir+%s\n" % os.path.join(args.source_root, folder))
+            handle.write("+incdir+%s\n" % os.path.join(source_root, folder))
         handle.write("\n".join(kit_models(args.pdk_root, sources) + sources) + "\n")
-        handle.write(os.path.join(ROOT, "tests", "four_state_tb.sv") + "\n")
+        handle.write(os.path.join(source_root, "tests", "four_state_tb.sv") + "\n")
 
     command = args.simulator.format(top="four_state_tb", args=argument_file)
     log_file = os.path.join(out, "sim.log")

@@ -20,6 +20,8 @@ def parse_args():
     parser.add_argument("--lane-netlist", required=True)
     parser.add_argument("--top-netlist")
     parser.add_argument("--designs", nargs="+", choices=sorted(CHAINS), default=["lane", "top"])
+    parser.add_argument("--chains", help="chain description: TSV of design, chain and instance for each flop on a "
+                        "chain that is no scan cell, held against those found in the netlists")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--pattern", type=int, default=1400,
                         help="pattern bits a chain, more than the longest chain")
@@ -65,6 +67,64 @@ def sram_models(pdk_root, netlists):
 
 def scan_flops(netlist):
     return len(re.findall(r"^\s*sg13g2_sdf\w+\s", open(netlist).read(), flags=re.M))
+
+
+# FLOPS BESIDE THE SCAN CELLS
+# A metal-only change can put a plain flop, such as a spare, on a chain through a spare mux. Such
+# a flop is found by its output, which reaches the scan input of a scan cell or a scan output port
+# through buffers and inverters alone.
+PASS_THROUGH = re.compile(r"sg13g2_(?:buf|inv|dlygate|dlyb)\w*$")
+OUTPUT_PINS = ("Q", "Q_N", "X", "Y", "L_LO", "L_HI")
+
+
+def chain_flops(netlist):
+    instances = []
+    for cell, name, body in re.findall(r"^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\((.*?)\);", open(netlist).read(),
+                                       flags=re.M | re.S):
+        instances.append((cell, name, {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", body)}))
+    loads = {}
+    scan_inputs = set()
+    for cell, name, pins in instances:
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS:
+                loads.setdefault(net, []).append((cell, pin, pins))
+        if cell.startswith("sg13g2_sdf") and pins.get("SCD"):
+            scan_inputs.add(pins["SCD"])
+
+    def reaches_chain(net, depth):
+        if net in scan_inputs or re.fullmatch(r"scan_out\[\d+\]", net):
+            return True
+        return depth < 16 and any(
+            reaches_chain(pins.get("X") or pins.get("Y") or "", depth + 1)
+            for cell, pin, pins in loads.get(net, []) if pin == "A" and PASS_THROUGH.match(cell))
+
+    return sorted(name for cell, name, pins in instances
+                  if cell.startswith("sg13g2_df") and any(reaches_chain(pins[pin], 0) for pin in ("Q", "Q_N")
+                                                          if pins.get(pin)))
+
+
+# CHAIN DESCRIPTION
+# A change may list the flops that it puts on chains beside the scan cells, one row of design,
+# chain and instance each. The list must name exactly the flops found in the netlists. The chain
+# of a row is reported, not proved.
+def read_chains(path, found):
+    rows = [line.rstrip("\n").split("\t") for line in open(path) if line.strip() and not line.startswith("#")]
+    if not rows or rows[0] != ["design", "chain", "instance"]:
+        return ["%s does not begin with the header design, chain, instance" % path], []
+    problems = []
+    listed = []
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != 3 or row[0] not in CHAINS or not row[1].isdigit() or int(row[1]) >= CHAINS[row[0]]:
+            problems.append("%s row %d is no design, chain and instance: %s" % (path, number, " ".join(row)))
+        else:
+            listed.append((row[0], int(row[1]), row[2]))
+    named = sorted((design, instance) for design, _, instance in listed)
+    seen = sorted((design, instance) for design, flops in found.items() for instance in flops)
+    if not problems and named != seen:
+        problems.append("the description lists %s, the netlists put %s on chains" % (
+            " ".join("%s %s" % item for item in named) or "no flop",
+            " ".join("%s %s" % item for item in seen) or "no flop"))
+    return problems, listed
 
 
 def lane_instances(netlist):
@@ -118,7 +178,7 @@ def describe(seen, length):
         unknown, len(window), known[0] + 1)
 
 
-def run_design(args, design, results):
+def run_design(args, design, results, added):
     folder = os.path.join(args.out, design)
     os.makedirs(folder, exist_ok=True)
     chains = CHAINS[design]
@@ -172,13 +232,16 @@ def run_design(args, design, results):
             results.append((design, name, False, "broken: " + describe(seen[chain], args.pattern)))
 
     # FLOP COUNT
-    # Every scan flop must sit on exactly one chain, so the lengths add up to the flop count.
-    expected = scan_flops(netlists[0])
+    # Every scan flop must sit on exactly one chain, so the lengths add up to the flop count, with
+    # the plain flops that drive a chain.
+    expected = scan_flops(netlists[0]) + len(added[design])
     if design == "top":
-        expected += lane_instances(args.top_netlist) * scan_flops(args.lane_netlist)
+        expected += lane_instances(args.top_netlist) * (scan_flops(args.lane_netlist) + len(added["lane"]))
     total = sum(lengths.values())
     complete = len(lengths) == chains and total == expected
-    results.append((design, "flops on chains", complete, "%d on chains, %d in the netlist" % (total, expected)))
+    beside = "".join(", with %s" % instance for instance in added[design])
+    results.append((design, "flops on chains", complete,
+                    "%d on chains, %d in the netlist%s" % (total, expected, beside)))
 
 
 def main():
@@ -193,9 +256,25 @@ def main():
         os.remove(verdict_file)
 
     results = []
+    added = {design: [] for design in CHAINS}
+    try:
+        added["lane"] = chain_flops(args.lane_netlist)
+        if args.top_netlist:
+            added["top"] = chain_flops(args.top_netlist)
+    except OSError as error:
+        results.append(("-", "netlists", False, str(error)))
+    if args.chains:
+        try:
+            problems, listed = read_chains(args.chains, added)
+        except OSError as error:
+            problems, listed = [str(error)], []
+        results += [("-", "chain description", False, problem) for problem in problems]
+        if not problems:
+            results.append(("-", "chain description", True, ", ".join(
+                "%s on %s chain %d" % (instance, design, chain) for design, chain, instance in listed) or "no flop"))
     for design in args.designs:
         try:
-            run_design(args, design, results)
+            run_design(args, design, results, added)
         except (OSError, ValueError) as error:
             results.append((design, "run", False, str(error)))
 

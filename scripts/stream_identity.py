@@ -53,8 +53,8 @@ def parse_args():
                         help="model case folders")
     parser.add_argument("--turns", type=int, help="turns of each case to stream (default: all)")
     parser.add_argument("--package", help="package that sets GAIN_MULTS (default: rtl/bbf_pkg.sv of the sources)")
-    parser.add_argument("--model", default=os.path.join(ROOT, "model"), help="model folder")
-    parser.add_argument("--bench", default=os.path.join(ROOT, "tests", "stream_tb.sv"))
+    parser.add_argument("--model", help="model folder (default: model/ of the sources)")
+    parser.add_argument("--bench", help="stream bench (default: tests/stream_tb.sv of the sources)")
     parser.add_argument("--designs", nargs="+", choices=DESIGNS, default=list(DESIGNS))
     parser.add_argument("--timeout", type=float, default=1800, help="seconds a simulation may take")
     parser.add_argument("--corrupt", nargs=2, type=int, metavar="BIT",
@@ -67,6 +67,8 @@ def parse_args():
     args.out = os.path.abspath(args.out)
     args.source_root = os.path.abspath(args.source_root or os.path.dirname(os.path.abspath(args.design)))
     args.package = args.package or os.path.join(args.source_root, "rtl", "bbf_pkg.sv")
+    args.model = args.model or os.path.join(args.source_root, "model")
+    args.bench = args.bench or os.path.join(args.source_root, "tests", "stream_tb.sv")
     inputs = [args.design, args.package, args.bench, args.sky130_netlist, args.ihp_top_netlist, args.ihp_lane_netlist]
     inputs += [os.path.join(case, name + ".hex") for case in args.cases
                for name in ("setup", "samples", "events", "kicks", "final")]
