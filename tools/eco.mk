@@ -66,6 +66,10 @@ $(call flow_work,$(ECO_LEVEL))/final.gds: $(call flow_stamps,$(ECO_LEVEL))/6_fin
 $(call flow_work,$(ECO_LEVEL))/final.def: $(call flow_stamps,$(ECO_LEVEL))/6_final.sha256 | $(ECO_RESULTS)/6_final.def
 	cp $(ECO_RESULTS)/6_final.def $@
 
+# The views of the changed top are made from its final database as the top's are, and keep the
+# top's name and settings.
+$(eval $(call level_views,$(ECO_LEVEL),bbf_top))
+
 # METAL-ONLY CHANGE: PICTURE AND TIMING OF THE CHANGED NETS
 # The timing of the changed nets is read on the sign-off's parasitics and constraints of the changed
 # top, in both modes at both corners. The layout's own extraction is read in a second pass for the

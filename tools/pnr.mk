@@ -227,35 +227,37 @@ view_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FL
 view_files = $(addprefix $(call flow_work,$(1))/views/,$(1).lef $(1).v $(1).sdc \
   $(foreach corner,$(VIEW_CORNERS_LIST),$(1)_$(corner).lib $(1)_$(corner).spef))
 
+# Arguments: layout folder, design. A changed top has a layout folder of its own, whose views keep
+# the design's name and settings.
 define level_views
 $(call flow_work,$(1))/views/abstract.sdc: $(call flow_stamps,$(1))/6_final.sha256 | $(call flow_results,$(1))/6_final.odb
 	mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $(call flow_results,$(1))/6_final.sdc > $$@
 
-$(call flow_work,$(1))/views/$(1).sdc: $(call flow_stamps,$(1))/6_final.sha256 | $(call flow_results,$(1))/6_final.odb
+$(call flow_work,$(1))/views/$(2).sdc: $(call flow_stamps,$(1))/6_final.sha256 | $(call flow_results,$(1))/6_final.odb
 	mkdir -p $$(@D)
 	cp $(call flow_results,$(1))/6_final.sdc $$@
 
-$(call flow_work,$(1))/views/$(1).v: $(call flow_stamps,$(1))/6_final.sha256 | $(call flow_results,$(1))/6_final.odb
+$(call flow_work,$(1))/views/$(2).v: $(call flow_stamps,$(1))/6_final.sha256 | $(call flow_results,$(1))/6_final.odb
 	mkdir -p $$(@D)
 	cp $(call flow_results,$(1))/6_final.v $$@
 
 $(call flow_stamps,$(1))/abstract.sha256: $(PROJECT_ROOT)/flow/common/abstract.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl FORCE
 	$$(layout_stamp)
 
-$(call flow_work,$(1))/views/$(1)_%.lib $(call flow_work,$(1))/views/$(1)_%.spef &: $(call flow_stamps,$(1))/6_final.sha256 \
+$(call flow_work,$(1))/views/$(2)_%.lib $(call flow_work,$(1))/views/$(2)_%.spef &: $(call flow_stamps,$(1))/6_final.sha256 \
     $(call flow_stamps,$(1))/abstract.sha256 | $(call flow_work,$(1))/views/abstract.sdc
-	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/views/abstract.sdc VIEW_NAME=$(1)_$$* $(call view_env,$(1),$$*) \
-	  SPEF_IN=$(call flow_results,$(1))/6_final.spef SPEF_OUT=$(call flow_work,$(1))/views/$(1)_$$*.spef \
-	  LIB_OUT=$(call flow_work,$(1))/views/$(1)_$$*.lib \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-$$$$(echo $$* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
-	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(1)_$$*.log 2>&1
+	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/views/abstract.sdc VIEW_NAME=$(2)_$$* $(call view_env,$(2),$$*) \
+	  SPEF_IN=$(call flow_results,$(1))/6_final.spef SPEF_OUT=$(call flow_work,$(1))/views/$(2)_$$*.spef \
+	  LIB_OUT=$(call flow_work,$(1))/views/$(2)_$$*.lib \
+	  LIB_FILES="$$$$($(call flow_run,$(2)) LANE_TIMING=own -s print-$$$$(echo $$* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(2)_$$*.log 2>&1
 
-$(call flow_work,$(1))/views/$(1).lef: $(call flow_stamps,$(1))/6_final.sha256 $(call flow_stamps,$(1))/abstract.sha256 \
+$(call flow_work,$(1))/views/$(2).lef: $(call flow_stamps,$(1))/6_final.sha256 $(call flow_stamps,$(1))/abstract.sha256 \
     | $(call flow_work,$(1))/views/abstract.sdc
-	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/views/abstract.sdc LEF_OUT=$$@ $(call view_env,$(1),slow) \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
-	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(1)_lef.log 2>&1
+	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/views/abstract.sdc LEF_OUT=$$@ $(call view_env,$(2),slow) \
+	  LIB_FILES="$$$$($(call flow_run,$(2)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(2)_lef.log 2>&1
 
 $(call flow_stamps,$(1))/handoff.sha256: $(addprefix $(PROJECT_ROOT)/scripts/,handoff_timing.tcl handoff_checks.tcl handoff_ports.tcl \
     liberty_arcs.py) FORCE
@@ -264,19 +266,20 @@ $(call flow_stamps,$(1))/handoff.sha256: $(addprefix $(PROJECT_ROOT)/scripts/,ha
 $(call flow_stamps,$(1))/lvs_netlist.sha256: $(PROJECT_ROOT)/scripts/lvs_netlist.tcl FORCE
 	$$(layout_stamp)
 
-$(call flow_work,$(1))/handoff/$(1).lvs.v: $(call flow_stamps,$(1))/6_final.sha256 $(call flow_stamps,$(1))/lvs_netlist.sha256 \
+$(call flow_work,$(1))/handoff/$(2).lvs.v: $(call flow_stamps,$(1))/6_final.sha256 $(call flow_stamps,$(1))/lvs_netlist.sha256 \
     | $(call flow_results,$(1))/6_final.odb
 	mkdir -p $$(@D)
-	DB_FILE=$(call flow_results,$(1))/6_final.odb NETLIST_OUT=$$@ LEVEL=$(1) \
-	  $(layout_run) $(PROJECT_ROOT)/scripts/lvs_netlist.tcl > $(call flow_work,$(1))/handoff/$(1).lvs.log 2>&1
+	DB_FILE=$(call flow_results,$(1))/6_final.odb NETLIST_OUT=$$@ LEVEL=$(2) \
+	  $(layout_run) $(PROJECT_ROOT)/scripts/lvs_netlist.tcl > $(call flow_work,$(1))/handoff/$(2).lvs.log 2>&1
 
-$(foreach mode,$(VIEW_MODES_LIST),$(foreach corner,$(VIEW_CORNERS_LIST),$(eval $(call handoff_timing,$(1),$(mode),$(corner)))))
+$(foreach mode,$(VIEW_MODES_LIST),$(foreach corner,$(VIEW_CORNERS_LIST),$(eval $(call handoff_timing,$(1),$(mode),$(corner),$(2)))))
 endef
 
 # TIMING VIEWS FROM THE SIGN-OFF
 # Each mode and corner is timed in a session of its own, with the sign-off's extraction and the
 # constraints that the sign-off wrote out, so that the views give the sign-off's port slacks. The
-# sign-off installation itself is not read. Arguments: level, mode, corner.
+# sign-off installation itself is not read. The sign-off folder is named after the layout folder.
+# Arguments: layout folder, mode, corner, design.
 SIGNOFF_RESULTS = $(PROJECT_ROOT)/build/signoff
 SIGNOFF_CORNER_slow = slow_1p08V_125C
 SIGNOFF_CORNER_typ = typ_1p20V_25C
@@ -286,43 +289,43 @@ CORNER_LIBS_typ = TYP_LIB_FILES
 CORNER_LIBS_fast = FAST_LIB_FILES
 
 define handoff_timing
-$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib $(call flow_work,$(1))/handoff/$(1).$(2).$(3).sdc &: \
+$(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).lib $(call flow_work,$(1))/handoff/$(4).$(2).$(3).sdc &: \
     $(call flow_stamps,$(1))/6_final.sha256 $(call flow_stamps,$(1))/handoff.sha256 \
     $(SIGNOFF_RESULTS)/$(1)/timing/$(2)/$(SIGNOFF_CORNER_$(3))/effective.sdc \
     $(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef | $(call flow_results,$(1))/6_final.odb
 	mkdir -p $$(@D)
-	DB_FILE=$(call flow_results,$(1))/6_final.odb LEVEL=$(1) MODE=$(2) CORNER=$(3) VIEW_NAME=$(1)_$(2)_$(3) \
+	DB_FILE=$(call flow_results,$(1))/6_final.odb LEVEL=$(4) MODE=$(2) CORNER=$(3) VIEW_NAME=$(4)_$(2)_$(3) \
 	  SDC_IN=$(SIGNOFF_RESULTS)/$(1)/timing/$(2)/$(SIGNOFF_CORNER_$(3))/effective.sdc \
 	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef \
-	  LIB_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib SDC_OUT=$(call flow_work,$(1))/handoff/$(1).$(2).$(3).sdc \
-	  PORTS_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
-	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_timing.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).log 2>&1 \
-	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).log; exit 1; }
-	$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_arcs.py points $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib \
-	  $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).points
-	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/handoff/$(1).$(2).$(3).session.sdc \
-	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef POINTS_IN=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).points \
-	  CHECKS_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
-	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_checks.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks.log 2>&1 \
-	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks.log; exit 1; }
-	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/handoff/$(1).$(2).$(3).sdc \
-	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef PORTS_IN=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports \
-	  ARCS_OUT=$(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).arcs RESET_PINS="$$(HANDOFF_RESETS_$(1)_$(2))" \
-	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
-	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_ports.tcl > $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports.log 2>&1 \
-	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).ports.log; exit 1; }
-	$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_arcs.py view $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).lib \
-	  $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).checks $(call flow_work,$(1))/handoff/$(1)_$(2)_$(3).arcs \
-	  --pins $$(HANDOFF_RESETS_$(1)_$(2))
+	  LIB_OUT=$(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).lib SDC_OUT=$(call flow_work,$(1))/handoff/$(4).$(2).$(3).sdc \
+	  PORTS_OUT=$(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).ports \
+	  LIB_FILES="$$$$($(call flow_run,$(4)) LANE_TIMING=own -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_timing.tcl > $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).log 2>&1 \
+	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).log; exit 1; }
+	$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_arcs.py points $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).lib \
+	  $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).points
+	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/handoff/$(4).$(2).$(3).session.sdc \
+	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef POINTS_IN=$(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).points \
+	  CHECKS_OUT=$(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).checks \
+	  LIB_FILES="$$$$($(call flow_run,$(4)) LANE_TIMING=own -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_checks.tcl > $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).checks.log 2>&1 \
+	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).checks.log; exit 1; }
+	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/handoff/$(4).$(2).$(3).sdc \
+	  SPEF_IN=$(SIGNOFF_RESULTS)/$(1)/parasitics/$(SIGNOFF_CORNER_$(3)).spef PORTS_IN=$(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).ports \
+	  ARCS_OUT=$(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).arcs RESET_PINS="$$(HANDOFF_RESETS_$(4)_$(2))" \
+	  LIB_FILES="$$$$($(call flow_run,$(4)) LANE_TIMING=own -s print-$(CORNER_LIBS_$(3)) | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/scripts/handoff_ports.tcl > $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).ports.log 2>&1 \
+	  || { tail -n 5 $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).ports.log; exit 1; }
+	$(PYTHON) $(PROJECT_ROOT)/scripts/liberty_arcs.py view $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).lib \
+	  $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).checks $(call flow_work,$(1))/handoff/$(4)_$(2)_$(3).arcs \
+	  --pins $$(HANDOFF_RESETS_$(4)_$(2))
 endef
 
 # LANE VIEWS
 LANE_VIEWS = $(call flow_work,bbf_lane)/views
 LANE_CORNERS = $(VIEW_CORNERS_LIST)
 LANE_VIEW_FILES = $(call view_files,bbf_lane)
-$(eval $(call level_views,bbf_lane))
+$(eval $(call level_views,bbf_lane,bbf_lane))
 
 # LANE BUDGET VIEWS
 # The top's repair reads the lane through views in which every functional pin takes the lane's whole
@@ -388,7 +391,7 @@ $(eval $(call level_closing,bbf_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_CTS_HOOKS),$
 
 TOP_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
 TOP_VIEW_FILES = $(call view_files,bbf_top)
-$(eval $(call level_views,bbf_top))
+$(eval $(call level_views,bbf_top,bbf_top))
 
 .PHONY: top-synth top-floorplan top-place top-def top-picture top-timing top-cts top-grt top-route
 .PHONY: top-final top-gds top-views top-figures layout-top
