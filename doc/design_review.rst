@@ -5,6 +5,7 @@ The plan was reviewed against the requirements before any RTL was written.
 Each finding below came with a concrete failing case, and the plan was changed to remove it.
 A second reading of the plan added rows 14 and 15.
 Rows 16 to 25 were found later, by a failing run or by reasoning about the built design, and each names the run that shows it.
+Rows 26 to 29 belong to release 1.2, the single-capture change made in the metal layers.
 The last column names the testbench run (``+test=NAME`` of ``tb/bbf_tb.sv``), the flow step or the project script that must show the fix.
 Rows whose check belongs to a later stage say so.
 
@@ -142,3 +143,23 @@ Rows whose check belongs to a later stage say so.
      - medium
      - The latency is measured on every word between the sample FIFO read and the kick FIFO write, the case ``mid_resets`` resets the core and the register port in mid-stream, the drop checks fail when the tap wait of ``flush_refresh`` goes missing, and the scan shift writes its verdict file. Each was seen failing on a bad input.
      - ``make latency``, ``make stream-identity``, ``make drop-checks``, ``make scan-shift`` (run 015)
+   * - 26
+     - A register write of ``CAPTURE_CTRL`` can fall in the cycle in which a single capture writes entry 255. If the stop came last, a write of bit 0 = 1 that re-arms the capture in that cycle would be acknowledged and lost, and the capture would stay stopped.
+     - medium
+     - The register write takes precedence over the stop. Bit 0 = 1 keeps the capture running, with no restart pulse, at index 0 of the buffer that the completion made active, and bit 0 = 0 stops it. The interface states both outcomes, and the outcome of a core reset during a single capture.
+     - ``single_capture`` (both values of bit 0 in the completing cycle, and a core reset in mid-capture with a register access in the first cycle after it), case ``single_capture`` of the stream check (run 017)
+   * - 27
+     - The spare clusters stand only at the edges of the top's bands, 130 to 650 um from the logic the change joins. In the first layouts of the change, a read-multiplexer AOI cell drove a 766 um wire to a far multiplexer, whose transition reached 1.33 ns against the 1.0 ns limit, and the write data of the new register hung a 1 mm wire on the flop output that also drives the register bus to the lanes, so the top's share to lane 3 went from +0.130 to -0.174 ns.
+     - medium
+     - The change takes spares in the order of its weakest drivers, so the read-back gates take the nearest cluster, and a spare buffer beside the register-port flop drives the write data to its multiplexer. Every changed net is timed on the sign-off's parasitics in both modes at both corners, and the boundary check runs on the changed top. The scan path into the new flop needs no hold buffer.
+     - ``make eco-timing``, ``make own-checks-eco1`` (boundary) and the sign-off of ``bbf_top_eco1`` (runs 016 and 017)
+   * - 28
+     - Lowering the router's top layer to keep the change off Metal5 made every existing net with Metal5 wiring a violation (41,801) in the first attempt, and rerouting them would have changed Metal5 everywhere.
+     - medium
+     - Only the 27 changed nets are held below Metal5, and a net that only gains a pin keeps its wires, since every buffered copy of the write data is wired on Metal5. The frozen check holds Metal5 and Via4 with the top metals, and antenna violations on the new wires are cured by layer changes, without diodes.
+     - the sign-off's ``frozen`` check of ``bbf_top_eco1`` (runs 016 and 017)
+   * - 29
+     - The new flop is a plain spare flop, and the scan check counted only scan flops, so a chain through it was one flop longer than the count, and a functional flop left off the chains would not have been seen.
+     - low
+     - The new flop joins chain 8 through a spare multiplexer on ``scan_en``, ahead of the ``CAPTURE_CTRL[0]`` flop. The scan check finds the plain flops whose output reaches a scan input or output through buffers and inverters alone and adds them to the count, and the spare list leaves out every spare cell in use.
+     - ``make own-checks-eco1`` (scan shift), ``make spare-list-test`` (run 017)

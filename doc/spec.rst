@@ -1161,22 +1161,24 @@ Each of them was matched to its function by simulating the routed netlist, and t
      - Spare cells
    * - ``CAPTURE_CTRL[1]`` register
      - a flop on the core clock and the register reset, loaded by the ``CAPTURE_CTRL`` write through a multiplexer
-     - flop and multiplexer of cluster 23, multiplexer of cluster 24
+     - flop of cluster 23, multiplexer of cluster 22, buffer of cluster 21 for the write data
    * - stop after entry 255
      - the hold input of the enable flop's next-state gate becomes NAND(enable, NAND(single, completing)), so a register write still takes precedence
      - NAND gates of clusters 22 and 23
    * - ``ID`` bit 0 and read-back of bit 1
      - the ID term of read-data bit 0 is tied low, and read-data bit 1 takes a term of NOR(offset 0x00, offset 0x06 AND single)
-     - multiplexers of clusters 22 and 23, NOR gate of cluster 23, tie cell of cluster 23
+     - multiplexers of clusters 23 and 24, NOR gate and buffer of cluster 23, tie cell of cluster 23
    * - scan
      - the new flop joins chain 8 just ahead of the ``CAPTURE_CTRL[0]`` flop through a multiplexer on ``scan_en``
      - multiplexer of cluster 25
 
 No cell is added, moved or resized.
-Eight spare cells are used, in the four clusters of the north band nearest to the register and capture logic.
+Ten spare cells are used, in the five clusters of the north band nearest to the register and capture logic.
+The gates driven by small cells take the nearest spares first, and a spare buffer drives each long new wire that a small cell or the register bus would otherwise carry, so that the register bus to the lanes keeps its timing.
 The new flop is clocked from the nearest clock leaf that has room under the library's fanout limit of 8.
-Only the 24 nets whose pins changed are rerouted.
-They are held below Metal5, and antenna violations are cured by changes of layer rather than by diodes.
+Only the 27 nets whose pins changed are routed.
+The 19 that lost a pin or are new are routed anew, and the 8 that only gained a pin keep their wires and get a branch.
+The new wires are held below Metal5, and antenna violations are cured by changes of layer rather than by diodes.
 The changed top is signed off on its own configuration (``signoff/bbf_top_eco1.toml``) with the limits of the top, a frozen table that holds the base layers, ports, pins, pin order, outline, Metal5 and the top metals against release 1.1, and goals of no cell added, moved or resized.
 A per-layer XOR of the two GDS files lists the masks that change.
 

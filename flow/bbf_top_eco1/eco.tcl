@@ -10,6 +10,7 @@ source $::env(FLOW_COMMON)/corner_rc.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set ::touched {}
+set ::lost {}
 set ::used {}
 
 proc find_inst {name} {
@@ -41,8 +42,9 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Rewire one pin, and mark the nets on both sides for routing. Spare cells and their tie nets are
-# dont_touch, which is lifted where they are used.
+# Rewire one pin, and mark the nets on both sides for routing. A net that loses a pin also loses its
+# wires, while one that only gains a pin keeps them and gets a new branch. Spare cells and their tie
+# nets are dont_touch, which is lifted where they are used.
 proc attach {inst pin net} {
   $net setDoNotTouch 0
   set iterm [$inst findITerm $pin]
@@ -51,6 +53,7 @@ proc attach {inst pin net} {
     $old setDoNotTouch 0
     $iterm disconnect
     lappend ::touched $old
+    lappend ::lost $old
   }
   $iterm connect $net
   lappend ::touched $net
@@ -165,7 +168,11 @@ set single [drive $single_flop Q u_regs.capture_single]
 
 # ID REVISION AND READ-BACK
 # The read-back takes its spares first, because its gates are driven by the small cells of the read
-# multiplexer, which must see short wires.
+# multiplexer, which must see short wires. The load multiplexer of the new register comes next, in
+# the cluster beside the fill-mask registers, which take the same write data. Its data comes from
+# the register-port flop through a spare buffer beside the flop, because the flop also drives the
+# register bus to the lanes, whose top share a long new wire there overran by 0.174 ns at lane 3,
+# and because every buffered copy of that bit is wired on Metal5.
 # Read data bit 0: one gate gives CAPTURE_CTRL[0] at offset 0x06 and ID bit 0 at offset 0x00. Its
 # offset-0x00 input is tied low, so that ID bit 0 reads 0.
 set tie_zero [spare_tie _06895_]
@@ -173,15 +180,21 @@ attach [find_inst _06895_] B1 $tie_zero
 
 # Read data bit 1: its top-register sum is the NAND of three inverted terms. The third term is
 # masked by NOR(offset 0x00, offset 0x06 AND single), so that the sum is 1 at ID and gives
-# CAPTURE_CTRL[1] at its own offset.
+# CAPTURE_CTRL[1] at its own offset. The offset decode is a small gate, so a spare buffer drives it
+# to the far multiplexer.
 set mask_mux [take_spare mux X _06948_]
+set load_mux [take_spare mux X rebuffer4186]
+set data_buffer [take_spare buf X {u_reg_port.bus_wdata[1]$_DFFE_PP_}]
 set and_mux [take_spare mux X _06948_]
 set nor_gate [take_spare nor Y _06948_]
 set single_six [drive $and_mux X eco1_single_at_six]
 set term_mask [drive $nor_gate Y eco1_rdata1_mask]
 set term [pin_net _06948_ C]
 set masked_term [drive $mask_mux X eco1_rdata1_term]
-attach $and_mux S $offset_six
+set six_buffer [take_spare buf X _06893_]
+set offset_six_far [drive $six_buffer X eco1_offset_six]
+attach $six_buffer A $offset_six
+attach $and_mux S $offset_six_far
 attach $and_mux A1 $single
 attach $nor_gate A $single_six
 attach $nor_gate B $offset_zero
@@ -206,13 +219,14 @@ attach [find_inst _12556_] A1 $keep_n
 # LOAD AND SCAN OF THE SINGLE CAPTURE REGISTER
 # The register enters the scan chain just ahead of the enable flop through a spare multiplexer on
 # scan_en.
-set load_mux [take_spare mux X [$single_flop getName]]
 set scan_mux [take_spare mux X [$single_flop getName]]
 set load_next [drive $load_mux X eco1_single_load]
 set single_next [drive $scan_mux X eco1_single_next]
 attach $load_mux S $control_write
 attach $load_mux A0 $single
-attach $load_mux A1 $write_data
+set write_data_far [drive $data_buffer X eco1_write_data]
+attach $data_buffer A $write_data
+attach $load_mux A1 $write_data_far
 attach $scan_mux S [pin_net {u_regs.capture_enable$_DFFE_PP0P_} SCE]
 attach $scan_mux A0 $load_next
 attach $scan_mux A1 [pin_net {u_regs.capture_enable$_DFFE_PP0P_} SCD]
@@ -227,17 +241,25 @@ utl::info ECO 7 "The single capture flop is clocked by [$leaf getName]."
 attach $single_flop CLK $leaf
 
 # ROUTING OF THE TOUCHED NETS
-# Only the nets whose pins changed lose their wires. The router's own step (ECO_ROUTE_TCL) keeps
-# them below Metal5, so that Metal5 stays as it was with the layers above it, and meets the antenna
-# rules by layer changes, without diodes.
+# Only the nets whose pins changed are routed again. The router's own step (ECO_ROUTE_TCL) keeps the
+# new wires below Metal5, so that Metal5 stays as it was with the layers above it, and meets the
+# antenna rules by layer changes, without diodes.
 set touched [lsort -unique $::touched]
-foreach net $touched {
+set rerouted {}
+foreach net [lsort -unique $::lost] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  lappend rerouted [$net getName]
+}
+foreach net $touched {
+  if {[$net getWire] eq "NULL" && [$net getName] ni $rerouted} {
+    lappend rerouted [$net getName]
+  }
 }
 utl::info ECO 8 "[llength $touched] nets touched: [lmap net $touched {$net getName}]"
+utl::info ECO 9 "[llength $rerouted] nets routed anew, the others keep their wires and get a branch."
 set listing [open $::env(REPORTS_DIR)/eco_nets.txt w]
 puts $listing [join [lsort [lmap net $touched {$net getName}]] "\n"]
 close $listing
