@@ -118,7 +118,11 @@ eco-extraction:
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-lane signoff-top own-checks views views-check
+# Release 1.2: both levels of release 1.1, then the changed top with its own checks, views, masks,
+# the timing of its changed nets and the comparison of the extractions at the capture SRAMs.
+signoff: signoff-lane signoff-top own-checks views views-check \
+  signoff-eco1 eco-timing own-checks-eco1 views-eco1 views-check-eco1 masks-eco1 masks-selftest spare-list-test \
+  eco-picture eco-extraction
 
 signoff-lane: layout-lane
 	signoff run signoff/bbf_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_lane
@@ -137,11 +141,11 @@ signoff-eco1: eco-layout eco-synth
 # puts on a chain (columns design, chain, instance), the scan shift holds it against the netlist.
 ECO_CHECKS = TOP_LAYOUT=$(ECO_LEVEL) CHECKS_DIR=$(BUILD)/checks-eco1 CHECK_SOURCE=$(ECO_SRC) \
   CHECK_SKY130_TOP=$(ECO_SYNTH)/sky130/bbf_top/netlist.v SCAN_CHAINS=$(wildcard $(call flow_work,$(ECO_LEVEL))/scan_chains.tsv) \
-  FLAT_TIMING_DIR=$(BUILD)/checks-eco1/flat FLAT_TOP_SPEF=$(SIGNOFF_DIR)/$(ECO_LEVEL)/parasitics/{corner_name}.spef
+  FLAT_TIMING_DIR=$(BUILD)/checks-eco1/flat
 ECO_VIEWS = TOP_LAYOUT=$(ECO_LEVEL) HANDOFF_DIR=$(BUILD)/views-eco1 VIEWS_CHECK_DIR=$(BUILD)/views-check-eco1
 
 .PHONY: own-checks-eco1 views-eco1 views-check-eco1
-own-checks-eco1: eco-src
+own-checks-eco1: eco-src eco-reports
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
 
 views-eco1:
