@@ -38,3 +38,23 @@ bbf_top,setup_slack_ns,0.286333
 bbf_top,synth_cells,8681
 bbf_top,timed_endpoints,15202
 bbf_top,wire_length_um,1.89752e+06
+bbf_top_eco1,bench_cycles,14300
+bbf_top_eco1,bench_kicks_per_turn,416
+bbf_top_eco1,bench_port_latency_core_cycles,24.22
+bbf_top_eco1,bench_port_latency_ns,176.132
+bbf_top_eco1,bench_port_latency_sample_cycles,22
+bbf_top_eco1,bench_stream_end_ns,69185.1
+bbf_top_eco1,bench_stream_start_ns,42542.9
+bbf_top_eco1,cell_area_um2,308207
+bbf_top_eco1,core_area_um2,6.69579e+06
+bbf_top_eco1,die_area_um2,6.74849e+06
+bbf_top_eco1,excepted_endpoints,2440
+bbf_top_eco1,exceptions,49
+bbf_top_eco1,hold_slack_ns,0.023651
+bbf_top_eco1,max_delays_ns,11
+bbf_top_eco1,period_ns,7.272
+bbf_top_eco1,power_mw,195.76
+bbf_top_eco1,setup_slack_ns,0.285719
+bbf_top_eco1,synth_cells,8695
+bbf_top_eco1,timed_endpoints,15206
+bbf_top_eco1,wire_length_um,1.90571e+06
