@@ -7,6 +7,10 @@ The chip therefore needs the views of the top alone, and the lane's views serve 
 The block is a strip of 5796.48 by 1164.24 um with the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clocks, resets, register master and test controller on its west edge.
 It takes one supply pair (VDD and VSS, 1.20 V nominal) and three mutually asynchronous clocks.
 
+Release 1.2 is release 1.1 with one change in the metal layers of the top, single capture (``CAPTURE_CTRL[1]``) and ``ID`` 0x0BBF0002.
+Its outline, pins, base layers, supply grid and lane are those of release 1.1, so every figure below holds for both releases unless a table says otherwise.
+The views of the changed top are built into ``build/views-eco1/`` by ``make views-eco1``, with the lane's of release 1.1.
+
 The figures below come from the layouts of release 1.1.
 Run 014 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``05ef577``, and run 015 the release run, whose layouts are the same.
 Tables name the run that made them.
@@ -645,6 +649,35 @@ The spare cells are outside the scan chains and the synthesized cell counts, and
 A lane holds 38 spare cells of each kind and the top 35, so the block holds 187 of each.
 The exact place of every cell is in ``LEVEL.spares.tsv`` among the views, and the cells are named ``spare_KIND_N`` with N the cluster.
 The places move by a few microns from the grid, because the cells were legalized into the rows.
+
+Release 1.2 takes ten spare cells of the top for single capture ("Antares-BBF specification", section "Release 1.2: single capture in the metal layers").
+The tie cells of clusters 23 and 24 now also hold inputs of cells in use or of the top's logic, so they are no longer spare either.
+
+.. list-table:: Spare cells in use in release 1.2 (run 016)
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Cluster
+     - Cells
+     - Use
+   * - 21
+     - ``spare_buf_21``
+     - drives ``bus_wdata[1]`` from the register port to the new register's load multiplexer
+   * - 22
+     - ``spare_mux_22``, ``spare_nand_22``
+     - load of ``CAPTURE_CTRL[1]``, and the enable's hold or clear
+   * - 23
+     - ``spare_flop_23``, ``spare_mux_23``, ``spare_nand_23``, ``spare_nor_23``, ``spare_buf_23``
+     - ``CAPTURE_CTRL[1]``, the stop after entry 255, read-back of bit 1, and the drive of the offset decode
+   * - 24
+     - ``spare_mux_24``
+     - ``CAPTURE_CTRL[1]`` at offset 0x06
+   * - 25
+     - ``spare_mux_25``
+     - scan multiplexer of the new flop on chain 8
+
+The top's spare list of release 1.2 (``build/views-eco1/bbf_top.spares.tsv``) holds the 233 cells left.
+
 A metal-only change that takes a spare cell wires its output to a load, so the list leaves out every spare cell whose output shares a net with another pin.
 It also leaves out a tie cell once its net reaches a cell in use or any other logic, and its first line gives the number of cells left out.
 

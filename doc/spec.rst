@@ -1318,3 +1318,6 @@ The lane signed off on it (run 004), the bench covers 100% of the lines and 99.7
 From here on an RTL change needs a reason from a report, a review or a failing test, written in its commit and in its run record.
 
 One change followed, with the failing ``flush_refresh`` run as its reason: the distributor's quiet gap after a flush grew from 20 to 48 core cycles (review row 16, commit ``581b979``, run 008).
+
+Release 1.2 changes no file in ``rtl/``.
+Its single capture stands as a patch in ``eco/single_capture`` with the bench, model and case changes, asked for by software after tape-out and made in the metal layers of the top (review rows 26 to 29).
