@@ -251,3 +251,30 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0
      - 0 (KLayout deck)
      - 308,207
+   * - 016
+     - lane and top
+     - GDS and full sign-off of release 1.1, rebuilt
+     - +0.419 lane, +0.286 top
+     - 0
+     - +0.055 lane, +0.024 top
+     - 0
+     - 0 (KLayout deck)
+     - 311,868 lane, 308,207 top
+   * - 016
+     - changed top
+     - metal-only change, GDS and full sign-off, figures recorded
+     - +0.286
+     - 0
+     - +0.024
+     - 0
+     - 0 (KLayout deck)
+     - 308,207
+   * - 017
+     - lane, top and changed top
+     - GDS, release sign-off (release 1.2)
+     - +0.419 lane, +0.286 both tops
+     - 0
+     - +0.055 lane, +0.024 both tops
+     - 0
+     - 0 (KLayout deck)
+     - 311,868 lane, 308,207 both tops
