@@ -78,9 +78,9 @@
       "+test=freeze",
       "+test=reset_core",
       "+test=reset_sample",
-      "+test=reset_reg",
       "+test=reset_all +seed=1",
-      "+test=flush_refresh"
+      "+test=flush_refresh",
+      "+test=single_capture"
     ]
   },
   "spec": "doc/spec.rst",

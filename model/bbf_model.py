@@ -6,7 +6,7 @@ LANE_BUNCHES = 104
 WORDS_PER_TURN = 104
 MEMORY_WORDS = 256
 COV_START = 0x1000
-CHIP_ID = 0x0BBF0001
+CHIP_ID = 0x0BBF0002
 GAIN_STRIDES = {2: 9, 3: 6, 4: 5}
 
 # The distributor restarts from IDLE only after a quiet gap of 48 core cycles.
@@ -348,14 +348,22 @@ class Capture:
     def reset(self):
         self.bunch = 0
         self.enable = 0
+        self.single = 0
         self.index = 0
         self.active = 0
         self.completed = 0
 
-    def set_enable(self, enable):
-        if enable and not self.enable:
+    def control(self):
+        return self.enable | (self.single << 1)
+
+    # A CAPTURE_CTRL write that meets the write of entry 255 takes precedence over the stop of a
+    # single capture. The model applies it after that entry, which gives the same outcome, because
+    # the index is already 0 there and a restart changes nothing.
+    def set_control(self, data):
+        if data & 1 and not self.enable:
             self.index = 0
-        self.enable = enable
+        self.enable = data & 1
+        self.single = (data >> 1) & 1
 
     def record(self, bunch, innov, kick):
         if not self.enable or bunch != self.bunch:
@@ -365,6 +373,8 @@ class Capture:
             self.index = 0
             self.active ^= 1
             self.completed = (self.completed + 1) & 0xFFFF
+            if self.single:
+                self.enable = 0
         else:
             self.index += 1
 
@@ -408,7 +418,7 @@ class Chip:
         if address == ADDR_CAPTURE_BUNCH:
             return self.capture.bunch
         if address == ADDR_CAPTURE_CTRL:
-            return self.capture.enable
+            return self.capture.control()
         if address == ADDR_CAPTURE_STATUS:
             return self.capture.status()
         if ADDR_FILL_MASK <= address < ADDR_FILL_MASK + FILL_MASK_WORDS:
@@ -432,7 +442,7 @@ class Chip:
         elif address == ADDR_CAPTURE_BUNCH:
             self.capture.bunch = data & 0x1FF
         elif address == ADDR_CAPTURE_CTRL:
-            self.capture.set_enable(data & 1)
+            self.capture.set_control(data)
         elif ADDR_FILL_MASK <= address < ADDR_FILL_MASK + FILL_MASK_WORDS:
             self.merge.fill_mask[address - ADDR_FILL_MASK] = data
         elif 0x1000 <= address < 0x5000:

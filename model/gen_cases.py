@@ -53,6 +53,13 @@ LIMIT_NOISES = (32256, 32511, 32700, 32766)
 # clamp, 2000 takes it over, and -100 and 0 drive the gain into saturation.
 LIMIT_TAP_NOISES = (1, 67, 255, 511, 2000, -100, 0)
 
+# The stream bench performs the last CAPTURE_CTRL write of the single capture case in the cycle of
+# the write of entry 255, with the captured bunch in word 48 and the event 14 words after it, at the
+# bench's clock phases. A write of 1 has the same outcome one cycle earlier or later, so the model
+# needs no cycle.
+SINGLE_CAPTURE_BUNCH = 193
+SINGLE_CAPTURE_LEAD = 14
+
 
 # PACKAGE
 
@@ -223,10 +230,11 @@ def run(chip, setup, samples, events, final_addresses):
             # entry is lost with the kick. A streamed one comes after the entry is written.
             if out is not None and data_written == 0:
                 capture = chip.capture
-                capture.index, capture.active, capture.completed, entry = saved
+                capture.index, capture.active, capture.completed, capture.enable, entry = saved
                 capture.buffers[capture.active][capture.index] = entry
         capture = chip.capture
-        saved = (capture.index, capture.active, capture.completed, capture.buffers[capture.active][capture.index])
+        saved = (capture.index, capture.active, capture.completed, capture.enable,
+                 capture.buffers[capture.active][capture.index])
         out = chip.push(turn, data)
         dealt.append(out is not None)
         captured.append((capture.index, capture.active, capture.completed) != saved[:3])
@@ -486,6 +494,37 @@ def mid_resets_case(gain_mults):
     return setup, samples, events, final_addresses
 
 
+def single_capture_case(gain_mults):
+    rng = random.Random(4167)
+
+    # Single capture is set by an event three words into the stream, because the stream bench writes
+    # CAPTURE_CTRL = 1 after the setup. It fills buffer 0 in turns 0 to 255, stops there and keeps
+    # both buffers through two turns. The re-arm
+    # in turn 258 restarts it at index 0 of buffer 1, which fills in turns 258 to 513. A write of 1
+    # meets the write of entry 255 of that fill, so the capture goes on in buffer 0 at index 0 and
+    # single capture is off. Entries 2 to 255 of buffer 0 are still those of the first fill.
+    capture_bunch = SINGLE_CAPTURE_BUNCH
+    rearm_turn = 258
+    turns = rearm_turn + 256 + 2
+    noises = rng.sample(range(800, 3200), 4)
+    setup = observer_writes(process_noise=6)
+    setup += kparam_writes(random_kparams(rng), lambda n: noises[n % len(noises)])
+    setup += fill_mask_writes([7, 130, 262, 401])
+    setup += [(ADDR_TURN_LANE, 0), (ADDR_CAPTURE_BUNCH, capture_bunch), (ADDR_CAPTURE_CTRL, 1)]
+    beam = Beam(rng, turns, max_amplitude=1500, noise=2.5)
+    samples = stream(beam, turns, lambda turn: 0)
+
+    last_turn = rearm_turn + 255
+    events = [
+        (3, ADDR_CAPTURE_CTRL, 3),
+        (rearm_turn * WORDS_PER_TURN + 3, ADDR_CAPTURE_CTRL, 3),
+        (last_turn * WORDS_PER_TURN + capture_bunch // LANES + SINGLE_CAPTURE_LEAD, ADDR_CAPTURE_CTRL, 1),
+    ]
+    final_addresses = [ADDR_STATUS, ADDR_CAPTURE_CTRL]
+    final_addresses += [ADDR_CAPTURE[0] + n for n in range(2, 256)]
+    return setup, samples, events, final_addresses
+
+
 CASES = {
     "workload": workload_case,
     "turn_lane": turn_lane_case,
@@ -494,6 +533,7 @@ CASES = {
     "cov_limit": cov_limit_case,
     "flush_refresh": flush_refresh_case,
     "mid_resets": mid_resets_case,
+    "single_capture": single_capture_case,
 }
 
 

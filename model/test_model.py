@@ -2,8 +2,9 @@ import pytest
 
 from bbf_model import (
     ADDR_BROADCAST, ADDR_CAPTURE, ADDR_CAPTURE_BUNCH, ADDR_CAPTURE_CTRL, ADDR_CAPTURE_STATUS,
-    ADDR_DROP_COUNT, ADDR_TURN_LANE, COV_START, LANE_COEF_A, LANE_STATE, SINE_TABLE, WORDS_PER_TURN,
-    Chip, Distributor, cos8, field16, lane_address, pack16, reciprocal, rshift_round, sat16, sin8,
+    ADDR_DROP_COUNT, ADDR_ID, ADDR_STATUS, ADDR_TURN_LANE, COV_START, LANE_COEF_A, LANE_STATE, SINE_TABLE,
+    WORDS_PER_TURN, Chip, Distributor, cos8, field16, lane_address, pack16, reciprocal, rshift_round, sat16,
+    sin8,
 )
 import gen_cases
 
@@ -131,3 +132,139 @@ def test_core_reset_behind_a_marker_only():
     events = [(5 * WORDS_PER_TURN + 9, gen_cases.CORE_RESET_EVENT, 8)]
     with pytest.raises(SystemExit):
         gen_cases.run(Chip(2), setup, samples, events, [])
+
+
+# SINGLE CAPTURE
+
+CAPTURED = 5
+
+
+def capture_entries(chip, count, start=0):
+    for entry in range(start, start + count):
+        chip.capture.record(CAPTURED, entry, -entry)
+
+
+def armed_chip(control):
+    chip = Chip(2)
+    chip.write(ADDR_CAPTURE_BUNCH, CAPTURED)
+    chip.write(ADDR_CAPTURE_CTRL, control)
+    return chip
+
+
+def test_id():
+    assert Chip(2).read(ADDR_ID) == 0x0BBF0002
+
+
+def test_capture_control_fields():
+    chip = armed_chip(0xFFFFFFFF)
+    assert chip.read(ADDR_CAPTURE_CTRL) == 3
+    assert chip.read(ADDR_STATUS) & 4
+    chip.write(ADDR_CAPTURE_CTRL, 2)
+    assert chip.read(ADDR_CAPTURE_CTRL) == 2
+    assert not chip.read(ADDR_STATUS) & 4
+
+
+def test_continuous_capture_goes_on():
+    chip = armed_chip(1)
+    capture_entries(chip, 258)
+    assert chip.read(ADDR_CAPTURE_CTRL) == 1
+    assert chip.read(ADDR_CAPTURE_STATUS) == (1 << 16) | (1 << 8) | 2
+    assert chip.read(ADDR_CAPTURE[1] + 1) == pack16(-257, 257)
+
+
+def test_single_capture_stops_after_entry_255():
+    chip = armed_chip(3)
+    capture_entries(chip, 255)
+    assert chip.read(ADDR_CAPTURE_STATUS) == 255
+    assert chip.read(ADDR_STATUS) & 4
+    capture_entries(chip, 1, 255)
+    assert chip.read(ADDR_CAPTURE_CTRL) == 2
+    assert not chip.read(ADDR_STATUS) & 4
+    assert chip.read(ADDR_CAPTURE_STATUS) == (1 << 16) | (1 << 8)
+    before = chip.read(ADDR_CAPTURE[1])
+    capture_entries(chip, 3, 1000)
+    assert chip.read(ADDR_CAPTURE_STATUS) == (1 << 16) | (1 << 8)
+    assert chip.read(ADDR_CAPTURE[1]) == before
+    assert [chip.read(ADDR_CAPTURE[0] + n) for n in range(256)] == [pack16(-n, n) for n in range(256)]
+
+
+def test_rearm_fills_the_other_buffer():
+    chip = armed_chip(3)
+    capture_entries(chip, 256)
+    chip.write(ADDR_CAPTURE_CTRL, 3)
+    assert chip.read(ADDR_CAPTURE_STATUS) == (1 << 16) | (1 << 8)
+    capture_entries(chip, 2, 300)
+    assert chip.read(ADDR_CAPTURE_STATUS) == (1 << 16) | (1 << 8) | 2
+    assert chip.read(ADDR_CAPTURE[1]) == pack16(-300, 300)
+    assert chip.read(ADDR_CAPTURE[0] + 2) == pack16(-2, 2)
+    capture_entries(chip, 254, 302)
+    assert chip.read(ADDR_CAPTURE_CTRL) == 2
+    assert chip.read(ADDR_CAPTURE_STATUS) == 2 << 16
+
+
+# The register write comes after the write of entry 255, which is where a write that meets it lands.
+@pytest.mark.parametrize("written, control, running", [(0, 0, False), (1, 1, True), (2, 2, False), (3, 3, True)])
+def test_write_meeting_entry_255(written, control, running):
+    chip = armed_chip(3)
+    capture_entries(chip, 256)
+    chip.write(ADDR_CAPTURE_CTRL, written)
+    assert chip.read(ADDR_CAPTURE_CTRL) == control
+    assert chip.read(ADDR_CAPTURE_STATUS) == (1 << 16) | (1 << 8)
+    capture_entries(chip, 1, 400)
+    assert chip.read(ADDR_CAPTURE_STATUS) == (1 << 16) | (1 << 8) | int(running)
+    assert chip.read(ADDR_CAPTURE[0] + 255) == pack16(-255, 255)
+
+
+def test_core_reset_ends_single_capture():
+    chip = armed_chip(3)
+    capture_entries(chip, 20)
+    chip.reset_core()
+    assert chip.read(ADDR_CAPTURE_CTRL) == 0
+    assert chip.read(ADDR_CAPTURE_STATUS) == 0
+    assert chip.read(ADDR_CAPTURE[0] + 19) == pack16(-19, 19)
+    chip.write(ADDR_CAPTURE_BUNCH, CAPTURED)
+    chip.write(ADDR_CAPTURE_CTRL, 1)
+    capture_entries(chip, 257)
+    assert chip.read(ADDR_CAPTURE_CTRL) == 1
+
+
+def capture_history(setup, samples, events):
+    chip = Chip(2)
+    entries = []
+    record = chip.capture.record
+
+    def logged(bunch, innov, kick):
+        if chip.capture.enable and bunch == chip.capture.bunch:
+            entries.append((kick, innov))
+        record(bunch, innov, kick)
+
+    chip.capture.record = logged
+    gen_cases.run(chip, setup, samples, events, [])
+    return entries
+
+
+def test_single_capture_case():
+    chip, setup, samples, events, kicks, final = gen_cases.build("single_capture", 2)
+    reads = dict(final)
+    assert len(kicks) == len(samples)
+    assert reads[ADDR_CAPTURE_CTRL] == 1
+    assert chip.capture.status() == (2 << 16) | 2
+    first_fill = [pack16(kick, innov) for kick, innov in capture_history(setup, samples, events)[:256]]
+    assert [reads[ADDR_CAPTURE[0] + n] for n in range(2, 256)] == first_fill[2:]
+
+
+# The collision write of the case must give the same outcome on either side of the write of
+# entry 255, since the model applies writes between words.
+def test_single_capture_collision_is_order_free():
+    chip, setup, samples, events, kicks, final = gen_cases.build("single_capture", 2)
+    addresses = [ADDR_CAPTURE_STATUS] + [ADDR_CAPTURE[0] + n for n in range(256)]
+    addresses += [ADDR_CAPTURE[1] + n for n in range(256)]
+    expected = [(address, chip.read(address)) for address in addresses]
+    collision = events[-1]
+    completing = collision[0] - gen_cases.SINGLE_CAPTURE_LEAD
+    assert samples[completing - gen_cases.SINGLE_CAPTURE_BUNCH // 4][0] == 1
+    for word in (completing - 30, completing + 1):
+        moved = events[:-1] + [(word, collision[1], collision[2])]
+        assert gen_cases.run(Chip(2), setup, samples, moved, addresses)[1] == expected, word
+    late = events[:-1] + [(completing + WORDS_PER_TURN + 1, collision[1], collision[2])]
+    assert gen_cases.run(Chip(2), setup, samples, late, addresses)[1] != expected

@@ -15,7 +15,8 @@ module bbf_capture (
 
   output logic [7:0]  write_index,
   output logic        active_buffer,
-  output logic [15:0] completed
+  output logic [15:0] completed,
+  output logic        completing        // this cycle writes entry 255
 );
 
   // INPUT REGISTER
@@ -38,7 +39,8 @@ module bbf_capture (
   // A capture that meets the restart pulse is skipped, so the first write after a restart lands at 0.
   logic write;
 
-  assign write = pending && enable && !restart;
+  assign write      = pending && enable && !restart;
+  assign completing = write && write_index == 8'hFF;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -49,7 +51,7 @@ module bbf_capture (
       write_index <= '0;
     end else if (write) begin
       write_index <= write_index + 8'd1;
-      if (write_index == 8'hFF) begin
+      if (completing) begin
         active_buffer <= !active_buffer;
         completed     <= completed + 16'd1;
       end

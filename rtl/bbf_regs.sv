@@ -29,6 +29,7 @@ module bbf_regs (
   output logic [8:0]   capture_bunch,
   output logic         capture_enable,
   output logic         capture_restart,
+  input  logic         capture_completing,
   input  logic [7:0]   capture_index,
   input  logic         capture_active,
   input  logic [15:0]  capture_completed,
@@ -43,7 +44,7 @@ module bbf_regs (
   input  logic [31:0]  mask_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h0BBF_0001;
+  localparam logic [31:0] ID_VALUE = 32'h0BBF_0002;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -53,6 +54,8 @@ module bbf_regs (
   } state_t;
 
   state_t state;
+
+  logic capture_single;                 // CAPTURE_CTRL[1]
 
   // The port holds bus_we, bus_addr and bus_wdata in core flops until the next request, so they
   // drive the lane bus and the mask directly.
@@ -97,7 +100,7 @@ module bbf_regs (
         8'h03: top_rdata = {16'd0, drop_count};
         8'h04: top_rdata = {16'd0, marker_errors};
         8'h05: top_rdata = {23'd0, capture_bunch};
-        8'h06: top_rdata = {31'd0, capture_enable};
+        8'h06: top_rdata = {30'd0, capture_single, capture_enable};
         8'h07: top_rdata = {capture_completed, 7'd0, capture_active, capture_index};
         default: top_rdata = '0;
       endcase
@@ -213,6 +216,7 @@ module bbf_regs (
       turn_lane       <= '0;
       capture_bunch   <= '0;
       capture_enable  <= 1'b0;
+      capture_single  <= 1'b0;
       capture_restart <= 1'b0;
       clear_drops     <= 1'b0;
       clear_errors    <= 1'b0;
@@ -223,6 +227,13 @@ module bbf_regs (
       clear_drops     <= 1'b0;
       clear_errors    <= 1'b0;
       mask_we         <= top_write && mask_space;
+
+      // A single capture stops once it has written entry 255. A write of CAPTURE_CTRL in the
+      // same cycle comes later here, so it takes precedence over the stop.
+      if (capture_single && capture_completing) begin
+        capture_enable <= 1'b0;
+      end
+
       if (top_write) begin
         case (bus_addr[7:0])
           8'h02: turn_lane <= bus_wdata[1:0];
@@ -231,6 +242,7 @@ module bbf_regs (
           8'h05: capture_bunch <= bus_wdata[8:0];
           8'h06: begin
             capture_enable  <= bus_wdata[0];
+            capture_single  <= bus_wdata[1];
             capture_restart <= bus_wdata[0] && !capture_enable;
           end
           default: begin

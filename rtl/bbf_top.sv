@@ -279,6 +279,7 @@ module bbf_top (
   // CAPTURE
   logic        capture_enable;
   logic        capture_restart;
+  logic        capture_completing;
   logic        capture_read;
   logic [8:0]  capture_address;
   logic        capture_ack;
@@ -300,7 +301,8 @@ module bbf_top (
     .read_data     (capture_rdata),
     .write_index   (capture_index),
     .active_buffer (capture_active),
-    .completed     (capture_completed)
+    .completed     (capture_completed),
+    .completing    (capture_completing)
   );
 
   // REGISTERS
@@ -356,6 +358,7 @@ module bbf_top (
     .capture_bunch     (capture_bunch),
     .capture_enable    (capture_enable),
     .capture_restart   (capture_restart),
+    .capture_completing (capture_completing),
     .capture_index     (capture_index),
     .capture_active    (capture_active),
     .capture_completed (capture_completed),

@@ -8,7 +8,7 @@ module four_state_tb;
   localparam realtime REG_PERIOD = 40.0;
   localparam int TURN_WORDS = 104;
   localparam int TURNS = 8;
-  localparam logic [31:0] ID_VALUE = 32'h0BBF_0001;
+  localparam logic [31:0] ID_VALUE = 32'h0BBF_0002;
 
   logic core_clk = 1'b0;
   logic sample_clk = 1'b0;

@@ -19,7 +19,7 @@ module stream_tb;
   localparam realtime EDGE_CLEARANCE = 0.15;
   localparam realtime WATCHDOG = 1.0e6;          // 1 ms
 
-  localparam int MAX_WORDS = 32769;
+  localparam int MAX_WORDS = 65537;
   localparam int MAX_TABLE = 4097;
   localparam int ACCESS_LIMIT = 2000;             // reg_clk cycles
   localparam int READY_POLLS = 200;
