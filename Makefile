@@ -89,7 +89,12 @@ signoff-lane: layout-lane
 signoff-top: layout-top
 	signoff run signoff/bbf_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_top
 
-.PHONY: spare-list-test
+.PHONY: spare-list-test spare-reach
+# Farthest flop of each level from the nearest free spare of each kind.
+spare-reach: views
+	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/spare_reach.py $(call flow_work,$(HANDOFF_LAYOUT_$(level)))/final.def \
+	  $(HANDOFF_DIR)/$(level).spares.tsv | tee $(CHECKS_DIR)/$(level).spare_reach.tsv &&) true
+
 # A routed DEF with one used and one free cluster, whose list must leave out the used cells.
 spare-list-test:
 	@mkdir -p $(CHECKS_DIR)

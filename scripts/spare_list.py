@@ -63,7 +63,7 @@ def main():
 
     spares = []
     for entry in components.group(1).split(";"):
-        found = re.match(r"\s*-\s+(spare_(\w+?)_(\d+))\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+        found = re.match(r"\s*-\s+(spare_([a-z]+)_(\d+)(?:_\d+)?)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
                          entry, re.S)
         if not found:
             if re.match(r"\s*-\s+spare_", entry):

@@ -86,6 +86,11 @@ export SCAN_SYNC_FIRST_STAGE = *stage1*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 
+# SPARE CELLS
+# A later change most likely touches the register file, the capture, the merge or the distributor,
+# so the spare clusters stand amid their cells rather than on a grid over the bands.
+export SPARE_UNITS = u_regs u_reg_port u_capture u_kick_merge u_distributor
+
 # PLACEMENT
 # The bands are mostly empty, so a high density keeps each unit's cells together.
 export GPL_TIMING_DRIVEN = 1

@@ -1,96 +1,154 @@
 # SPARE CELLS
-# Clusters of spare gates for metal-only changes stand on a regular grid over the rows, about one
-# cell in a hundred of the level's logic. Their inputs are tied low and their outputs left open.
-# They are placed after scan stitching, so no chain reaches them. The flop is not marked
-# dont_touch, because the tree builder stops on a dont_touch flop.
+# Clusters of spare gates for metal-only changes, about one cell in a hundred of the level's logic.
+# Their inputs are tied low and their outputs left open. They are placed after scan stitching, so
+# no chain reaches them. The flop is not marked dont_touch, because the tree builder stops on a
+# dont_touch flop.
 set block [ord::get_db_block]
 set spare_kinds {
-  inv sg13g2_inv_2 {A}
-  nand sg13g2_nand2_2 {A B}
-  nor sg13g2_nor2_2 {A B}
-  mux sg13g2_mux2_2 {A0 A1 S}
-  buf sg13g2_buf_4 {A}
-  flop sg13g2_dfrbpq_1 {D CLK RESET_B}
+  inv sg13g2_inv_2 {A} 1
+  nand sg13g2_nand2_2 {A B} 1
+  nor sg13g2_nor2_2 {A B} 1
+  mux sg13g2_mux2_2 {A0 A1 S} 2
+  buf sg13g2_buf_4 {A} 2
+  flop sg13g2_dfrbpq_1 {D CLK RESET_B} 1
 }
 set spare_tie sg13g2_tielo
 
-set logic_cells 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE"} {
-    incr logic_cells
-  }
+set cluster_size 0
+foreach {kind cell inputs count} $spare_kinds {
+  incr cluster_size $count
 }
-set cluster_size [expr {[llength $spare_kinds] / 3}]
-set wanted [expr {int(ceil(0.01 * $logic_cells / $cluster_size))}]
 
-# GRID
-# The pitch is the largest that puts at least the wanted number of grid points on rows. Rows are
-# cut around the macros and their keep-outs, so no cluster lands there.
-set micron [$block getDbUnitsPerMicron]
-set rows [lmap row [$block getRows] {$row getBBox}]
-proc row_at {rows x y} {
-  set room [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  foreach box $rows {
-    if {$x >= [$box xMin] && $x < [$box xMax] - $room && $y >= [$box yMin] && $y < [$box yMax]} {
-      return $box
+# ANCHORS
+# The clusters follow the logic that a later change is likely to touch. SPARE_UNITS names those
+# units by instance prefix; without it every logic cell counts.
+set units {}
+if {[info exists ::env(SPARE_UNITS)]} {
+  set units $::env(SPARE_UNITS)
+}
+set logic_cells 0
+set anchors {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master isFiller]} {
+    continue
+  }
+  incr logic_cells
+  set name [$inst getName]
+  set wanted_unit [expr {[llength $units] == 0}]
+  foreach unit $units {
+    if {[string match "${unit}.*" $name] || [string match "${unit}/*" $name]} {
+      set wanted_unit 1
+      break
     }
   }
-  return {}
+  if {$wanted_unit} {
+    lassign [$inst getLocation] x y
+    lappend anchors [list $x $y]
+  }
 }
-proc grid_points {core rows pitch} {
-  set points {}
-  for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch}]} {
-    for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {set x [expr {$x + $pitch}]} {
-      set box [row_at $rows $x $y]
-      if {$box ne ""} {
-        lappend points [list $x [$box yMin]]
+set wanted [expr {max(1, int(ceil(0.01 * $logic_cells / $cluster_size)))}]
+if {[llength $anchors] < $wanted} {
+  utl::error FLW 981 "Only [llength $anchors] cells of the units $units for $wanted spare clusters."
+}
+
+# CENTRES
+# Lloyd's k-means over the anchor cells, started from anchors spread evenly through the list,
+# which holds the units in netlist order. Each cluster then stands amid the cells it serves.
+set centres {}
+set step [expr {double([llength $anchors]) / $wanted}]
+for {set index 0} {$index < $wanted} {incr index} {
+  lappend centres [lindex $anchors [expr {int(($index + 0.5) * $step)}]]
+}
+for {set round 0} {$round < 30} {incr round} {
+  set sums [lrepeat $wanted {0 0 0}]
+  foreach anchor $anchors {
+    lassign $anchor x y
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach centre $centres {
+      lassign $centre cx cy
+      set distance [expr {double($x - $cx) ** 2 + double($y - $cy) ** 2}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $index
       }
+      incr index
     }
+    lassign [lindex $sums $best] sx sy count
+    lset sums $best [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
   }
-  return $points
-}
-set core [$block getCoreArea]
-set low [expr {10 * $micron}]
-set high [expr {max([$core dx], [$core dy])}]
-while {$high - $low > $micron} {
-  set pitch [expr {($low + $high) / 2}]
-  if {[llength [grid_points $core $rows $pitch]] >= $wanted} {
-    set low $pitch
-  } else {
-    set high $pitch
+  set moved 0
+  set index 0
+  foreach sum $sums {
+    lassign $sum sx sy count
+    if {$count > 0} {
+      set centre [list [expr {round(double($sx) / $count)}] [expr {round(double($sy) / $count)}]]
+      if {$centre ne [lindex $centres $index]} {
+        set moved 1
+      }
+      lset centres $index $centre
+    }
+    incr index
+  }
+  if {!$moved} {
+    break
   }
 }
-set pitch $low
-set points [grid_points $core $rows $pitch]
 
 # CLUSTERS
+# Each cluster starts on the row nearest its centre, where the row leaves room for it, and the
+# detailed placement below makes room among the logic.
+set micron [$block getDbUnitsPerMicron]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set room [expr {40 * $micron}]
+proc spare_spot {block x y room site_width} {
+  set best {}
+  set best_distance inf
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < $room} {
+      continue
+    }
+    set sx [expr {min(max($x, [$box xMin]), [$box xMax] - $room)}]
+    set sx [expr {$sx - ($sx - [$box xMin]) % $site_width}]
+    set distance [expr {abs($sx - $x) + abs([$box yMin] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [list $sx [$box yMin]]
+    }
+  }
+  return $best
+}
 set db [ord::get_db]
 set index 0
-foreach point $points {
-  lassign $point x y
-  set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+foreach centre $centres {
+  lassign [spare_spot $block {*}$centre $room $site_width] x y
   set tie [odb::dbInst_create $block [$db findMaster $spare_tie] spare_tie_$index]
   set net [odb::dbNet_create $block spare_tie_net_$index]
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
   [$tie findITerm L_LO] connect $net
   set x [expr {$x + [[$tie getMaster] getWidth]}]
-  foreach {kind cell inputs} $spare_kinds {
-    set inst [odb::dbInst_create $block [$db findMaster $cell] spare_${kind}_$index]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    foreach pin $inputs {
-      [$inst findITerm $pin] connect $net
+  foreach {kind cell inputs count} $spare_kinds {
+    for {set member 0} {$member < $count} {incr member} {
+      set name [expr {$count > 1 ? "spare_${kind}_${index}_$member" : "spare_${kind}_$index"}]
+      set inst [odb::dbInst_create $block [$db findMaster $cell] $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      foreach pin $inputs {
+        [$inst findITerm $pin] connect $net
+      }
+      set x [expr {$x + [[$inst getMaster] getWidth]}]
     }
-    set x [expr {$x + [[$inst getMaster] getWidth]}]
   }
   incr index
 }
 global_connect
 set_dont_touch [get_cells -quiet {spare_tie_* spare_inv_* spare_nand_* spare_nor_* spare_mux_* spare_buf_*}]
 set_dont_touch [get_nets spare_tie_net_*]
-utl::info FLW 980 [format "Placed %d spare clusters of %d cells on a %.1f um grid, for %d logic cells." \
-  $index $cluster_size [expr {double($pitch) / $micron}] $logic_cells]
+utl::info FLW 980 [format "Placed %d spare clusters of %d cells amid %d anchor cells, for %d logic cells." \
+  $index $cluster_size [llength $anchors] $logic_cells]
 detailed_placement
 check_placement -verbose
