@@ -92,6 +92,7 @@ signoff-top: layout-top
 .PHONY: spare-list-test spare-reach
 # Farthest flop of each level from the nearest free spare of each kind.
 spare-reach: views
+	@mkdir -p $(CHECKS_DIR)
 	$(foreach level,$(HANDOFF_LEVELS),$(PYTHON) scripts/spare_reach.py $(call flow_work,$(HANDOFF_LAYOUT_$(level)))/final.def \
 	  $(HANDOFF_DIR)/$(level).spares.tsv | tee $(CHECKS_DIR)/$(level).spare_reach.tsv &&) true
 

@@ -93,3 +93,8 @@ reason = "read data is held in the core until the request falls, and taken only 
 [power]
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# Release 1.3 recovers at least 5% of release 1.2's 195.76 mW on the same window and activity.
+[[goal]]
+figure = "power_mw"
+max = 186.0
