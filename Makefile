@@ -102,6 +102,33 @@ spare-list-test:
 	$(PYTHON) scripts/spare_list.py tests/spares/used_spares.def --output $(CHECKS_DIR)/used_spares.tsv
 	diff tests/spares/used_spares.tsv $(CHECKS_DIR)/used_spares.tsv && echo "SPARE LIST TEST PASS"
 
+# FOOTPRINT
+# Both levels' abstracts must keep the outline, pins and obstruction layers of release 1.2, whose
+# tables stand in tests/footprint. The self-test writes a table of the top's LEF, moves one signal
+# pin of a copy by one Metal4 track and passes only if the check fails on that pin alone. It uses a
+# table of its own so that a build that differs from release 1.2 cannot mask the result.
+FOOTPRINT_LEF_bbf_lane = $(call flow_work,bbf_lane)/views/bbf_lane.lef
+FOOTPRINT_LEF_bbf_top = $(call flow_work,$(TOP_LAYOUT))/views/bbf_top.lef
+FOOTPRINT_SELFTEST_DIR = $(BUILD)/checks/footprint_selftest
+footprint = $(PYTHON) scripts/footprint.py
+
+.PHONY: footprint footprint-selftest
+footprint:
+	@status=0; $(foreach level,bbf_lane bbf_top,\
+	  $(footprint) check $(FOOTPRINT_LEF_$(level)) tests/footprint/$(level).pins.tsv || status=1;) exit $$status
+
+footprint-selftest:
+	@rm -rf $(FOOTPRINT_SELFTEST_DIR) && mkdir -p $(FOOTPRINT_SELFTEST_DIR)
+	$(footprint) table $(FOOTPRINT_LEF_bbf_top) --output $(FOOTPRINT_SELFTEST_DIR)/bbf_top.pins.tsv
+	$(footprint) move $(FOOTPRINT_LEF_bbf_top) kick_valid --dx 0.48 --output $(FOOTPRINT_SELFTEST_DIR)/moved_pin.lef
+	$(footprint) check $(FOOTPRINT_LEF_bbf_top) $(FOOTPRINT_SELFTEST_DIR)/bbf_top.pins.tsv
+	@$(footprint) check $(FOOTPRINT_SELFTEST_DIR)/moved_pin.lef $(FOOTPRINT_SELFTEST_DIR)/bbf_top.pins.tsv \
+	  > $(FOOTPRINT_SELFTEST_DIR)/moved_pin.log; echo $$? > $(FOOTPRINT_SELFTEST_DIR)/moved_pin.status; \
+	  cat $(FOOTPRINT_SELFTEST_DIR)/moved_pin.log
+	@if grep -qx 1 $(FOOTPRINT_SELFTEST_DIR)/moved_pin.status && grep -qx 'FOOTPRINT FAIL' $(FOOTPRINT_SELFTEST_DIR)/moved_pin.log \
+	  && test "$$(grep '^FAIL ' $(FOOTPRINT_SELFTEST_DIR)/moved_pin.log | cut -d ' ' -f 2-4 | sort -u)" = "pin kick_valid moved:"; then \
+	  echo "FOOTPRINT SELF-TEST PASS"; else echo "FOOTPRINT SELF-TEST FAIL"; exit 1; fi
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci-model ci-signoff-lane ci-signoff-top ci-lane-place ci-lane-floorplan ci-lane-equivalence ci-early-lane ci-early-top
 

@@ -207,7 +207,7 @@ endef
 # LANE
 LANE_RESULTS = $(call flow_results,bbf_lane)
 LANE_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/bbf_lane/,outline.tcl macros.tcl pdn.tcl)
-LANE_PLACE_HOOKS = $(PROJECT_ROOT)/flow/bbf_lane/pins.tcl
+LANE_PLACE_HOOKS = $(PROJECT_ROOT)/flow/common/fixed_pins.tcl $(PROJECT_ROOT)/tests/footprint/bbf_lane.pins.tsv
 
 $(eval $(call level_stages,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_FLOORPLAN_HOOKS),$(LANE_PLACE_HOOKS)))
 $(eval $(call level_check,bbf_lane,lane))
@@ -374,7 +374,7 @@ layout-lane: lane-check lane-timing lane-gds lane-views lane-figures lane-pictur
 # TOP
 TOP_RESULTS = $(call flow_results,bbf_top)
 TOP_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/bbf_top/,outline.tcl macros.tcl pdn.tcl)
-TOP_PLACE_HOOKS = $(PROJECT_ROOT)/flow/bbf_top/pins.tcl
+TOP_PLACE_HOOKS = $(PROJECT_ROOT)/flow/common/fixed_pins.tcl $(PROJECT_ROOT)/tests/footprint/bbf_top.pins.tsv
 
 $(eval $(call level_stages,bbf_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_FLOORPLAN_HOOKS),$(TOP_PLACE_HOOKS)))
 $(eval $(call level_check,bbf_top,top))
