@@ -51,11 +51,13 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal4
 
 # PINS
-export FP_NORTH_PINS = clk rst_n ready smp_* cfg_* scan_* test_mode
-export FP_SOUTH_PINS = kick_*
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
-export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export FP_NORTH_PINS = clk rst_n ready smp_* cfg_* scan_* test_mode
+export FP_SOUTH_PINS = kick_*
+# Pins stand where release 1.2 has them (footprint check).
+export FP_PIN_TABLE = $(PROJECT_DIR)/tests/footprint/bbf_lane.pins.tsv
+export PRE_IO_PLACEMENT_TCL = $(FLOW_COMMON)/fixed_pins.tcl
 
 # SCAN
 # Each reset flop is swapped for the scan flop of the same drive and outputs.

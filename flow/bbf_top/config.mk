@@ -66,13 +66,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PINS
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal5
 export FP_NORTH_PINS = sample_*
 export FP_SOUTH_PINS = kick_*
 export FP_WEST_PINS = core_clk core_rst_n reg_* scan_* test_mode
-export FP_MIDDLE_PIN_SPAN = 300
-export IO_PLACER_V = Metal4
-export IO_PLACER_H = Metal5
-export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+# Pins stand where release 1.2 has them (footprint check).
+export FP_PIN_TABLE = $(PROJECT_DIR)/tests/footprint/bbf_top.pins.tsv
+export PRE_IO_PLACEMENT_TCL = $(FLOW_COMMON)/fixed_pins.tcl
 
 # SCAN
 # Chains 0 to 7 run through the lanes, two each; the top's own flops form chains 8 to 11 by clock.
