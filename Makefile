@@ -81,7 +81,7 @@ views: $(HANDOFF_FILES) $(HANDOFF_SPARES)
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-lane signoff-top own-checks views views-check spare-list-test
+signoff: signoff-lane signoff-top own-checks views views-check spare-list-test footprint footprint-selftest spare-reach corner-power
 
 signoff-lane: layout-lane
 	signoff run signoff/bbf_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_lane
