@@ -45,7 +45,8 @@ level_settings = $(addprefix $(PROJECT_ROOT)/flow/,$(1)/config.mk $(1)/after_pla
 
 # The settings that a session of one corner reads (corner_rc.tcl). Arguments: level, corner.
 corner_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-  VIEW_CORNERS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))"
+  VIEW_CORNERS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))" \
+  WIRE_RESISTANCE="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-WIRE_RESISTANCE | $(flow_value))"
 
 COMMON_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl tracks.tcl scan_swap.tcl check_supplies.tcl \
   corner_rc.tcl)
@@ -223,7 +224,8 @@ $(eval $(call level_closing,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_CTS_HOOK
 VIEW_CORNERS_LIST = slow typ fast
 VIEW_MODES_LIST = func shift
 view_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
-  VIEW_CORNERS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))"
+  VIEW_CORNERS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))" \
+  WIRE_RESISTANCE="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-WIRE_RESISTANCE | $(flow_value))"
 view_files = $(addprefix $(call flow_work,$(1))/views/,$(1).lef $(1).v $(1).sdc \
   $(foreach corner,$(VIEW_CORNERS_LIST),$(1)_$(corner).lib $(1)_$(corner).spef))
 
@@ -331,7 +333,8 @@ $(eval $(call level_views,bbf_lane,bbf_lane))
 # The top's repair reads the lane through views in which every functional pin takes the lane's whole
 # half period from the mean clock arrival at its flops, so that the top cannot lean on a short lane
 # side. Each corner's mean insertion is measured in a session of that corner alone. The top's
-# reports and views read the lane's own views.
+# reports and views read the lane's own views. This rule is read once, not through eval, so the
+# settings of the corner session lose the doubled dollar signs that view_env carries for eval.
 LANE_BUDGET = $(call flow_work,bbf_lane)/budget
 LANE_BUDGET_FILES = $(foreach corner,slow fast,$(LANE_BUDGET)/bbf_lane_$(corner).lib)
 
@@ -343,7 +346,7 @@ $(LANE_BUDGET)/bbf_lane_%.insertion: $(call flow_stamps,bbf_lane)/6_final.sha256
     | $(LANE_VIEWS)/bbf_lane_%.spef $(LANE_VIEWS)/abstract.sdc
 	mkdir -p $(@D)
 	DB_FILE=$(LANE_RESULTS)/6_final.odb SDC_FILE=$(LANE_VIEWS)/abstract.sdc SPEF_FILE=$(LANE_VIEWS)/bbf_lane_$*.spef \
-	  CLOCK=clk INSERTION_FILE=$@ $(call view_env,bbf_lane,$*) \
+	  CLOCK=clk INSERTION_FILE=$@ $(subst $$$$,$$,$(call view_env,bbf_lane,$*)) \
 	  LIB_FILES="$$($(call flow_run,bbf_lane) -s print-$$(echo $* | tr a-z A-Z)_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/lane_insertion.tcl > $(@:.insertion=.log) 2>&1
 

@@ -15,3 +15,4 @@ include tools/power.mk
 # The layout rules name the netlists by absolute path, synthesis by the build folder.
 $(PROJECT_ROOT)/build/synth/bbf_lane/netlist.v: $(SYNTH_DIR)/bbf_lane/netlist.v ;
 $(PROJECT_ROOT)/build/synth/bbf_top/netlist.v: $(SYNTH_DIR)/bbf_top/netlist.v ;
+include tools/correlation.mk
