@@ -1,4 +1,11 @@
 include $(FLOW_COMMON)/after_place.mk
+
+# WIRE ESTIMATES
+# Resistance per um of the wires that placement and the clock tree estimate (WIRE_RESISTANCE, read
+# by corner_rc.tcl), from the sign-off's extraction of this level: clock nets 3.55 and signal nets
+# 3.58 ohm per um of routed wire, nine tenths of it in about one 20-ohm via every 6.4 um.
+export WIRE_RESISTANCE = clock:3.6 signal:3.6
+
 export CONSTRAINTS_SDC ?= $(PROJECT_DIR)/constraints/bbf_lane.flow.sdc
 
 # CLOCK TREE

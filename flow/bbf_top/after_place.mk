@@ -9,14 +9,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -max_skew 0.4
 
 # REPAIR
-# The capture SRAMs' data pins lose hold between the repair at global routing and the sign-off's
-# extraction at the fast corner, because that extraction puts the SRAM clock pins up to 0.09 ns
-# later against the flops than the layout's own does. One missed by 0.03 ns at a margin of 0.1 ns,
-# and with the decap and spare cells in place one missed by 0.055 ns at 0.2 ns.
-export HOLD_SLACK_MARGIN = 0.3
+# The common hold margin holds here too (flow/common/after_place.mk). Before the layout took the
+# sign-off's via resistance, its extraction put the capture SRAMs' clock pins up to 0.09 ns early
+# against the sign-off's, and this level carried 0.3 ns.
+#
 # Repair sees estimated wires, and an inverter that it left at 300 fF read 302.7 fF once extracted,
 # over the Liberty limit of 300 fF. Capacitance is repaired to 10% below the limit.
 export CAP_MARGIN = 10
+
+# WIRE ESTIMATES
+# Resistance per um of the wires that placement and the clock tree estimate (WIRE_RESISTANCE, read
+# by corner_rc.tcl), from the sign-off's extraction of this level: clock nets 2.83 and signal nets
+# 1.75 ohm per um of routed wire, the signal nets with one via every 15 um on their long runs.
+export WIRE_RESISTANCE = clock:2.8 signal:1.8
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/lane_diodes.tcl

@@ -8,7 +8,11 @@ export POST_CTS_TCL = $(FLOW_COMMON)/cts_repair.tcl
 export CLOCK_GATE_CELLS = sg13g2_slgcp_1
 
 # REPAIR
-# Hold into the SRAMs needs a tenth of a nanosecond in hand at the fast corner.
+# Hold margin, at both levels: the fall of hold slack at the fast corner from the repair after the
+# tree to the layout's final extraction (up to 72 ps in the layout's own reports, on the lane), the
+# most that two clock arrivals of the final extraction differ from the sign-off's at the fast
+# corner (3 ps on the lane, 9 ps on the top; make correlation), and 20 ps in reserve, rounded up
+# to 10 ps.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
