@@ -63,3 +63,74 @@ $(LANE_PLACED_EQCHECK)/passed: $(LANE_RESULTS)/3_place.odb $(SYNTH_DIR)/bbf_lane
 		|| { tail -n 3 verdict.txt; exit 1; }
 	tail -n 1 $(LANE_PLACED_EQCHECK)/verdict.txt
 	touch $@
+
+# TOP AGAINST RELEASE 1.2
+# The reference is the RTL of the release commit, taken out of git into the build folder. Both
+# jobs hold scan_en at 0, since the gates open on it in scan shift alone, and leave out the
+# checker's control rule, as the top has three clocks. The lanes and the capture SRAMs are compared
+# at their pins.
+TOP_REFERENCE ?= 93dcfd5
+TOP_REFERENCE_DIR = $(EQCHECK_DIR)/reference_$(TOP_REFERENCE)
+TOP_EQCHECK = $(EQCHECK_DIR)/bbf_top
+TOP_PAIRED_EQCHECK = $(EQCHECK_DIR)/bbf_top_paired
+TOP_EQCHECK_LIBS = $(IHP_LIB_SLOW) $(IHP_MACRO_bbf_mem_1p_256x32_LIB_SLOW)
+TOP_EQCHECK_CLOCKS = 'core_clk', 'sample_clk', 'reg_clk'
+
+.PHONY: eqcheck-top eqcheck-top-paired
+
+eqcheck-top: $(TOP_EQCHECK)/passed $(TOP_PAIRED_EQCHECK)/passed
+eqcheck-top-paired: $(TOP_PAIRED_EQCHECK)/passed
+
+$(TOP_REFERENCE_DIR)/files.txt: $(SYNTH_DIR)/bbf_top/netlist.v
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(TOP_REFERENCE) rtl | tar -x -C $(@D)
+	sed 's|^|$(@D)/|' $(SYNTH_DIR)/bbf_top/files.txt > $@
+
+# The reference netlist comes from the same script, constraints and lane views as the new one.
+$(TOP_REFERENCE_DIR)/synth/netlist.v: $(TOP_REFERENCE_DIR)/files.txt tools/synth.tcl $(IHP_SETUP_DIR)/setup.tcl
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl top bbf_top setup $(IHP_SETUP_DIR)/setup.tcl sdc constraints/bbf_top.func.sdc \
+		files $< out $(@D) threads $(SYNTH_THREADS) blackbox bbf_lane box_libs "$(LANE_LIBS)" \
+		> $(@D)/synth.log 2>&1 || { tail -n 20 $(@D)/synth.log; exit 1; }
+
+# Release RTL against the new netlist, from any power-up with every input free, resets included.
+# An edge that meets the end of a clear is taken as settled (race: hold), since the gates that
+# stay open in reset let a flop see that edge and recovery and removal are timed at sign-off.
+$(TOP_EQCHECK)/passed: $(SYNTH_DIR)/bbf_top/netlist.v $(TOP_REFERENCE_DIR)/files.txt tools/eqcheck.yaml
+	rm -rf $(TOP_EQCHECK)
+	mkdir -p $(TOP_EQCHECK)/in
+	gatesyn ref --top bbf_top --blackbox bbf_lane $(addprefix --lib ,$(TOP_EQCHECK_LIBS)) -o $(TOP_EQCHECK)/in/ref.v \
+		--findings $(TOP_EQCHECK)/in/findings.txt $$(cat $(TOP_REFERENCE_DIR)/files.txt) > $(TOP_EQCHECK)/ref.log 2>&1
+	cp $(SYNTH_DIR)/bbf_top/netlist.v $(TOP_EQCHECK)/in/net.v
+	sed -e "s|@TOP@|bbf_top|" -e "s|@CLOCKS@|$(TOP_EQCHECK_CLOCKS)|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
+		-e "s|@LIBS@|$(call quoted_list,$(TOP_EQCHECK_LIBS))|" -e '/^hints:/d' \
+		tools/eqcheck.yaml > $(TOP_EQCHECK)/job.yaml
+	printf '%s\n' "race: hold" "control_rule: off" "constants: {scan_en: 0}" >> $(TOP_EQCHECK)/job.yaml
+	cd $(TOP_EQCHECK) && /usr/bin/time -f '%e s' -o seconds.txt eqcheck --config job.yaml > verdict.txt 2>&1 \
+		|| { tail -n 3 verdict.txt; exit 1; }
+	tail -n 1 $(TOP_EQCHECK)/verdict.txt
+	touch $@
+
+# Release netlist against the new netlist, register by register, each clock gate read as the
+# load enable of its flops. The paired claim compares every flop's next state, also while a clear
+# holds it, where the reset term of a gate changes only the masked data. The job therefore holds
+# every reset released (test mode passes the reset pins, which stay high); reset itself is covered
+# by the job above.
+$(TOP_PAIRED_EQCHECK)/passed: $(SYNTH_DIR)/bbf_top/netlist.v $(TOP_REFERENCE_DIR)/synth/netlist.v $(TOP_EQCHECK)/passed
+	rm -rf $(TOP_PAIRED_EQCHECK)
+	mkdir -p $(TOP_PAIRED_EQCHECK)/in
+	cp $(TOP_REFERENCE_DIR)/synth/netlist.v $(TOP_PAIRED_EQCHECK)/in/release.v
+	cp $(SYNTH_DIR)/bbf_top/netlist.v $(TOP_PAIRED_EQCHECK)/in/net.v
+	cp $(TOP_EQCHECK)/in/ref.v.boxes $(TOP_PAIRED_EQCHECK)/in/lane.boxes
+	printf '%s\n' "input_paths:" "  - ['in/release.v'$(comma) 'in/lane.boxes']" "  - ['in/net.v'$(comma) 'in/lane.boxes']" \
+		"verilog_design1_top: 'bbf_top'" "verilog_design2_top: 'bbf_top'" \
+		"liberty_files: [$(call quoted_list,$(TOP_EQCHECK_LIBS))]" "clock: [$(TOP_EQCHECK_CLOCKS)]" \
+		"registers: paired" "clock_gates: as_enables" "control_rule: off" \
+		"constants: {scan_en: 0, test_mode: 1, core_rst_n: 1, sample_rst_n: 1, reg_rst_n: 1}" \
+		"threads: $(EQCHECK_THREADS)" "budget_wall_s: 1800" "report_json: 'report.json'" "log_file: 'eqcheck.log'" \
+		> $(TOP_PAIRED_EQCHECK)/job.yaml
+	cd $(TOP_PAIRED_EQCHECK) && /usr/bin/time -f '%e s' -o seconds.txt eqcheck --config job.yaml > verdict.txt 2>&1 \
+		|| { tail -n 3 verdict.txt; exit 1; }
+	tail -n 1 $(TOP_PAIRED_EQCHECK)/verdict.txt
+	touch $@
