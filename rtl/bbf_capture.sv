@@ -2,6 +2,7 @@
 module bbf_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        enable,
   input  logic        restart,          // enable written to 1 while it was 0
@@ -42,19 +43,41 @@ module bbf_capture (
   assign write      = pending && enable && !restart;
   assign completing = write && write_index == 8'hFF;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates stay open while reset is asserted, so that the counters clear from any start state.
+  logic index_clk;
+  logic wrap_clk;
+
+  bbf_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (restart || write || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index   <= '0;
-      active_buffer <= 1'b0;
-      completed     <= '0;
+      write_index <= '0;
     end else if (restart) begin
       write_index <= '0;
-    end else if (write) begin
+    end else begin
       write_index <= write_index + 8'd1;
-      if (completing) begin
-        active_buffer <= !active_buffer;
-        completed     <= completed + 16'd1;
-      end
+    end
+  end
+
+  bbf_clock_gate u_wrap_gate (
+    .clk         (clk),
+    .enable      (completing || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (wrap_clk)
+  );
+
+  always_ff @(posedge wrap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_buffer <= 1'b0;
+      completed     <= '0;
+    end else begin
+      active_buffer <= !active_buffer;
+      completed     <= completed + 16'd1;
     end
   end
 
@@ -109,10 +132,17 @@ module bbf_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_phase) begin
-      read_data <= read_buffer ? rdata1 : rdata0;
-    end
+  logic read_clk;
+
+  bbf_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_phase),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_buffer ? rdata1 : rdata0;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module bbf_distributor
   input  logic        clk,
   input  logic        rst_n,
   input  logic        flush_n,          // low during a FIFO flush and during core reset
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic        in_turn,
@@ -96,28 +97,45 @@ module bbf_distributor
   end
 
   // COUNTERS
+  // The gates stay open while reset is asserted, so that the counters clear from any start state.
   logic drop;
   logic marker_event;
+  logic drop_clk;
+  logic error_clk;
 
   assign drop         = in_valid && !deal;
   assign marker_event = unexpected_marker || missing_marker;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bbf_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (clear_drops || (drop && drop_count != 16'hFFFF) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count <= '0;
     end else if (clear_drops) begin
       drop_count <= {15'd0, drop};
-    end else if (drop && drop_count != 16'hFFFF) begin
+    end else begin
       drop_count <= drop_count + 16'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  bbf_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (clear_errors || (marker_event && marker_errors != 16'hFFFF) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_errors <= '0;
     end else if (clear_errors) begin
       marker_errors <= {15'd0, marker_event};
-    end else if (marker_event && marker_errors != 16'hFFFF) begin
+    end else begin
       marker_errors <= marker_errors + 16'd1;
     end
   end

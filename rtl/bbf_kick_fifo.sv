@@ -5,6 +5,7 @@ module bbf_kick_fifo (
   input  logic        in_valid,
   input  logic        in_turn,
   input  logic [63:0] in_data,
+  input  logic        scan_en,
   input  logic        rd_clk,
   input  logic        rd_rst_n,
   output logic        kick_valid,
@@ -49,9 +50,20 @@ module bbf_kick_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (write) begin
-      storage[wr_ptr[2:0]] <= {in_turn, in_data};
+  // STORAGE
+  // Each entry has its own gate in the write clock, open only in the cycle that writes it.
+  for (genvar j = 0; j < DEPTH; j++) begin : g_entry
+    logic entry_clk;
+
+    bbf_clock_gate u_gate (
+      .clk         (wr_clk),
+      .enable      (write && wr_ptr[2:0] == 3'(j)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[j] <= {in_turn, in_data};
     end
   end
 

@@ -10,6 +10,7 @@ module bbf_reg_port (
   output logic [31:0] reg_rdata,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        bus_req,
   output logic        bus_we,
   output logic [15:0] bus_addr,
@@ -30,6 +31,10 @@ module bbf_reg_port (
   logic        core_start;
   logic        abandoned;
   logic [31:0] core_rdata;    // core clock, no reset
+  logic        held_clk;
+  logic        rdata_clk;
+  logic        bus_clk;
+  logic        core_rdata_clk;
 
   // REGISTER SIDE
   bbf_sync u_ack_sync (
@@ -57,19 +62,30 @@ module bbf_reg_port (
     end
   end
 
-  // Access latches and read data keep their values through either reset.
-  always_ff @(posedge reg_clk) begin
-    if (reg_start) begin
-      held_we    <= reg_we;
-      held_addr  <= reg_addr;
-      held_wdata <= reg_wdata;
-    end
+  // Access latches and read data keep their values through either reset, so their gates take no
+  // reset term.
+  bbf_clock_gate u_held_gate (
+    .clk         (reg_clk),
+    .enable      (reg_start),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_we    <= reg_we;
+    held_addr  <= reg_addr;
+    held_wdata <= reg_wdata;
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (reg_done) begin
-      reg_rdata <= core_rdata;
-    end
+  bbf_clock_gate u_rdata_gate (
+    .clk         (reg_clk),
+    .enable      (reg_done),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    reg_rdata <= core_rdata;
   end
 
   // CORE SIDE
@@ -106,18 +122,28 @@ module bbf_reg_port (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_start) begin
-      bus_we    <= held_we;
-      bus_addr  <= held_addr;
-      bus_wdata <= held_wdata;
-    end
+  bbf_clock_gate u_bus_gate (
+    .clk         (core_clk),
+    .enable      (core_start),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_we    <= held_we;
+    bus_addr  <= held_addr;
+    bus_wdata <= held_wdata;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (bus_req && bus_ack) begin
-      core_rdata <= bus_rdata;
-    end
+  bbf_clock_gate u_core_rdata_gate (
+    .clk         (core_clk),
+    .enable      (bus_req && bus_ack),
+    .test_enable (scan_en),
+    .gated_clk   (core_rdata_clk)
+  );
+
+  always_ff @(posedge core_rdata_clk) begin
+    core_rdata <= bus_rdata;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module bbf_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         bus_req,
   input  logic         bus_we,
@@ -214,7 +215,6 @@ module bbf_regs (
     if (!rst_n) begin
       lanes_ready     <= 1'b0;
       turn_lane       <= '0;
-      capture_bunch   <= '0;
       capture_enable  <= 1'b0;
       capture_single  <= 1'b0;
       capture_restart <= 1'b0;
@@ -239,7 +239,6 @@ module bbf_regs (
           8'h02: turn_lane <= bus_wdata[1:0];
           8'h03: clear_drops <= 1'b1;
           8'h04: clear_errors <= 1'b1;
-          8'h05: capture_bunch <= bus_wdata[8:0];
           8'h06: begin
             capture_enable  <= bus_wdata[0];
             capture_single  <= bus_wdata[1];
@@ -249,6 +248,24 @@ module bbf_regs (
           end
         endcase
       end
+    end
+  end
+
+  // The gate stays open while reset is asserted, so that the bunch clears from any start state.
+  logic bunch_clk;
+
+  bbf_clock_gate u_bunch_gate (
+    .clk         (clk),
+    .enable      ((top_write && bus_addr[7:0] == 8'h05) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bunch_clk)
+  );
+
+  always_ff @(posedge bunch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_bunch <= '0;
+    end else begin
+      capture_bunch <= bus_wdata[8:0];
     end
   end
 
