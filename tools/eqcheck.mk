@@ -133,4 +133,48 @@ $(TOP_PAIRED_EQCHECK)/passed: $(SYNTH_DIR)/bbf_top/netlist.v $(TOP_REFERENCE_DIR
 	cd $(TOP_PAIRED_EQCHECK) && /usr/bin/time -f '%e s' -o seconds.txt eqcheck --config job.yaml > verdict.txt 2>&1 \
 		|| { tail -n 3 verdict.txt; exit 1; }
 	tail -n 1 $(TOP_PAIRED_EQCHECK)/verdict.txt
+
+# AGAINST RELEASE 1.2
+# The netlist of the gated lane is proved against the lane RTL of release 1.2, taken from a work
+# tree of BASE_REV. The checker does not take a kit clock gate for the load enable of a plain
+# register, so each new gate is rewritten in a copy of the netlist as a multiplexer on the D pin
+# of every flop behind it, with GATE or SCE as select and the flop on the free clock. The
+# configuration gate stays, since release 1.2 has it too. Scan enable is held at 0, and an edge
+# at which the reset ends is taken as settled, because the reset is released after an edge by
+# the top's synchronizer and its recovery is timed. Registers are compared free: the reference
+# names word registers that synthesis splits, so even release 1.2 against its own netlist does not
+# pair one to one. The value store is packed in the gated RTL and named by flat bit, so its flops
+# take the word and bit names of release 1.2 first.
+BASE_REV ?= $(TOP_REFERENCE)
+BASE_TREE = $(shell readlink -f $(BUILD))/base-rtl
+LANE_BASE_EQCHECK = $(EQCHECK_DIR)/bbf_lane_base
+
+.PHONY: eqcheck-lane-base
+
+eqcheck-lane-base: $(LANE_BASE_EQCHECK)/passed
+
+$(BASE_TREE)/revision: FORCE
+	@if [ "$$(cat $@ 2>/dev/null)" != "$$(git rev-parse $(BASE_REV))" ]; then \
+		git worktree remove --force $(BASE_TREE) 2>/dev/null; rm -rf $(BASE_TREE); git worktree prune; \
+		git worktree add --detach $(BASE_TREE) $(BASE_REV) > /dev/null && git rev-parse $(BASE_REV) > $@; fi
+
+$(LANE_BASE_EQCHECK)/passed: $(BASE_TREE)/revision $(SYNTH_DIR)/bbf_lane/netlist.v tools/eqcheck.yaml \
+		scripts/gates_as_enables.py
+	rm -rf $(LANE_BASE_EQCHECK)
+	mkdir -p $(LANE_BASE_EQCHECK)/in
+	gatesyn ref --top bbf_lane $(addprefix --lib ,$(LANE_EQCHECK_LIBS)) -o $(LANE_BASE_EQCHECK)/in/ref.v \
+		--findings $(LANE_BASE_EQCHECK)/in/findings.txt \
+		$$(sed 's|^|$(BASE_TREE)/|' $(SYNTH_DIR)/bbf_lane/files.txt) > $(LANE_BASE_EQCHECK)/ref.log 2>&1
+	perl -pe 's/(u_gain_pipe\.store)\[(\d+)\]/"$$1\[" . int($$2 \/ 16) . "\]\[" . ($$2 % 16) . "\]"/ge' \
+		$(SYNTH_DIR)/bbf_lane/netlist.v > $(LANE_BASE_EQCHECK)/named.v
+	$(PYTHON) scripts/gates_as_enables.py $(LANE_BASE_EQCHECK)/named.v --output $(LANE_BASE_EQCHECK)/in/net.v \
+		--keep u_ctrl.u_config_gate.u_cell | tee $(LANE_BASE_EQCHECK)/gates.txt
+	cp -r $(SYNTH_DIR)/bbf_lane/stages $(LANE_BASE_EQCHECK)/in/st
+	sed -e "s|@TOP@|bbf_lane|" -e "s|@CLOCKS@|'clk'|" -e "s|@THREADS@|$(EQCHECK_THREADS)|" \
+		-e "s|@LIBS@|$(call quoted_list,$(LANE_EQCHECK_LIBS))|" \
+		tools/eqcheck.yaml > $(LANE_BASE_EQCHECK)/job.yaml
+	printf '%s\n' "constants: {scan_en: 0}" "race: hold" >> $(LANE_BASE_EQCHECK)/job.yaml
+	cd $(LANE_BASE_EQCHECK) && /usr/bin/time -f '%e s' -o seconds.txt eqcheck --config job.yaml > verdict.txt 2>&1 \
+		|| { grep -v 'search is at work' verdict.txt | tail -n 3; exit 1; }
+	tail -n 1 $(LANE_BASE_EQCHECK)/verdict.txt
 	touch $@

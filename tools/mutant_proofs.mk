@@ -91,8 +91,12 @@ $(MUTANT_DIR)/%/proved: $(MUTANT_DIR)/%/gates.v $(MUTANT_DIR)/original/gates.v
 # and compares enables, addresses and written data.
 MUTANT_GAIN_PIPE_FILES = rtl/bbf_pkg.sv rtl/bbf_recip.sv rtl/bbf_gain_pipe.sv
 
+# The gain pipe gates its store with the kit's clock gate, whose cell model runs without timing.
+MUTANT_CELL_MODELS = rtl/ihp/bbf_clock_gate.sv $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
 $(MUTANT_DIR)/%/compared: tests/mutants/%.patch tests/mutants/gain_pipe_compare_tb.sv \
-		$(MUTANT_GAIN_PIPE_FILES) tools/mutant_proofs.mk
+		$(MUTANT_GAIN_PIPE_FILES) rtl/ihp/bbf_clock_gate.sv tools/mutant_proofs.mk
 	rm -rf $(MUTANT_DIR)/$*/compare $@
 	mkdir -p $(MUTANT_DIR)/$*/compare
 	grep '^+++ ' $< | grep -qv '^+++ b/rtl/bbf_gain_pipe.sv' \
@@ -101,10 +105,10 @@ $(MUTANT_DIR)/%/compared: tests/mutants/%.patch tests/mutants/gain_pipe_compare_
 	patch -p1 -s -d $(MUTANT_DIR)/$*/compare < $<
 	sed 's/\bmodule bbf_gain_pipe\b/module bbf_gain_pipe_mutant/' $(MUTANT_DIR)/$*/compare/rtl/bbf_gain_pipe.sv \
 		> $(MUTANT_DIR)/$*/compare/mutant.sv
-	poppy sim $(MUTANT_GAIN_PIPE_FILES) $(MUTANT_DIR)/$*/compare/mutant.sv tests/mutants/gain_pipe_compare_tb.sv \
+	poppy sim -nospecify $(MUTANT_GAIN_PIPE_FILES) $(MUTANT_CELL_MODELS) $(MUTANT_DIR)/$*/compare/mutant.sv tests/mutants/gain_pipe_compare_tb.sv \
 		--top gain_pipe_compare_tb --seed $(MUTANT_SEED) +cycles=$(MUTANT_CYCLES) \
 		> $(MUTANT_DIR)/$*/compare/once.log 2>&1 || { grep -v warning $(MUTANT_DIR)/$*/compare/once.log | tail -n 6; exit 1; }
-	poppy sim $(MUTANT_GAIN_PIPE_FILES) $(MUTANT_DIR)/$*/compare/mutant.sv tests/mutants/gain_pipe_compare_tb.sv \
+	poppy sim -nospecify $(MUTANT_GAIN_PIPE_FILES) $(MUTANT_CELL_MODELS) $(MUTANT_DIR)/$*/compare/mutant.sv tests/mutants/gain_pipe_compare_tb.sv \
 		--top gain_pipe_compare_tb --seed $(MUTANT_SEED) +cycles=$(MUTANT_CYCLES) +later_resets \
 		> $(MUTANT_DIR)/$*/compare/resets.log 2>&1 || { grep -v warning $(MUTANT_DIR)/$*/compare/resets.log | tail -n 6; exit 1; }
 	grep -h '^gain pipe compare' $(MUTANT_DIR)/$*/compare/once.log $(MUTANT_DIR)/$*/compare/resets.log > $@.new
