@@ -4,6 +4,7 @@ module bbf_gain_pipe
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        tap_valid,
   input  logic [6:0]  tap_bunch,
@@ -227,6 +228,37 @@ module bbf_gain_pipe
     end
   end
 
+  // SLOT CLOCKS
+  // Every register that loads in one slot of the stride sits behind that slot's gate. A slot
+  // in which nothing loads gets no gate, because synthesis keeps every instantiated gate.
+  function automatic logic [STRIDE-1:0] slots_in_use();
+    logic [STRIDE-1:0] used;
+    used = '0;
+    for (int v = 0; v < VALUES; v++) begin
+      used[load_slot(value_ready(v))] = 1'b1;
+    end
+    used[STRIDE-1] = 1'b1;                // bunch copies
+    used[load_slot(NORM_READY)] = 1'b1;   // lead copies
+    return used;
+  endfunction
+
+  localparam logic [STRIDE-1:0] SLOT_USED = slots_in_use();
+
+  logic [STRIDE-1:0] slot_clk;
+
+  for (genvar s = 0; s < STRIDE; s++) begin : g_slot
+    if (SLOT_USED[s]) begin : g_gate
+      bbf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_hot[s]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk[s])
+      );
+    end else begin : g_unused
+      assign slot_clk[s] = 1'b0;
+    end
+  end
+
   // TAP QUEUE
   logic [1:0]  queue_count;
   logic [6:0]  queue_bunch [2];
@@ -247,7 +279,16 @@ module bbf_gain_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic queue_clk;
+
+  bbf_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (start || push),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (start) begin
       queue_bunch[0] <= queue_bunch[1];
       queue_noise[0] <= queue_noise[1];
@@ -270,17 +311,17 @@ module bbf_gain_pipe
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_hot[STRIDE-1]) begin
-      bunch[0] <= queue_bunch[0];
-      for (int i = 1; i < BUNCH_COPIES; i++) begin
-        bunch[i] <= bunch[i - 1];
-      end
+  always_ff @(posedge slot_clk[STRIDE-1]) begin
+    bunch[0] <= queue_bunch[0];
+    for (int i = 1; i < BUNCH_COPIES; i++) begin
+      bunch[i] <= bunch[i - 1];
     end
   end
 
   // VALUE STORE
-  logic [15:0] store [STORE];
+  // The store is packed, so that its copies are read as single flops under their own slot
+  // clocks and not as one memory with several write clocks.
+  logic [STORE-1:0][15:0] store;
   logic [15:0] value_next [VALUES];
 
   for (genvar v = 0; v < VALUES; v++) begin : g_value
@@ -288,12 +329,10 @@ module bbf_gain_pipe
     localparam int COUNT = COPIES[v];
     localparam int SLOT = load_slot(value_ready(v));
 
-    always_ff @(posedge clk) begin
-      if (slot_hot[SLOT]) begin
-        store[FIRST] <= value_next[v];
-        for (int i = 1; i < COUNT; i++) begin
-          store[FIRST + i] <= store[FIRST + i - 1];
-        end
+    always_ff @(posedge slot_clk[SLOT]) begin
+      store[FIRST] <= value_next[v];
+      for (int i = 1; i < COUNT; i++) begin
+        store[FIRST + i] <= store[FIRST + i - 1];
       end
     end
   end
@@ -409,6 +448,8 @@ module bbf_gain_pipe
                                        - round_shift(widen_product(product[UNIT[OP_UPDATE22]]), 15));
 
   // RECIPROCAL AND GAINS
+  localparam int LEAD_SLOT = load_slot(NORM_READY);
+
   logic [3:0]       lead_next;
   logic [3:0]       lead [LEAD_COPIES];
   logic [1:0][31:0] norm_product;
@@ -419,12 +460,10 @@ module bbf_gain_pipe
   logic [1:0][3:0]  gain_lead;
   logic [1:0][15:0] gain;
 
-  always_ff @(posedge clk) begin
-    if (slot_hot[load_slot(NORM_READY)]) begin
-      lead[0] <= lead_next;
-      for (int i = 1; i < LEAD_COPIES; i++) begin
-        lead[i] <= lead[i - 1];
-      end
+  always_ff @(posedge slot_clk[LEAD_SLOT]) begin
+    lead[0] <= lead_next;
+    for (int i = 1; i < LEAD_COPIES; i++) begin
+      lead[i] <= lead[i - 1];
     end
   end
 

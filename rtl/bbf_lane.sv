@@ -117,6 +117,7 @@ module bbf_lane (
   bbf_gain_pipe u_gain_pipe (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .tap_valid(tap_valid),
     .tap_bunch(tap_bunch),
     .tap_noise(tap_noise),

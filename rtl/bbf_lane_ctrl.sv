@@ -211,20 +211,58 @@ module bbf_lane_ctrl
     end
   end
 
-  // The held copy has no reset or enable, so the late SRAM data meets only the select mux.
+  // The held copy has no reset and no hold mux, so the late SRAM data meets only the select mux.
+  // Its gate opens while the address is in a memory window or the copy is not yet zero,
+  // because outside the windows the select gives zero.
   logic [31:0] memory_hold;
+  logic        in_memory;
+  logic        hold_load;
+  logic        hold_clk;
 
-  always_ff @(posedge clk) begin
+  assign in_memory = in_state || in_gain || in_cov || in_kparam;
+  assign hold_load = in_memory || memory_hold != 32'd0;
+
+  bbf_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     memory_hold <= memory_data;
   end
 
+  // READ DATA
+  logic rdata_load;
+  logic rdata_clk;
+
+  assign rdata_load = (start && !needs_port && !we_q) || access_state == RETURN;
+
+  bbf_clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (rdata_load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else if (access_state == RETURN) begin
+      cfg_rdata <= memory_hold;
+    end else begin
+      cfg_rdata <= register_data;
+    end
+  end
+
+  // SEQUENCE REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state <= IDLE;
       settle_count <= '0;
       handled <= 1'b0;
       cfg_ack <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_ack <= ack_next;
 
@@ -238,9 +276,6 @@ module bbf_lane_ctrl
 
       case (access_state)
         IDLE: begin
-          if (start && !needs_port && !we_q) begin
-            cfg_rdata <= register_data;
-          end
           if (issue && !we_q) begin
             access_state <= CAPTURE;
           end
@@ -253,7 +288,6 @@ module bbf_lane_ctrl
           access_state <= RETURN;
         end
         RETURN: begin
-          cfg_rdata <= memory_hold;
           access_state <= IDLE;
         end
         FREEZE_WAIT: begin

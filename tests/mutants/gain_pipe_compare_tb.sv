@@ -7,6 +7,7 @@ module gain_pipe_compare_tb;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
+  logic        scan_en = 1'b0;
   logic        tap_valid = 1'b0;
   logic [6:0]  tap_bunch = '0;
   logic [15:0] tap_noise = '0;
@@ -25,14 +26,14 @@ module gain_pipe_compare_tb;
   logic        idle [2];
 
   bbf_gain_pipe u_original (
-    .clk, .rst_n, .tap_valid, .tap_bunch, .tap_noise, .coef_a, .coef_b, .proc_noise,
+    .clk, .rst_n, .scan_en, .tap_valid, .tap_bunch, .tap_noise, .coef_a, .coef_b, .proc_noise,
     .cov_en(cov_en[0]), .cov_we(cov_we[0]), .cov_addr(cov_addr[0]), .cov_wdata(cov_wdata[0]),
     .cov_rdata, .gain_wr_en(gain_wr_en[0]), .gain_wr_addr(gain_wr_addr[0]),
     .gain_wr_data(gain_wr_data[0]), .idle(idle[0])
   );
 
   bbf_gain_pipe_mutant u_mutant (
-    .clk, .rst_n, .tap_valid, .tap_bunch, .tap_noise, .coef_a, .coef_b, .proc_noise,
+    .clk, .rst_n, .scan_en, .tap_valid, .tap_bunch, .tap_noise, .coef_a, .coef_b, .proc_noise,
     .cov_en(cov_en[1]), .cov_we(cov_we[1]), .cov_addr(cov_addr[1]), .cov_wdata(cov_wdata[1]),
     .cov_rdata, .gain_wr_en(gain_wr_en[1]), .gain_wr_addr(gain_wr_addr[1]),
     .gain_wr_data(gain_wr_data[1]), .idle(idle[1])
