@@ -76,6 +76,20 @@ set blocked [expr {($state_width + $halo) * ($state_height + $halo) + ($gain_wid
 set wall_width [expr {$state_width + $gain_width + 2 * $halo}]
 set logic_area [expr {$cell_area / $::env(FP_UTILIZATION)}]
 set core_width [snap_up [expr {($logic_area + $blocked) / $core_height}] $site_width]
+
+# A revision of the base layers keeps the outline of the footprint's pin table, so that the top's
+# floorplan stays. The logic between the walls then takes what is left at a lower utilization.
+if {[info exists ::env(FP_PIN_TABLE)]} {
+  set table [open $::env(FP_PIN_TABLE)]
+  set size [lsearch -inline -regexp [split [read $table] "\n"] {^size\t}]
+  close $table
+  lassign [split $size "\t"] - die_width die_height
+  set core_width [expr {$die_width - 2 * $::env(FP_MARGIN_X)}]
+  if {abs($die_height - 2 * $::env(FP_MARGIN_Y) - $core_height) > 0.001} {
+    utl::error FLW 904 [format "Core height %.2f um differs from the footprint's %.2f um." \
+      $core_height [expr {$die_height - 2 * $::env(FP_MARGIN_Y)}]]
+  }
+}
 set logic_width [expr {$core_width - $wall_width}]
 if {$logic_width < max($kparam_width, $cov_width) + $halo} {
   utl::error FLW 903 [format "Logic width %.1f um is narrower than the upright SRAMs." $logic_width]
