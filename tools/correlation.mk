@@ -3,10 +3,10 @@
 # and on the sign-off's, at the slow and fast corners in each mode, and compares clock arrivals and
 # worst slacks with the sign-off's figures. The sign-off's parasitics and slack come from a run of
 # its own per level:
-#   signoff run signoff/LEVEL.toml --only parasitics,slack --out build/so-corr-LEVEL
+#   the full sign-off of make signoff, or signoff run signoff/LEVEL.toml --only parasitics,slack --out build/signoff/LEVEL
 # The timing sessions run in laypnr, which reads the layout's DEF and both SPEFs.
 CORR_LEVELS = bbf_lane bbf_top
-CORR_SIGNOFF = $(PROJECT_ROOT)/build/so-corr-$(1)
+CORR_SIGNOFF = $(PROJECT_ROOT)/build/signoff/$(1)
 CORR_DIR = $(PROJECT_ROOT)/build/correlation
 CORR_THREADS ?= 2
 CORR_JOBS ?= 4
