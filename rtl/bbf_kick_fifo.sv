@@ -15,7 +15,7 @@ module bbf_kick_fifo (
 
   localparam int DEPTH = 8;
 
-  logic [64:0] storage [DEPTH];   // {turn, data}, write clock, no reset
+  logic [DEPTH-1:0][64:0] storage;   // {turn, data}, write clock, no reset
   logic [3:0]  wr_ptr;
   logic [3:0]  wr_ptr_next;
   logic [3:0]  wr_gray;

@@ -15,7 +15,7 @@ module bbf_sample_fifo (
 
   localparam int DEPTH = 8;
 
-  logic [48:0] storage [DEPTH];   // {turn, data}, write clock, no reset
+  logic [DEPTH-1:0][48:0] storage;   // {turn, data}, write clock, no reset
   logic        in_valid_q;
   logic [48:0] in_word;
   logic [3:0]  wr_ptr;
