@@ -16,6 +16,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # Repair sees estimated wires, and an inverter that it left at 300 fF read 302.7 fF once extracted,
 # over the Liberty limit of 300 fF. Capacitance is repaired to 10% below the limit.
 export CAP_MARGIN = 10
+# Transitions likewise: an OAI gate that repair left driving a 280 um wire to a clock gate's enable
+# read 1.17 ns at sign-off against the 1.0 ns bound (run 018).
+export SLEW_MARGIN = 20
+# Timing repair at global routing drove 600 um of the band with a buf_1, which read 1.004 ns at
+# sign-off (run 018), so repair buffers start at buf_2 here.
+export DONT_USE_CELLS += sg13g2_buf_1
 
 # WIRE ESTIMATES
 # Resistance per um of the wires that placement and the clock tree estimate (WIRE_RESISTANCE, read
