@@ -91,6 +91,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 # A later change most likely touches the register file, the capture, the merge or the distributor,
 # so the spare clusters stand amid their cells rather than on a grid over the bands.
 export SPARE_UNITS = u_regs u_reg_port u_capture u_kick_merge u_distributor
+# The gated top has fewer logic cells, and one cluster in 800 of them gave 13 clusters over the
+# 5.8 mm of the bands, with distributor flops 650 um from the nearest spare (run 018). The top
+# keeps the 36 clusters that release 1.2 had.
+export SPARE_CLUSTERS = 36
 
 # PLACEMENT
 # The bands are mostly empty, so a high density keeps each unit's cells together.

@@ -48,6 +48,9 @@ foreach inst [$block getInsts] {
   }
 }
 set wanted [expr {max(1, int(ceil(0.01 * $logic_cells / $cluster_size)))}]
+if {[info exists ::env(SPARE_CLUSTERS)]} {
+  set wanted [expr {max($wanted, $::env(SPARE_CLUSTERS))}]
+}
 if {[llength $anchors] < $wanted} {
   utl::error FLW 981 "Only [llength $anchors] cells of the units $units for $wanted spare clusters."
 }
