@@ -6,6 +6,7 @@ Each finding below came with a concrete failing case, and the plan was changed t
 A second reading of the plan added rows 14 and 15.
 Rows 16 to 25 were found later, by a failing run or by reasoning about the built design, and each names the run that shows it.
 Rows 26 to 29 belong to release 1.2, the single-capture change made in the metal layers.
+Rows 30 to 37 belong to release 1.3 and come from a review of the clock-gating plan made with the specification and the plan alone, before the RTL was changed.
 The last column names the testbench run (``+test=NAME`` of ``tb/bbf_tb.sv``), the flow step or the project script that must show the fix.
 Rows whose check belongs to a later stage say so.
 
@@ -163,3 +164,43 @@ Rows whose check belongs to a later stage say so.
      - low
      - The new flop joins chain 8 through a spare multiplexer on ``scan_en``, ahead of the ``CAPTURE_CTRL[0]`` flop. The scan check finds the plain flops whose output reaches a scan input or output through buffers and inverters alone and adds them to the count, and the spare list leaves out every spare cell in use.
      - ``make own-checks-eco1`` (scan shift), ``make spare-list-test`` (run 017)
+   * - 30
+     - The plan proved the gated netlists only against the gated RTL, so nothing showed that every register holds the same value in every cycle as in release 1.2.
+     - high
+     - Each level's gated netlist is proved against the RTL of release 1.2. The top's proof compares every output, lane pin and SRAM pin from any power-up, and a second job pairs the registers of both netlists with the gates read as load enables. The lane's proof rewrites each new gate as a load enable in a copy of the netlist. Neither pairs the registers one to one with the RTL, and both hold ``scan_en`` at 0.
+     - ``make eqcheck-top``, ``make eqcheck-lane-base`` (run 018)
+   * - 31
+     - A gate built from one load term would freeze a register that another branch also writes, such as the clear and the count of the distributor's counters or the restart of the capture index.
+     - high
+     - Each gate's enable is the OR of every branch that assigned its registers in release 1.2.
+     - the bench, ``make stream-identity`` (48 of 48), the proofs of row 30
+   * - 32
+     - The enable of a latch-based gate is timed to the gate's clock pin, which comes before the gated flops by the subtree behind it, and a deep enable such as a FIFO full compare could miss.
+     - medium
+     - Enables come from registers or short decodes, and each gate has a gating check. The worst gating setup slack at the slow corner is 1.41 ns in the lane (the read-data gate's reset term) and 1.99 ns at the top.
+     - the sign-off's ``slack`` (gating checks) at both levels (run 018)
+   * - 33
+     - A reset term taken from another clock's reset would reach the gate's latch unsynchronized.
+     - medium
+     - A gate takes only the synchronized reset that already clears its own registers, and registers kept through a reset (the held request and ``reg_rdata``) get no reset term.
+     - the sign-off's ``crossings`` and ``structure`` at the top
+   * - 34
+     - Each gate adds its delay to its branch, against the lane's 1.7 ns and 0.3 ns skew budgets and the flat 4.7 ns and 0.6 ns, and gated and free branches create new hold paths.
+     - medium
+     - Every row of the clock budget is checked at the lane and flat, the top's half at the lane pins is checked again with the lane's new views, and hold is repaired at the fast corner in both modes.
+     - ``make flat-timing``, ``make boundary``, the sign-off's ``clocks`` and ``slack`` (run 018)
+   * - 35
+     - The FIFO storage clock now arrives apart from the write pointer's clock, and the stream check needs ``u_reg_port.ack_level`` and ``abandoned`` under their RTL names.
+     - low
+     - The crossing schemes are unchanged and checked on the gated netlist. The two one-bit flops stay ungated.
+     - the sign-off's ``crossings``, ``make stream-identity``
+   * - 36
+     - The savings were estimated from a per-flop range and named no corner or window.
+     - low
+     - Each group's power is measured at the sign-off on the workload window at the typical corner, before and after, and the goal of 186.0 mW (4.98% below 195.76 mW) stands in the top's configuration.
+     - the sign-off's ``power`` and ``goals`` (run 018)
+   * - 37
+     - A metal-only change after release 1.3 could clock a new flop from a leaf behind a clock gate.
+     - low
+     - The specification's section on spare cells requires a free leaf for a new flop.
+     - the next metal-only change

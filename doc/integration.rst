@@ -7,13 +7,14 @@ The chip therefore needs the views of the top alone, and the lane's views serve 
 The block is a strip of 5796.48 by 1164.24 um with the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clocks, resets, register master and test controller on its west edge.
 It takes one supply pair (VDD and VSS, 1.20 V nominal) and three mutually asynchronous clocks.
 
-Release 1.2 is release 1.1 with one change in the metal layers of the top, single capture (``CAPTURE_CTRL[1]``) and ``ID`` 0x0BBF0002.
-Its outline, pins, base layers, supply grid and lane are those of release 1.1, so every figure below holds for both releases unless a table says otherwise.
-The views of the changed top are built into ``build/views-eco1/`` by ``make views-eco1``, with the lane's of release 1.1.
+Release 1.3 is release 1.2's function in new base layers at both levels, built to cut the block's power.
+It takes release 1.2's place in the chip without a change: the top's outline, its pins (names, layers, shapes and positions), its supply pins and its obstruction layers are those of release 1.2, and so are the lane's outline and pins (``make footprint``).
+What changes for the chip is the power (section "Workload power"), the timing views, which are built anew from the new layouts, and the spare cells, which stand in new places (section "Spare cells").
+Registers that load under an enable are now clocked through clock gates, so a metal-only change must take a new flop's clock from a free leaf of the tree.
 
-The figures below come from the layouts of release 1.1.
-Run 014 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``05ef577``, and run 015 the release run, whose layouts are the same.
 Tables name the run that made them.
+Those of runs 018 and 019 are release 1.3's, and those of earlier runs hold for release 1.3 where the table's subject did not change (the supply grid and the pins) and are release 1.1's otherwise.
+Run 014 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ``05ef577``, and run 015 the release run, whose layouts are the same.
 The supply grid and the pin tables are unchanged since run 010.
 Figures that rest on an abstract or typical-only model, or on our own arithmetic, are marked as estimates.
 The worst paths behind the timing figures, with their margins, are in the run record "Final paths and margins of the signed-off layouts".
@@ -28,6 +29,11 @@ The chip routes no signal or supply across it and reaches the pins at the edges 
 Signal pins stand on Metal4 on the north and south edges and on Metal5 on the west edge, and the east edge has none.
 The sample and kick pins lie in a span of 300 um centred on the middle channel, between lanes 1 and 2.
 The west pins lie between the two capture SRAMs.
+
+The footprint check (``make footprint``) compares the LEF abstract of each level with a table written from the abstract of release 1.2 (``tests/footprint/``).
+It compares the macro's class, size and origin, every pin by name with its direction and use, the layer and rectangle of each port shape, and the layers that the obstructions cover, supply pins included.
+A missing, added, moved or relayered pin, a changed outline or obstruction layer, or a file that cannot be read in full fails the check, and ``make footprint-selftest`` shows it failing on one moved pin.
+The layouts place every signal pin from the same tables, and the lane keeps its outline from its table.
 
 The tables below are written by ``scripts/pin_table.py`` from the top's LEF of run 010.
 They must be written again whenever the LEF changes, and the script stops on any pin it cannot read.
@@ -142,30 +148,40 @@ The activity is that of the testbench's ``workload`` run over the 26.6 us in whi
 The set-up and read-back around the stream are left out.
 The lanes count four times with the figure of one lane's own analysis, whose activity comes from the same run and window through the level above.
 
-.. list-table:: Power on the sample stream (run 014, typical corner)
+.. list-table:: Power on the sample stream, typical corner (release 1.3 from run 018, release 1.2 from run 017)
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 28 12 12 12 12 12 12
 
    * - Part
-     - Total (mW)
-     - Clock tree (mW)
+     - Total 1.3 (mW)
+     - Total 1.2 (mW)
+     - Clock tree 1.3 (mW)
+     - Clock tree 1.2 (mW)
      - SRAMs (mW)
-     - Leakage (mW)
+     - Leakage 1.3 (mW)
    * - one lane
+     - 40.08
      - 42.93
+     - 2.67
      - 3.17
-     - 16.63
+     - 16.65
      - 0.019
    * - top cells and capture SRAMs
+     - 19.24
      - 24.04
+     - 3.64
      - 4.66
      - 0.42
-     - 0.032
+     - 0.031
    * - block
-     - 195.75
+     - 179.57
+     - 195.76
+     - 14.32
      - 17.35
-     - 66.95
+     - 67.02
      - 0.107
+
+Release 1.3 draws 16.2 mW less than release 1.2, mostly because registers that load under an enable no longer clock in every cycle, and because the top lost the 2808 hold buffers of its former 0.3 ns margin.
 
 The activity comes from a simulation without cell delays, which leaves out glitch power.
 The leakage includes that of the decap cells.
@@ -622,35 +638,32 @@ Spare cells
 -----------
 
 Each level holds clusters of spare cells for a change in the metal layers after tape-out ("Antares-BBF specification", section "Spare cells").
-A cluster is a tie-low cell and one each of ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_mux2_2``, ``sg13g2_buf_4`` and ``sg13g2_dfrbpq_1``, side by side in one row.
+A cluster is a tie-low cell, one each of ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2`` and ``sg13g2_dfrbpq_1``, and two each of ``sg13g2_mux2_2`` and ``sg13g2_buf_4``, side by side in one row.
 The tie cell holds every input of its cluster low, so the spare flop is held in reset, and every output is open.
 The spare cells are outside the scan chains and the synthesized cell counts, and the timing views see them only as unloaded cells.
+A new flop must take its clock from a free leaf of the tree, not from one behind a clock gate.
 
-.. list-table:: Spare cells (run 014)
+.. list-table:: Spare cells of release 1.3 (run 018)
    :header-rows: 1
-   :widths: 14 12 16 16 42
+   :widths: 14 12 16 58
 
    * - Level
      - Clusters
-     - Spare gates and flops
-     - Share of logic cells
-     - Grid of the clusters (um, lower left corner of the row)
+     - Spare cells
+     - Place of the clusters
    * - ``bbf_lane``
-     - 38
-     - 228
-     - 1.1% of 20,441
-     - x about 195 + 129.3 i, y about 68 + 129.3 j, where the rows are free
+     - 25
+     - 200
+     - amid the lane's logic, one cluster for every 800 logic cells
    * - ``bbf_top``
-     - 35
-     - 210
-     - 1.6% of 12,869
-     - x about 167 + 330.3 i, y about 165 + 330.3 j, in the bands and the west region
+     - 36
+     - 288
+     - amid the register file, register port, capture, merge and distributor; no top flop is farther than 304 um from a free spare of any kind
 
-A lane holds 38 spare cells of each kind and the top 35, so the block holds 187 of each.
-The exact place of every cell is in ``LEVEL.spares.tsv`` among the views, and the cells are named ``spare_KIND_N`` with N the cluster.
-The places move by a few microns from the grid, because the cells were legalized into the rows.
+The exact place of every cell is in ``LEVEL.spares.tsv`` among the views.
+Single cells are named ``spare_KIND_N`` and the pairs ``spare_mux_N_0``, ``spare_mux_N_1``, ``spare_buf_N_0`` and ``spare_buf_N_1``, with N the cluster.
 
-Release 1.2 takes ten spare cells of the top for single capture ("Antares-BBF specification", section "Release 1.2: single capture in the metal layers").
+Release 1.2 took ten spare cells of its top for single capture ("Antares-BBF specification", section "Release 1.2: single capture in the metal layers"). Release 1.3 has single capture in its base layers, and all of its spare cells are free.
 The tie cells of clusters 23 and 24 now also hold inputs of cells in use or of the top's logic, so they are no longer spare either.
 
 .. list-table:: Spare cells in use in release 1.2 (run 016)

@@ -629,8 +629,41 @@ The design has full scan, with chains by clock domain:
 
 The chains are stitched by the flow after placement, and the RTL ties the scan outputs to 0.
 
-Register banks that change rarely, such as the 13 fill-mask words, are clocked through ``bbf_clock_gate`` (IHP ``sg13g2_slgcp_1``).
-The gate's test enable comes from ``scan_en``, and gated flops shift in scan.
+Registers that load under an enable are clocked through ``bbf_clock_gate`` (IHP ``sg13g2_slgcp_1``) from release 1.3 on.
+Before, only the configuration bank and the 13 fill-mask words were gated, and every other register with an enable clocked in every cycle through a hold multiplexer.
+A gate's enable is the OR of every condition under which its registers loaded before, so each register holds the same value in every cycle as without the gate.
+Registers with an asynchronous reset add their own synchronized reset to the enable, so that the gate is open while the reset is asserted.
+The test enable comes from ``scan_en``, and gated flops shift in scan.
+Registers that load in nearly every cycle, such as the state path's pipeline, stay ungated.
+
+.. list-table:: Clock gates added in release 1.3
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Level and unit
+     - Registers
+     - Enable
+   * - top, kick FIFO (core clock)
+     - each of the 8 entries (65 bits), one gate an entry
+     - write of that entry
+   * - top, sample FIFO (sample clock)
+     - each of the 8 entries (49 bits), one gate an entry
+     - write of that entry
+   * - top, register port
+     - ``bus_*`` and ``core_rdata`` (core clock), ``held_*`` and ``reg_rdata`` (register clock)
+     - start of a request, its acknowledge
+   * - top, capture, distributor, registers
+     - read data, write index, completion count, drop and marker-error counters, ``CAPTURE_BUNCH``
+     - their own load conditions
+   * - lane, gain pipe
+     - the value store (448 bits), bunch and lead copies, one gate for each of the 8 load slots of the stride
+     - the slot's phase of the slot counter
+   * - lane, gain pipe
+     - the tap queue (46 bits)
+     - push or start of a refresh
+   * - lane, controller
+     - ``cfg_rdata``, ``memory_hold`` (32 bits each)
+     - a register read's return, an address in a memory window or a held word that is not yet 0
 
 
 Clock-domain crossings
@@ -1102,6 +1135,21 @@ The two shares add up to the flat slack.
 The worst path by slack through a pin need not be the worst by share, so the check searches every load of each crossing net alone, for each edge and in every path group, and confirms each path against the timer's own arrival and slack at that load.
 It fails when the top's share of any group is negative, when a group has no timed path, when a lane pin belongs to no group, when a driver is partly annotated, and when an input is missing or a run stops without its verdict.
 
+Parasitics and hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout's estimates and its final extraction take the resistances that the sign-off's extraction uses.
+Each via layer has the technology LEF's resistance per cut (20 ohm for Via1 to Via4, 4.0 and 2.2 ohm for the top vias), and each metal the extraction rules' value per length.
+The platform's wire settings give the vias a tenth of that, and vias carry about nine tenths of a routed wire's resistance at both levels.
+Before release 1.3 the layout therefore read the clock wires at about half the sign-off's resistance, and the top's clock pins up to 0.25 ns early.
+Wire estimates before routing use the resistance per length that the sign-off's extraction gives each level: 3.6 ohm/um on the lane, and 2.8 (clock) and 1.8 (signal) ohm/um on the top.
+Capacitance is extracted from the same rules by both, and the layout's extractor reads 7 to 8% more on clock nets and 2 to 4% more on signal nets.
+``make correlation`` compares both extractions at both corners and in both modes.
+
+The hold margin of the repair is 0.1 ns at both levels.
+It covers the fall of fast-corner hold slack from the repair after the clock tree to the final extraction (up to 72 ps on the lane), the largest difference of a clock arrival between the final extraction and the sign-off's at the fast corner (3 ps on the lane, 9 ps on the top), and 20 ps in reserve.
+The top carried 0.3 ns before, to cover the capture SRAMs' clock pins, which the layout read up to 0.09 ns early against the sign-off.
+
 Transition limits
 ~~~~~~~~~~~~~~~~~
 
@@ -1129,14 +1177,23 @@ Spare cells
 -----------
 
 Each level keeps spare gates in its base layers for changes in the metal layers after tape-out.
-They stand in clusters on a regular grid over the rows, placed after the scan chains are stitched and before the repair at placement, so that no chain reaches them and the synthesized cell counts do not include them.
-A cluster holds one tie-low cell, an inverter (``sg13g2_inv_2``), a NAND gate (``sg13g2_nand2_2``), a NOR gate (``sg13g2_nor2_2``), a multiplexer (``sg13g2_mux2_2``), a buffer (``sg13g2_buf_4``) and a flop (``sg13g2_dfrbpq_1``).
+They stand in clusters, placed after the scan chains are stitched and before the repair at placement, so that no chain reaches them and the synthesized cell counts do not include them.
+A cluster holds one tie-low cell, an inverter (``sg13g2_inv_2``), a NAND gate (``sg13g2_nand2_2``), a NOR gate (``sg13g2_nor2_2``), two multiplexers (``sg13g2_mux2_2``), two buffers (``sg13g2_buf_4``) and a flop (``sg13g2_dfrbpq_1``).
+The change of release 1.2 needed four multiplexers and two buffers for one register bit, so a cluster carries two of each.
 The tie cell drives every input of its cluster, the flop's clock and reset included, so a spare flop is held in reset and never switches.
 The outputs are left open.
-The grid pitch is the largest that places at least one cluster for every 600 logic cells of the level, and clusters that fall on a macro or its keep-out are left out, since the rows are cut there.
+A level gets one cluster for every 800 logic cells, and the top at least 36, so that the clusters stay within about 300 um of every top flop over the 5.8 mm of its bands.
+
+The clusters stand amid the logic that a later change is likely to touch.
+At the top that is the register file, the register port, the capture, the merge and the distributor, whose placed cells are found by name.
+Their positions are grouped by k-means into as many groups as there are clusters, and each cluster is placed on the row nearest its group's centre, where the detailed placement makes room for it.
+In the lane every logic cell counts.
+In release 1.2 the top's clusters stood on a grid over the bands, which left them only at the band edges, and the change reached 130 to 650 um (review row 27).
+
 The combinational spares and the tie cells are marked dont_touch, so that repair leaves them.
 The flops are not, because the tree builder stops on a dont_touch flop.
 A later change connects a spare by new wires on the metal layers and can leave the base layers as they are.
+A new flop must take its clock from a free leaf of the tree, not from one behind a clock gate.
 
 
 Release 1.2: single capture in the metal layers
@@ -1145,10 +1202,10 @@ Release 1.2: single capture in the metal layers
 Release 1.2 is release 1.1 with one change, made after tape-out in the metal layers of ``bbf_top`` alone.
 It adds ``CAPTURE_CTRL[1]``, single capture, and reads ``ID`` as 0x0BBF0002 (the interface specification, sections on the top registers and the capture).
 The lane, the base layers of the top, its ports and pins, its outline and its wiring on Metal5, TopMetal1 and TopMetal2 are those of release 1.1.
-The RTL of release 1.1 stays as it is, and the change stands beside it as a patch (``eco/single_capture``).
+The RTL of release 1.1 stays as it is, and the change stands beside it as a patch.
 The patched RTL is synthesized as usual, and that netlist is the reference against which the changed layout is proved equal.
 
-The change script (``flow/bbf_top_eco1/eco.tcl``) works on the routed top of release 1.1.
+The change script of that release works on the routed top of release 1.1.
 It finds the few nets of release 1.1 that the new logic needs by their drivers.
 Each of them was matched to its function by simulating the routed netlist, and the equivalence check covers every use.
 
@@ -1179,7 +1236,7 @@ The new flop is clocked from the nearest clock leaf that has room under the libr
 Only the 27 nets whose pins changed are routed.
 The 19 that lost a pin or are new are routed anew, and the 8 that only gained a pin keep their wires and get a branch.
 The new wires are held below Metal5, and antenna violations are cured by changes of layer rather than by diodes.
-The changed top is signed off on its own configuration (``signoff/bbf_top_eco1.toml``) with the limits of the top, a frozen table that holds the base layers, ports, pins, pin order, outline, Metal5 and the top metals against release 1.1, and goals of no cell added, moved or resized.
+The changed top is signed off on its own configuration with the limits of the top, a frozen table that holds the base layers, ports, pins, pin order, outline, Metal5 and the top metals against release 1.1, and goals of no cell added, moved or resized.
 A per-layer XOR of the two GDS files lists the masks that change.
 
 
@@ -1320,4 +1377,7 @@ From here on an RTL change needs a reason from a report, a review or a failing t
 One change followed, with the failing ``flush_refresh`` run as its reason: the distributor's quiet gap after a flush grew from 20 to 48 core cycles (review row 16, commit ``581b979``, run 008).
 
 Release 1.2 changes no file in ``rtl/``.
-Its single capture stands as a patch in ``eco/single_capture`` with the bench, model and case changes, asked for by software after tape-out and made in the metal layers of the top (review rows 26 to 29).
+Its single capture stood as a patch beside the RTL with the bench, model and case changes, asked for by software after tape-out and made in the metal layers of the top (review rows 26 to 29).
+
+Release 1.3 folds that patch into ``rtl/``, ``tb/``, ``model/`` and ``tests/``, with ``ID`` still 0x0BBF0002, and adds the clock gates of section "Clocks, modes and test".
+Their reason is the power report by instance of run 017, which showed the FIFO storage and the gain pipe's value store clocking every cycle while they load in one cycle of eight or nine (review rows 30 to 35).
