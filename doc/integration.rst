@@ -190,7 +190,7 @@ At the slow and fast corners each level is analysed on its routed layout with th
 The activity is the sign-off's own, from the same run and window, so the switching rates are those of the 137.5 MHz stream at every corner.
 The typical figures of this analysis must come within 1% of the sign-off's, and they agree to 0.01 mW.
 
-.. list-table:: Power on the sample stream by corner, mW (run 014 layouts, ``make corner-power``)
+.. list-table:: Power on the sample stream by corner, mW (run 018 layouts, ``make corner-power``)
    :header-rows: 1
    :widths: 16 16 17 17 17 17
 
@@ -202,60 +202,62 @@ The typical figures of this analysis must come within 1% of the sign-off's, and 
      - Total
    * - one lane
      - slow
-     - 27.97
-     - 7.68
-     - 0.025
-     - 35.68
+     - 26.19
+     - 7.31
+     - 0.024
+     - 33.53
    * - one lane
      - typical
-     - 33.57
-     - 9.34
+     - 31.19
+     - 8.87
      - 0.019
-     - 42.93
+     - 40.08
    * - one lane
      - fast
-     - 42.48
-     - 11.19
-     - 0.063
-     - 53.72
+     - 39.55
+     - 10.61
+     - 0.065
+     - 50.22
    * - top cells and capture SRAMs
      - slow
-     - 13.02
-     - 6.91
-     - 0.027
-     - 19.96
+     - 10.36
+     - 6.11
+     - 0.023
+     - 16.50
    * - top cells and capture SRAMs
      - typical
-     - 15.95
-     - 8.05
-     - 0.032
-     - 24.04
+     - 12.16
+     - 7.05
+     - 0.031
+     - 19.24
    * - top cells and capture SRAMs
      - fast
-     - 19.88
-     - 9.20
-     - 0.113
-     - 29.19
+     - 15.19
+     - 7.96
+     - 0.111
+     - 23.26
    * - block
      - slow
-     - 124.90
-     - 37.65
-     - 0.125
-     - 162.67
+     - 115.13
+     - 35.37
+     - 0.120
+     - 150.62
    * - block
      - typical
-     - 150.25
-     - 45.40
-     - 0.107
-     - 195.75
+     - 136.93
+     - 42.53
+     - 0.108
+     - 179.57
    * - block
      - fast
-     - 189.78
-     - 53.94
-     - 0.365
-     - 244.09
+     - 173.38
+     - 50.38
+     - 0.372
+     - 224.13
 
-The fast corner draws the most, 244 mW, because its lower thresholds and higher supply raise the internal power of every switching cell.
+Release 1.2 drew 162.67, 195.75 and 244.09 mW at the three corners (run 014 layouts).
+
+The fast corner draws the most, 224 mW, because its lower thresholds and higher supply raise the internal power of every switching cell.
 The drop was analysed at the typical power only.
 
 Decoupling

@@ -278,3 +278,21 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0
      - 0 (KLayout deck)
      - 311,868 lane, 308,207 both tops
+   * - 018
+     - lane and top
+     - GDS and full sign-off of release 1.3, figures recorded
+     - +0.427 lane, +0.615 top
+     - 0
+     - +0.022 lane, +0.014 top
+     - 0
+     - 0 (KLayout deck)
+     - 301,281 lane, 250,632 top
+   * - 019
+     - lane and top
+     - GDS, release sign-off (release 1.3)
+     - +0.427 lane, +0.615 top
+     - 0
+     - +0.022 lane, +0.014 top
+     - 0
+     - 0 (KLayout deck)
+     - 301,281 lane, 250,632 top
