@@ -3,8 +3,11 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/eqcheck.mk
 
-.PHONY: equivalence-lane
+.PHONY: equivalence-lane equivalence-release
 equivalence-lane: eqcheck-lane-placed
+
+# The gated netlists of both levels against the RTL of release 1.2.
+equivalence-release: eqcheck-top eqcheck-lane-base
 include tools/gate.mk
 include tools/checks.mk
 include tools/mutant_proofs.mk
