@@ -168,7 +168,7 @@ Rows whose check belongs to a later stage say so.
      - The plan proved the gated netlists only against the gated RTL, so nothing showed that every register holds the same value in every cycle as in release 1.2.
      - high
      - Each level's gated netlist is proved against the RTL of release 1.2. The top's proof compares every output, lane pin and SRAM pin from any power-up, and a second job pairs the registers of both netlists with the gates read as load enables. The lane's proof rewrites each new gate as a load enable in a copy of the netlist. Neither pairs the registers one to one with the RTL, and both hold ``scan_en`` at 0.
-     - ``make eqcheck-top``, ``make eqcheck-lane-base`` (run 018)
+     - ``make equivalence-release`` (run 018)
    * - 31
      - A gate built from one load term would freeze a register that another branch also writes, such as the clear and the count of the distributor's counters or the restart of the capture index.
      - high
