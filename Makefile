@@ -8,12 +8,21 @@ all: place
 include tools/tools.mk
 
 # MODEL AND EXPECTED STREAMS
+# The cases are made at design.json's core period. CASES_PERIOD makes them at another period into
+# CASES_OUT, since the committed cases must stay those of design.json, which model-check compares.
+CASES_PERIOD =
+CASES_OUT = $(if $(CASES_PERIOD),$(BUILD)/cases/period_$(CASES_PERIOD),tests/cases)
+MODEL_CHECK_DIR = $(BUILD)/model_check
+
 cases:
-	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_cases.py --out $(CASES_OUT) $(if $(CASES_PERIOD),--period-ns $(CASES_PERIOD))
 
 model-check:
 	$(PYTHON) -m pytest -q model/test_model.py
 	$(PYTHON) model/refresh_check.py
+	rm -rf $(MODEL_CHECK_DIR)/cases
+	$(PYTHON) model/gen_cases.py --out $(MODEL_CHECK_DIR)/cases > /dev/null
+	diff -r tests/cases $(MODEL_CHECK_DIR)/cases && echo "CASES MATCH THE MODEL"
 
 # IMPLEMENTATION
 # The own checks and the hand-off views read the top from build/flow/$(TOP_LAYOUT).

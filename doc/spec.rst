@@ -572,7 +572,40 @@ The second read would come one cycle after the first, but the state write-back t
 An unexpected marker within 7 words of the last one does the same to bunch 0.
 Dealing therefore resumes only at the next marker that arrives as expected, and no bunch is dealt again within 8 cycles of its last deal.
 The 48-cycle gap after a flush covers the same hazard across a reset of the sample domain, lets all words dealt before the flush leave the 18-cycle pipeline before a new word follows it, and lets a refresh tapped by the last word dealt write its gain before that bunch is read again.
-With a word on every sample clock, 44 words take 48.4 core cycles and 43 words 47.3, so the model counts the gap as 44 words.
+The quiet count is cleared in the cycle of each dealt word, and a marker starts dealing only if it reaches the distributor in the 48th core cycle after that word or later.
+In our streams a word arrives on every sample clock, and every word leaves the sample FIFO at the same crossing delay after its sample edge.
+Two words k apart therefore reach the distributor floor(k T_s / T_c) or one more core cycles apart, depending on the clock phase.
+The model counts the gap in words and deals from N = ceil(48 T_c / T_s) words on, which span at least 48 core cycles at every phase.
+A gap of N - 1 words is too short at every phase only while (N - 1) T_s <= 47 T_c.
+Where it spans more, its outcome depends on the phase, and the model stops on a case that relies on it.
+
+.. list-table:: Quiet gap in sample words
+   :header-rows: 1
+   :widths: 22 16 8 27 27
+
+   * - Core clock
+     - 48 T_c
+     - N
+     - N T_s
+     - (N - 1) T_s
+   * - 150 MHz (6.667 ns)
+     - 320.02 ns
+     - 40
+     - 320.24 ns (48.03 T_c)
+     - 312.23 ns (46.83 T_c)
+   * - 137.5 MHz (7.272 ns)
+     - 349.06 ns
+     - 44
+     - 352.26 ns (48.44 T_c)
+     - 344.26 ns (47.34 T_c)
+
+At 150 MHz the 40 words exceed 48 core periods by 0.22 ns only.
+This holds in the testbenches, whose clocks neither drift nor jitter and whose edges lie on a 1 ps grid.
+Their core half period of 3.334 ns gives 320.06 ns for 48 cycles, which leaves 0.18 ns.
+In silicon a core clock 0.07% slow against the sample clock, or a synchronizer flop that resolves a cycle late for the last dealt word, can take 40 words below 48 cycles.
+The distributor then deals one turn later than the model predicts.
+This moves only the turn at which dealing resumes, because the hazards above are covered by the 48 cycles that the RTL counts and not by the model's count.
+At 137.5 MHz a gap of 43 words deals at some phases only, and no case uses it.
 
 
 Merge, fill mask and capture
@@ -711,29 +744,33 @@ We allow one core cycle more, because the crossing may deliver the first sample 
    531 / f_s >= 541 / f_c,  that is  f_s <= 0.9815 f_c
 
 Below this limit at most two taps are queued.
-At the specified clocks a tap waits at most 2S - 6 = 12 core cycles, behind the tap of the same wrap that came at least six cycles earlier.
-Its gain write then lands at most 42 core cycles after the tapped sample reaches the lane, and after a flush the next read of that bunch comes 49 cycles after the sample at the earliest.
+The two taps of a wrap are 104 mod S + 1 = 6 samples apart, and with a word on every sample clock these six samples take at least floor(6 T_s / T_c) core cycles (7 at 150 MHz, 6 at 137.5 MHz).
+The first tap waits up to S cycles for a slot boundary and the second starts S cycles after it, so a tap waits at most 2S - floor(6 T_s / T_c) core cycles.
+That is 11 core cycles at the specified clocks and 12 at a core clock of 137.5 MHz.
+Its gain write then lands at most 41 core cycles after the tapped sample reaches the lane, and after a flush the next read of that bunch comes 49 cycles after the sample at the earliest.
 The wait of 2S, and with it the 48 cycles of the schedule's bound, is reached only near the limit.
 
-The ``flush_refresh`` run must keep giving the 12-cycle wait where it matters.
-At its third flush the tap of lane bunch 0 is the last tap before the flush, and it waits 12 core cycles behind lane bunch 98 in all four lanes.
-The drop checks report the last tap before each flush with its wait and the tap queued ahead of it, and fail when that wait is missing in any lane or when any tap of any run waits more than 12 core cycles.
-The 39-word lead of the case sets the phase of the tap of lane bunch 98 against the slot boundary.
-With a lead of 38 words the tap of lane bunch 0 waits 4 cycles with nothing ahead of it, with 40 words it waits 11 cycles, and the check fails on both.
+The ``flush_refresh`` run must keep giving the longest wait where it matters.
+At its third flush the tap of lane bunch 0 is the last tap before the flush, and it waits 11 core cycles behind lane bunch 98 in all four lanes.
+The drop checks take the limit from the core period, report the last tap before each flush with its wait and the tap queued ahead of it, and fail when that wait is missing in any lane or when any tap of any run waits longer.
+The lead of the case, the words ahead of its first marker, sets the phase of the tap of lane bunch 98 against the slot boundary, so it belongs to one core period.
+It is 33 words at 6.667 ns, where a lead of 32 words leaves the tap of lane bunch 0 a wait of 3 cycles with nothing ahead of it, a lead of 34 words a wait of 10 cycles, and the check fails on both.
+At 7.272 ns it is 39 words, and the tap of lane bunch 0 waits 12 cycles.
 
 The sample FIFO is written at most once per sample cycle and read in every core cycle in which it holds a word, so it needs f_s < f_c.
 A word written at a sample edge is read at the third core edge after it (two synchronizer flops, then the read register), and the write side sees that read at the third sample edge after the read.
-That edge comes less than 3 T_c + 3 T_s (5.7 sample periods) after the write, by the fifth write after it at the latest, so a write finds at most 4 earlier words in use.
+That edge comes less than 3 T_c + 3 T_s (5.5 sample periods) after the write, by the fifth write after it at the latest, so a write finds at most 4 earlier words in use.
 
 The kick FIFO is written once for each dealt word, in the core cycles in which the sample FIFO delivered the words, and read at every sample edge that finds a word.
 A word written at a core edge is read at the third sample edge after it, and the write side sees that read at the third core edge after the read.
-That edge comes at most 6 core cycles after the write (3 T_s + 3 T_c is 6.3 T_c), so only writes in the next 5 core cycles find the word in use.
-The sample FIFO delivers a word up to one core cycle late, so those writes carry words whose sample edges lie less than 6 T_c (5.45 T_s) after its own, and a write finds at most 5 earlier words in use.
+That edge comes at most 6 core cycles after the write (3 T_s + 3 T_c is 6.6 T_c), so only writes in the next 5 core cycles find the word in use.
+The sample FIFO delivers a word up to one core cycle late, so those writes carry words whose sample edges lie less than 6 T_c (4.996 T_s) after its own, and a write finds at most 4 earlier words in use.
+At a core clock of 137.5 MHz, 6 T_c is 5.45 T_s and the count is 5.
 
 A first synchronizer flop resolves late only where the pointer changed just before its edge, so a crossing still takes the periods counted above, give or take the flop's resolution window, and the counts hold in silicon.
 Both FIFO counts stay below the depth of 8 for any f_s < f_c.
 
-.. list-table:: Depths at the specified clocks (f_c = 137.5 MHz, f_s = 124.9 MHz)
+.. list-table:: Depths at the specified clocks (f_c = 150 MHz, f_s = 124.9 MHz)
    :header-rows: 1
    :widths: 16 10 34 40
 
@@ -743,8 +780,8 @@ Both FIFO counts stay below the depth of 8 for any f_s < f_c.
      - At the specified clocks
    * - tap queue
      - 2
-     - f_s <= 0.9815 f_c (134.96 MHz)
-     - at most 2 taps queued, wait at most 12 core cycles
+     - f_s <= 0.9815 f_c (147.2 MHz)
+     - at most 2 taps queued, wait at most 11 core cycles
    * - sample FIFO
      - 8
      - f_s < f_c
@@ -752,14 +789,15 @@ Both FIFO counts stay below the depth of 8 for any f_s < f_c.
    * - kick FIFO
      - 8
      - f_s < f_c
-     - at most 5 words in use at a write
+     - at most 4 words in use at a write
 
-At the specified clocks f_s / f_c is 0.908.
-The sample clock can therefore rise by 8.0% to 134.96 MHz, or the core clock fall by 7.4% to 127.25 MHz, before a tap can be lost.
+At the specified clocks f_s / f_c is 0.833.
+The sample clock can therefore rise by 17.9% to 147.2 MHz, or the core clock fall by 15.2% to 127.25 MHz, before a tap can be lost.
 
 A checker bound to each of these units flags every write into a full tap queue or FIFO.
 Because the sign-off bench may only drive and watch the ports, the checkers run in a simulation of their own (``make drop-checks``), which repeats every testbench run on the RTL with them bound.
 At the end of a run each checker prints the largest counts it has seen, and a run without all six summaries fails.
+The drop checks, the latency check, the four-state run and the stream identity run at core periods of 6.667 ns and 7.272 ns, each on the model's cases made at that period.
 
 
 Resets
@@ -1311,7 +1349,7 @@ The second stamp stays in ``reg_clk`` cycles because ``reg_ack`` and ``reg_rdata
 Core and register resets are applied at power-on in every case, and in mid-stream in ``mid_resets``, each at one point of the stream and of the register handshake rather than at every phase.
 
 The case ``single_capture`` takes 516 turns, and the stream bench holds up to 65,536 words.
-Its captured bunch 193 sits in word 48 of the turn.
+Its captured bunch 197 sits in word 49 of the turn (bunch 193 in word 48 in the cases made at 7.272 ns).
 
 .. list-table:: Events of the case ``single_capture``
    :header-rows: 1

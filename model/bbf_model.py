@@ -1,4 +1,6 @@
+import json
 import math
+from pathlib import Path
 
 BUNCHES = 416
 LANES = 4
@@ -9,10 +11,41 @@ COV_START = 0x1000
 CHIP_ID = 0x0BBF0002
 GAIN_STRIDES = {2: 9, 3: 6, 4: 5}
 
-# The distributor restarts from IDLE only after a quiet gap of 48 core cycles.
-# Every stream we generate has a sample word on every sample clock, and 44 words
-# take 48.4 core cycles while 43 take 47.3, so 44 words match that gap exactly.
-IDLE_GAP_WORDS = 44
+# CLOCKS
+# The core period comes from the first clock of design.json unless a caller names another.
+DESIGN = Path(__file__).resolve().parent.parent / "design.json"
+SAMPLE_PERIOD_NS = 8.006
+QUIET_CYCLES = 48
+
+
+def design_core_period(design=DESIGN):
+    clocks = json.loads(Path(design).read_text())["clocks"]
+    if clocks[0]["port"] != "core_clk":
+        raise ValueError(f"{design}: the first clock is {clocks[0]['port']}, not core_clk")
+    return float(clocks[0]["period_ns"])
+
+
+# The benches round the half period to 1 ps.
+def bench_period(period_ns):
+    return 2 * int(period_ns * 500.0 + 0.5) / 1000.0
+
+
+# The distributor leaves IDLE only in the 48th core cycle after the cycle of the last dealt word.
+# Both words leave the sample FIFO at the same crossing delay after their sample edges, so k words
+# apart they are floor(k Ts / Tc) or one more core cycles apart, whatever the phase. The gap counts
+# as quiet from the fewest words that span 48 core periods, and a gap spanning more than 47 but
+# fewer than 48 periods depends on the phase, which no case may rely on.
+def quiet_gap(period_ns):
+    counts = set()
+    unsure = set()
+    for core in (period_ns, bench_period(period_ns)):
+        words = math.ceil(QUIET_CYCLES * core / SAMPLE_PERIOD_NS)
+        counts.add(words)
+        if (words - 1) * SAMPLE_PERIOD_NS > (QUIET_CYCLES - 1) * core:
+            unsure.add(words - 1)
+    if len(counts) != 1:
+        raise ValueError(f"the quiet gap at {period_ns} ns depends on the bench's rounding of the period")
+    return counts.pop(), unsure
 
 # TOP ADDRESSES
 ADDR_ID = 0x0000
@@ -261,7 +294,8 @@ DEAL = "DEAL"
 
 
 class Distributor:
-    def __init__(self):
+    def __init__(self, period_ns=None):
+        self.gap_words, self.unsure_gaps = quiet_gap(period_ns or design_core_period())
         self.state = IDLE
         self.word = 0
         self.rotation = 0
@@ -282,7 +316,10 @@ class Distributor:
             if turn:
                 self.rotation = pending
                 self.word = 0
-                quiet = self.last_dealt is None or self.received - self.last_dealt >= IDLE_GAP_WORDS
+                gap = None if self.last_dealt is None else self.received - self.last_dealt
+                if gap in self.unsure_gaps:
+                    raise ValueError(f"marker {gap} words after the last deal, whose deal depends on the clock phase")
+                quiet = gap is None or gap >= self.gap_words
                 if lanes_ready and quiet:
                     self.state = DEAL
                     deal = True
@@ -385,11 +422,12 @@ class Capture:
 # TOP
 
 class Chip:
-    def __init__(self, gain_mults=3, stride=None):
+    def __init__(self, gain_mults=3, stride=None, period_ns=None):
         if stride is None:
             stride = GAIN_STRIDES[gain_mults]
         self.gain_mults = gain_mults
         self.stride = stride
+        self.period_ns = period_ns or design_core_period()
         self.capture = Capture()
         self.reset_core()
 
@@ -397,7 +435,7 @@ class Chip:
     # distributor restarts in IDLE without a quiet gap.
     def reset_core(self):
         self.lanes = [Lane(self.stride) for _ in range(LANES)]
-        self.distributor = Distributor()
+        self.distributor = Distributor(self.period_ns)
         self.merge = KickMerge()
         self.capture.reset()
         self.turn_lane = 0

@@ -3,8 +3,8 @@ import pytest
 from bbf_model import (
     ADDR_BROADCAST, ADDR_CAPTURE, ADDR_CAPTURE_BUNCH, ADDR_CAPTURE_CTRL, ADDR_CAPTURE_STATUS,
     ADDR_DROP_COUNT, ADDR_ID, ADDR_STATUS, ADDR_TURN_LANE, COV_START, LANE_COEF_A, LANE_STATE, SINE_TABLE,
-    WORDS_PER_TURN, Chip, Distributor, cos8, field16, lane_address, pack16, reciprocal, rshift_round, sat16,
-    sin8,
+    WORDS_PER_TURN, Chip, Distributor, cos8, field16, lane_address, pack16, quiet_gap, reciprocal, rshift_round,
+    sat16, sin8,
 )
 import gen_cases
 
@@ -71,6 +71,24 @@ def test_marker_events():
     assert distributor.marker_errors == 3
     assert distributor.drop_count == 54 + 104 + 104
     assert dealt + distributor.drop_count == 10 * 104
+
+
+# A marker in IDLE starts dealing once the words since the last deal span 48 core periods. At
+# 7.272 ns a gap of 43 words spans 47.3 periods and deals at some clock phases only.
+@pytest.mark.parametrize("period, words, unsure", [(6.667, 40, set()), (7.272, 44, {43})])
+def test_quiet_gap(period, words, unsure):
+    assert quiet_gap(period) == (words, unsure)
+    for gap in range(words - 3, words + 3):
+        distributor = Distributor(period)
+        distributor.push(1, 0)
+        distributor.flush()
+        for _ in range(gap - 1):
+            distributor.push(0, 0)
+        if gap in unsure:
+            with pytest.raises(ValueError):
+                distributor.push(1, 0)
+        else:
+            assert (distributor.push(1, 0) is not None) == (gap >= words), gap
 
 
 # WORKLOAD
@@ -261,8 +279,9 @@ def test_single_capture_collision_is_order_free():
     addresses += [ADDR_CAPTURE[1] + n for n in range(256)]
     expected = [(address, chip.read(address)) for address in addresses]
     collision = events[-1]
-    completing = collision[0] - gen_cases.SINGLE_CAPTURE_LEAD
-    assert samples[completing - gen_cases.SINGLE_CAPTURE_BUNCH // 4][0] == 1
+    bunch, lead = gen_cases.single_capture_timing(chip.period_ns)
+    completing = collision[0] - lead
+    assert samples[completing - bunch // 4][0] == 1
     for word in (completing - 30, completing + 1):
         moved = events[:-1] + [(word, collision[1], collision[2])]
         assert gen_cases.run(Chip(2), setup, samples, moved, addresses)[1] == expected, word

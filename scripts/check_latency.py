@@ -9,7 +9,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
-from drop_checks import CHECKERS, bench_problems, bound_runs
+from drop_checks import CHECKERS, bench_problems, bound_runs, resolve_period
 
 SUMMARY = re.compile(r"u_kick_fifo\.u_latency_check: (\d+) words, latency (-?\d+) to (-?\d+) core cycles, "
                      r"(\d+) pairing faults, (\d+) off the core edge")
@@ -25,10 +25,12 @@ def parse_args():
     parser.add_argument("--source-root", default=ROOT,
                         help="folder that holds design.json and the bench, and that its paths are taken from")
     parser.add_argument("--limit", type=int, default=20, help="core cycles")
+    parser.add_argument("--period-ns", type=float, help="core period (default: that of design.json)")
+    parser.add_argument("--cases", help="model cases made at that period (default: tests/cases of the source root)")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--timeout", type=float, default=600, help="seconds a run may take")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
-    args = parser.parse_args()
+    args = resolve_period(parser.parse_args())
     args.checkers = CHECKERS
     return args
 

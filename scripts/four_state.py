@@ -11,6 +11,9 @@ import sys
 import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from bbf_model import design_core_period
 
 
 def parse_args():
@@ -19,6 +22,7 @@ def parse_args():
                         help="simulator command, with {top} and {args} for the top module and the argument file")
     parser.add_argument("--source-root", default=ROOT,
                         help="folder that holds design.json and the bench, and that its RTL paths are taken from")
+    parser.add_argument("--period-ns", type=float, help="core period (default: that of design.json)")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     return parser.parse_args()
@@ -50,6 +54,7 @@ def main():
 
     source_root = os.path.abspath(args.source_root)
     design = json.load(open(os.path.join(source_root, "design.json")))
+    period_ns = args.period_ns or design_core_period(os.path.join(source_root, "design.json"))
     sources = [os.path.join(source_root, path) for path in design["files"]]
     argument_file = os.path.join(out, "args.f")
     with open(argument_file, "w") as handle:
@@ -59,12 +64,13 @@ def main():
         handle.write("\n".join(kit_models(args.pdk_root, sources) + sources) + "\n")
         handle.write(os.path.join(source_root, "tests", "four_state_tb.sv") + "\n")
 
-    command = args.simulator.format(top="four_state_tb", args=argument_file)
+    command = shlex.split(args.simulator.format(top="four_state_tb", args=argument_file))
+    command.append("+period_ns=%g" % period_ns)
     log_file = os.path.join(out, "sim.log")
     start = time.time()
     with open(log_file, "w") as log:
-        status = subprocess.run(shlex.split(command), stdout=log, stderr=subprocess.STDOUT, cwd=out).returncode
-    print("simulated in %.0f s, log %s" % (time.time() - start, log_file))
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=out).returncode
+    print("core period %g ns, simulated in %.0f s, log %s" % (period_ns, time.time() - start, log_file))
 
     log_text = open(log_file).read()
     for line in log_text.splitlines():

@@ -46,12 +46,13 @@ def parse_args():
                         help="design description whose file list is the RTL")
     parser.add_argument("--source-root",
                         help="folder that the RTL paths are taken from (default: the description's folder)")
-    parser.add_argument("--sky130-netlist", required=True)
-    parser.add_argument("--ihp-top-netlist", required=True)
-    parser.add_argument("--ihp-lane-netlist", required=True)
+    parser.add_argument("--sky130-netlist", help="needed for the sky130 design")
+    parser.add_argument("--ihp-top-netlist", help="needed for the ihp design")
+    parser.add_argument("--ihp-lane-netlist", help="needed for the ihp design")
     parser.add_argument("--cases", nargs="+", default=[os.path.join(ROOT, "tests", "cases", "workload")],
                         help="model case folders")
     parser.add_argument("--turns", type=int, help="turns of each case to stream (default: all)")
+    parser.add_argument("--period-ns", type=float, help="core period (default: that of the design description)")
     parser.add_argument("--package", help="package that sets GAIN_MULTS (default: rtl/bbf_pkg.sv of the sources)")
     parser.add_argument("--model", help="model folder (default: model/ of the sources)")
     parser.add_argument("--bench", help="stream bench (default: tests/stream_tb.sv of the sources)")
@@ -69,12 +70,28 @@ def parse_args():
     args.package = args.package or os.path.join(args.source_root, "rtl", "bbf_pkg.sv")
     args.model = args.model or os.path.join(args.source_root, "model")
     args.bench = args.bench or os.path.join(args.source_root, "tests", "stream_tb.sv")
-    inputs = [args.design, args.package, args.bench, args.sky130_netlist, args.ihp_top_netlist, args.ihp_lane_netlist]
+    inputs = [args.design, args.package, args.bench]
+    if "sky130" in args.designs:
+        inputs.append(args.sky130_netlist or "the sky130 netlist (--sky130-netlist)")
+    if "ihp" in args.designs:
+        inputs += [args.ihp_top_netlist or "the IHP top netlist (--ihp-top-netlist)",
+                   args.ihp_lane_netlist or "the IHP lane netlist (--ihp-lane-netlist)"]
     inputs += [os.path.join(case, name + ".hex") for case in args.cases
                for name in ("setup", "samples", "events", "kicks", "final")]
     for path in inputs:
         if not os.path.isfile(path):
             sys.exit("FAIL stream identity: %s not found" % path)
+
+    # The cases must have been made at the period that the bench and the model run at.
+    sys.path.insert(0, os.path.abspath(args.model))
+    from bbf_model import design_core_period
+    from gen_cases import case_period
+    args.period_ns = args.period_ns or design_core_period(args.design)
+    for case in args.cases:
+        made = case_period(case)
+        if made != args.period_ns:
+            sys.exit("FAIL stream identity: %s was made at a core period of %s ns, not %g ns"
+                     % (case, made, args.period_ns))
     return args
 
 
@@ -110,7 +127,7 @@ def expected_streams(args, folder, words):
     final = [entry >> 32 for entry in read_hex(os.path.join(folder, "final.hex"))]
     case_kicks = [(entry >> 64, entry & (2**64 - 1)) for entry in read_hex(os.path.join(folder, "kicks.hex"))]
 
-    chip = Chip(package_gain_mults(Path(args.package)))
+    chip = Chip(package_gain_mults(Path(args.package)), period_ns=args.period_ns)
     addresses = [address for address in final if not capture_address(address)]
     kicks, reads = run(chip, setup + [(ADDR_CAPTURE_CTRL, 1)], samples[:words],
                        [event for event in events if event[0] < words], addresses)
@@ -235,7 +252,8 @@ def simulate(args, sources, case, words, folder):
         os.remove(log)
     argument_file = os.path.join(folder, "args.f")
     lines = sources + [os.path.abspath(args.bench)]
-    lines += ["+case=%s" % os.path.abspath(case), "+log=%s" % log, "+words=%d" % words]
+    lines += ["+case=%s" % os.path.abspath(case), "+log=%s" % log, "+words=%d" % words,
+              "+period_ns=%g" % args.period_ns]
     with open(argument_file, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -310,7 +328,7 @@ def compare_model(lines, kicks, reads):
 def main():
     args = parse_args()
     os.makedirs(args.out, exist_ok=True)
-    sys.path.insert(0, os.path.abspath(args.model))
+    print("core period %g ns" % args.period_ns)
     sources = {design: design_sources(args, design) for design in args.designs}
 
     results = []

@@ -3,7 +3,6 @@
 
 module four_state_tb;
 
-  localparam realtime CORE_PERIOD = 7.272;
   localparam realtime SAMPLE_PERIOD = 8.006;
   localparam realtime REG_PERIOD = 40.0;
   localparam int TURN_WORDS = 104;
@@ -48,10 +47,18 @@ module four_state_tb;
   int kicks_nonzero;
   int failures;
   logic [31:0] id_read;
+  realtime core_half;
 
   // CLOCKS
-  // The three clocks start at different phases, as they are asynchronous in the system.
-  initial #1.3 forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  // The three clocks start at different phases, as they are asynchronous in the system. The core
+  // period comes from +period_ns, with the half period rounded to 1 ps.
+  initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $fatal(1, "no +period_ns= for the core clock");
+    core_half = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    #1.3 forever #(core_half) core_clk = ~core_clk;
+  end
   initial #2.9 forever #(SAMPLE_PERIOD / 2) sample_clk = ~sample_clk;
   initial #5.0 forever #(REG_PERIOD / 2) reg_clk = ~reg_clk;
 

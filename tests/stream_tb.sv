@@ -3,9 +3,8 @@
 
 module stream_tb;
 
-  // Every clock edge lies on the 1 ps grid, which the netlist runs rely on.
-  localparam realtime CORE_HALF = 3.636;
-  localparam realtime CORE_PERIOD = 7.272;
+  // Every clock edge lies on the 1 ps grid, which the netlist runs rely on. The core period comes
+  // from +period_ns, with the half period rounded to 1 ps.
   localparam realtime SAMPLE_HALF = 4.003;
   localparam realtime SAMPLE_PERIOD = 8.006;
   localparam realtime REG_HALF = 20.0;
@@ -114,6 +113,8 @@ module stream_tb;
   int      next_word;                             // case index of the next word to send
   int      stop_word;
   realtime last_sent;
+  realtime core_half;
+  realtime core_period;
   int      core_cycles;
   int      sample_cycles;
   int      reg_cycles;
@@ -125,8 +126,14 @@ module stream_tb;
 
   // CLOCKS
   initial begin
+    real period_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "no +period_ns= for the core clock");
+    end
+    core_half = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    core_period = 2.0 * core_half;
     #(CORE_PHASE);
-    forever #(CORE_HALF) core_clk = ~core_clk;
+    forever #(core_half) core_clk = ~core_clk;
   end
 
   initial begin
@@ -215,7 +222,7 @@ module stream_tb;
   // A reset edge is moved off every clock edge, so that no simulator has to order the two.
   function automatic realtime clear_of_edges(input realtime when);
     for (int step = 0; step < 200; step++) begin
-      if (edge_distance(when, CORE_PHASE, CORE_HALF) >= EDGE_CLEARANCE &&
+      if (edge_distance(when, CORE_PHASE, core_half) >= EDGE_CLEARANCE &&
           edge_distance(when, SAMPLE_PHASE, SAMPLE_HALF) >= EDGE_CLEARANCE &&
           edge_distance(when, REG_PHASE, REG_HALF) >= EDGE_CLEARANCE) begin
         return when;
@@ -420,7 +427,7 @@ module stream_tb;
       end while (kick_valid !== 1'b1 || kick_turn !== 1'b1);
       wait_until(clear_of_edges($realtime));
     end else begin
-      wait_until(clear_of_edges(sent_time + real'(FLUSH_DELAY_CYCLES) * CORE_PERIOD));
+      wait_until(clear_of_edges(sent_time + real'(FLUSH_DELAY_CYCLES) * core_period));
     end
     sample_rst_n = 1'b0;
     wait_until(clear_of_edges($realtime + SAMPLE_RESET_MIN));
@@ -501,6 +508,7 @@ module stream_tb;
     logic [15:0]   event_address;
     access_reset_t reset;
 
+    wait (core_half > 0.0);
     if (!$value$plusargs("case=%s", case_folder)) begin
       $fatal(1, "no +case= folder");
     end
