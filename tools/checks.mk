@@ -16,6 +16,28 @@ SCAN_CHAINS =
 # without their timing blocks.
 check_simulator = poppy sim -nospecify --threads $(SIM_THREADS) --top {top} -f {args}
 
+# CORE PERIODS
+# The four-state run, the stream identity, the drop checks and the latency run once at each core
+# period, each with the model's cases made at that period and its outputs in a folder of its own.
+# The target fails when any period fails. The committed cases are those of design.json's period,
+# which model-check holds them to.
+CHECK_PERIODS = 6.667 7.272
+period_dir = $(CHECKS_DIR)/period_$(1)
+period_cases = $(call period_dir,$(1))/cases
+
+# Argument: name of a command that takes the period.
+define each_period
+status=0; $(foreach period,$(CHECK_PERIODS),echo "== $(1) at $(period) ns"; \
+  $(call $(1),$(period)) || { echo "FAIL $(1) at $(period) ns"; status=1; };) exit $$status
+endef
+
+.PHONY: check-cases
+check-cases:
+	$(foreach period,$(CHECK_PERIODS),rm -rf $(call period_cases,$(period)) && \
+	  $(PYTHON) $(CHECK_SOURCE)/model/gen_cases.py --design $(CHECK_SOURCE)/design.json \
+	    --package $(CHECK_SOURCE)/rtl/bbf_pkg.sv --period-ns $(period) \
+	    --out $(call period_cases,$(period)) > /dev/null &&) true
+
 .PHONY: scan-shift four-state stream-identity
 
 # The script writes its verdict file afresh, and the target passes only on a first line of PASS.
@@ -29,18 +51,26 @@ scan-shift:
 	@test "$$(head -n 1 $(SCAN_VERDICT) 2>/dev/null)" = PASS || \
 		{ echo "FAIL scan-shift: $(SCAN_VERDICT) is missing or does not pass"; exit 1; }
 
+four_state_run = $(PYTHON) scripts/four_state.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE) \
+	--period-ns $(1) --out $(call period_dir,$(1))/four_state
+
 four-state:
-	$(PYTHON) scripts/four_state.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE) \
-		--out $(CHECKS_DIR)/four_state
+	@$(call each_period,four_state_run)
 
-# Every case folder, those with sample, core and register resets included.
-STREAM_CASES = $(patsubst %/,%,$(sort $(wildcard $(CHECK_SOURCE)/tests/cases/*/)))
+# Every case of the model, those with sample, core and register resets included. STREAM_DESIGNS
+# can leave out the netlists (rtl alone needs no layout).
+STREAM_CASE_NAMES = $(notdir $(patsubst %/,%,$(wildcard $(CHECK_SOURCE)/tests/cases/*/)))
+STREAM_DESIGNS = rtl sky130 ihp
 
-stream-identity: $(CHECK_SKY130_TOP)
-	$(PYTHON) scripts/stream_identity.py --simulator '$(check_simulator)' --design $(CHECK_SOURCE)/design.json \
-		--sky130-netlist $(CHECK_SKY130_TOP) \
-		--ihp-top-netlist $(CHECK_TOP_RESULTS)/6_final.v --ihp-lane-netlist $(LANE_RESULTS)/6_final.v \
-		--cases $(STREAM_CASES) --out $(CHECKS_DIR)/stream_identity
+stream_identity_run = $(PYTHON) scripts/stream_identity.py --simulator '$(check_simulator)' \
+	--design $(CHECK_SOURCE)/design.json --designs $(STREAM_DESIGNS) --period-ns $(1) \
+	--sky130-netlist $(CHECK_SKY130_TOP) \
+	--ihp-top-netlist $(CHECK_TOP_RESULTS)/6_final.v --ihp-lane-netlist $(LANE_RESULTS)/6_final.v \
+	--cases $(addprefix $(call period_cases,$(1))/,$(sort $(STREAM_CASE_NAMES))) \
+	--out $(call period_dir,$(1))/stream_identity
+
+stream-identity: check-cases $(if $(filter sky130,$(STREAM_DESIGNS)),$(CHECK_SKY130_TOP))
+	@$(call each_period,stream_identity_run)
 
 # OWN CHECKS
 # What the sign-off command does not measure: scan shift, the four-state run, flat timing with
@@ -62,9 +92,11 @@ channels:
 	$(PYTHON) scripts/check_channels.py --def $(CHECK_TOP_RESULTS)/6_final.def
 
 # Every bench run on the RTL, with the sample FIFO read and the kick FIFO write bound.
-latency:
-	$(PYTHON) scripts/check_latency.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE) \
-		--out $(CHECKS_DIR)/latency
+latency_run = $(PYTHON) scripts/check_latency.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE) \
+	--period-ns $(1) --cases $(call period_cases,$(1)) --out $(call period_dir,$(1))/latency
+
+latency: check-cases
+	@$(call each_period,latency_run)
 
 # Outside a git work tree, such as the patched copy, every file of the folder is searched.
 kit-names:
@@ -77,9 +109,11 @@ own-checks: kit-names latency four-state scan-shift stream-identity drop-checks 
 # and the FIFOs run in a simulation of their own. The same runs check the tap wait of
 # flush_refresh.
 .PHONY: drop-checks
-drop-checks:
-	$(PYTHON) scripts/drop_checks.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE) \
-		--out $(CHECKS_DIR)/drop_checks
+drop_checks_run = $(PYTHON) scripts/drop_checks.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE) \
+	--period-ns $(1) --cases $(call period_cases,$(1)) --out $(call period_dir,$(1))/drop_checks
+
+drop-checks: check-cases
+	@$(call each_period,drop_checks_run)
 
 # LANE BOUNDARY
 # The flat sign-off layout at the slow and fast corners, with the lane parasitics read into every
