@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.272,
-      "target_ns": 7.272
+      "period_ns": 6.667,
+      "target_ns": 6.667
     },
     {
       "port": "sample_clk",

@@ -1,5 +1,12 @@
 # CLOCKS
-create_clock -name core_clk -period 7.272 [get_ports core_clk]
+# The core period is the first clock of design.json, which the model, the benches and the own
+# checks read too. Synthesis passes it in as core_period.
+if {![info exists core_period]} {
+  set design_file [open design.json]
+  regexp {"period_ns":\s*([0-9.]+)} [read $design_file] -> core_period
+  close $design_file
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name sample_clk -period 8.006 [get_ports sample_clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]
@@ -77,8 +84,9 @@ set_false_path -setup -to [get_ports scan_out*]
 
 # RESETS
 # The three resets assert asynchronously and release through bbf_reset_sync, whose two flops
-# absorb any phase. The bound keeps each reset within one core period of every synchronizer.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n reg_rst_n}]
+# absorb any phase. The bound keeps each reset within one core period of every synchronizer, less
+# the setup uncertainty, at 150 MHz.
+set_max_delay 6.4 -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n reg_rst_n}]
 # An asynchronous reset has no hold relation to any clock.
 set_false_path -hold -from [get_ports {core_rst_n sample_rst_n reg_rst_n}]
 

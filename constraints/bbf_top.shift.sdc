@@ -56,7 +56,7 @@ set_output_delay {*}$register_edge -min 0.0 [get_ports {reg_ack reg_rdata* scan_
 # RESETS
 # The tester holds the resets still during shift, and test mode takes them straight to every
 # flop. The bound keeps each reset tree within the functional limit.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n reg_rst_n}]
+set_max_delay 6.4 -ignore_clock_latency -from [get_ports {core_rst_n sample_rst_n reg_rst_n}]
 # An asynchronous reset has no hold relation to any clock.
 set_false_path -hold -from [get_ports {core_rst_n sample_rst_n reg_rst_n}]
 

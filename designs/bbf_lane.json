@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 7.272,
-      "target_ns": 7.272
+      "period_ns": 6.667,
+      "target_ns": 6.667
     }
   ],
   "reset": {

@@ -40,23 +40,36 @@ stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 # PORT BUDGETS
-# Every lane port joins a lane register and a top register within one core cycle, and each
-# side takes half of the 7.272 ns period. In scan shift the tester's 10 ns budget applies.
+# Every lane port joins a lane register and a top register within one core cycle. Each side takes
+# half of the 6.667 ns period, but the top takes 60% (4.0 ns) on the register bus, which crosses
+# the top to the far lane. In scan shift the tester's 10 ns budget applies.
 [[timing.port]]
 name = "clk"
 modes = ["func", "shift"]
 driver = "sg13g2_buf_8"
 
 [[timing.port]]
-name = ["rst_n", "smp_*", "cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "scan_en", "test_mode", "scan_in*"]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.1, 3.636]
+input_ns = [0.1, 4.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = ["ready", "cfg_ack", "cfg_rdata*", "kick_*", "scan_out*"]
+name = ["cfg_ack", "cfg_rdata*"]
 modes = ["func"]
-output_ns = [0.0, 3.636]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "smp_*", "scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.1, 3.333]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["ready", "kick_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.333]
 load_ff = 10
 
 [[timing.port]]
@@ -73,3 +86,9 @@ load_ff = 10
 [power]
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
+
+# SPEED GRADE
+# The locked limits hold the core clock at 7.272 ns. This release runs it at 6.667 ns (150 MHz).
+[[goal]]
+figure = "period_ns"
+max = 6.667

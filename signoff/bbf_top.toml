@@ -98,3 +98,9 @@ to_ns = "stream_end_ns"
 [[goal]]
 figure = "power_mw"
 max = 186.0
+
+# SPEED GRADE
+# The locked limits hold the core clock at 7.272 ns. This release runs it at 6.667 ns (150 MHz).
+[[goal]]
+figure = "period_core_clk_ns"
+max = 6.667
