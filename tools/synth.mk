@@ -56,7 +56,7 @@ $(SKY130_SETUP_DIR)/setup.tcl: $(SKY130_SETUP_DIR)/inputs.sha256
 
 # IHP LANE
 $(SYNTH_DIR)/bbf_lane/inputs.sha256: $(IHP_SETUP_DIR)/setup.tcl FORCE
-	$(call stamp,$(IHP_RTL) $(LANE_RTL) constraints/bbf_lane.func.sdc tools/synth.tcl $<)
+	$(call stamp,$(IHP_RTL) $(LANE_RTL) design.json constraints/bbf_lane.func.sdc tools/synth.tcl $<)
 
 $(SYNTH_DIR)/bbf_lane/netlist.v: $(SYNTH_DIR)/bbf_lane/inputs.sha256
 	$(call synthesize,bbf_lane,$(IHP_SETUP_DIR),constraints/bbf_lane.func.sdc)
@@ -64,7 +64,7 @@ $(SYNTH_DIR)/bbf_lane/netlist.v: $(SYNTH_DIR)/bbf_lane/inputs.sha256
 # IHP TOP
 # The lane is a hardened block here, so its RTL gives only its ports.
 $(SYNTH_DIR)/bbf_top/inputs.sha256: $(IHP_SETUP_DIR)/setup.tcl FORCE
-	$(call stamp,$(IHP_RTL) $(TOP_RTL) constraints/bbf_top.func.sdc tools/synth.tcl $< $(LANE_LIBS))
+	$(call stamp,$(IHP_RTL) $(TOP_RTL) design.json constraints/bbf_top.func.sdc tools/synth.tcl $< $(LANE_LIBS))
 
 $(SYNTH_DIR)/bbf_top/netlist.v: $(SYNTH_DIR)/bbf_top/inputs.sha256
 	$(call synthesize,bbf_top,$(IHP_SETUP_DIR),constraints/bbf_top.func.sdc,blackbox bbf_lane box_libs "$(LANE_LIBS)")
@@ -72,13 +72,13 @@ $(SYNTH_DIR)/bbf_top/netlist.v: $(SYNTH_DIR)/bbf_top/inputs.sha256
 # REFERENCE KIT
 # The reference top is flat, with all four lanes, for the stream comparison against the RTL.
 $(SYNTH_DIR)/sky130/bbf_lane/inputs.sha256: $(SKY130_SETUP_DIR)/setup.tcl FORCE
-	$(call stamp,$(SKY130_RTL) $(LANE_RTL) tools/synth.tcl $< $(SKY130_SETUP_DIR)/bbf_lane.func.sdc)
+	$(call stamp,$(SKY130_RTL) $(LANE_RTL) design.json tools/synth.tcl $< $(SKY130_SETUP_DIR)/bbf_lane.func.sdc)
 
 $(SYNTH_DIR)/sky130/bbf_lane/netlist.v: $(SYNTH_DIR)/sky130/bbf_lane/inputs.sha256
 	$(call synthesize,bbf_lane,$(SKY130_SETUP_DIR),$(SKY130_SETUP_DIR)/bbf_lane.func.sdc)
 
 $(SYNTH_DIR)/sky130/bbf_top/inputs.sha256: $(SKY130_SETUP_DIR)/setup.tcl FORCE
-	$(call stamp,$(SKY130_RTL) $(filter-out rtl/bbf_lane.sv,$(LANE_RTL)) $(TOP_RTL) tools/synth.tcl $< $(SKY130_SETUP_DIR)/bbf_top.func.sdc)
+	$(call stamp,$(SKY130_RTL) $(filter-out rtl/bbf_lane.sv,$(LANE_RTL)) $(TOP_RTL) design.json tools/synth.tcl $< $(SKY130_SETUP_DIR)/bbf_top.func.sdc)
 
 $(SYNTH_DIR)/sky130/bbf_top/netlist.v: $(SYNTH_DIR)/sky130/bbf_top/inputs.sha256
 	$(call synthesize,bbf_top,$(SKY130_SETUP_DIR),$(SKY130_SETUP_DIR)/bbf_top.func.sdc)

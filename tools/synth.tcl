@@ -37,6 +37,10 @@ link_design $option(top)
 # Instantiated clock gates stay, also one whose enable turns out constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == $kit(clock_gate)"]
 
+# An SDC file here reads only below its own folder, so the core period of design.json is handed in.
+set design_file [open design.json]
+regexp {"period_ns":\s*([0-9.]+)} [read $design_file] -> core_period
+close $design_file
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # Synthesis keeps a late derate 5% over the layout's, because placement and routing of the
