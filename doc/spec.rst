@@ -1181,11 +1181,46 @@ Each via layer has the technology LEF's resistance per cut (20 ohm for Via1 to V
 The platform's wire settings give the vias a tenth of that, and vias carry about nine tenths of a routed wire's resistance at both levels.
 Before release 1.3 the layout therefore read the clock wires at about half the sign-off's resistance, and the top's clock pins up to 0.25 ns early.
 Wire estimates before routing use the resistance per length that the sign-off's extraction gives each level: 3.6 ohm/um on the lane, and 2.8 (clock) and 1.8 (signal) ohm/um on the top.
-Capacitance is extracted from the same rules by both, and the layout's extractor reads 7 to 8% more on clock nets and 2 to 4% more on signal nets.
 ``make correlation`` compares both extractions at both corners and in both modes.
 
+Capacitance is extracted from the same rules by both, but the two extractors do not count the same metal as ground.
+The layout's extractor counts the cells' own Metal1, their obstructions and the fingers of their supply pins, as grounded metal under Metal2.
+The sign-off's extractor sees only the routed wires and the supply grid, and gives the same figures with or without the cells' obstructions.
+Nearly all of the difference therefore lies on Metal2, and most of it on the clock nets into register clock pins (the leaf nets), which run on Metal2 among the flops.
+Fitted to each net's routed length on each layer, the lane's clock nets take 136 aF/um of Metal2 in the layout's extraction and 111 in the sign-off's, and both agree within 2.5% on Metal3 and Metal4.
+With the obstructions and supply-pin shapes left out of a copy of the cell library, the layout's extractor comes within 1.1% of the sign-off's on the lane's leaf nets, within 4.3% on the top's, and within 0.8% on all other nets.
+The threshold below which couplings are grounded changes no net's total, and both sides time couplings as ground.
+Both scale the same nominal extraction by 1.12 at the slow corner and 0.88 at the fast one.
+The clock's non-default rule, which doubles the spacing, covers only the trunk nets, and these read about 2% high.
+
+We calibrate the layout's extraction against the sign-off's with one factor for the leaf nets and one for all other nets of each level (``EXTRACTION_CAPACITANCE``).
+Each factor is the sign-off's capacitance over the layout's, summed over the same nets of release 1.3's routed layout at the nominal corner.
+Every timing session that reads the layout's extraction applies them with the corner's scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Leaf nets (fF)
+     - Factor
+     - Other nets (fF)
+     - Factor
+   * - lane
+     - 3517 / 3870
+     - 0.909
+     - 149027 / 154750
+     - 0.963
+   * - top
+     - 6630 / 7202
+     - 0.921
+     - 291260 / 296232
+     - 0.983
+
+The factors hold for layouts like these, with the leaf nets on Metal2 over dense rows.
+A new floorplan or cell mix must be measured again, which ``make correlation`` shows.
+
 The hold margin of the repair is 0.1 ns at both levels.
-It covers the fall of fast-corner hold slack from the repair after the clock tree to the final extraction (up to 72 ps on the lane), the largest difference of a clock arrival between the final extraction and the sign-off's at the fast corner (3 ps on the lane, 9 ps on the top), and 20 ps in reserve.
+It covers the fall of fast-corner hold slack from the repair after the clock tree to the final extraction (up to 72 ps on the lane), the largest difference of a clock arrival between the calibrated final extraction and the sign-off's at the fast corner (4 ps on the lane, 6 ps on the top), and 20 ps in reserve.
 The top carried 0.3 ns before, to cover the capture SRAMs' clock pins, which the layout read up to 0.09 ns early against the sign-off.
 
 Transition limits

@@ -3,7 +3,8 @@
 
 For each corner and mode, the routed DEF that the sign-off read is timed twice in one timer, with
 the mode's constraints: once on the layout's own final extraction (nominal, its capacitance scaled
-to the corner as the flow does), once on the sign-off's extraction of that corner. Compared are:
+to the corner and calibrated as the flow does), once on the sign-off's extraction of that corner.
+Compared are:
 
 - clock arrival at every register and macro clock pin (midway between early and late, rising
   edge): the layout's against the sign-off's own sink arrivals (timing/MODE/CORNER/sta.tsv) for
@@ -106,6 +107,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--view-corners", required=True)
     parser.add_argument("--wire-resistance", required=True, help="the level's WIRE_RESISTANCE")
+    parser.add_argument("--extraction-capacitance", required=True, help="the level's EXTRACTION_CAPACITANCE")
     parser.add_argument("--work", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--shift-ps", type=float, default=0.0,
@@ -127,7 +129,8 @@ def main():
                 common = dict(os.environ, LEF_FILES=args.lefs, DEF_FILE=args.def_file, LIB_FILES=corners[corner],
                               SDC_FILE=args.sdc.replace("MODE", mode), FLOW_COMMON=args.flow_common,
                               PLATFORM_DIR=args.platform, VIEW_CORNERS=args.view_corners, CORNER=corner,
-                              WIRE_RESISTANCE=args.wire_resistance)
+                              WIRE_RESISTANCE=args.wire_resistance,
+                              EXTRACTION_CAPACITANCE=args.extraction_capacitance)
                 yield (corner, mode, "layout"), dict(common, SPEF_FILE=args.layout_spef, SPEF_NOMINAL="1",
                                                      OUT_FILE=str(work / f"layout_{mode}_{corner}.tsv"))
                 yield (corner, mode, "signoff"), dict(

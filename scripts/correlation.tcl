@@ -6,7 +6,8 @@
 #   DEF_FILE    routed layout, the DEF that the sign-off reads
 #   SDC_FILE    constraints of the mode (constraints/LEVEL.MODE.sdc)
 #   SPEF_FILE   parasitics; with SPEF_NOMINAL=1 a nominal SPEF whose capacitance is scaled to the
-#               corner as the flow does (read_corner_spef of corner_rc.tcl, with CORNER set)
+#               corner and calibrated as the flow does (read_corner_spef of corner_rc.tcl, with
+#               CORNER and EXTRACTION_CAPACITANCE set)
 #   OUT_FILE    tab-separated figures
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib

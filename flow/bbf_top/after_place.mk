@@ -29,6 +29,11 @@ export DONT_USE_CELLS += sg13g2_buf_1
 # 1.75 ohm per um of routed wire, the signal nets with one via every 15 um on their long runs.
 export WIRE_RESISTANCE = clock:2.8 signal:1.8
 
+# EXTRACTED CAPACITANCE
+# Sign-off's capacitance over the layout's on the same nets of release 1.3's routed top, as on the
+# lane: leaf nets 6630 over 7202 fF, all other nets 291260 over 296232 fF.
+export EXTRACTION_CAPACITANCE = leaf:0.921 other:0.983
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/lane_diodes.tcl
 

@@ -11,7 +11,7 @@ export CLOCK_GATE_CELLS = sg13g2_slgcp_1
 # Hold margin, at both levels: the fall of hold slack at the fast corner from the repair after the
 # tree to the layout's final extraction (up to 72 ps in the layout's own reports, on the lane), the
 # most that two clock arrivals of the final extraction differ from the sign-off's at the fast
-# corner (3 ps on the lane, 9 ps on the top; make correlation), and 20 ps in reserve, rounded up
+# corner (4 ps on the lane, 6 ps on the top; make correlation), and 20 ps in reserve, rounded up
 # to 10 ps.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05

@@ -112,17 +112,89 @@ foreach item $::env(VIEW_CORNERS) {
   }
 }
 
-# Extracted parasitics of this corner: the nominal SPEF with its capacitance unit scaled
+# EXTRACTED PARASITICS
+# The nominal SPEF of this corner, with the corner's scale and the level's calibration
+# (EXTRACTION_CAPACITANCE, as leaf:FACTOR other:FACTOR) on its capacitance. The leaf nets are the
+# clock nets into registers' clock pins. The capacitance unit carries the corner and the factor of
+# the other nets, and the values of the leaf nets take the ratio of the two factors.
 proc read_corner_spef {nominal copy} {
   set scale [dict get [string map {: " "} $::env(VIEW_CORNERS)] $::env(CORNER)]
+  if {![info exists ::env(EXTRACTION_CAPACITANCE)]} {
+    utl::error FLW 954 "EXTRACTION_CAPACITANCE is not set."
+  }
+  set factors [string map {: " "} $::env(EXTRACTION_CAPACITANCE)]
+  foreach kind {leaf other} {
+    if {![dict exists $factors $kind]} {
+      utl::error FLW 955 "EXTRACTION_CAPACITANCE gives no factor for $kind nets."
+    }
+  }
+  set unit [expr {$scale * [dict get $factors other]}]
+  set leaf_ratio [expr {double([dict get $factors leaf]) / [dict get $factors other]}]
+
+  # Leaf nets
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set leaf_nets {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set master [$db findMaster [get_property [$pin instance] ref_name]]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$master == "NULL" || [$master isBlock] || $net == ""} {
+      continue
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    if {$db_net != "NULL" && [$db_net getSigType] == "CLOCK"} {
+      dict set leaf_nets [get_full_name $net] 1
+    }
+  }
+  if {[dict size $leaf_nets] == 0} {
+    utl::error FLW 958 "No clock net reaches a register."
+  }
+
   set source [open $nominal]
   set text [read $source]
   close $source
-  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
+  if {![regsub {\*C_UNIT 1 PF\n} $text "*C_UNIT $unit PF\n" text]} {
     utl::error FLW 950 "$nominal gives its capacitance in another unit than 1 PF."
   }
+  set at [string first "\n*D_NET " $text]
+  if {$at < 0} {
+    utl::error FLW 956 "$nominal holds no net."
+  }
+  set names {}
+  foreach {-> key name} [regexp -all -inline -line {^(\*\d+) (\S+)$} [string range $text 0 $at]] {
+    dict set names $key [string map {\\ ""} $name]
+  }
+
+  # Total and capacitors of each leaf net
+  set sections [split [string map {"\n*D_NET " "\n\x01*D_NET "} $text] "\x01"]
+  set found 0
+  for {set index 1} {$index < [llength $sections]} {incr index} {
+    set section [lindex $sections $index]
+    regexp {^\*D_NET (\S+)} $section -> key
+    set name [expr {[dict exists $names $key] ? [dict get $names $key] : [string map {\\ ""} $key]}]
+    if {![dict exists $leaf_nets $name]} {
+      continue
+    }
+    set lines {}
+    set in_caps 0
+    foreach line [split $section "\n"] {
+      if {[string index $line 0] == "*" && ![string match {\*D_NET *} $line]} {
+        set in_caps [string match {\*CAP*} $line]
+      } elseif {($in_caps || [string match {\*D_NET *} $line])
+                && [regexp {^(.*\s)(\S+)(\s*)$} $line -> head value tail]} {
+        set line "$head[expr {$value * $leaf_ratio}]$tail"
+      }
+      lappend lines $line
+    }
+    lset sections $index [join $lines "\n"]
+    incr found
+  }
+  if {$found != [dict size $leaf_nets]} {
+    utl::error FLW 957 "$nominal holds $found of the [dict size $leaf_nets] leaf nets."
+  }
+
   set target [open $copy w]
-  puts -nonewline $target $text
+  puts -nonewline $target [join $sections ""]
   close $target
   read_spef $copy
 }

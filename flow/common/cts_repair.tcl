@@ -40,6 +40,11 @@ if {[llength $unbuilt] > 0} {
   }
 }
 
+# SRAM CLOCK PINS
+if {[info exists ::env(SRAM_CLOCK_LEVELS)]} {
+  source $::env(FLOW_COMMON)/sram_clock.tcl
+}
+
 # CONSTRAINTS AGAINST THE TREE
 # The port budgets count from the mean clock arrival, which is known only now. The flow has
 # dropped SDC_FILE by this stage, so the constraints come in under a name of their own.
