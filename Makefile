@@ -61,7 +61,7 @@ $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF_DIR)/$(1)_$(corner).lib: $(call flow_work,$(2))/views/$(1)_$(corner).lib
 $(HANDOFF_DIR)/$(1)_$(corner).spef: $(call flow_work,$(2))/views/$(1)_$(corner).spef)
 $(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF_DIR)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc)
+$(HANDOFF_DIR)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc design.json scripts/handoff_sdc.py)
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF_DIR)/$(1)_$(mode)_$(corner).lib: $(call flow_work,$(2))/handoff/$(1)_$(mode)_$(corner).lib
 $(HANDOFF_DIR)/$(1).$(mode).$(corner).sdc: $(call flow_work,$(2))/handoff/$(1).$(mode).$(corner).sdc))
@@ -78,9 +78,10 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(l
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).lib .$(mode).$(corner).sdc))))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level),$(HANDOFF_LAYOUT_$(level)))))
 
+# The committed SDCs read the core period from design.json, which the hand-off copies carry as a value.
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
-	cp $< $@
+	$(if $(filter constraints/%,$<),$(PYTHON) scripts/handoff_sdc.py $< design.json $@,cp $< $@)
 
 views: $(HANDOFF_FILES) $(HANDOFF_SPARES)
 	$(PYTHON) scripts/views_manifest.py $(HANDOFF_DIR) --levels $(HANDOFF_LEVELS) \

@@ -84,6 +84,13 @@ if {[info exists ::env(BOUNDARY_TOP_SHARE)]} {
 }
 set lane_budget [expr {$period - $top_budget}]
 
+# The register bus gives the top its own share of the period, as the lane's constraints do.
+if {![info exists ::env(REGISTER_BUS_TOP_SHARE)]} {
+  error "REGISTER_BUS_TOP_SHARE is not set"
+}
+set bus_top_budget [expr {$::env(REGISTER_BUS_TOP_SHARE) * $period}]
+set bus_lane_budget [expr {$period - $bus_top_budget}]
+
 # recovery endpoints
 set async_pins {}
 foreach pin [all_registers -async_pins] {
@@ -102,6 +109,10 @@ set groups {
   reset             input  {rst_n}
 }
 set left_out {clk scan_en test_mode scan_in* scan_out*}
+
+proc group_top_budget {group} {
+  return [expr {[string match register_bus_* $group] ? $::bus_top_budget : $::top_budget}]
+}
 
 # PATHS
 # The wire across the pin is the top's, so an input is split at its first load inside the lane and
@@ -197,10 +208,10 @@ foreach lane $lanes {
             # share split
             set used [expr {$arrival - $mean}]
             if {$direction eq "input"} {
-              set top [expr {$top_budget - $used}]
+              set top [expr {[group_top_budget $group] - $used}]
               set lane_share [expr {$slack - $top}]
             } else {
-              set lane_share [expr {$lane_budget - $used}]
+              set lane_share [expr {$period - [group_top_budget $group] - $used}]
               set top [expr {$slack - $lane_share}]
             }
 
@@ -298,7 +309,8 @@ foreach row $group_rows pins $group_pins {
 
 # SUMMARY
 puts [format "== boundary %s: mean core clock arrival %.4f ns over %d registers, %s" $corner $mean \
-  [llength $arrivals] [format "top share %.4f ns, lane share %.4f ns" $top_budget $lane_budget]]
+  [llength $arrivals] [format "top share %.4f ns, lane share %.4f ns (register bus %.4f and %.4f ns)" \
+  $top_budget $lane_budget $bus_top_budget $bus_lane_budget]]
 puts [format "%-8s %-18s %-8s %-5s %8s %8s %8s %8s %5s %7s  %s" lane group check edge slack arrival top lane \
   paths untimed "start, boundary pin, end"]
 foreach row $group_rows {

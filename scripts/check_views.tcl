@@ -102,7 +102,12 @@ puts "u_top pins without a timing arc in the Liberty: [expr {[llength $untimed] 
 # Periods and uncertainty as the top's functional constraints give them. The wrapper has no clock
 # tree, so propagated clocks reach the top's pins and the chip flops at the same time, and the top's
 # own insertion stays inside its arcs.
-create_clock -name core_clk -period 7.272 [get_ports core_clk]
+set design_file [open design.json]
+if {![regexp {"period_ns":\s*([0-9.]+)} [read $design_file] -> core_period]} {
+  error "design.json gives no core clock period"
+}
+close $design_file
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name sample_clk -period 8.006 [get_ports sample_clk]
 create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
 set_clock_uncertainty -setup 0.22 [all_clocks]

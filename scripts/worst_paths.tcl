@@ -125,7 +125,7 @@ if {![info exists ::env(LANE_SPEF)]} {
 }
 
 # LANE BOUNDARY
-# Each side of a boundary path owns half the period, counted from the mean late arrival of the
+# Each side of a boundary path owns half the period (the top 60% on the register bus), counted from the mean late arrival of the
 # core clock at the flops (SRAMs and clock gates left out). The net that crosses the boundary is
 # charged to the top in both directions, so an input is timed at its first load inside the lane
 # and an output at its driver inside it.
@@ -137,8 +137,10 @@ foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered 
   }
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set share [expr {[get_property [get_clocks core_clk] period] / 2.0}]
-note "\n== lane boundary, mean core clock arrival [format %.4f $mean] ns over [llength $arrivals] registers, share $share ns"
+set period [get_property [get_clocks core_clk] period]
+set half_share [expr {$period / 2.0}]
+set bus_share [expr {$::env(REGISTER_BUS_TOP_SHARE) * $period}]
+note "\n== lane boundary, mean core clock arrival [format %.4f $mean] ns over [llength $arrivals] registers, share $half_share ns, register bus top share [format %.4f $bus_share] ns"
 note [format "%-16s %-44s %-44s %8s %-36s %8s %8s %8s" group start end slack "boundary pin" arrival top lane]
 
 set groups {
@@ -172,11 +174,12 @@ foreach {group direction patterns} $groups {
 
     set slack [get_property $end slack]
     set used [expr {[get_property $boundary arrival] - $mean}]
+    set top_share [expr {[string match bus_* $group] ? $bus_share : $half_share}]
     if {$direction eq "input"} {
-      set top [expr {$share - $used}]
+      set top [expr {$top_share - $used}]
       set lane [expr {$slack - $top}]
     } else {
-      set lane [expr {$share - $used}]
+      set lane [expr {$period - $top_share - $used}]
       set top [expr {$slack - $lane}]
     }
     note [format "%-16s %-44s %-44s %8.4f %-36s %8.4f %8.4f %8.4f" $group \
