@@ -131,7 +131,7 @@ define boundary_corner
 	  SPEF=$(CHECK_TOP_SIGNOFF)/parasitics/$(call corner_name,$(1)).spef \
 	  LANE_SPEF=$(SIGNOFF_DIR)/bbf_lane/parasitics/$(call corner_name,$(1)).spef \
 	  SDC=$(CHECK_TOP_SIGNOFF)/timing/func/$(call corner_name,$(1))/effective.sdc \
-	  CORNER=$(1) OUT=$(BOUNDARY_DIR) \
+	  CORNER=$(1) OUT=$(BOUNDARY_DIR) REGISTER_BUS_TOP_SHARE=$(REGISTER_BUS_TOP_SHARE) \
 	  timeout $(BOUNDARY_TIMEOUT) $(LAYOUT_EXE) -exit -no_init -threads $(BOUNDARY_THREADS) \
 	  scripts/check_boundary.tcl > $(BOUNDARY_DIR)/$(1).log 2>&1; echo $$? > $(BOUNDARY_DIR)/$(1).status; \
 	  sed -n '/^== boundary $(1):/,$$p' $(BOUNDARY_DIR)/$(1).log | grep . || \

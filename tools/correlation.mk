@@ -20,6 +20,7 @@ corr_run = $(PYTHON) $(PROJECT_ROOT)/scripts/correlation.py --level $(1) \
   --libs "fast=$$($(call flow_run,$(1)) LANE_TIMING=own -s print-FAST_LIB_FILES | $(flow_value))" \
   --view-corners "$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))" \
   --wire-resistance "$$($(call flow_run,$(1)) LANE_TIMING=own -s print-WIRE_RESISTANCE | $(flow_value))" \
+  --extraction-capacitance "$$($(call flow_run,$(1)) LANE_TIMING=own -s print-EXTRACTION_CAPACITANCE | $(flow_value))" \
   --layout-spef $(3) --signoff $(call CORR_SIGNOFF,$(1)) --sdc $(PROJECT_ROOT)/constraints/$(1).MODE.sdc \
   --runner "$(CORR_RUNNER)" --flow-common $(PROJECT_ROOT)/flow/common --platform $(FLOW_HOME)/platforms/ihp-sg13g2 \
   --jobs $(CORR_JOBS) --work $(2) $(4)

@@ -46,7 +46,8 @@ level_settings = $(addprefix $(PROJECT_ROOT)/flow/,$(1)/config.mk $(1)/after_pla
 # The settings that a session of one corner reads (corner_rc.tcl). Arguments: level, corner.
 corner_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   VIEW_CORNERS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))" \
-  WIRE_RESISTANCE="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-WIRE_RESISTANCE | $(flow_value))"
+  WIRE_RESISTANCE="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-WIRE_RESISTANCE | $(flow_value))" \
+  EXTRACTION_CAPACITANCE="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-EXTRACTION_CAPACITANCE | $(flow_value))"
 
 COMMON_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl tracks.tcl scan_swap.tcl check_supplies.tcl \
   corner_rc.tcl)
@@ -57,7 +58,7 @@ COMMON_PLACE_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,query.tcl scan_sti
 # Arguments: level, netlist, SDC, the level's floorplan hooks, its placement hooks.
 # The netlist copy keeps the netlist's date, so the copied SDC, which is new, marks the step as done.
 define level_stages
-$(call flow_stamps,$(1))/1_2_yosys.sha256: $(2) $(3) FORCE
+$(call flow_stamps,$(1))/1_2_yosys.sha256: $(2) $(3) $(PROJECT_ROOT)/design.json FORCE
 	$$(layout_stamp)
 
 $(call flow_results,$(1))/1_2_yosys.sdc: $(call flow_stamps,$(1))/1_2_yosys.sha256
@@ -213,7 +214,7 @@ LANE_PLACE_HOOKS = $(PROJECT_ROOT)/flow/common/fixed_pins.tcl $(PROJECT_ROOT)/te
 $(eval $(call level_stages,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_FLOORPLAN_HOOKS),$(LANE_PLACE_HOOKS)))
 $(eval $(call level_check,bbf_lane,lane))
 
-LANE_CTS_HOOKS = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+LANE_CTS_HOOKS = $(PROJECT_ROOT)/flow/common/cts_repair.tcl $(PROJECT_ROOT)/flow/common/sram_clock.tcl
 LANE_GRT_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/common/,route_layers.tcl antennas.tcl)
 $(eval $(call level_closing,bbf_lane,$(LANE_NETLIST),$(LANE_SDC),$(LANE_CTS_HOOKS),$(LANE_GRT_HOOKS)))
 
@@ -225,7 +226,8 @@ VIEW_CORNERS_LIST = slow typ fast
 VIEW_MODES_LIST = func shift
 view_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
   VIEW_CORNERS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))" \
-  WIRE_RESISTANCE="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-WIRE_RESISTANCE | $(flow_value))"
+  WIRE_RESISTANCE="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-WIRE_RESISTANCE | $(flow_value))" \
+  EXTRACTION_CAPACITANCE="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-EXTRACTION_CAPACITANCE | $(flow_value))"
 view_files = $(addprefix $(call flow_work,$(1))/views/,$(1).lef $(1).v $(1).sdc \
   $(foreach corner,$(VIEW_CORNERS_LIST),$(1)_$(corner).lib $(1)_$(corner).spef))
 
@@ -336,10 +338,12 @@ $(eval $(call level_views,bbf_lane,bbf_lane))
 # reports and views read the lane's own views. This rule is read once, not through eval, so the
 # settings of the corner session lose the doubled dollar signs that view_env carries for eval.
 LANE_BUDGET = $(call flow_work,bbf_lane)/budget
+# The top's share of the period on the register bus, as the lane's SDC sets it.
+REGISTER_BUS_TOP_SHARE = 0.6
 LANE_BUDGET_FILES = $(foreach corner,slow fast,$(LANE_BUDGET)/bbf_lane_$(corner).lib)
 
 $(call flow_stamps,bbf_lane)/budget.sha256: $(PROJECT_ROOT)/flow/common/lane_insertion.tcl $(PROJECT_ROOT)/flow/common/corner_rc.tcl \
-    $(PROJECT_ROOT)/scripts/lane_budget_view.py $(LANE_SDC) FORCE
+    $(PROJECT_ROOT)/scripts/lane_budget_view.py $(LANE_SDC) $(PROJECT_ROOT)/design.json FORCE
 	$(layout_stamp)
 
 $(LANE_BUDGET)/bbf_lane_%.insertion: $(call flow_stamps,bbf_lane)/6_final.sha256 $(call flow_stamps,bbf_lane)/budget.sha256 \
@@ -352,7 +356,8 @@ $(LANE_BUDGET)/bbf_lane_%.insertion: $(call flow_stamps,bbf_lane)/6_final.sha256
 
 $(LANE_BUDGET)/bbf_lane_%.lib: $(LANE_BUDGET)/bbf_lane_%.insertion $(LANE_VIEWS)/bbf_lane_%.lib
 	$(PYTHON) $(PROJECT_ROOT)/scripts/lane_budget_view.py --liberty $(LANE_VIEWS)/bbf_lane_$*.lib --insertion $< \
-	  --sdc $(LANE_SDC) --clock clk --output $@
+	  --sdc $(LANE_SDC) --clock clk --design $(PROJECT_ROOT)/design.json \
+	  --bus-pins 'cfg_*' --bus-top-share $(REGISTER_BUS_TOP_SHARE) --output $@
 
 LANE_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
 
@@ -387,7 +392,7 @@ $(eval $(call level_check,bbf_top,top))
 $(call flow_stamps,bbf_top)/1_synth.sha256: $(LANE_VIEWS)/bbf_lane.lef \
   $(addprefix $(LANE_VIEWS)/,$(foreach corner,$(LANE_CORNERS),bbf_lane_$(corner).lib)) $(LANE_BUDGET_FILES)
 
-TOP_CTS_HOOKS = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+TOP_CTS_HOOKS = $(PROJECT_ROOT)/flow/common/cts_repair.tcl $(PROJECT_ROOT)/flow/common/sram_clock.tcl
 TOP_GRT_HOOKS = $(PROJECT_ROOT)/flow/bbf_top/lane_diodes.tcl \
   $(addprefix $(PROJECT_ROOT)/flow/common/,route_layers.tcl antennas.tcl)
 $(eval $(call level_closing,bbf_top,$(TOP_NETLIST),$(TOP_SDC),$(TOP_CTS_HOOKS),$(TOP_GRT_HOOKS),$(call flow_work,bbf_lane)/final.gds))

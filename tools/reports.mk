@@ -31,7 +31,7 @@ define worst_paths_flat
 	LIBERTY="$(call worst_paths_libs,$(1))" \
 	  NETLIST="$(SIGNOFF_DIR)/bbf_top/layout/final.v $(SIGNOFF_DIR)/bbf_lane/layout/final.v" DESIGN=bbf_top \
 	  SPEF=$(SIGNOFF_DIR)/bbf_top/parasitics/$(call corner_name,$(1)).spef \
-	  LANE_SPEF=$(SIGNOFF_DIR)/bbf_lane/parasitics/$(call corner_name,$(1)).spef \
+	  LANE_SPEF=$(SIGNOFF_DIR)/bbf_lane/parasitics/$(call corner_name,$(1)).spef REGISTER_BUS_TOP_SHARE=$(REGISTER_BUS_TOP_SHARE) \
 	  SDC=$(SIGNOFF_DIR)/bbf_top/timing/func/$(call corner_name,$(1))/effective.sdc \
 	  REPORT=$(WORST_PATHS_DIR)/flat_func_$(1).rpt \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(WORST_PATHS_THREADS) scripts/worst_paths.tcl \
