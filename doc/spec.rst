@@ -725,6 +725,32 @@ Clock-domain crossings
      - asynchronous to each clock
      - ``bbf_reset_sync``, asserted asynchronously and released after two edges
 
+Each crossing keeps a bound on its data path, from the launching flop to the first stage or the capturing register, with clock latency ignored, and no hold check.
+The bounds are derived against the faster of the two speed grades, with the core period T_c = 6.667 ns, the sample period T_s = 8.006 ns and the register period 40 ns.
+
+.. list-table:: Crossing bounds
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Path
+     - Bound (ns)
+     - Reason
+   * - Gray write and read pointers of both FIFOs, request and acknowledge levels, into their first synchronizer stage
+     - 4.0
+     - Under the shorter of the two periods (6.667 ns), so that a synchronized pointer never mixes two successive values.
+   * - Sample FIFO storage to its read register
+     - 7.0
+     - A word is read at least two core periods (13.3 ns) after its write, once its pointer has passed two core flops.
+   * - Kick FIFO storage to its output register
+     - 7.0
+     - A word is read two sample periods (16.0 ns) after its pointer moved.
+   * - Register port's held access to the core bus registers, and core read data to the register clock
+     - 7.0
+     - Read two core periods after the request has passed its synchronizer, or by the 40 ns register clock after the acknowledge has.
+   * - Reset ports to the reset synchronizers
+     - 6.4
+     - One core period less the setup uncertainty (6.667 - 0.22 = 6.45 ns, rounded down). The release reaches the synchronizers asynchronously, so they can still release a cycle apart, and the bound only keeps that spread to one core cycle at most. A release of the core and flush synchronizers one cycle apart is not simulated. It was 7.0 ns at 137.5 MHz.
+
 FIFO and tap-queue depths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1067,6 +1093,57 @@ The sample clock has a small tree from its north pin to the north band and down 
 Balancing at the lane pins instead would leave a top flop and the lane flop it feeds 2.0 ns apart (row 1 of the design review).
 The budgets are upper bounds. A shorter tree only adds margin, because the port budgets count from the mean clock arrival at the registers.
 
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+Every lane SRAM is read in the same cycle in which its data is used.
+At the slow corner the 256x32 two-port SRAM takes 5.57 ns from its clock to ``A_DOUT``, and the path continues through the memory-select mux into ``memory_hold`` or through the state path's input mux into ``x1_3`` and ``x2_3``.
+Timed at 6.667 ns, release 1.3's lane missed by up to 0.178 ns on 38 such endpoints, all of them SRAM reads, with the SRAM clock pins at 0.65 to 0.75 ns and the capturing flops at 0.84 to 0.92 ns.
+The other side of each SRAM had time to spare: its address, data and write enable met setup with 1.43 to 2.01 ns at 6.667 ns and hold with 0.19 ns or more at the slow corner.
+
+The clock tree therefore feeds each lane SRAM from two stages above its leaf buffer, through a buffer of its own placed at the SRAM's clock pins (``flow/common/sram_clock.tcl``, after the tree is built and before timing repair).
+A stage is skipped when its driver already has 8 loads, the library's fanout limit.
+The SRAM clocks arrive 0.09 to 0.19 ns earlier than from their leaves.
+The read side gains that time, and the address side loses it, which its spare of more than 1.4 ns covers. The setup figures into the SRAMs at 150 MHz are those of the new placement, so they do not differ from release 1.3's by the advance alone.
+Hold into the SRAM improves, because the SRAM clock comes earlier, and hold at the read data's flops loses the same amount against an SRAM clock-to-output of 1.8 ns at the fast corner, where the worst read hold slack is 1.72 ns.
+
+.. list-table:: Lane SRAMs at the slow corner, 6.667 ns (sign-off extraction)
+   :header-rows: 1
+
+   * - SRAM
+     - Clock arrival, release 1.3 (ns)
+     - Clock arrival, 150 MHz (ns)
+     - Worst read slack, release 1.3 (ns)
+     - Worst read slack, 150 MHz (ns)
+     - Worst setup into the SRAM, 150 MHz (ns)
+   * - state
+     - 0.750
+     - 0.562
+     - -0.178
+     - 0.263
+     - 1.976
+   * - gain
+     - 0.740
+     - 0.568
+     - -0.129
+     - 0.199
+     - 1.925
+   * - covariance
+     - 0.650
+     - 0.562
+     - -0.150
+     - 0.254
+     - 1.726
+   * - kick parameters
+     - 0.742
+     - 0.607
+     - -0.065
+     - 0.260
+     - 2.423
+
+The remaining gain on the read paths comes from timing repair at the shorter period.
+The top's two capture SRAMs met 6.667 ns without an advance, so the top's tree is left as the builder makes it.
+
 
 Budgets
 -------
@@ -1077,6 +1154,54 @@ IR drop
 The limit is 3% static drop per rail.
 The lane grid hangs from the top grid through the lane's TopMetal1 pins, and a lane flop sees the top's drop to those pins plus the lane's drop from them.
 We split the limit into 1.5% for the lane and 1.5% for the top.
+
+Power
+~~~~~
+
+The power window is fixed by the sample stream (the workload run, from its first word to its last), so the SRAM accesses and the data switching are the same at either speed grade.
+Only the core clock's tree and the clock pins of the core clock's flops draw in proportion to the core clock.
+We took both from release 1.3's sign-off power report by instance at the typical corner (run 018's layouts, 7.272 ns activity).
+A flop's clock-pin share is its internal power, up to the 5.83 uW that an always-clocked flop draws with its output still, and the sample and register clocks' flops and trees are left out.
+
+.. list-table:: Power ceiling at 150 MHz, typical corner (mW)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Part
+     - Lane (each)
+     - Top's own cells
+     - Block
+   * - Release 1.3, all parts
+     - 40.08
+     - 19.24
+     - 179.57
+   * - core clock tree
+     - 2.67
+     - 3.12
+     - 13.80
+   * - clock pins of core clock flops
+     - 8.38
+     - 6.17
+     - 39.70
+   * - scaled part at 6.66 ns, x 1.0919 (7.272 / 6.66)
+     -
+     -
+     - 58.41 (was 53.49)
+   * - release 1.3 at 150 MHz
+     -
+     -
+     - 184.49
+   * - closure allowance, 2% of the block
+     -
+     -
+     - 3.69
+   * - ceiling
+     -
+     -
+     - 188.1
+
+The ceiling is the top's power goal.
+The block's power at 137.5 MHz, from 7.272 ns activity on the same layouts, stays at or below release 1.3's goal of 186.0 mW.
 
 Latency
 ~~~~~~~
@@ -1101,27 +1226,47 @@ The longest top wires are the transport from the middle of the north band to an 
 
 .. list-table:: Core period split of a boundary path, slow corner
    :header-rows: 1
-   :widths: 70 30
+   :widths: 52 16 16 16
 
    * - Item
-     - ns
-   * - Period
+     - 150 MHz (ns)
+     - 137.5 MHz (ns)
+     - Share
+   * - Period T
+     - 6.667
      - 7.272
-   * - Top share: top register to the lane pin (input), or lane pin to the top register (output), with setup
+     -
+   * - Top share of transport, kick return, ready and reset: top register to the lane pin (input), or lane pin to the top register (output), with setup
+     - 3.333
      - 3.636
-   * - Lane share: lane pin to the input register (input), or output register to the lane pin (output)
+     - T/2
+   * - Lane share of the same pins: lane pin to the input register (input), or output register to the lane pin (output)
+     - 3.333
      - 3.636
+     - T/2
+   * - Top share of the register bus (``cfg_*``)
+     - 4.0
+     - 4.363
+     - 0.6 T
+   * - Lane share of the register bus
+     - 2.667
+     - 2.909
+     - 0.4 T
 
-The lane's input and output delays are half the period, counted from the mean clock arrival, so each level keeps its own half and the setup uncertainty of 0.22 ns comes out of the capturing side.
+The lane's input and output delays are the top's share, counted from the mean clock arrival, so each level keeps its own share and the setup uncertainty of 0.22 ns comes out of the capturing side.
 Inside the lane a boundary path holds only a flop, wire and buffers, and it uses far less than its half.
-The register bus is the longest of the top's halves.
-A transport register can be added on it if the top's half is short, because the bus handshake tolerates extra cycles.
+
+The register bus is the longest of the top's paths, about 5 mm from the west region to lane 3.
+At 150 MHz its top side needs 3.45 ns at the slow corner (release 1.3's layout timed at 6.667 ns, 0.12 ns over a half of 3.333 ns), while the lane side, an input buffer and the ``addr_q``, ``wdata_q`` and ``req_q`` flops or the ``cfg_rdata`` flop and an output buffer, uses 1.1 to 1.3 ns.
+The bus therefore gives the top 0.6 T and the lane 0.4 T, which leaves each side at least 0.5 ns.
+No register stage goes on the bus, because the interface specifies the request and acknowledge edges cycle for cycle.
+The split stands in the lane's constraints, in its sign-off configuration, in the budget views and in the boundary check.
 
 The lane's timing views give its real pin delays, with which the top's repair would lean on the short lane side.
 The top's layout is therefore timed against budget views of the lane, made from the lane's own views by ``scripts/lane_budget_view.py``.
-In them every functional lane pin has one more arc that takes the lane's whole half.
-An input gets a setup arc of T - 0.22 - T/2 - L, so that with the uncertainty the top must deliver the data within T/2 of the mean clock arrival at the lane's flops.
-An output gets a clock-to-output arc of (T/2 + L) / 1.05, which with the late derate puts its arrival T/2 after that mean.
+In them every functional lane pin has one more arc that takes the lane's whole share.
+An input gets a setup arc of T - 0.22 - S - L, where S is the top's share, so that with the uncertainty the top must deliver the data within S of the mean clock arrival at the lane's flops.
+An output gets a clock-to-output arc of (T - S + L) / 1.05, which with the late derate puts its arrival T - S after that mean.
 L is the mean late insertion delay of the lane's flops from its clock pin, measured on the routed lane at each corner in a session of that corner alone (0.78 ns at the slow corner).
 The real arcs stay beside the budget arcs, so hold, which takes the earliest arc, is repaired against the real lane.
 The scan pins and ``test_mode`` get no budget arc, because scan data moves only at 25 MHz.
@@ -1167,8 +1312,8 @@ Every lane pin except the clock and the scan pins belongs to one of six groups, 
      - recovery at the lane flops, setup at the configuration clock gate
 
 The net that crosses the pin is charged to the top in both directions.
-For a path into a lane, the top's share is its half minus the arrival at the first load inside the lane, counted from the mean core clock arrival over all core flops.
-For a path out of a lane, the lane's share is its half minus the arrival at the driver inside the lane, counted the same way, and the top's share is the flat slack minus the lane's share.
+For a path into a lane, the top's share is its budget (T/2, or 0.6 T on the register bus) minus the arrival at the first load inside the lane, counted from the mean core clock arrival over all core flops.
+For a path out of a lane, the lane's share is its budget (T/2, or 0.4 T on the register bus) minus the arrival at the driver inside the lane, counted the same way, and the top's share is the flat slack minus the lane's share.
 The two shares add up to the flat slack.
 The worst path by slack through a pin need not be the worst by share, so the check searches every load of each crossing net alone, for each edge and in every path group, and confirms each path against the timer's own arrival and slack at that load.
 It fails when the top's share of any group is negative, when a group has no timed path, when a lane pin belongs to no group, when a driver is partly annotated, and when an input is missing or a run stops without its verdict.

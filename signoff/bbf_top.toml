@@ -94,10 +94,12 @@ reason = "read data is held in the core until the request falls, and taken only 
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
-# Release 1.3 recovers at least 5% of release 1.2's 195.76 mW on the same window and activity.
+# At 150 MHz only the core clock's tree and its flops' clock pins draw more than in release 1.3,
+# whose 179.57 mW rise to 184.5 mW, and closure may add 2% of the block ("Antares-BBF
+# specification", section "Power").
 [[goal]]
 figure = "power_mw"
-max = 186.0
+max = 188.1
 
 # SPEED GRADE
 # The locked limits hold the core clock at 7.272 ns. This release runs it at 6.667 ns (150 MHz).
