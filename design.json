@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 6.667,
-      "target_ns": 6.667
+      "period_ns": 6.65,
+      "target_ns": 6.65
     },
     {
       "port": "sample_clk",

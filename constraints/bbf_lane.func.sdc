@@ -48,8 +48,8 @@ set_output_delay {*}$clock_edge -min 0.0 [get_ports {ready kick_*}]
 
 # REGISTER BUS
 # The bus to the far lane crosses about 5 mm of the top, while the lane side is an input buffer and
-# a flop, so the top takes 60% of the period on these pins and the lane 40%.
-set bus_top_share [expr {0.6 * $core_period}]
+# a flop, so the top takes 60% of the period on these pins, to 1 ps, and the lane 40%.
+set bus_top_share [expr {round(600.0 * $core_period) / 1000.0}]
 set_input_delay {*}$clock_edge -max $bus_top_share [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_input_delay {*}$clock_edge -min 0.1 [get_ports {cfg_req cfg_we cfg_addr* cfg_wdata*}]
 set_output_delay {*}$clock_edge -max $bus_top_share [get_ports {cfg_ack cfg_rdata*}]

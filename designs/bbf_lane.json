@@ -17,8 +17,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.667,
-      "target_ns": 6.667
+      "period_ns": 6.65,
+      "target_ns": 6.65
     }
   ],
   "reset": {

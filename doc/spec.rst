@@ -3,7 +3,7 @@ Antares-BBF specification
 
 Antares-BBF is the processing block of a bunch-by-bunch feedback chip for one transverse plane of a storage ring with 416 bunches at 499.65 MHz RF.
 Each bunch is sampled once per turn, a Kalman observer per bunch tracks its betatron motion, and a kick for it goes to the DAC driver.
-The product is built in IHP SG13G2 at 137.5 MHz.
+The product is built in IHP SG13G2 at a core clock of 150 MHz, and it also runs at the 137.5 MHz of earlier releases.
 The same RTL is synthesized for sky130 as a reference netlist.
 
 The ADC receiver sends 48-bit words of four 12-bit samples and a turn marker.
@@ -28,7 +28,7 @@ Rates
    * - Sample clock ``sample_clk``
      - 124.9 MHz (RF/4), 8.006 ns, 104 words per turn
    * - Core clock ``core_clk``
-     - 137.5 MHz, 7.272 ns, 114.5 cycles per turn
+     - 150 MHz, 6.667 ns, 124.9 cycles per turn (signed off at 6.65 ns), or 137.5 MHz, 7.272 ns, 114.5 cycles per turn
    * - Register clock ``reg_clk``
      - 25 MHz, 40 ns
    * - Bunches per lane
@@ -36,8 +36,13 @@ Rates
 
 The three clocks are mutually asynchronous.
 Because a sample word holds four consecutive bunches, the four lanes receive their samples in the same core cycle and run in lockstep.
-A lane sees a sample in about 91% of core cycles (104 of 114.5).
+A lane sees a sample in about 83% of core cycles at 150 MHz (104 of 124.9) and 91% at 137.5 MHz (104 of 114.5).
 A backlog in the sample FIFO can raise that to one sample per cycle for a few words, and the lanes do not stall.
+
+The core clock is signed off at 6.65 ns (150.4 MHz), which meets 150 MHz, and the part must still run at 7.272 ns.
+We do not sign off at 6.667 ns, because the testbenches round the half period to 1 ps and run the core at 6.668 ns there.
+Six such periods lie within 8 ps of the 40 ns register period, so the register edges keep nearly one phase against the core edges, and the locked testbench's ``freeze`` stimulus finds no register phase for its trials and fails.
+The same happens at 6.66 ns. From 6.658 ns down to 6.56 ns, the lowest period tried, the phase drifts far enough within the stimulus search.
 
 
 Levels and units
@@ -588,21 +593,21 @@ Where it spans more, its outcome depends on the phase, and the model stops on a 
      - N
      - N T_s
      - (N - 1) T_s
-   * - 150 MHz (6.667 ns)
-     - 320.02 ns
+   * - 150.4 MHz (6.65 ns)
+     - 319.20 ns
      - 40
-     - 320.24 ns (48.03 T_c)
-     - 312.23 ns (46.83 T_c)
+     - 320.24 ns (48.16 T_c)
+     - 312.23 ns (46.95 T_c)
    * - 137.5 MHz (7.272 ns)
      - 349.06 ns
      - 44
      - 352.26 ns (48.44 T_c)
      - 344.26 ns (47.34 T_c)
 
-At 150 MHz the 40 words exceed 48 core periods by 0.22 ns only.
+At 6.65 ns the 40 words exceed 48 core periods by 1.04 ns only.
 This holds in the testbenches, whose clocks neither drift nor jitter and whose edges lie on a 1 ps grid.
-Their core half period of 3.334 ns gives 320.06 ns for 48 cycles, which leaves 0.18 ns.
-In silicon a core clock 0.07% slow against the sample clock, or a synchronizer flop that resolves a cycle late for the last dealt word, can take 40 words below 48 cycles.
+Their core half period of 3.325 ns is exact, so the margin is the same there.
+In silicon a core clock 0.33% slow against the sample clock, or a synchronizer flop that resolves a cycle late for the last dealt word, can take 40 words below 48 cycles.
 The distributor then deals one turn later than the model predicts.
 This moves only the turn at which dealing resumes, because the hazards above are covered by the 48 cycles that the RTL counts and not by the model's count.
 At 137.5 MHz a gap of 43 words deals at some phases only, and no case uses it.
@@ -639,7 +644,7 @@ Clocks, modes and test
      - ``test_mode``
      - ``scan_en``
    * - func
-     - core 137.5 MHz, sample 124.9 MHz, register 25 MHz
+     - core 150 MHz (or 137.5 MHz), sample 124.9 MHz, register 25 MHz
      - 0
      - 0
    * - shift
@@ -726,7 +731,7 @@ Clock-domain crossings
      - ``bbf_reset_sync``, asserted asynchronously and released after two edges
 
 Each crossing keeps a bound on its data path, from the launching flop to the first stage or the capturing register, with clock latency ignored, and no hold check.
-The bounds are derived against the faster of the two speed grades, with the core period T_c = 6.667 ns, the sample period T_s = 8.006 ns and the register period 40 ns.
+The bounds are derived against the sign-off period of the faster speed grade, with the core period T_c = 6.65 ns, the sample period T_s = 8.006 ns and the register period 40 ns.
 
 .. list-table:: Crossing bounds
    :header-rows: 1
@@ -737,7 +742,7 @@ The bounds are derived against the faster of the two speed grades, with the core
      - Reason
    * - Gray write and read pointers of both FIFOs, request and acknowledge levels, into their first synchronizer stage
      - 4.0
-     - Under the shorter of the two periods (6.667 ns), so that a synchronized pointer never mixes two successive values.
+     - Under the shorter of the two periods (6.65 ns), so that a synchronized pointer never mixes two successive values.
    * - Sample FIFO storage to its read register
      - 7.0
      - A word is read at least two core periods (13.3 ns) after its write, once its pointer has passed two core flops.
@@ -749,7 +754,7 @@ The bounds are derived against the faster of the two speed grades, with the core
      - Read two core periods after the request has passed its synchronizer, or by the 40 ns register clock after the acknowledge has.
    * - Reset ports to the reset synchronizers
      - 6.4
-     - One core period less the setup uncertainty (6.667 - 0.22 = 6.45 ns, rounded down). The release reaches the synchronizers asynchronously, so they can still release a cycle apart, and the bound only keeps that spread to one core cycle at most. A release of the core and flush synchronizers one cycle apart is not simulated. It was 7.0 ns at 137.5 MHz.
+     - One core period less the setup uncertainty (6.65 - 0.22 = 6.43 ns, rounded down). The release reaches the synchronizers asynchronously, so they can still release a cycle apart, and the bound only keeps that spread to one core cycle at most. A release of the core and flush synchronizers one cycle apart is not simulated. It was 7.0 ns at 137.5 MHz.
 
 FIFO and tap-queue depths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -770,7 +775,7 @@ We allow one core cycle more, because the crossing may deliver the first sample 
    531 / f_s >= 541 / f_c,  that is  f_s <= 0.9815 f_c
 
 Below this limit at most two taps are queued.
-The two taps of a wrap are 104 mod S + 1 = 6 samples apart, and with a word on every sample clock these six samples take at least floor(6 T_s / T_c) core cycles (7 at 150 MHz, 6 at 137.5 MHz).
+The two taps of a wrap are 104 mod S + 1 = 6 samples apart, and with a word on every sample clock these six samples take at least floor(6 T_s / T_c) core cycles (7 at 6.65 ns, 6 at 7.272 ns).
 The first tap waits up to S cycles for a slot boundary and the second starts S cycles after it, so a tap waits at most 2S - floor(6 T_s / T_c) core cycles.
 That is 11 core cycles at the specified clocks and 12 at a core clock of 137.5 MHz.
 Its gain write then lands at most 41 core cycles after the tapped sample reaches the lane, and after a flush the next read of that bunch comes 49 cycles after the sample at the earliest.
@@ -780,7 +785,7 @@ The ``flush_refresh`` run must keep giving the longest wait where it matters.
 At its third flush the tap of lane bunch 0 is the last tap before the flush, and it waits 11 core cycles behind lane bunch 98 in all four lanes.
 The drop checks take the limit from the core period, report the last tap before each flush with its wait and the tap queued ahead of it, and fail when that wait is missing in any lane or when any tap of any run waits longer.
 The lead of the case, the words ahead of its first marker, sets the phase of the tap of lane bunch 98 against the slot boundary, so it belongs to one core period.
-It is 33 words at 6.667 ns, where a lead of 32 words leaves the tap of lane bunch 0 a wait of 3 cycles with nothing ahead of it, a lead of 34 words a wait of 10 cycles, and the check fails on both.
+It is 41 words at 6.65 ns, where a lead of 40 words leaves the tap of lane bunch 0 a wait of 3 cycles with nothing ahead of it, a lead of 42 words a wait of 10 cycles, and the check fails on both.
 At 7.272 ns it is 39 words, and the tap of lane bunch 0 waits 12 cycles.
 
 The sample FIFO is written at most once per sample cycle and read in every core cycle in which it holds a word, so it needs f_s < f_c.
@@ -790,13 +795,13 @@ That edge comes less than 3 T_c + 3 T_s (5.5 sample periods) after the write, by
 The kick FIFO is written once for each dealt word, in the core cycles in which the sample FIFO delivered the words, and read at every sample edge that finds a word.
 A word written at a core edge is read at the third sample edge after it, and the write side sees that read at the third core edge after the read.
 That edge comes at most 6 core cycles after the write (3 T_s + 3 T_c is 6.6 T_c), so only writes in the next 5 core cycles find the word in use.
-The sample FIFO delivers a word up to one core cycle late, so those writes carry words whose sample edges lie less than 6 T_c (4.996 T_s) after its own, and a write finds at most 4 earlier words in use.
+The sample FIFO delivers a word up to one core cycle late, so those writes carry words whose sample edges lie less than 6 T_c (4.984 T_s) after its own, and a write finds at most 4 earlier words in use.
 At a core clock of 137.5 MHz, 6 T_c is 5.45 T_s and the count is 5.
 
 A first synchronizer flop resolves late only where the pointer changed just before its edge, so a crossing still takes the periods counted above, give or take the flop's resolution window, and the counts hold in silicon.
 Both FIFO counts stay below the depth of 8 for any f_s < f_c.
 
-.. list-table:: Depths at the specified clocks (f_c = 150 MHz, f_s = 124.9 MHz)
+.. list-table:: Depths at the specified clocks (f_c = 150.4 MHz, f_s = 124.9 MHz)
    :header-rows: 1
    :widths: 16 10 34 40
 
@@ -806,7 +811,7 @@ Both FIFO counts stay below the depth of 8 for any f_s < f_c.
      - At the specified clocks
    * - tap queue
      - 2
-     - f_s <= 0.9815 f_c (147.2 MHz)
+     - f_s <= 0.9815 f_c (147.6 MHz)
      - at most 2 taps queued, wait at most 11 core cycles
    * - sample FIFO
      - 8
@@ -817,13 +822,13 @@ Both FIFO counts stay below the depth of 8 for any f_s < f_c.
      - f_s < f_c
      - at most 4 words in use at a write
 
-At the specified clocks f_s / f_c is 0.833.
-The sample clock can therefore rise by 17.9% to 147.2 MHz, or the core clock fall by 15.2% to 127.25 MHz, before a tap can be lost.
+At the specified clocks f_s / f_c is 0.831.
+The sample clock can therefore rise by 18.2% to 147.6 MHz, or the core clock fall by 15.4% to 127.25 MHz, before a tap can be lost.
 
 A checker bound to each of these units flags every write into a full tap queue or FIFO.
 Because the sign-off bench may only drive and watch the ports, the checkers run in a simulation of their own (``make drop-checks``), which repeats every testbench run on the RTL with them bound.
 At the end of a run each checker prints the largest counts it has seen, and a run without all six summaries fails.
-The drop checks, the latency check, the four-state run and the stream identity run at core periods of 6.667 ns and 7.272 ns, each on the model's cases made at that period.
+The drop checks, the latency check, the four-state run and the stream identity run at core periods of 6.65 ns and 7.272 ns, each on the model's cases made at that period.
 
 
 Resets
@@ -1183,14 +1188,14 @@ A flop's clock-pin share is its internal power, up to the 5.83 uW that an always
      - 8.38
      - 6.17
      - 39.70
-   * - scaled part at 6.66 ns, x 1.0919 (7.272 / 6.66)
+   * - scaled part at 6.65 ns, x 1.0935 (7.272 / 6.65)
      -
      -
-     - 58.41 (was 53.49)
-   * - release 1.3 at 150 MHz
+     - 58.49 (was 53.49)
+   * - release 1.3 at the sign-off period
      -
      -
-     - 184.49
+     - 184.57
    * - closure allowance, 2% of the block
      -
      -
@@ -1198,7 +1203,7 @@ A flop's clock-pin share is its internal power, up to the 5.83 uW that an always
    * - ceiling
      -
      -
-     - 188.1
+     - 188.2
 
 The ceiling is the top's power goal.
 The block's power at 137.5 MHz, from 7.272 ns activity on the same layouts, stays at or below release 1.3's goal of 186.0 mW.
@@ -1229,27 +1234,27 @@ The longest top wires are the transport from the middle of the north band to an 
    :widths: 52 16 16 16
 
    * - Item
-     - 150 MHz (ns)
+     - 150 MHz, sign-off period (ns)
      - 137.5 MHz (ns)
      - Share
    * - Period T
-     - 6.667
+     - 6.65
      - 7.272
      -
    * - Top share of transport, kick return, ready and reset: top register to the lane pin (input), or lane pin to the top register (output), with setup
-     - 3.333
+     - 3.325
      - 3.636
      - T/2
    * - Lane share of the same pins: lane pin to the input register (input), or output register to the lane pin (output)
-     - 3.333
+     - 3.325
      - 3.636
      - T/2
    * - Top share of the register bus (``cfg_*``)
-     - 4.0
+     - 3.99
      - 4.363
      - 0.6 T
    * - Lane share of the register bus
-     - 2.667
+     - 2.66
      - 2.909
      - 0.4 T
 
@@ -1529,7 +1534,7 @@ The second stamp stays in ``reg_clk`` cycles because ``reg_ack`` and ``reg_rdata
 Core and register resets are applied at power-on in every case, and in mid-stream in ``mid_resets``, each at one point of the stream and of the register handshake rather than at every phase.
 
 The case ``single_capture`` takes 516 turns, and the stream bench holds up to 65,536 words.
-Its captured bunch 197 sits in word 49 of the turn (bunch 193 in word 48 in the cases made at 7.272 ns).
+Its captured bunch 197 sits in word 49 of the turn, and the last write comes 11 words after it (bunch 193 in word 48 and the write 14 words after it in the cases made at 7.272 ns).
 
 .. list-table:: Events of the case ``single_capture``
    :header-rows: 1
@@ -1543,7 +1548,7 @@ Its captured bunch 197 sits in word 49 of the turn (bunch 193 in word 48 in the 
    * - 26835 (turn 258, word 3)
      - write of 3 to ``CAPTURE_CTRL``
      - after two stopped turns the re-arm fills buffer 1 from index 0 in turns 258 to 513
-   * - 53414 (turn 513, word 62)
+   * - 53412 (turn 513, word 60)
      - write of 1 to ``CAPTURE_CTRL``
      - the write meets entry 255 of buffer 1 and wins, so the capture goes on at index 0 of buffer 0 with single capture off
 

@@ -55,11 +55,12 @@ LIMIT_TAP_NOISES = (1, 67, 255, 511, 2000, -100, 0)
 
 # The stream bench performs the last CAPTURE_CTRL write of the single capture case in the cycle of
 # the write of entry 255, at the bench's clock phases. The captured bunch and the words from its word
-# to the event are given by the bench's core period in ps. At 6.668 ns the register clock spans six
-# core periods within 8 ps, so register writes reach the core every sixth cycle at one phase for
-# long stretches, and the captured bunch moves to word 49 to meet them. A write of 1 has the same
-# outcome one cycle earlier or later, so the model needs no cycle.
-SINGLE_CAPTURES = {6668: (197, 13), 7272: (193, 14)}
+# to the event are given by the bench's core period in ps. From 6.65 to 6.668 ns the register clock
+# spans six core periods within 100 ps, so register writes reach the core every sixth cycle at one
+# phase for long stretches, and the captured bunch moves to word 49 to meet them. At 6.65 and
+# 6.66 ns leads of 9 to 13 words meet entry 255, and the middle one is used. A write of 1 has the
+# same outcome one cycle earlier or later, so the model needs no cycle.
+SINGLE_CAPTURES = {6650: (197, 11), 6660: (197, 11), 6668: (197, 13), 7272: (193, 14)}
 
 
 def single_capture_timing(period_ns):
@@ -416,9 +417,9 @@ def cov_limit_case(gain_mults, period_ns):
 # period rounded to 1 ps, so 6.668 ns at 6.667 ns). At S = 9 and the bench's clock phases each
 # lead puts the tap of lane bunch 98 before the third flush into the cycle of a slot boundary, so
 # that it waits a whole stride, and the tap of lane bunch 0 follows it 7 core cycles later at
-# 6.668 ns (6 at 7.272 ns) and waits the longest that the drop checks allow. The leads were found
-# with the drop checks, and another period needs its own.
-FLUSH_LEADS = {6668: 33, 7272: 39}
+# 6.65 to 6.668 ns (6 at 7.272 ns) and waits the longest that the drop checks allow. The leads
+# were found with the drop checks, and another period needs its own.
+FLUSH_LEADS = {6650: 41, 6660: 38, 6668: 33, 7272: 39}
 
 
 def flush_lead(period_ns):

@@ -75,7 +75,7 @@ def test_marker_events():
 
 # A marker in IDLE starts dealing once the words since the last deal span 48 core periods. At
 # 7.272 ns a gap of 43 words spans 47.3 periods and deals at some clock phases only.
-@pytest.mark.parametrize("period, words, unsure", [(6.667, 40, set()), (7.272, 44, {43})])
+@pytest.mark.parametrize("period, words, unsure", [(6.65, 40, set()), (6.667, 40, set()), (7.272, 44, {43})])
 def test_quiet_gap(period, words, unsure):
     assert quiet_gap(period) == (words, unsure)
     for gap in range(words - 3, words + 3):

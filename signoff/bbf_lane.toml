@@ -41,7 +41,7 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 # PORT BUDGETS
 # Every lane port joins a lane register and a top register within one core cycle. Each side takes
-# half of the 6.667 ns period, but the top takes 60% (4.0 ns) on the register bus, which crosses
+# half of the 6.65 ns period, but the top takes 60% (3.99 ns) on the register bus, which crosses
 # the top to the far lane. In scan shift the tester's 10 ns budget applies.
 [[timing.port]]
 name = "clk"
@@ -51,25 +51,25 @@ driver = "sg13g2_buf_8"
 [[timing.port]]
 name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*"]
 modes = ["func"]
-input_ns = [0.1, 4.0]
+input_ns = [0.1, 3.99]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = ["cfg_ack", "cfg_rdata*"]
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 3.99]
 load_ff = 10
 
 [[timing.port]]
 name = ["rst_n", "smp_*", "scan_en", "test_mode", "scan_in*"]
 modes = ["func"]
-input_ns = [0.1, 3.333]
+input_ns = [0.1, 3.325]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
 name = ["ready", "kick_*", "scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 3.333]
+output_ns = [0.0, 3.325]
 load_ff = 10
 
 [[timing.port]]
@@ -88,7 +88,8 @@ from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
 # SPEED GRADE
-# The locked limits hold the core clock at 7.272 ns. This release runs it at 6.667 ns (150 MHz).
+# The locked limits hold the core clock at 7.272 ns. This release runs it at 150 MHz (6.667 ns),
+# signed off at 6.65 ns ("Antares-BBF specification", section "Rates").
 [[goal]]
 figure = "period_ns"
 max = 6.667

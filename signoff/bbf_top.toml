@@ -94,15 +94,16 @@ reason = "read data is held in the core until the request falls, and taken only 
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
-# At 150 MHz only the core clock's tree and its flops' clock pins draw more than in release 1.3,
-# whose 179.57 mW rise to 184.5 mW, and closure may add 2% of the block ("Antares-BBF
+# At the sign-off period of 6.65 ns only the core clock's tree and its flops' clock pins draw more
+# than in release 1.3, whose 179.57 mW rise to 184.57 mW, and closure may add 2% of the block ("Antares-BBF
 # specification", section "Power").
 [[goal]]
 figure = "power_mw"
-max = 188.1
+max = 188.2
 
 # SPEED GRADE
-# The locked limits hold the core clock at 7.272 ns. This release runs it at 6.667 ns (150 MHz).
+# The locked limits hold the core clock at 7.272 ns. This release runs it at 150 MHz (6.667 ns),
+# signed off at 6.65 ns ("Antares-BBF specification", section "Rates").
 [[goal]]
 figure = "period_core_clk_ns"
 max = 6.667
