@@ -21,7 +21,7 @@ check_simulator = poppy sim -nospecify --threads $(SIM_THREADS) --top {top} -f {
 # period, each with the model's cases made at that period and its outputs in a folder of its own.
 # The target fails when any period fails. The committed cases are those of design.json's period,
 # which model-check holds them to.
-CHECK_PERIODS = 6.667 7.272
+CHECK_PERIODS = 6.65 7.272
 period_dir = $(CHECKS_DIR)/period_$(1)
 period_cases = $(call period_dir,$(1))/cases
 
