@@ -1,4 +1,4 @@
-# Failing setup endpoints of a signed-off layout at another core period, from the sign-off's own
+# Setup endpoints of a signed-off layout at another core period, from the sign-off's own
 # netlists, parasitics and effective constraints. The core period and the port budgets that are
 # half of it are scaled to PERIOD before the constraints are read.
 set table $::env(TABLE)
@@ -44,7 +44,7 @@ set_cmd_units -capacitance fF
 read_sdc $table.sdc
 puts "core clock $clock: period $old_period -> $new_period ns, $halves port budgets $old_half -> $new_half ns"
 
-# FAILING ENDPOINTS
+# ENDPOINTS
 # One line per endpoint: slack, start and end pins, their cells' masters, the clock arrivals at the
 # launching and capturing registers, and the lane pins that the path crosses.
 proc clock_arrival {pin_name} {
@@ -70,8 +70,10 @@ proc master_of {pin_name} {
   return [get_property [get_cells -of_objects $pin] ref_name]
 }
 
+# SLACK_MAX widens the list to endpoints that pass by less than it.
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0.0}]
 set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 \
-  -slack_max 0.0 -sort_by_slack]
+  -slack_max $slack_max -sort_by_slack]
 set channel [open $table w]
 puts $channel "slack\tstart\tend\tstart_master\tend_master\tlaunch_clock\tcapture_clock\tlane_pins"
 foreach end $ends {
@@ -88,4 +90,4 @@ foreach end $ends {
     [master_of $finish] [clock_arrival $start] [clock_arrival $finish] [join $crossed ,]] "\t"]
 }
 close $channel
-puts "[llength $ends] failing endpoints in $table"
+puts "[llength $ends] endpoints under $slack_max ns of slack in $table"
