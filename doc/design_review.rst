@@ -7,6 +7,7 @@ A second reading of the plan added rows 14 and 15.
 Rows 16 to 25 were found later, by a failing run or by reasoning about the built design, and each names the run that shows it.
 Rows 26 to 29 belong to release 1.2, the single-capture change made in the metal layers.
 Rows 30 to 37 belong to release 1.3 and come from a review of the clock-gating plan made with the specification and the plan alone, before the RTL was changed.
+Rows 38 to 47 belong to release 1.4 and come from a review of the 150 MHz plan (SRAM clock advance, register-bus split, bounds, sign-off period and power ceiling) made with the specification and the plan alone. It was made after the first trial layout at 6.667 ns and before the release layout.
 The last column names the testbench run (``+test=NAME`` of ``tb/bbf_tb.sv``), the flow step or the project script that must show the fix.
 Rows whose check belongs to a later stage say so.
 
@@ -204,3 +205,53 @@ Rows whose check belongs to a later stage say so.
      - low
      - The specification's section on spare cells requires a free leaf for a new flop.
      - the next metal-only change
+   * - 38
+     - The sign-off period moves to suit the locked testbench, but a bench period other than the cases' would leave the flush lead, the single-capture timing and the reset events of the cases tied to the old period.
+     - high
+     - The cases carry their period in their headers, the model and the checks take it from design.json, and the flush lead and single-capture timing are found again for 6.65 ns. Every check refuses cases of another period.
+     - sign-off ``bench`` at 6.65 ns, ``make drop-checks``, ``make latency``, ``make stream-identity`` at 6.65 and 7.272 ns
+   * - 39
+     - The register bus's share was given as 4.0 ns at 6.667 ns, while 0.6 T at 6.65 ns is 3.99 ns, so the lane's SDC and its sign-off limits could disagree.
+     - medium
+     - The share is computed to 1 ps in the lane's SDC and both the limits and the specification give it at the sign-off period.
+     - sign-off ``sdc`` of the lane
+   * - 40
+     - ``rst_n`` and ``ready`` keep T/2 on both sides although they run as far as the register bus.
+     - medium
+     - Both are groups of the boundary check, which holds the top to its half at 6.65 ns.
+     - ``make boundary`` (groups core reset and ready)
+   * - 41
+     - The SRAM buffers change the lane's insertion delay, which the budget views and the top's tree use.
+     - medium
+     - The insertion is measured again on every routed lane, and the budget views and the top follow it, and flat timing checks insertion and skew over every core flop.
+     - the lane's budget views, ``scripts/flat_timing.py``
+   * - 42
+     - A bound on the reset ports cannot make every synchronizer release in the same core cycle.
+     - medium
+     - The specification says the bound only keeps the spread to one core cycle, and that a release of the core and flush synchronizers one cycle apart is not simulated.
+     - not checked (listed in the README)
+   * - 43
+     - The covariance read gains less from the advance than it misses by, so repair must close the rest.
+     - low
+     - The read paths are judged at sign-off at 6.65 ns.
+     - sign-off ``slack`` of the lane
+   * - 44
+     - The setup figure into the kick-parameter SRAM after the advance exceeds its spare before it.
+     - low
+     - The specification says that the figures after the advance come from a new placement.
+     - none needed
+   * - 45
+     - The power scaling leaves out the new buffers, the clock gates and any idle SRAM clock power.
+     - low
+     - The ceiling is a goal on the sign-off's measured power of the new layout, which includes them, and the 137.5 MHz figure is reported beside it.
+     - sign-off ``power`` and ``goals``
+   * - 46
+     - The extraction's calibration factors were measured on release 1.3's layouts.
+     - low
+     - The correlation is run again on the release 1.4 layouts.
+     - ``make correlation``
+   * - 47
+     - Details of the SRAM clock buffers (one buffer for both pins of a two-port SRAM, placement outside the halo) were not stated.
+     - low
+     - One buffer drives both clock pins of a two-port SRAM, and detailed placement legalizes it beside the pins.
+     - the sign-off's ``clocks`` and ``electrical``
