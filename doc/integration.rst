@@ -7,6 +7,16 @@ The chip therefore needs the views of the top alone, and the lane's views serve 
 The block is a strip of 5796.48 by 1164.24 um with the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clocks, resets, register master and test controller on its west edge.
 It takes one supply pair (VDD and VSS, 1.20 V nominal) and three mutually asynchronous clocks.
 
+Release 1.4 is release 1.3's function at a core clock of 150 MHz, signed off at 6.65 ns, and it runs at 137.5 MHz as well.
+It takes release 1.3's place in the chip with the same footprint: the top's and the lane's outlines, pins, supply pins and obstruction layers are those of release 1.2 (``make footprint``).
+What changes for the chip:
+
+- The core clock may run at up to 150 MHz, with the same 0.22 ns setup and 0.05 ns hold uncertainty. The sample clock, the register clock and scan shift do not change.
+- The timing views are built anew from the new layouts, and the hand-off SDCs give the core clock at the sign-off period. Timed at 7.272 ns they only gain margin.
+- Inside the block the register bus gives the top 60% of the core period at the lane pins, so the lane's views and budgets differ from release 1.3's on ``cfg_*``. The chip sees no lane pin.
+- The reset ports are bounded at 6.4 ns to the reset synchronizers (7.0 ns in release 1.3).
+- The power on the sample stream rises with the core clock (section "Workload power"), within the ceiling of 188.2 mW at the typical corner, and the static drop follows it.
+
 Release 1.3 is release 1.2's function in new base layers at both levels, built to cut the block's power.
 It takes release 1.2's place in the chip without a change: the top's outline, its pins (names, layers, shapes and positions), its supply pins and its obstruction layers are those of release 1.2, and so are the lane's outline and pins (``make footprint``).
 What changes for the chip is the power (section "Workload power"), the timing views, which are built anew from the new layouts, and the spare cells, which stand in new places (section "Spare cells").
@@ -314,7 +324,7 @@ Clocks
      - Insertion at slow (ns)
      - Insertion at fast (ns)
    * - ``core_clk``
-     - 7.272
+     - 7.272 (6.65 from release 1.4)
      - 40
      - 9,660
      - 2.05 to 2.44

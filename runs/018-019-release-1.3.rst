@@ -4,7 +4,7 @@ Runs 018 and 019: release 1.3, power in new base layers
 Release 1.3 is release 1.2's function, single capture and ``ID`` 0x0BBF0002 included, in new base
 layers at both levels. Its job is power: the block's power on the sample stream at the typical
 corner had to come down by 5%, from 195.76 mW to at most 186.0 mW, with every stream, the latency
-and the footprint of release 1.2. It signs off at 179.44 mW, 8.3% below release 1.2.
+and the footprint of release 1.2. It signs off at 179.57 mW, 8.3% below release 1.2.
 
 Run 018 is the working build: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on the layouts of
 both levels, then both levels again with ``--record`` after the top's spare clusters were raised to 36. It
