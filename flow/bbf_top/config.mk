@@ -92,9 +92,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 # so the spare clusters stand amid their cells rather than on a grid over the bands.
 export SPARE_UNITS = u_regs u_reg_port u_capture u_kick_merge u_distributor
 # The gated top has fewer logic cells, and one cluster in 800 of them gave 13 clusters over the
-# 5.8 mm of the bands, with distributor flops 650 um from the nearest spare (run 018). The top
-# keeps the 36 clusters that release 1.2 had.
-export SPARE_CLUSTERS = 36
+# 5.8 mm of the bands, with distributor flops 650 um from the nearest spare (run 018). The 36
+# clusters of release 1.2 left a distributor flop 357 um from the nearest spare on the 150 MHz
+# placement, and the reach falls with the square root of the count, so the top takes 50.
+export SPARE_CLUSTERS = 50
 
 # PLACEMENT
 # The bands are mostly empty, so a high density keeps each unit's cells together.
