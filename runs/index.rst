@@ -296,3 +296,21 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0
      - 0 (KLayout deck)
      - 301,281 lane, 250,632 top
+   * - 020
+     - lane and top
+     - GDS and full sign-off at 6.65 ns (150 MHz grade), figures recorded; top again with 50 spare clusters
+     - +0.110 lane, +0.511 top
+     - 0
+     - +0.048 lane, +0.075 top
+     - 0
+     - 0 (KLayout deck)
+     - 308,680 lane, 254,591 top
+   * - 021
+     - lane and top
+     - release sign-off of ``28ca1bb`` from a clean checkout, started and not finished
+     -
+     -
+     -
+     -
+     -
+     -
