@@ -1589,6 +1589,48 @@ The first row shows that the d found is not a cycle after entry 255, and the las
 Around them the run stops a single capture with no write near it and checks ``CAPTURE_CTRL``, ``STATUS`` and ``CAPTURE_STATUS`` before and after entry 255 and two turns later, reads back both buffers, and re-arms into the other buffer at index 0.
 It then asserts a core reset of minimum length during a single capture, reads ``CAPTURE_CTRL`` in the first ``reg_clk`` cycle after release, and checks that the buffers kept their entries and that the next capture starts at index 0 of buffer 0.
 
+Capture restart pulse
+~~~~~~~~~~~~~~~~~~~~~
+
+No port shows the restart pulse that the register decoder sends to the capture, so an own test checks it at the unit (``make capture-restart``, part of ``make signoff``).
+It runs ``bbf_regs`` and ``bbf_capture`` alone, with the kit's SRAM and clock-gate models, and feeds one capture a core cycle.
+After a reset and an arming write of 3, it writes ``CAPTURE_CTRL`` one core cycle before, in and one cycle after the cycle in which the single capture writes entry 255 of buffer 0, once with 3 and once with 1.
+A second capture meets the cycle after entry 255, where a restart pulse would skip it.
+In every cycle of the six runs the test reads ``capture_restart``, the enable and single bits, the write index, the active buffer, the completed count and each capture write inside the units.
+It then follows 257 more captures, reads ``CAPTURE_CTRL`` and ``CAPTURE_STATUS`` through the decoder, and reads back both buffers.
+The expected outcomes are those of the Antares-BBF interface specification, sections "Capture" and "Requests that meet".
+In every run entry 255 is written, and in the next cycle the index reads 0, the active buffer 1 and the completed count 1.
+
+.. list-table:: Writes around entry 255 in the capture restart test
+   :header-rows: 1
+
+   * - Write
+     - Cycle
+     - Expected outcome
+   * - 3
+     - one before entry 255
+     - no restart pulse; the stop follows, ``CAPTURE_CTRL`` reads 2, and no later capture is written
+   * - 1
+     - one before entry 255
+     - no restart pulse; single capture is off, so the capture runs on from index 0 of buffer 1 into buffer 0
+   * - 3
+     - of entry 255
+     - no restart pulse; the write wins over the stop, ``CAPTURE_CTRL`` reads 3, and the capture runs on from index 0 of buffer 1 and stops after its entry 255
+   * - 1
+     - of entry 255
+     - no restart pulse; ``CAPTURE_CTRL`` reads 1, and the capture runs on from index 0 of buffer 1 into buffer 0
+   * - 3
+     - one after entry 255
+     - the stop has cleared the enable, so a restart pulse follows the write; the capture starts at index 0 of buffer 1 and stops after its entry 255
+   * - 1
+     - one after entry 255
+     - a restart pulse follows the write, and the capture runs on from index 0 of buffer 1 into buffer 0
+
+The RTL passes all 48 checks of the six runs, and the test takes about a second.
+``make capture-restart-selftest``, also part of ``make signoff``, runs it on two mutated copies of ``bbf_regs`` in the build folder and passes only if each fails on the writes in the cycle of entry 255.
+With the restart sent on every write of 1, whatever the enable, those writes send a pulse into the next cycle, which skips the second capture, and the write one cycle earlier sends one into the cycle of entry 255, which is then not written.
+With the stop winning over a write in the same cycle, those writes leave the capture stopped.
+
 
 RTL freeze
 ----------
