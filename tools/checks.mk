@@ -146,3 +146,35 @@ boundary:
 	@if $(foreach corner,slow fast,grep -qx 0 $(BOUNDARY_DIR)/$(corner).status && \
 	  grep -q '^boundary $(corner): PASS' $(BOUNDARY_DIR)/$(corner).log &&) true; then \
 	  echo "BOUNDARY CHECK PASS"; else echo "BOUNDARY CHECK FAIL"; exit 1; fi
+
+# CAPTURE RESTART
+# A unit test of the register decoder and the capture (scripts/capture_restart.py): CAPTURE_CTRL
+# written one core cycle before, in and one cycle after the cycle in which a single capture writes
+# entry 255, with the restart pulse read inside the decoder, since no port shows it. The self-test
+# runs the test on mutated copies of the decoder in the build folder and passes only if it fails
+# each, on the check of the write in the cycle of entry 255 that the mutant breaks.
+.PHONY: capture-restart capture-restart-selftest
+CAPTURE_RESTART_DIR = $(CHECKS_DIR)/capture_restart
+CAPTURE_RESTART_MUTANTS = restart-on-write stop-wins
+capture_restart_caught_restart-on-write = capture_restart
+capture_restart_caught_stop-wins = single and enable
+capture_restart = $(PYTHON) scripts/capture_restart.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE)
+
+own-checks: capture-restart capture-restart-selftest
+
+capture-restart:
+	$(capture_restart) --out $(CAPTURE_RESTART_DIR)/rtl
+
+# Argument: mutant. Both writes in the cycle of entry 255, of 3 and of 1, must fail that check.
+define capture_restart_mutant
+	$(capture_restart) --mutant $(1) --out $(CAPTURE_RESTART_DIR)/$(1) > $(CAPTURE_RESTART_DIR)/$(1).log 2>&1; \
+	  echo $$? > $(CAPTURE_RESTART_DIR)/$(1).status; grep -v '^PASS ' $(CAPTURE_RESTART_DIR)/$(1).log; \
+	  grep -qx 1 $(CAPTURE_RESTART_DIR)/$(1).status && grep -q '^CAPTURE RESTART FAIL' $(CAPTURE_RESTART_DIR)/$(1).log \
+	  && test "$$(grep -c '^FAIL write of [13] in the cycle of entry 255: $(capture_restart_caught_$(1)):' \
+	    $(CAPTURE_RESTART_DIR)/$(1).log)" = 2 || { echo "mutant $(1) not caught"; status=1; };
+endef
+
+capture-restart-selftest:
+	@mkdir -p $(CAPTURE_RESTART_DIR)
+	@status=0; $(foreach mutant,$(CAPTURE_RESTART_MUTANTS),$(call capture_restart_mutant,$(mutant))) \
+	  if [ $$status = 0 ]; then echo "CAPTURE RESTART SELF-TEST PASS"; else echo "CAPTURE RESTART SELF-TEST FAIL"; exit 1; fi
