@@ -228,8 +228,8 @@ Rows whose check belongs to a later stage say so.
    * - 42
      - A bound on the reset ports cannot make every synchronizer release in the same core cycle.
      - medium
-     - The specification says the bound only keeps the spread to one core cycle, and that a release of the core and flush synchronizers one cycle apart is not simulated.
-     - not checked (listed in the README)
+     - The specification says the bound only keeps the spread to one core cycle. A release of the core and flush synchronizers one cycle apart is simulated in both orders at both core periods.
+     - ``make reset-spread``
    * - 43
      - The covariance read gains less from the advance than it misses by, so repair must close the rest.
      - low

@@ -754,7 +754,7 @@ The bounds are derived against the sign-off period of the faster speed grade, wi
      - Read two core periods after the request has passed its synchronizer, or by the 40 ns register clock after the acknowledge has.
    * - Reset ports to the reset synchronizers
      - 6.4
-     - One core period less the setup uncertainty (6.65 - 0.22 = 6.43 ns, rounded down). The release reaches the synchronizers asynchronously, so they can still release a cycle apart, and the bound only keeps that spread to one core cycle at most. A release of the core and flush synchronizers one cycle apart is not simulated. It was 7.0 ns at 137.5 MHz.
+     - One core period less the setup uncertainty (6.65 - 0.22 = 6.43 ns, rounded down). The release reaches the synchronizers asynchronously, so they can still release a cycle apart, and the bound only keeps that spread to one core cycle at most. A release of the core and flush synchronizers one cycle apart is simulated in both orders by the reset-spread check (section "Reset release spread"). It was 7.0 ns at 137.5 MHz.
 
 FIFO and tap-queue depths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -828,7 +828,7 @@ The sample clock can therefore rise by 18.2% to 147.6 MHz, or the core clock fal
 A checker bound to each of these units flags every write into a full tap queue or FIFO.
 Because the sign-off bench may only drive and watch the ports, the checkers run in a simulation of their own (``make drop-checks``), which repeats every testbench run on the RTL with them bound.
 At the end of a run each checker prints the largest counts it has seen, and a run without all six summaries fails.
-The drop checks, the latency check, the four-state run and the stream identity run at core periods of 6.65 ns and 7.272 ns, each on the model's cases made at that period.
+The drop checks, the latency check, the four-state run and the stream identity run at core periods of 6.65 ns and 7.272 ns, each on the model's cases made at that period, and so does the reset-spread check, which makes its own stream.
 
 
 Resets
@@ -1469,7 +1469,7 @@ Sign-off
 The sign-off command runs at each level, the lane and the top, with the limits of the specification.
 It checks the testbench on the RTL and the netlists, coverage and mutants, equivalence, clock-domain crossings, setup and hold in both modes at the slow and fast corners with extracted parasitics, port budgets and clock arrival at port registers, slew, capacitance and fanout, placement, macros, routing, antennas, the power grid and static IR drop, and DRC and LVS.
 The lane is tested where it stands, by the top's testbench.
-The project's own scripts measure what the command does not: flat timing across the two levels, the top's share of every lane boundary path, insertion delay and skew from the clock pin to each core flop, utilization, halos and channel widths, the latency of every word from the sample FIFO read to the kick FIFO write, the drops and tap waits of the tap queue and the FIFOs, power at the slow and fast corners, a scan shift through every chain, a short four-state simulation in which no control output is unknown after reset, and the two port checks (no sky130 name outside the sky130 wrappers, and kick and capture streams identical across the RTL, the sky130 netlist and the IHP netlist).
+The project's own scripts measure what the command does not: flat timing across the two levels, the top's share of every lane boundary path, insertion delay and skew from the clock pin to each core flop, utilization, halos and channel widths, the latency of every word from the sample FIFO read to the kick FIFO write, the drops and tap waits of the tap queue and the FIFOs, power at the slow and fast corners, a scan shift through every chain, a short four-state simulation in which no control output is unknown after reset, a core reset in mid-stream whose core and flush synchronizers release one core cycle apart, and the two port checks (no sky130 name outside the sky130 wrappers, and kick and capture streams identical across the RTL, the sky130 netlist and the IHP netlist).
 
 The stream-identity check runs every model case through the RTL, the sky130 reference netlist and the routed IHP netlists with one testbench.
 The three resets are asserted at power-on and released together, and the setup and the case's register events are written through the register port.
@@ -1556,6 +1556,61 @@ The last write is timed for the stream bench, in which it lands in the very cycl
 A write of 1 has the same outcome a cycle earlier or later, so the model applies it between words.
 Where the stop wins the collision or comes a cycle late, the capture ends instead, and ``CAPTURE_CTRL``, ``STATUS`` and ``CAPTURE_STATUS`` read differently from the model.
 The read-back covers buffer 1 and entries 0 and 1 of buffer 0, and the case lists entries 2 to 255 of buffer 0, which still hold the first fill.
+
+Reset release spread
+~~~~~~~~~~~~~~~~~~~~
+
+The release of ``core_rst_n`` reaches the core synchronizer (``u_core_reset``) and the flush synchronizer (``u_flush_reset``) asynchronously, so in silicon they can leave reset one core cycle apart, in either order (table "Crossing bounds").
+The reset-spread check (``make reset-spread``, part of ``make signoff``) simulates that on the RTL at core periods of 6.65 ns and 7.272 ns, in three runs at each: the core synchronizer first, the flush synchronizer first, and both together as the control.
+The simulation has no metastability, so the spread is made by forcing the first stage of the late synchronizer to 0 from the release across the first core edge and then releasing it, as a first stage that meets the release in its recovery window and resolves to 0 would do.
+The late synchronizer then releases at the third core edge after ``core_rst_n`` rises and the other at the second, and the run fails unless it sees them at exactly those edges.
+
+The bench configures every lane bunch so that its kick depends on its own sample alone (a = b = 0, k2 = 0, the refresh frozen, a phase index of 0 or 128) and opens the fill mask.
+It sends a word on every sample clock, each with data of its own and a marker every 104 words.
+After two dealt turns it asserts ``core_rst_n`` for its minimum length of 160 ns right after word 50 of a turn, while 14 words (15 at 7.272 ns) are in the core, 3 in the kick FIFO and a kick word on the port.
+The stream goes on through the reset and the clear sweep, and stops once three turns are dealt after the release.
+The bench follows every word by its data from the sample FIFO read through the distributor and the kick FIFO write to the kick port, and the drop and latency checkers are bound as in their own runs.
+Each kick word before the reset must equal the stateless kicks of its word, which shows that the bench pairs kick words with their words (all 238 carry data, 236 at 7.272 ns).
+A run passes only when:
+
+* no kick word that leaves the port after the assertion belongs to a word dealt before it, every kick word after the reset carries 0 because the reset cleared the fill mask, and the first kick word after it carries the marker;
+* the first word dealt after the release is the first marker that reaches the distributor with all lanes ready, at least one marker before it met lanes not ready, every later word is dealt, and ``MARKER_ERRORS`` reads 0;
+* every word dealt after the release takes 18 core cycles from the sample FIFO read to the kick FIFO write, and the latency checker finds 18 for every word of the run;
+* every word that the sample port takes after the release is written into the sample FIFO, read by the core, and either dealt, with its kick word at the port, or counted in ``DROP_COUNT``, and no tap queue or FIFO drops a word;
+* no control output (``kick_valid``, ``kick_turn``, ``reg_ack``, ``scan_out``, and ``kick_data`` and ``reg_rdata`` where they are defined) is unknown at any rising edge of the three clocks from the release on.
+
+All six runs pass.
+
+.. list-table:: Outcome of the reset-spread check
+   :header-rows: 1
+
+   * - Core period
+     - All lanes ready after the release
+     - Dealing resumes
+     - After the release
+   * - 6.65 ns
+     - 259 core cycles, 260 with the core synchronizer last
+     - at the next marker, 37 core cycles after ready (36 with the core synchronizer last), after 2 markers met the sweep
+     - 316 words dealt at 18 core cycles, 240 dropped and counted
+   * - 7.272 ns
+     - 259 core cycles, 260 with the core synchronizer last
+     - at the next marker, 12 core cycles after ready (11 with the core synchronizer last), after 2 markers met the sweep
+     - 316 words dealt at 18 core cycles, 240 dropped and counted
+
+The spread moves only the cycle in which the lanes become ready.
+Nothing is in flight at the release, and the first word written after it reaches the sample FIFO's read register no earlier than 3 T_s + 2 T_c after the release (37.3 ns at 6.65 ns, and 44.0 ns at the seventh core edge in the runs), while both synchronizers have released by the third core edge, less than 3 T_c (19.95 ns) after it.
+A sample-side or pointer synchronizer that resolves late only delays that word.
+
+``make reset-spread-selftest``, also part of ``make signoff``, runs the same bench on five bad inputs at 6.65 ns, in all three orders, and passes only if each fails its own check in every run while the stream before the reset passes:
+
+* the kick FIFO's read side reset by ``sample_rst_n`` alone, which lets the core reset leave it reading its old storage (no stale kick: two kick words of data come out during the reset);
+* the sample FIFO's write side reset by ``sample_rst_n`` alone (no word dropped: the write side goes on through the reset, 23 or 24 words are dropped into the full FIFO, and the core reads 8 words more than were written after the release);
+* a distributor that starts at a marker without ``lanes_ready`` (dealing resumes: it deals marker word 332 with the lanes still sweeping);
+* a kick FIFO whose reset leaves ``kick_valid`` unknown (known outputs: unknown at 6 edges after the release);
+* the real RTL held to a latency of 17 core cycles (latency: 316 faults).
+
+The mutants are copies of one RTL file each, changed in the build folder.
+The check covers one point of the stream and one phase of the three clocks at each period, and the netlists are not run.
 
 Single capture
 ~~~~~~~~~~~~~~
