@@ -75,8 +75,9 @@ stream-identity: check-cases $(if $(filter sky130,$(STREAM_DESIGNS)),$(CHECK_SKY
 # OWN CHECKS
 # What the sign-off command does not measure: scan shift, the four-state run, flat timing with
 # flat insertion delay and skew, channel widths, latency, kit names and the stream identity of
-# the RTL, the sky130 reference netlist and the IHP netlist, and the top's share of the lane
-# boundary paths. Each prints its own verdict line; the target fails on the first check that fails.
+# the RTL, the sky130 reference netlist and the IHP netlist, the core reset whose synchronizers
+# release a core cycle apart, and the top's share of the lane boundary paths. Each prints its own
+# verdict line; the target fails on the first check that fails.
 .PHONY: own-checks flat-timing channels latency kit-names
 
 # The top's parasitics are the flow's corner copies, or the sign-off's where FLAT_TOP_SPEF names
@@ -102,7 +103,8 @@ latency: check-cases
 kit-names:
 	$(PYTHON) scripts/check_kit_names.py --root $(CHECK_SOURCE)
 
-own-checks: kit-names latency four-state scan-shift stream-identity drop-checks flat-timing channels boundary
+own-checks: kit-names latency four-state scan-shift stream-identity drop-checks reset-spread reset-spread-selftest \
+  flat-timing channels boundary
 
 # DROP CHECKS
 # The sign-off bench may not reach inside the design, so the checks that bind to the tap queue
@@ -114,6 +116,22 @@ drop_checks_run = $(PYTHON) scripts/drop_checks.py --simulator '$(check_simulato
 
 drop-checks: check-cases
 	@$(call each_period,drop_checks_run)
+
+# RESET RELEASE SPREAD
+# A core reset of minimum length in mid-stream, released so that the core and flush synchronizers
+# leave reset one core cycle apart in each order, and together as the control run, at each core
+# period. The bench makes its own stream and needs no cases. The self-test runs the bench on bad
+# inputs (mutated copies of the RTL in the build folder and a wrong latency) and passes only if
+# each fails its own check in every run.
+.PHONY: reset-spread reset-spread-selftest
+RESET_SPREAD_DIR = $(CHECKS_DIR)/reset_spread
+reset_spread = $(PYTHON) scripts/reset_spread.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE)
+
+reset-spread:
+	@$(reset_spread) --periods $(CHECK_PERIODS) --out $(RESET_SPREAD_DIR)
+
+reset-spread-selftest:
+	@$(reset_spread) --self-test --out $(RESET_SPREAD_DIR)/selftest
 
 # LANE BOUNDARY
 # The flat sign-off layout at the slow and fast corners, with the lane parasitics read into every
