@@ -218,7 +218,13 @@ puts $stream "# Budgets count from the clock pins, and scripts/handoff_ports.tcl
 puts $stream "# the sign-off drivers. The Liberty view of the same mode and corner carries the clock tree,"
 puts $stream "# and $dropped exceptions on the block's own cells are left to it."
 puts $stream "\n# CLOCKS"
-puts $stream [join [concat $clocks $slews] \n]
+puts $stream "# Each clock reaches its pin after the sign-off's driver, given as source latency from its early"
+puts $stream "# arrival at the pin, so that a path launched by one clock and captured by another (scan_en in"
+puts $stream "# shift) sees the two pins as far apart as in the sign-off. Within one clock it cancels."
+set latencies [lmap clock [lsort [dict keys $pin_arrivals]] {
+  format "set_clock_latency -source %.4f \[get_clocks {%s}\]" [dict get $pin_arrivals $clock -min] $clock
+}]
+puts $stream [join [concat $clocks $latencies $slews] \n]
 puts $stream "\n# DERATES"
 puts $stream [join $derates \n]
 puts $stream "\n# TRANSITION LIMITS"
