@@ -49,9 +49,12 @@ set_output_delay {*}$sample_edge -min 0.0 [get_ports {kick_valid kick_turn kick_
 # REGISTER PORT
 # The address and data are held by the four-phase handshake, so the housekeeping end at the far
 # side of the chip gets 22 ns each way.
+# The housekeeping end need not balance its tree against the block's, so in the layout the inputs
+# also hold against a flop clocked at the clock pin itself. Their minimum delay counts from the edge
+# at the pin, not from the mean arrival at the port registers as in the sign-off.
 set register_edge [at_mean_arrival reg_clk]
-set_input_delay {*}$register_edge -max 22.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_input_delay {*}$register_edge -min 0.1 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay -clock reg_clk -min 0.1 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay {*}$register_edge -max 22.0 -add_delay [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 set_output_delay {*}$register_edge -max 22.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register_edge -min 0.0 [get_ports {reg_ack reg_rdata*}]
 
