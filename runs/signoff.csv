@@ -25,16 +25,16 @@ bbf_top,bench_port_latency_ns,160.12
 bbf_top,bench_port_latency_sample_cycles,20
 bbf_top,bench_stream_end_ns,68904.9
 bbf_top,bench_stream_start_ns,42262.9
-bbf_top,cell_area_um2,254591
+bbf_top,cell_area_um2,256015
 bbf_top,core_area_um2,6.69579e+06
 bbf_top,die_area_um2,6.74849e+06
-bbf_top,excepted_endpoints,2454
+bbf_top,excepted_endpoints,2450
 bbf_top,exceptions,49
-bbf_top,hold_slack_ns,0.074682
+bbf_top,hold_slack_ns,0.096413
 bbf_top,max_delays_ns,17.4
 bbf_top,period_ns,6.65
-bbf_top,power_mw,183.377
-bbf_top,setup_slack_ns,0.511398
+bbf_top,power_mw,183.29
+bbf_top,setup_slack_ns,0.541282
 bbf_top,synth_cells,6149
-bbf_top,timed_endpoints,15289
-bbf_top,wire_length_um,1.76762e+06
+bbf_top,timed_endpoints,15287
+bbf_top,wire_length_um,1.77031e+06
