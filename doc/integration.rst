@@ -15,6 +15,7 @@ What changes for the chip:
 - The timing views are built anew from the new layouts, and the hand-off SDCs give the core clock at the sign-off period. Timed at 7.272 ns they only gain margin.
 - Inside the block the register bus gives the top 60% of the core period at the lane pins, so the lane's views and budgets differ from release 1.3's on ``cfg_*``. The chip sees no lane pin.
 - The reset ports are bounded at 6.4 ns to the reset synchronizers (7.0 ns in release 1.3).
+- The plain SDC views give each clock its arrival at the pin as source latency (section "Port timing"), and the register port's inputs also hold against a flop clocked at the ``reg_clk`` pin.
 - The power on the sample stream rises with the core clock (section "Workload power"), within the ceiling of 188.2 mW at the typical corner, and the static drop follows it.
 
 Release 1.3 is release 1.2's function in new base layers at both levels, built to cut the block's power.
@@ -370,6 +371,13 @@ The budgets count from the mean clock arrival at the block's port registers, not
 Seen from the chip, the reference edge therefore lies after the edge at the clock pin by the arrival below.
 A maximum budget counts from the late arrival at the reference register and a minimum budget from the early one.
 The plain SDC views hold these figures folded into every budget.
+From release 1.4 they also give each clock its early arrival at the pin behind the sign-off's driver as source latency, which cancels within one clock.
+It matters only where one clock launches and another captures, which is ``scan_en`` in the shift mode: timed against the core clock, it also reaches the sample and register registers, whose pins the sign-off reaches 21 and 32 ps after the core clock pin (run 023).
+Without it, those arcs came out that much pessimistic through the views.
+
+The register port's inputs also hold against a flop that the chip clocks at the ``reg_clk`` pin itself, with no tree, from release 1.4 on ("Antares-BBF specification", section "Clock tree").
+Through the top's slow view such a flop (``sg13g2_dfrbpq_1``, 0.33 ns from clock to output) holds ``reg_wdata[0]`` by 0.730 ns (run 023).
+The other inputs keep the budgets in the table below, which count from the reference edge.
 
 .. list-table:: Reference edge of the port budgets, after the clock edge at the driver of the clock pin (run 014)
    :header-rows: 1
@@ -900,7 +908,7 @@ Every reset pin with arcs must show a recovery check at the slow corner and a re
 The check also compares the LVS netlist of each level with the COMPONENTS of its routed DEF, instance by instance, and fails on any instance that is missing, extra, of another master or without a VDD and a VSS connection.
 The chip-flop check of the top's functional Liberty view (``LEVEL_slow.lib``) runs as before.
 
-.. list-table:: Largest difference to the sign-off in ``make views-check`` (ns)
+.. list-table:: Largest difference to the sign-off in ``make views-check`` (ns, run 023)
    :header-rows: 1
    :widths: 24 14 24 14 24
 
@@ -910,27 +918,27 @@ The chip-flop check of the top's functional Liberty view (``LEVEL_slow.lib``) ru
      - Hold, fast
      - Port
    * - ``bbf_top`` shift
-     - 0.0074
-     - ``scan_out[2]``
-     - 0.0047
+     - 0.0092
      - ``scan_out[9]``
+     - 0.0026
+     - ``reg_rdata[25]``
    * - ``bbf_top`` func
-     - 0.0018
-     - ``reg_rdata[29]``
-     - 0.0047
-     - ``scan_out[9]``
+     - 0.0031
+     - ``reg_wdata[16]``
+     - 0.0023
+     - ``reg_rdata[25]``
    * - ``bbf_lane`` shift
-     - 0.0016
-     - ``rst_n``
-     - 0.0010
-     - ``cfg_wdata[3]``
+     - 0.0031
+     - ``ready``
+     - 0.0018
+     - ``ready``
    * - ``bbf_lane`` func
-     - 0.0016
-     - ``rst_n``
-     - 0.0010
-     - ``cfg_wdata[3]``
+     - 0.0031
+     - ``ready``
+     - 0.0018
+     - ``ready``
 
-Every difference in the table is on the pessimistic side.
+Every difference in the table is on the pessimistic side except the setup of ``reg_wdata[16]``, which the views give 3.1 ps more slack than the sign-off.
 
 
 Limits of the hand-off

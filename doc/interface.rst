@@ -25,7 +25,7 @@ Top ports
      - 1
      -
      - west
-     - core clock, 137.5 MHz
+     - core clock, up to 150 MHz (137.5 MHz before release 1.4)
    * - ``core_rst_n``
      - in
      - 1

@@ -667,6 +667,58 @@ The design has full scan, with chains by clock domain:
 
 The chains are stitched by the flow after placement, and the RTL ties the scan outputs to 0.
 
+Scan enable
+~~~~~~~~~~~
+
+In the shift mode ``scan_en`` is timed against the core clock, with the tester's minimum input delay of 0.1 ns counted from the mean arrival at the top's core registers.
+It reaches 2,593 pins: the scan flops and clock gates of the top on all three clocks, and the ``scan_en`` pins of the four lanes.
+Hold at a pin asks for a delay from the port of at least
+
+   d_min = t_late + t_hold + 0.05 ns - (t_ref + 0.1 ns)
+
+where t_late is the late clock arrival at the pin's register, t_hold its hold time, t_ref the early arrival at the reference register and 0.05 ns the hold uncertainty.
+At the lane pins, t_late + t_hold is the lane's clock pin arrival plus the hold arc of its timing view.
+
+.. list-table:: Least delay from ``scan_en`` that hold asks for, and the delay there (run 023, ``scripts/scan_enable_paths.tcl``)
+   :header-rows: 1
+
+   * - Pins
+     - d_min, fast (ns)
+     - d_min, slow (ns)
+     - Shortest path, fast (ns)
+     - Longest path, slow (ns)
+   * - top, core clock
+     - 0.017
+     - 0.069
+     - 0.527
+     - 9.196
+   * - lanes
+     - -0.124
+     - -0.375
+     - 0.903
+     - 8.335
+   * - top, register clock
+     - -0.761
+     - -1.638
+     - 0.575
+     - 4.192
+   * - top, sample clock
+     - -0.708
+     - -1.510
+     - 1.710
+     - 8.279
+
+The top's core registers are clocked up to 0.18 ns after the reference at the fast corner, and the hold time of their scan-enable pins is about -0.1 ns, so hold asks for no more than 17 ps.
+The sample and register clocks reach their registers 0.7 ns or more before the core reference, and the lanes' own trees put their flops after their pins.
+Hold therefore needs no delay cell on ``scan_en``, and none stands there: its 615 buffers and inverters come from the placement's timing-driven rebuffering (482) and the fanout repair (132), with the input buffer.
+They form a fanout tree for the 2,593 pins, which the placer strings across the 5.8 mm of the die because the enable's setup is left free in the layout.
+Its longest path holds 25 cells and takes 9.2 ns at the slow corner, against 18.9 ns of setup slack in the 40 ns shift period and 0.54 ns of hold slack at the fast corner.
+
+Two trial layouts timed ``scan_en`` against one core period to the core registers and the lanes instead (run 023's record).
+They cut the longest path to 13 to 16 cells and 4.0 to 4.4 ns, but kept 553 to 630 cells and took the top's functional setup slack from +0.54 ns to +0.04 and +0.13 ns.
+The string stays, because it does not come from hold and a shorter one saves no cells and costs the functional margin.
+
+
 Registers that load under an enable are clocked through ``bbf_clock_gate`` (IHP ``sg13g2_slgcp_1``) from release 1.3 on.
 Before, only the configuration bank and the 13 fill-mask words were gated, and every other register with an enable clocked in every cycle through a hold multiplexer.
 A gate's enable is the OR of every condition under which its registers loaded before, so each register holds the same value in every cycle as without the gate.
@@ -1097,6 +1149,12 @@ The sample clock has a small tree from its north pin to the north band and down 
 
 Balancing at the lane pins instead would leave a top flop and the lane flop it feeds 2.0 ns apart (row 1 of the design review).
 The budgets are upper bounds. A shorter tree only adds margin, because the port budgets count from the mean clock arrival at the registers.
+
+The register port's inputs hold against a flop clocked at the ``reg_clk`` pin itself as well, because the housekeeping logic at the far side of the chip need not balance its tree against the block's.
+The sign-off keeps the budget of the interface, a minimum delay of 0.1 ns after the mean arrival at the port registers, and the layout times the same 0.1 ns from the edge at the pin.
+The 150 MHz top clocks the ``held_*`` registers 0.93 ns after the pin at the slow corner in the layout's extraction, through a root and a leaf buffer ahead of their clock gate that release 1.3's tree did not have (0.67 ns there).
+A flop at the pin then missed hold at ``reg_wdata[0]`` by 0.082 ns through the top's slow view (run 022).
+With the layout's bound the 50 inputs take 66 more cells, mostly delay cells, and the same case passes by 0.730 ns (run 023).
 
 SRAM clock advance
 ~~~~~~~~~~~~~~~~~~

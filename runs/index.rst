@@ -314,3 +314,21 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      -
      -
      -
+   * - 022
+     - lane and top
+     - release sign-off of ``5a5aa89`` from a clean checkout: both levels pass, stopped at the views check
+     - +0.110 lane, +0.511 top
+     - 0
+     - +0.048 lane, +0.075 top
+     - 0
+     - 0 (KLayout deck)
+     - 308,680 lane, 254,591 top
+   * - 023
+     - lane and top
+     - GDS, release sign-off of ``3e0ac5c`` (release 1.4)
+     - +0.110 lane, +0.541 top
+     - 0
+     - +0.048 lane, +0.096 top
+     - 0
+     - 0 (KLayout deck)
+     - 308,677 lane, 256,015 top
