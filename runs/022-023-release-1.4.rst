@@ -167,31 +167,31 @@ the sign-off's parasitics and constraints.
    * - Layout
      - Cells
      - Longest path
-     - Shift setup, slow
+     - Shift setup, slow / fast
      - Shift hold, fast / slow
      - Top's functional setup / hold
    * - run 022
      - 540
      - 25 cells, 9.1 ns
-     - +18.888
+     - +18.888 / +25.634
      - +0.473 / +1.325
      - +0.511 / +0.075
    * - trial A
      - 630
      - 16 cells, 4.4 ns
-     - +23.507
+     - +23.507 / +27.354
      - +0.328 / +0.711
      - +0.135 / +0.047
    * - trial B
      - 553
      - 13 cells, 4.0 ns
-     - +23.142
+     - +23.142 / +27.098
      - +0.359 / +0.821
      - +0.037 / +0.075
    * - run 023
      - 615
      - 25 cells, 9.2 ns
-     - +18.918
+     - +18.918 / +25.651
      - +0.535 / +1.504
      - +0.541 / +0.096
 
