@@ -1,6 +1,4 @@
-// Unit test of the capture restart pulse: the register decoder and the capture, with a write of
-// CAPTURE_CTRL one core cycle before, in and one cycle after the cycle in which a single capture
-// writes entry 255. No port shows the pulse, so the bench reads it inside the decoder.
+// Writes CAPTURE_CTRL around a single capture's entry 255 and reads the restart pulse in the decoder.
 `timescale 1ns/1ps
 
 module capture_restart_tb;
