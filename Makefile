@@ -5,6 +5,36 @@ THREADS ?= 8
 .PHONY: all cases model-check synth place layout sky130-ref views signoff signoff-lane signoff-top
 all: place
 
+# RELEASE 1.5: GROW-DAMP OPEN-LOOP TURNS
+# Release 1.5 is release 1.4 with the open-loop phase added to its routed top. Release 1.4's RTL,
+# model, bench and cases stay as they are; release 1.5's changes to them stand as patches in
+# eco/grow_damp, which are applied to a copy here. The copy keeps the project's folder names, and its
+# design description names the copy's files. Its cases are made by the patched model at design.json's
+# core period.
+ECO = grow_damp
+ECO_DIR = $(BUILD)/eco/$(ECO)
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED = rtl tb model tests scripts doc design.json
+
+.PHONY: eco-src
+eco-src: $(ECO_DIR)/design.json
+
+$(ECO_DIR)/src.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_PATCHES) scripts/eco_design.py $$(git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f) \
+		> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/tests/mutants/*/__pycache__ $(ECO_SRC)/model/__pycache__
+	$(foreach patch,$(ECO_PATCHES),patch -s -p1 -d $(ECO_SRC) < $(patch) &&) true
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --out tests/cases > /dev/null
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) --output $@
+
 include tools/tools.mk
 
 # MODEL AND EXPECTED STREAMS
