@@ -19,3 +19,4 @@ include tools/power.mk
 $(PROJECT_ROOT)/build/synth/bbf_lane/netlist.v: $(SYNTH_DIR)/bbf_lane/netlist.v ;
 $(PROJECT_ROOT)/build/synth/bbf_top/netlist.v: $(SYNTH_DIR)/bbf_top/netlist.v ;
 include tools/correlation.mk
+include tools/eco.mk
