@@ -37,6 +37,27 @@ diff -ru a/rtl/bbf_capture.sv b/rtl/bbf_capture.sv
      end
    end
  
+diff -ru a/rtl/bbf_distributor.sv b/rtl/bbf_distributor.sv
+--- a/rtl/bbf_distributor.sv
++++ b/rtl/bbf_distributor.sv
+@@ -25,6 +25,8 @@
+ 
+   output logic        word_valid,       // side-band, in step with the merge transport register
+   output logic        word_turn,
++  output logic        next_valid,       // word_valid and word_turn one cycle ahead
++  output logic        next_turn,
+   output logic [1:0]  word_rotation
+ );
+ 
+@@ -211,6 +213,8 @@
+ 
+   assign word_valid    = valid_line[SIDE_DELAY-1];
+   assign word_turn     = turn_line[SIDE_DELAY-1];
++  assign next_valid    = valid_line[SIDE_DELAY-2];
++  assign next_turn     = turn_line[SIDE_DELAY-2];
+   assign word_rotation = rotation_line[2*SIDE_DELAY-1 -: 2];
+ 
+ endmodule
 diff -ru a/rtl/bbf_kick_merge.sv b/rtl/bbf_kick_merge.sv
 --- a/rtl/bbf_kick_merge.sv
 +++ b/rtl/bbf_kick_merge.sv
@@ -47,7 +68,16 @@ diff -ru a/rtl/bbf_kick_merge.sv b/rtl/bbf_kick_merge.sv
  module bbf_kick_merge (
    input  logic         clk,
    input  logic         rst_n,
-@@ -19,8 +20,15 @@
+@@ -12,6 +13,8 @@
+ 
+   input  logic         word_valid,
+   input  logic         word_turn,
++  input  logic         next_valid,      // word_valid and word_turn one cycle ahead
++  input  logic         next_turn,
+   input  logic [1:0]   word_rotation,
+ 
+   input  logic         mask_we,
+@@ -19,8 +22,15 @@
    input  logic [31:0]  mask_wdata,
    output logic [31:0]  mask_rdata,
  
@@ -63,29 +93,33 @@ diff -ru a/rtl/bbf_kick_merge.sv b/rtl/bbf_kick_merge.sv
    output logic [31:0]  capture_data,    // {innovation, masked kick}
  
    output logic         out_valid,
-@@ -83,6 +91,54 @@
+@@ -83,6 +93,64 @@
      lane_innov <= kick_innov;
    end
  
 +  // OPEN-LOOP PHASE
-+  // A grow-damp start arms the phase, which begins at the next dealt turn marker at the mask stage
-+  // and sends every kick as 0 for GROW_TURNS dealt turns. It ends early, and the fill mask applies
-+  // again, when CAPTURE_CTRL[0] reads 0 (cleared, or a single capture stopped) and at a flush or a
-+  // core reset. The gate acts after the mask stage's registers, so that nothing is added behind the
-+  // bunch mux on the kick return from the lanes.
++  // A grow-damp start arms the phase, which begins at the next dealt turn marker and sends every
++  // kick as 0 for GROW_TURNS dealt turns. It ends early, and the fill mask applies again, when
++  // CAPTURE_CTRL[0] reads 0 (cleared, or a single capture stopped) and at a flush or a core reset.
++  // The phase follows the words as they enter the mask stage, by the distributor's side-band one
++  // cycle ahead (next_valid, next_turn), and its decision for each word is registered beside the
++  // word's mask bits. The gate thus acts after the mask stage's registers and hangs on registers
++  // only, so that nothing is added behind the bunch mux on the kick return from the lanes.
 +  logic       write;
-+  logic       marker;
++  logic       marker;                   // the word entering the mask stage is a dealt turn marker
 +  logic       armed;
 +  logic       armed_now;
 +  logic       phase_start;
 +  logic [7:0] remaining;                // open-loop turns left, the current one included
-+  logic       open_loop;                // this word's kicks are sent as 0
++  logic       open_next;
++  logic       open_loop;                // the word at the mask stage is sent as 0
++  logic       start_stage;              // the word at the mask stage starts the phase
 +
 +  assign write       = word_valid && &lane_valid;
-+  assign marker      = write && word_turn;
++  assign marker      = next_valid && next_turn;
 +  assign armed_now   = armed || grow_start;
 +  assign phase_start = armed_now && marker;
-+  assign open_loop   = capture_enable && (phase_start ? grow_turns != 8'd0
++  assign open_next   = capture_enable && (phase_start ? grow_turns != 8'd0
 +                                                      : remaining != 8'd0 && !(marker && remaining == 8'd1));
 +  assign grow_active = armed || remaining != 8'd0;
 +
@@ -100,17 +134,23 @@ diff -ru a/rtl/bbf_kick_merge.sv b/rtl/bbf_kick_merge.sv
 +  // A flush also follows a core reset, so it clears the phase at both.
 +  always_ff @(posedge clk or negedge flush_n) begin
 +    if (!flush_n) begin
-+      armed     <= 1'b0;
-+      remaining <= '0;
-+    end else if (!capture_enable) begin
-+      armed     <= 1'b0;
-+      remaining <= '0;
++      armed       <= 1'b0;
++      remaining   <= '0;
++      open_loop   <= 1'b0;
++      start_stage <= 1'b0;
 +    end else begin
-+      armed <= armed_now && !marker;
-+      if (phase_start) begin
-+        remaining <= grow_turns;
-+      end else if (marker && remaining != 8'd0) begin
-+        remaining <= remaining - 8'd1;
++      open_loop   <= open_next;
++      start_stage <= phase_start;
++      if (!capture_enable) begin
++        armed     <= 1'b0;
++        remaining <= '0;
++      end else begin
++        armed <= armed_now && !marker;
++        if (phase_start) begin
++          remaining <= grow_turns;
++        end else if (marker && remaining != 8'd0) begin
++          remaining <= remaining - 8'd1;
++        end
 +      end
 +    end
 +  end
@@ -118,7 +158,7 @@ diff -ru a/rtl/bbf_kick_merge.sv b/rtl/bbf_kick_merge.sv
    // MASK PER LANE
    // Lane p holds global bunches 4k + p, so each lane selects from its own 104 mask bits.
    // The select is taken from the lane's bunch port and registered with the transport stage,
-@@ -103,7 +159,7 @@
+@@ -103,7 +171,7 @@
      end
  
      assign keep_next[p] = lane_mask[kick_bunch[7*p +: 7]];
@@ -127,7 +167,7 @@ diff -ru a/rtl/bbf_kick_merge.sv b/rtl/bbf_kick_merge.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -128,17 +184,16 @@
+@@ -128,17 +196,16 @@
    assign capture_hit  = lane_bunch[7*capture_lane +: 7] == capture_bunch[8:2];
  
    // OUTPUT REGISTER
@@ -144,7 +184,7 @@ diff -ru a/rtl/bbf_kick_merge.sv b/rtl/bbf_kick_merge.sv
      end else begin
        out_valid     <= write;
        capture_valid <= write && capture_hit;
-+      capture_start <= phase_start;
++      capture_start <= start_stage;
      end
    end
  
@@ -231,7 +271,25 @@ diff -ru a/rtl/bbf_regs.sv b/rtl/bbf_regs.sv
 diff -ru a/rtl/bbf_top.sv b/rtl/bbf_top.sv
 --- a/rtl/bbf_top.sv
 +++ b/rtl/bbf_top.sv
-@@ -235,7 +235,13 @@
+@@ -94,6 +94,8 @@
+   logic [47:0] smp_data;
+   logic        word_valid;
+   logic        word_turn;
++  logic        next_valid;
++  logic        next_turn;
+   logic [1:0]  word_rotation;
+ 
+   bbf_distributor u_distributor (
+@@ -116,6 +118,8 @@
+     .smp_data      (smp_data),
+     .word_valid    (word_valid),
+     .word_turn     (word_turn),
++    .next_valid    (next_valid),
++    .next_turn     (next_turn),
+     .word_rotation (word_rotation)
+   );
+ 
+@@ -235,7 +239,13 @@
    logic [31:0] mask_wdata;
    logic [31:0] mask_rdata;
    logic [8:0]  capture_bunch;
@@ -245,7 +303,14 @@ diff -ru a/rtl/bbf_top.sv b/rtl/bbf_top.sv
    logic [31:0] capture_data;
    logic        merge_valid;
    logic        merge_turn;
-@@ -257,8 +263,14 @@
+@@ -252,13 +262,21 @@
+     .kick_innov    (lane_kick_innov),
+     .word_valid    (word_valid),
+     .word_turn     (word_turn),
++    .next_valid    (next_valid),
++    .next_turn     (next_turn),
+     .word_rotation (word_rotation),
+     .mask_we       (mask_we),
      .mask_index    (mask_index),
      .mask_wdata    (mask_wdata),
      .mask_rdata    (mask_rdata),
@@ -260,7 +325,7 @@ diff -ru a/rtl/bbf_top.sv b/rtl/bbf_top.sv
      .capture_data  (capture_data),
      .out_valid     (merge_valid),
      .out_turn      (merge_turn),
-@@ -280,7 +292,6 @@
+@@ -280,7 +298,6 @@
    );
  
    // CAPTURE
@@ -268,7 +333,7 @@ diff -ru a/rtl/bbf_top.sv b/rtl/bbf_top.sv
    logic        capture_restart;
    logic        capture_completing;
    logic        capture_read;
-@@ -297,7 +308,9 @@
+@@ -297,7 +314,9 @@
      .scan_en       (scan_en),
      .enable        (capture_enable),
      .restart       (capture_restart),
@@ -278,7 +343,7 @@ diff -ru a/rtl/bbf_top.sv b/rtl/bbf_top.sv
      .in_data       (capture_data),
      .read_request  (capture_read),
      .read_address  (capture_address),
-@@ -372,6 +385,10 @@
+@@ -372,6 +391,10 @@
      .capture_address   (capture_address),
      .capture_ack       (capture_ack),
      .capture_rdata     (capture_rdata),
