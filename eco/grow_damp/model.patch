@@ -192,7 +192,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          out = chip.push(turn, data)
          dealt.append(out is not None)
          captured.append((capture.index, capture.active, capture.completed) != saved[:3])
-@@ -563,6 +563,73 @@
+@@ -563,6 +563,74 @@
      return setup, samples, events, final_addresses
  
  
@@ -206,8 +206,9 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +def grow_damp_case(gain_mults, period_ns):
 +    rng = random.Random(4168)
 +
-+    # Every start and every write of GROW_TURNS is placed early in a turn, so that it reaches the core
-+    # well before the next marker, and the phase starts at that marker. The sequences are:
++    # Every start and every write of GROW_TURNS is placed a third into a turn, after the marker has
++    # passed the mask stage, and reaches the core well before the next marker, so the phase starts at
++    # that marker. The sequences are:
 +    # A, GROW_TURNS 5 with a continuous capture of bunch 321, GROW_TURNS written 3 during the phase;
 +    # B, the 3 of A, ended in its second turn by clearing CAPTURE_CTRL, with bunch 2 in the marker word;
 +    # C, GROW_TURNS 0;
@@ -215,7 +216,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +    # which stops after entry 255 in the phase's 128th turn and ends it there;
 +    # E, GROW_TURNS 255 with a single capture of bunch 333, which stops at entry 255 in the first
 +    # turn after the phase, GROW_TURNS written 9 during the phase.
-+    early = 3
++    early = 30
 +    starts = {"A": 8, "B": 17, "C": 21, "D": 25, "E": 156}
 +    alternating = (249, 402)
 +    turns = starts["E"] + 1 + 255 + 3
@@ -240,8 +241,8 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +        at(starts["C"], early, ADDR_GROW_TURNS, 0),
 +        at(starts["C"], early, ADDR_CAPTURE_CTRL, 5),
 +        at(starts["C"] + 3, early, ADDR_CAPTURE_CTRL, 0),
-+        at(starts["C"] + 3, 40, ADDR_GROW_TURNS, 200),
-+        at(starts["C"] + 3, 70, ADDR_CAPTURE_BUNCH, alternating[0]),
++        at(starts["C"] + 3, 60, ADDR_GROW_TURNS, 200),
++        at(starts["C"] + 3, 90, ADDR_CAPTURE_BUNCH, alternating[0]),
 +        at(starts["D"], early, ADDR_CAPTURE_CTRL, 7),
 +    ]
 +
@@ -252,7 +253,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +            events.append(at(turn + 1, 25, ADDR_CAPTURE_BUNCH, alternating[0]))
 +    events += [
 +        at(starts["E"] - 1, early, ADDR_GROW_TURNS, 255),
-+        at(starts["E"] - 1, 40, ADDR_CAPTURE_BUNCH, 333),
++        at(starts["E"] - 1, 60, ADDR_CAPTURE_BUNCH, 333),
 +        at(starts["E"], early, ADDR_CAPTURE_CTRL, 7),
 +        at(starts["E"] + 40, early, ADDR_GROW_TURNS, 9),
 +    ]
@@ -266,7 +267,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  CASES = {
      "workload": workload_case,
      "turn_lane": turn_lane_case,
-@@ -572,6 +639,7 @@
+@@ -572,6 +640,7 @@
      "flush_refresh": flush_refresh_case,
      "mid_resets": mid_resets_case,
      "single_capture": single_capture_case,

@@ -1,0 +1,576 @@
+diff -ru a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -72,7 +72,7 @@
+       "+test=workload",
+       "+test=turn_lane",
+       "+test=markers",
+-      "+test=capture",
++      "+test=capture +cases=build/eco/grow_damp/src/tests/cases",
+       "+test=regs",
+       "+test=collide",
+       "+test=freeze",
+diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
+--- a/tb/bbf_tb.sv
++++ b/tb/bbf_tb.sv
+@@ -46,10 +46,11 @@
+   localparam logic [15:0] ADDR_CAPTURE_BUNCH = 16'h0005;
+   localparam logic [15:0] ADDR_CAPTURE_CTRL = 16'h0006;
+   localparam logic [15:0] ADDR_CAPTURE_STATUS = 16'h0007;
++  localparam logic [15:0] ADDR_GROW_TURNS = 16'h0008;
+   localparam logic [15:0] ADDR_FILL_MASK = 16'h0010;
+   localparam logic [15:0] ADDR_CAPTURE0 = 16'h0100;
+   localparam logic [15:0] ADDR_CAPTURE1 = 16'h0200;
+-  localparam logic [31:0] ID_VALUE = 32'h0BBF_0002;
++  localparam logic [31:0] ID_VALUE = 32'h0BBF_0003;
+ 
+   // lane registers
+   localparam logic [11:0] LANE_STATUS = 12'h000;
+@@ -145,6 +146,14 @@
+   bit          capture_written [2][256];
+   bit          capture_hold;                 // entries go to capture_held, for a timed write
+   logic [31:0] capture_held [$];
++  logic        capture_grow_shadow;
++  logic [7:0]  grow_turns_shadow;
++  bit          grow_armed;                   // started, waiting for the marker
++  int          grow_remaining;               // open-loop turns left, the current one included
++  bit          capture_waiting;              // no capture until the start flag
++  bit          word_open_loop;               // kicks of the word in hand are sent as 0
++  bit          word_start;                   // the phase starts at the word in hand
++  int          grow_trial_first;             // first word of a timed start trial, or -1
+   bit          stateless_warned;
+ 
+   // sample stream and word log
+@@ -403,9 +412,17 @@
+       if (data[0] && !capture_on_shadow) begin
+         capture_expect.delete();
+         capture_index_shadow = 0;
++        capture_waiting = data[2];
++        grow_armed = data[2];
+       end
+       capture_on_shadow = data[0];
+       capture_single_shadow = data[1];
++      capture_grow_shadow = data[2];
++      if (!data[0]) begin
++        grow_end();
++      end
++    end else if (address == ADDR_GROW_TURNS) begin
++      grow_turns_shadow = data[7:0];
+     end else if (address >= ADDR_FILL_MASK && address <= ADDR_FILL_MASK + 16'd12) begin
+       mask_shadow[4'(address - ADDR_FILL_MASK)] = data;
+     end else if (address[15:12] >= 4'h1 && address[15:12] <= 4'h4) begin
+@@ -417,9 +434,40 @@
+     end
+   endfunction
+ 
++  function automatic void grow_end();
++    grow_armed = 1'b0;
++    grow_remaining = 0;
++  endfunction
++
+   function automatic void model_reset();
+     dm_state = DEAL_IDLE;
+     dm_w = 0;
++    grow_end();
++  endfunction
++
++  // OPEN-LOOP PHASE
++  // Steps the phase by one dealt word. GROW_TURNS is taken at the marker that starts the phase.
++  function automatic void grow_word(input bit marker);
++    word_open_loop = 1'b0;
++    word_start = 1'b0;
++    if (!capture_on_shadow) begin
++      grow_end();
++    end else if (grow_armed && marker) begin
++      word_start = 1'b1;
++      grow_armed = 1'b0;
++      grow_remaining = int'(grow_turns_shadow);
++      word_open_loop = grow_remaining != 0;
++      capture_waiting = 1'b0;
++    end else if (grow_remaining != 0) begin
++      if (marker) begin
++        grow_remaining--;
++      end
++      word_open_loop = grow_remaining != 0 || !marker;
++    end
++  endfunction
++
++  function automatic logic grow_active();
++    return grow_armed || grow_remaining != 0;
+   endfunction
+ 
+   function automatic void core_reset_shadow();
+@@ -445,6 +493,11 @@
+     capture_completed_shadow = '0;
+     capture_hold = 1'b0;
+     capture_held.delete();
++    capture_grow_shadow = 1'b0;
++    grow_turns_shadow = '0;
++    capture_waiting = 1'b0;
++    word_open_loop = 1'b0;
++    word_start = 1'b0;
+     model_reset();
+     dm_lcur = 0;
+     dm_last_dealt_time = -1.0e9;
+@@ -464,6 +517,7 @@
+       capture_completed_shadow++;
+       if (capture_single_shadow) begin
+         capture_on_shadow = 1'b0;
++        grow_end();
+       end
+     end else begin
+       capture_index_shadow++;
+@@ -494,7 +548,7 @@
+       n = bunch / 4;
+       sample = data[12 * i +: 12];
+       kick = '0;
+-      if (mask_shadow[bunch / 32][bunch % 32]) begin
++      if (mask_shadow[bunch / 32][bunch % 32] && !word_open_loop) begin
+         if (!stateless_warned && (gain_shadow[lane][n][31:16] != 0 || coef_a_shadow[lane] != 0 ||
+             coef_b_shadow[lane] != 0 || kparam_shadow[lane][n][30:24] != 0)) begin
+           stateless_warned = 1'b1;
+@@ -504,7 +558,7 @@
+                               kparam_shadow[lane][n][31:16]);
+       end
+       result[16 * i +: 16] = kick;
+-      if (record && capture_on_shadow && bunch == int'(capture_bunch_shadow)) begin
++      if (record && capture_on_shadow && !capture_waiting && bunch == int'(capture_bunch_shadow)) begin
+         capture_record({innovation(sample), kick});
+       end
+     end
+@@ -521,6 +575,8 @@
+     bit      expected;
+     realtime quiet;
+     deal = 1'b0;
++    word_open_loop = 1'b0;
++    word_start = 1'b0;
+     next_w = (dm_w + 1) % TURN_WORDS;
+     expected = (next_w == 0);
+     case (dm_state)
+@@ -585,6 +641,7 @@
+       dm_errors = 65535;
+     end
+     if (deal) begin
++      grow_word(dm_w == 0);
+       dm_last_dealt_time = word_time[index];
+       if (dm_w == 0) begin
+         dm_turns_dealt++;
+@@ -602,6 +659,16 @@
+         word_expect[index] = '0;
+       end else if (check_mode == CHECK_EXACT && deal) begin
+         word_expect[index] = expected_kicks(dm_w, dm_lcur, data, 1'b1);
++
++        // A timed start may also miss the trial turn's marker, which leaves the turn closed-loop.
++        if (grow_trial_first >= 0 && index >= grow_trial_first && index < grow_trial_first + TURN_WORDS) begin
++          bit open_loop;
++          open_loop = word_open_loop;
++          word_open_loop = 1'b0;
++          word_alt[index] = expected_kicks(dm_w, dm_lcur, data, 1'b0);
++          word_open_loop = open_loop;
++          word_alt_valid[index] = word_alt[index] != word_expect[index];
++        end
+         if (index == collide_word) begin
+           for (int lane = 0; lane < 4; lane++) begin
+             if (collide_lanes[lane]) begin
+@@ -1387,7 +1454,10 @@
+     int          event_count;
+     int          final_count;
+     logic [31:0] data;
+-    folder = {"tests/cases/", name, "/"};
++    if (!$value$plusargs("cases=%s", folder)) begin
++      folder = "tests/cases";
++    end
++    folder = {folder, "/", name, "/"};
+     if (!readable({folder, "setup.hex"}) || !readable({folder, "samples.hex"}) ||
+         !readable({folder, "events.hex"}) || !readable({folder, "kicks.hex"}) ||
+         !readable({folder, "final.hex"})) begin
+@@ -1565,7 +1635,7 @@
+     queue_expect(ADDR_STATUS, 32'h1, "STATUS when ready and idle");
+ 
+     // reset values
+-    for (int address = 2; address < 8; address++) begin
++    for (int address = 2; address < 9; address++) begin
+       queue_expect(16'(address), 32'h0, "top register after reset");
+     end
+     for (int word = 0; word < 13; word++) begin
+@@ -1717,13 +1787,25 @@
+     queue_expect(ADDR_CAPTURE_BUNCH, 32'h1FF, "CAPTURE_BUNCH field");
+     queue_write(ADDR_CAPTURE_BUNCH, 32'h1A5);
+     queue_expect(ADDR_CAPTURE_BUNCH, 32'h1A5, "CAPTURE_BUNCH");
+-    queue_write(ADDR_CAPTURE_CTRL, 32'hFFFF_FFFF);
++    queue_write(ADDR_GROW_TURNS, 32'hFFFF_FFFF);
++    queue_expect(ADDR_GROW_TURNS, 32'hFF, "GROW_TURNS field");
++    queue_write(ADDR_GROW_TURNS, 32'h1234_56A5);
++    queue_expect(ADDR_GROW_TURNS, 32'hA5, "GROW_TURNS");
++    queue_write(ADDR_CAPTURE_CTRL, 32'hFFFF_FFFB);
+     queue_expect(ADDR_CAPTURE_CTRL, 32'h3, "CAPTURE_CTRL");
+     queue_expect(ADDR_STATUS, 32'h5, "STATUS with capture enabled");
++    queue_write(ADDR_CAPTURE_CTRL, 32'hFFFF_FFFF);
++    queue_expect(ADDR_CAPTURE_CTRL, 32'h7, "CAPTURE_CTRL with grow-damp written while enabled");
++    queue_expect(ADDR_STATUS, 32'h5, "STATUS after grow-damp written while enabled");
++    queue_write(ADDR_CAPTURE_CTRL, 32'h0);
++    queue_write(ADDR_CAPTURE_CTRL, 32'hFFFF_FFFF);
++    queue_expect(ADDR_CAPTURE_CTRL, 32'h7, "CAPTURE_CTRL with a grow-damp start");
++    queue_expect(ADDR_STATUS, 32'hD, "STATUS with a grow-damp start and no stream");
+     queue_expect(ADDR_CAPTURE_STATUS, 32'h0, "CAPTURE_STATUS before any capture");
+     queue_write(ADDR_CAPTURE_CTRL, 32'hFFFF_FFFE);
+-    queue_expect(ADDR_CAPTURE_CTRL, 32'h2, "CAPTURE_CTRL with single capture alone");
+-    queue_expect(ADDR_STATUS, 32'h1, "STATUS with single capture alone");
++    queue_expect(ADDR_CAPTURE_CTRL, 32'h6, "CAPTURE_CTRL with single capture and grow-damp alone");
++    queue_expect(ADDR_STATUS, 32'h1, "STATUS with single capture and grow-damp alone");
++    queue_expect(ADDR_GROW_TURNS, 32'hA5, "GROW_TURNS after the capture was cleared");
+     queue_write(ADDR_CAPTURE_CTRL, 32'h1);
+     queue_expect(ADDR_CAPTURE_CTRL, 32'h1, "CAPTURE_CTRL with single capture cleared");
+     queue_write(ADDR_CAPTURE_CTRL, 32'h0);
+@@ -1812,6 +1894,7 @@
+     queue_expect(ADDR_MARKER_ERRORS, 32'h0, "MARKER_ERRORS after unmapped writes");
+     queue_expect(ADDR_CAPTURE_BUNCH, 32'h0C3, "CAPTURE_BUNCH after unmapped writes");
+     queue_expect(ADDR_CAPTURE_CTRL, 32'h0, "CAPTURE_CTRL after unmapped writes");
++    queue_expect(ADDR_GROW_TURNS, 32'hA5, "GROW_TURNS after unmapped writes");
+     queue_expect(ADDR_FILL_MASK, 32'h0F1E_2D3C, "FILL_MASK0 after unmapped writes");
+     queue_expect(ADDR_FILL_MASK + 16'd5, 32'h0F1E_2D41, "FILL_MASK5 after unmapped writes");
+     queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0F1E_2D48, "FILL_MASK12 after unmapped writes");
+@@ -1834,6 +1917,7 @@
+     queue_expect(ADDR_STATUS, 32'h1, "STATUS after a core reset");
+     queue_expect(ADDR_TURN_LANE, 32'h0, "TURN_LANE after a core reset");
+     queue_expect(ADDR_CAPTURE_BUNCH, 32'h0, "CAPTURE_BUNCH after a core reset");
++    queue_expect(ADDR_GROW_TURNS, 32'h0, "GROW_TURNS after a core reset");
+     queue_expect(ADDR_FILL_MASK, 32'h0, "FILL_MASK0 after a core reset");
+     queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0, "FILL_MASK12 after a core reset");
+     for (int lane = 0; lane < 4; lane++) begin
+@@ -3045,8 +3129,9 @@
+   localparam int STOP_D_HI = 28;
+ 
+   task automatic expect_capture_state(input string label);
+-    reg_expect(ADDR_CAPTURE_CTRL, {30'h0, capture_single_shadow, capture_on_shadow}, {label, ", CAPTURE_CTRL"});
+-    reg_expect(ADDR_STATUS, {29'h0, capture_on_shadow, dm_state == DEAL_DEAL, 1'b1}, {label, ", STATUS"});
++    reg_expect(ADDR_CAPTURE_CTRL, {29'h0, capture_grow_shadow, capture_single_shadow, capture_on_shadow},
++               {label, ", CAPTURE_CTRL"});
++    reg_expect(ADDR_STATUS, {28'h0, grow_active(), capture_on_shadow, dm_state == DEAL_DEAL, 1'b1}, {label, ", STATUS"});
+     reg_expect(ADDR_CAPTURE_STATUS, {capture_completed_shadow, 7'h0, capture_active_shadow, 8'(capture_index_shadow)},
+                {label, ", CAPTURE_STATUS"});
+   endtask
+@@ -3074,6 +3159,10 @@
+   // Every other reg_clk edge lies 0.196 ns ahead of a core edge and is not used, so the usable edges
+   // are 11 core periods apart, and a given d can need a start up to 2 us later.
+   function automatic bit plan_timed_turn(input int d, output realtime send, output realtime take);
++    return plan_timed_word(SINGLE_WORD, d, send, take);
++  endfunction
++
++  function automatic bit plan_timed_word(input int word, input int d, output realtime send, output realtime take);
+     realtime first_send;
+     first_send = SAMPLE_PHASE + SAMPLE_HALF + SAMPLE_PERIOD * $ceil(($realtime + 20.0 - SAMPLE_PHASE - SAMPLE_HALF) /
+                                                                     SAMPLE_PERIOD);
+@@ -3082,7 +3171,7 @@
+       int      word_core;
+       bit      close;
+       send = first_send + real'(delay) * SAMPLE_PERIOD;
+-      target_edge = send + SAMPLE_HALF + real'(SINGLE_WORD) * SAMPLE_PERIOD;
++      target_edge = send + SAMPLE_HALF + real'(word) * SAMPLE_PERIOD;
+       word_core = core_edge_at(target_edge, close);
+       if (close) begin
+         continue;
+@@ -3261,6 +3350,278 @@
+     expect_entries(1'b0, 0, 2, "capture after a core reset");
+   endtask
+ 
++  // RUN: MARKERS, GROW-DAMP
++  // A timed start streams two turns from a paused stream, with the CAPTURE_CTRL write taken d core
++  // edges after the sample edge of a chosen word. The phase starts at the second turn's marker or
++  // at the next one, so the kick words of the second turn are checked against both outcomes, and
++  // the whole turn must take the same one. Bunch 2 is in the marker word, and bunch 241 in word 60,
++  // far enough from both markers for every start near it to meet the next one.
++  localparam int GROW_MARKER_BUNCH = 2;
++  localparam int GROW_WORD_BUNCH = 241;
++  localparam int GROW_WORD = 60;
++  localparam int MARKER_D_LO = 4;
++  localparam int MARKER_D_HI = 30;
++
++  task automatic expect_grow_entries(input logic buffer, input int turns, input string label);
++    for (int index = 0; index < turns; index++) begin
++      if (capture_buffer_shadow[buffer][index][15:0] != 16'h0) begin
++        fail($sformatf("bench model: %s: entry %0d of an open-loop turn kicks %04h", label, index,
++                       capture_buffer_shadow[buffer][index][15:0]));
++      end
++    end
++    expect_entries(buffer, 0, turns + 1, label);
++  endtask
++
++  task automatic grow_timed_start(input int word, input int d, input logic [31:0] control, output bit started);
++    realtime send;
++    realtime take;
++    realtime taken;
++    int      marker;
++    int      differing;
++    int      other;
++    started = 1'b0;
++    if (!plan_timed_word(word, d, send, take)) begin
++      fail($sformatf("bench stimulus: no start of the stream puts a write at d = %0d from word %0d", d, word));
++      return;
++    end
++    marker = words_sent;
++    wait_until(send - SAMPLE_HALF);
++    fork
++      reg_write_launched(take - REG_HALF, ADDR_CAPTURE_CTRL, control, taken);
++      begin
++        // The bench takes the write as landed from the first word on, which the first marker
++        // has passed, and holds the capture entries of the second turn until the outcome is known.
++        stream_until(marker + 1);
++        capture_expect.delete();
++        capture_index_shadow = 0;
++        capture_on_shadow = control[0];
++        capture_single_shadow = control[1];
++        capture_grow_shadow = control[2];
++        capture_waiting = 1'b1;
++        grow_armed = 1'b1;
++        capture_hold = 1'b1;
++        capture_held.delete();
++        grow_trial_first = marker + TURN_WORDS;
++        stream_until(marker + 2 * TURN_WORDS);
++      end
++    join
++    drain();
++    grow_trial_first = -1;
++    capture_hold = 1'b0;
++    if (word_time[marker] - send - SAMPLE_HALF > 0.001 || send + SAMPLE_HALF - word_time[marker] > 0.001 ||
++        taken - take > 0.001 || take - taken > 0.001) begin
++      fail($sformatf("bench stimulus: timed start at d = %0d from word %0d started late", d, word));
++    end
++
++    differing = 0;
++    other = 0;
++    for (int index = marker + TURN_WORDS; index < marker + 2 * TURN_WORDS; index++) begin
++      if (word_alt_valid[index]) begin
++        differing++;
++        other += word_alt_hit[index];
++      end
++    end
++    if (differing < TURN_WORDS / 2) begin
++      fail($sformatf("bench stimulus: only %0d kick words tell the outcomes of a timed start apart", differing));
++    end
++    if (other != 0 && other != differing) begin
++      fail($sformatf("a start at d = %0d from word %0d sent %0d of %0d kick words of the turn closed-loop", d, word,
++                     other, differing));
++    end
++    started = other == 0;
++    if (started) begin
++      foreach (capture_held[k]) begin
++        capture_write(capture_held[k]);
++      end
++    end else begin
++      grow_armed = 1'b1;
++      grow_remaining = 0;
++      capture_waiting = 1'b1;
++    end
++    capture_held.delete();
++  endtask
++
++  // The phase of one turn from a timed start, and its two capture entries.
++  task automatic grow_trial(input int word, input int d, input bit bunch_word, output bit started);
++    logic buffer;
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    buffer = capture_active_shadow;
++    grow_timed_start(word, d, 32'h5, started);
++    stream_turns(started ? 1 : 2);
++    expect_capture_state($sformatf("after a timed start at d = %0d", d));
++    expect_grow_entries(buffer, 1, $sformatf("timed start at d = %0d from %s", d,
++                                             bunch_word ? "the captured word" : "the marker"));
++  endtask
++
++  task automatic grow_start_sweeps();
++    bit started [MARKER_D_HI + 1];
++    int d_start;
++
++    // start against the marker, with the captured bunch in the marker word
++    reg_write(ADDR_CAPTURE_BUNCH, GROW_MARKER_BUNCH);
++    reg_write(ADDR_GROW_TURNS, 32'd1);
++    d_start = MARKER_D_LO - 1;
++    for (int d = MARKER_D_LO; d <= MARKER_D_HI; d++) begin
++      grow_trial(TURN_WORDS, d, 1'b0, started[d]);
++      if (started[d]) begin
++        d_start = d;
++      end
++    end
++    for (int d = MARKER_D_LO; d <= MARKER_D_HI; d++) begin
++      if (started[d] != (d <= d_start)) begin
++        fail($sformatf("a start at d = %0d from the marker %s the phase at it, but one at d = %0d did", d,
++                       started[d] ? "began" : "did not begin", d_start));
++      end
++    end
++    if (d_start < MARKER_D_LO + 2 || d_start > MARKER_D_HI - 2) begin
++      fail($sformatf("bench stimulus: the start trials put the marker at d = %0d, too near their ends", d_start));
++    end
++    note($sformatf("grow-damp: a start at d = %0d from the marker is the last that starts the phase there", d_start));
++
++    // start against the captured word of the turn before the marker, whose capture must be dropped
++    reg_write(ADDR_CAPTURE_BUNCH, GROW_WORD_BUNCH);
++    for (int d = STOP_D_LO; d <= STOP_D_HI; d++) begin
++      bit at_marker;
++      grow_trial(GROW_WORD, d, 1'b1, at_marker);
++      if (!at_marker) begin
++        fail($sformatf("a start at d = %0d from the captured word missed the next marker", d));
++      end
++    end
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++  endtask
++
++  // A start with the stream paused at a marker, STATUS read right after it, and the phase streamed.
++  task automatic grow_plain(input int turns, input int bunch, input logic [31:0] control, input string label);
++    logic buffer;
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    reg_write(ADDR_CAPTURE_BUNCH, bunch);
++    reg_write(ADDR_GROW_TURNS, turns);
++    buffer = capture_active_shadow;
++    reg_write(ADDR_CAPTURE_CTRL, control);
++    expect_capture_state({label, ", right after the start"});
++    if (turns == 0) begin
++      stream_until(words_sent + 1);
++      drain();
++      expect_capture_state({label, ", after the marker"});
++      stream_until(words_sent + TURN_WORDS - 1);
++      drain();
++    end else begin
++      stream_turns(turns);
++      expect_capture_state({label, ", before the marker that ends the phase"});
++      if (!grow_active()) begin
++        fail($sformatf("bench model: %s ended before its last marker", label));
++      end
++    end
++    stream_turns(1);
++    expect_capture_state({label, ", at the end"});
++    if (grow_active()) begin
++      fail($sformatf("bench model: %s did not end", label));
++    end
++    expect_grow_entries(buffer, turns, label);
++  endtask
++
++  task automatic run_grow_damp();
++    logic buffer;
++
++    pulse_core_reset(CORE_RESET_MIN);
++    wait_ready_quietly();
++    configure_stateless(1'b0, 104, 0);
++    start_generated(CHECK_EXACT, 0);
++    stream_turns(1);
++    check_dealt_all("grow-damp set-up");
++
++    // whole phases, with every kick word checked
++    grow_plain(1, GROW_MARKER_BUNCH, 32'h5, "GROW_TURNS 1");
++    grow_plain(5, SINGLE_BUNCH, 32'h5, "GROW_TURNS 5");
++    grow_plain(0, GROW_MARKER_BUNCH, 32'h5, "GROW_TURNS 0");
++    grow_plain(0, SINGLE_BUNCH, 32'h7, "GROW_TURNS 0 with single capture");
++    grow_plain(255, SINGLE_BUNCH, 32'h5, "GROW_TURNS 255");
++
++    // GROW_TURNS written during the phase, taken by the next start only
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    reg_write(ADDR_GROW_TURNS, 32'd4);
++    buffer = capture_active_shadow;
++    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
++    stream_turns(2);
++    reg_write(ADDR_GROW_TURNS, 32'd1);
++    stream_turns(1);
++    reg_write(ADDR_GROW_TURNS, 32'd2);
++    stream_turns(2);
++    expect_capture_state("GROW_TURNS written in the phase");
++    expect_grow_entries(buffer, 4, "GROW_TURNS written in the phase");
++    grow_plain(2, SINGLE_BUNCH, 32'h5, "the start after GROW_TURNS was written in the phase");
++
++    // bit 2 at 0, and set while enabled, stream as release 1.4
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    reg_write(ADDR_GROW_TURNS, 32'd3);
++    reg_write(ADDR_CAPTURE_CTRL, 32'h1);
++    expect_capture_state("capture with bit 2 at 0");
++    stream_turns(1);
++    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
++    expect_capture_state("bit 2 written while enabled");
++    stream_turns(2);
++    expect_capture_state("two turns after bit 2 was written while enabled");
++    expect_entries(capture_active_shadow, 0, 3, "capture with bit 2 set while enabled");
++
++    // early ends: CAPTURE_CTRL cleared, a flush in the phase and in the wait, a core reset
++    grow_early_ends();
++    grow_start_sweeps();
++    check_dealt_all("grow-damp");
++  endtask
++
++  task automatic grow_early_ends();
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    reg_write(ADDR_CAPTURE_BUNCH, SINGLE_BUNCH);
++    reg_write(ADDR_GROW_TURNS, 32'd5);
++    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
++    stream_turns(2);
++    stream_until(words_sent + 40);
++    drain();
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    expect_capture_state("phase ended by clearing CAPTURE_CTRL");
++    stream_until(words_sent + TURN_WORDS - 40);
++    drain();
++    stream_turns(1);
++
++    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
++    stream_turns(2);
++    stream_until(words_sent + 40);
++    drain();
++    pulse_sample_reset(SAMPLE_RESET_MIN);
++    expect_capture_state("phase ended by a flush");
++    stream_until(words_sent + TURN_WORDS - 40);
++    stream_turns(2);
++    expect_capture_state("two turns after a flush ended the phase");
++
++    // A flush in the wait leaves the capture waiting until the next start.
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
++    pulse_sample_reset(SAMPLE_RESET_MIN);
++    expect_capture_state("flush in the wait for the marker");
++    stream_turns(3);
++    expect_capture_state("three turns after a flush in the wait");
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
++    stream_turns(1);
++    expect_capture_state("start after a flush in the wait");
++
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
++    stream_turns(2);
++    check_dealt_all("phase before a core reset");
++    pulse_core_reset(CORE_RESET_MIN);
++    reg_expect(ADDR_STATUS, 32'h0, "STATUS in the first cycle after a core reset in the phase");
++    wait_ready_quietly();
++    expect_capture_state("after a core reset in the phase");
++    reg_expect(ADDR_GROW_TURNS, 32'h0, "GROW_TURNS after a core reset in the phase");
++    configure_stateless(1'b0, 104, 0);
++    reg_write(ADDR_CAPTURE_BUNCH, SINGLE_BUNCH);
++    reg_write(ADDR_CAPTURE_CTRL, 32'h1);
++    start_generated(CHECK_EXACT, 0);
++    stream_turns(2);
++    expect_capture_state("capture after a core reset in the phase");
++  endtask
++
+   // RUNS
+   // Each run is a process of its own, started by name, to keep every compiled process small.
+   localparam string RUN_NAMES [13] = '{"workload", "turn_lane", "markers", "capture", "regs", "collide",
+@@ -3289,6 +3650,7 @@
+     wait (run_selected == 3);
+     run_case("markers", 1'b0);
+     marker_segment();
++    run_grow_damp();
+     run_finished = 1'b1;
+   end
+ 
+@@ -3298,6 +3660,8 @@
+     run_case("capture", 1'b0);
+     pulse_core_reset(CORE_RESET_MIN);
+     run_case("cov_limit", 1'b0);
++    pulse_core_reset(CORE_RESET_MIN);
++    run_case("grow_damp", 1'b0);
+     run_finished = 1'b1;
+   end
+ 
+@@ -3426,6 +3790,7 @@
+     armed_kind = 0;
+     armed_done = 1'b1;
+     capture_written = '{default: '{default: 1'b0}};
++    grow_trial_first = -1;
+     core_reset_shadow();
+ 
+     core_rst_n = 1'b0;
