@@ -83,7 +83,9 @@ def parse_args():
             sys.exit("FAIL stream identity: %s not found" % path)
 
     # The cases must have been made at the period that the bench and the model run at.
+    # four_state has loaded the project's model already, which a patched copy's cases must not use.
     sys.path.insert(0, os.path.abspath(args.model))
+    sys.modules.pop("bbf_model", None)
     from bbf_model import design_core_period
     from gen_cases import case_period
     args.period_ns = args.period_ns or design_core_period(args.design)
