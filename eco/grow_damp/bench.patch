@@ -172,19 +172,38 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
          if (index == collide_word) begin
            for (int lane = 0; lane < 4; lane++) begin
              if (collide_lanes[lane]) begin
-@@ -1387,7 +1454,10 @@
+@@ -1370,6 +1437,15 @@
+   endtask
+ 
+   // MODEL CASES
++  function automatic bit present(input string path);
++    int handle;
++    handle = $fopen(path, "r");
++    if (handle != 0) begin
++      $fclose(handle);
++    end
++    return handle != 0;
++  endfunction
++
+   function automatic bit readable(input string path);
+     int handle;
+     handle = $fopen(path, "r");
+@@ -1387,7 +1463,13 @@
      int          event_count;
      int          final_count;
      logic [31:0] data;
 -    folder = {"tests/cases/", name, "/"};
-+    if (!$value$plusargs("cases=%s", folder)) begin
++    // The sign-off bench runs from the project root, whose cases are release 1.4's, so a patched
++    // copy names its own folder. The own checks link their cases to tests/cases of a run folder,
++    // where that name does not resolve.
++    if (!$value$plusargs("cases=%s", folder) || !present({folder, "/", name, "/setup.hex"})) begin
 +      folder = "tests/cases";
 +    end
 +    folder = {folder, "/", name, "/"};
      if (!readable({folder, "setup.hex"}) || !readable({folder, "samples.hex"}) ||
          !readable({folder, "events.hex"}) || !readable({folder, "kicks.hex"}) ||
          !readable({folder, "final.hex"})) begin
-@@ -1565,7 +1635,7 @@
+@@ -1565,7 +1647,7 @@
      queue_expect(ADDR_STATUS, 32'h1, "STATUS when ready and idle");
  
      // reset values
@@ -193,7 +212,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        queue_expect(16'(address), 32'h0, "top register after reset");
      end
      for (int word = 0; word < 13; word++) begin
-@@ -1717,13 +1787,25 @@
+@@ -1717,13 +1799,25 @@
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h1FF, "CAPTURE_BUNCH field");
      queue_write(ADDR_CAPTURE_BUNCH, 32'h1A5);
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h1A5, "CAPTURE_BUNCH");
@@ -222,7 +241,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_write(ADDR_CAPTURE_CTRL, 32'h1);
      queue_expect(ADDR_CAPTURE_CTRL, 32'h1, "CAPTURE_CTRL with single capture cleared");
      queue_write(ADDR_CAPTURE_CTRL, 32'h0);
-@@ -1812,6 +1894,7 @@
+@@ -1812,6 +1906,7 @@
      queue_expect(ADDR_MARKER_ERRORS, 32'h0, "MARKER_ERRORS after unmapped writes");
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h0C3, "CAPTURE_BUNCH after unmapped writes");
      queue_expect(ADDR_CAPTURE_CTRL, 32'h0, "CAPTURE_CTRL after unmapped writes");
@@ -230,7 +249,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_expect(ADDR_FILL_MASK, 32'h0F1E_2D3C, "FILL_MASK0 after unmapped writes");
      queue_expect(ADDR_FILL_MASK + 16'd5, 32'h0F1E_2D41, "FILL_MASK5 after unmapped writes");
      queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0F1E_2D48, "FILL_MASK12 after unmapped writes");
-@@ -1834,6 +1917,7 @@
+@@ -1834,6 +1929,7 @@
      queue_expect(ADDR_STATUS, 32'h1, "STATUS after a core reset");
      queue_expect(ADDR_TURN_LANE, 32'h0, "TURN_LANE after a core reset");
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h0, "CAPTURE_BUNCH after a core reset");
@@ -238,7 +257,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_expect(ADDR_FILL_MASK, 32'h0, "FILL_MASK0 after a core reset");
      queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0, "FILL_MASK12 after a core reset");
      for (int lane = 0; lane < 4; lane++) begin
-@@ -3045,8 +3129,9 @@
+@@ -3045,8 +3141,9 @@
    localparam int STOP_D_HI = 28;
  
    task automatic expect_capture_state(input string label);
@@ -250,7 +269,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      reg_expect(ADDR_CAPTURE_STATUS, {capture_completed_shadow, 7'h0, capture_active_shadow, 8'(capture_index_shadow)},
                 {label, ", CAPTURE_STATUS"});
    endtask
-@@ -3074,6 +3159,10 @@
+@@ -3074,6 +3171,10 @@
    // Every other reg_clk edge lies 0.196 ns ahead of a core edge and is not used, so the usable edges
    // are 11 core periods apart, and a given d can need a start up to 2 us later.
    function automatic bit plan_timed_turn(input int d, output realtime send, output realtime take);
@@ -261,7 +280,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      realtime first_send;
      first_send = SAMPLE_PHASE + SAMPLE_HALF + SAMPLE_PERIOD * $ceil(($realtime + 20.0 - SAMPLE_PHASE - SAMPLE_HALF) /
                                                                      SAMPLE_PERIOD);
-@@ -3082,7 +3171,7 @@
+@@ -3082,7 +3183,7 @@
        int      word_core;
        bit      close;
        send = first_send + real'(delay) * SAMPLE_PERIOD;
@@ -270,7 +289,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        word_core = core_edge_at(target_edge, close);
        if (close) begin
          continue;
-@@ -3261,6 +3350,278 @@
+@@ -3261,6 +3362,278 @@
      expect_entries(1'b0, 0, 2, "capture after a core reset");
    endtask
  
@@ -549,7 +568,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    // RUNS
    // Each run is a process of its own, started by name, to keep every compiled process small.
    localparam string RUN_NAMES [13] = '{"workload", "turn_lane", "markers", "capture", "regs", "collide",
-@@ -3289,6 +3650,7 @@
+@@ -3289,6 +3662,7 @@
      wait (run_selected == 3);
      run_case("markers", 1'b0);
      marker_segment();
@@ -557,7 +576,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3298,6 +3660,8 @@
+@@ -3298,6 +3672,8 @@
      run_case("capture", 1'b0);
      pulse_core_reset(CORE_RESET_MIN);
      run_case("cov_limit", 1'b0);
@@ -566,7 +585,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3426,6 +3790,7 @@
+@@ -3426,6 +3802,7 @@
      armed_kind = 0;
      armed_done = 1'b1;
      capture_written = '{default: '{default: 1'b0}};

@@ -192,7 +192,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          out = chip.push(turn, data)
          dealt.append(out is not None)
          captured.append((capture.index, capture.active, capture.completed) != saved[:3])
-@@ -563,6 +563,74 @@
+@@ -563,6 +563,77 @@
      return setup, samples, events, final_addresses
  
  
@@ -231,7 +231,10 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +    def at(turn, word, address, data):
 +        return (turn * WORDS_PER_TURN + word, address, data)
 +
++    # The stream bench enables the capture after the setup, which the first event clears, so that
++    # the first start is a restart there too.
 +    events = [
++        at(1, early, ADDR_CAPTURE_CTRL, 0),
 +        at(starts["A"], early, ADDR_CAPTURE_CTRL, 5),
 +        at(starts["A"] + 2, early, ADDR_GROW_TURNS, 3),
 +        at(starts["A"] + 8, early, ADDR_CAPTURE_CTRL, 0),
@@ -267,7 +270,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  CASES = {
      "workload": workload_case,
      "turn_lane": turn_lane_case,
-@@ -572,6 +640,7 @@
+@@ -572,6 +643,7 @@
      "flush_refresh": flush_refresh_case,
      "mid_resets": mid_resets_case,
      "single_capture": single_capture_case,
