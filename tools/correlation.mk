@@ -5,7 +5,9 @@
 # its own per level:
 #   the full sign-off of make signoff, or signoff run signoff/LEVEL.toml --only parasitics,slack --out build/signoff/LEVEL
 # The timing sessions run in laypnr, which reads the layout's DEF and both SPEFs.
-CORR_LEVELS = bbf_lane bbf_top
+CORR_LEVELS = bbf_lane bbf_top bbf_top_eco2
+# The changed top of release 1.5 keeps the top's constraints.
+CORR_CONSTRAINTS_bbf_top_eco2 = bbf_top
 CORR_SIGNOFF = $(PROJECT_ROOT)/build/signoff/$(1)
 CORR_DIR = $(PROJECT_ROOT)/build/correlation
 CORR_THREADS ?= 2
@@ -21,7 +23,7 @@ corr_run = $(PYTHON) $(PROJECT_ROOT)/scripts/correlation.py --level $(1) \
   --view-corners "$$($(call flow_run,$(1)) LANE_TIMING=own -s print-VIEW_CORNERS | $(flow_value))" \
   --wire-resistance "$$($(call flow_run,$(1)) LANE_TIMING=own -s print-WIRE_RESISTANCE | $(flow_value))" \
   --extraction-capacitance "$$($(call flow_run,$(1)) LANE_TIMING=own -s print-EXTRACTION_CAPACITANCE | $(flow_value))" \
-  --layout-spef $(3) --signoff $(call CORR_SIGNOFF,$(1)) --sdc $(PROJECT_ROOT)/constraints/$(1).MODE.sdc \
+  --layout-spef $(3) --signoff $(call CORR_SIGNOFF,$(1)) --sdc $(PROJECT_ROOT)/constraints/$(or $(CORR_CONSTRAINTS_$(1)),$(1)).MODE.sdc \
   --runner "$(CORR_RUNNER)" --flow-common $(PROJECT_ROOT)/flow/common --platform $(FLOW_HOME)/platforms/ihp-sg13g2 \
   --jobs $(CORR_JOBS) --work $(2) $(4)
 

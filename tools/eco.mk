@@ -76,3 +76,20 @@ $(call flow_work,$(ECO_LEVEL))/final.def: $(call flow_stamps,$(ECO_LEVEL))/6_fin
 # The views of the changed top are made from its final database as the top's are, and keep the
 # top's name and settings.
 $(eval $(call level_views,$(ECO_LEVEL),bbf_top))
+
+# The layout's own timing reports of the changed top at both corners, which also leave the corner
+# copies of its extraction that the flat timing check reads.
+define eco_report
+$(ECO_RESULTS)/6_final_$(1).rpt: $(call flow_stamps,$(ECO_LEVEL))/6_final.sha256 $(call flow_stamps,bbf_top)/timing.sha256 \
+    | $(ECO_RESULTS)/6_final.odb
+	DB_FILE=$(ECO_RESULTS)/6_final.odb SDC_FILE=$(ECO_RESULTS)/6_final.sdc REPORT_FILE=$$@ $(call corner_env,$(ECO_LEVEL),$(1)) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  LIB_FILES="$$$$($(call flow_run,$(ECO_LEVEL)) LANE_TIMING=own -s print-$(2)_LIB_FILES | $(flow_value))" \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/report_timing.tcl > $$(@:.rpt=.log) 2>&1
+
+endef
+$(eval $(call eco_report,slow,SLOW))
+$(eval $(call eco_report,fast,FAST))
+
+.PHONY: eco-reports
+eco-reports: $(ECO_RESULTS)/6_final_slow.rpt $(ECO_RESULTS)/6_final_fast.rpt

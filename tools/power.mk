@@ -17,7 +17,7 @@ CORNER_POWER_SRAMS = $(SRAM_LIB_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist \
 power_cell_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter fast,$(1)),fast_1p32V_m40C,typ_1p20V_25C))
 power_sram_corner = $(if $(filter fast,$(1)),fast_1p32V_m55C,$(call power_cell_corner,$(1)))
 power_macro_libs = $(foreach sram,$(CORNER_POWER_SRAMS),$(CORNER_POWER_DIR)/liberty/$(notdir $(sram))_$(call power_sram_corner,$(1)).lib) \
-  $(if $(filter bbf_top,$(2)),$(CORNER_POWER_DIR)/liberty/bbf_lane_$(1).lib)
+  $(if $(filter bbf_top%,$(2)),$(CORNER_POWER_DIR)/liberty/bbf_lane_$(1).lib)
 
 # Argument: corner. With the clocked read arcs of the SRAMs and the lane, the timer replaced the
 # activity set on 863 pins of the lane behind the SRAM outputs, and the typical figure fell by
