@@ -121,13 +121,48 @@ views: $(HANDOFF_FILES) $(HANDOFF_SPARES)
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-signoff: signoff-lane signoff-top own-checks views views-check spare-list-test footprint footprint-selftest spare-reach corner-power
+# Release 1.5: the lane, release 1.4's top and the changed top, each with its own checks, views,
+# footprint and spare reach, then the power of all three at three corners.
+signoff: signoff-lane signoff-top own-checks views views-check spare-list-test footprint footprint-selftest spare-reach \
+  signoff-eco2 own-checks-eco2 views-eco2 views-check-eco2 footprint-eco2 spare-reach-eco2 corner-power corner-power-eco2
 
 signoff-lane: layout-lane
 	signoff run signoff/bbf_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_lane
 
 signoff-top: layout-top
 	signoff run signoff/bbf_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_top
+
+# The changed top of release 1.5, on the patched copy.
+signoff-eco2: eco-src eco-synth eco-layout
+	signoff run signoff/bbf_top_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_top_eco2
+
+# CHANGED TOP
+# The own checks, hand-off views, footprint and spare reach of the changed top are those of release
+# 1.4's top, run with its layout, its sign-off and the patched copy. The lane and its views stay as
+# they are.
+ECO_CHECKS = TOP_LAYOUT=$(ECO_LEVEL) CHECKS_DIR=$(BUILD)/checks-eco2 CHECK_SOURCE=$(ECO_SRC) \
+  CHECK_SKY130_TOP=$(ECO_SYNTH)/sky130/bbf_top/netlist.v FLAT_TIMING_DIR=$(BUILD)/checks-eco2/flat
+ECO_VIEWS = TOP_LAYOUT=$(ECO_LEVEL) HANDOFF_DIR=$(BUILD)/views-eco2 VIEWS_CHECK_DIR=$(BUILD)/views-check-eco2 \
+  CHECKS_DIR=$(BUILD)/checks-eco2
+
+.PHONY: signoff-eco2 own-checks-eco2 views-eco2 views-check-eco2 footprint-eco2 spare-reach-eco2 corner-power-eco2
+corner-power-eco2:
+	$(MAKE) --no-print-directory corner-power CORNER_POWER_LEVELS="bbf_lane $(ECO_LEVEL)" CORNER_POWER_DIR=$(BUILD)/corner_power_eco2
+
+own-checks-eco2: eco-src eco-reports
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+views-eco2:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+
+views-check-eco2:
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
+
+footprint-eco2:
+	$(MAKE) --no-print-directory footprint TOP_LAYOUT=$(ECO_LEVEL)
+
+spare-reach-eco2:
+	$(MAKE) --no-print-directory spare-reach $(ECO_VIEWS)
 
 .PHONY: spare-list-test spare-reach
 # Farthest flop of each level from the nearest free spare of each kind.

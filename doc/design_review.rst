@@ -8,6 +8,7 @@ Rows 16 to 25 were found later, by a failing run or by reasoning about the built
 Rows 26 to 29 belong to release 1.2, the single-capture change made in the metal layers.
 Rows 30 to 37 belong to release 1.3 and come from a review of the clock-gating plan made with the specification and the plan alone, before the RTL was changed.
 Rows 38 to 47 belong to release 1.4 and come from a review of the 150 MHz plan (SRAM clock advance, register-bus split, bounds, sign-off period and power ceiling) made with the specification and the plan alone. It was made after the first trial layout at 6.667 ns and before the release layout.
+Rows 48 to 52 belong to release 1.5 and come from a reading of the plan for the grow-damp open-loop phase, added to release 1.4's routed top, made before the RTL patch was written.
 The last column names the testbench run (``+test=NAME`` of ``tb/bbf_tb.sv``), the flow step or the project script that must show the fix.
 Rows whose check belongs to a later stage say so.
 
@@ -255,3 +256,28 @@ Rows whose check belongs to a later stage say so.
      - low
      - One buffer drives both clock pins of a two-port SRAM, and detailed placement legalizes it beside the pins.
      - the sign-off's ``clocks`` and ``electrical``
+   * - 48
+     - Capture entry 0 can hold a closed-loop turn. A ``CAPTURE_CTRL`` write of 0x5 restarts the capture's index in the next cycle, while the start travels one cycle to the merge and the phase waits for the marker, so the chosen bunch's word already on its way (or any word before the marker) would be entry 0 and the open-loop turns would land in entries 1 to N.
+     - high
+     - With bit 2 set the capture is armed by the write and takes no word until the start flag that travels with the merge's capture data from the marker word; the words in flight in the start cycle are dropped, so entry 0 is the first open-loop turn.
+     - the bench's ``markers`` run (timed starts against the marker and against the captured word, entries 0 to N) and ``capture`` run (case ``grow_damp``)
+   * - 49
+     - Every free site of the routed top holds a fill or decap cell, so placing the new cells removes cells of the start, and a goal of no cell removed or a ceiling on cells added would count fill.
+     - medium
+     - Fill and decap cells that make room are reported apart, with the decap capacitance lost; the goals count logic cells. The sign-off's frozen table does not count fill and decap cells at all, so they stand in the change's own list rather than under its exceptions.
+     - sign-off ``frozen`` and ``goals`` of the changed top; the run record
+   * - 50
+     - A gate in the mask select lands on the top's worst boundary path (the kick return from lane 3, +0.206 ns at slow), behind the fixed 104:1 bunch mux.
+     - medium
+     - The gate acts after the mask stage's registers, on the keep bit of each lane, from a decision registered beside it. A first layout with the gate on the unregistered marker missed setup by 3.3 ns into the capture data, so the phase follows the words as they enter the mask stage, by the distributor's side-band one cycle ahead.
+     - own ``boundary`` and ``flat-timing`` of the changed top at 6.65 ns; sign-off ``slack``
+   * - 51
+     - The bench already has twelve runs, the sign-off's maximum, so three more open-loop runs would fail the design check before any test runs.
+     - medium
+     - The new cases go into existing runs (``regs``, ``markers`` and ``capture``), as the single capture did in release 1.2, within the 40 s budget.
+     - sign-off ``design`` and ``bench`` of the changed top
+   * - 52
+     - ``STATUS[3]`` reading 0 while a start waits for its marker (up to 833 ns, longer than a write and a read over the register port) would make a poll for 0 return at once, and a wait for 1 then 0 hang at N = 0.
+     - medium
+     - ``STATUS[3]`` is 1 from the start write until the phase ends, the wait included, and with N = 0 it falls at the marker.
+     - the bench's ``regs`` and ``markers`` runs (``STATUS[3]`` right after the start write and at the end, N = 0 and N > 0)
