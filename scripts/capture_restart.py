@@ -24,6 +24,9 @@ TOP = "capture_restart_tb"
 UNITS = ("bbf_clock_gate.sv", "bbf_mem_1p_256x32.sv", "bbf_capture.sv", "bbf_regs.sv")
 RUNS = 6
 CHECKS_PER_RUN = 8
+# Release 1.5's bench also walks the top read data of a second decoder, one check per register.
+TOP_READS = 106
+TOP_READ_CHECKS = 6
 
 # BAD INPUTS
 # Each mutant is one text change of a copy of the decoder in the build folder; rtl/ is never
@@ -37,6 +40,16 @@ MUTANTS = {
     "stop-wins": ("bbf_regs.sv",
                   "capture_enable  <= bus_wdata[0];",
                   "capture_enable  <= bus_wdata[0] && !(capture_single && capture_completing);"),
+    # Bit 28 of the top read data's case multiplexer is stuck at 0 (release 1.5). Only
+    # CAPTURE_STATUS drives it, from completed buffer 4096 on.
+    "read-bit-28": ("bbf_regs.sv",
+                    "        8'h08: top_rdata = {24'd0, grow_turns};\n"
+                    "        default: top_rdata = '0;\n"
+                    "      endcase\n",
+                    "        8'h08: top_rdata = {24'd0, grow_turns};\n"
+                    "        default: top_rdata = '0;\n"
+                    "      endcase\n"
+                    "      top_rdata[28] = 1'b0;\n"),
 }
 
 
@@ -49,6 +62,8 @@ def parse_args():
     parser.add_argument("--period-ns", type=float, help="core period (default: that of design.json)")
     parser.add_argument("--mutant", choices=sorted(MUTANTS),
                         help="run on a mutated copy of the RTL in the output folder (the test must fail)")
+    parser.add_argument("--top-read", action="store_true",
+                        help="the bench also walks the top read data (release 1.5 and later)")
     parser.add_argument("--out", required=True, help="build folder")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     return parser.parse_args()
@@ -62,6 +77,10 @@ def verdict(failures, passed):
         sys.exit(1)
     print("CAPTURE RESTART PASS (%d passed, 0 failed)" % passed)
     sys.exit(0)
+
+
+def one_line(text):
+    return " ".join(text.split())
 
 
 def main():
@@ -86,7 +105,7 @@ def main():
         original = next(path for path in sources if os.path.basename(path) == unit)
         text = open(original).read()
         if text.count(old) != 1:
-            message = "mutant %s: '%s' stands %d times in %s" % (args.mutant, old, text.count(old), unit)
+            message = "mutant %s: '%s' stands %d times in %s" % (args.mutant, one_line(old), text.count(old), unit)
             print("FAIL " + message)
             verdict([message], 0)
         mutated = os.path.join(out, "mutant", unit)
@@ -94,7 +113,7 @@ def main():
         with open(mutated, "w") as handle:
             handle.write(text.replace(old, new))
         sources = [mutated if path == original else path for path in sources]
-        print("mutant %s: %s: '%s' -> '%s'" % (args.mutant, unit, old, new))
+        print("mutant %s: %s: '%s' -> '%s'" % (args.mutant, unit, one_line(old), one_line(new)))
 
     argument_file = os.path.join(out, "args.f")
     with open(argument_file, "w") as handle:
@@ -116,8 +135,9 @@ def main():
             verdict(["the simulator did not start: %s" % error], 0)
     print("core period %g ns, simulated in %.1f s, log %s" % (period_ns, time.time() - start, log_file))
 
-    # The bench prints one PASS or FAIL line per check and an END line with its counts. A run
-    # that ends early, reports fewer checks or exits non-zero without a failed check fails.
+    # The bench prints one PASS or FAIL line per check and an END line with the counts of each
+    # part. A run that ends early, reports fewer checks or exits non-zero without a failed check
+    # fails.
     log_text = open(log_file).read()
     checks = re.findall(r"^(PASS|FAIL) (.*)$", log_text, flags=re.M)
     for result, line in checks:
@@ -125,12 +145,21 @@ def main():
     passed = sum(1 for result, _ in checks if result == "PASS")
     failures = [line for result, line in checks if result == "FAIL"]
     problems = []
-    end = re.search(r"^END capture restart bench: (\d+) runs, (\d+) checks, (\d+) failed$", log_text, flags=re.M)
-    if not end:
-        problems.append("the bench did not reach its end (exit %d)" % status)
-    elif (int(end.group(1)), int(end.group(2))) != (RUNS, RUNS * CHECKS_PER_RUN) or int(end.group(2)) != len(checks):
-        problems.append("the bench ran %s runs and %s checks, %d reported (expected %d and %d)"
-                        % (end.group(1), end.group(2), len(checks), RUNS, RUNS * CHECKS_PER_RUN))
+    parts = [("capture restart bench", "runs", RUNS, RUNS * CHECKS_PER_RUN)]
+    if args.top_read:
+        parts.append(("top read data", "reads", TOP_READS, TOP_READ_CHECKS))
+    reported = 0
+    for part, unit, count, part_checks in parts:
+        end = re.search(r"^END %s: (\d+) %s, (\d+) checks, (\d+) failed$" % (part, unit), log_text, flags=re.M)
+        if not end:
+            problems.append("the bench did not reach the end of its %s (exit %d)" % (part, status))
+        elif (int(end.group(1)), int(end.group(2))) != (count, part_checks):
+            problems.append("the %s ran %s %s and %s checks (expected %d and %d)"
+                            % (part, end.group(1), unit, end.group(2), count, part_checks))
+        else:
+            reported += part_checks
+    if not problems and reported != len(checks):
+        problems.append("the bench reported %d checks (expected %d)" % (len(checks), reported))
     if status != 0 and not failures and not problems:
         problems.append("the simulator exited %d" % status)
     for line in problems:
