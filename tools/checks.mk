@@ -168,28 +168,36 @@ boundary:
 # CAPTURE RESTART
 # A unit test of the register decoder and the capture (scripts/capture_restart.py): CAPTURE_CTRL
 # written one core cycle before, in and one cycle after the cycle in which a single capture writes
-# entry 255, with the restart pulse read inside the decoder, since no port shows it. The self-test
-# runs the test on mutated copies of the decoder in the build folder and passes only if it fails
-# each, on the check of the write in the cycle of entry 255 that the mutant breaks.
+# entry 255, with the restart pulse read inside the decoder, since no port shows it. Where the
+# decoder has GROW_TURNS (release 1.5), the bench also walks every input field of the top read data
+# in a second decoder. The self-test runs the test on mutated copies of the decoder in the build
+# folder and passes only if each copy fails the check that its mutation breaks, as often as listed.
 .PHONY: capture-restart capture-restart-selftest
 CAPTURE_RESTART_DIR = $(CHECKS_DIR)/capture_restart
-CAPTURE_RESTART_MUTANTS = restart-on-write stop-wins
-capture_restart_caught_restart-on-write = capture_restart
-capture_restart_caught_stop-wins = single and enable
-capture_restart = $(PYTHON) scripts/capture_restart.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE)
+CAPTURE_RESTART_TOP_READ = $(if $(shell grep -sl grow_turns $(CHECK_SOURCE)/rtl/bbf_regs.sv),--top-read)
+CAPTURE_RESTART_MUTANTS = restart-on-write stop-wins $(if $(CAPTURE_RESTART_TOP_READ),read-bit-28)
+capture_restart_caught_restart-on-write = write of [13] in the cycle of entry 255: capture_restart:
+capture_restart_times_restart-on-write = 2
+capture_restart_caught_stop-wins = write of [13] in the cycle of entry 255: single and enable:
+capture_restart_times_stop-wins = 2
+capture_restart_caught_read-bit-28 = top read data: CAPTURE_STATUS: .* bit 28 reads 00000000
+capture_restart_times_read-bit-28 = 1
+capture_restart = $(PYTHON) scripts/capture_restart.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE) \
+	$(CAPTURE_RESTART_TOP_READ)
 
 own-checks: capture-restart capture-restart-selftest
 
 capture-restart:
 	$(capture_restart) --out $(CAPTURE_RESTART_DIR)/rtl
 
-# Argument: mutant. Both writes in the cycle of entry 255, of 3 and of 1, must fail that check.
+# Argument: mutant. A restart mutant must fail its check on both writes in the cycle of entry 255,
+# of 3 and of 1.
 define capture_restart_mutant
 	$(capture_restart) --mutant $(1) --out $(CAPTURE_RESTART_DIR)/$(1) > $(CAPTURE_RESTART_DIR)/$(1).log 2>&1; \
 	  echo $$? > $(CAPTURE_RESTART_DIR)/$(1).status; grep -v '^PASS ' $(CAPTURE_RESTART_DIR)/$(1).log; \
 	  grep -qx 1 $(CAPTURE_RESTART_DIR)/$(1).status && grep -q '^CAPTURE RESTART FAIL' $(CAPTURE_RESTART_DIR)/$(1).log \
-	  && test "$$(grep -c '^FAIL write of [13] in the cycle of entry 255: $(capture_restart_caught_$(1)):' \
-	    $(CAPTURE_RESTART_DIR)/$(1).log)" = 2 || { echo "mutant $(1) not caught"; status=1; };
+	  && test "$$(grep -c '^FAIL $(capture_restart_caught_$(1))' $(CAPTURE_RESTART_DIR)/$(1).log)" \
+	    = $(capture_restart_times_$(1)) || { echo "mutant $(1) not caught"; status=1; };
 endef
 
 capture-restart-selftest:
