@@ -121,8 +121,8 @@ max = 6.667
 [frozen]
 start = "build/flow/bbf_top/final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 adds the open-loop phase to release 1.4's routed top; fill and decap cells that made room and the new flops on the clock tree are listed"
-except = ["u_kick_merge.grow_turns*", "u_kick_merge.remaining*", "u_kick_merge.armed*", "u_kick_merge.open_loop*", "u_kick_merge.start_stage*", "u_kick_merge.capture_start*", "u_regs.capture_grow*", "u_regs.grow_*", "u_capture.waiting*"]
+reason = "release 1.5 adds the open-loop phase to release 1.4's routed top; the new flops, clock gate and clock buffer on the clock tree are listed"
+except = ["eco2_merge_turns_*", "u_kick_merge.grow_turns*", "u_kick_merge.remaining*", "u_kick_merge.armed*", "u_kick_merge.open_loop*", "u_kick_merge.start_stage*", "u_kick_merge.capture_start*", "u_regs.capture_grow*", "u_regs.grow_*", "u_capture.waiting*"]
 
 # Release 1.4's goals at the sign-off period, and a ceiling on the cells that the change adds.
 [[goal]]

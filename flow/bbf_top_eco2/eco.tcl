@@ -229,6 +229,13 @@ proc add_cell {name master anchor args} {
   return $inst
 }
 
+# A cell that stays beside its anchor, on a path of release 1.4 that it joins.
+set pinned {}
+proc pin {inst} {
+  dict set ::pinned $inst 1
+  return $inst
+}
+
 # A new flop of a register, which keeps the register's name as the synthesized netlist gives it.
 # Clock, reset and scan are joined later.
 proc add_flop {register kind anchor d} {
@@ -299,25 +306,33 @@ add_cell eco2_regs_read_00 sg13g2_and2_1 $regs_anchor A eco2_top_idle B eco2_low
 add_cell eco2_regs_read_01 sg13g2_and3_1 $regs_anchor A eco2_top_idle B eco2_low_01 C u_kick_merge.grow_active X eco2_read_01
 add_cell eco2_regs_read_06 sg13g2_and3_1 $regs_anchor A eco2_top_idle B eco2_low_06 C u_regs.capture_grow X eco2_read_06
 add_cell eco2_regs_read_08 sg13g2_and2_1 $regs_anchor A eco2_top_idle B eco2_low_08 X eco2_read_08
+# Release 1.4's next state passes one OR gate beside the register, since its read path is long.
 set extra {0 eco2_read_00 2 eco2_read_06 3 eco2_read_01}
 for {set bit 0} {$bit < 8} {incr bit} {
   set flop [register u_regs.bus_rdata\[$bit\]]
-  set next [pin_net $flop D]
   if {[dict exists $extra $bit]} {
-    add_cell eco2_regs_rdata_or$bit sg13g2_or2_1 $flop A $next B [dict get $extra $bit] X eco2_rdata_or$bit
-    set next eco2_rdata_or$bit
+    add_cell eco2_regs_rdata_term$bit sg13g2_a21o_1 $flop A1 eco2_read_08 A2 u_kick_merge.grow_turns\[$bit\] \
+      B1 [dict get $extra $bit] X eco2_rdata_term$bit
+  } else {
+    add_cell eco2_regs_rdata_term$bit sg13g2_and2_1 $flop A eco2_read_08 B u_kick_merge.grow_turns\[$bit\] \
+      X eco2_rdata_term$bit
   }
-  add_cell eco2_regs_rdata$bit sg13g2_a21o_1 $flop A1 eco2_read_08 A2 u_kick_merge.grow_turns\[$bit\] B1 $next \
-    X eco2_rdata_next$bit
+  pin [add_cell eco2_regs_rdata$bit sg13g2_or2_2 $flop A [pin_net $flop D] B eco2_rdata_term$bit X eco2_rdata_next$bit]
   attach $flop D [signal eco2_rdata_next$bit]
 }
 
 # KICK MERGE (bbf_kick_merge)
-# GROW_TURNS, loaded from the register bus like the fill-mask words.
+# GROW_TURNS, loaded from the register bus like the fill-mask words, behind one new clock gate
+# enabled by the write pulse, whose test enable is the scan enable of the fill-mask words' gates.
+set mask_gate [find_inst u_kick_merge.g_mask\[0\].u_gate.u_cell]
+set turns_gate [add_cell eco2_merge_turns_gate sg13g2_slgcp_1 $merge_anchor GATE u_regs.grow_we \
+  SCE [nearest_copy [pin_net $mask_gate SCE] $mask_gate 1] GCLK eco2_grow_turns_gated]
+# The gate's output is weak, so a clock buffer beside it drives the eight flops.
+set turns_buffer [add_cell eco2_merge_turns_clock sg13g2_buf_4 $merge_anchor A eco2_grow_turns_gated X eco2_grow_turns_clock]
+[signal eco2_grow_turns_gated] setSigType CLOCK
+[signal eco2_grow_turns_clock] setSigType CLOCK
 for {set bit 0} {$bit < 8} {incr bit} {
-  add_cell eco2_merge_turns_next$bit sg13g2_mux2_1 $merge_anchor A0 u_kick_merge.grow_turns\[$bit\] \
-    A1 $wdata_merge($bit) S u_regs.grow_we X eco2_grow_turns_next$bit
-  add_flop u_kick_merge.grow_turns\[$bit\] _DFFE_PP0P_ $merge_anchor eco2_grow_turns_next$bit
+  add_flop u_kick_merge.grow_turns\[$bit\] _DFFE_PP0P_ $merge_anchor $wdata_merge($bit)
 }
 
 # The marker of the word that enters the mask stage, from the distributor's side-band one stage
@@ -393,7 +408,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
       attach [$iterm getInst] [[$iterm getMTerm] getName] $gated
     }
   }
-  add_cell eco2_merge_keep$lane sg13g2_nor2b_1 $keep A u_kick_merge.open_loop B_N $raw Y $gated
+  pin [add_cell eco2_merge_keep$lane sg13g2_nor2b_2 $keep A u_kick_merge.open_loop B_N $raw Y $gated]
   # Scan data pins that the tree behind the gate reaches with the register's polarity go back to
   # the register.
   foreach copy [copies $gated] {
@@ -409,7 +424,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # CAPTURE (bbf_capture)
 add_cell eco2_capture_quiet sg13g2_nor2_1 $capture_anchor A u_capture.waiting B u_regs.grow_start Y eco2_quiet
 add_cell eco2_capture_take sg13g2_or2_1 $capture_anchor A u_kick_merge.capture_start B eco2_quiet X eco2_take
-add_cell eco2_capture_pending sg13g2_and2_1 $capture_anchor A $capture_valid B eco2_take X eco2_pending_next
+pin [add_cell eco2_capture_pending sg13g2_and2_1 $capture_anchor A $capture_valid B eco2_take X eco2_pending_next]
 attach $capture_anchor D [signal eco2_pending_next]
 add_cell eco2_capture_wait_keep sg13g2_nor2b_1 $capture_anchor A u_kick_merge.capture_start B_N u_capture.waiting Y eco2_wait_keep
 add_cell eco2_capture_wait_next sg13g2_mux2_1 $capture_anchor A0 eco2_wait_keep A1 u_regs.grow_start S $capture_restart X eco2_wait_next
@@ -449,6 +464,9 @@ proc pins_mean {inst} {
 }
 for {set round 0} {$round < 20} {incr round} {
   foreach inst $new_insts {
+    if {[dict exists $pinned $inst]} {
+      continue
+    }
     lassign [pins_mean $inst] x y
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
@@ -457,7 +475,10 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # CLOCK, RESET AND SCAN OF THE NEW FLOPS
-# Clock: the nearest leaf of the core clock's tree with fewer sinks than the fanout limit.
+# Clock: a leaf of the core clock's tree with fewer sinks than the fanout limit, whose sinks are all
+# flops, so that no clock gate behind it is delayed, and whose nearest sink is nearest to the new
+# flop. The flop then moves beside that sink, so that the leaf's wire grows little, and the new
+# gates are placed again around the flops.
 proc free_leaf {inst} {
   lassign [center $inst] x y
   set best ""
@@ -466,17 +487,86 @@ proc free_leaf {inst} {
     if {![string match clknet_leaf_*_core_clk [$net getName]] || [loads $net] >= $::fanout_limit} {
       continue
     }
-    lassign [center [[driver $net] getInst]] sx sy
-    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set near ""
+    set near_distance 0
+    set plain 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[lsearch -exact $::new_insts $sink] >= 0} {
+        continue
+      }
+      if {![string match sg13g2_*dfrbp* [[$sink getMaster] getName]]} {
+        set plain 0
+        break
+      }
+      lassign [center $sink] sx sy
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      if {$near eq "" || $distance < $near_distance} {
+        set near $sink
+        set near_distance $distance
+      }
+    }
+    if {!$plain || $near eq ""} {
+      continue
+    }
+    if {$best eq "" || $near_distance < $best_distance} {
       set best $net
-      set best_distance $distance
+      set best_distance $near_distance
+      set ::leaf_sink $near
     }
   }
   if {$best eq ""} {
     utl::error ECO 6 "No leaf of the core clock has room for [$inst getName]."
   }
   return $best
+}
+
+# The flops on the fastest paths take their leaves first: the open-loop gate, which drives the
+# kick multiplexers, the start flag and the capture's wait, then the phase's state, the registers,
+# and GROW_TURNS, which changes only by a register write, last.
+set order {open_loop capture_start waiting start_stage armed remaining grow_start grow_we capture_grow grow_turns}
+set ranked [lsort -command {apply {{a b} {
+  set rank {}
+  foreach inst [list $a $b] {
+    regexp {\.([a-z_]+)[^.]*$} [$inst getName] -> base
+    lappend rank [lsearch -exact $::order $base]
+  }
+  expr {[lindex $rank 0] - [lindex $rank 1]}
+}}} [dict keys $flops]]
+lappend ranked $turns_gate
+foreach inst $ranked {
+  if {[string match u_kick_merge.grow_turns* [$inst getName]]} {
+    attach $inst CLK [signal eco2_grow_turns_clock]
+    continue
+  }
+  set leaf [free_leaf $inst]
+  attach $inst CLK $leaf
+  $leaf setDoNotTouch 1
+  lassign [$::leaf_sink getLocation] x y
+  $inst setLocation $x $y
+  puts $log "flop [$inst getName] clock [$leaf getName] beside [$::leaf_sink getName]"
+}
+lassign [$turns_gate getLocation] x y
+$turns_buffer setLocation $x $y
+foreach inst [dict keys $flops] {
+  if {[string match u_kick_merge.grow_turns* [$inst getName]]} {
+    $inst setLocation $x $y
+  }
+}
+set gates {}
+foreach inst $new_insts {
+  if {![dict exists $flops $inst] && $inst ni [list $turns_gate $turns_buffer] && ![dict exists $pinned $inst]} {
+    lappend gates $inst
+  }
+}
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $gates {
+    lassign [pins_mean $inst] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  }
 }
 
 # Reset: core_rst_n's synchronized reset for the registers, the flush reset for the phase's state
@@ -498,10 +588,7 @@ foreach inst [dict keys $flops] {
   regexp {^([^\\\[$]+)} [$inst getName] -> base
   set reference [register [dict get $reset_of $base]]
   attach $inst RESET_B [nearest_copy [pin_net $reference RESET_B] $inst 1]
-  set leaf [free_leaf $inst]
-  attach $inst CLK $leaf
-  $leaf setDoNotTouch 1
-  puts $log "flop [$inst getName] clock [$leaf getName] reset [[[$inst findITerm RESET_B] getNet] getName]"
+  puts $log "flop [$inst getName] reset [[[$inst findITerm RESET_B] getNet] getName]"
 }
 
 # Scan: each group of new flops enters the chain just ahead of its anchor flop, in the order of
@@ -550,7 +637,7 @@ foreach net [lsort -unique $touched] {
   }
 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_checks -path_delay max -group_path_count 3 -fields {cap slew fanout} -digits 3 > $::env(REPORTS_DIR)/eco_repair_setup.rpt
