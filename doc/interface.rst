@@ -446,7 +446,7 @@ All accesses are acknowledged.
      - ``STATUS``
      - RO
      - 0
-     - [0] all four lanes ready, [1] the distributor is in DEAL, [2] copy of ``CAPTURE_CTRL[0]``
+     - [0] all four lanes ready, [1] the distributor is in DEAL, [2] copy of ``CAPTURE_CTRL[0]``, [3] open-loop phase armed or running (from release 1.5)
    * - 0x0002
      - ``TURN_LANE``
      - RW
@@ -471,12 +471,17 @@ All accesses are acknowledged.
      - ``CAPTURE_CTRL``
      - RW
      - 0
-     - [0] capture enable, [1] single capture (from release 1.2)
+     - [0] capture enable, [1] single capture (from release 1.2), [2] grow-damp select (from release 1.5)
    * - 0x0007
      - ``CAPTURE_STATUS``
      - RO
      - 0
      - [7:0] next write index, [8] active buffer (the one being filled), [31:16] buffers completed, wrapping
+   * - 0x0008
+     - ``GROW_TURNS``
+     - RW
+     - 0
+     - [7:0] N, the number of open-loop turns of a grow-damp measurement (from release 1.5)
    * - 0x0010 to 0x001C
      - ``FILL_MASK0`` to ``FILL_MASK12``
      - RW
@@ -508,6 +513,7 @@ The fill mask resets to 0, so no kick is sent until software writes it.
 
 ``ID`` tells software which release it runs on.
 Release 1.1 has no ``CAPTURE_CTRL[1]``, so there the bit reads 0 and a write to it is ignored.
+Releases before 1.5 have no ``GROW_TURNS``, ``CAPTURE_CTRL[2]`` or ``STATUS[3]``: the address reads 0, the bits read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -522,6 +528,12 @@ Release 1.1 has no ``CAPTURE_CTRL[1]``, so there the bit reads 0 and a write to 
    * - 1.2
      - 0x0BBF0002
      - single capture, ``CAPTURE_CTRL[1]``
+   * - 1.3 and 1.4
+     - 0x0BBF0002
+     - no change of function
+   * - 1.5
+     - 0x0BBF0003
+     - grow-damp open-loop turns, ``GROW_TURNS``, ``CAPTURE_CTRL[2]`` and ``STATUS[3]``
 
 
 Lane registers
@@ -649,6 +661,23 @@ With ``CAPTURE_CTRL[1]`` at 0 the capture behaves exactly as in release 1.1.
 Software that waits for a single capture polls ``STATUS[2]`` or ``CAPTURE_CTRL[0]`` until it reads 0, and then reads the buffer that is not active.
 A core reset clears both bits of ``CAPTURE_CTRL``, the index, the active buffer and the completed count, and ends a single capture at once.
 
+Grow-damp measurement (from release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A grow-damp measurement switches the feedback off for N dealt turns and records one bunch while it grows and then while the feedback damps it.
+Software writes N to ``GROW_TURNS``, sets ``CAPTURE_BUNCH`` and the fill mask, and starts the capture with ``CAPTURE_CTRL[2]`` = 1 in the same write (0x5, or 0x7 with single capture), while ``CAPTURE_CTRL[0]`` is 0.
+
+* The write arms the capture, which records nothing until the open-loop phase starts.
+* The phase starts at the next dealt turn marker. From the kick word that carries that marker, every kick of every bunch is sent as 0 for N dealt turns (N markers), and then the fill mask applies again.
+* The capture records from the marker word on, so entries 0 to N-1 hold the chosen bunch's open-loop turns (kick 0) and entries N to 255 the damping; the word of that bunch already on its way at the start is not recorded.
+* ``STATUS[3]`` is 1 from the start write until the phase ends, the wait for the marker included. With N = 0 it falls at the marker, no kick is sent as 0, and the capture records from the marker word on.
+* N is taken at the marker that starts the phase. A write of ``GROW_TURNS`` during the phase does not change it, and the next start uses the new value; a write during the wait for the marker is used by the phase that starts at it.
+* The phase ends at once, and the fill mask applies from the next kick word, when ``CAPTURE_CTRL[0]`` is cleared, when a single capture stops, at a core reset and at a flush (a reset of either stream domain).
+* A flush or a cleared enable during the wait for the marker ends the wait; the capture then records nothing until the next start, and ``STATUS[3]`` reads 0.
+
+Software that waits for the phase polls ``STATUS[3]`` until it reads 0, and for the buffer polls ``CAPTURE_STATUS`` or, with single capture, ``STATUS[2]``.
+With ``CAPTURE_CTRL[2]`` = 0 the capture and the kick stream behave exactly as in release 1.4.
+
 
 Requests that meet
 ------------------
@@ -701,6 +730,27 @@ They meet the stream, the refresh and the resets as follows.
        Bit 0 written as 0 stops it.
        Bit 1 takes the written value in both cases.
        A write one cycle earlier lands before the stop, so a single capture that it leaves on still stops after entry 255.
+   * - Grow-damp start write (``CAPTURE_CTRL`` = 0x5) and the dealt turn marker
+     - The phase starts at the first marker word that reaches the merge's mask stage two or more core cycles after the cycle in which the core performs the write.
+       A write one cycle later than that takes the next marker, a turn later. Either way the first open-loop turn and capture entry 0 belong to the same marker.
+   * - Grow-damp start write and a word of the captured bunch on its way
+     - The word is not recorded, whether it is before or after the write, unless it is at or after the marker that starts the phase; entry 0 is the bunch's first open-loop turn.
+   * - ``GROW_TURNS`` written during the phase
+     - The running phase keeps its N; the next start uses the new value. A write between the start and its marker is used by that phase.
+   * - ``FILL_MASK`` word written during the phase
+     - No kick changes during the phase; after it, each kick word uses the old or the new mask word, order free.
+   * - ``TURN_LANE`` changed during the phase
+     - The words dropped around the moved marker are not dealt and do not count; the phase counts dealt markers, so it lasts N dealt turns and may span more turns of the beam.
+   * - Capture buffer swap during the phase
+     - The capture goes on into the other buffer as after any entry 255; with N < 256 the open-loop entries of one start lie in one buffer.
+   * - ``CAPTURE_CTRL[0]`` cleared during the phase or the wait
+     - The phase ends: the next word that enters the mask stage takes the fill mask, and ``STATUS[3]`` reads 0. During the wait the capture records nothing until the next start.
+   * - Single capture stopping during the phase
+     - The stop clears ``CAPTURE_CTRL[0]`` when entry 255 is written; the phase ends with it, so the words that enter the mask stage up to that cycle are still sent as 0.
+   * - Core reset during the phase or the wait
+     - The phase, ``GROW_TURNS`` and ``CAPTURE_CTRL`` clear in the cycle the reset asserts; the fill mask resets to 0 too.
+   * - Flush (sample reset) during the phase or the wait
+     - The phase ends in the cycle the flush asserts; the kicks of the flushed words are discarded, and the next dealt word takes the fill mask. During the wait the capture records nothing until the next start.
    * - Core reset during a single capture
      - The capture ends in the cycle the reset asserts, whichever entry it had reached.
        ``CAPTURE_CTRL`` and ``CAPTURE_STATUS`` read 0 from the first access after release, and the next capture starts at index 0 of buffer 0.

@@ -629,6 +629,7 @@ Only dealt words are recorded, since only they reach the kick FIFO.
 Enabling the capture restarts the write index at 0 only on a change of the enable from 0 to 1.
 From release 1.2 a single capture (``CAPTURE_CTRL[1]``) clears the enable in the cycle in which it writes entry 255, so it stops after one full buffer and keeps both.
 The register decoder takes that cycle from ``completing`` of ``bbf_capture``, and a register write in the same cycle is applied after the stop and takes precedence.
+From release 1.5 a grow-damp start (``CAPTURE_CTRL[2]``) sends every kick as 0 for ``GROW_TURNS`` dealt turns from the next marker and makes the capture wait for that marker (section "Release 1.5: open-loop turns on the routed top").
 The register-level behaviour is in the interface document.
 
 
@@ -1521,6 +1522,62 @@ The changed top is signed off on its own configuration with the limits of the to
 A per-layer XOR of the two GDS files lists the masks that change.
 
 
+Release 1.5: open-loop turns on the routed top
+----------------------------------------------
+
+Release 1.5 adds a grow-damp measurement to release 1.4: the feedback is switched off for a known number of dealt turns, and one bunch is recorded while it grows and then while the feedback damps it.
+The register-level behaviour is in the Antares-BBF interface specification, sections "Top registers", "Capture" and "Requests that meet".
+The chip is not yet taped out, but release 1.4's top is closed at 150 MHz, so the change is made on its routed database: no logic cell of release 1.4 moves or goes, and the lane is not touched.
+Release 1.4's RTL, model, bench and scripts stay as they are, so that make rebuilds its routed top, and release 1.5 stands beside them as patches (``eco/grow_damp``) that make applies to a copy.
+
+Open-loop phase
+~~~~~~~~~~~~~~~
+
+The logic sits where the signals it reads and drives already are: the phase in ``bbf_kick_merge``, the registers in ``bbf_regs`` and the wait in ``bbf_capture``.
+
+* ``bbf_regs`` holds ``CAPTURE_CTRL[2]`` and sends two registered pulses: ``grow_start``, a capture start (``CAPTURE_CTRL[0]`` written 1 while it is 0) with bit 2 = 1 in the same write, in the same cycle as the capture's restart pulse, and ``grow_we``, a write of ``GROW_TURNS``. It reads ``GROW_TURNS`` at 0x0008, ``STATUS[3]`` and ``CAPTURE_CTRL[2]``, and ``ID`` reads 0x0BBF0003.
+* ``bbf_kick_merge`` holds ``GROW_TURNS`` (N), loaded from the register bus by ``grow_we`` as the fill-mask words are, and the phase: ``armed``, set by ``grow_start``, and ``remaining``, the open-loop turns left with the current one.
+  The phase follows the words as they enter the mask stage, by the distributor's side-band one cycle ahead (``next_valid`` and ``next_turn``, the last stage but one of its delay line), so that a marker is that of a dealt word.
+  At the first marker after the start, ``remaining`` takes N and ``armed`` clears; each later marker counts ``remaining`` down.
+  The decision for each entering word, open or closed loop, is registered in ``open_loop`` beside the word's mask bits, and the keep bit of each lane passes a gate that ``open_loop`` closes, so every kick of the word is sent as 0 and the captured kick is the one sent.
+  ``STATUS[3]`` is ``armed`` or ``remaining`` not 0: 1 from the start until the phase ends, the wait for the marker included, and with N = 0 it falls at the marker.
+* The start flag (``start_stage``, then ``capture_start`` in the merge's output register) travels with the capture data of the marker word. ``bbf_capture`` sets ``waiting`` at a start with bit 2 and takes no word into its input register until the flag, and it drops the word already on its way in the start cycle, so entry 0 is the chosen bunch's first open-loop turn and entries N to 255 the damping.
+
+The phase ends, and the fill mask applies from the next word that enters the mask stage, when ``CAPTURE_CTRL[0]`` reads 0 (cleared, or a single capture stopped), at a flush and at a core reset (the flush reset, which a core reset asserts too, clears ``armed``, ``remaining`` and ``open_loop``).
+N is taken at the marker that starts the phase, so a write of ``GROW_TURNS`` during the phase is used by the next start, and one during the wait by this phase.
+After a flush or a cleared enable during the wait no start flag comes, and the capture takes no word until the next start.
+With ``CAPTURE_CTRL[2]`` = 0 no new register changes state, and every port and register behaves as in release 1.4 apart from ``ID``.
+
+The gate acts after the mask stage's registers, so nothing is added behind the 104:1 bunch mux on the kick return from the lanes, the top's worst boundary group.
+A first layout that gated on the marker of the word at the mask stage (``word_valid`` and ``word_turn``, and the lanes' valid bits) missed setup by 3.3 ns into the capture data: the write enable of that word arrives late, and the keep bit's path to the capture data is long.
+With the decision registered a cycle ahead, the gate adds one cell on that path and the rest hangs on registers.
+The marker of the phase omits the lanes' valid bits, which every dealt word meets.
+
+The change adds 24 flops, one clock gate and about 100 logic cells; the figures of the layout are in the run record.
+
+Change of the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/bbf_top_eco2/eco.tcl`` makes the change on release 1.4's routed top, in one session with both corners of the flow's repair loaded.
+
+* Every object of release 1.4 is found by the name of a register and the pins of its cell: the registers' outputs (the copy of each signal in its buffer tree nearest to the new logic), the next-state pins of the read-data register, the capture's input register and the restart pulse, the keep registers' outputs, and the reset and scan-enable nets of neighbouring registers.
+  No gate or net is found by a name that synthesis or the layout gave it.
+  The address decode of release 1.4 is therefore not reused; the new one reads the address, request and state registers.
+* The read data is ORed into the next state of the read-data register in the IDLE state, where release 1.4 gives 0 for each of the new bits; each keep register's output drives the new gate, and the scan data pins that its tree reached go back to the register itself, so the chains keep their order.
+* Each new cell starts at the mean of the cells it connects to.
+  Each new flop is clocked from a leaf of the core clock's tree that has fewer sinks than the library's fanout limit of 8 and whose sinks are all flops, so that no clock gate behind it moves; the flop is placed beside that leaf's nearest sink, the flops of the fastest paths first.
+  A first layout that took the nearest leaf with room added four sinks to the leaf of the register port's clock gate, whose gated clock then came 0.1 ns later and left 6 ps of hold at the port's registers, and a far leaf broke the clock transition limit (160 ps at typical against 150).
+  The eight ``GROW_TURNS`` flops sit behind one new clock gate, enabled by ``grow_we`` with the scan enable of the fill-mask gates as its test enable, so that they take one leaf's sink rather than eight; the free sinks near the merge go to the phase's flops.
+  Each group of new flops joins the scan chain just ahead of a release 1.4 register beside it (the capture's restart pulse, its valid bit and its input register).
+* Every cell and net of release 1.4 is dont_touch during the repair, so repair sizes and buffers only new and changed nets.
+* The fill and decap cells within 20 um of a new cell are taken out, the new cells are legalized with every release 1.4 cell locked, and each fill or decap cell that no new cell overlaps comes back under its own name and place; the gaps left get new fill cells.
+* Only the nets whose pins changed lose their wires and are routed again, and the router cures antennas by metal bridges, without diodes.
+
+The changed top is signed off on its own configuration (``signoff/bbf_top_eco2.toml``) with the top's locked limits, a frozen table against release 1.4's routed top (placement, clock tree, ports, pins, pin order and outline, with the new flops listed on the tree), goals of no cell moved or removed and at most 250 added, and release 1.4's goals of period and power.
+The sign-off's frozen table does not count fill and decap cells, so the removed ones stand in the change's own list, and the run record gives their number and the decap capacitance lost.
+The figures are in the run record.
+
+
 Sign-off
 --------
 
@@ -1759,3 +1816,6 @@ Its single capture stood as a patch beside the RTL with the bench, model and cas
 
 Release 1.3 folds that patch into ``rtl/``, ``tb/``, ``model/`` and ``tests/``, with ``ID`` still 0x0BBF0002, and adds the clock gates of section "Clocks, modes and test".
 Their reason is the power report by instance of run 017, which showed the FIFO storage and the gain pipe's value store clocking every cycle while they load in one cycle of eight or nine (review rows 30 to 35).
+
+Release 1.5 changes no file in ``rtl/``.
+Its open-loop phase stands as a patch beside the RTL (``eco/grow_damp``) with the model, bench, case and own-test changes, and is made on release 1.4's routed top (review rows 48 to 52).
