@@ -35,7 +35,7 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
 	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --out tests/cases > /dev/null
 	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) --output $@
 
-# RELEASE 1.5: MASKS
+# RELEASE 1.5: MASKS AND PICTURE
 # The changed top's GDS is XORed with release 1.4's layer by layer, the lanes and SRAMs as blocks.
 # Every difference must lie within MASKS_MARGIN um of a new cell, of a fill or decap cell that the
 # change removed, or of a wire before or after of a net whose routing differs between the two DEFs.
@@ -54,7 +54,7 @@ MASKS_MARGIN ?= 2
 MASKS_SELFTEST_DIR = $(ECO_DIR)/masks_selftest
 masks_xor = $(KLAYOUT_PYTHON) scripts/gds_xor.py $(ECO_CHANGE) --margin $(MASKS_MARGIN) --threads $(MASKS_THREADS)
 
-.PHONY: masks-eco2 masks-selftest
+.PHONY: masks-eco2 masks-selftest eco-picture
 masks-eco2:
 	@mkdir -p $(ECO_DIR)
 	$(masks_xor) $(ECO_BEFORE)/final.gds $(ECO_AFTER)/final.gds --output $(ECO_DIR)/masks.tsv
@@ -77,6 +77,10 @@ masks-selftest:
 	  && grep -qx 0 $(MASKS_SELFTEST_DIR)/added-wire.status && grep -qx 'MASK XOR PASS' $(MASKS_SELFTEST_DIR)/added-wire.log \
 	  && awk -F '\t' '$$2 == "TopMetal1.drawing" && $$7 == 0 { found = 1 } END { exit !found }' $(MASKS_SELFTEST_DIR)/added-wire.tsv; \
 	  then echo "MASKS SELF-TEST PASS"; else echo "MASKS SELF-TEST FAIL"; exit 1; fi
+
+eco-picture:
+	@mkdir -p $(ECO_DIR)
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_AFTER)/final.gds $(ECO_CHANGE) --output $(ECO_DIR)/changed_top.png
 
 include tools/tools.mk
 
