@@ -193,15 +193,16 @@ class Change:
         return master, db.Box(corner, corner + db.Vector(width, height))
 
     def region(self, margin, dbu):
-        # A wire segment comes as a box of zero width, so each box is grown before it is inserted.
-        grow = round(margin / dbu)
+        # A wire segment comes as a box of zero width, so every box gets half the least wire width
+        # of 0.2 um before the merge, and the rest of the margin after it.
+        half = round(0.1 / dbu)
         region = db.Region()
         for master, box in list(self.cells.values()) + list(self.removed.values()):
-            region.insert(box.enlarged(grow, grow))
+            region.insert(box.enlarged(half, half))
         for wires in list(self.wires_before.values()) + list(self.wires_after.values()):
             for box in wires:
-                region.insert(box.enlarged(grow, grow))
-        return region.merged()
+                region.insert(box.enlarged(half, half))
+        return region.merged().sized(max(round(margin / dbu) - half, 0))
 
 
 # TOP DIFFERENCES
