@@ -27,7 +27,7 @@ def parse_args():
     parser.add_argument("--cells", required=True, help="new cells, one a line: name, master, x and y in um")
     parser.add_argument("--nets", required=True, help="nets routed again, one a line")
     parser.add_argument("--removed", required=True, help="fill and decap cells removed, one a line: name, master")
-    parser.add_argument("--margin", type=float, default=2.0, help="um around the new cells and the rerouted wires")
+    parser.add_argument("--margin", type=float, default=2.0, help="um around the change that a difference may lie in")
     parser.add_argument("--blocks", nargs="*", default=["bbf_lane", "RM_IHPSG13_*_bm_bist"],
                         help="cells placed in the top that are compared cell by cell, not flattened into it")
     parser.add_argument("--layer-table", default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
@@ -392,7 +392,7 @@ def main():
     window, changed = top_differences(before, after, args.blocks)
     rows = []
     for key, region in window_xor(before, after, layers, window, args.blocks).items():
-        rows.append([top_a.name, key, region, region - allowed])
+        rows.append([top_a.name, key, region, region, region - allowed])
     print(f"top without the blocks: {len(window)} windows, {len(rows)} layers differ, "
           f"{len(changed)} cells other than the top differ ({time.time() - start:.0f} s)")
 
@@ -404,9 +404,6 @@ def main():
             problems.append(f"the instances of {name} differ: {len(places_a.get(name, []))} before, "
                             f"{len(places_b.get(name, []))} after, or at other places")
             continue
-        if name not in changed and not any(matches(cell, [name]) for cell in changed):
-            print(f"block {name}: {len(places_a[name])} instances at the same places, same cells")
-            continue
         block_a = layout_a.cell(layout_a.cell_by_name(name))
         block_b = layout_b.cell(layout_b.cell_by_name(name))
         same, block_layers, structure = differing_layers(block_a, block_b)
@@ -417,7 +414,7 @@ def main():
                 placed = db.Region()
                 for trans in block_places(top_b, name):
                     placed += region.transformed(trans)
-                rows.append([name, key, region, placed - allowed])
+                rows.append([name, key, region, placed, placed - allowed])
         print(f"block {name}: {len(places_a[name])} instances at the same places, "
               f"{'same cells' if same else '%d layers with other shapes' % len(block_layers)}")
 
@@ -426,17 +423,17 @@ def main():
     total = db.Box()
     with open(args.output, "w") as stream:
         stream.write("\t".join(COLUMNS) + "\n")
-        for scope, key, region, beyond in sorted(rows, key=lambda row: (row[0] != top_a.name, row[0], row[1])):
+        for scope, key, region, placed, beyond in sorted(rows, key=lambda row: (row[0] != top_a.name, row[0], row[1])):
             name = names.get(key, "-")
             count, area = region.count(), region.area() * dbu ** 2
-            total += region.bbox()
+            total += placed.bbox()
             if not beyond.is_empty():
                 outside.append(f"{name} ({key[0]}/{key[1]}) in {scope}, {beyond.count()} polygons "
                                f"within {micron_box(beyond.bbox(), dbu)}")
-            stream.write(f"{scope}\t{name}\t{key[0]}/{key[1]}\t{count}\t{area:.4f}\t{micron_box(region.bbox(), dbu)}\t"
+            stream.write(f"{scope}\t{name}\t{key[0]}/{key[1]}\t{count}\t{area:.4f}\t{micron_box(placed.bbox(), dbu)}\t"
                          f"{beyond.count()}\t{beyond.area() * dbu ** 2:.4f}\n")
             print(f"{'OUTSIDE ' if not beyond.is_empty() else ''}{scope} {name} {key[0]}/{key[1]}: "
-                  f"{count} polygons, {area:.4f} um2 within {micron_box(region.bbox(), dbu)}")
+                  f"{count} polygons, {area:.4f} um2 within {micron_box(placed.bbox(), dbu)}")
     print(f"{args.output}: {len(rows)} layers differ within {micron_box(total, dbu)} ({time.time() - start:.0f} s)")
     for problem in problems:
         print(f"FAIL {problem}")
