@@ -42,7 +42,7 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
 # The router also moves wires of nets that the change does not list, so the nets are taken from the
 # DEFs as well as from the list. The self-test moves one release 1.4 cell 300 um away from the change,
 # which must fail on Activ, and adds a TopMetal1 wire over a new cell, which must pass with TopMetal1
-# listed.
+# listed. The picture has one PNG for each group of new cells within 300 um of each other.
 ECO_BEFORE = $(call flow_work,bbf_top)
 ECO_AFTER = $(call flow_work,bbf_top_eco2)
 ECO_LISTS = $(ECO_AFTER)/reports/ihp-sg13g2/bbf_top_eco2/base
