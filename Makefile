@@ -171,7 +171,8 @@ SIGNOFF_FLAGS ?=
 # Release 1.5: the lane, release 1.4's top and the changed top, each with its own checks, views,
 # footprint and spare reach, then the power of all three at three corners.
 signoff: signoff-lane signoff-top own-checks views views-check spare-list-test footprint footprint-selftest spare-reach \
-  signoff-eco2 own-checks-eco2 views-eco2 views-check-eco2 footprint-eco2 spare-reach-eco2 corner-power corner-power-eco2
+  signoff-eco2 own-checks-eco2 views-eco2 views-check-eco2 footprint-eco2 spare-reach-eco2 corner-power corner-power-eco2 \
+  masks-eco2 masks-selftest eco-picture
 
 signoff-lane: layout-lane
 	signoff run signoff/bbf_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_lane
