@@ -45,16 +45,16 @@ bbf_top_eco2,bench_port_latency_ns,160.12
 bbf_top_eco2,bench_port_latency_sample_cycles,20
 bbf_top_eco2,bench_stream_end_ns,68904.9
 bbf_top_eco2,bench_stream_start_ns,42262.9
-bbf_top_eco2,cell_area_um2,259515
+bbf_top_eco2,cell_area_um2,259374
 bbf_top_eco2,core_area_um2,6.69579e+06
 bbf_top_eco2,die_area_um2,6.74849e+06
 bbf_top_eco2,excepted_endpoints,2498
 bbf_top_eco2,exceptions,49
-bbf_top_eco2,hold_slack_ns,0.096858
+bbf_top_eco2,hold_slack_ns,0.096834
 bbf_top_eco2,max_delays_ns,17.4
 bbf_top_eco2,period_ns,6.65
-bbf_top_eco2,power_mw,183.455
-bbf_top_eco2,setup_slack_ns,-0.283065
+bbf_top_eco2,power_mw,183.454
+bbf_top_eco2,setup_slack_ns,0.102711
 bbf_top_eco2,synth_cells,6123
 bbf_top_eco2,timed_endpoints,15458
-bbf_top_eco2,wire_length_um,1.82925e+06
+bbf_top_eco2,wire_length_um,1.8264e+06
