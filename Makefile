@@ -253,7 +253,7 @@ footprint-selftest:
 	  echo "FOOTPRINT SELF-TEST PASS"; else echo "FOOTPRINT SELF-TEST FAIL"; exit 1; fi
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci-model ci-signoff-lane ci-signoff-top ci-lane-place ci-lane-floorplan ci-lane-equivalence ci-early-lane ci-early-top
+.PHONY: ci-model ci-signoff-lane ci-signoff-top ci-signoff-eco2 ci-lane-place ci-lane-floorplan ci-lane-equivalence ci-early-lane ci-early-top
 
 ci-model: model-check
 
@@ -262,6 +262,9 @@ ci-signoff-lane:
 
 ci-signoff-top:
 	signoff run signoff/bbf_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-top
+
+ci-signoff-eco2: eco-src
+	signoff run signoff/bbf_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-eco2
 
 ci-lane-place: lane-place lane-def lane-gate
 
