@@ -7,6 +7,17 @@ The chip therefore needs the views of the top alone, and the lane's views serve 
 The block is a strip of 5796.48 by 1164.24 um with the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clocks, resets, register master and test controller on its west edge.
 It takes one supply pair (VDD and VSS, 1.20 V nominal) and three mutually asynchronous clocks.
 
+Release 1.5 is release 1.4 with a grow-damp measurement: a capture start with ``CAPTURE_CTRL[2]`` set sends every kick as 0 for ``GROW_TURNS`` dealt turns from the next marker and records one bunch from that marker on (the interface specification, sections "Top registers", "Grow-damp measurement" and "Requests that meet").
+It is made on release 1.4's routed top: no logic cell of release 1.4 moved or went, and the lane is release 1.4's.
+What changes for the chip:
+
+- ``ID`` reads 0x0BBF0003, and software finds ``GROW_TURNS`` at 0x0008, ``CAPTURE_CTRL[2]`` and ``STATUS[3]``. With ``CAPTURE_CTRL[2]`` = 0 every port and register behaves as in release 1.4.
+- The footprint is release 1.4's: outline, pins, pin order, supply pins and obstruction layers (``make footprint`` on the changed top, and the sign-off's frozen table against release 1.4's routed top).
+- The timing views are built anew from the changed top (the views check passes). Its worst setup slack at 6.65 ns is +0.103 ns (release 1.4: +0.541), on a register read path, and its hold slack +0.097 ns; no port's budget changes.
+- The power at the typical corner is 183.45 mW (release 1.4: 183.29 mW), within the ceiling of 188.2 mW; slow and fast 153.47 and 228.65 mW.
+- The 50 spare clusters of release 1.4 stay free, and the farthest top flop lies 276 to 285 um from a free spare of each kind.
+- The base layers change where the new cells stand, in the north band between the register port and the merge and in the channel between the lanes. The GDS of the changed top replaces release 1.4's; a per-layer XOR lists the masks that change (run record "Release 1.5").
+
 Release 1.4 is release 1.3's function at a core clock of 150 MHz, signed off at 6.65 ns, and it runs at 137.5 MHz as well.
 It takes release 1.3's place in the chip with the same footprint: the top's and the lane's outlines, pins, supply pins and obstruction layers are those of release 1.2 (``make footprint``).
 What changes for the chip:

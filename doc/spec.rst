@@ -1801,6 +1801,11 @@ The RTL passes all 48 checks of the six runs, and the test takes about a second.
 With the restart sent on every write of 1, whatever the enable, those writes send a pulse into the next cycle, which skips the second capture, and the write one cycle earlier sends one into the cycle of entry 255, which is then not written.
 With the stop winning over a write in the same cycle, those writes leave the capture stopped.
 
+Release 1.5's copy of the test (``eco/grow_damp``) wires the new ports, and it adds a second decoder whose inputs the test drives.
+It reads each input field of ``STATUS``, ``DROP_COUNT``, ``MARKER_ERRORS``, ``CAPTURE_STATUS``, ``GROW_TURNS`` and ``FILL_MASK0`` once at 0 and then with each field bit alone at 1 (106 reads, one check per register, 54 checks in all).
+The reason is a surviving mutant of the sign-off's mutation check on the changed top: bit 28 of the top read data stuck at 0, which only ``CAPTURE_STATUS``'s completed count sets, after 4096 buffers, beyond any bench run.
+A third mutant in the self-test holds that bit at 0, and the walk fails on it.
+
 
 RTL freeze
 ----------
