@@ -751,6 +751,8 @@ They meet the stream, the refresh and the resets as follows.
      - The phase, ``GROW_TURNS`` and ``CAPTURE_CTRL`` clear in the cycle the reset asserts; the fill mask resets to 0 too.
    * - Flush (sample reset) during the phase or the wait
      - The phase ends in the cycle the flush asserts; the kicks of the flushed words are discarded, and the next dealt word takes the fill mask. During the wait the capture records nothing until the next start.
+   * - Register reset during the phase or the wait
+     - Not affected: the phase and the wait go on. A start write that the reset interrupts and the master performs again finds ``CAPTURE_CTRL[0]`` at 1 and is no new start.
    * - Core reset during a single capture
      - The capture ends in the cycle the reset asserts, whichever entry it had reached.
        ``CAPTURE_CTRL`` and ``CAPTURE_STATUS`` read 0 from the first access after release, and the next capture starts at index 0 of buffer 0.
