@@ -332,3 +332,21 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0
      - 0 (KLayout deck)
      - 308,677 lane, 256,015 top
+   * - 024
+     - changed top (release 1.5)
+     - GDS, sign-off and own checks of the change on release 1.4's routed top (``8c316d0``'s script), with the kit's extra DRC rules
+     - +0.103
+     - 0
+     - +0.097
+     - 0
+     - 0 (KLayout deck, extra rules included)
+     - 259,374
+   * - 025
+     - lane, top and changed top
+     - GDS, release sign-off of ``8c316d0`` (release 1.5)
+     - +0.110 lane, +0.541 top, +0.103 changed top
+     - 0
+     - +0.048 lane, +0.096 top, +0.097 changed top
+     - 0
+     - 0 (KLayout deck)
+     - 308,677 lane, 256,015 top, 259,374 changed top
