@@ -260,6 +260,7 @@ $(call flow_work,$(1))/views/$(2)_%.lib $(call flow_work,$(1))/views/$(2)_%.spef
 $(call flow_work,$(1))/views/$(2).lef: $(call flow_stamps,$(1))/6_final.sha256 $(call flow_stamps,$(1))/abstract.sha256 \
     | $(call flow_work,$(1))/views/abstract.sdc
 	DB_FILE=$(call flow_results,$(1))/6_final.odb SDC_FILE=$(call flow_work,$(1))/views/abstract.sdc LEF_OUT=$$@ $(call view_env,$(2),slow) \
+	  ABSTRACT_SYMMETRY="$$$$($(call flow_run,$(2)) LANE_TIMING=own -s print-ABSTRACT_SYMMETRY | $(flow_value))" \
 	  LIB_FILES="$$$$($(call flow_run,$(2)) LANE_TIMING=own -s print-SLOW_LIB_FILES | $(flow_value))" \
 	  $(layout_run) $(PROJECT_ROOT)/flow/common/abstract.tcl > $(call flow_work,$(1))/views/$(2)_lef.log 2>&1
 
