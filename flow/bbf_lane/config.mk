@@ -59,6 +59,11 @@ export FP_SOUTH_PINS = kick_*
 export FP_PIN_TABLE = $(PROJECT_DIR)/tests/footprint/bbf_lane.pins.tsv
 export PRE_IO_PLACEMENT_TCL = $(FLOW_COMMON)/fixed_pins.tcl
 
+# ABSTRACT
+# The two-row top places the south row mirrored about the x axis (MX), which keeps every pin's x and
+# maps the TopMetal1 supply pins onto themselves, so the abstract allows that symmetry.
+export ABSTRACT_SYMMETRY = X
+
 # SCAN
 # Each reset flop is swapped for the scan flop of the same drive and outputs.
 export SCAN_FLOP_MAP = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
