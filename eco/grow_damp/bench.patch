@@ -257,9 +257,19 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_expect(ADDR_FILL_MASK, 32'h0, "FILL_MASK0 after a core reset");
      queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0, "FILL_MASK12 after a core reset");
      for (int lane = 0; lane < 4; lane++) begin
-@@ -3045,8 +3141,9 @@
+@@ -3044,9 +3140,19 @@
+   localparam int STOP_D_LO = 8;
    localparam int STOP_D_HI = 28;
  
++  // The completed count of CAPTURE_STATUS stays below 10 in every run: a buffer takes 256 dealt
++  // turns of 104 words, 213 us at the sample period, and each run ends within its 2 ms watchdog.
++  // Bit 28 counts buffer 4096: 1,048,576 captures, 873 ms of stream or 131 million core cycles,
++  // 48 to 73 minutes at the bench's 0.2 to 0.3 ms a second against 40 s for all runs, and still
++  // 294 ms with one capture for each write of CAPTURE_BUNCH, 280 ns apart at best. The bench may
++  // not set the count inside the design. Holding scan_en at 1 opens the count's clock gate and
++  // steps the count every core cycle only before the scan chains are stitched; the routed top
++  // shifts its chains instead, and scan_en is 0 in the functional mode. The capture restart test
++  // (make capture-restart) reads each field bit at 1 in a second decoder.
    task automatic expect_capture_state(input string label);
 -    reg_expect(ADDR_CAPTURE_CTRL, {30'h0, capture_single_shadow, capture_on_shadow}, {label, ", CAPTURE_CTRL"});
 -    reg_expect(ADDR_STATUS, {29'h0, capture_on_shadow, dm_state == DEAL_DEAL, 1'b1}, {label, ", STATUS"});
@@ -269,7 +279,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      reg_expect(ADDR_CAPTURE_STATUS, {capture_completed_shadow, 7'h0, capture_active_shadow, 8'(capture_index_shadow)},
                 {label, ", CAPTURE_STATUS"});
    endtask
-@@ -3074,6 +3171,10 @@
+@@ -3074,6 +3180,10 @@
    // Every other reg_clk edge lies 0.196 ns ahead of a core edge and is not used, so the usable edges
    // are 11 core periods apart, and a given d can need a start up to 2 us later.
    function automatic bit plan_timed_turn(input int d, output realtime send, output realtime take);
@@ -280,7 +290,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      realtime first_send;
      first_send = SAMPLE_PHASE + SAMPLE_HALF + SAMPLE_PERIOD * $ceil(($realtime + 20.0 - SAMPLE_PHASE - SAMPLE_HALF) /
                                                                      SAMPLE_PERIOD);
-@@ -3082,7 +3183,7 @@
+@@ -3082,7 +3192,7 @@
        int      word_core;
        bit      close;
        send = first_send + real'(delay) * SAMPLE_PERIOD;
@@ -289,7 +299,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        word_core = core_edge_at(target_edge, close);
        if (close) begin
          continue;
-@@ -3261,6 +3362,278 @@
+@@ -3261,6 +3371,278 @@
      expect_entries(1'b0, 0, 2, "capture after a core reset");
    endtask
  
@@ -568,7 +578,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    // RUNS
    // Each run is a process of its own, started by name, to keep every compiled process small.
    localparam string RUN_NAMES [13] = '{"workload", "turn_lane", "markers", "capture", "regs", "collide",
-@@ -3289,6 +3662,7 @@
+@@ -3289,6 +3671,7 @@
      wait (run_selected == 3);
      run_case("markers", 1'b0);
      marker_segment();
@@ -576,7 +586,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3298,6 +3672,8 @@
+@@ -3298,6 +3681,8 @@
      run_case("capture", 1'b0);
      pulse_core_reset(CORE_RESET_MIN);
      run_case("cov_limit", 1'b0);
@@ -585,7 +595,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3426,6 +3802,7 @@
+@@ -3426,6 +3811,7 @@
      armed_kind = 0;
      armed_done = 1'b1;
      capture_written = '{default: '{default: 1'b0}};
