@@ -20,3 +20,4 @@ $(PROJECT_ROOT)/build/synth/bbf_lane/netlist.v: $(SYNTH_DIR)/bbf_lane/netlist.v 
 $(PROJECT_ROOT)/build/synth/bbf_top/netlist.v: $(SYNTH_DIR)/bbf_top/netlist.v ;
 include tools/correlation.mk
 include tools/eco.mk
+include tools/derivative.mk
