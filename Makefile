@@ -168,11 +168,12 @@ views: $(HANDOFF_FILES) $(HANDOFF_SPARES)
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-# Release 1.5: the lane, release 1.4's top and the changed top, each with its own checks, views,
-# footprint and spare reach, then the power of all three at three corners.
+# Release 1.6: the lane, release 1.4's top, release 1.5's changed top and the two-row derivative, each
+# with its own checks, views, footprint and spare reach, then the power of each at three corners.
 signoff: signoff-lane signoff-top own-checks views views-check spare-list-test footprint footprint-selftest spare-reach \
   signoff-eco2 own-checks-eco2 views-eco2 views-check-eco2 footprint-eco2 spare-reach-eco2 corner-power corner-power-eco2 \
-  masks-eco2 masks-selftest eco-picture
+  masks-eco2 masks-selftest eco-picture \
+  signoff-2x2 own-checks-2x2 views-2x2 views-check-2x2 footprint-2x2 spare-reach-2x2 corner-power-2x2
 
 signoff-lane: layout-lane
 	signoff run signoff/bbf_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_lane
@@ -211,6 +212,84 @@ footprint-eco2:
 
 spare-reach-eco2:
 	$(MAKE) --no-print-directory spare-reach $(ECO_VIEWS)
+
+# TWO-ROW DERIVATIVE
+# Release 1.6's top for the two-plane chip lays out release 1.5's patched netlist in two rows. Its
+# own checks, views and spare reach are the strip's, run with its layout, its sign-off and the patched
+# copy; the checks that depend on the RTL alone ran with the changed top. Its channels are checked
+# as two rows, and its footprint against its own pin table.
+D2_LEVEL = bbf_top_2x2
+D2_CHECKS = TOP_LAYOUT=$(D2_LEVEL) CHECKS_DIR=$(BUILD)/checks-2x2 CHECK_SOURCE=$(ECO_SRC) \
+  CHECK_SKY130_TOP=$(ECO_SYNTH)/sky130/bbf_top/netlist.v FLAT_TIMING_DIR=$(BUILD)/checks-2x2/flat
+D2_VIEWS = TOP_LAYOUT=$(D2_LEVEL) HANDOFF_DIR=$(BUILD)/views-2x2 VIEWS_CHECK_DIR=$(BUILD)/views-check-2x2 \
+  CHECKS_DIR=$(BUILD)/checks-2x2
+
+.PHONY: signoff-2x2 own-checks-2x2 views-2x2 views-check-2x2 footprint-2x2 spare-reach-2x2 corner-power-2x2
+.PHONY: channels-2x2 channels-2x2-selftest pin-plan-2x2
+signoff-2x2: eco-src eco-synth layout-top-2x2
+	signoff run signoff/$(D2_LEVEL).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(D2_LEVEL)
+
+own-checks-2x2: eco-src eco-synth layout-top-2x2 channels-2x2 channels-2x2-selftest
+	$(MAKE) --no-print-directory kit-names latency four-state scan-shift stream-identity drop-checks flat-timing boundary \
+	  $(D2_CHECKS)
+
+views-2x2:
+	$(MAKE) --no-print-directory views $(D2_VIEWS)
+
+views-check-2x2:
+	$(MAKE) --no-print-directory views-check $(D2_VIEWS)
+
+spare-reach-2x2:
+	$(MAKE) --no-print-directory spare-reach $(D2_VIEWS)
+
+corner-power-2x2:
+	$(MAKE) --no-print-directory corner-power CORNER_POWER_LEVELS="bbf_lane $(D2_LEVEL)" CORNER_POWER_DIR=$(BUILD)/corner_power_2x2
+
+footprint-2x2:
+	@status=0; $(footprint) check $(FOOTPRINT_LEF_bbf_lane) tests/footprint/bbf_lane.pins.tsv || status=1; \
+	  $(footprint) check $(call flow_work,$(D2_LEVEL))/views/bbf_top.lef tests/footprint/$(D2_LEVEL).pins.tsv || status=1; \
+	  exit $$status
+
+# CHANNELS OF THE TWO ROWS
+# Plain channels at most 40 um, the column between the lane columns a named region, and each band at
+# least the height that its east-west load asks for ("Antares-BBF specification", section "Two-row
+# floorplan"). The self-test moves lane 2 24 um east in a copy of the DEF, which widens the south row's
+# west channel to 63.84 um, and lowers the north row 120 um into the middle band; both must fail.
+D2_BANDS = --band south=$(D2_BAND_SOUTH) --band middle=$(D2_BAND_MIDDLE) --band north=$(D2_BAND_NORTH)
+D2_BAND_SOUTH = 53
+D2_BAND_MIDDLE = 80
+D2_BAND_NORTH = 53
+D2_CHANNELS_DIR = $(BUILD)/checks-2x2/channels
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+channels_2x2 = $(PYTHON) scripts/check_channels.py --rows 2 --region column $(D2_BANDS) \
+  --lef $(call flow_work,bbf_lane)/views/bbf_lane.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+channels-2x2:
+	$(channels_2x2) --def $(call flow_results,$(D2_LEVEL))/6_final.def
+
+channels-2x2-selftest:
+	@rm -rf $(D2_CHANNELS_DIR) && mkdir -p $(D2_CHANNELS_DIR)
+	$(PYTHON) scripts/def_move.py $(call flow_results,$(D2_LEVEL))/6_final.def --output $(D2_CHANNELS_DIR)/wide_channel.def \
+	  --move u_lane2 24 0
+	$(PYTHON) scripts/def_move.py $(call flow_results,$(D2_LEVEL))/6_final.def --output $(D2_CHANNELS_DIR)/low_row.def \
+	  --move u_lane0 0 -120 --move u_lane1 0 -120
+	@$(channels_2x2) --def $(D2_CHANNELS_DIR)/wide_channel.def > $(D2_CHANNELS_DIR)/wide_channel.log 2>&1; \
+	  echo $$? > $(D2_CHANNELS_DIR)/wide_channel.status; grep '^FAIL' $(D2_CHANNELS_DIR)/wide_channel.log
+	@$(channels_2x2) --def $(D2_CHANNELS_DIR)/low_row.def > $(D2_CHANNELS_DIR)/low_row.log 2>&1; \
+	  echo $$? > $(D2_CHANNELS_DIR)/low_row.status; grep '^FAIL' $(D2_CHANNELS_DIR)/low_row.log
+	@if grep -qx 1 $(D2_CHANNELS_DIR)/wide_channel.status \
+	  && test "$$(grep -c '^FAIL' $(D2_CHANNELS_DIR)/wide_channel.log)" = 1 \
+	  && grep -q '^FAIL south row: west channel to u_lane2 *63.84 um' $(D2_CHANNELS_DIR)/wide_channel.log \
+	  && grep -qx 1 $(D2_CHANNELS_DIR)/low_row.status \
+	  && grep -q '^FAIL middle band *50.10 um' $(D2_CHANNELS_DIR)/low_row.log; then \
+	  echo "CHANNELS SELF-TEST PASS"; else echo "CHANNELS SELF-TEST FAIL"; exit 1; fi
+
+# The first pin plan of the derivative's outline, from the strip's pin table. The committed table
+# is the footprint of the first routed derivative, whose pins the plan placed.
+pin-plan-2x2:
+	@mkdir -p $(BUILD)/checks-2x2
+	$(PYTHON) scripts/pin_plan.py tests/footprint/bbf_top.pins.tsv --size 3190.56 1999.62 \
+	  --centre north=1360 --centre south=1823.52 --centre west=1000 --output $(BUILD)/checks-2x2/pin_plan.tsv
 
 .PHONY: spare-list-test spare-reach
 # Farthest flop of each level from the nearest free spare of each kind.

@@ -44,8 +44,9 @@ def read_lefs(paths):
                     continue
                 for rect in re.findall(r"RECT\s+([-\d.\s]+);", pin_body):
                     pins.append([float(v) for v in rect.split()])
+            symmetry = re.search(r"^\s*SYMMETRY\s+([^;]*);", body, re.M)
             masters[name] = {"size": (float(size.group(1)), float(size.group(2))), "class": kind,
-                             "pins": pins}
+                             "pins": pins, "symmetry": set(symmetry.group(1).split()) if symmetry else set()}
     return layers, sites, masters
 
 
@@ -137,6 +138,20 @@ def faced_side(edge, orient):
         return None
     normal = ORIENTATIONS[orient](*NORMALS[edge])
     return next(side for side, vector in NORMALS.items() if vector == normal)
+
+
+def allowed_orientations(symmetry):
+    """DEF orientations that a LEF SYMMETRY statement allows; without one, only N (R0)."""
+    allowed = {"N"}
+    if "X" in symmetry:
+        allowed.add("FS")
+    if "Y" in symmetry:
+        allowed.add("FN")
+    if {"X", "Y"} <= symmetry:
+        allowed.add("S")
+    if "R90" in symmetry:
+        allowed |= {"W", "E"} | ({"FW", "FE"} if symmetry & {"X", "Y"} else set())
+    return allowed
 
 
 def reaches(design, source, target):
@@ -277,6 +292,13 @@ def main():
                     if b[0] < front[2] and b[2] > front[0] and b[1] < front[3] and b[3] > front[1])
         check(side == wanted and logic > 0,
               f"{name} {orient}: pins face {side}, wanted {wanted}, {logic} cells within {reach:g} um of them")
+
+    # ORIENTATIONS ALLOWED BY THE ABSTRACTS
+    for name, master_name, orient, box in macros(design, masters):
+        symmetry = masters[master_name]["symmetry"]
+        allowed = allowed_orientations(symmetry)
+        check(orient in allowed, f"{name} {orient}: {master_name} allows {', '.join(sorted(allowed))}"
+              f" (SYMMETRY {' '.join(sorted(symmetry)) or 'none'})")
 
     # PIN SIDES
     x0, y0, x1, y1 = design["die"]
