@@ -264,14 +264,17 @@ SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 channels_2x2 = $(PYTHON) scripts/check_channels.py --rows 2 --region column $(D2_BANDS) \
   --lef $(call flow_work,bbf_lane)/views/bbf_lane.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
+D2_CHANNELS_STAGE = 6_final
+D2_CHANNELS_DEF = $(call flow_results,$(D2_LEVEL))/$(D2_CHANNELS_STAGE).def
+
 channels-2x2:
-	$(channels_2x2) --def $(call flow_results,$(D2_LEVEL))/6_final.def
+	$(channels_2x2) --def $(D2_CHANNELS_DEF)
 
 channels-2x2-selftest:
 	@rm -rf $(D2_CHANNELS_DIR) && mkdir -p $(D2_CHANNELS_DIR)
-	$(PYTHON) scripts/def_move.py $(call flow_results,$(D2_LEVEL))/6_final.def --output $(D2_CHANNELS_DIR)/wide_channel.def \
+	$(PYTHON) scripts/def_move.py $(D2_CHANNELS_DEF) --output $(D2_CHANNELS_DIR)/wide_channel.def \
 	  --move u_lane2 24 0
-	$(PYTHON) scripts/def_move.py $(call flow_results,$(D2_LEVEL))/6_final.def --output $(D2_CHANNELS_DIR)/low_row.def \
+	$(PYTHON) scripts/def_move.py $(D2_CHANNELS_DEF) --output $(D2_CHANNELS_DIR)/low_row.def \
 	  --move u_lane0 0 -120 --move u_lane1 0 -120
 	@$(channels_2x2) --def $(D2_CHANNELS_DIR)/wide_channel.def > $(D2_CHANNELS_DIR)/wide_channel.log 2>&1; \
 	  echo $$? > $(D2_CHANNELS_DIR)/wide_channel.status; grep '^FAIL' $(D2_CHANNELS_DIR)/wide_channel.log
@@ -283,6 +286,28 @@ channels-2x2-selftest:
 	  && grep -qx 1 $(D2_CHANNELS_DIR)/low_row.status \
 	  && grep -q '^FAIL middle band *50.10 um' $(D2_CHANNELS_DIR)/low_row.log; then \
 	  echo "CHANNELS SELF-TEST PASS"; else echo "CHANNELS SELF-TEST FAIL"; exit 1; fi
+
+# ORIENTATION ITEM OF THE FLOORPLAN CHECK
+# The placed derivative checked against a copy of the lane's abstract without its SYMMETRY statement,
+# which allows R0 alone, must fail on the two mirrored lanes and nothing else.
+D2_CHECK_SELFTEST_DIR = $(BUILD)/checks-2x2/floorplan_selftest
+D2_LEFS = $(shell $(call flow_run,$(D2_LEVEL)) LANE_TIMING=own -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS 2>/dev/null \
+  | $(flow_value))
+
+.PHONY: top-2x2-check-selftest
+top-2x2-check-selftest: top-2x2-def
+	@rm -rf $(D2_CHECK_SELFTEST_DIR) && mkdir -p $(D2_CHECK_SELFTEST_DIR)
+	grep -v '^ *SYMMETRY ' $(call flow_work,bbf_lane)/views/bbf_lane.lef > $(D2_CHECK_SELFTEST_DIR)/bbf_lane.lef
+	@$(PYTHON) scripts/check_floorplan.py --config flow/$(D2_LEVEL)/config.mk --limits signoff/$(D2_LEVEL).limits.toml \
+	  --pending signoff/pending --floorplan $(call flow_results,$(D2_LEVEL))/2_floorplan.def \
+	  --def $(call flow_results,$(D2_LEVEL))/3_place.def \
+	  $(foreach lef,$(D2_LEFS),--lef $(if $(filter %/bbf_lane.lef,$(lef)),$(D2_CHECK_SELFTEST_DIR)/bbf_lane.lef,$(lef))) \
+	  > $(D2_CHECK_SELFTEST_DIR)/check.log 2>&1; echo $$? > $(D2_CHECK_SELFTEST_DIR)/check.status; \
+	  grep '^FAIL' $(D2_CHECK_SELFTEST_DIR)/check.log
+	@if grep -qx 1 $(D2_CHECK_SELFTEST_DIR)/check.status && test "$$(grep -c '^FAIL' $(D2_CHECK_SELFTEST_DIR)/check.log)" = 2 \
+	  && grep -q '^FAIL  u_lane2 FS: bbf_lane allows N (SYMMETRY none)' $(D2_CHECK_SELFTEST_DIR)/check.log \
+	  && grep -q '^FAIL  u_lane3 FS: bbf_lane allows N (SYMMETRY none)' $(D2_CHECK_SELFTEST_DIR)/check.log; then \
+	  echo "FLOORPLAN CHECK SELF-TEST PASS"; else echo "FLOORPLAN CHECK SELF-TEST FAIL"; exit 1; fi
 
 # The first pin plan of the derivative's outline, from the strip's pin table. The committed table
 # is the footprint of the first routed derivative, whose pins the plan placed.
@@ -333,6 +358,7 @@ footprint-selftest:
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci-model ci-signoff-lane ci-signoff-top ci-signoff-eco2 ci-lane-place ci-lane-floorplan ci-lane-equivalence ci-early-lane ci-early-top
+.PHONY: ci-signoff-2x2 ci-early-2x2 ci-floorplan-2x2
 
 ci-model: model-check
 
@@ -356,3 +382,17 @@ ci-early-lane: lane-def
 
 ci-early-top: synth-top
 	signoff run signoff/bbf_top.toml --early $(SYNTH_DIR)/bbf_top/netlist.v --out $(BUILD)/ci/early-top
+
+# The two-row derivative: its sign-off's lock, design and bench checks, its constraints on the
+# synthesized netlist, and its floorplan and channel checks with their self-tests on the placed
+# layout, which needs the routed lane's views.
+ci-signoff-2x2: eco-src
+	signoff run signoff/bbf_top_2x2.toml --only lock,design,bench --out $(BUILD)/ci/signoff-2x2
+
+ci-early-2x2: eco-src eco-synth
+	signoff run signoff/bbf_top_2x2.toml --early $(ECO_SYNTH)/bbf_top/netlist.v --out $(BUILD)/ci/early-2x2
+
+ci-floorplan-2x2: eco-src
+	$(MAKE) --no-print-directory top-2x2-check top-2x2-check-selftest
+	$(MAKE) --no-print-directory channels-2x2 channels-2x2-selftest D2_CHANNELS_STAGE=3_place
+
