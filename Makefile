@@ -316,6 +316,23 @@ pin-plan-2x2:
 	$(PYTHON) scripts/pin_plan.py tests/footprint/bbf_top.pins.tsv --size 3190.56 1999.62 \
 	  --centre north=1360 --centre south=1823.52 --centre west=1000 --output $(BUILD)/checks-2x2/pin_plan.tsv
 
+# POWER AT ANOTHER CORE PERIOD
+# The copy sets the core period in every design description, the patched copy's too, and reads this
+# build's layouts through links. Run alone, the top's power check counts each lane by its Liberty
+# view, which has no power, so the block is added up from the lane's run and the top's own cells.
+POWER_PERIOD = 7.272
+POWER_PERIOD_DIR = $(BUILD)/period_power/$(POWER_PERIOD)
+POWER_PERIOD_TOP = $(ECO_LEVEL)
+
+.PHONY: period-power
+period-power: eco-src
+	$(PYTHON) scripts/period_copy.py --period-ns $(POWER_PERIOD) --build $(BUILD) --patched eco/$(ECO) --out $(POWER_PERIOD_DIR)
+	cd $(POWER_PERIOD_DIR) && signoff run signoff/bbf_lane.toml --only parasitics,power -j $(THREADS) --out build/signoff/bbf_lane
+	cd $(POWER_PERIOD_DIR) && signoff run signoff/$(POWER_PERIOD_TOP).toml --only parasitics,power -j $(THREADS) \
+	  --out build/signoff/$(POWER_PERIOD_TOP)
+	$(PYTHON) scripts/period_power.py --period-ns $(POWER_PERIOD) --lane $(POWER_PERIOD_DIR)/build/signoff/bbf_lane \
+	  --top $(POWER_PERIOD_DIR)/build/signoff/$(POWER_PERIOD_TOP)
+
 .PHONY: spare-list-test spare-reach
 # Farthest flop of each level from the nearest free spare of each kind.
 spare-reach: views
