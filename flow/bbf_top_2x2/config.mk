@@ -119,7 +119,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 # that no top flop is far from a free spare of each kind.
 export SPARE_UNITS = u_regs u_reg_port u_capture u_kick_merge u_distributor u_kick_fifo u_sample_fifo
 export SPARE_CLUSTERS = 50
-
+# The clusters follow the dense units (both FIFOs and the distributor draw 22 of the 50), and the
+# capture's read registers in the west region stood 480 to 500 um from the nearest spare, so more
+# clusters are added until every flop has one within 250 um; legalization moves a cluster a few um.
+export SPARE_REACH = 250
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -100,6 +100,43 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 
+# REACH
+# Where SPARE_REACH is set, a cluster is added at the flop farthest from every centre until no flop
+# of the level is farther than that (um, Manhattan), since k-means leaves sparse logic far from
+# the clusters that dense units draw.
+if {[info exists ::env(SPARE_REACH)]} {
+  set reach [expr {$::env(SPARE_REACH) * [$block getDbUnitsPerMicron]}]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match {sg13g2_*df*} [[$inst getMaster] getName]]} {
+      lappend flops [$inst getLocation]
+    }
+  }
+  while {1} {
+    set farthest {}
+    set farthest_distance -1
+    foreach flop $flops {
+      lassign $flop x y
+      set nearest inf
+      foreach centre $centres {
+        lassign $centre cx cy
+        set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+      }
+      if {$nearest > $farthest_distance} {
+        set farthest_distance $nearest
+        set farthest $flop
+      }
+    }
+    if {$farthest_distance <= $reach} {
+      break
+    }
+    lappend centres $farthest
+    utl::info FLW 985 [format "Spare cluster %d added at (%.1f, %.1f) um, %.0f um from the others." \
+      [llength $centres] {*}[lmap value $farthest {expr {$value / double([$block getDbUnitsPerMicron])}}] \
+      [expr {$farthest_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
 # CLUSTERS
 # Each cluster starts on the row nearest its centre, where the row leaves room for it, and the
 # detailed placement below makes room among the logic.
