@@ -45,19 +45,19 @@ bbf_top_2x2,bench_port_latency_ns,160.12
 bbf_top_2x2,bench_port_latency_sample_cycles,20
 bbf_top_2x2,bench_stream_end_ns,68904.9
 bbf_top_2x2,bench_stream_start_ns,42262.9
-bbf_top_2x2,cell_area_um2,262194
+bbf_top_2x2,cell_area_um2,262854
 bbf_top_2x2,core_area_um2,6.34049e+06
 bbf_top_2x2,die_area_um2,6.37991e+06
 bbf_top_2x2,excepted_endpoints,2502
 bbf_top_2x2,exceptions,49
-bbf_top_2x2,hold_slack_ns,0.016676
+bbf_top_2x2,hold_slack_ns,0.090236
 bbf_top_2x2,max_delays_ns,17.4
 bbf_top_2x2,period_ns,6.65
-bbf_top_2x2,power_mw,183.589
-bbf_top_2x2,setup_slack_ns,0.287421
+bbf_top_2x2,power_mw,183.644
+bbf_top_2x2,setup_slack_ns,0.345786
 bbf_top_2x2,synth_cells,6123
 bbf_top_2x2,timed_endpoints,15457
-bbf_top_2x2,wire_length_um,2.11988e+06
+bbf_top_2x2,wire_length_um,2.12071e+06
 bbf_top_eco2,bench_cycles,15583
 bbf_top_eco2,bench_kicks_per_turn,416
 bbf_top_eco2,bench_port_latency_core_cycles,24.08
