@@ -9,6 +9,7 @@ Rows 26 to 29 belong to release 1.2, the single-capture change made in the metal
 Rows 30 to 37 belong to release 1.3 and come from a review of the clock-gating plan made with the specification and the plan alone, before the RTL was changed.
 Rows 38 to 47 belong to release 1.4 and come from a review of the 150 MHz plan (SRAM clock advance, register-bus split, bounds, sign-off period and power ceiling) made with the specification and the plan alone. It was made after the first trial layout at 6.667 ns and before the release layout.
 Rows 48 to 52 belong to release 1.5 and come from a reading of the plan for the grow-damp open-loop phase, added to release 1.4's routed top, made before the RTL patch was written.
+Rows 53 to 57 belong to release 1.6 and come from the review of the two-row derivative's plan, made before its first layout.
 The last column names the testbench run (``+test=NAME`` of ``tb/bbf_tb.sv``), the flow step or the project script that must show the fix.
 Rows whose check belongs to a later stage say so.
 
@@ -281,3 +282,28 @@ Rows whose check belongs to a later stage say so.
      - medium
      - ``STATUS[3]`` is 1 from the start write until the phase ends, the wait included, and with N = 0 it falls at the marker.
      - the bench's ``regs`` and ``markers`` runs (``STATUS[3]`` right after the start write and at the end, N = 0 and N > 0)
+   * - 53
+     - The column channel between the lanes of the south row, 39.84 um wide, would carry lane 3's transport and the merged word into the kick FIFO, at least 89 nets, against about 104 usable tracks on Metal2 and Metal4, 83 of them at the 80% load.
+     - high
+     - Each crossing group has its path and each channel its derived load (specification, section "Two-row floorplan"). The lane columns stand 120 um apart around a placed column region, within the slot's width.
+     - global route without overflow and detailed route without violation of ``bbf_top_2x2`` (run record, release 1.6); ``make channels-2x2``
+   * - 54
+     - The lane's abstract had no SYMMETRY statement, which allows R0 only, so the mirrored south row would be an illegal placement of the hard block.
+     - high
+     - The abstract allows ``SYMMETRY X``; nothing else in the lane's views changes.
+     - sign-off ``macros`` of ``bbf_top_2x2``; the orientation item of the floorplan check (``make top-2x2-check``) and its self-test on an abstract without the statement (``make top-2x2-check-selftest``)
+   * - 55
+     - The strip's channel check measures every gap between neighbouring macros, so it would fail by construction on the middle band between the rows, which is 170 um tall.
+     - medium
+     - Only plain channels are held to 40 um (the west channel of each row and any column channel); the column between the lane columns must be the named region, and each band is held to at least its derived height.
+     - ``make channels-2x2`` and its self-test, which widens the south row's west channel and lowers the north row into the middle band (``make channels-2x2-selftest``)
+   * - 56
+     - The spare clusters follow the strip's units, none of which stands in the south band, so the kick FIFO's flops there would be far from any spare.
+     - medium
+     - The kick FIFO and the sample FIFO are spare units too, each alone in its part of a band.
+     - ``make spare-reach-2x2`` (no top flop farther than 300 um from a free spare of each kind)
+   * - 57
+     - The plan's longest top wires were understated: the transport to the south row runs 2.7 to 3.0 mm, no shorter than the strip's 2.9 mm, the register bus's broadcast nets about 2.75 mm, and the kick return from lanes 1 and 3 about 1.3 mm.
+     - medium
+     - The figures are corrected in the specification, and the south row's transport registers stand at that row's pins, so that their long wires lie in a full core period.
+     - own ``boundary`` and ``flat-timing`` of ``bbf_top_2x2`` at the sign-off period of 6.65 ns

@@ -7,6 +7,8 @@ The chip therefore needs the views of the top alone, and the lane's views serve 
 The block is a strip of 5796.48 by 1164.24 um with the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clocks, resets, register master and test controller on its west edge.
 It takes one supply pair (VDD and VSS, 1.20 V nominal) and three mutually asynchronous clocks.
 
+Release 1.6 adds a second layout of release 1.5's block, ``bbf_top_2x2``, for the two-plane chip's slot of 3200 x 2000 um, with the lanes in two rows; section "Two-plane chip: the derivative ``bbf_top_2x2``" gives what that chip needs, and the rest of these notes describes the strip, which stays the one-plane chip's block.
+
 Release 1.5 is release 1.4 with a grow-damp measurement: a capture start with ``CAPTURE_CTRL[2]`` set sends every kick as 0 for ``GROW_TURNS`` dealt turns from the next marker and records one bunch from that marker on (the interface specification, sections "Top registers", "Grow-damp measurement" and "Requests that meet").
 It is made on release 1.4's routed top: no logic cell of release 1.4 moved or went, and the lane is release 1.4's.
 What changes for the chip:
@@ -950,6 +952,62 @@ The chip-flop check of the top's functional Liberty view (``LEVEL_slow.lib``) ru
      - ``ready``
 
 Every difference in the table is on the pessimistic side except the setup of ``reg_wdata[16]``, which the views give 3.1 ps more slack than the sign-off.
+
+
+Two-plane chip: the derivative ``bbf_top_2x2``
+----------------------------------------------
+
+Release 1.6 adds a second layout of the same block for the two-plane chip, whose floorplan gives each plane's block a slot of 3200 x 2000 um with the ADC receiver on the north, the DAC driver on the south and the housekeeping block (SPI slave, clocks and test) on the west.
+The macro is still named ``bbf_top`` and is release 1.5's netlist: register map, ``ID`` (0x0BBF0003), latency (18 core cycles), streams, resets, scan chains and software are those of release 1.5 on the strip.
+Only the layout differs, and the hand-off views of the derivative replace the strip's in that chip (``make views-2x2``, folder ``build/views-2x2``).
+
+.. list-table:: What differs from the strip
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Strip (release 1.5)
+     - Derivative (release 1.6)
+   * - Outline
+     - 5796.48 x 1164.24 um
+     - 3190.56 x 1999.62 um
+   * - Lanes inside
+     - one row, all R0
+     - two rows; ``u_lane0`` and ``u_lane1`` R0, ``u_lane2`` and ``u_lane3`` MX
+   * - North pins (sample, 52)
+     - x 2977 to 3276 um
+     - x 1210.56 to 1509.12 um
+   * - South pins (kick, 66)
+     - x 2976 to 3047 um
+     - x 1788.48 to 1858.56 um
+   * - West pins (113)
+     - y 138 to 1024 um
+     - y 556.92 to 1443.12 um
+   * - Supply pins
+     - TopMetal2 pairs across the die
+     - TopMetal2 pairs across the die, 44 of each rail
+   * - Core period limit
+     - 7.272 ns locked, 6.667 ns goal
+     - 6.667 ns locked
+   * - Worst setup, hold (sign-off, 6.65 ns)
+     - +0.103 ns, +0.097 ns
+     - +0.346 ns, +0.090 ns
+   * - Power, typical corner
+     - 183.45 mW
+     - 183.64 mW
+   * - Static drop inside the block
+     - within 1.5%
+     - 0.32% (3.8 mV)
+
+The block is placed in R0: its own abstract, like the strip's, has no SYMMETRY statement.
+Signal pins stand on Metal4 on the north and south edges and on Metal5 on the west edge, and the east edge has none; each edge keeps the strip's pin order and spacing.
+The full list is written by ``scripts/pin_table.py --lef build/flow/bbf_top_2x2/views/bbf_top.lef --out doc/integration_pins_2x2.rst`` from the routed derivative's abstract of run 026, and ``make footprint-2x2`` holds the abstract to the derivative's own pin table (``tests/footprint/bbf_top_2x2.pins.tsv``).
+
+The port budgets are the strip's: sample inputs 3.2 ns, kick outputs 3.6 ns, register port 22 ns, and the resets, scan and test ports 10 ns, each against the clock at the pin.
+The chip feeds each rail at both ends of every TopMetal2 strap, on the west and east edges, as for the strip; the block takes 1.5% of the 3% drop per rail, of which its sign-off reads 0.32%.
+The decap and the hand-off files are as for the strip. The derivative has 55 spare clusters (the strip's 50 and five more that bring every flop within 250 um of one), and its spare list and reach are in ``build/views-2x2``.
+
+.. include:: integration_pins_2x2.rst
 
 
 Limits of the hand-off

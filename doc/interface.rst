@@ -534,6 +534,9 @@ Releases before 1.5 have no ``GROW_TURNS``, ``CAPTURE_CTRL[2]`` or ``STATUS[3]``
    * - 1.5
      - 0x0BBF0003
      - grow-damp open-loop turns, ``GROW_TURNS``, ``CAPTURE_CTRL[2]`` and ``STATUS[3]``
+   * - 1.6
+     - 0x0BBF0003
+     - no change of function: release 1.5's block laid out in two rows (``bbf_top_2x2``) for the two-plane chip, beside the strip
 
 
 Lane registers

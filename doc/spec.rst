@@ -1578,6 +1578,164 @@ The sign-off's frozen table does not count fill and decap cells, so the removed 
 The figures are in the run record.
 
 
+Release 1.6: the two-row derivative
+-----------------------------------
+
+A two-plane feedback chip places one Antares-BBF block per plane, each in a slot of 3,200 x 2,000 um, with the ADC receiver on the north, the DAC driver on the south and the housekeeping block (SPI slave, clocks and test) on the west.
+The strip (5796.48 x 1164.24 um) does not fit that slot, so release 1.6 adds a second top level, ``bbf_top_2x2``: the same four lanes in two rows of two, with the same function.
+The strip stays the one-plane chip's product as release 1.5.
+
+The derivative is a new layout of release 1.5's patched top netlist, the one that the changed strip top is proved against, so its register map, ``ID`` (0x0BBF0003), latency, streams and software are those of release 1.5.
+The lane is release 1.4's hard block; its abstract now allows ``SYMMETRY X``, which the mirrored south row needs, and nothing else in its views changes.
+The derivative's limits are the strip's with the core clock at 6.667 ns and the slot as goals on the die's width and height.
+
+Two-row floorplan
+~~~~~~~~~~~~~~~~~
+
+The lane's north edge carries clock, reset, sample transport, register bus, scan and test (108 pins) in its west part, and its south edge carries the 40 kick pins in its east part.
+The north row (``u_lane0``, ``u_lane1``) is upright and the south row (``u_lane2``, ``u_lane3``) is mirrored about the x axis (MX), so every lane's kick pins face the middle band and its input pins an outer band.
+The mirror keeps every pin's x and maps the lane's TopMetal1 supply pins (3.56 to 737.32 um of its 740.88 um height) onto themselves.
+
+.. list-table:: Floorplan of the derivative (um)
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Part
+     - Size
+     - Contents
+   * - Margins
+     - 3.84 x, 3.78 y
+     -
+   * - West region
+     - 416.64 wide, full height
+     - register port and registers, capture SRAMs and logic, reset synchronizers, core clock root, west pins
+   * - West channel, each row
+     - 39.84
+     - plain: lane 2's transport, lane clock and test nets
+   * - Lanes
+     - 1303.20 x 740.88
+     - north row R0, south row MX
+   * - Column region
+     - 120.00
+     - placed, between the lane columns: the nets that cross a row and their buffers
+   * - South, middle and north bands
+     - 170.10 each (45 rows)
+     - see below
+   * - Die
+     - 3190.56 x 1999.62
+     - slot 3200 x 2000
+
+The capture SRAMs fill the west region's width and block Metal1 to Metal4, so they stand at its south and north corners with their pins facing inward, and the region between them is the register bus's way from one band to the others.
+The north band holds the sample FIFO and the distributor under the sample pins, feeding the north row directly.
+The middle band holds the kick merge with its fill mask, the open-loop gate and the capture tap, beside the kick pins of all four lanes.
+The south band holds the south row's transport and register-bus ends, and the kick FIFO with its output registers over the kick pins.
+
+Routing capacity
+~~~~~~~~~~~~~~~~
+
+The lanes block every signal layer, so a net between bands crosses a row only in a west channel, in the column between the lane columns or in the west region beside its SRAMs.
+Vertical wires use Metal2 and Metal4 (0.48 um pitch) and horizontal ones Metal3 and Metal5 (0.42 um pitch).
+After the global router's layer cuts (Metal2 0.4, Metal3 to Metal5 0.15) and the via stacks of the TopMetal1 straps (about 13%), a channel of 39.84 um has about 104 usable tracks, and a band has 3.5 usable horizontal tracks per um of height.
+We load a channel or a band to at most 80% of its usable tracks: 83 nets in a 39.84 um channel and 2.8 nets per um of band.
+
+.. list-table:: Vertical crossings of the south row
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Path
+     - Nets
+     - Groups
+   * - West channel
+     - 26
+     - lane 2's transport (20 and ``ready``), lane 2's clock, reset, scan enable and test mode
+   * - Column between the lane columns
+     - 89
+     - lane 3's transport (21), the merged word into the kick FIFO (66), ``sample_clk``, lane 3's clock
+   * - West region
+     - 128
+     - register bus of lanes 2 and 3 (46 broadcast, 66 read data and acknowledge), scan chains and test nets of both lanes
+
+The first assignment put the merged word and lane 3's transport into a 39.84 um column channel: 89 nets against 83.
+The lane columns therefore stand 120 um apart (250 sites) around a placed column region with rows, which the die's width of 3200 um allows (129.44 um at most), and every plain channel stays at 39.84 um.
+The column's 120 um give about 315 usable vertical tracks.
+
+.. list-table:: Least band heights from the east-west load at each band's busiest cut
+   :header-rows: 1
+   :widths: 14 52 12 12
+
+   * - Band
+     - Nets at the cut
+     - Nets
+     - Least height (um)
+   * - North
+     - west of lane 0's pins: register bus of the north row (46 broadcast, 66 read data and acknowledge), lane 0's and lane 1's transport, clocks, scan and test
+     - 150
+     - 53
+   * - Middle
+     - kick pins of lanes 1 and 3 on their way west (80), fill-mask bus (69), capture tap (42), merged word to the column (66), clock
+     - 226
+     - 80
+   * - South
+     - register bus of the south row (112), lane 2's transport from the west channel (21), clocks, scan and test
+     - 149
+     - 53
+
+The slot leaves 510.68 um for the three bands.
+Each band takes 45 rows (170.10 um), over twice its least height, which leaves room for the units' cells at about half density.
+The channel check (``make channels-2x2``) holds the plain channels to 40 um, the column to the named region, and each band to its least height.
+
+Unit boxes
+~~~~~~~~~~
+
+The placer keeps each of four groups in a box of its own and every other cell out of it.
+
+.. list-table:: Unit boxes (um of the die)
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Box
+     - Corners
+     - Cells
+   * - ``dealing``
+     - (960, 1885.74) to (1760, 1995.84)
+     - sample FIFO and distributor, 50,100 um2
+   * - ``kick_fifo``
+     - (1350, 3.78) to (2250, 108.78)
+     - kick FIFO with its output registers, 46,000 um2
+   * - ``transport2``, ``transport3``
+     - (580, 113.88) to (1040, 173.88), (2000, 113.88) to (2460, 173.88)
+     - the distributor's transport registers of lanes 2 and 3
+   * - ``column``
+     - (1763.52, 3.78) to (1883.52, 1825.74)
+     - no group: any cell may stand in it
+
+Synthesis names registers only, so a gate joins a box when its nets of up to 16 pins reach no other box and at least as many cells of that box as cells of none.
+Each box stops about 60 um short of the lane edge, so that a strip of its band stays free for the long nets and their repeaters.
+The transport registers of the south row stand at those lanes' pins, so that their long wires (from the alignment register in the north band) lie in a full core period and not in the half period that the top has at the lane pins.
+
+The sample pins are centred over the ``dealing`` box (x = 1360 um), the kick pins under the column (x = 1823.52 um) and the west pins at mid-height (y = 1000 um).
+Each edge keeps the strip's pin order and spacing (``scripts/pin_plan.py``), and the pin table of the first routed derivative is the footprint that the layout places and ``make footprint-2x2`` checks.
+
+Clocks and power
+~~~~~~~~~~~~~~~~
+
+The core clock enters at the west edge, and the tree builder balances the top's flops against each lane's clock pin, which carries the lane's own insertion delay, as in the strip.
+``sample_clk`` enters at the north edge and reaches the sample FIFO in the north band and the kick FIFO's read side and output registers in the south band, about 1.8 mm apart; the sign-off's port-register check holds their arrivals within 2% of the period or 300 ps of the mean.
+TopMetal2 straps cross the whole die in pairs 45.36 um apart, shifted to stand at least 7.22 um from the four lane edges, and TopMetal1 straps stand in the top's own areas and join the lanes' TopMetal1 pins.
+The sign-off feeds each rail at both ends of every TopMetal2 strap (88 points per rail), as the chip does; the IR drop limit is 1.5%, the top's share.
+Fifty spare clusters follow the register port, registers, capture, merge, distributor and both FIFOs, so that every band and box has its own.
+The dense boxes draw most of them, so clusters are added at the farthest flop until every flop of the top has one within 250 um; the capture's read registers in the west region stood up to 500 um from the nearest before.
+Decap fills the free sites as in the strip.
+
+Budgets
+~~~~~~~
+
+The budgets at the lane pins are the strip's: half the period from the mean clock arrival, and 0.6 of it on the register bus, against the lane's budget views.
+The longest top wires are the register bus's broadcast nets, which reach both rows from the west region (about 2.75 mm), the transport from the ``dealing`` box to the south row (2.7 to 3.0 mm, no shorter than the strip's 2.9 mm), which the transport registers at the lane pins take in a full period, and the kick return from lanes 1 and 3 to the merge (about 1.3 mm).
+The core clock's insertion may reach 5.1 ns and its skew over every core flop 0.7 ns.
+The figures of the layout are in the run record.
+
+
 Sign-off
 --------
 
