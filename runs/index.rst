@@ -350,3 +350,21 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0
      - 0 (KLayout deck)
      - 308,677 lane, 256,015 top, 259,374 changed top
+   * - 026
+     - two-row derivative ``bbf_top_2x2`` (release 1.6)
+     - four trial floorplans judged at global route, then GDS, sign-off and own checks of ``276ff82``'s layout, with the kit's extra DRC rules
+     - +0.346
+     - 0
+     - +0.090
+     - 8 tracks at global route
+     - 0 (KLayout deck, extra rules included)
+     - 262,854
+   * - 027
+     - lane, top, changed top and derivative
+     - GDS, release sign-off of ``555375e`` (release 1.6)
+     - +0.110 lane, +0.541 top, +0.103 changed top, +0.346 derivative
+     - 0
+     - +0.048 lane, +0.096 top, +0.097 changed top, +0.090 derivative
+     - 0
+     - 0 (KLayout deck)
+     - 308,677 lane, 256,015 top, 259,374 changed top, 262,854 derivative
