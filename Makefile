@@ -388,7 +388,8 @@ ci-signoff-top:
 ci-signoff-eco2: eco-src
 	signoff run signoff/bbf_top_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/signoff-eco2
 
-ci-lane-place: lane-place lane-def lane-gate
+# The lane's placement with its gate, and the gate's self-test on one unconstrained endpoint.
+ci-lane-place: lane-place lane-def lane-gate lane-gate-selftest
 
 ci-lane-floorplan: lane-check
 
