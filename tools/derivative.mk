@@ -4,11 +4,9 @@
 # lane's views and GDS as the strip does.
 D2_LEVEL = bbf_top_2x2
 D2_RESULTS = $(call flow_results,$(D2_LEVEL))
-D2_NETLIST = $(PROJECT_ROOT)/$(ECO_SYNTH)/bbf_top/netlist.v
+D2_NETLIST = $(ECO_NETLIST)
 D2_FLOORPLAN_HOOKS = $(addprefix $(PROJECT_ROOT)/flow/$(D2_LEVEL)/,outline.tcl macros.tcl pdn.tcl)
 D2_PLACE_HOOKS = $(PROJECT_ROOT)/flow/common/fixed_pins.tcl $(PROJECT_ROOT)/tests/footprint/$(D2_LEVEL).pins.tsv
-
-$(D2_NETLIST): $(ECO_SYNTH)/bbf_top/netlist.v ;
 
 $(eval $(call level_stages,$(D2_LEVEL),$(D2_NETLIST),$(TOP_SDC),$(D2_FLOORPLAN_HOOKS),$(D2_PLACE_HOOKS)))
 $(eval $(call level_check,$(D2_LEVEL),top-2x2))

@@ -109,12 +109,13 @@ $(call flow_results,$(1))/3_place_timing.rpt: $(call flow_stamps,$(1))/3_place.s
 endef
 
 # FLOORPLAN AND SCAN CHECK
-# Arguments: level, target prefix.
+# Arguments: level, target prefix, and the level whose locked limits apply where it has none of its
+# own.
 define level_check
 .PHONY: $(2)-check
 $(2)-check: $(call flow_results,$(1))/2_floorplan.def $(call flow_results,$(1))/3_place.def
 	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/$(1)/config.mk \
-	  --limits $(PROJECT_ROOT)/signoff/$(1).limits.toml --pending $(PROJECT_ROOT)/signoff/pending \
+	  --limits $(PROJECT_ROOT)/signoff/$(or $(3),$(1)).limits.toml --pending $(PROJECT_ROOT)/signoff/pending \
 	  --floorplan $(call flow_results,$(1))/2_floorplan.def --def $(call flow_results,$(1))/3_place.def \
 	  $$$$(for lef in $$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
 	    | $(flow_value)); do echo --lef $$$$lef; done)
