@@ -35,52 +35,11 @@ $(ECO_DIR)/design.json: $(ECO_DIR)/src.sha256
 	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py --out tests/cases > /dev/null
 	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) --output $@
 
-# RELEASE 1.5: MASKS AND PICTURE
-# The changed top's GDS is XORed with release 1.4's layer by layer, the lanes and SRAMs as blocks.
-# Every difference must lie within MASKS_MARGIN um of a new cell, of a fill or decap cell that the
-# change removed, or of a wire before or after of a net whose routing differs between the two DEFs.
-# The router also moves wires of nets that the change does not list, so the nets are taken from the
-# DEFs as well as from the list. The self-test moves one release 1.4 cell 300 um away from the change,
-# which must fail on Activ, and adds a TopMetal1 wire over a new cell, which must pass with TopMetal1
-# listed. The picture has one PNG for each group of new cells within 300 um of each other.
-ECO_BEFORE = $(call flow_work,bbf_top)
-ECO_AFTER = $(call flow_work,bbf_top_eco2)
-ECO_LISTS = $(ECO_AFTER)/reports/ihp-sg13g2/bbf_top_eco2/base
-ECO_CHANGE = --before-def $(ECO_BEFORE)/final.def --after-def $(ECO_AFTER)/final.def --cells $(ECO_LISTS)/eco_cells.txt \
-  --nets $(ECO_LISTS)/eco_nets.txt --removed $(ECO_LISTS)/eco_fill_removed.txt
-KLAYOUT_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
-MASKS_THREADS ?= 4
-MASKS_MARGIN ?= 2
-MASKS_SELFTEST_DIR = $(ECO_DIR)/masks_selftest
-masks_xor = $(KLAYOUT_PYTHON) scripts/gds_xor.py $(ECO_CHANGE) --margin $(MASKS_MARGIN) --threads $(MASKS_THREADS)
-
-.PHONY: masks-eco2 masks-selftest eco-picture
-masks-eco2:
-	@mkdir -p $(ECO_DIR)
-	$(masks_xor) $(ECO_BEFORE)/final.gds $(ECO_AFTER)/final.gds --output $(ECO_DIR)/masks.tsv
-
-# Arguments: variant.
-define masks_variant
-	$(KLAYOUT_PYTHON) scripts/gds_variant.py $(1) $(ECO_AFTER)/final.gds $(MASKS_SELFTEST_DIR)/$(1).gds \
-	  --cells $(ECO_LISTS)/eco_cells.txt
-	@$(masks_xor) $(ECO_BEFORE)/final.gds $(MASKS_SELFTEST_DIR)/$(1).gds --output $(MASKS_SELFTEST_DIR)/$(1).tsv \
-	  > $(MASKS_SELFTEST_DIR)/$(1).log 2>&1; echo $$? > $(MASKS_SELFTEST_DIR)/$(1).status
-	@grep -E '^(FAIL|MASK XOR)' $(MASKS_SELFTEST_DIR)/$(1).log | cut -c 1-160
-endef
-
-masks-selftest:
-	@rm -rf $(MASKS_SELFTEST_DIR) && mkdir -p $(MASKS_SELFTEST_DIR)
-	$(call masks_variant,moved-cell)
-	$(call masks_variant,added-wire)
-	@if grep -qx 1 $(MASKS_SELFTEST_DIR)/moved-cell.status && grep -qx 'MASK XOR FAIL' $(MASKS_SELFTEST_DIR)/moved-cell.log \
-	  && awk -F '\t' '$$2 == "Activ.drawing" && $$7 > 0 { found = 1 } END { exit !found }' $(MASKS_SELFTEST_DIR)/moved-cell.tsv \
-	  && grep -qx 0 $(MASKS_SELFTEST_DIR)/added-wire.status && grep -qx 'MASK XOR PASS' $(MASKS_SELFTEST_DIR)/added-wire.log \
-	  && awk -F '\t' '$$2 == "TopMetal1.drawing" && $$7 == 0 { found = 1 } END { exit !found }' $(MASKS_SELFTEST_DIR)/added-wire.tsv; \
-	  then echo "MASKS SELF-TEST PASS"; else echo "MASKS SELF-TEST FAIL"; exit 1; fi
-
-eco-picture:
-	@mkdir -p $(ECO_DIR)
-	$(KLAYOUT_PYTHON) scripts/eco_picture.py $(ECO_AFTER)/final.gds $(ECO_CHANGE) --output $(ECO_DIR)/changed_top.png
+# RELEASE 1.5'S CHANGE OF THE ROUTED TOP
+# Release 1.5 was made as a change of release 1.4's routed top, checked by an XOR of its GDS with
+# release 1.4's (scripts/gds_xor.py, scripts/gds_variant.py) and pictured by scripts/eco_picture.py.
+# The changed top is now laid out from its netlist, so these stay in the tree outside the build; they
+# run at commit 555375e of release 1.6 (README, section "Releases").
 
 include tools/tools.mk
 
@@ -172,7 +131,6 @@ SIGNOFF_FLAGS ?=
 # with its own checks, views, footprint and spare reach, then the power of each at three corners.
 signoff: signoff-lane signoff-top own-checks views views-check spare-list-test footprint footprint-selftest spare-reach \
   signoff-eco2 own-checks-eco2 views-eco2 views-check-eco2 footprint-eco2 spare-reach-eco2 corner-power corner-power-eco2 \
-  masks-eco2 masks-selftest eco-picture \
   signoff-2x2 own-checks-2x2 views-2x2 views-check-2x2 footprint-2x2 spare-reach-2x2 corner-power-2x2
 
 signoff-lane: layout-lane

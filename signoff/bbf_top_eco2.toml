@@ -1,5 +1,7 @@
-# Release 1.5: release 1.4's routed top with the grow-damp open-loop phase added by a scripted change
-# (flow/bbf_top_eco2). The RTL, bench and cases are release 1.4's with the patches of eco/grow_damp.
+# The changed top: release 1.4's top with the grow-damp open-loop phase and the mended flush and
+# capture resets (the patches of eco/grow_damp), laid out from its netlist with the strip's
+# floorplan and pins (flow/bbf_top_eco2). The RTL, bench and cases are release 1.4's with those
+# patches.
 include = ["signoff/bbf_top.limits.toml", "signoff/bbf_top.feed.toml"]
 design = "build/eco/grow_damp/design.json"
 
@@ -109,30 +111,3 @@ max = 188.2
 [[goal]]
 figure = "period_core_clk_ns"
 max = 6.667
-
-# CHANGE OF THE ROUTED TOP
-# Release 1.5 is made on release 1.4's routed top: no cell of release 1.4 moves or goes, the clock
-# tree keeps its cells and places, and the ports, their pins and their order and the outline stay.
-# The new cells take sites held by fill and decap cells. The frozen table does not count fill and
-# decap cells as cells of the start (it reports none removed), and a name listed here that matches
-# no change fails, so those removed stand in the change's own list (eco_fill_removed.txt beside its
-# layout) and in the run record, with the decap capacitance lost. The new flops on the clock tree's
-# leaves are listed.
-[frozen]
-start = "build/flow/bbf_top/final.def"
-keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "release 1.5 adds the open-loop phase to release 1.4's routed top; the new flops, clock gate and clock buffer on the clock tree are listed"
-except = ["eco2_merge_turns_*", "u_kick_merge.grow_turns*", "u_kick_merge.remaining*", "u_kick_merge.armed*", "u_kick_merge.open_loop*", "u_kick_merge.start_stage*", "u_kick_merge.capture_start*", "u_regs.capture_grow*", "u_regs.grow_*", "u_capture.waiting*"]
-
-# Release 1.4's goals at the sign-off period, and a ceiling on the cells that the change adds.
-[[goal]]
-figure = "cells_added"
-max = 250
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
