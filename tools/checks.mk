@@ -133,6 +133,22 @@ reset-spread:
 reset-spread-selftest:
 	@$(reset_spread) --self-test --out $(RESET_SPREAD_DIR)/selftest
 
+# RESET ARRIVAL SKEW
+# Sample resets during dealing and core resets in the cycle before a capture write, swept over 12
+# phases of a core cycle, with the reset reaching one group of flops 0.3 and 0.7 core cycles after
+# another, at each core period. The flush part must give the counts and cycles of the run without
+# skew, and the core-reset part must leave both capture buffers as they were. The self-test runs
+# the check on mutated copies of the top in the build folder and passes only if each fails.
+.PHONY: reset-skew reset-skew-selftest
+RESET_SKEW_DIR = $(CHECKS_DIR)/reset_skew
+reset_skew = $(PYTHON) scripts/reset_skew.py --simulator '$(check_simulator)' --source-root $(CHECK_SOURCE)
+
+reset-skew:
+	@$(reset_skew) --periods $(CHECK_PERIODS) --out $(RESET_SKEW_DIR)
+
+reset-skew-selftest:
+	@$(reset_skew) --self-test --out $(RESET_SKEW_DIR)/selftest
+
 # LANE BOUNDARY
 # The flat sign-off layout at the slow and fast corners, with the lane parasitics read into every
 # lane instance. Both corners always run. The check passes only when each session exits 0 and
