@@ -152,12 +152,18 @@ ECO_CHECKS = TOP_LAYOUT=$(ECO_LEVEL) CHECKS_DIR=$(BUILD)/checks-eco2 CHECK_SOURC
 ECO_VIEWS = TOP_LAYOUT=$(ECO_LEVEL) HANDOFF_DIR=$(BUILD)/views-eco2 VIEWS_CHECK_DIR=$(BUILD)/views-check-eco2 \
   CHECKS_DIR=$(BUILD)/checks-eco2
 
-.PHONY: signoff-eco2 own-checks-eco2 views-eco2 views-check-eco2 footprint-eco2 spare-reach-eco2 corner-power-eco2
+.PHONY: signoff-eco2 own-checks-eco2 reset-skew-eco2 views-eco2 views-check-eco2 footprint-eco2 spare-reach-eco2
+.PHONY: corner-power-eco2
 corner-power-eco2:
 	$(MAKE) --no-print-directory corner-power CORNER_POWER_LEVELS="bbf_lane $(ECO_LEVEL)" CORNER_POWER_DIR=$(BUILD)/corner_power_eco2
 
-own-checks-eco2: eco-src eco-reports
+own-checks-eco2: eco-src eco-reports reset-skew-eco2
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS)
+
+# Release 1.4's top asserts its flush and core reset asynchronously, so the skewed resets run on
+# the patched copy alone.
+reset-skew-eco2: eco-src
+	$(MAKE) --no-print-directory reset-skew reset-skew-selftest $(ECO_CHECKS)
 
 views-eco2:
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)
