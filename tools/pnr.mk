@@ -41,7 +41,7 @@ endef
 
 # Every stage sources the corner file that after_place.mk names, so all of a level's settings
 # enter its first stage. Argument: level.
-level_settings = $(addprefix $(PROJECT_ROOT)/flow/,$(1)/config.mk $(1)/after_place.mk common/after_place.mk)
+level_settings = $(wildcard $(addprefix $(PROJECT_ROOT)/flow/,$(1)/config.mk $(1)/after_place.mk common/after_place.mk))
 
 # The settings that a session of one corner reads (corner_rc.tcl). Arguments: level, corner.
 corner_env = CORNER=$(2) FLOW_COMMON=$(PROJECT_ROOT)/flow/common PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
@@ -109,12 +109,12 @@ $(call flow_results,$(1))/3_place_timing.rpt: $(call flow_stamps,$(1))/3_place.s
 endef
 
 # FLOORPLAN AND SCAN CHECK
-# Arguments: level, target prefix, and the level whose locked limits apply where it has none of its
-# own.
+# Arguments: level, target prefix, and the level whose floorplan settings and locked limits apply
+# where it has none of its own.
 define level_check
 .PHONY: $(2)-check
 $(2)-check: $(call flow_results,$(1))/2_floorplan.def $(call flow_results,$(1))/3_place.def
-	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/$(1)/config.mk \
+	$(PYTHON) $(PROJECT_ROOT)/scripts/check_floorplan.py --config $(PROJECT_ROOT)/flow/$(or $(3),$(1))/config.mk \
 	  --limits $(PROJECT_ROOT)/signoff/$(or $(3),$(1)).limits.toml --pending $(PROJECT_ROOT)/signoff/pending \
 	  --floorplan $(call flow_results,$(1))/2_floorplan.def --def $(call flow_results,$(1))/3_place.def \
 	  $$$$(for lef in $$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS \
