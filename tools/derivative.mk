@@ -39,3 +39,6 @@ top-2x2-figures: $(foreach stage,$(D2_STAGES),$(D2_RESULTS)/$(stage)_slow.rpt $(
 top-2x2-views: $(addprefix $(call flow_work,$(D2_LEVEL))/views/,bbf_top.lef bbf_top.v bbf_top.sdc \
   $(foreach corner,$(VIEW_CORNERS_LIST),bbf_top_$(corner).lib bbf_top_$(corner).spef))
 layout-top-2x2: eco-src top-2x2-check top-2x2-timing top-2x2-gds top-2x2-views top-2x2-figures top-2x2-picture
+
+# The derivative repairs the hold misses of its routed database (HOLD_ECO_CELLS in its settings).
+$(call flow_stamps,$(D2_LEVEL))/5_route.sha256: $(PROJECT_ROOT)/flow/common/hold_eco.tcl $(PROJECT_ROOT)/tools/eco_route.tcl

@@ -121,6 +121,31 @@ $(2)-check: $(call flow_results,$(1))/2_floorplan.def $(call flow_results,$(1))/
 	    | $(flow_value)); do echo --lef $$$$lef; done)
 endef
 
+# HOLD REPAIR ON THE ROUTED DATABASE
+# Where a level sets HOLD_ECO_CELLS, flow/common/hold_eco.tcl repairs the hold misses of the routed
+# database in a session of each corner, slow first, with the lane's own views, and writes the
+# database back; without a miss it writes it unchanged. Arguments: level, corner, its library name.
+define hold_eco
+	@cells="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-HOLD_ECO_CELLS | $(flow_value))"; \
+	if [ -n "$$$$(echo $$$$cells)" ]; then \
+	  mkdir -p $(call flow_work,$(1))/reports/ihp-sg13g2/$(1)/base && \
+	  DB_FILE=$(call flow_results,$(1))/5_route.odb OUT_DB=$(call flow_results,$(1))/5_route_eco.odb \
+	  SDC_FILE=$(call flow_results,$(1))/5_route.sdc REPORTS_DIR=$(call flow_work,$(1))/reports/ihp-sg13g2/$(1)/base \
+	  HOLD_ECO_CELLS="$$$$cells" $(call corner_env,$(1),$(2)) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  HOLD_ECO_MARGIN="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-HOLD_ECO_MARGIN | $(flow_value) | xargs)" \
+	  SETUP_SLACK_MARGIN="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-SETUP_SLACK_MARGIN | $(flow_value) | xargs)" \
+	  FILL_CELLS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-FILL_CELLS | $(flow_value))" \
+	  ROUTING_LAYER_CUTS="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-ROUTING_LAYER_CUTS | $(flow_value))" \
+	  MIN_ROUTING_LAYER="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-MIN_ROUTING_LAYER | $(flow_value) | xargs)" \
+	  MAX_ROUTING_LAYER="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-MAX_ROUTING_LAYER | $(flow_value) | xargs)" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) LANE_TIMING=own -s print-$(3)_LIB_FILES | $(flow_value))" \
+	  ECO_ROUTE_TCL=$(PROJECT_ROOT)/tools/eco_route.tcl \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/hold_eco.tcl > $(call flow_work,$(1))/logs/ihp-sg13g2/$(1)/base/5_4_hold_eco_$(2).log 2>&1 \
+	  || { tail -n 20 $(call flow_work,$(1))/logs/ihp-sg13g2/$(1)/base/5_4_hold_eco_$(2).log; exit 1; }; \
+	  mv $(call flow_results,$(1))/5_route_eco.odb $(call flow_results,$(1))/5_route.odb; \
+	  cat $(call flow_work,$(1))/reports/ihp-sg13g2/$(1)/base/hold_eco_$(2).txt; fi
+endef
+
 # STAGES AFTER PLACEMENT
 # Arguments: level, netlist, SDC, the hooks of the tree, global routing and the later stages.
 # Each stage leaves its database. The figures of a stage come from one session per corner.
@@ -148,6 +173,8 @@ $(call flow_stamps,$(1))/5_route.sha256: $(call flow_stamps,$(1))/5_2_route.sha2
 
 $(call flow_results,$(1))/5_route.odb: $(call flow_stamps,$(1))/5_route.sha256 | $(call flow_results,$(1))/5_2_route.odb
 	$(call flow_run,$(1),$(2),$(3)) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call hold_eco,$(1),slow,SLOW)
+	$(call hold_eco,$(1),fast,FAST)
 
 $(call flow_stamps,$(1))/6_final.sha256: $(call flow_stamps,$(1))/5_route.sha256 FORCE
 	$$(layout_stamp)
