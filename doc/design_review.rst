@@ -35,7 +35,7 @@ Rows whose check belongs to a later stage say so.
    * - 3
      - A broadcast write to a kick parameter, held during core reset, was acknowledged a few cycles after release and then overwritten by the clear sweep. A read returned unswept SRAM data. The lane had no output that said the sweep was done.
      - high
-     - Each lane raises ``ready`` after its sweep. Lane-window and broadcast accesses are not acknowledged until all four lanes are ready, and nothing is acknowledged while the core is in reset. An interrupted access is performed again after release, which is safe because reads have no side effects and writes are idempotent.
+     - Each lane raises ``ready`` after its sweep. Lane-window and broadcast accesses are not acknowledged until all four lanes are ready, and nothing is acknowledged while the core is in reset. An interrupted access is performed again after release, which is safe because reads have no side effects and writes are idempotent, except the clears of ``DROP_COUNT`` and ``MARKER_ERRORS``, whose repeat loses the events counted between the two (Antares-BBF interface specification, section "Register port").
      - ``regs``, ``reset_core``, and ``scripts/four_state.py`` (no unknown ``reg_ack`` after reset, ``reg_rdata`` known from the first acknowledge)
    * - 4
      - State SRAM, state-path region, gain SRAM, refresh region and covariance SRAM summed to 1,292.7 of 1,300 um, so only 7 um remained for four halos. The kick-parameter SRAM left a 53 um gap for 40 kick pins, two halos and the lowest gain pins.

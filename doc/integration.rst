@@ -539,7 +539,8 @@ Resets
 ------
 
 The three reset pins are active low and asynchronous to every clock.
-Each is asserted at once and released inside the block through a synchronizer in each clock it reaches.
+Each is released inside the block through a synchronizer in each clock it reaches.
+Each is also asserted at once, except that the core side sees ``sample_rst_n``, and the capture sees ``core_rst_n``, from the second core edge after the pin falls, and the sample FIFO stops its writes at the second sample edge after ``sample_rst_n`` falls.
 The chip needs no timing between a release and any clock, and the resets can be released in any order.
 Each reset must be held for its minimum length while every clock it reaches runs, as given in "Antares-BBF specification", section "Minimum lengths".
 
@@ -553,7 +554,7 @@ For the chip it comes to this:
 
 * ``core_rst_n`` returns the registers to their reset values and clears the lane memories again, after which software loads the block again.
 * ``sample_rst_n`` flushes both FIFOs and loses the kick words of the samples dealt before it. Dealing resumes at a later turn marker, and software has nothing to do.
-* ``reg_rst_n`` clears the register handshake only. An access in flight can be performed without an acknowledge, and the master repeats it, which is safe because writes are idempotent.
+* ``reg_rst_n`` clears the register handshake only. An access in flight can be performed without an acknowledge, and the master repeats it, which is safe because writes are idempotent, except a clear of ``DROP_COUNT`` or ``MARKER_ERRORS``, which loses the events counted between the two.
 
 In the scan mode ``test_mode`` takes the reset pins straight to the flops, and the tester holds them still during shift.
 

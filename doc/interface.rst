@@ -365,17 +365,26 @@ The register port is a four-phase handshake on ``reg_clk``:
 
 The access time is not fixed.
 It includes two synchronizer crossings and the time the core waits for a free cycle on the resource it accesses.
-``reg_rdata`` holds its value until the next access is acknowledged, through any reset.
+``reg_rdata`` is loaded only at the edge at which ``reg_ack`` rises, and no reset changes it.
 After a write its value is not specified.
+A reset that asserts after the edge at which ``reg_ack`` rises, and before the master's next edge, clears ``reg_ack`` unseen.
+``reg_rdata`` then already holds the data of that access, or the unspecified value of a write, and the access counts as not acknowledged.
+The master has already taken the data of its previous access, and it performs the cut access again.
 
-For a lane-window or broadcast access the core's share of the access time follows from the lane's acknowledge edge n (see Lane bus).
 Let c be the first ``core_clk`` edge after the ``reg_clk`` edge that latches the access.
-The lanes register the request at core edge c + 4, which is their edge 0, and the core raises its acknowledge level at edge c + 7 + n.
+The core performs a top-register access at core edge c + 3 and raises its acknowledge level at edge c + 4.
+A broadcast read, a write to a capture buffer and an access to an unlisted address take the same edges, the broadcast read once all lanes are ready.
+A capture-buffer read raises the acknowledge level at edge c + 7, or at c + 8 where it meets a capture write to its buffer.
+For a lane-window access or a broadcast write the lanes register the request at core edge c + 4, which is their edge 0, and the core raises its acknowledge level at edge c + 7 + n, with the lane's acknowledge edge n from Lane bus.
 For a broadcast, n is the latest of the four lanes.
-``reg_ack`` rises at the third ``reg_clk`` edge after that.
-These counts hold where each synchronizer passes a level in exactly two edges of its clock, as in simulation, and in silicon either crossing can take one edge more.
+While the sample clock stays at or below 0.9815 times the core clock (Antares-BBF specification, section "FIFO and tap-queue depths"), the wait w of a memory-window access is at most 54 core cycles.
+Samples then reach a lane in at most 54 core cycles in a row, because 55 successive sample words span more than 55 core periods, and the state, gain-read and kick-parameter ports are busy only in the cycles in which the state path reads or writes back a sample.
+The covariance port and the gain write port are never busy two cycles in a row.
+``reg_ack`` rises at the third ``reg_clk`` edge after the acknowledge level.
+These counts hold where each synchronizer passes a level in exactly two edges of its clock, as in simulation, and in silicon either crossing can take one edge more and w one cycle more.
 
-Register reads have no side effects, and writes are idempotent. An access that a reset interrupts can therefore be performed again.
+Register reads have no side effects, and writes are idempotent, except the clears of ``DROP_COUNT`` and ``MARKER_ERRORS``, which a repeat performs again, losing the events counted between the two.
+An access that a reset interrupts can therefore be performed again.
 No access is acknowledged while the core is in reset.
 
 
@@ -406,8 +415,13 @@ Edges of ``clk`` are counted from the edge at which the lane registers ``cfg_req
      - 1
    * - Write of ``GAIN_FREEZE`` with bit 0 at 1
      - max(5, i), at most 51
+   * - Write to a memory window
+     - 1 + w, or 1 at an odd ``COV`` or ``KPARAM`` address
+   * - Read of a memory window
+     - 3 + w
 
 A lane register read returns the value of the cycle that ends at edge 1.
+A memory-window access waits for a free cycle of its port, and w is the number of cycles from edge 0 in which that port is busy (see Register port for its bound).
 The freeze takes effect at edge 1.
 Edge i is the first edge after edge 2 that ends a cycle in which the tap queue and the gain pipe are empty, that is, in which ``LANE_STATUS[1]`` reads 1.
 With the pipe already empty, the freeze is therefore acknowledged at edge 5, four cycles after any other lane register write would be.
@@ -662,7 +676,8 @@ A later write of 1 to ``CAPTURE_CTRL[0]`` restarts the capture at index 0 of the
 With ``CAPTURE_CTRL[1]`` at 0 the capture behaves exactly as in release 1.1.
 
 Software that waits for a single capture polls ``STATUS[2]`` or ``CAPTURE_CTRL[0]`` until it reads 0, and then reads the buffer that is not active.
-A core reset clears both bits of ``CAPTURE_CTRL``, the index, the active buffer and the completed count, and ends a single capture at once.
+A core reset clears ``CAPTURE_CTRL``, the index, the active buffer and the completed count at the second core edge after ``core_rst_n`` falls, or the third where its synchronizer resolves late in silicon, and this ends a single capture.
+Both buffers keep their contents, the entry being written included.
 
 Grow-damp measurement (from release 1.5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -675,11 +690,15 @@ Software writes N to ``GROW_TURNS``, sets ``CAPTURE_BUNCH`` and the fill mask, a
 * The capture records from the marker word on, so entries 0 to N-1 hold the chosen bunch's open-loop turns (kick 0) and entries N to 255 the damping; the word of that bunch already on its way at the start is not recorded.
 * ``STATUS[3]`` is 1 from the start write until the phase ends, the wait for the marker included. With N = 0 it falls at the marker, no kick is sent as 0, and the capture records from the marker word on.
 * N is taken at the marker that starts the phase. A write of ``GROW_TURNS`` during the phase does not change it, and the next start uses the new value; a write during the wait for the marker is used by the phase that starts at it.
-* The phase ends at once, and the fill mask applies from the next kick word, when ``CAPTURE_CTRL[0]`` is cleared, when a single capture stops, at a core reset and at a flush (a reset of either stream domain).
-* A flush or a cleared enable during the wait for the marker ends the wait; the capture then records nothing until the next start, and ``STATUS[3]`` reads 0.
+* The phase ends, and the fill mask applies from the next kick word, when ``CAPTURE_CTRL[0]`` is cleared, when a single capture stops, at a core reset and at a flush.
+* A start that has not yet reached the capture stays armed through a flush, and ``STATUS[3]`` stays 1.
+  The phase and the capture then begin at the first marker dealt after the flush, so entry 0 is still an open-loop turn, and N is taken at that marker.
+  A flush after the capture has taken the start ends the phase, and the capture goes on recording.
+* A cleared enable during the wait for the marker ends the wait. The capture then records nothing until the next start, and ``STATUS[3]`` reads 0.
 
 Software that waits for the phase polls ``STATUS[3]`` until it reads 0, and for the buffer polls ``CAPTURE_STATUS`` or, with single capture, ``STATUS[2]``.
-With ``CAPTURE_CTRL[2]`` = 0 the capture and the kick stream behave exactly as in release 1.4.
+A single grow-damp capture completes across a flush, so ``STATUS[2]`` and ``CAPTURE_CTRL[0]`` fall once its buffer is full.
+With ``CAPTURE_CTRL[2]`` = 0 the capture and the kick stream behave exactly as in release 1.4, apart from the core edges at which a flush and a core reset act on them (Antares-BBF specification, section "Resets").
 
 
 Requests that meet
@@ -736,6 +755,7 @@ They meet the stream, the refresh and the resets as follows.
    * - Grow-damp start write (``CAPTURE_CTRL`` = 0x5) and the dealt turn marker
      - The phase starts at the first marker word that reaches the merge's mask stage two or more core cycles after the cycle in which the core performs the write.
        A write one cycle later than that takes the next marker, a turn later. Either way the first open-loop turn and capture entry 0 belong to the same marker.
+       A flush that comes before the capture has taken the start moves both to the first marker dealt after the flush.
    * - Grow-damp start write and a word of the captured bunch on its way
      - The word is not recorded, whether it is before or after the write, unless it is at or after the marker that starts the phase; entry 0 is the bunch's first open-loop turn.
    * - ``GROW_TURNS`` written during the phase
@@ -749,15 +769,19 @@ They meet the stream, the refresh and the resets as follows.
    * - ``CAPTURE_CTRL[0]`` cleared during the phase or the wait
      - The phase ends: the next word that enters the mask stage takes the fill mask, and ``STATUS[3]`` reads 0. During the wait the capture records nothing until the next start.
    * - Single capture stopping during the phase
-     - The stop clears ``CAPTURE_CTRL[0]`` when entry 255 is written; the phase ends with it, so the words that enter the mask stage up to that cycle are still sent as 0.
+     - The stop clears ``CAPTURE_CTRL[0]`` when entry 255 is written, and the phase ends with it.
+       The words that enter the mask stage up to three core cycles after the word that completes the buffer are still sent as 0.
    * - Core reset during the phase or the wait
-     - The phase, ``GROW_TURNS`` and ``CAPTURE_CTRL`` clear in the cycle the reset asserts; the fill mask resets to 0 too.
+     - The phase and ``GROW_TURNS`` clear when the reset asserts, and ``CAPTURE_CTRL`` and the capture at the later core edge given under Capture.
+       The fill mask resets to 0 too.
    * - Flush (sample reset) during the phase or the wait
-     - The phase ends in the cycle the flush asserts; the kicks of the flushed words are discarded, and the next dealt word takes the fill mask. During the wait the capture records nothing until the next start.
+     - The phase ends at the core edge at which the flush asserts, the kicks of the flushed words are discarded, and the next dealt word takes the fill mask.
+       A start that the capture has not yet taken stays armed, and the phase, with N taken afresh, and the capture begin at the first marker dealt after the flush.
    * - Register reset during the phase or the wait
      - Not affected: the phase and the wait go on. A start write that the reset interrupts and the master performs again finds ``CAPTURE_CTRL[0]`` at 1 and is no new start.
    * - Core reset during a single capture
-     - The capture ends in the cycle the reset asserts, whichever entry it had reached.
+     - The capture ends at the later core edge given under Capture, whichever entry it had reached.
+       The entry of a word whose kick FIFO write came before the reset asserted is still written, and no later word writes one.
        ``CAPTURE_CTRL`` and ``CAPTURE_STATUS`` read 0 from the first access after release, and the next capture starts at index 0 of buffer 0.
        Both buffers keep their contents, the entries of the interrupted fill included.
    * - Capture buffer swap against a register read of the buffer being filled
@@ -778,12 +802,13 @@ They meet the stream, the refresh and the resets as follows.
        An access whose acknowledge had not reached ``reg_ack`` when the reset asserted is performed again after release, because ``reg_req`` is still high.
        A lane-window or broadcast access is performed after the clear sweep.
        An access acknowledged before the reset is complete, and the reset then returns its register to the reset value.
-       ``reg_rdata`` keeps its value.
+       ``reg_rdata`` keeps its value, which is that of the last access whose ``reg_ack`` rose, seen or cleared unseen (see Register port).
    * - Access across a sample reset
      - Not affected.
        Registers, counters and lane memories keep their values.
    * - Access across a register reset
      - The handshake is cleared and ``reg_ack`` falls.
        An access that the core has already started completes with the latched values and is not acknowledged.
-       A request that is high after release starts a new access once the old one is over. A write can then be performed twice, with the same effect as once.
+       A request that is high after release starts a new access once the old one is over. A write can then be performed twice, with the same effect as once, except a clear of ``DROP_COUNT`` or ``MARKER_ERRORS``, which loses the events counted between the two.
+       ``reg_rdata`` keeps its value, which is that of the last access whose ``reg_ack`` rose, seen or cleared unseen (see Register port).
        A request is latched from the third ``reg_clk`` edge after ``reg_rst_n`` rises, once the handshake reset synchronizer has released.

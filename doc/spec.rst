@@ -410,8 +410,9 @@ After the core reset ends, each lane sweeps its four memories over all 256 addre
    * - kick parameters
      - 0
 
-The sweep takes about 260 core cycles.
-The lane then raises ``ready``, which stays high until its reset.
+Each lane raises ``ready`` at the 258th core edge after ``core_rst_n`` rises, two edges of the reset synchronizer and 256 sweep cycles, and ``STATUS[0]`` reads 1 from the 259th edge.
+In silicon the synchronizer can take one edge more.
+``ready`` stays high until the next reset.
 Until all four lanes are ready, the distributor drops samples and the top holds lane-window and broadcast accesses without acknowledge.
 The capture buffers are not swept.
 
@@ -531,8 +532,12 @@ The pending rotation is ``TURN_LANE``, and it is copied to the rotation in use o
      - take the pending rotation, drop with w = 0, go to SYNC
      -
    * - SYNC
-     - expected word with a marker
+     - expected word with a marker, all lanes ready
      - take the pending rotation, deal, go to DEAL
+     -
+   * - SYNC
+     - expected word with a marker, lanes not all ready
+     - drop, stay with w = 0
      -
    * - SYNC
      - expected word without a marker
@@ -567,7 +572,7 @@ The pending rotation is ``TURN_LANE``, and it is copied to the rotation in use o
      - deal, stay
      -
 
-A flush (the synchronized FIFO reset) puts the distributor in IDLE at once.
+A flush puts the distributor in IDLE at the core edge at which it asserts (section "Resets").
 ``DROP_COUNT`` counts each word received and not dealt, in all states, and ``MARKER_ERRORS`` counts the events in the last column.
 A rotation change is not counted as a marker error.
 
@@ -626,6 +631,9 @@ The reset value 0 sends no kick until software writes the mask.
 
 The capture records the innovation and the kick after the mask of one global bunch, once per dealt turn, in two alternating buffers of 256 entries.
 Only dealt words are recorded, since only they reach the kick FIFO.
+The capture takes a word into its input register at the edge of the word's kick FIFO write (top cycle 18) and writes the entry at the next edge.
+A flush that takes effect before that kick FIFO write drops the entry, and so does a core reset that asserts before it, because the core reset clears the merge's output valid flags at once through the flush.
+A core reset that asserts after it still writes the entry, since the capture's own reset comes at least two core edges after ``core_rst_n`` falls (section "Resets").
 Enabling the capture restarts the write index at 0 only on a change of the enable from 0 to 1.
 From release 1.2 a single capture (``CAPTURE_CTRL[1]``) clears the enable in the cycle in which it writes entry 255, so it stops after one full buffer and keeps both.
 The register decoder takes that cycle from ``completing`` of ``bbf_capture``, and a register write in the same cycle is applied after the stop and takes precedence.
@@ -769,7 +777,8 @@ Clock-domain crossings
      - Scheme
    * - sample FIFO
      - sample to core
-     - 8 words of 49 bits, inputs registered in the sample domain first, Gray pointers through ``bbf_sync``, read whenever not empty into an output register
+     - 8 words of 49 bits, Gray pointers through ``bbf_sync``, read whenever not empty into an output register.
+       The port is registered at the sample edge that takes the word, and the word is written into the FIFO at the next sample edge.
    * - kick FIFO
      - core to sample
      - 8 words of 65 bits, Gray pointers through ``bbf_sync``, registered outputs
@@ -781,7 +790,7 @@ Clock-domain crossings
      - acknowledge level through ``bbf_sync``, with read data held in a core flop while it crosses
    * - resets
      - asynchronous to each clock
-     - ``bbf_reset_sync``, asserted asynchronously and released after two edges
+     - ``bbf_reset_sync``, asserted asynchronously and released after two edges, and for the flush, the capture reset and the sample write reset a ``bbf_sync``, which asserts and releases at the second edge of its clock (section "Resets")
 
 Each crossing keeps a bound on its data path, from the launching flop to the first stage or the capturing register, with clock latency ignored, and no hold check.
 The bounds are derived against the sign-off period of the faster speed grade, with the core period T_c = 6.65 ns, the sample period T_s = 8.006 ns and the register period 40 ns.
@@ -887,33 +896,58 @@ The drop checks, the latency check, the four-state run and the stream identity r
 Resets
 ------
 
-The resets ``core_rst_n``, ``sample_rst_n`` and ``reg_rst_n`` are active low, asserted asynchronously and released through ``bbf_reset_sync`` in each clock they reach.
+The reset pins ``core_rst_n``, ``sample_rst_n`` and ``reg_rst_n`` are active low and asynchronous to every clock.
+Seven synchronizers in ``bbf_top`` derive the internal resets.
+Four are ``bbf_reset_sync``, which asserts at once and releases after two edges of its clock.
+The flush and the capture reset are ``bbf_sync`` chains in the core clock, and the sample write reset one in the sample clock; each asserts and releases at the second edge of its clock after its input changes, or the third where the first stage resolves late in silicon.
+Every flop that these three clear therefore changes at an edge of its clock.
+The counters, the quiet count and the lanes, which a flush keeps, never see part of a flush, the sample FIFO's write pointer, which a sample reset keeps, never takes part of a write, and at a core reset no pin of a capture SRAM changes between core edges, so both buffers keep their contents.
+``test_mode`` takes the reset pins past all seven.
 The lanes' ``rst_n`` is the synchronized core reset.
-Four synchronizers in ``bbf_top`` derive the internal resets:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 18 26 30
+   :widths: 18 10 22 12 38
 
    * - Internal reset
      - Clock
      - Input
+     - Asserts
      - Clears
    * - core reset
      - core
      - ``core_rst_n``
-     - core logic and the lanes
+     - at once
+     - core logic and the lanes, the sample FIFO's read side
    * - sample reset
      - sample
      - ``sample_rst_n`` and ``core_rst_n``
-     - sample FIFO write side, kick FIFO read side
+     - at once
+     - kick FIFO read side
+   * - sample write reset
+     - sample
+     - ``sample_rst_n``, cleared at once by ``core_rst_n``
+     - at a sample edge
+     - sample FIFO input register, which stops the writes
+   * - sample-side core reset
+     - sample
+     - ``core_rst_n``
+     - at once
+     - sample FIFO write pointer and its read-pointer synchronizer
    * - flush
      - core
-     - ``sample_rst_n`` and ``core_rst_n``
-     - FIFO core sides, distributor alignment, merge valid flags
+     - ``sample_rst_n``, cleared at once by ``core_rst_n``
+     - at a core edge
+     - kick FIFO write side, the distributor's alignment and the valid bits of its alignment, transport and side-band registers, the merge's output valid flags and open-loop phase. It also holds the sample FIFO's read pointer at the synchronized write pointer
+   * - capture reset
+     - core
+     - ``core_rst_n``
+     - at a core edge
+     - ``bbf_capture``, and in ``bbf_regs`` ``CAPTURE_CTRL``, the restart and grow-start pulses and the capture read request
    * - handshake reset
      - register
      - ``reg_rst_n`` and ``core_rst_n``
+     - at once
      - register-side handshake of ``bbf_reg_port``
 
 What each reset does alone:
@@ -928,31 +962,34 @@ What each reset does alone:
    * - ``core_rst_n``
      - All core logic and the lanes, whose memories are swept after release.
        The top and lane registers take their reset values, the distributor goes to IDLE and both FIFOs are flushed on both sides.
+       ``CAPTURE_CTRL`` and the capture (index, active buffer, completed count and input register) clear at the capture reset.
        The register-side handshake, including its acknowledge synchronizer, is cleared asynchronously. An acknowledge in flight then cannot complete an access while the core is in reset.
      - The latched register access and the read data on ``reg_rdata``.
-       The capture buffer contents.
+       The capture buffer contents, the entry being written included.
    * - ``sample_rst_n``
-     - The sample-domain logic.
-       The core sees a flush, which empties both FIFOs on the core side, returns the distributor to IDLE and clears the merge's valid flags. No kick of a word dealt before the flush is sent.
-     - All registers and counters, lane memories, the tap phases, the capture state and the register port.
+     - The sample-domain logic. The sample FIFO stops its writes from the second sample edge after ``sample_rst_n`` falls and keeps its write pointer, and the kick FIFO's read side is cleared at once.
+       The core sees a flush from the second core edge after ``sample_rst_n`` falls. It clears the kick FIFO's write side, takes the sample FIFO's read pointer up to the write pointer, which empties that FIFO, returns the distributor to IDLE and clears the merge's valid flags and open-loop phase.
+       No kick of a word dealt before the flush is sent.
+       A dealt word that has not reached the lane input register when the flush asserts updates no lane. A word already in a lane updates its state and taps, and its kick is discarded.
+     - All registers and counters, the quiet count, lane memories, the tap phases, the capture state, a grow-damp start that has not reached the capture (section "Open-loop phase") and the register port.
    * - ``reg_rst_n``
      - The register-clock handshake (request level, acknowledge and its synchronizer).
      - The latched direction, address and write data, ``reg_rdata`` and all core logic.
        An access the core has already started completes with the values issued.
 
 No port accepts a transfer while the logic behind it is in reset.
-While the sample domain or the core is in reset, the sample port writes nothing into the FIFO and ``kick_valid`` stays low.
+While the core is in reset, and from the second sample edge after ``sample_rst_n`` falls until it is released, the sample port writes nothing into the FIFO; a word that it writes before then is discarded by the flush. While the sample domain or the core is in reset ``kick_valid`` stays low.
 While the core is in reset the register port acknowledges nothing, and while the handshake is in reset ``reg_ack`` stays low.
-After the core reset, dealing starts at the first marker after all lanes are ready.
+After the core reset the state machine runs during the sweep but deals nothing, so dealing starts at the first marker after all lanes are ready that the table deals (the first marker of a regular beam).
 After a flush, dealing resumes at the first marker that arrives at least 48 core cycles after the last word dealt, or at the expected marker one turn later.
 Words dropped meanwhile are counted, and words lost inside the flushed FIFO are not.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-Assertion is asynchronous, and a reset clears the flops it reaches at once.
+A ``bbf_reset_sync`` clears the flops it reaches at once, and the flush and the capture reset clear theirs at a core edge.
 The length matters on the synchronous side.
-We require each reset to be held across at least two rising edges of each clock it reaches, so that both stages of each ``bbf_reset_sync`` are clocked while held, and each ``bbf_sync`` chain that samples a signal the reset has cleared flushes the old value before the other side starts again.
+We require each reset to be held across at least two rising edges of each clock it reaches, so that both stages of each ``bbf_reset_sync``, and of the flush and capture-reset chains, are clocked while held, and each ``bbf_sync`` chain that samples a signal the reset has cleared flushes the old value before the other side starts again.
 An example is the core's request synchronizer, which a register reset does not clear and which must see the request level fall.
 A pulse that is asynchronous to a clock of period P is sure to hold two edges clear of the recovery and removal windows at its ends only if it lasts 2P plus those windows.
 We take 4P of the slowest clock reached, which also covers the delay of the reset tree.
@@ -978,7 +1015,8 @@ We take 4P of the slowest clock reached, which also covers the delay of the rese
      - 40 ns
      - 4 x 40 = 160 ns
 
-The lanes' clear sweep and the 48-cycle gap after a flush are counted from the release and do not add to these lengths.
+The 33 ns of ``sample_rst_n`` span at least four core edges, and the flush is low across as many.
+The lanes' clear sweep, counted from the release of the core reset, and the 48-cycle gap after a flush, counted from the last word dealt, do not add to these lengths.
 
 
 Floorplan
@@ -1536,17 +1574,21 @@ Open-loop phase
 The logic sits where the signals it reads and drives already are: the phase in ``bbf_kick_merge``, the registers in ``bbf_regs`` and the wait in ``bbf_capture``.
 
 * ``bbf_regs`` holds ``CAPTURE_CTRL[2]`` and sends two registered pulses: ``grow_start``, a capture start (``CAPTURE_CTRL[0]`` written 1 while it is 0) with bit 2 = 1 in the same write, in the same cycle as the capture's restart pulse, and ``grow_we``, a write of ``GROW_TURNS``. It reads ``GROW_TURNS`` at 0x0008, ``STATUS[3]`` and ``CAPTURE_CTRL[2]``, and ``ID`` reads 0x0BBF0003.
-* ``bbf_kick_merge`` holds ``GROW_TURNS`` (N), loaded from the register bus by ``grow_we`` as the fill-mask words are, and the phase: ``armed``, set by ``grow_start``, and ``remaining``, the open-loop turns left with the current one.
+* ``bbf_kick_merge`` holds ``GROW_TURNS`` (N), loaded from the register bus by ``grow_we`` as the fill-mask words are, and the phase: ``armed``, set by ``grow_start`` or ``start_lost``, and ``remaining``, the open-loop turns left with the current one.
   The phase follows the words as they enter the mask stage, by the distributor's side-band one cycle ahead (``next_valid`` and ``next_turn``, the last stage but one of its delay line), so that a marker is that of a dealt word.
   At the first marker after the start, ``remaining`` takes N and ``armed`` clears; each later marker counts ``remaining`` down.
   The decision for each entering word, open or closed loop, is registered in ``open_loop`` beside the word's mask bits, and the keep bit of each lane passes a gate that ``open_loop`` closes, so every kick of the word is sent as 0 and the captured kick is the one sent.
-  ``STATUS[3]`` is ``armed`` or ``remaining`` not 0: 1 from the start until the phase ends, the wait for the marker included, and with N = 0 it falls at the marker.
+  ``STATUS[3]`` is ``armed``, ``start_lost`` or ``remaining`` not 0: 1 from the start until the phase ends, the wait for the marker included, and with N = 0 it falls at the marker.
 * The start flag (``start_stage``, then ``capture_start`` in the merge's output register) travels with the capture data of the marker word. ``bbf_capture`` sets ``waiting`` at a start with bit 2 and takes no word into its input register until the flag, and it drops the word already on its way in the start cycle, so entry 0 is the chosen bunch's first open-loop turn and entries N to 255 the damping.
+  The merge reads ``waiting`` back: ``start_lost`` is 1 while the capture waits with ``CAPTURE_CTRL[0]`` at 1 and no start flag is on its way (``armed``, ``start_stage`` and ``capture_start`` all 0), and it arms the start again.
 
 The phase ends, and the fill mask applies from the next word that enters the mask stage, when ``CAPTURE_CTRL[0]`` reads 0 (cleared, or a single capture stopped), at a flush and at a core reset (the flush reset, which a core reset asserts too, clears ``armed``, ``remaining`` and ``open_loop``).
 N is taken at the marker that starts the phase, so a write of ``GROW_TURNS`` during the phase is used by the next start, and one during the wait by this phase.
-After a flush or a cleared enable during the wait no start flag comes, and the capture takes no word until the next start.
-With ``CAPTURE_CTRL[2]`` = 0 no new register changes state, and every port and register behaves as in release 1.4 apart from ``ID``.
+A start that has not yet reached the capture stays armed through a flush, because the flush clears ``armed`` and any start flag on its way, and ``start_lost`` then arms the start again.
+The phase and the capture begin at the first marker dealt after the flush, so entry 0 is still an open-loop turn.
+A flush after the capture has taken the start flag ends the phase, and the capture goes on recording.
+A cleared enable during the wait ends it, and the capture takes no word until the next start.
+With ``CAPTURE_CTRL[2]`` = 0 no new register changes state, and every port and register behaves as in release 1.4 apart from ``ID`` and the core edges at which the flush and the capture reset act (section "Resets").
 
 The gate acts after the mask stage's registers, so nothing is added behind the 104:1 bunch mux on the kick return from the lanes, the top's worst boundary group.
 A first layout that gated on the marker of the word at the mask stage (``word_valid`` and ``word_turn``, and the lanes' valid bits) missed setup by 3.3 ns into the capture data: the write enable of that word arrives late, and the keep bit's path to the capture data is long.
