@@ -45,10 +45,13 @@ MUTANTS = {
                        "replacement": r"\g<1>sample_rst_n\g<2>",
                        "check": "no stale kick"},
     # The sample FIFO's write side takes the sample reset pin alone, so it goes on writing through a
-    # core reset while its read side is cleared.
+    # core reset while its read side is cleared. Where the write pointer has a reset of its own (the
+    # patched top), that reset takes the pin too.
     "sample-write-side": {"file": "rtl/bbf_top.sv",
-                          "pattern": r"(\.wr_rst_n\s*\()sample_rst_sync_n(\),\s*\n\s*\.in_valid\s*\(sample_valid)",
-                          "replacement": r"\g<1>sample_rst_n\g<2>",
+                          "pattern": r"\.wr_rst_n\s*\((?:sample_rst_sync_n|sample_write_rst_n)\),\s*\n"
+                                     r"(?:\s*\.wr_ptr_rst_n\s*\(sample_core_rst_n\),\s*\n)?\s*\.in_valid\s*\(sample_valid",
+                          "replacement": lambda match: re.sub(r"\b(sample_rst_sync_n|sample_write_rst_n|sample_core_rst_n)\b",
+                                                              "sample_rst_n", match.group(0)),
                           "check": "no word dropped"},
     # The distributor starts at a marker without waiting for the lanes.
     "deal-before-ready": {"file": "rtl/bbf_distributor.sv",

@@ -57,7 +57,15 @@ diff -ru a/tests/capture_restart_tb.sv b/tests/capture_restart_tb.sv
    initial begin
      #1ms;
      $display("FAIL bench: no end after 1 ms");
-@@ -96,6 +117,10 @@
+@@ -64,6 +85,7 @@
+   bbf_regs u_regs (
+     .clk                (clk),
+     .rst_n              (rst_n),
++    .capture_rst_n      (rst_n),
+     .scan_en            (1'b0),
+     .bus_req            (bus_req),
+     .bus_we             (bus_we),
+@@ -96,6 +118,10 @@
      .capture_address    (capture_address),
      .capture_ack        (capture_ack),
      .capture_rdata      (capture_rdata),
@@ -68,7 +76,7 @@ diff -ru a/tests/capture_restart_tb.sv b/tests/capture_restart_tb.sv
      .mask_we            (),
      .mask_index         (),
      .mask_wdata         (),
-@@ -108,7 +133,9 @@
+@@ -108,7 +134,9 @@
      .scan_en       (1'b0),
      .enable        (capture_enable),
      .restart       (capture_restart),
@@ -78,15 +86,21 @@ diff -ru a/tests/capture_restart_tb.sv b/tests/capture_restart_tb.sv
      .in_data       (in_data),
      .read_request  (capture_read),
      .read_address  (capture_address),
-@@ -120,6 +147,53 @@
-     .completing    (capture_completing)
-   );
- 
+@@ -117,7 +145,56 @@
+     .write_index   (capture_index),
+     .active_buffer (capture_active),
+     .completed     (capture_completed),
+-    .completing    (capture_completing)
++    .completing    (capture_completing),
++    .waiting       ()
++  );
++
 +  // The second decoder sees only the requests of the top read sweep, and every input that its top
 +  // read data shows comes from the bench.
 +  bbf_regs u_field_regs (
 +    .clk                (clk),
 +    .rst_n              (rst_n),
++    .capture_rst_n      (rst_n),
 +    .scan_en            (1'b0),
 +    .bus_req            (bus_req && field_reads),
 +    .bus_we             (bus_we),
@@ -127,12 +141,10 @@ diff -ru a/tests/capture_restart_tb.sv b/tests/capture_restart_tb.sv
 +    .mask_index         (),
 +    .mask_wdata         (),
 +    .mask_rdata         (field_mask)
-+  );
-+
+   );
+ 
    // MONITOR
-   // One record per core cycle, taken inside the units by hierarchical reference.
-   typedef struct {
-@@ -205,8 +279,8 @@
+@@ -205,8 +282,8 @@
      bus_req = 1'b1;
      for (int n = 0; n < BUS_WAIT; n++) begin
        @(negedge clk);
@@ -143,7 +155,7 @@ diff -ru a/tests/capture_restart_tb.sv b/tests/capture_restart_tb.sv
          ok = 1'b1;
          break;
        end
-@@ -503,9 +577,91 @@
+@@ -503,9 +580,91 @@
      end
    endtask
  
@@ -235,7 +247,7 @@ diff -ru a/tests/capture_restart_tb.sv b/tests/capture_restart_tb.sv
      automatic logic [1:0] values[2] = '{2'd3, 2'd1};
      @(posedge clk);
      for (int offset = -1; offset <= 1; offset++)
-@@ -514,8 +670,14 @@
+@@ -514,8 +673,14 @@
          run++;
        end
      $display("END capture restart bench: %0d runs, %0d checks, %0d failed", run, checks, failures);
