@@ -1618,6 +1618,7 @@ Change of the routed top
 The changed top is signed off on its own configuration (``signoff/bbf_top_eco2.toml``) with the top's locked limits, a frozen table against release 1.4's routed top (placement, clock tree, ports, pins, pin order and outline, with the new flops listed on the tree), goals of no cell moved or removed and at most 250 added, and release 1.4's goals of period and power.
 The sign-off's frozen table does not count fill and decap cells, so the removed ones stand in the change's own list, and the run record gives their number and the decap capacitance lost.
 The figures are in the run record.
+From release 1.7 the changed top is laid out from its netlist (section "Release 1.7: resets that assert at clock edges"); the script and the checks of this change stay in the tree outside the build, and they run at commit ``555375e``.
 
 
 Release 1.6: the two-row derivative
@@ -1778,6 +1779,35 @@ The core clock's insertion may reach 5.1 ns and its skew over every core flop 0.
 The figures of the layout are in the run record.
 
 
+Release 1.7: resets that assert at clock edges
+----------------------------------------------
+
+Release 1.7 mends three faults of the delivered top's RTL (release 1.4's RTL with the patches of ``eco/grow_damp``), with no new function:
+
+* A flush before the start flag of a grow-damp capture reached the capture left the capture waiting for ever. A start that has not reached the capture now stays armed through a flush (section "Open-loop phase").
+* The flush asserted asynchronously into the distributor's counters, its quiet count and the lanes' input, which it keeps, through flops that it reached at different times. The flush and the sample FIFO's write stop now assert at clock edges, and the FIFO's pointers survive a sample reset (section "Resets").
+* The core reset asserted asynchronously into the enable, write enable and address of the capture SRAMs. The capture and its controls now take a core reset that asserts at a core edge (section "Resets").
+
+Register map, ``ID`` (0x0BBF0003), latency, streams and software are those of releases 1.5 and 1.6, apart from the core edges at which the resets act.
+The mends change cells of release 1.4 (the FIFO's pointers, the capture's write controls and the register decoder's capture bits), so the changed strip top ``bbf_top_eco2`` is no longer made on release 1.4's routed database: it is laid out from the synthesized netlist with the strip's floorplan, pins, hooks and settings, and signed off with the top's locked limits and release 1.5's goals of period and power, without the frozen table.
+The derivative ``bbf_top_2x2`` lays out the same netlist with release 1.6's floorplan.
+Release 1.4's top and the lane are unchanged.
+
+Hold repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair after the tree and after global routing judges hold on estimated wires, with a margin of 0.1 ns.
+In the derivative's layout of the mended netlist the path from ``u_capture.pending_data[19]`` into the data input of capture SRAM 0 took 0.36 ns less after detailed routing than on the global route's wires, where the repair had left it 0.19 ns, and it missed hold by 37 ps at the slow corner.
+A level that sets ``HOLD_ECO_CELLS`` therefore mends the hold misses of its routed database in a stage of its own (``flow/common/hold_eco.tcl``), in a session of each corner, slow first:
+
+* every endpoint whose hold slack in the layout's extraction, scaled to the corner as its reports are, lies below ``HOLD_ECO_MARGIN`` gets the smallest delay cell that brings it to the margin in front of its pin, where setup keeps ``SETUP_SLACK_MARGIN``;
+* the fill and decap cells within 30 um go, the new cell starts at the nearest of their places and is legalized with every other cell locked, and the gaps are filled again;
+* only the changed nets lose their wires and are routed again, with antennas cured by metal bridges.
+
+The derivative sets 30 ps, over twice the largest clock arrival difference between the layout's extraction and the sign-off's (section "Parasitics and hold margin"); its figures are in the run record.
+The strip's tops do not set it.
+
+
 Sign-off
 --------
 
@@ -1926,6 +1956,21 @@ A sample-side or pointer synchronizer that resolves late only delays that word.
 
 The mutants are copies of one RTL file each, changed in the build folder.
 The check covers one point of the stream and one phase of the three clocks at each period, and the netlists are not run.
+
+Reset arrival skew
+~~~~~~~~~~~~~~~~~~
+
+A reset reaches the flops it clears through a buffer tree, at times up to a large fraction of a core cycle apart.
+Simulators clear every flop at one instant, so the reset-skew check (``make reset-skew-eco2``, part of ``make signoff`` and of CI) skews that arrival in an RTL simulation of the delivered top, at core periods of 6.65 ns and 7.272 ns.
+It finds the flush and the capture's reset in ``bbf_top`` and the block ports that they reach, keeps a copy of each that follows it 0.3 or 0.7 of a core period later, and drives one group of flops from the copy, either by forcing the group's reset port to it or, where both groups share a block, by forcing the early group to its reset value when the reset falls.
+
+* Flush: once words are dealt, ``sample_rst_n`` is held low for 40 ns at 12 phases of a core cycle, once on a mid-turn word and once on a marker, with the FIFO's core side late, the distributor late, or the distributor's ``position`` and ``rotation`` early. The change of ``DROP_COUNT`` and ``MARKER_ERRORS`` and the quiet gap (last deal, full quiet count, resume) of every pulse must equal those of the run without skew.
+* Core reset: single captures of one bunch, with ``core_rst_n`` held for 160 ns at the same 12 phases in the cycle before a capture write, and once in the fill of the second buffer, with the capture's address flops or its enable flops early. Both buffers, read from the SRAM models, must hold every entry that they held at the assertion, and the entry in flight may hold its new word.
+
+On the RTL of releases 1.5 and 1.6 it fails 16 of 136 items: ``DROP_COUNT`` one higher than without skew, a marker error counted and the quiet gap moved by a cycle, and a capture write landing in entry 0 of buffer 0, at exactly the phases where the skew window reaches the next core edge.
+On the mended RTL both resets fall right after a core edge, and all 132 items pass.
+``make reset-skew-selftest`` runs it on two copies of the mended top in the build folder, one with the flush asserted asynchronously again and one with the capture on the asynchronous core reset, and passes only if each fails.
+It does not model a runt clock on a counter's gate or an unknown value on an SRAM pin inside its setup or hold window, and it runs on the RTL only.
 
 Single capture
 ~~~~~~~~~~~~~~
