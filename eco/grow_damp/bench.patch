@@ -10,6 +10,24 @@ diff -ru a/design.json b/design.json
        "+test=regs",
        "+test=collide",
        "+test=freeze",
+diff -ru a/tb/bbf_latency_check.sv b/tb/bbf_latency_check.sv
+--- a/tb/bbf_latency_check.sv
++++ b/tb/bbf_latency_check.sv
+@@ -213,10 +213,12 @@
+ endmodule
+ 
+ // BINDS
++// The flush reaches the sample FIFO's read side through rd_flush_n, and no word is read while it
++// is low.
+ bind bbf_sample_fifo bbf_latency_read_check u_latency_check (
+   .clk       (rd_clk),
+-  .rst_n     (rd_rst_n),
+-  .read      (!empty),
++  .rst_n     (rd_rst_n && rd_flush_n),
++  .read      (!empty && rd_flush_n),
+   .read_turn (storage[rd_ptr[2:0]][48])
+ );
+ 
 diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
 --- a/tb/bbf_tb.sv
 +++ b/tb/bbf_tb.sv
@@ -59,7 +77,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      end else if (address >= ADDR_FILL_MASK && address <= ADDR_FILL_MASK + 16'd12) begin
        mask_shadow[4'(address - ADDR_FILL_MASK)] = data;
      end else if (address[15:12] >= 4'h1 && address[15:12] <= 4'h4) begin
-@@ -417,9 +434,40 @@
+@@ -417,9 +434,42 @@
      end
    endfunction
  
@@ -68,10 +86,12 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
 +    grow_remaining = 0;
 +  endfunction
 +
++  // A start whose flag has not yet reached the capture stays armed through a flush.
    function automatic void model_reset();
      dm_state = DEAL_IDLE;
      dm_w = 0;
 +    grow_end();
++    grow_armed = capture_on_shadow && capture_waiting;
 +  endfunction
 +
 +  // OPEN-LOOP PHASE
@@ -100,7 +120,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    endfunction
  
    function automatic void core_reset_shadow();
-@@ -445,6 +493,11 @@
+@@ -445,6 +495,11 @@
      capture_completed_shadow = '0;
      capture_hold = 1'b0;
      capture_held.delete();
@@ -112,7 +132,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      model_reset();
      dm_lcur = 0;
      dm_last_dealt_time = -1.0e9;
-@@ -464,6 +517,7 @@
+@@ -464,6 +519,7 @@
        capture_completed_shadow++;
        if (capture_single_shadow) begin
          capture_on_shadow = 1'b0;
@@ -120,7 +140,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        end
      end else begin
        capture_index_shadow++;
-@@ -494,7 +548,7 @@
+@@ -494,7 +550,7 @@
        n = bunch / 4;
        sample = data[12 * i +: 12];
        kick = '0;
@@ -129,7 +149,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
          if (!stateless_warned && (gain_shadow[lane][n][31:16] != 0 || coef_a_shadow[lane] != 0 ||
              coef_b_shadow[lane] != 0 || kparam_shadow[lane][n][30:24] != 0)) begin
            stateless_warned = 1'b1;
-@@ -504,7 +558,7 @@
+@@ -504,7 +560,7 @@
                                kparam_shadow[lane][n][31:16]);
        end
        result[16 * i +: 16] = kick;
@@ -138,7 +158,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
          capture_record({innovation(sample), kick});
        end
      end
-@@ -521,6 +575,8 @@
+@@ -521,6 +577,8 @@
      bit      expected;
      realtime quiet;
      deal = 1'b0;
@@ -147,7 +167,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      next_w = (dm_w + 1) % TURN_WORDS;
      expected = (next_w == 0);
      case (dm_state)
-@@ -585,6 +641,7 @@
+@@ -585,6 +643,7 @@
        dm_errors = 65535;
      end
      if (deal) begin
@@ -155,7 +175,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        dm_last_dealt_time = word_time[index];
        if (dm_w == 0) begin
          dm_turns_dealt++;
-@@ -602,6 +659,16 @@
+@@ -602,6 +661,16 @@
          word_expect[index] = '0;
        end else if (check_mode == CHECK_EXACT && deal) begin
          word_expect[index] = expected_kicks(dm_w, dm_lcur, data, 1'b1);
@@ -172,7 +192,34 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
          if (index == collide_word) begin
            for (int lane = 0; lane < 4; lane++) begin
              if (collide_lanes[lane]) begin
-@@ -1370,6 +1437,15 @@
+@@ -1178,6 +1247,26 @@
+     armed_kind = kind;
+   endtask
+ 
++  // A flush armed here is asserted as reg_ack next rises. The write of that access is applied to
++  // the shadow first, since the master applies it only after the acknowledge has fallen again. The
++  // kicks of the words dealt before the flush are lost with it.
++  bit      ack_flush_armed;
++  realtime ack_flush_length;
++  int      ack_flush_word;               // words sent when the flush asserted
++
++  initial begin : ack_flush
++    #(0.5);
++    forever begin
++      wait (ack_flush_armed);
++      wait (reg_ack === 1'b1);
++      shadow_write(master_address, master_data);
++      ack_flush_word = words_sent;
++      pulse_sample_reset(ack_flush_length);
++      deal_queue.delete();
++      ack_flush_armed = 1'b0;
++    end
++  end
++
+   // Core, sample and register resets of their minimum lengths, each asserted at its own delay from
+   // now, applied in time order from one process.
+   task automatic overlapping_resets(input realtime core_delay, input realtime sample_delay,
+@@ -1370,6 +1459,15 @@
    endtask
  
    // MODEL CASES
@@ -188,7 +235,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    function automatic bit readable(input string path);
      int handle;
      handle = $fopen(path, "r");
-@@ -1387,7 +1463,13 @@
+@@ -1387,7 +1485,13 @@
      int          event_count;
      int          final_count;
      logic [31:0] data;
@@ -203,7 +250,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      if (!readable({folder, "setup.hex"}) || !readable({folder, "samples.hex"}) ||
          !readable({folder, "events.hex"}) || !readable({folder, "kicks.hex"}) ||
          !readable({folder, "final.hex"})) begin
-@@ -1565,7 +1647,7 @@
+@@ -1565,7 +1669,7 @@
      queue_expect(ADDR_STATUS, 32'h1, "STATUS when ready and idle");
  
      // reset values
@@ -212,7 +259,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        queue_expect(16'(address), 32'h0, "top register after reset");
      end
      for (int word = 0; word < 13; word++) begin
-@@ -1717,13 +1799,25 @@
+@@ -1717,13 +1821,25 @@
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h1FF, "CAPTURE_BUNCH field");
      queue_write(ADDR_CAPTURE_BUNCH, 32'h1A5);
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h1A5, "CAPTURE_BUNCH");
@@ -241,7 +288,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_write(ADDR_CAPTURE_CTRL, 32'h1);
      queue_expect(ADDR_CAPTURE_CTRL, 32'h1, "CAPTURE_CTRL with single capture cleared");
      queue_write(ADDR_CAPTURE_CTRL, 32'h0);
-@@ -1812,6 +1906,7 @@
+@@ -1812,6 +1928,7 @@
      queue_expect(ADDR_MARKER_ERRORS, 32'h0, "MARKER_ERRORS after unmapped writes");
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h0C3, "CAPTURE_BUNCH after unmapped writes");
      queue_expect(ADDR_CAPTURE_CTRL, 32'h0, "CAPTURE_CTRL after unmapped writes");
@@ -249,7 +296,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_expect(ADDR_FILL_MASK, 32'h0F1E_2D3C, "FILL_MASK0 after unmapped writes");
      queue_expect(ADDR_FILL_MASK + 16'd5, 32'h0F1E_2D41, "FILL_MASK5 after unmapped writes");
      queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0F1E_2D48, "FILL_MASK12 after unmapped writes");
-@@ -1834,6 +1929,7 @@
+@@ -1834,6 +1951,7 @@
      queue_expect(ADDR_STATUS, 32'h1, "STATUS after a core reset");
      queue_expect(ADDR_TURN_LANE, 32'h0, "TURN_LANE after a core reset");
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h0, "CAPTURE_BUNCH after a core reset");
@@ -257,7 +304,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_expect(ADDR_FILL_MASK, 32'h0, "FILL_MASK0 after a core reset");
      queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0, "FILL_MASK12 after a core reset");
      for (int lane = 0; lane < 4; lane++) begin
-@@ -3044,9 +3140,19 @@
+@@ -3044,9 +3162,19 @@
    localparam int STOP_D_LO = 8;
    localparam int STOP_D_HI = 28;
  
@@ -279,7 +326,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      reg_expect(ADDR_CAPTURE_STATUS, {capture_completed_shadow, 7'h0, capture_active_shadow, 8'(capture_index_shadow)},
                 {label, ", CAPTURE_STATUS"});
    endtask
-@@ -3074,6 +3180,10 @@
+@@ -3074,6 +3202,10 @@
    // Every other reg_clk edge lies 0.196 ns ahead of a core edge and is not used, so the usable edges
    // are 11 core periods apart, and a given d can need a start up to 2 us later.
    function automatic bit plan_timed_turn(input int d, output realtime send, output realtime take);
@@ -290,7 +337,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      realtime first_send;
      first_send = SAMPLE_PHASE + SAMPLE_HALF + SAMPLE_PERIOD * $ceil(($realtime + 20.0 - SAMPLE_PHASE - SAMPLE_HALF) /
                                                                      SAMPLE_PERIOD);
-@@ -3082,7 +3192,7 @@
+@@ -3082,7 +3214,7 @@
        int      word_core;
        bit      close;
        send = first_send + real'(delay) * SAMPLE_PERIOD;
@@ -299,7 +346,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        word_core = core_edge_at(target_edge, close);
        if (close) begin
          continue;
-@@ -3261,6 +3371,278 @@
+@@ -3261,6 +3393,440 @@
      expect_entries(1'b0, 0, 2, "capture after a core reset");
    endtask
  
@@ -443,6 +490,123 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
 +    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
 +  endtask
 +
++  // FLUSH AGAINST THE START FLAG
++  // A start is armed with the stream paused at a marker, and sample_rst_n falls at one of 17 points a
++  // quarter core cycle apart, from two core cycles before the mask stage (top cycle 17) of that marker
++  // word to two after it. The marker is written into the sample FIFO at the sample edge after the
++  // one that samples it, and its pointer passes two core flops, so the read register takes it at the
++  // third core edge after that write, the edge that ends top cycle 1. The mask stage begins 15 core
++  // edges later. The marker is sent where that write lies clear of every core edge.
++  // The flush either meets the start flag before the capture has taken it, and the phase starts
++  // again at the next dealt marker, or after, and the phase ends while the capture goes on. STATUS[3]
++  // read after the flush tells the two apart before the next marker is sent. The kick words, the
++  // capture entries and CAPTURE_STATUS are then checked against that outcome, and the outcome must
++  // change once along the sweep. GROW_TURNS takes 1, 2 and 3 in turn.
++  localparam int FLUSH_POINTS = 17;
++  localparam int FLUSH_TURNS = 5;
++
++  function automatic realtime plan_flush_marker(output realtime mask_stage);
++    realtime send;
++    send = SAMPLE_PHASE + SAMPLE_HALF + SAMPLE_PERIOD * $ceil(($realtime + 20.0 - SAMPLE_PHASE - SAMPLE_HALF) /
++                                                              SAMPLE_PERIOD);
++    for (int delay = 0; delay < 16; delay++) begin
++      int fifo_edge;
++      bit close;
++      fifo_edge = core_edge_at(send + SAMPLE_HALF + SAMPLE_PERIOD, close);
++      if (!close) begin
++        mask_stage = CORE_PHASE + real'(fifo_edge + 2 + 15) * core_period;
++        return send;
++      end
++      send += SAMPLE_PERIOD;
++    end
++    fail("bench stimulus: no marker send puts its sample FIFO write clear of the core edges");
++    mask_stage = send;
++    return send;
++  endfunction
++
++  task automatic grow_flush_trial(input int turns, input int point, output bit restarted);
++    string       label;
++    logic        buffer;
++    logic [31:0] status;
++    realtime     send;
++    realtime     mask_stage;
++    int          marker;
++
++    label = $sformatf("flush at %0d/4 core cycles from the mask stage, GROW_TURNS %0d", point - 8, turns);
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    reg_write(ADDR_GROW_TURNS, turns);
++    buffer = capture_active_shadow;
++    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
++
++    send = plan_flush_marker(mask_stage);
++    marker = words_sent;
++    capture_hold = 1'b1;
++    capture_held.delete();
++    wait_until(send - SAMPLE_HALF);
++    stream_on = 1'b1;
++    wait_until(mask_stage + real'(point - 8) * core_period / 4.0);
++    pulse_sample_reset(SAMPLE_RESET_MIN);
++    deal_queue.delete();
++    reg_read(ADDR_STATUS, status);
++    restarted = status[3];
++    if ({status[31:4], status[2:0]} != 31'h5) begin
++      fail($sformatf("%s: STATUS read %08h after the flush", label, status));
++    end
++    if (words_sent > marker + TURN_WORDS) begin
++      fail($sformatf("bench stimulus: %s: the next marker was sent before STATUS was read", label));
++    end
++
++    // The shadow has started the phase at the marker and ended it at the flush. A restart puts it
++    // back into the wait and drops the entry it held for the marker.
++    if (restarted) begin
++      grow_armed = 1'b1;
++      grow_remaining = 0;
++      capture_waiting = 1'b1;
++    end else begin
++      foreach (capture_held[k]) begin
++        capture_write(capture_held[k]);
++      end
++    end
++    capture_held.delete();
++    capture_hold = 1'b0;
++
++    stream_until(marker + FLUSH_TURNS * TURN_WORDS);
++    drain();
++    check_dealt_all(label);
++    expect_capture_state(label);
++    if (capture_index_shadow == 0) begin
++      fail($sformatf("bench model: %s: the capture recorded nothing", label));
++    end
++    expect_grow_entries(buffer, restarted ? turns : 1, label);
++  endtask
++
++  task automatic grow_flush_sweep();
++    bit restarted [FLUSH_POINTS];
++    int last_restart;
++
++    reg_write(ADDR_CAPTURE_BUNCH, GROW_MARKER_BUNCH);
++    last_restart = -1;
++    for (int point = 0; point < FLUSH_POINTS; point++) begin
++      grow_flush_trial(1 + point % 3, point, restarted[point]);
++      if (restarted[point]) begin
++        last_restart = point;
++      end
++    end
++    for (int point = 0; point < FLUSH_POINTS; point++) begin
++      if (restarted[point] != (point <= last_restart)) begin
++        fail($sformatf("a flush at %0d/4 core cycles from the mask stage %s the phase, but one at %0d/4 did", point - 8,
++                       restarted[point] ? "restarted" : "did not restart", last_restart - 8));
++      end
++    end
++    if (last_restart < 0 || last_restart == FLUSH_POINTS - 1) begin
++      fail("bench stimulus: the flush sweep did not cross the capture's start flag");
++    end else begin
++      note($sformatf("grow-damp: a flush up to %0d/4 core cycles from the mask stage of the marker restarts the phase",
++                     last_restart - 8));
++    end
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++  endtask
++
 +  // A start with the stream paused at a marker, STATUS read right after it, and the phase streamed.
 +  task automatic grow_plain(input int turns, input int bunch, input logic [31:0] control, input string label);
 +    logic buffer;
@@ -519,10 +683,53 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
 +    // early ends: CAPTURE_CTRL cleared, a flush in the phase and in the wait, a core reset
 +    grow_early_ends();
 +    grow_start_sweeps();
++    grow_flush_sweep();
 +    check_dealt_all("grow-damp");
 +  endtask
 +
++  // A single grow-damp capture written while word 20 of a turn is at the sample port, with a flush
++  // of 40 ns from the acknowledge of that write.
++  task automatic grow_single_flush();
++    logic        buffer;
++    logic [15:0] completed;
++    logic [31:0] result;
++    logic        aborted;
++    int          first;
++
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    for (int word = 0; word < 13; word++) begin
++      queue_write(ADDR_FILL_MASK + 16'(word), 32'hFFFF_FFFF);
++    end
++    run_ops();
++    reg_write(ADDR_GROW_TURNS, 32'd5);
++    reg_write(ADDR_CAPTURE_BUNCH, SINGLE_BUNCH);
++    buffer = capture_active_shadow;
++    completed = capture_completed_shadow;
++
++    first = words_sent;
++    stream_on = 1'b1;
++    wait_words(first + 21);
++    ack_flush_length = 40.0;
++    ack_flush_armed = 1'b1;
++    reg_access(1'b1, ADDR_CAPTURE_CTRL, 32'h7, result, aborted);
++    wait (!ack_flush_armed);
++    if (aborted || ack_flush_word >= first + TURN_WORDS) begin
++      fail("bench stimulus: the flush after the single grow-damp start did not precede the next marker");
++    end
++    stream_until(first + 270 * TURN_WORDS);
++    drain();
++    check_dealt_all("single grow-damp capture after a flush in the wait");
++    if (capture_on_shadow || capture_completed_shadow != completed + 16'd1) begin
++      fail("bench model: the single grow-damp capture after a flush did not complete its buffer");
++    end
++    expect_capture_state("single grow-damp capture after a flush in the wait");
++    expect_grow_entries(buffer, 5, "single grow-damp capture after a flush in the wait");
++    expect_entries(buffer, 6, 250, "single grow-damp capture after a flush in the wait");
++  endtask
++
 +  task automatic grow_early_ends();
++    logic buffer;
++
 +    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
 +    reg_write(ADDR_CAPTURE_BUNCH, SINGLE_BUNCH);
 +    reg_write(ADDR_GROW_TURNS, 32'd5);
@@ -546,17 +753,19 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
 +    stream_turns(2);
 +    expect_capture_state("two turns after a flush ended the phase");
 +
-+    // A flush in the wait leaves the capture waiting until the next start.
++    // A flush in the wait keeps the start armed, and the phase begins at the next dealt marker.
 +    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    buffer = capture_active_shadow;
 +    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
 +    pulse_sample_reset(SAMPLE_RESET_MIN);
 +    expect_capture_state("flush in the wait for the marker");
 +    stream_turns(3);
 +    expect_capture_state("three turns after a flush in the wait");
-+    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
-+    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
-+    stream_turns(1);
-+    expect_capture_state("start after a flush in the wait");
++    stream_turns(3);
++    expect_capture_state("phase after a flush in the wait");
++    expect_grow_entries(buffer, 5, "phase after a flush in the wait");
++
++    grow_single_flush();
 +
 +    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
 +    reg_write(ADDR_CAPTURE_CTRL, 32'h5);
@@ -578,7 +787,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    // RUNS
    // Each run is a process of its own, started by name, to keep every compiled process small.
    localparam string RUN_NAMES [13] = '{"workload", "turn_lane", "markers", "capture", "regs", "collide",
-@@ -3289,6 +3671,7 @@
+@@ -3289,6 +3855,7 @@
      wait (run_selected == 3);
      run_case("markers", 1'b0);
      marker_segment();
@@ -586,7 +795,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3298,6 +3681,8 @@
+@@ -3298,6 +3865,8 @@
      run_case("capture", 1'b0);
      pulse_core_reset(CORE_RESET_MIN);
      run_case("cov_limit", 1'b0);
@@ -595,9 +804,11 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3426,6 +3811,7 @@
+@@ -3425,7 +3994,9 @@
+     core_release_time = 0.0;
      armed_kind = 0;
      armed_done = 1'b1;
++    ack_flush_armed = 1'b0;
      capture_written = '{default: '{default: 1'b0}};
 +    grow_trial_first = -1;
      core_reset_shadow();

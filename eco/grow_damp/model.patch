@@ -18,7 +18,7 @@ diff -ru a/model/bbf_model.py b/model/bbf_model.py
  ADDR_FILL_MASK = 0x0010
  FILL_MASK_WORDS = 13
  ADDR_CAPTURE = (0x0100, 0x0200)
-@@ -371,10 +372,35 @@
+@@ -371,10 +372,36 @@
  class KickMerge:
      def __init__(self):
          self.fill_mask = [0] * FILL_MASK_WORDS
@@ -29,7 +29,8 @@ diff -ru a/model/bbf_model.py b/model/bbf_model.py
          return (self.fill_mask[bunch >> 5] >> (bunch & 31)) & 1
  
 +    # OPEN-LOOP PHASE
-+    # A flush, a core reset and a cleared capture enable end the phase, or the wait for its marker.
++    # A core reset and a cleared capture enable end the phase, or the wait for its marker. A flush
++    # ends the phase too, but not a start that the capture still waits for (Chip.flush).
 +    def flush(self):
 +        self.armed = False
 +        self.remaining = 0
@@ -54,7 +55,7 @@ diff -ru a/model/bbf_model.py b/model/bbf_model.py
  
  class Capture:
      def __init__(self):
-@@ -389,21 +415,33 @@
+@@ -389,21 +416,33 @@
          self.index = 0
          self.active = 0
          self.completed = 0
@@ -69,8 +70,8 @@ diff -ru a/model/bbf_model.py b/model/bbf_model.py
      # single capture. The model applies it after that entry, which gives the same outcome, because
      # the index is already 0 there and a restart changes nothing.
 +    # Returns whether the write starts a grow-damp capture. After such a start the capture records
-+    # nothing until the word that carries the phase's start flag. A flush or a cleared enable leaves
-+    # it waiting until the next start.
++    # nothing until the word that carries the phase's start flag. A cleared enable leaves it waiting
++    # until the next start.
      def set_control(self, data):
 -        if data & 1 and not self.enable:
 +        restart = bool(data & 1 and not self.enable)
@@ -92,7 +93,7 @@ diff -ru a/model/bbf_model.py b/model/bbf_model.py
              return
          self.buffers[self.active][self.index] = pack16(kick, innov)
          if self.index == 255:
-@@ -446,7 +484,7 @@
+@@ -446,7 +485,7 @@
              return CHIP_ID
          if address == ADDR_STATUS:
              dealing = int(self.distributor.state == DEAL)
@@ -101,7 +102,7 @@ diff -ru a/model/bbf_model.py b/model/bbf_model.py
          if address == ADDR_TURN_LANE:
              return self.turn_lane
          if address == ADDR_DROP_COUNT:
-@@ -459,6 +497,8 @@
+@@ -459,6 +498,8 @@
              return self.capture.control()
          if address == ADDR_CAPTURE_STATUS:
              return self.capture.status()
@@ -110,7 +111,7 @@ diff -ru a/model/bbf_model.py b/model/bbf_model.py
          if ADDR_FILL_MASK <= address < ADDR_FILL_MASK + FILL_MASK_WORDS:
              return self.merge.fill_mask[address - ADDR_FILL_MASK]
          for buffer, base in enumerate(ADDR_CAPTURE):
-@@ -480,7 +520,12 @@
+@@ -480,7 +521,12 @@
          elif address == ADDR_CAPTURE_BUNCH:
              self.capture.bunch = data & 0x1FF
          elif address == ADDR_CAPTURE_CTRL:
@@ -124,15 +125,17 @@ diff -ru a/model/bbf_model.py b/model/bbf_model.py
          elif ADDR_FILL_MASK <= address < ADDR_FILL_MASK + FILL_MASK_WORDS:
              self.merge.fill_mask[address - ADDR_FILL_MASK] = data
          elif 0x1000 <= address < 0x5000:
-@@ -489,19 +534,30 @@
+@@ -489,19 +535,32 @@
              for lane in self.lanes:
                  lane.write(address, data)
  
 +    # A sample reset empties the distributor and ends the open-loop phase. The capture is in the
-+    # core domain and keeps its state.
++    # core domain and keeps its state, so a start whose flag it has not yet taken stays armed, and
++    # the phase and the capture begin at the first marker dealt after the flush.
 +    def flush(self):
 +        self.distributor.flush()
 +        self.merge.flush()
++        self.merge.armed = bool(self.capture.enable and self.capture.waiting)
 +
      def push(self, turn, data):
          deal = self.distributor.push(turn, self.turn_lane)
@@ -169,22 +172,24 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
      FILL_MASK_WORDS, GAIN_STRIDES, LANE_BUNCHES, LANE_COEF_A, LANE_COEF_B, LANE_COV,
      LANE_GAIN, LANE_KPARAM, LANE_PROCESS_NOISE, LANE_STATE, LANE_WIDE_HI, LANES, WORDS_PER_TURN, Chip,
      bench_period, design_core_period, field16, lane_address, quiet_gap,
-@@ -231,7 +231,7 @@
+@@ -231,19 +231,20 @@
                  continue
              # The bench resets the sample domain before the kick of the word before a flush leaves,
              # and after the kicks of all earlier words, so only that kick is lost.
 -            chip.distributor.flush()
-+            chip.flush()
              if out is not None:
                  kicks.pop()
  
-@@ -239,11 +239,11 @@
-             # entry is lost with the kick. A streamed one comes after the entry is written.
+             # A paused flush also clears the merge's capture strobe of that word, so its capture
+-            # entry is lost with the kick. A streamed one comes after the entry is written.
++            # entry is lost with the kick, and so is a start flag that the word carried, which the
++            # flush then arms again. A streamed one comes after the entry is written.
              if out is not None and data_written == 0:
                  capture = chip.capture
 -                capture.index, capture.active, capture.completed, capture.enable, entry = saved
 +                capture.index, capture.active, capture.completed, capture.enable, entry, capture.waiting = saved
                  capture.buffers[capture.active][capture.index] = entry
++            chip.flush()
          capture = chip.capture
          saved = (capture.index, capture.active, capture.completed, capture.enable,
 -                 capture.buffers[capture.active][capture.index])
@@ -192,7 +197,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
          out = chip.push(turn, data)
          dealt.append(out is not None)
          captured.append((capture.index, capture.active, capture.completed) != saved[:3])
-@@ -563,6 +563,77 @@
+@@ -563,6 +564,77 @@
      return setup, samples, events, final_addresses
  
  
@@ -270,7 +275,7 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
  CASES = {
      "workload": workload_case,
      "turn_lane": turn_lane_case,
-@@ -572,6 +643,7 @@
+@@ -572,6 +644,7 @@
      "flush_refresh": flush_refresh_case,
      "mid_resets": mid_resets_case,
      "single_capture": single_capture_case,
@@ -318,7 +323,7 @@ diff -ru a/model/test_model.py b/model/test_model.py
  
      chip.capture.record = logged
      gen_cases.run(chip, setup, samples, events, [])
-@@ -287,3 +287,178 @@
+@@ -287,3 +287,208 @@
          assert gen_cases.run(Chip(2), setup, samples, moved, addresses)[1] == expected, word
      late = events[:-1] + [(completing + WORDS_PER_TURN + 1, collision[1], collision[2])]
      assert gen_cases.run(Chip(2), setup, samples, late, addresses)[1] != expected
@@ -446,19 +451,49 @@ diff -ru a/model/test_model.py b/model/test_model.py
 +    assert not any(zero_turns(kicks))
 +
 +
-+def test_flush_in_the_wait_leaves_the_capture_waiting():
++def test_flush_in_the_wait_keeps_the_start():
 +    chip = grow_chip(2)
 +    chip.flush()
-+    assert not chip.read(ADDR_STATUS) & 8
++    assert chip.read(ADDR_STATUS) & 8
 +    assert chip.read(ADDR_CAPTURE_CTRL) == 5
 +    kicks = stream_turns(chip, 4, dealt=False)
 +    assert len(kicks) == 3 * WORDS_PER_TURN
++    assert zero_turns(kicks) == [True, True, False]
++    assert not chip.read(ADDR_STATUS) & 8
++    assert chip.read(ADDR_CAPTURE_STATUS) == 3
++    entries = [chip.read(ADDR_CAPTURE[0] + n) for n in range(3)]
++    assert [entry & 0xFFFF == 0 for entry in entries] == [True, True, False]
++
++
++def test_flush_after_the_start_flag_ends_the_phase():
++    chip = grow_chip(4)
++    stream_words(chip, 10)
++    assert chip.read(ADDR_CAPTURE_STATUS) == 1
++    chip.flush()
++    assert not chip.read(ADDR_STATUS) & 8
++    chip.next_word = 0
++    kicks = stream_turns(chip, 4, dealt=False)
++    assert len(kicks) == 3 * WORDS_PER_TURN
 +    assert not any(zero_turns(kicks))
-+    assert chip.read(ADDR_CAPTURE_STATUS) == 0
-+    chip.write(ADDR_CAPTURE_CTRL, 0)
-+    chip.write(ADDR_CAPTURE_CTRL, 1)
-+    stream_turns(chip, 2)
-+    assert chip.read(ADDR_CAPTURE_STATUS) == 2
++    assert chip.read(ADDR_CAPTURE_STATUS) == 4
++    assert all(chip.read(ADDR_CAPTURE[0] + n) & 0xFFFF for n in range(1, 4))
++
++
++# A flush paused after the marker that starts the phase loses the marker's kick and its start flag,
++# and the start is armed again for the next dealt marker.
++def test_flush_on_the_start_marker_arms_the_start_again():
++    chip = gen_cases.build("workload", 2)[0]
++    setup = [(ADDR_CAPTURE_CTRL, 0), (ADDR_CAPTURE_BUNCH, CAPTURED), (ADDR_GROW_TURNS, 2)]
++    samples = [(int(index % WORDS_PER_TURN == 0), 0x123456789ABC) for index in range(8 * WORDS_PER_TURN)]
++    events = [(WORDS_PER_TURN + 30, ADDR_CAPTURE_CTRL, 5), (2 * WORDS_PER_TURN + 1, gen_cases.FLUSH_EVENT, 0)]
++    addresses = [ADDR_STATUS, ADDR_CAPTURE_STATUS] + [ADDR_CAPTURE[0] + n for n in range(3)]
++    kicks, final = gen_cases.run(chip, setup, samples, events, addresses)
++    assert len(kicks) == 7 * WORDS_PER_TURN
++    assert zero_turns(kicks[2 * WORDS_PER_TURN:]) == [True, True, False, False, False]
++    reads = dict(final)
++    assert reads[ADDR_STATUS] == 7
++    assert reads[ADDR_CAPTURE_STATUS] == 5
++    assert [reads[ADDR_CAPTURE[0] + n] & 0xFFFF == 0 for n in range(3)] == [True, True, False]
 +
 +
 +def test_grow_damp_case():
