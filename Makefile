@@ -127,8 +127,9 @@ views: $(HANDOFF_FILES) $(HANDOFF_SPARES)
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-# Release 1.6: the lane, release 1.4's top, release 1.5's changed top and the two-row derivative, each
-# with its own checks, views, footprint and spare reach, then the power of each at three corners.
+# Release 1.7: the lane, release 1.4's top, the changed strip top and the two-row derivative, each
+# with its own checks, views, footprint and spare reach, then the power of each at three corners;
+# the changed top's own checks include the reset arrival skew check.
 signoff: signoff-lane signoff-top own-checks views views-check spare-list-test footprint footprint-selftest spare-reach \
   signoff-eco2 own-checks-eco2 views-eco2 views-check-eco2 footprint-eco2 spare-reach-eco2 corner-power corner-power-eco2 \
   signoff-2x2 own-checks-2x2 views-2x2 views-check-2x2 footprint-2x2 spare-reach-2x2 corner-power-2x2
