@@ -6,7 +6,7 @@
 #   the full sign-off of make signoff, or signoff run signoff/LEVEL.toml --only parasitics,slack --out build/signoff/LEVEL
 # The timing sessions run in laypnr, which reads the layout's DEF and both SPEFs.
 CORR_LEVELS = bbf_lane bbf_top bbf_top_eco2 bbf_top_2x2
-# The changed top of release 1.5 and the two-row derivative keep the top's constraints.
+# The changed strip top and the two-row derivative keep the top's constraints.
 CORR_CONSTRAINTS_bbf_top_eco2 = bbf_top
 CORR_CONSTRAINTS_bbf_top_2x2 = bbf_top
 CORR_SIGNOFF = $(PROJECT_ROOT)/build/signoff/$(1)

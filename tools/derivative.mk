@@ -1,5 +1,5 @@
 # RELEASE 1.6: TWO-ROW DERIVATIVE
-# The two-plane chip's top, bbf_top_2x2, lays out release 1.5's patched top netlist (eco-synth) in
+# The two-plane chip's top, bbf_top_2x2, lays out the delivered top's patched netlist (eco-synth) in
 # two rows of two lanes. Its stages, reports, check and views are those of any level; it reads the
 # lane's views and GDS as the strip does.
 D2_LEVEL = bbf_top_2x2

@@ -1,4 +1,4 @@
-# RELEASE 1.5: SYNTHESIS OF THE PATCHED RTL
+# SYNTHESIS OF THE PATCHED RTL (FROM RELEASE 1.5)
 # The patched top is synthesized as the top of release 1.4 is, and that netlist is the reference of
 # the equivalence checks of the changed layout. The sky130 reference is synthesized flat from the
 # same copy for the stream comparison.
