@@ -5,10 +5,10 @@ THREADS ?= 8
 .PHONY: all cases model-check synth place layout sky130-ref views signoff signoff-lane signoff-top
 all: place
 
-# RELEASE 1.5: GROW-DAMP OPEN-LOOP TURNS
-# Release 1.5 is release 1.4 with the open-loop phase added to its routed top. Release 1.4's RTL,
-# model, bench and cases stay as they are; release 1.5's changes to them stand as patches in
-# eco/grow_damp, which are applied to a copy here. The copy keeps the project's folder names, and its
+# THE DELIVERED TOP: RELEASE 1.4 WITH PATCHES
+# The delivered top is release 1.4 with the grow-damp open-loop phase (release 1.5) and the resets
+# that assert at clock edges (release 1.7). Release 1.4's RTL, model, bench and cases stay as they
+# are; the changes to them stand as patches in eco/grow_damp, which are applied to a copy here. The copy keeps the project's folder names, and its
 # design description names the copy's files. Its cases are made by the patched model at design.json's
 # core period.
 ECO = grow_damp
@@ -140,7 +140,7 @@ signoff-lane: layout-lane
 signoff-top: layout-top
 	signoff run signoff/bbf_top.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_top
 
-# The changed top of release 1.5, on the patched copy.
+# The changed strip top, on the patched copy.
 signoff-eco2: eco-src eco-synth eco-layout
 	signoff run signoff/bbf_top_eco2.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bbf_top_eco2
 
@@ -179,7 +179,7 @@ spare-reach-eco2:
 	$(MAKE) --no-print-directory spare-reach $(ECO_VIEWS)
 
 # TWO-ROW DERIVATIVE
-# Release 1.6's top for the two-plane chip lays out release 1.5's patched netlist in two rows. Its
+# Release 1.6's top for the two-plane chip lays out the delivered top's netlist in two rows. Its
 # own checks, views and spare reach are the strip's, run with its layout, its sign-off and the patched
 # copy; the checks that depend on the RTL alone ran with the changed top. Its channels are checked
 # as two rows, and its footprint against its own pin table.

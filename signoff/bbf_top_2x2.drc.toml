@@ -1,4 +1,4 @@
-# The two-row derivative of release 1.6 under the kit's extra DRC rules, run once with the drc check alone:
+# The two-row derivative under the kit's extra DRC rules, run once with the drc check alone:
 #   signoff run signoff/bbf_top_2x2.drc.toml --only drc --out build/signoff/bbf_top_2x2_drc
 # The full sign-off of the derivative (signoff/bbf_top_2x2.toml) leaves the extra rules out, as
 # the top's does, since they take over an hour on one core.

@@ -1,6 +1,6 @@
-# Release 1.6: the two-row derivative of the top for the two-plane chip (flow/bbf_top_2x2). Its RTL,
-# bench and netlist are release 1.5's patched copy, which the changed strip top is proved against;
-# only the layout differs.
+# The two-row derivative of the top for the two-plane chip (flow/bbf_top_2x2), from release 1.6. Its
+# RTL, bench and netlist are the delivered top's patched copy, which the changed strip top is proved
+# against; only the layout differs.
 include = ["signoff/bbf_top_2x2.limits.toml", "signoff/bbf_top_2x2.feed.toml"]
 design = "build/eco/grow_damp/design.json"
 
@@ -97,7 +97,7 @@ reason = "read data is held in the core until the request falls, and taken only 
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
-# Release 1.5's goal: the derivative carries the same logic, and its longer wires are within the 2%
+# The changed strip top's goal: the derivative carries the same logic, and its longer wires are within the 2%
 # that closure may add ("Antares-BBF specification", section "Power").
 [[goal]]
 figure = "power_mw"

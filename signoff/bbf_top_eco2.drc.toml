@@ -1,4 +1,4 @@
-# Release 1.5's changed top under the kit's extra DRC rules, run once with the drc check alone:
+# The changed strip top under the kit's extra DRC rules, run once with the drc check alone:
 #   signoff run signoff/bbf_top_eco2.drc.toml --only drc --out build/signoff/bbf_top_eco2_drc
 # The full sign-off of the changed top (signoff/bbf_top_eco2.toml) leaves the extra rules out, as
 # the top's does, since they take over an hour on one core.

@@ -1,6 +1,6 @@
-# Release 1.6: the two-row derivative of the top for the two-plane chip's 3,200 x 2,000 um slot. The
-# netlist is release 1.5's patched top ("Antares-BBF specification", section "Release 1.6: the two-row
-# derivative"); only the layout differs from the strip. The settings after placement are the strip's.
+# The two-row derivative of the top for the two-plane chip's 3,200 x 2,000 um slot. The netlist is the
+# delivered top's, that of the changed strip top ("Antares-BBF specification", section "Release 1.6:
+# the two-row derivative"); only the layout differs from the strip. The settings after placement are the strip's.
 export DESIGN_NAME = bbf_top
 export DESIGN_NICKNAME = bbf_top_2x2
 export PLATFORM = ihp-sg13g2
