@@ -1965,11 +1965,12 @@ Simulators clear every flop at one instant, so the reset-skew check (``make rese
 It finds the flush and the capture's reset in ``bbf_top`` and the block ports that they reach, keeps a copy of each that follows it 0.3 or 0.7 of a core period later, and drives one group of flops from the copy, either by forcing the group's reset port to it or, where both groups share a block, by forcing the early group to its reset value when the reset falls.
 
 * Flush: once words are dealt, ``sample_rst_n`` is held low for 40 ns at 12 phases of a core cycle, once on a mid-turn word and once on a marker, with the FIFO's core side late, the distributor late, or the distributor's ``position`` and ``rotation`` early. The change of ``DROP_COUNT`` and ``MARKER_ERRORS`` and the quiet gap (last deal, full quiet count, resume) of every pulse must equal those of the run without skew.
+* Sample write stop: through the flush part, after every sample edge, the sample FIFO's input register must have taken the port exactly where the write stop allows it, from two sample edges of ``sample_rst_n`` (a word at the first edge after the fall, none from the second, and words again from the edge after the stop's release), with at least one word taken while ``sample_rst_n`` is low and one offered and not taken.
 * Core reset: single captures of one bunch, with ``core_rst_n`` held for 160 ns at the same 12 phases in the cycle before a capture write, and once in the fill of the second buffer, with the capture's address flops or its enable flops early. Both buffers, read from the SRAM models, must hold every entry that they held at the assertion, and the entry in flight may hold its new word.
 
 On the RTL of releases 1.5 and 1.6 it fails 16 of 136 items: ``DROP_COUNT`` one higher than without skew, a marker error counted and the quiet gap moved by a cycle, and a capture write landing in entry 0 of buffer 0, at exactly the phases where the skew window reaches the next core edge.
 On the mended RTL both resets fall right after a core edge, and all 132 items pass.
-``make reset-skew-selftest`` runs it on two copies of the mended top in the build folder, one with the flush asserted asynchronously again and one with the capture on the asynchronous core reset, and passes only if each fails.
+``make reset-skew-selftest`` runs it on four copies of the mended top in the build folder, and passes only if each fails its own item: the flush asserted asynchronously again (agreement), the capture on the asynchronous core reset (buffers intact), and the sample FIFO's write stop taken from the reset pin at once or never asserted (write stop). The last two are the sign-off's surviving mutants of the write stop's multiplexer, which its bench cannot see, since a simulation asserts every reset at one instant and the bench offers no word during a reset.
 It does not model a runt clock on a counter's gate or an unknown value on an SRAM pin inside its setup or hold window, and it runs on the RTL only.
 
 Single capture

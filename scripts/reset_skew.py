@@ -30,7 +30,7 @@ SKEWS = {
     "capture": ("enable_late", "address_late"),
 }
 BENCH_CHECKS = {
-    "flush": ("set-up", "landing", "resume", "register port"),
+    "flush": ("set-up", "landing", "resume", "register port", "write stop"),
     "capture": ("set-up", "fill", "buffers intact", "register port"),
 }
 # The bench's own checks of a run without skew, which must pass before a skewed run can fail.
@@ -58,6 +58,16 @@ MUTANTS = {
                                    "    .rst_n_in  (sample_rst_n && core_rst_n),\n    .test_mode (test_mode),\n"
                                    "    .rst_n_out (flush_sync_n)\n  );",
                     "part": "flush", "skews": SKEWS["flush"], "check": "agreement"},
+    # The sample FIFO's write stop takes the sample reset pin at once, in every mode.
+    "write-stop-async": {"file": "rtl/bbf_top.sv",
+                         "pattern": r"assign sample_write_rst_n = test_mode \? sample_rst_n && core_rst_n : sample_write_sync_n;",
+                         "replacement": "assign sample_write_rst_n = sample_rst_n && core_rst_n;",
+                         "part": "flush", "skews": ("none",), "check": "write stop"},
+    # The sample FIFO never stops its writes at a sample reset.
+    "write-stop-missing": {"file": "rtl/bbf_top.sv",
+                           "pattern": r"assign sample_write_rst_n = test_mode \? sample_rst_n && core_rst_n : sample_write_sync_n;",
+                           "replacement": "assign sample_write_rst_n = test_mode ? sample_rst_n && core_rst_n : 1'b1;",
+                           "part": "flush", "skews": ("none",), "check": "write stop"},
     # The capture and its controls take the core reset synchronizer's output again.
     "capture-async": {"file": "rtl/bbf_top.sv",
                       "pattern": r"assign capture_rst_n = test_mode \? core_rst_n : capture_sync_n;",
@@ -319,8 +329,9 @@ def self_test(args):
             if not all(verdicts[reference].get(name, False) for name in SOUND_CHECKS[expected["part"]]):
                 failed_mutants.append("%s at %g ns: the run without skew is not sound" % (mutant, period))
             for skew in expected["skews"]:
-                for fraction in args.fractions:
-                    label = "%g ns %s %s %g" % (period, expected["part"], skew, fraction)
+                # A check of the run without skew itself is listed as the skew "none".
+                for fraction in (args.fractions if skew != "none" else (None,)):
+                    label = reference if skew == "none" else "%g ns %s %s %g" % (period, expected["part"], skew, fraction)
                     if not verdicts[label].get("simulation", False):
                         failed_mutants.append("%s: the simulation did not complete" % label)
                     elif verdicts[label].get(expected["check"], True):

@@ -198,6 +198,59 @@ module reset_skew_tb;
     reg_cycles <= reg_cycles + 1;
   end
 
+  // SAMPLE WRITE STOP
+  // The sample FIFO takes the port at every sample edge but from the second sample edge after
+  // sample_rst_n falls to the second after it rises, the release of its write stop ("Antares-BBF
+  // specification", section "Resets"). During the flush part the bench keeps that expectation, two sample edges of
+  // sample_rst_n, and compares the FIFO's input register with it after every sample edge. It also
+  // counts the edges that give the comparison teeth: a word taken while sample_rst_n is low, and a
+  // word offered and not taken.
+  logic  write_stage1 = 1'b0;
+  logic  write_stage2 = 1'b0;
+  bit    write_watch = 1'b0;
+  int    write_checked = 0;
+  int    write_kept = 0;
+  int    write_stopped = 0;
+  int    write_faults = 0;
+  string write_first = "";
+
+  always @(posedge sample_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_stage1 <= 1'b0;
+      write_stage2 <= 1'b0;
+    end else begin
+      write_stage1 <= sample_rst_n;
+      write_stage2 <= write_stage1;
+    end
+  end
+
+  // The input register takes the port at an edge where the write stop was high before the edge and
+  // stays high after it: a stop that falls clears it at once, and one that rises at an edge lets
+  // it take the port from the next edge.
+  always @(posedge sample_clk) begin
+    logic offered;
+    logic reset_low;
+    logic open_before;
+    logic expected;
+    offered = sample_valid;
+    reset_low = !sample_rst_n;
+    open_before = write_stage2;
+    #(LOOK);
+    if (write_watch) begin
+      expected = open_before && write_stage2 && offered;
+      write_checked++;
+      if (dut.u_sample_fifo.in_valid_q !== expected) begin
+        write_faults++;
+        if (write_first == "") begin
+          write_first = $sformatf("sample cycle %0d (%0.3f ns): the FIFO's input register is %b, expected %b",
+                                  sample_cycles, $realtime, dut.u_sample_fifo.in_valid_q, expected);
+        end
+      end
+      write_kept += reset_low && expected;
+      write_stopped += offered && !expected;
+    end
+  end
+
   // TIMING HELPERS
   task automatic wait_until(input realtime when);
     if (when > $realtime) begin
@@ -457,6 +510,7 @@ module reset_skew_tb;
     pulses_landed = 0;
     pulses_resumed = 0;
     pulses = 0;
+    write_watch = 1'b1;
     for (int k = 0; k < phases; k++) begin
       for (int landing = 0; landing < 2; landing++) begin
         logic [31:0] drops_before;
@@ -517,6 +571,11 @@ module reset_skew_tb;
           $sformatf("%0d of %0d pulses landed on a dealt word or marker at their phase", pulses_landed, 2 * phases));
     check(pulses_resumed == pulses_landed && pulses_landed > 0, "resume",
           $sformatf("dealing resumed after %0d of %0d pulses", pulses_resumed, pulses_landed));
+    write_watch = 1'b0;
+    check(write_faults == 0 && write_kept > 0 && write_stopped > 0, "write stop",
+          $sformatf("%0d sample edges compared, %0d differ%s; %0d words taken with sample_rst_n low, %0d offered and not taken",
+                    write_checked, write_faults, write_first == "" ? "" : {" (first: ", write_first, ")"},
+                    write_kept, write_stopped));
   endtask
 
   // CORE-RESET PART
