@@ -42,6 +42,9 @@ $(call flow_stamps,$(ECO_LEVEL))/1_synth.sha256: $(LANE_VIEWS)/bbf_lane.lef $(PR
 
 $(eval $(call level_closing,$(ECO_LEVEL),$(ECO_NETLIST),$(TOP_SDC),$(TOP_CTS_HOOKS),$(TOP_GRT_HOOKS),$(call flow_work,bbf_lane)/final.gds))
 
+# The changed top repairs the setup misses of its routed database (SETUP_ECO_MARGIN in its settings).
+$(call flow_stamps,$(ECO_LEVEL))/5_route.sha256: $(PROJECT_ROOT)/flow/common/setup_eco.tcl $(PROJECT_ROOT)/tools/eco_route.tcl
+
 # The views of the changed top keep the top's name and settings.
 $(eval $(call level_views,$(ECO_LEVEL),bbf_top))
 

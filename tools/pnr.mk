@@ -146,6 +146,29 @@ define hold_eco
 	  cat $(call flow_work,$(1))/reports/ihp-sg13g2/$(1)/base/hold_eco_$(2).txt; fi
 endef
 
+# SETUP REPAIR ON THE ROUTED DATABASE
+# Where a level sets SETUP_ECO_MARGIN, flow/common/setup_eco.tcl repairs the setup misses of the
+# routed database at the slow corner, with the lane's budget views as the layout stages take them,
+# before the hold repair; without a miss it writes the database unchanged. Argument: level.
+define setup_eco
+	@margin="$$$$($(call flow_run,$(1)) -s print-SETUP_ECO_MARGIN | $(flow_value) | xargs)"; \
+	if [ -n "$$$$margin" ]; then \
+	  mkdir -p $(call flow_work,$(1))/reports/ihp-sg13g2/$(1)/base && \
+	  DB_FILE=$(call flow_results,$(1))/5_route.odb OUT_DB=$(call flow_results,$(1))/5_route_eco.odb \
+	  SDC_FILE=$(call flow_results,$(1))/5_route.sdc REPORTS_DIR=$(call flow_work,$(1))/reports/ihp-sg13g2/$(1)/base \
+	  SETUP_ECO_MARGIN="$$$$margin" $(call corner_env,$(1),slow) RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  FILL_CELLS="$$$$($(call flow_run,$(1)) -s print-FILL_CELLS | $(flow_value))" \
+	  ROUTING_LAYER_CUTS="$$$$($(call flow_run,$(1)) -s print-ROUTING_LAYER_CUTS | $(flow_value))" \
+	  MIN_ROUTING_LAYER="$$$$($(call flow_run,$(1)) -s print-MIN_ROUTING_LAYER | $(flow_value) | xargs)" \
+	  MAX_ROUTING_LAYER="$$$$($(call flow_run,$(1)) -s print-MAX_ROUTING_LAYER | $(flow_value) | xargs)" \
+	  LIB_FILES="$$$$($(call flow_run,$(1)) -s print-SLOW_LIB_FILES | $(flow_value))" \
+	  ECO_ROUTE_TCL=$(PROJECT_ROOT)/tools/eco_route.tcl \
+	  $(layout_run) $(PROJECT_ROOT)/flow/common/setup_eco.tcl > $(call flow_work,$(1))/logs/ihp-sg13g2/$(1)/base/5_4_setup_eco.log 2>&1 \
+	  || { tail -n 20 $(call flow_work,$(1))/logs/ihp-sg13g2/$(1)/base/5_4_setup_eco.log; exit 1; }; \
+	  mv $(call flow_results,$(1))/5_route_eco.odb $(call flow_results,$(1))/5_route.odb; \
+	  cat $(call flow_work,$(1))/reports/ihp-sg13g2/$(1)/base/setup_eco.txt; fi
+endef
+
 # STAGES AFTER PLACEMENT
 # Arguments: level, netlist, SDC, the hooks of the tree, global routing and the later stages.
 # Each stage leaves its database. The figures of a stage come from one session per corner.
@@ -173,6 +196,7 @@ $(call flow_stamps,$(1))/5_route.sha256: $(call flow_stamps,$(1))/5_2_route.sha2
 
 $(call flow_results,$(1))/5_route.odb: $(call flow_stamps,$(1))/5_route.sha256 | $(call flow_results,$(1))/5_2_route.odb
 	$(call flow_run,$(1),$(2),$(3)) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call setup_eco,$(1))
 	$(call hold_eco,$(1),slow,SLOW)
 	$(call hold_eco,$(1),fast,FAST)
 
