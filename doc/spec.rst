@@ -1807,6 +1807,19 @@ A level that sets ``HOLD_ECO_CELLS`` therefore mends the hold misses of its rout
 The derivative sets 30 ps, over twice the largest clock arrival difference between the layout's extraction and the sign-off's (section "Parasitics and hold margin"); its figures are in the run record.
 The strip's tops do not set it.
 
+Setup repair on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout stages hold the top to its share at the lane pins through the lanes' budget views (section "Lane boundary"), with a setup margin of 50 ps on estimated wires.
+In the changed strip top's layout the kick return from lane 2 to ``u_kick_merge.lane_keep[2]``, the top's tightest boundary group, then missed the top's share by 26 ps in the layout's extraction after detailed routing, and by 8 ps in the boundary check: an ``inv_1`` and a ``nor2_1`` on it each drive seven or eight gates of the 104:1 mask multiplexer.
+A level that sets ``SETUP_ECO_MARGIN`` therefore mends the setup misses of its routed database in a stage of its own (``flow/common/setup_eco.tcl``), before the hold repair, at the slow corner and with the budget views:
+
+* every endpoint below the margin has the gates of its worst path, the slowest stage first, given the next drive strength of the same function while that raises its slack, until it reaches the margin;
+* the fill and decap cells within 10 um of a changed gate go, the changed gates are legalized with every other cell locked, and the gaps are filled again;
+* only the nets of the changed gates lose their wires and are routed again.
+
+The changed strip top sets 30 ps, over the 18 ps by which the layout's view read that path worse than the boundary check; its figures are in the run record.
+
 
 Sign-off
 --------
