@@ -65,7 +65,7 @@ bbf_top_eco2,bench_port_latency_ns,160.12
 bbf_top_eco2,bench_port_latency_sample_cycles,20
 bbf_top_eco2,bench_stream_end_ns,68904.9
 bbf_top_eco2,bench_stream_start_ns,42262.9
-bbf_top_eco2,cell_area_um2,258888
+bbf_top_eco2,cell_area_um2,258897
 bbf_top_eco2,core_area_um2,6.69579e+06
 bbf_top_eco2,die_area_um2,6.74849e+06
 bbf_top_eco2,excepted_endpoints,2652
