@@ -368,3 +368,30 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0
      - 0 (KLayout deck)
      - 308,677 lane, 256,015 top, 259,374 changed top, 262,854 derivative
+   * - 028
+     - changed strip top and derivative (release 1.7)
+     - the mended netlist laid out: the changed top from its netlist with the strip's floorplan, the derivative with the hold repair of its routed database; sign-off recorded, the derivative under the kit's extra DRC rules
+     - +0.226 changed top, +0.270 derivative
+     - 0
+     - +0.080 changed top, +0.046 derivative
+     - 5 and 8 tracks at global route
+     - 0 (KLayout deck; the derivative with the extra rules)
+     - 258,888 changed top, 261,720 derivative
+   * - 029
+     - lane, top, changed top and derivative
+     - GDS, release sign-off of ``a9acc08``: SIGNOFF PASS at every level; the changed top failed its boundary check (lane 2 kick return, -0.008 ns) and its views check (``scan_en`` in shift, 13.2 ps)
+     - +0.110 lane, +0.541 top, +0.226 changed top, +0.270 derivative
+     - 0
+     - +0.048 lane, +0.096 top, +0.080 changed top, +0.046 derivative
+     - 0
+     - 0 (KLayout deck)
+     - 308,677 lane, 256,015 top, 258,888 changed top, 261,720 derivative
+   * - 030
+     - lane and changed top
+     - GDS, release sign-off of ``86e4f32`` from a clean checkout: the changed top with the setup repair of its routed database
+     - +0.110 lane, +0.226 changed top
+     - 0
+     - +0.048 lane, +0.080 changed top
+     - 5 tracks at global route
+     - 0 (KLayout deck)
+     - 308,677 lane, 258,897 changed top
