@@ -7,6 +7,15 @@ The chip therefore needs the views of the top alone, and the lane's views serve 
 The block is a strip of 5796.48 by 1164.24 um with the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clocks, resets, register master and test controller on its west edge.
 It takes one supply pair (VDD and VSS, 1.20 V nominal) and three mutually asynchronous clocks.
 
+Release 1.7 is the block of releases 1.5 and 1.6 with three faults of its RTL mended, for both chips: a grow-damp start survives a flush, the flush and the sample FIFO's write stop assert at clock edges, and the capture takes a core reset that asserts at a core edge (the specification, section "Release 1.7: resets that assert at clock edges").
+What changes for the chip:
+
+- Software and ports: nothing. ``ID`` still reads 0x0BBF0003, and the minimum reset lengths stand. The core sees a flush two core edges after ``sample_rst_n`` falls, the sample port writes into the FIFO until the second sample edge after it, and ``CAPTURE_CTRL`` and the capture clear two core edges after ``core_rst_n`` falls (section "Resets").
+- A single grow-damp capture always completes, also across a flush, so software that polls ``STATUS[2]`` for it is sure to see it fall.
+- The strip is laid out anew from its netlist with release 1.4's footprint: outline, pins, pin order, supply pins and obstruction layers (``make footprint``). Every layer of its GDS changes, and the timing views, the spare cells and the power are those of the new layout: worst setup slack +0.226 ns at 6.65 ns on a capture SRAM read (release 1.5's changed top: +0.103 ns), hold +0.080 ns, 183.60 mW at the typical corner (153.55 and 228.85 mW at slow and fast), and 50 spare clusters, the farthest top flop 237 to 254 um from a free spare of each kind (run 030).
+- The derivative is laid out anew with release 1.6's floorplan and its own pin table.
+- The strip's timing views time ``scan_en`` in shift mode at slow 13.2 ps optimistic against the sign-off (the project's views check allows 10 ps; run 030), every other port within 10 ps; a chip that times scan shift through the views keeps that much margin on ``scan_en``.
+
 Release 1.6 adds a second layout of release 1.5's block, ``bbf_top_2x2``, for the two-plane chip's slot of 3200 x 2000 um, with the lanes in two rows; section "Two-plane chip: the derivative ``bbf_top_2x2``" gives what that chip needs, and the rest of these notes describes the strip, which stays the one-plane chip's block.
 
 Release 1.5 is release 1.4 with a grow-damp measurement: a capture start with ``CAPTURE_CTRL[2]`` set sends every kick as 0 for ``GROW_TURNS`` dealt turns from the next marker and records one bunch from that marker on (the interface specification, sections "Top registers", "Grow-damp measurement" and "Requests that meet").
