@@ -968,7 +968,8 @@ What each reset does alone:
        The capture buffer contents, the entry being written included.
    * - ``sample_rst_n``
      - The sample-domain logic. The sample FIFO stops its writes from the second sample edge after ``sample_rst_n`` falls and keeps its write pointer, and the kick FIFO's read side is cleared at once.
-       The core sees a flush from the second core edge after ``sample_rst_n`` falls. It clears the kick FIFO's write side, takes the sample FIFO's read pointer up to the write pointer, which empties that FIFO, returns the distributor to IDLE and clears the merge's valid flags and open-loop phase.
+       The core sees a flush from the second core edge after ``sample_rst_n`` falls. It clears the kick FIFO's write side and the sample FIFO's output valid, takes the sample FIFO's read pointer up to the write pointer, which empties that FIFO, returns the distributor to IDLE and clears the merge's valid flags and open-loop phase.
+       No word reaches the distributor while the flush is asserted: the word in the sample FIFO's read register at the flush's first edge is lost inside the flushed FIFO.
        No kick of a word dealt before the flush is sent.
        A dealt word that has not reached the lane input register when the flush asserts updates no lane. A word already in a lane updates its state and taps, and its kick is discarded.
      - All registers and counters, the quiet count, lane memories, the tap phases, the capture state, a grow-damp start that has not reached the capture (section "Open-loop phase") and the register port.
@@ -1983,7 +1984,7 @@ It finds the flush and the capture's reset in ``bbf_top`` and the block ports th
 
 On the RTL of releases 1.5 and 1.6 it fails 16 of 136 items: ``DROP_COUNT`` one higher than without skew, a marker error counted and the quiet gap moved by a cycle, and a capture write landing in entry 0 of buffer 0, at exactly the phases where the skew window reaches the next core edge.
 On the mended RTL both resets fall right after a core edge, and all 132 items pass.
-``make reset-skew-selftest`` runs it on four copies of the mended top in the build folder, and passes only if each fails its own item: the flush asserted asynchronously again (agreement), the capture on the asynchronous core reset (buffers intact), and the sample FIFO's write stop taken from the reset pin at once or never asserted (write stop). The last two are the sign-off's surviving mutants of the write stop's multiplexer, which its bench cannot see, since a simulation asserts every reset at one instant and the bench offers no word during a reset.
+``make reset-skew-selftest`` runs it on four copies of the mended top in the build folder, and passes only if each fails its own item: the flush asserted asynchronously again (agreement, with the FIFO's core side late or the distributor's ``position`` and ``rotation`` early, since the FIFO's output valid takes the flush as its reset and a late distributor alone then sees no word), the capture on the asynchronous core reset (buffers intact), and the sample FIFO's write stop taken from the reset pin at once or never asserted (write stop). The last two are the sign-off's surviving mutants of the write stop's multiplexer, which its bench cannot see, since a simulation asserts every reset at one instant and the bench offers no word during a reset.
 It does not model a runt clock on a counter's gate or an unknown value on an SRAM pin inside its setup or hold window, and it runs on the RTL only.
 
 Single capture

@@ -50,14 +50,16 @@ RESET = re.compile(r"^RESET (\d+) phase (\d+)/\d+ buffer (\d) entry (\d+): .*CHA
 # must apply once. The self-test passes only if the run without skew stays sound and every run of
 # the listed skews fails the named check.
 MUTANTS = {
-    # The flush asserts asynchronously again, through a reset synchronizer of the sample reset.
+    # The flush asserts asynchronously again, through a reset synchronizer of the sample reset. The
+    # FIFO's output valid takes the flush as its reset, so with the distributor alone late no word
+    # passes, and the mutant shows with the FIFO's core side late or the distributor's position early.
     "flush-async": {"file": "rtl/bbf_top.sv",
                     "pattern": r"bbf_sync u_flush_reset \(\s*\.clk\s*\(core_clk\),\s*\.rst_n\s*\(core_rst_n\),\s*"
                                r"\.d\s*\(sample_rst_n\),\s*\.q\s*\(flush_sync_n\)\s*\);",
                     "replacement": "bbf_reset_sync u_flush_reset (\n    .clk       (core_clk),\n"
                                    "    .rst_n_in  (sample_rst_n && core_rst_n),\n    .test_mode (test_mode),\n"
                                    "    .rst_n_out (flush_sync_n)\n  );",
-                    "part": "flush", "skews": SKEWS["flush"], "check": "agreement"},
+                    "part": "flush", "skews": ("out_valid_late", "synced_late"), "check": "agreement"},
     # The sample FIFO's write stop takes the sample reset pin at once, in every mode.
     "write-stop-async": {"file": "rtl/bbf_top.sv",
                          "pattern": r"assign sample_write_rst_n = test_mode \? sample_rst_n && core_rst_n : sample_write_sync_n;",

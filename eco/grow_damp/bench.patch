@@ -59,7 +59,15 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    bit          stateless_warned;
  
    // sample stream and word log
-@@ -403,9 +412,17 @@
+@@ -154,6 +163,7 @@
+   int          words_sent;
+   int          gen_last_marker;
+   logic        marker_force [int];
++  int          fifo_lost_word;               // word that a flush empties out of the sample FIFO, or -1
+   longint      word_edge [MAX_WORDS];
+   realtime     word_time [MAX_WORDS];
+   logic        word_turn [MAX_WORDS];
+@@ -403,9 +413,17 @@
        if (data[0] && !capture_on_shadow) begin
          capture_expect.delete();
          capture_index_shadow = 0;
@@ -77,7 +85,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      end else if (address >= ADDR_FILL_MASK && address <= ADDR_FILL_MASK + 16'd12) begin
        mask_shadow[4'(address - ADDR_FILL_MASK)] = data;
      end else if (address[15:12] >= 4'h1 && address[15:12] <= 4'h4) begin
-@@ -417,9 +434,42 @@
+@@ -417,9 +435,42 @@
      end
    endfunction
  
@@ -120,7 +128,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    endfunction
  
    function automatic void core_reset_shadow();
-@@ -445,6 +495,11 @@
+@@ -445,6 +496,11 @@
      capture_completed_shadow = '0;
      capture_hold = 1'b0;
      capture_held.delete();
@@ -132,7 +140,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      model_reset();
      dm_lcur = 0;
      dm_last_dealt_time = -1.0e9;
-@@ -464,6 +519,7 @@
+@@ -464,6 +520,7 @@
        capture_completed_shadow++;
        if (capture_single_shadow) begin
          capture_on_shadow = 1'b0;
@@ -140,7 +148,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        end
      end else begin
        capture_index_shadow++;
-@@ -494,7 +550,7 @@
+@@ -494,7 +551,7 @@
        n = bunch / 4;
        sample = data[12 * i +: 12];
        kick = '0;
@@ -149,7 +157,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
          if (!stateless_warned && (gain_shadow[lane][n][31:16] != 0 || coef_a_shadow[lane] != 0 ||
              coef_b_shadow[lane] != 0 || kparam_shadow[lane][n][30:24] != 0)) begin
            stateless_warned = 1'b1;
-@@ -504,7 +560,7 @@
+@@ -504,7 +561,7 @@
                                kparam_shadow[lane][n][31:16]);
        end
        result[16 * i +: 16] = kick;
@@ -158,7 +166,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
          capture_record({innovation(sample), kick});
        end
      end
-@@ -521,6 +577,8 @@
+@@ -521,6 +578,8 @@
      bit      expected;
      realtime quiet;
      deal = 1'b0;
@@ -167,7 +175,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      next_w = (dm_w + 1) % TURN_WORDS;
      expected = (next_w == 0);
      case (dm_state)
-@@ -585,6 +643,7 @@
+@@ -585,6 +644,7 @@
        dm_errors = 65535;
      end
      if (deal) begin
@@ -175,7 +183,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        dm_last_dealt_time = word_time[index];
        if (dm_w == 0) begin
          dm_turns_dealt++;
-@@ -602,6 +661,16 @@
+@@ -602,6 +662,16 @@
          word_expect[index] = '0;
        end else if (check_mode == CHECK_EXACT && deal) begin
          word_expect[index] = expected_kicks(dm_w, dm_lcur, data, 1'b1);
@@ -192,7 +200,18 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
          if (index == collide_word) begin
            for (int lane = 0; lane < 4; lane++) begin
              if (collide_lanes[lane]) begin
-@@ -1178,6 +1247,26 @@
+@@ -681,7 +751,9 @@
+     word_alt_valid[index] = 1'b0;
+     word_alt[index] = '0;
+     word_alt_hit[index] = 1'b0;
+-    model_word(index, marker, data, index - gen_last_marker);
++    if (index != fifo_lost_word) begin
++      model_word(index, marker, data, index - gen_last_marker);
++    end
+     words_sent = index + 1;
+   endfunction
+ 
+@@ -1178,6 +1250,26 @@
      armed_kind = kind;
    endtask
  
@@ -219,7 +238,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    // Core, sample and register resets of their minimum lengths, each asserted at its own delay from
    // now, applied in time order from one process.
    task automatic overlapping_resets(input realtime core_delay, input realtime sample_delay,
-@@ -1370,6 +1459,15 @@
+@@ -1370,6 +1462,15 @@
    endtask
  
    // MODEL CASES
@@ -235,7 +254,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    function automatic bit readable(input string path);
      int handle;
      handle = $fopen(path, "r");
-@@ -1387,7 +1485,13 @@
+@@ -1387,7 +1488,13 @@
      int          event_count;
      int          final_count;
      logic [31:0] data;
@@ -250,7 +269,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      if (!readable({folder, "setup.hex"}) || !readable({folder, "samples.hex"}) ||
          !readable({folder, "events.hex"}) || !readable({folder, "kicks.hex"}) ||
          !readable({folder, "final.hex"})) begin
-@@ -1565,7 +1669,7 @@
+@@ -1565,7 +1672,7 @@
      queue_expect(ADDR_STATUS, 32'h1, "STATUS when ready and idle");
  
      // reset values
@@ -259,7 +278,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        queue_expect(16'(address), 32'h0, "top register after reset");
      end
      for (int word = 0; word < 13; word++) begin
-@@ -1717,13 +1821,25 @@
+@@ -1717,13 +1824,25 @@
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h1FF, "CAPTURE_BUNCH field");
      queue_write(ADDR_CAPTURE_BUNCH, 32'h1A5);
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h1A5, "CAPTURE_BUNCH");
@@ -288,7 +307,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_write(ADDR_CAPTURE_CTRL, 32'h1);
      queue_expect(ADDR_CAPTURE_CTRL, 32'h1, "CAPTURE_CTRL with single capture cleared");
      queue_write(ADDR_CAPTURE_CTRL, 32'h0);
-@@ -1812,6 +1928,7 @@
+@@ -1812,6 +1931,7 @@
      queue_expect(ADDR_MARKER_ERRORS, 32'h0, "MARKER_ERRORS after unmapped writes");
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h0C3, "CAPTURE_BUNCH after unmapped writes");
      queue_expect(ADDR_CAPTURE_CTRL, 32'h0, "CAPTURE_CTRL after unmapped writes");
@@ -296,7 +315,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_expect(ADDR_FILL_MASK, 32'h0F1E_2D3C, "FILL_MASK0 after unmapped writes");
      queue_expect(ADDR_FILL_MASK + 16'd5, 32'h0F1E_2D41, "FILL_MASK5 after unmapped writes");
      queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0F1E_2D48, "FILL_MASK12 after unmapped writes");
-@@ -1834,6 +1951,7 @@
+@@ -1834,6 +1954,7 @@
      queue_expect(ADDR_STATUS, 32'h1, "STATUS after a core reset");
      queue_expect(ADDR_TURN_LANE, 32'h0, "TURN_LANE after a core reset");
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h0, "CAPTURE_BUNCH after a core reset");
@@ -304,7 +323,113 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_expect(ADDR_FILL_MASK, 32'h0, "FILL_MASK0 after a core reset");
      queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0, "FILL_MASK12 after a core reset");
      for (int lane = 0; lane < 4; lane++) begin
-@@ -3044,9 +3162,19 @@
+@@ -2778,6 +2899,105 @@
+     note($sformatf("%0d sample reset trials, %0d kick words checked", TRIALS, matched_count));
+   endtask
+ 
++  // FLUSH AT THE SAMPLE FIFO'S READ REGISTER
++  // The lanes are ready and the fill mask is all ones, and words stream at every sample edge with a
++  // marker every 30 words, so the distributor stays in SYNC, deals nothing and its quiet count
++  // stands at 47. The last word before the flush, M, is a marker (case a) or a plain word (case b).
++  // Its write reaches the read side's synchronizer at core edge c, and sample_rst_n falls half a
++  // core cycle later, so the flush asserts at edge c + 2, the edge that loads M into the FIFO's read
++  // register (top cycle 1). M is lost inside the flushed FIFO: it is neither dealt nor counted, and
++  // the quiet count goes on. A regular beam starts after the release, and its first marker, well
++  // over 48 core cycles after the last word dealt, is dealt with its whole turn. DROP_COUNT and
++  // MARKER_ERRORS read as the model's, which never sees M.
++  localparam int IRREGULAR_SPACING = 30;
++  localparam int IRREGULAR_WORDS = 140;
++
++  task automatic flush_at_read(input bit on_marker);
++    string   label;
++    int      first;
++    int      lost;
++    int      beam;
++    int      mark;
++    int      fifo_edge;
++    bit      close;
++    realtime last_time;
++    realtime fall;
++
++    if (on_marker) begin
++      label = "case (a), flush as the sample FIFO's read register takes a marker";
++    end else begin
++      label = "case (b), flush as the sample FIFO's read register takes a plain word";
++    end
++    pulse_core_reset(CORE_RESET_MIN);
++    wait_ready_quietly();
++    configure_stateless(1'b1, 12, 4);
++    for (int word = 0; word < 13; word++) begin
++      queue_write(ADDR_FILL_MASK + 16'(word), 32'hFFFF_FFFF);
++    end
++    run_ops();
++
++    start_generated(CHECK_EXACT, 0);
++    first = words_sent;
++    for (int k = 1; k * IRREGULAR_SPACING < IRREGULAR_WORDS + 80; k++) begin
++      marker_force[first + k * IRREGULAR_SPACING] = 1'b1;
++    end
++    stream_on = 1'b1;
++    wait_words(first + IRREGULAR_WORDS);
++
++    // The stream runs without a gap, so each later word follows one sample period after the last.
++    // A word is written into the FIFO one sample edge after the edge that samples it.
++    last_time = word_time[words_sent - 1];
++    lost = -1;
++    for (int index = words_sent + 4; index < words_sent + 40; index++) begin
++      realtime write_time;
++      write_time = last_time + real'(index - words_sent + 2) * SAMPLE_PERIOD;
++      fifo_edge = core_edge_at(write_time, close);
++      if (!close) begin
++        lost = index;
++        break;
++      end
++    end
++    if (lost < 0) begin
++      fail($sformatf("bench stimulus: %s: no word's FIFO write lies clear of the core edges", label));
++      stream_on = 1'b0;
++      return;
++    end
++    marker_force[lost] = on_marker;
++    fifo_lost_word = lost;
++    wait_words(lost + 1);
++    stream_on = 1'b0;
++    fall = CORE_PHASE + (real'(fifo_edge) + 0.5) * core_period;
++    if (word_time[lost] + SAMPLE_PERIOD > fall - 0.5 * core_period) begin
++      fail($sformatf("bench stimulus: %s: word %0d was not sent as planned", label, lost));
++    end
++    wait_until(fall);
++    pulse_sample_reset(SAMPLE_RESET_MIN);
++    fifo_lost_word = -1;
++    marker_force.delete();
++
++    // The write side leaves its reset two sample edges after the release.
++    repeat (3) begin
++      @(posedge sample_clk);
++    end
++    start_generated(CHECK_EXACT, 0);
++    beam = words_sent;
++    mark = resume_word.size();
++    stream_until(beam + 2 * TURN_WORDS + 2);
++    drain();
++    check_dealt_all(label);
++    if (resume_word.size() <= mark) begin
++      fail($sformatf("%s: dealing did not resume", label));
++    end else if (resume_word[mark] != beam) begin
++      fail($sformatf("%s: dealing resumed at word %0d, expected the new beam's first marker, word %0d", label,
++                     resume_word[mark], beam));
++    end
++    reg_expect(ADDR_DROP_COUNT, dm_drops, $sformatf("DROP_COUNT after the %s", label));
++    reg_expect(ADDR_MARKER_ERRORS, dm_errors, $sformatf("MARKER_ERRORS after the %s", label));
++    note($sformatf("%s: word %0d lost in the FIFO, dealing resumed at word %0d, %0d words dropped, %0d marker errors",
++                   label, lost, beam, dm_drops, dm_errors));
++  endtask
++
++
+   // RUN: RESET_REG
+   task automatic reg_reset_trial(input logic write, input logic [15:0] address, input logic [31:0] old_value,
+                                  input logic [31:0] new_value, input int cycle);
+@@ -3044,9 +3264,19 @@
    localparam int STOP_D_LO = 8;
    localparam int STOP_D_HI = 28;
  
@@ -326,7 +451,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      reg_expect(ADDR_CAPTURE_STATUS, {capture_completed_shadow, 7'h0, capture_active_shadow, 8'(capture_index_shadow)},
                 {label, ", CAPTURE_STATUS"});
    endtask
-@@ -3074,6 +3202,10 @@
+@@ -3074,6 +3304,10 @@
    // Every other reg_clk edge lies 0.196 ns ahead of a core edge and is not used, so the usable edges
    // are 11 core periods apart, and a given d can need a start up to 2 us later.
    function automatic bit plan_timed_turn(input int d, output realtime send, output realtime take);
@@ -337,7 +462,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      realtime first_send;
      first_send = SAMPLE_PHASE + SAMPLE_HALF + SAMPLE_PERIOD * $ceil(($realtime + 20.0 - SAMPLE_PHASE - SAMPLE_HALF) /
                                                                      SAMPLE_PERIOD);
-@@ -3082,7 +3214,7 @@
+@@ -3082,7 +3316,7 @@
        int      word_core;
        bit      close;
        send = first_send + real'(delay) * SAMPLE_PERIOD;
@@ -346,7 +471,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        word_core = core_edge_at(target_edge, close);
        if (close) begin
          continue;
-@@ -3261,6 +3393,440 @@
+@@ -3261,6 +3495,440 @@
      expect_entries(1'b0, 0, 2, "capture after a core reset");
    endtask
  
@@ -787,7 +912,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    // RUNS
    // Each run is a process of its own, started by name, to keep every compiled process small.
    localparam string RUN_NAMES [13] = '{"workload", "turn_lane", "markers", "capture", "regs", "collide",
-@@ -3289,6 +3855,7 @@
+@@ -3289,6 +3957,7 @@
      wait (run_selected == 3);
      run_case("markers", 1'b0);
      marker_segment();
@@ -795,7 +920,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3298,6 +3865,8 @@
+@@ -3298,6 +3967,8 @@
      run_case("capture", 1'b0);
      pulse_core_reset(CORE_RESET_MIN);
      run_case("cov_limit", 1'b0);
@@ -804,7 +929,24 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3425,7 +3994,9 @@
+@@ -3334,6 +4005,8 @@
+     #(0.5);
+     wait (run_selected == 9);
+     run_reset_sample();
++    flush_at_read(1'b1);
++    flush_at_read(1'b0);
+     run_finished = 1'b1;
+   end
+ 
+@@ -3416,6 +4089,7 @@
+     idle_left = 0;
+     cross_word = -1;
+     cross_data = '0;
++    fifo_lost_word = -1;
+     stateless_warned = 1'b0;
+     rdata_held = 1'b0;
+     ack_rose = 1'b0;
+@@ -3425,7 +4099,9 @@
      core_release_time = 0.0;
      armed_kind = 0;
      armed_done = 1'b1;

@@ -400,7 +400,7 @@ diff -ru a/rtl/bbf_sample_fifo.sv b/rtl/bbf_sample_fifo.sv
    input  logic        rd_clk,
 -  input  logic        rd_rst_n,
 +  input  logic        rd_rst_n,         // core reset
-+  input  logic        rd_flush_n,       // flush, low from a core edge to a core edge
++  input  logic        rd_flush_n,       // flush, low from a core edge to a core edge, and at a core reset
    output logic        out_valid,
    output logic        out_turn,
    output logic [47:0] out_data
@@ -428,10 +428,21 @@ diff -ru a/rtl/bbf_sample_fifo.sv b/rtl/bbf_sample_fifo.sv
        wr_ptr  <= '0;
        wr_gray <= '0;
      end else if (write) begin
-@@ -93,6 +97,12 @@
+@@ -93,15 +97,33 @@
    assign empty       = (rd_gray == wr_gray_sync);
    assign rd_ptr_next = rd_ptr + 4'd1;
  
++  // The output valid clears at the flush's first edge, with the distributor's state, so that no word
++  // reaches the distributor's counters or its quiet count while the flush is asserted. rd_flush_n
++  // also asserts at a core reset.
++  always_ff @(posedge rd_clk or negedge rd_flush_n) begin
++    if (!rd_flush_n) begin
++      out_valid <= 1'b0;
++    end else begin
++      out_valid <= !empty;
++    end
++  end
++
 +  // During a flush the read pointer follows the synchronized write pointer, so the FIFO is empty
 +  // when the flush ends and every word written before it is discarded.
 +  logic [3:0] wr_ptr_sync;
@@ -441,17 +452,18 @@ diff -ru a/rtl/bbf_sample_fifo.sv b/rtl/bbf_sample_fifo.sv
    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
      if (!rd_rst_n) begin
        rd_ptr    <= '0;
-@@ -100,6 +110,10 @@
-       out_valid <= 1'b0;
+       rd_gray   <= '0;
+-      out_valid <= 1'b0;
        out_turn  <= 1'b0;
        out_data  <= '0;
 +    end else if (!rd_flush_n) begin
 +      rd_ptr    <= wr_ptr_sync;
 +      rd_gray   <= wr_gray_sync;
-+      out_valid <= 1'b0;
      end else begin
-       out_valid <= !empty;
+-      out_valid <= !empty;
        if (!empty) begin
+         rd_ptr               <= rd_ptr_next;
+         rd_gray              <= rd_ptr_next ^ (rd_ptr_next >> 1);
 diff -ru a/rtl/bbf_top.sv b/rtl/bbf_top.sv
 --- a/rtl/bbf_top.sv
 +++ b/rtl/bbf_top.sv
