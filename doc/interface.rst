@@ -365,7 +365,8 @@ The register port is a four-phase handshake on ``reg_clk``:
 
 The access time is not fixed.
 It includes two synchronizer crossings and the time the core waits for a free cycle on the resource it accesses.
-``reg_rdata`` is loaded only at the edge at which ``reg_ack`` rises, and no reset changes it.
+``reg_rdata`` is loaded only at the edge at which ``reg_ack`` rises, and no reset clears it.
+A reset that asserts within the setup or hold time of that edge can leave any value on ``reg_rdata``, and the access counts as not acknowledged.
 After a write its value is not specified.
 A reset that asserts after the edge at which ``reg_ack`` rises, and before the master's next edge, clears ``reg_ack`` unseen.
 ``reg_rdata`` then already holds the data of that access, or the unspecified value of a write, and the access counts as not acknowledged.
@@ -802,7 +803,7 @@ They meet the stream, the refresh and the resets as follows.
        An access whose acknowledge had not reached ``reg_ack`` when the reset asserted is performed again after release, because ``reg_req`` is still high.
        A lane-window or broadcast access is performed after the clear sweep.
        An access acknowledged before the reset is complete, and the reset then returns its register to the reset value.
-       ``reg_rdata`` keeps its value, which is that of the last access whose ``reg_ack`` rose, seen or cleared unseen (see Register port).
+       ``reg_rdata`` keeps its value, which is that of the last access whose ``reg_ack`` rose, seen or cleared unseen; a reset within the setup or hold time of the edge that loads it can leave any value (see Register port).
    * - Access across a sample reset
      - Not affected.
        Registers, counters and lane memories keep their values.
@@ -810,5 +811,5 @@ They meet the stream, the refresh and the resets as follows.
      - The handshake is cleared and ``reg_ack`` falls.
        An access that the core has already started completes with the latched values and is not acknowledged.
        A request that is high after release starts a new access once the old one is over. A write can then be performed twice, with the same effect as once, except a clear of ``DROP_COUNT`` or ``MARKER_ERRORS``, which loses the events counted between the two.
-       ``reg_rdata`` keeps its value, which is that of the last access whose ``reg_ack`` rose, seen or cleared unseen (see Register port).
+       ``reg_rdata`` keeps its value, which is that of the last access whose ``reg_ack`` rose, seen or cleared unseen; a reset within the setup or hold time of the edge that loads it can leave any value (see Register port).
        A request is latched from the third ``reg_clk`` edge after ``reg_rst_n`` rises, once the handshake reset synchronizer has released.

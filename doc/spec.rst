@@ -964,7 +964,7 @@ What each reset does alone:
        The top and lane registers take their reset values, the distributor goes to IDLE and both FIFOs are flushed on both sides.
        ``CAPTURE_CTRL`` and the capture (index, active buffer, completed count and input register) clear at the capture reset.
        The register-side handshake, including its acknowledge synchronizer, is cleared asynchronously. An acknowledge in flight then cannot complete an access while the core is in reset.
-     - The latched register access and the read data on ``reg_rdata``.
+     - The latched register access and the read data on ``reg_rdata``, except that a reset within the setup or hold time of the ``reg_clk`` edge that loads ``reg_rdata`` can leave any value there (Antares-BBF interface, section "Register port").
        The capture buffer contents, the entry being written included.
    * - ``sample_rst_n``
      - The sample-domain logic. The sample FIFO stops its writes from the second sample edge after ``sample_rst_n`` falls and keeps its write pointer, and the kick FIFO's read side is cleared at once.
@@ -975,7 +975,7 @@ What each reset does alone:
      - All registers and counters, the quiet count, lane memories, the tap phases, the capture state, a grow-damp start that has not reached the capture (section "Open-loop phase") and the register port.
    * - ``reg_rst_n``
      - The register-clock handshake (request level, acknowledge and its synchronizer).
-     - The latched direction, address and write data, ``reg_rdata`` and all core logic.
+     - The latched direction, address and write data, ``reg_rdata`` (as at a core reset) and all core logic.
        An access the core has already started completes with the values issued.
 
 No port accepts a transfer while the logic behind it is in reset.
