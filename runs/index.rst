@@ -395,3 +395,21 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 5 tracks at global route
      - 0 (KLayout deck)
      - 308,677 lane, 258,897 changed top
+   * - 031
+     - changed strip top and derivative (release 1.8)
+     - the netlist with the sample FIFO's mended output valid laid out again; sign-off recorded, correlation (the derivative fails in shift at slow, 64.4 ps), power at 137.5 MHz, both tops under the kit's extra DRC rules
+     - +0.242 changed top, +0.274 derivative
+     - 0
+     - +0.037 changed top, +0.050 derivative
+     - 14 and 141 gcell edges over the adjusted capacity at global route
+     - 0 (KLayout deck; both tops with the extra rules)
+     - 259,231 changed top, 268,335 derivative
+   * - 032
+     - lane, top, changed top and derivative
+     - GDS, release sign-off of ``be57996`` from a clean checkout: SIGNOFF PASS at every level, every target of make ended without error
+     - +0.110 lane, +0.541 top, +0.242 changed top, +0.274 derivative
+     - 0
+     - +0.048 lane, +0.096 top, +0.037 changed top, +0.050 derivative
+     - 0
+     - 0 (KLayout deck)
+     - 308,677 lane, 256,015 top, 259,231 changed top, 268,335 derivative
