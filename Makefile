@@ -7,7 +7,8 @@ all: place
 
 # THE DELIVERED TOP: RELEASE 1.4 WITH PATCHES
 # The delivered top is release 1.4 with the grow-damp open-loop phase (release 1.5) and the resets
-# that assert at clock edges (release 1.7). Release 1.4's RTL, model, bench and cases stay as they
+# that assert at clock edges (release 1.7), whose flush also clears the sample FIFO's output valid
+# (release 1.8). Release 1.4's RTL, model, bench and cases stay as they
 # are; the changes to them stand as patches in eco/grow_damp, which are applied to a copy here. The copy keeps the project's folder names, and its
 # design description names the copy's files. Its cases are made by the patched model at design.json's
 # core period.
@@ -127,7 +128,7 @@ views: $(HANDOFF_FILES) $(HANDOFF_SPARES)
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-# Release 1.7: the lane, release 1.4's top, the changed strip top and the two-row derivative, each
+# Release 1.8: the lane, release 1.4's top, the changed strip top and the two-row derivative, each
 # with its own checks, views, footprint and spare reach, then the power of each at three corners;
 # the changed top's own checks include the reset arrival skew check.
 signoff: signoff-lane signoff-top own-checks views views-check spare-list-test footprint footprint-selftest spare-reach \

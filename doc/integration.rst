@@ -7,6 +7,13 @@ The chip therefore needs the views of the top alone, and the lane's views serve 
 The block is a strip of 5796.48 by 1164.24 um with the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clocks, resets, register master and test controller on its west edge.
 It takes one supply pair (VDD and VSS, 1.20 V nominal) and three mutually asynchronous clocks.
 
+Release 1.8 is release 1.7's block with the flush clearing the sample FIFO's output valid at its first edge, so that no word reaches the distributor while a flush is asserted (the specification, section "Resets").
+What changes for the chip:
+
+- Software and ports: nothing. ``ID`` still reads 0x0BBF0003. After a flush, ``DROP_COUNT`` no longer counts the word that the FIFO's read register held as the flush asserted, and dealing resumes at the first marker that arrives at least 48 core cycles after the last word dealt, also when a marker stood in that register.
+- Both tops are laid out anew from the netlist, with release 1.7's footprints (``make footprint``): every layer of their GDS changes, and the timing views, the spare cells and the power are those of the new layouts. The strip: worst setup slack +0.242 ns at 6.65 ns on a register read, hold +0.037 ns, 183.49 mW at the typical corner (153.47 and 228.73 mW at slow and fast), and 50 spare clusters, the farthest top flop 309 to 336 um from a free spare of each kind. The derivative: setup +0.274 ns, hold +0.050 ns, 183.95 mW (153.88 and 229.25 mW), 57 clusters, 208 to 232 um (run 032).
+- The strip's timing views agree with the sign-off within 7.1 ps on every port, ``scan_en`` in shift included.
+
 Release 1.7 is the block of releases 1.5 and 1.6 with three faults of its RTL mended, for both chips: a grow-damp start survives a flush, the flush and the sample FIFO's write stop assert at clock edges, and the capture takes a core reset that asserts at a core edge (the specification, section "Release 1.7: resets that assert at clock edges").
 What changes for the chip:
 
