@@ -136,7 +136,7 @@ the worst setup slack 64.4 ps below the sign-off's (0.768 against 0.832 ns), ove
 50 ps. The path is the core reset's 6.4 ns bound from ``core_rst_n``, which test mode takes
 straight to the flops, through 25 buffers (5.3 ns at slow) to the distributor's ``quiet_count``
 in the north band; the layout's view of it is the pessimistic one. Clock arrivals agree within
-10.2 ps. Run 029 read the same path 46.0 ps apart.
+10.2 ps. On release 1.7's layout the check read 46.0 ps in shift at slow.
 
 .. code-block:: text
 
