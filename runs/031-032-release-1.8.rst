@@ -72,8 +72,9 @@ follows the release.
    case (b), flush as the sample FIFO's read register takes a plain word: word 6170 lost in the FIFO, dealing resumed at word 6171, 114 words dropped, 4 marker errors
    BENCH PASS
 
-On the release 1.7 RTL the bench stops at its twelfth error, so each case was run first in a
-copy of the bench with the order swapped to see it fail; the committed bench runs (a) then (b).
+On the release 1.7 RTL the bench stops at its twelfth error, which case (a) reaches, so case (b)
+was seen failing in a copy of the bench with the two cases in the other order; the committed bench
+runs (a) then (b).
 
 The reset arrival skew check passes on the mended RTL. Its self-test's mutant with the flush
 asserted asynchronously again no longer fails agreement with the distributor alone late: the
