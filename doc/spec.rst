@@ -938,7 +938,7 @@ The lanes' ``rst_n`` is the synchronized core reset.
      - core
      - ``sample_rst_n``, cleared at once by ``core_rst_n``
      - at a core edge
-     - kick FIFO write side, the distributor's alignment and the valid bits of its alignment, transport and side-band registers, the merge's output valid flags and open-loop phase. It also holds the sample FIFO's read pointer at the synchronized write pointer
+     - kick FIFO write side, the distributor's alignment and the valid bits of its alignment, transport and side-band registers, the merge's output valid flags and open-loop phase, and the sample FIFO's output valid. It also holds the sample FIFO's read pointer at the synchronized write pointer
    * - capture reset
      - core
      - ``core_rst_n``
@@ -1010,13 +1010,14 @@ We take 4P of the slowest clock reached, which also covers the delay of the rese
    * - ``sample_rst_n``
      - sample, core (through the flush)
      - 8.006 ns
-     - 4 x 8.006 = 32.0 ns, taken as 33 ns
+     - 6 x 8.006 = 48.0 ns
    * - ``reg_rst_n``
      - register
      - 40 ns
      - 4 x 40 = 160 ns
 
-The 33 ns of ``sample_rst_n`` span at least four core edges, and the flush is low across as many.
+The flush must also outlast the crossing of the last word that the sample port takes after ``sample_rst_n`` falls, and if the write stop's and the write pointer's synchronizers each resolve one edge late, that word is written at the third sample edge after the fall and reaches the read side two core edges later, so ``sample_rst_n`` needs 3 T_s + 2 T_c (38.6 ns at 8.006 and 7.272 ns) plus the delay of the reset tree, which 6 x 8.006 = 48.0 ns covers.
+The 48 ns of ``sample_rst_n`` span at least six core edges, and the flush is low across as many.
 The lanes' clear sweep, counted from the release of the core reset, and the 48-cycle gap after a flush, counted from the last word dealt, do not add to these lengths.
 
 
@@ -1833,7 +1834,7 @@ The project's own scripts measure what the command does not: flat timing across 
 The stream-identity check runs every model case through the RTL, the sky130 reference netlist and the routed IHP netlists with one testbench.
 The three resets are asserted at power-on and released together, and the setup and the case's register events are written through the register port.
 A sample-reset event is played as the main bench plays it.
-With event data 0 the word before the event is sent alone once every earlier kick has left, and the sample reset of minimum length is asserted 12 core cycles after it.
+With event data 0 the word before the event is sent alone once every earlier kick has left, and a sample reset of 33 ns is asserted 12 core cycles after it.
 With other event data that word is a marker sent within the stream, and the reset is asserted while its kick word is on the port.
 Either way only the kick of that word is lost.
 Each later word keeps the sample slot it has in the case, counted from that word, and the words whose slots fall less than 3 sample cycles after the release are left out.

@@ -12,7 +12,7 @@ module stream_tb;
   localparam realtime SAMPLE_PHASE = 1.271;
   localparam realtime REG_PHASE = 2.937;
   localparam realtime POWER_ON = 300.0;
-  localparam realtime SAMPLE_RESET_MIN = 33.0;
+  localparam realtime SAMPLE_RESET_MIN = 33.0;  // 48 ns in silicon, where a synchronizer can resolve late
   localparam realtime CORE_RESET_MIN = 160.0;
   localparam realtime REG_RESET_MIN = 160.0;
   localparam realtime EDGE_CLEARANCE = 0.15;
