@@ -1581,7 +1581,7 @@ The logic sits where the signals it reads and drives already are: the phase in `
   At the first marker after the start, ``remaining`` takes N and ``armed`` clears; each later marker counts ``remaining`` down.
   The decision for each entering word, open or closed loop, is registered in ``open_loop`` beside the word's mask bits, and the keep bit of each lane passes a gate that ``open_loop`` closes, so every kick of the word is sent as 0 and the captured kick is the one sent.
   ``STATUS[3]`` is ``armed``, ``start_lost`` or ``remaining`` not 0: 1 from the start until the phase ends, the wait for the marker included, and with N = 0 it falls at the marker.
-* The start flag (``start_stage``, then ``capture_start`` in the merge's output register) travels with the capture data of the marker word. ``bbf_capture`` sets ``waiting`` at a start with bit 2 and takes no word into its input register until the flag, and it drops the word already on its way in the start cycle, so entry 0 is the chosen bunch's first open-loop turn and entries N to 255 the damping.
+* The start flag (``start_stage``, then ``capture_start`` in the merge's output register) travels with the capture data of the marker word. ``bbf_capture`` sets ``waiting`` at a start with bit 2, clears it at the flag or while ``CAPTURE_CTRL[0]`` reads 0, and takes no word into its input register until the flag, and it drops the word already on its way in the start cycle, so entry 0 is the chosen bunch's first open-loop turn and entries N to 255 the damping.
   The merge reads ``waiting`` back: ``start_lost`` is 1 while the capture waits with ``CAPTURE_CTRL[0]`` at 1 and no start flag is on its way (``armed``, ``start_stage`` and ``capture_start`` all 0), and it arms the start again.
 
 The phase ends, and the fill mask applies from the next word that enters the mask stage, when ``CAPTURE_CTRL[0]`` reads 0 (cleared, or a single capture stopped), at a flush and at a core reset (the flush reset, which a core reset asserts too, clears ``armed``, ``remaining`` and ``open_loop``).
@@ -1589,7 +1589,7 @@ N is taken at the marker that starts the phase, so a write of ``GROW_TURNS`` dur
 A start that has not yet reached the capture stays armed through a flush, because the flush clears ``armed`` and any start flag on its way, and ``start_lost`` then arms the start again.
 The phase and the capture begin at the first marker dealt after the flush, so entry 0 is still an open-loop turn.
 A flush after the capture has taken the start flag ends the phase, and the capture goes on recording.
-A cleared enable during the wait ends it, and the capture takes no word until the next start.
+A cleared enable during the wait ends it, and the capture takes no word until the next start. It also clears ``waiting``, so a later start with bit 2 at 0 arms no phase.
 With ``CAPTURE_CTRL[2]`` = 0 no new register changes state, and every port and register behaves as in release 1.4 apart from ``ID`` and the core edges at which the flush and the capture reset act (section "Resets").
 
 The gate acts after the mask stage's registers, so nothing is added behind the 104:1 bunch mux on the kick return from the lanes, the top's worst boundary group.

@@ -278,7 +278,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        queue_expect(16'(address), 32'h0, "top register after reset");
      end
      for (int word = 0; word < 13; word++) begin
-@@ -1717,13 +1824,25 @@
+@@ -1717,15 +1824,28 @@
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h1FF, "CAPTURE_BUNCH field");
      queue_write(ADDR_CAPTURE_BUNCH, 32'h1A5);
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h1A5, "CAPTURE_BUNCH");
@@ -306,8 +306,11 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
 +    queue_expect(ADDR_GROW_TURNS, 32'hA5, "GROW_TURNS after the capture was cleared");
      queue_write(ADDR_CAPTURE_CTRL, 32'h1);
      queue_expect(ADDR_CAPTURE_CTRL, 32'h1, "CAPTURE_CTRL with single capture cleared");
++    queue_expect(ADDR_STATUS, 32'h5, "STATUS with a plain capture after a cleared grow-damp wait");
      queue_write(ADDR_CAPTURE_CTRL, 32'h0);
-@@ -1812,6 +1931,7 @@
+     queue_expect(ADDR_CAPTURE_CTRL, 32'h0, "CAPTURE_CTRL cleared");
+     queue_expect(ADDR_STATUS, 32'h1, "STATUS with capture disabled");
+@@ -1812,6 +1932,7 @@
      queue_expect(ADDR_MARKER_ERRORS, 32'h0, "MARKER_ERRORS after unmapped writes");
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h0C3, "CAPTURE_BUNCH after unmapped writes");
      queue_expect(ADDR_CAPTURE_CTRL, 32'h0, "CAPTURE_CTRL after unmapped writes");
@@ -315,7 +318,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_expect(ADDR_FILL_MASK, 32'h0F1E_2D3C, "FILL_MASK0 after unmapped writes");
      queue_expect(ADDR_FILL_MASK + 16'd5, 32'h0F1E_2D41, "FILL_MASK5 after unmapped writes");
      queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0F1E_2D48, "FILL_MASK12 after unmapped writes");
-@@ -1834,6 +1954,7 @@
+@@ -1834,6 +1955,7 @@
      queue_expect(ADDR_STATUS, 32'h1, "STATUS after a core reset");
      queue_expect(ADDR_TURN_LANE, 32'h0, "TURN_LANE after a core reset");
      queue_expect(ADDR_CAPTURE_BUNCH, 32'h0, "CAPTURE_BUNCH after a core reset");
@@ -323,7 +326,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      queue_expect(ADDR_FILL_MASK, 32'h0, "FILL_MASK0 after a core reset");
      queue_expect(ADDR_FILL_MASK + 16'd12, 32'h0, "FILL_MASK12 after a core reset");
      for (int lane = 0; lane < 4; lane++) begin
-@@ -2778,6 +2899,105 @@
+@@ -2778,6 +2900,105 @@
      note($sformatf("%0d sample reset trials, %0d kick words checked", TRIALS, matched_count));
    endtask
  
@@ -429,7 +432,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    // RUN: RESET_REG
    task automatic reg_reset_trial(input logic write, input logic [15:0] address, input logic [31:0] old_value,
                                   input logic [31:0] new_value, input int cycle);
-@@ -3044,9 +3264,19 @@
+@@ -3044,9 +3265,19 @@
    localparam int STOP_D_LO = 8;
    localparam int STOP_D_HI = 28;
  
@@ -451,7 +454,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      reg_expect(ADDR_CAPTURE_STATUS, {capture_completed_shadow, 7'h0, capture_active_shadow, 8'(capture_index_shadow)},
                 {label, ", CAPTURE_STATUS"});
    endtask
-@@ -3074,6 +3304,10 @@
+@@ -3074,6 +3305,10 @@
    // Every other reg_clk edge lies 0.196 ns ahead of a core edge and is not used, so the usable edges
    // are 11 core periods apart, and a given d can need a start up to 2 us later.
    function automatic bit plan_timed_turn(input int d, output realtime send, output realtime take);
@@ -462,7 +465,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      realtime first_send;
      first_send = SAMPLE_PHASE + SAMPLE_HALF + SAMPLE_PERIOD * $ceil(($realtime + 20.0 - SAMPLE_PHASE - SAMPLE_HALF) /
                                                                      SAMPLE_PERIOD);
-@@ -3082,7 +3316,7 @@
+@@ -3082,7 +3317,7 @@
        int      word_core;
        bit      close;
        send = first_send + real'(delay) * SAMPLE_PERIOD;
@@ -471,7 +474,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
        word_core = core_edge_at(target_edge, close);
        if (close) begin
          continue;
-@@ -3261,6 +3495,440 @@
+@@ -3261,6 +3496,492 @@
      expect_entries(1'b0, 0, 2, "capture after a core reset");
    endtask
  
@@ -809,7 +812,59 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
 +    grow_early_ends();
 +    grow_start_sweeps();
 +    grow_flush_sweep();
++    grow_wait_cleared(8'd12, 32'h5, 32'h0, 32'h1);
++    grow_wait_cleared(8'd3, 32'h7, 32'h2, 32'h3);
 +    check_dealt_all("grow-damp");
++  endtask
++
++  // PLAIN START AFTER A CLEARED WAIT
++  // A grow-damp start waits with the stream paused at a marker, a cleared enable ends the wait, and
++  // a plain start follows. The beam then runs with the fill mask all ones, so every kick word is
++  // compared with the closed-loop kicks, and enough of them must be nonzero to show a zeroed turn.
++  task automatic grow_status_bit(input logic expected, input string label);
++    logic [31:0] status;
++    reg_read(ADDR_STATUS, status);
++    if (status[3] !== expected) begin
++      fail($sformatf("%s: STATUS read %08h, bit 3 expected %0b", label, status, expected));
++    end
++  endtask
++
++  task automatic grow_wait_cleared(input logic [7:0] turns, input logic [31:0] grow_control,
++                                   input logic [31:0] clear_control, input logic [31:0] plain_control);
++    string label;
++    logic  buffer;
++    int    matched;
++    int    nonzero;
++
++    label = $sformatf("plain start %0h after a grow-damp wait cleared by %0h, GROW_TURNS %0d", plain_control,
++                      clear_control, turns);
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
++    for (int word = 0; word < 13; word++) begin
++      queue_write(ADDR_FILL_MASK + 16'(word), 32'hFFFF_FFFF);
++    end
++    run_ops();
++    reg_write(ADDR_GROW_TURNS, {24'h0, turns});
++    reg_write(ADDR_CAPTURE_BUNCH, SINGLE_BUNCH);
++    reg_write(ADDR_CAPTURE_CTRL, grow_control);
++    grow_status_bit(1'b1, {label, ", in the wait"});
++    reg_write(ADDR_CAPTURE_CTRL, clear_control);
++    grow_status_bit(1'b0, {label, ", after the wait was cleared"});
++
++    buffer = capture_active_shadow;
++    reg_write(ADDR_CAPTURE_CTRL, plain_control);
++    grow_status_bit(1'b0, {label, ", after the plain start"});
++    expect_capture_state({label, ", right after the plain start"});
++
++    matched = matched_count;
++    nonzero = matched_nonzero;
++    stream_turns(int'(turns) + 1);
++    expect_capture_state({label, ", after the beam"});
++    if (matched_count - matched < (int'(turns) + 1) * TURN_WORDS || matched_nonzero - nonzero < TURN_WORDS / 2) begin
++      fail($sformatf("%s: %0d kick words checked, %0d of them nonzero", label, matched_count - matched,
++                     matched_nonzero - nonzero));
++    end
++    expect_entries(buffer, 0, int'(turns) + 1, label);
++    reg_write(ADDR_CAPTURE_CTRL, 32'h0);
 +  endtask
 +
 +  // A single grow-damp capture written while word 20 of a turn is at the sample port, with a flush
@@ -912,7 +967,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
    // RUNS
    // Each run is a process of its own, started by name, to keep every compiled process small.
    localparam string RUN_NAMES [13] = '{"workload", "turn_lane", "markers", "capture", "regs", "collide",
-@@ -3289,6 +3957,7 @@
+@@ -3289,6 +4010,7 @@
      wait (run_selected == 3);
      run_case("markers", 1'b0);
      marker_segment();
@@ -920,7 +975,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3298,6 +3967,8 @@
+@@ -3298,6 +4020,8 @@
      run_case("capture", 1'b0);
      pulse_core_reset(CORE_RESET_MIN);
      run_case("cov_limit", 1'b0);
@@ -929,7 +984,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3334,6 +4005,8 @@
+@@ -3334,6 +4058,8 @@
      #(0.5);
      wait (run_selected == 9);
      run_reset_sample();
@@ -938,7 +993,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      run_finished = 1'b1;
    end
  
-@@ -3416,6 +4089,7 @@
+@@ -3416,6 +4142,7 @@
      idle_left = 0;
      cross_word = -1;
      cross_data = '0;
@@ -946,7 +1001,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
      stateless_warned = 1'b0;
      rdata_held = 1'b0;
      ack_rose = 1'b0;
-@@ -3425,7 +4099,9 @@
+@@ -3425,7 +4152,9 @@
      core_release_time = 0.0;
      armed_kind = 0;
      armed_done = 1'b1;

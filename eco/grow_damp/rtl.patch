@@ -19,7 +19,7 @@ diff -ru a/rtl/bbf_capture.sv b/rtl/bbf_capture.sv
    input  logic [31:0] in_data,
  
    input  logic        read_request,     // held until read_ack
-@@ -17,18 +22,28 @@
+@@ -17,18 +22,29 @@
    output logic [7:0]  write_index,
    output logic        active_buffer,
    output logic [15:0] completed,
@@ -31,7 +31,8 @@ diff -ru a/rtl/bbf_capture.sv b/rtl/bbf_capture.sv
    // INPUT REGISTER
 +  // After a grow-damp start the capture takes no word until the start flag of the open-loop phase,
 +  // which the merge sends with the marker word, so that entry 0 is the bunch's first open-loop
-+  // turn. The words already on their way in the start cycle are dropped too.
++  // turn. The words already on their way in the start cycle are dropped too. A cleared enable
++  // ends the wait, so that the merge cannot arm the phase again from it at a later plain start.
    logic        pending;
    logic [31:0] pending_data;
  
@@ -44,7 +45,7 @@ diff -ru a/rtl/bbf_capture.sv b/rtl/bbf_capture.sv
 +      pending <= in_valid && (in_start || !(waiting || grow_start));
 +      if (restart) begin
 +        waiting <= grow_start;
-+      end else if (in_start) begin
++      end else if (in_start || !enable) begin
 +        waiting <= 1'b0;
 +      end
      end
