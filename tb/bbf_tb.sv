@@ -22,7 +22,7 @@ module bbf_tb;
   localparam realtime REG_PHASE = 2.937;
   localparam realtime CORE_RESET_MIN = 160.0;
   localparam realtime REG_RESET_MIN = 160.0;
-  localparam realtime SAMPLE_RESET_MIN = 33.0;  // 48 ns in silicon, where a synchronizer can resolve late
+  localparam realtime SAMPLE_RESET_MIN = 33.0;
 
   localparam int CHECK_NONE = 0;
   localparam int CHECK_FILE = 1;
@@ -1178,7 +1178,7 @@ module bbf_tb;
     armed_kind = kind;
   endtask
 
-  // Core, sample and register resets of the bench's lengths, each asserted at its own delay from
+  // Core, sample and register resets of their minimum lengths, each asserted at its own delay from
   // now, applied in time order from one process.
   task automatic overlapping_resets(input realtime core_delay, input realtime sample_delay,
                                     input realtime reg_delay);

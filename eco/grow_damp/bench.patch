@@ -235,7 +235,7 @@ diff -ru a/tb/bbf_tb.sv b/tb/bbf_tb.sv
 +    end
 +  end
 +
-   // Core, sample and register resets of the bench's lengths, each asserted at its own delay from
+   // Core, sample and register resets of their minimum lengths, each asserted at its own delay from
    // now, applied in time order from one process.
    task automatic overlapping_resets(input realtime core_delay, input realtime sample_delay,
 @@ -1370,6 +1462,15 @@
