@@ -78,6 +78,10 @@ export FP_REGIONS = kick_fifo=1350:3.78:2250:108.78=u_kick_fifo.* \
 export FP_REGION_FANOUT = 16
 export FP_REGION_ROUNDS = 6
 export FP_COLUMN_REGION = column
+# The column's entrance into each row is kept free of cells for 80 um, the depth to which the
+# placer piled the merge's logic into the tracks of the through-nets (specification, section
+# "Two-row floorplan").
+export FP_COLUMN_KEEPOUT = 80
 export FP_CAPTURE_MEM = *capture*
 export FP_MACRO_FACING = *capture0*:north *capture1*:south
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/outline.tcl

@@ -90,6 +90,19 @@ odb::dbBox_create $region [expr {round($column_x0 * $dbu)}] [$core yMin] [expr {
 utl::info FLW 916 [format "Region %s (%.2f, %.2f) to (%.2f, %.2f)" $::env(FP_COLUMN_REGION) $column_x0 \
   [microns [$core yMin]] $column_x1 $column_y1]
 
+# COLUMN ENTRANCES
+# The column's first stretch inside each row, next to the middle band, takes no cell. There the
+# through-nets between the bands already fill about two thirds of the vertical tracks, and the
+# placer spilled the merge into that room, so that its local wiring overflowed Metal2 and Metal4.
+set entrance $::env(FP_COLUMN_KEEPOUT)
+set south_top [expr {[lindex [lindex $rows 0] 2] + $lane_height}]
+set north_bottom [lindex [lindex $rows 1] 2]
+foreach {y0 y1} [list [expr {$south_top - $entrance}] $south_top $north_bottom [expr {$north_bottom + $entrance}]] {
+  odb::dbBlockage_create $block [expr {round($column_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($column_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  utl::info FLW 917 [format "Placement blockage (%.2f, %.2f) to (%.2f, %.2f)" $column_x0 $y0 $column_x1 $y1]
+}
+
 # UNIT BOXES
 # A few units are held to boxes of their own: the sample FIFO and the distributor in the north band
 # under the sample pins, the kick FIFO with its output registers in the south band over the kick pins,
