@@ -1752,11 +1752,16 @@ The placer keeps each of four groups in a box of its own and every other cell ou
      - the distributor's transport registers of lanes 2 and 3
    * - ``column``
      - (1763.52, 3.78) to (1883.52, 1825.74)
-     - no group: any cell may stand in it
+     - no group: any cell may stand in it, except in the two keep-outs below
 
 Synthesis names registers only, so a gate joins a box when its nets of up to 16 pins reach no other box and at least as many cells of that box as cells of none.
 Each box stops about 60 um short of the lane edge, so that a strip of its band stays free for the long nets and their repeaters.
 The transport registers of the south row stand at those lanes' pins, so that their long wires (from the alignment register in the north band) lie in a full core period and not in the half period that the top has at the lane pins.
+
+The column's first 80 um inside each row, next to the middle band, is a placement blockage: (1763.52, 834.76) to (1883.52, 914.76) and (1763.52, 1084.86) to (1883.52, 1164.86).
+At the north row's edge the nets that pass between the bands (register reads and writes, lane 3's transport, the distributor's nets to the merge and capture, clocks and resets, about 208 in all) use about two thirds of the column's vertical tracks.
+Without the blockage the placer filled that stretch with the merge's logic up to 115 um into the row, and global routing ended with 976 tracks of overflow on 432 gcell edges, almost all on Metal2 and Metal4 there.
+With it the merge stays in the band, and 1 track on 1 edge is left (run 033).
 
 The sample pins are centred over the ``dealing`` box (x = 1360 um), the kick pins under the column (x = 1823.52 um) and the west pins at mid-height (y = 1000 um).
 Each edge keeps the strip's pin order and spacing (``scripts/pin_plan.py``), and the pin table of the first routed derivative is the footprint that the layout places and ``make footprint-2x2`` checks.
