@@ -45,19 +45,19 @@ bbf_top_2x2,bench_port_latency_ns,160.12
 bbf_top_2x2,bench_port_latency_sample_cycles,20
 bbf_top_2x2,bench_stream_end_ns,68904.9
 bbf_top_2x2,bench_stream_start_ns,42262.9
-bbf_top_2x2,cell_area_um2,268335
+bbf_top_2x2,cell_area_um2,265795
 bbf_top_2x2,core_area_um2,6.34049e+06
 bbf_top_2x2,die_area_um2,6.37991e+06
-bbf_top_2x2,excepted_endpoints,2654
+bbf_top_2x2,excepted_endpoints,2650
 bbf_top_2x2,exceptions,49
-bbf_top_2x2,hold_slack_ns,0.050381
+bbf_top_2x2,hold_slack_ns,0.032373
 bbf_top_2x2,max_delays_ns,17.4
 bbf_top_2x2,period_ns,6.65
-bbf_top_2x2,power_mw,183.954
-bbf_top_2x2,setup_slack_ns,0.273673
-bbf_top_2x2,synth_cells,6140
-bbf_top_2x2,timed_endpoints,15500
-bbf_top_2x2,wire_length_um,2.13063e+06
+bbf_top_2x2,power_mw,183.963
+bbf_top_2x2,setup_slack_ns,0.32212
+bbf_top_2x2,synth_cells,6170
+bbf_top_2x2,timed_endpoints,15498
+bbf_top_2x2,wire_length_um,2.15968e+06
 bbf_top_eco2,bench_cycles,15583
 bbf_top_eco2,bench_kicks_per_turn,416
 bbf_top_eco2,bench_port_latency_core_cycles,24.08
@@ -65,16 +65,16 @@ bbf_top_eco2,bench_port_latency_ns,160.12
 bbf_top_eco2,bench_port_latency_sample_cycles,20
 bbf_top_eco2,bench_stream_end_ns,68904.9
 bbf_top_eco2,bench_stream_start_ns,42262.9
-bbf_top_eco2,cell_area_um2,259231
+bbf_top_eco2,cell_area_um2,260406
 bbf_top_eco2,core_area_um2,6.69579e+06
 bbf_top_eco2,die_area_um2,6.74849e+06
 bbf_top_eco2,excepted_endpoints,2650
 bbf_top_eco2,exceptions,49
-bbf_top_eco2,hold_slack_ns,0.036763
+bbf_top_eco2,hold_slack_ns,0.068416
 bbf_top_eco2,max_delays_ns,17.4
 bbf_top_eco2,period_ns,6.65
-bbf_top_eco2,power_mw,183.495
-bbf_top_eco2,setup_slack_ns,0.242069
-bbf_top_eco2,synth_cells,6140
+bbf_top_eco2,power_mw,183.579
+bbf_top_eco2,setup_slack_ns,0.360092
+bbf_top_eco2,synth_cells,6170
 bbf_top_eco2,timed_endpoints,15498
-bbf_top_eco2,wire_length_um,1.82143e+06
+bbf_top_eco2,wire_length_um,1.80294e+06
