@@ -7,6 +7,14 @@ The chip therefore needs the views of the top alone, and the lane's views serve 
 The block is a strip of 5796.48 by 1164.24 um with the ADC receiver on its north edge, the DAC driver on its south edge, and the chip's clocks, resets, register master and test controller on its west edge.
 It takes one supply pair (VDD and VSS, 1.20 V nominal) and three mutually asynchronous clocks.
 
+Release 1.9 is release 1.8's block with a cleared ``CAPTURE_CTRL[0]`` ending the capture's wait for a grow-damp marker, so that a later capture started without ``CAPTURE_CTRL[2]`` arms no open-loop phase (the specification, section "Open-loop phase").
+What changes for the chip:
+
+- Resets: ``sample_rst_n`` must be held for at least 48 ns, up from 33 ns, so that a flush outlasts the last word's crossing of the sample FIFO where both of its synchronizers resolve an edge late (the specification, section "Minimum lengths"). The longest minimum length, which the chip holds at power-up, stays the 160 ns of ``core_rst_n`` and ``reg_rst_n``.
+- Software and ports: nothing else. ``ID`` still reads 0x0BBF0003. A capture started with ``CAPTURE_CTRL[2]`` = 0 after a grow-damp wait that software ended by clearing ``CAPTURE_CTRL[0]`` now reads ``STATUS[3]`` = 0, and every kick is sent as the fill mask gives.
+- Both tops are laid out anew from the netlist, with release 1.8's footprints (``make footprint``): every layer of their GDS changes, and the timing views, the spare cells and the power are those of the new layouts. The strip: worst setup slack +0.360 ns at 6.65 ns on a capture SRAM read, hold +0.068 ns, 183.58 mW at the typical corner (153.55 and 228.86 mW at slow and fast), and 50 spare clusters, the farthest top flop 277 to 297 um from a free spare of each kind. The derivative: setup +0.322 ns, hold +0.032 ns, 183.96 mW (153.86 and 229.27 mW), 56 clusters, 231 to 245 um (run 034). The derivative's two keep-outs in its column (the specification, section "Two-row floorplan") lie inside the block, and its outline, pins and obstruction layers stay those of its footprint.
+- The strip's timing views agree with the sign-off within 6.1 ps on every port, and the derivative's within 5.6 ps.
+
 Release 1.8 is release 1.7's block with the flush clearing the sample FIFO's output valid at its first edge, so that no word reaches the distributor while a flush is asserted (the specification, section "Resets").
 What changes for the chip:
 
