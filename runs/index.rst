@@ -413,3 +413,21 @@ area without fill. Records are the ``.rst`` files beside this one, with their pi
      - 0
      - 0 (KLayout deck)
      - 308,677 lane, 256,015 top, 259,231 changed top, 268,335 derivative
+   * - 033
+     - changed strip top and derivative (release 1.9)
+     - the netlist with the capture's mended wait laid out again, the derivative a second time with the column's keep-outs; sign-off recorded, correlation (both pass), power at 137.5 MHz, both tops under the kit's extra DRC rules
+     - +0.360 changed top, +0.322 derivative
+     - 0
+     - +0.068 changed top, +0.032 derivative
+     - 1 and 1 gcell edges over the adjusted capacity at global route (the derivative without the keep-outs: 432)
+     - 0 (KLayout deck; both tops with the extra rules)
+     - 260,406 changed top, 265,795 derivative
+   * - 034
+     - lane, top, changed top and derivative
+     - GDS, release sign-off of ``371c126`` from a clean checkout: SIGNOFF PASS at every level, every target of make ended without error
+     - +0.110 lane, +0.541 top, +0.360 changed top, +0.322 derivative
+     - 0
+     - +0.048 lane, +0.096 top, +0.068 changed top, +0.032 derivative
+     - 0
+     - 0 (KLayout deck)
+     - 308,677 lane, 256,015 top, 260,406 changed top, 265,795 derivative
